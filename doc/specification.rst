@@ -1,0 +1,416 @@
+Sicuani-DEMOD specification
+===========================
+
+Sicuani-DEMOD demodulates two DVB-S2 carriers, each received on two antennas,
+and combines the two receptions of each carrier before the LDPC decoder. Four
+identical branch partitions (``demod_branch``, instances ``u_branch0`` to
+``u_branch3``) each take one antenna's samples of one carrier. The top level
+(``sicuani_demod``) aligns the branches of each carrier in SRAM buffers,
+combines them by maximal-ratio weighting and hands the symbols to the decoder
+through a two-clock FIFO. Branch b carries carrier c = b / 2 on antenna
+a = b % 2.
+
+This document defines the function bit for bit, so that the reference model
+and the RTL give identical outputs. The ports and registers are listed in the
+interface description, the physical plan in the implementation plan.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``S<n>`` is a signed value of n bits and
+``U<n>`` an unsigned one. ``a >>> k`` is an arithmetic shift right, which
+rounds towards minus infinity. ``sat<n>(v)`` clamps v to the range of S<n>.
+No other rounding is used anywhere in the data path.
+
+Frame structure
+---------------
+
+The branch handles the DVB-S2 physical layer framing of ETSI EN 302 307-1,
+section 5.5. A PL frame starts with a 90-symbol PL header: the 26-symbol start
+of frame (SOF, ``0x18D2E82``, first transmitted bit is the most significant)
+and the 64-symbol PLS code. Header symbol i (1 to 90) carries bit y as a
+pi/2-BPSK symbol, (1 - 2y)(1 + j)/sqrt(2) for odd i and (1 - 2y)(-1 + j)/sqrt(2)
+for even i.
+
+The PLS code carries seven bits: b1 to b5 are the MODCOD (b1 most
+significant), b6 is the frame size (1 = short) and b7 the pilot flag. The
+first six bits select a codeword of the (32,6) code whose generator rows are,
+from b1 to b6::
+
+    0101 0101 0101 0101 0101 0101 0101 0101
+    0011 0011 0011 0011 0011 0011 0011 0011
+    0000 1111 0000 1111 0000 1111 0000 1111
+    0000 0000 1111 1111 0000 0000 1111 1111
+    0000 0000 0000 0000 1111 1111 1111 1111
+    1111 1111 1111 1111 1111 1111 1111 1111
+
+Each codeword bit c_m (m = 0 to 31, leftmost first) is sent as the pair
+(c_m, c_m xor b7). The 64 bits are then XORed with
+``0111 0001 1001 1101 1000 0011 1100 1001 0101 0011 0100 0010 0010 1101 1111 1010``
+(leftmost first) and sent as header symbols 27 to 90.
+
+After the header come S slots of 90 data symbols. With pilots on, a block of
+36 pilot symbols, each (1 + j)/sqrt(2), follows every 16 slots, except after
+the last slot, so there are floor((S - 1) / 16) pilot blocks. The frame length
+in symbols is L = 90 + 90 S + 36 P floor((S - 1) / 16), with P the pilot flag.
+
+============  ===========  ======  ===========  =====================
+MODCOD        modulation   S (normal)  S (short)   bits per symbol
+============  ===========  ======  ===========  =====================
+1 to 11       QPSK         360     90           2
+12 to 17      8PSK         240     60           3
+18 to 23      16APSK       180     45           4
+24 to 28      32APSK       144     36           5
+0             dummy        36      36           (no data)
+29 to 31      reserved     (frame rejected)
+============  ===========  ======  ===========  =====================
+
+A dummy frame has no pilots and carries no data. A 32APSK normal frame with
+pilots is 13,338 symbols long and a QPSK short frame with pilots 8,370 (S = 90,
+five pilot blocks).
+
+Everything after the header, pilots included, is scrambled: symbol k of the
+frame's data part (k = 0 for the first symbol after the header) is multiplied
+by exp(j pi R(k) / 2), with R(k) the complex scrambling sequence of
+section 5.5.4 of the standard for the carrier's scrambling code n:
+
+* x(i + 18) = x(i + 7) xor x(i), with x(0) = 1 and x(1) to x(17) = 0;
+* y(i + 18) = y(i + 10) xor y(i + 7) xor y(i + 5) xor y(i), with y(0) to y(17) = 1;
+* z(i) = x((i + n) mod (2^18 - 1)) xor y(i);
+* R(k) = 2 z((k + 131072) mod (2^18 - 1)) + z(k).
+
+The branch removes this scrambling, so every symbol at the LDPC interface is
+descrambled. The scrambling code is set per carrier as the 18-bit start state
+of the x register (bit i of the register value is x(n + i)); the host
+computes it from n. For n = 0 it is ``0x00001``.
+
+Branch partition
+----------------
+
+The partition takes one 12-bit I/Q sample (``adc_i``, ``adc_q``, S12) in every
+cycle of ``clk_core`` and delivers at most one symbol every two cycles. The
+ADC samples are registered at the boundary, and cycle numbers below count the
+cycle in which a sample leaves that input register as its own cycle n.
+
+Interpolator and timing loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing NCO holds ``acc`` (U16) and a step ``W`` (U17, 65,536 means one
+interpolant per sample, which is two samples per symbol). In every cycle n:
+
+* ``strobe = (acc + W >= 65536)``, and ``acc`` becomes ``(acc + W) mod 65536``;
+* ``mu`` (U8) is bits 15 to 8 of ``(65536 - acc) mod 65536``, taken from the
+  old ``acc``.
+
+On a strobe, the cubic Farrow interpolator gives one interpolant on I and on Q
+from x_m1 = x[n-3], x0 = x[n-2], x1 = x[n-1] and x2 = x[n] (all S12):
+
+* C0 = 6 x0
+* C1 = 6 x1 - 3 x0 - 2 x_m1 - x2
+* C2 = 3 (x1 + x_m1) - 6 x0
+* C3 = (x2 - x_m1) + 3 (x0 - x1)
+* h2 = ((C3 * mu) >>> 8) + C2
+* h1 = ((h2 * mu) >>> 8) + C1
+* h0 = ((h1 * mu) >>> 8) + C0
+* y = sat12((h0 * 683) >>> 12)
+
+Strobes alternate between on-time and mid-point interpolants, starting with
+on-time after reset. Each on-time interpolant is a symbol. On each on-time
+strobe k, with the previous on-time interpolant k-1 and the mid-point
+interpolant between them, the Gardner detector gives
+
+``e = sat16(((I[k] - I[k-1]) * I_mid + (Q[k] - Q[k-1]) * Q_mid) >>> 8)``
+
+and the loop filter updates ``integ = sat24(integ + e)`` and
+``W = clamp(cfg_nco_step + (e >>> kp) + (integ >>> ki), 0, 65536)``, with kp
+and ki from ``cfg_timing_gain``. The new W is first used by the NCO in cycle
+n + 12, where n is the cycle of the on-time strobe. Until the first update,
+W equals ``cfg_nco_step``. The first on-time strobe after reset has no
+previous symbol, and gives no update.
+
+SOF correlator and frame tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Symbols are indexed by their order of arrival. For each symbol z[k] the
+correlator forms the differential product
+
+* dr[k] = (I[k] I[k-1] + Q[k] Q[k-1]) >>> 11 (S13)
+* di[k] = (Q[k] I[k-1] - I[k] Q[k-1]) >>> 11 (S13)
+
+and, taking z[k] as SOF symbol 26, the correlation over SOF symbols 2 to 26,
+with b_i = 1 - 2 a_i for SOF bit a_i and sigma_i = b_i b_(i-1) for even i and
+-b_i b_(i-1) for odd i:
+
+* Cr = sum over i of sigma_i di[k - 26 + i]
+* Ci = - sum over i of sigma_i dr[k - 26 + i]
+* M = |Cr| + |Ci|, and P = sum over i of (|dr| + |di|) on the same 25 terms.
+
+A hit is ``M * 256 >= cfg_sof_threshold * P`` with P > 0. ``LAGS`` sets how
+many of the 25 terms are added per cycle (13 or 26 give the same results;
+52 adds a second set of lanes on the mid-point interpolants, used only while
+searching, described in the implementation plan).
+
+A coherent reference is formed at the same time from the last eight SOF
+symbols: R = sum over i = 19 to 26 of z[k - 26 + i] conj(s_i), where s_i is
+(1 + j) b_i for odd i and (-1 + j) b_i for even i. Rr and Ri are S16.
+
+The frame tracker has three states: search, header and locked.
+
+* In search, a hit on z[k] starts a frame: z[k] gets PL index 25, R is kept,
+  and the tracker enters header.
+* In header and locked, each symbol gets the next PL index. The PLS symbols
+  (index 26 to 89) give hard bits: with u = z conj(s_unit) for
+  s_unit = (1 + j) at odd header position i = index + 1 and (-1 + j) at even i,
+  the bit is 1 when ``Re(u) Rr + Im(u) Ri < 0``. The 64 bits are XORed with
+  the PLS scrambling word. b7 is 1 when more than 16 of the 32 pairs differ.
+  The first bit of each pair gives c_m, and the codeword of minimum Hamming
+  distance to c gives b1 to b6 (on a tie, the lowest value of b1..b6 read as a
+  binary number wins).
+* The decision is ready within 200 cycles after the symbol of index 89. The
+  branch reports it on ``sts_hdr_valid`` with ``sts_pls`` = {b1..b7} and
+  ``sts_frame_len`` = L. A reserved MODCOD (29 to 31) is reported with L = 0,
+  and the tracker returns to search. Otherwise the tracker is locked
+  (``sts_lock`` = 1) for the rest of the frame.
+* In locked, after index L - 1 the next symbol has index 0 of the next frame.
+  The hit test at index 25 is the expected SOF. A missed SOF increments a miss
+  count and the frame is still tracked, and a hit clears it. When the count
+  reaches 2 the tracker returns to search, and ``sts_lock`` falls, at index
+  25 of that frame. PLS decoding repeats for every tracked frame.
+
+Every symbol enters the phase unit, in arrival order and with the spacing
+of the timing strobes. Symbols of index 90 to L - 1 of every frame that
+reached index 90 are delivered from there on the ``sym_*`` port; the others
+only advance the phase. A frame rejected at its PLS decision delivers no more
+symbols after the decision.
+
+Descrambler
+~~~~~~~~~~~
+
+For a symbol of index 90 or more, with k = index - 90, the descrambled symbol
+is (I, Q) for R(k) = 0, (Q, -I) for 1, (-I, -Q) for 2 and (-Q, I) for 3, each
+negation saturated to S12. The x register starts from ``cfg_scramble_seed``
+and the y register from all ones at index 90 of every frame.
+
+Carrier phase loop
+~~~~~~~~~~~~~~~~~~
+
+The phase unit holds ``theta`` (U20, one turn is 2^20) and the frequency word
+``freq`` (S20). Cycle t below is the cycle in which a symbol enters the phase
+unit; entries are at least two cycles apart, with the spacing of the on-time
+strobes, because every unit between them has a fixed latency and never stalls.
+
+* A symbol entering in cycle t is derotated by theta as it stands in cycle t.
+  With a = bits 19 to 10 of theta, the table T[k] = round(2047 sin(2 pi (k + 0.5) / 1024))
+  for k = 0 to 255, and sin(a) = T[a7..0], T[255 - a7..0], -T[a7..0],
+  -T[255 - a7..0] for a9..8 = 0, 1, 2, 3, cos(a) = sin(a + 256 mod 1024):
+  zi = sat12((si cos + sq sin) >>> 11), zq = sat12((sq cos - si sin) >>> 11).
+* At the end of every cycle t in which a symbol enters, theta advances by
+  freq (mod 2^20).
+* For a pilot symbol entering in cycle t, the detector gives e = zq - zi
+  (S13). The loop filter updates ``pinteg = sat24(pinteg + e)`` and the
+  correction ``(e * 2^8 >>> kp) + (pinteg >>> ki)``, with kp and ki from
+  ``cfg_phase_gain``, is added to theta at the end of cycle t + 7, so the
+  first symbol to see it is one that enters in cycle t + 8 or later. This is
+  the eight-cycle loop. In a cycle with both an advance and a correction, both
+  are added.
+
+Pilot frequency estimator
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the 36 pilots of a block (derotated), F = sum over k = 1 to 35 of
+(zq[k] zi[k-1] - zi[k] zq[k-1]). After the last pilot of the block,
+``freq = sat20(freq + (F >>> cfg_freq_shift))``, and the new value is used
+from the advance of the sixteenth symbol after that pilot on.
+
+Pilot SNR and phase estimator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the 36 derotated pilots of a block, A = sum of (zi + zq) and
+E = sum of |zi - zq|, and the phase estimate is sum of (zq - zi). With
+lg(v) = 4 msb(v) + (the two bits below the most significant one) for v >= 4
+and lg(v) = 4 v for v < 4, the weight code is
+``clamp(lg(A) - 2 lg(E) + 48, 0, 31)``, or 0 when A <= 0; E = 0 is taken as 1.
+The code is carried with every delivered symbol (``sym_weight``), and changes
+at the thirty-second symbol after the last pilot of the block. It is 0 after
+reset and in frames without pilots until the first block. ``snr_phase`` is
+``sat12(phase sum >>> 6)`` and ``snr_valid`` pulses when both change.
+
+Symbol port
+~~~~~~~~~~~
+
+Each delivered symbol is one cycle of ``sym_valid`` with ``sym_i``, ``sym_q``
+(descrambled and derotated, S12), ``sym_index`` (PL index, U16),
+``sym_weight`` (U5) and ``sym_flags``: bit 0 first (index 90), bit 1 last
+(index L - 1), bit 2 pilot.
+
+Top level
+---------
+
+Alignment buffers and control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each branch writes its delivered symbols into its own 1,024-symbol buffer.
+Positions are 16-bit counts of symbols on the carrier, and a symbol's slot is
+its position mod 1,024 (bit 9 selects the SRAM). The SRAM word is
+{weight[4:0], pilot, last, first, Q[11:0], I[11:0]} from bit 31 down.
+
+Each carrier keeps ``next_base``, an active set of branches, and per branch
+the base of the frame that it is writing and an open flag. A frame is open
+for pairing while its branch's index is below 90 + 768 (the pairing window,
+768 symbols, below the buffer depth of 1,024 less the removal margin of 64
+and the read latency). When a branch reports a first symbol (index 90):
+
+1. If the other branch of the carrier has an open, unpaired frame, the two
+   are paired and the new frame takes that frame's base. If exactly one of the
+   two is in the active set, the other joins it from this frame on.
+2. Otherwise, if the branch is in the active set, its frame takes
+   ``next_base`` and is open. If the other branch is also in the set and its
+   SOF has not paired with this frame when the window closes, the other
+   branch leaves the set.
+3. Otherwise, if the set is empty, the branch joins alone; its frame takes
+   ``next_base``, and the combiner's read position moves to that frame's first
+   symbol.
+4. Otherwise the frame is provisional: it takes ``next_base`` without moving
+   it, is open, and its symbols are written, but the branch joins only if step
+   1 pairs it.
+
+Only the header report of a frame of an in-set branch sets ``next_base`` to
+that frame's base plus L, and the first such report of a frame is the one that
+counts. A paired branch whose report gives another L leaves the set. A branch
+leaves the set when its ``sts_lock`` falls, when its report rejects the
+frame, when its carrier is turned off, or when the combiner waits on it for
+position p while the other branch has written position p + 960. A branch that
+joins counts only for positions from its frame's first symbol on; its weight
+is zero before that.
+
+Combiner
+~~~~~~~~
+
+The combiner of a carrier reads position p once every branch in the set that
+counts for p has written it and the frame's header report has arrived. Header
+positions (index 0 to 89) are skipped. It forwards data symbols (not pilots,
+not dummy frames) to the FIFO. With one branch counting, the symbol is that
+branch's. With two, with weight codes c0 and c1 and d = c0 - c1, 
+n = N[d] from the table N[d] = floor(4096 / (1 + 2^(-d / 4)) + 0.5) for
+d = -31 to 31, and I = (n I0 + (4096 - n) I1) >>> 12, Q alike.
+
+The FIFO word is {flags[7:0], Q[11:0], I[11:0]} with flags bit 0 first data
+symbol of the frame, bit 1 last symbol, bits 6 to 2 the MODCOD, bit 7 short
+frame. A frame that is abandoned ends without its last flag.
+
+FIFO
+~~~~
+
+A full FIFO drops the symbol and counts it in ``DROP_COUNT``. ``fec{c}_valid``
+shows the head word, which leaves on a ``clk_fec`` edge with valid and ready
+high.
+
+Resets
+~~~~~~
+
+Each reset pin asserts asynchronously in its own domain and is released
+through a synchronizer in that domain. A FIFO side whose peer domain is in
+reset is cleared synchronously, two cycles after the peer's reset asserts,
+and stays cleared until the peer is out of reset; the pointers cross through
+three stages, so the clear always comes before a pointer jump. While either
+side is in reset, ``fec{c}_valid`` is low and combiner writes are counted as
+drops.
+
+Ports of the partition
+----------------------
+
+==========================  =====  ======  ==============================================
+port                        dir    width   meaning
+==========================  =====  ======  ==============================================
+``clk_core``                in     1       115 MHz clock, pin at the middle of the south edge
+``rst_core_n``              in     1       reset, asserted asynchronously, released in step with ``clk_core`` by the top
+``adc_i``, ``adc_q``        in     12      ADC sample, S12, one per cycle (north edge)
+``cfg_nco_step``            in     17      nominal timing step W (U17)
+``cfg_timing_gain``         in     8       {ki[3:0], kp[3:0]} of the timing loop
+``cfg_phase_gain``          in     8       {ki[3:0], kp[3:0]} of the phase loop
+``cfg_freq_shift``          in     4       frequency estimator shift
+``cfg_sof_threshold``       in     8       SOF hit threshold (U8, of 256)
+``cfg_scramble_seed``       in     18      x register start state of the scrambling code
+``sym_valid``               out    1       one delivered symbol
+``sym_i``, ``sym_q``        out    12      symbol, S12
+``sym_index``               out    16      PL index
+``sym_flags``               out    3       {pilot, last, first}
+``sym_weight``              out    5       weight code
+``snr_valid``               out    1       pulse on a new estimate
+``snr_phase``               out    12      pilot phase estimate, S12
+``sts_lock``                out    1       frame tracker locked
+``sts_hdr_valid``           out    1       pulse with a PLS decision
+``sts_pls``                 out    7       {b1..b7} of the decision
+``sts_frame_len``           out    16      frame length L, 0 for a rejected frame
+``sts_freq``                out    20      frequency word, S20
+``scan_mode``, ``scan_en``  in     1       test mode and scan shift enable
+``scan_in``, ``scan_out``   in/out 4       scan chains (``scan_out`` is driven once chains are stitched)
+==========================  =====  ======  ==============================================
+
+Every input is registered on entry and every output leaves a register.
+Configuration inputs are static while the partition runs.
+
+Ports of the top
+----------------
+
+==================================================  =====  ==============================
+port                                                dir    meaning
+==================================================  =====  ==============================
+``clk_core``, ``clk_fec``, ``clk_apb``              in     clocks (``clk_core`` also carries ``scan_clk`` in shift)
+``rst_core_n``, ``rst_fec_n``, ``rst_apb_n``        in     active-low resets, asynchronous assertion
+``adc{b}_i[11:0]``, ``adc{b}_q[11:0]``, b = 0..3    in     branch b's samples on ``clk_core``
+``fec{c}_data[31:0]``, ``fec{c}_valid``, c = 0..1   out    FIFO head word and valid, on ``clk_fec``
+``fec{c}_ready``                                    in     the decoder takes the head word
+``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``  in     APB (version 3) on ``clk_apb``
+``apb_pwrite``, ``apb_pwdata[31:0]``                in
+``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``  out
+``scan_mode``, ``scan_en``, ``scan_in[19:0]``       in     test; chains 4b to 4b + 3 are branch b's, 16 to 19 the top's
+``scan_out[19:0]``                                  out
+==================================================  =====  ==============================
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses; ``apb_paddr[1:0]`` is ignored.
+The APB slave has no wait states. A write to a read-only or unmapped address,
+or a read of an unmapped one, ends with ``apb_pslverr`` high and changes
+nothing; an unmapped read returns 0. Carrier c's block is at 0x100 + 0x40 c,
+branch b's at 0x200 + 0x10 b.
+
+=========  ===================  ====  =========  ==========================================
+address    name                 type  reset      fields
+=========  ===================  ====  =========  ==========================================
+0x000      ID                   RO    0x53440001
+0x004      CONTROL              RW    0          bit c: carrier c on
+0x008      STATUS               RO    0          [3:0] branch lock, [7:4] branch in active set, [9:8] carrier running
++0x00      NCO_STEP             RW    0x10000    [16:0] cfg_nco_step
++0x04      TIMING_GAIN          RW    (model)    [7:0] cfg_timing_gain
++0x08      PHASE_GAIN           RW    (model)    [7:0] cfg_phase_gain
++0x0C      FREQ_SHIFT           RW    (model)    [3:0] cfg_freq_shift
++0x10      SOF_THRESHOLD        RW    (model)    [7:0] cfg_sof_threshold
++0x14      SCRAMBLE_SEED        RW    0x00001    [17:0] cfg_scramble_seed
++0x18      DROP_COUNT           RW    0          [15:0] FIFO drops, saturating; any write clears it
++0x1C      FRAME_COUNT          RO    0          [15:0] frames delivered with their last flag, wrapping
++0x00      BRANCH_STATUS        RO    0          [0] lock, [7:1] last PLS bits, [12:8] weight code
++0x04      BRANCH_FREQ          RO    0          [19:0] frequency word
++0x08      BRANCH_PHASE         RO    0          [11:0] pilot phase estimate
++0x0C      BRANCH_FRAME_LEN     RO    0          [15:0] last reported frame length
+=========  ===================  ====  =========  ==========================================
+
+Configuration written over APB reaches the ``clk_core`` shadow copy through a
+handshake. A write during a handshake starts another once it ends, so the
+shadow always ends with the last values written. Status is copied back the
+same way and refreshed continuously. While ``clk_core`` is in reset, status
+reads return 0 and DROP_COUNT writes are ignored; configuration writes are
+kept and copied once ``clk_core`` leaves reset. While ``rst_apb_n`` holds the
+APB slave in reset, ``apb_pready`` is low.
+
+Carrier on and off
+------------------
+
+One synchronized copy of each CONTROL bit drives the carrier's sequence in
+``clk_core``. Off: the combiner drains, the carrier's partition clock gates
+close, and two cycles later its partitions are held in reset and its
+alignment control is cleared. On: the partitions' reset is released with
+their gates still closed, and the gates open two cycles later. ``sym_*`` and
+``sts_*`` of a partition that is not running are ignored.
