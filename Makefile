@@ -1,0 +1,126 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+
+# design description
+design_field = $(shell python3 -c 'import glob, json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(*(name for pattern in (value if isinstance(value, list) else [value]) for name in sorted(glob.glob(pattern)) or [pattern]))' $(1) $(2))
+bench_runs = python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(1)
+
+BRANCH_RTL := $(call design_field,designs/demod_branch.json,files)
+TOP_RTL := $(call design_field,designs/sicuani_demod.json,files)
+BRANCH_BENCH := $(call design_field,designs/demod_branch.json,bench files)
+TOP_BENCH := $(call design_field,designs/sicuani_demod.json,bench files)
+BRANCH_SDC := constraints/demod_branch.func.sdc
+TOP_SDC := constraints/sicuani_demod.func.sdc
+TOP_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# content stamps
+# A stamp is rewritten only when the content of its inputs or the words of its command change, so a new date alone redoes nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1) /dev/null; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: all lint cases bench syn-branch syn-top eqcheck-branch early signoff test clean
+all: syn-branch syn-top
+
+# lint
+$(STAMPS)/lint: $(STAMPS)/lint.sum
+	$(call lint_rtl,demod_branch,$(BRANCH_RTL))
+	$(call lint_rtl,sicuani_demod,$(TOP_RTL))
+	touch $@
+$(STAMPS)/lint.sum: FORCE
+	$(call stamp,$(TOP_RTL),$(TOOL_VERSIONS))
+lint: $(STAMPS)/lint
+
+# reference cases
+MODEL := $(sort $(wildcard model/*.py))
+$(STAMPS)/cases: $(STAMPS)/cases.sum
+	python3 model/generate_cases.py
+	touch $@
+$(STAMPS)/cases.sum: FORCE
+	$(call stamp,$(MODEL))
+cases: $(STAMPS)/cases
+
+# benches on the RTL, in four states
+CASES := $(sort $(shell find tests/cases -type f 2>/dev/null))
+run_bench = mkdir -p $(BUILD)/bench/$(1); run=0; failed=0; \
+	while read -r words; do \
+		run=$$((run + 1)); log=$(BUILD)/bench/$(1)/run$$run.log; \
+		echo "$(1) run $$run: $$words"; \
+		( $(call simulate,$(2),$(3),$$words +period_ns=$(4),$$log) ) || failed=$$((failed + 1)); \
+	done < <($(call bench_runs,designs/$(1).json)); \
+	echo "$(1): $$((run - failed)) of $$run runs passed"; test $$failed -eq 0
+
+$(STAMPS)/bench-branch: $(STAMPS)/bench-branch.sum
+	$(call run_bench,demod_branch,demod_branch_tb,$(BRANCH_RTL) $(BRANCH_BENCH),8.695)
+	touch $@
+$(STAMPS)/bench-branch.sum: FORCE
+	$(call stamp,designs/demod_branch.json $(BRANCH_RTL) $(BRANCH_BENCH) $(CASES),$(TOOL_VERSIONS))
+
+$(STAMPS)/bench-top: $(STAMPS)/bench-top.sum
+	$(call run_bench,sicuani_demod,sicuani_demod_tb,$(TOP_RTL) $(TOP_BENCH),8.695)
+	touch $@
+$(STAMPS)/bench-top.sum: FORCE
+	$(call stamp,designs/sicuani_demod.json $(TOP_RTL) $(TOP_BENCH) $(CASES),$(TOOL_VERSIONS))
+
+bench: $(STAMPS)/bench-branch $(STAMPS)/bench-top
+
+# synthesis
+BRANCH_NETLIST := $(BUILD)/syn/demod_branch/demod_branch.v
+TOP_NETLIST := $(BUILD)/syn/sicuani_demod/sicuani_demod.v
+BRANCH_SYN_OPTIONS := -reset rst_core_n
+TOP_SYN_OPTIONS := -blackbox demod_branch -reset rst_core_n -reset rst_fec_n -reset rst_apb_n $(addprefix -macro ,$(TOP_MACROS))
+
+$(BRANCH_NETLIST): $(STAMPS)/syn-branch.sum
+	$(call synthesize,demod_branch,$(@D),$(BRANCH_SDC),$(BRANCH_SYN_OPTIONS),$(BRANCH_RTL))
+$(STAMPS)/syn-branch.sum: FORCE
+	$(call stamp,$(BRANCH_RTL) $(BRANCH_SDC) tools/synth.tcl,$(TOOL_VERSIONS) $(BRANCH_SYN_OPTIONS) $(SYNTH_THREADS))
+syn-branch: $(BRANCH_NETLIST)
+	@$(call synthesis_result,$(<D))
+	@cat $(<D)/counts.txt
+
+$(TOP_NETLIST): $(STAMPS)/syn-top.sum
+	$(call synthesize,sicuani_demod,$(@D),$(TOP_SDC),$(TOP_SYN_OPTIONS),$(TOP_RTL))
+$(STAMPS)/syn-top.sum: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(TOOL_VERSIONS) $(TOP_SYN_OPTIONS) $(SYNTH_THREADS))
+syn-top: $(TOP_NETLIST)
+	@$(call synthesis_result,$(<D))
+	@cat $(<D)/counts.txt
+
+# layout
+-include flow/flow.mk
+
+# equivalence of the partition's placed netlist with its RTL
+BRANCH_PLACED_NETLIST ?= $(BUILD)/pnr/demod_branch/placed.v
+$(STAMPS)/eqcheck-branch: $(BRANCH_PLACED_NETLIST) $(BRANCH_NETLIST) tools/eqcheck.yaml.in tools/drop_output.py
+	$(call prove_equal,demod_branch,$(BRANCH_PLACED_NETLIST),$(BUILD)/eqcheck/demod_branch,$(BRANCH_RTL),$(BUILD)/syn/demod_branch/stages)
+	touch $@
+eqcheck-branch: $(STAMPS)/eqcheck-branch
+
+# sign-off
+BRANCH_PLACED_DEF ?= $(BUILD)/pnr/demod_branch/placed.def
+early: $(BRANCH_PLACED_DEF) $(TOP_NETLIST)
+	signoff run signoff/demod_branch.toml --early $(BRANCH_PLACED_DEF)
+	signoff run signoff/sicuani_demod.toml --early $(TOP_NETLIST)
+
+test:
+	signoff run signoff/demod_branch.toml --only lock,design,bench
+	signoff run signoff/sicuani_demod.toml --only lock,design,bench
+
+signoff:
+	signoff run signoff/demod_branch.toml
+	signoff run signoff/sicuani_demod.toml
+
+clean:
+	rm -rf $(STAMPS) $(BUILD)/syn/demod_branch $(BUILD)/syn/sicuani_demod $(BUILD)/bench $(BUILD)/eqcheck

@@ -1,0 +1,40 @@
+# scan_clk
+create_clock -name scan_clk -period 40.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.25 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# The shift clock passes the top's trunk and its open regional gate, estimated at 1.8 ns as in functional mode.
+set_clock_latency -source 1.8 [get_clocks scan_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# shift mode
+# Scan enable is held high, so that every flop loads its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.01 [all_outputs]
+
+# A timing view takes the clock pin without a driver, which would otherwise add its delay to every arc.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk_core]
+}
+
+source /opt/signoff/sdc.tcl
+set shift [at_mean_arrival scan_clk]
+
+# scan chains and other inputs
+# Each side of a port takes 40% of the shift period, which leaves the tester ample margin.
+set inputs [get_ports {rst_core_n adc_* cfg_* scan_in[*]}]
+set_input_delay {*}$shift -max 16.0 $inputs
+set_input_delay {*}$shift -min 0.0 $inputs
+
+# outputs
+set outputs [all_outputs]
+set_output_delay {*}$shift -max 16.0 $outputs
+set_output_delay {*}$shift -min 0.0 $outputs

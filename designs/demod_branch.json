@@ -1,0 +1,21 @@
+{
+  "top": "demod_branch",
+  "files": ["rtl/branch/*.v"],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 8.695, "target_ns": 8.695}],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "demod_branch_tb",
+    "files": ["tb/demod_branch_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": null, "sdc": ["constraints/demod_branch.func.sdc", "constraints/demod_branch.shift.sdc"]},
+  "goal": {"figure": "logic_cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["doc/specification.rst"]}
+}

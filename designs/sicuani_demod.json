@@ -1,0 +1,29 @@
+{
+  "top": "sicuani_demod",
+  "files": ["rtl/lib/*.v", "rtl/branch/*.v", "rtl/top/*.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "clk_fec", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "clk_apb", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_fec_n", "active": "low", "sync": false},
+    {"port": "rst_apb_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "sicuani_demod_tb",
+    "files": ["tb/sicuani_demod_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "demod_branch"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": null, "sdc": ["constraints/sicuani_demod.func.sdc", "constraints/sicuani_demod.shift.sdc"]},
+  "goal": {"figure": "bench_carrier_mbaud", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["doc/specification.rst"]}
+}
