@@ -1,0 +1,196 @@
+Interface
+=========
+
+This chapter specifies what is seen at the block's ports and registers:
+signal timing, word layouts, the register map, the outcome wherever two
+requests meet on one address or resource, and what each reset does. The
+behaviour of the data path behind the ports is given in the specification.
+
+Clocks and resets
+-----------------
+
+===============  =========  =============================================================
+clock            frequency  ports timed by it
+===============  =========  =============================================================
+``clk_core``     115 MHz    ``adc{b}_i``, ``adc{b}_q``; also ``scan_clk`` (25 MHz) in shift
+``clk_fec``      100 MHz    ``fec{c}_data``, ``fec{c}_valid``, ``fec{c}_ready``, ``rst_fec_n``
+``clk_apb``      50 MHz     ``apb_*``, ``rst_apb_n``
+===============  =========  =============================================================
+
+The three clocks are asynchronous to each other. Each reset pin is active
+low, asserts asynchronously and is released inside the block through a
+two-stage synchronizer of its own domain, so it may rise at any time.
+
+ADC interface
+-------------
+
+Each branch b takes one sample per ``clk_core`` cycle on ``adc{b}_i`` and
+``adc{b}_q`` (two's complement, 12 bits), valid 3.75 ns after the clock edge
+at the block's pin. There is no valid signal: every cycle carries a sample.
+Samples of a carrier that is off, or while ``rst_core_n`` holds the block in
+reset, are ignored.
+
+With a carrier's CONTROL bit already set when ``rst_core_n`` rises, the
+carrier's partitions take as their first sample the one present at the
+``D_START``-th rising edge of ``clk_core`` after ``rst_core_n`` rises.
+``D_START`` is a fixed property of the RTL, given in the table of constants
+below, and lets a testbench align a recorded ADC stream with the reference
+model.
+
+LDPC interface
+--------------
+
+Each carrier c has a show-ahead FIFO output on ``clk_fec``. ``fec{c}_valid``
+high means that ``fec{c}_data`` holds the next word. The word leaves on a
+rising edge of ``clk_fec`` at which ``fec{c}_valid`` and ``fec{c}_ready`` are
+both high, and the next word, if any, is shown from that edge on. Outputs
+leave flops and are valid 5.0 ns after the edge at the pins; ``fec{c}_ready``
+must be valid 4.5 ns after the edge.
+
+=======  ===================================================================
+bits     content of ``fec{c}_data``
+=======  ===================================================================
+11:0     I of the combined symbol (two's complement)
+23:12    Q of the combined symbol
+24       first data symbol of a PL frame
+25       last symbol of a PL frame
+30:26    MODCOD of the frame
+31       short frame
+=======  ===================================================================
+
+Only data symbols are sent: no header, pilot or dummy-frame symbols. A frame
+that is abandoned (its branches all left the active set) ends without its
+last flag, and the next frame begins with its first flag. The decoder must
+discard a frame that has no last flag.
+
+APB interface
+-------------
+
+The slave follows APB version 3 with no wait states: ``apb_pready`` is high
+whenever ``rst_apb_n`` is released. ``apb_pslverr`` is high in the access
+phase of a write to a read-only or unmapped address, and of a read of an
+unmapped one, which returns 0. Such writes change nothing. ``apb_paddr[1:0]``
+is ignored, and every register is 32 bits wide. Inputs are valid 9 ns after
+the ``clk_apb`` edge and outputs 9 ns after it.
+
+Registers
+---------
+
+Carrier c's block starts at 0x100 + 0x40 c, branch b's at 0x200 + 0x10 b.
+Unlisted bits read 0.
+
+=======  ================  ====  ==========  ==============================================================
+offset   name              type  reset       fields
+=======  ================  ====  ==========  ==============================================================
+0x000    ID                RO    0x53440001  block identifier
+0x004    CONTROL           RW    0           bit c: carrier c on
+0x008    STATUS            RO    0           [3:0] branch locked, [7:4] branch in its carrier's active set, [9:8] carrier running
++0x00    NCO_STEP          RW    0x10000     [16:0] nominal timing step W, 65,536 for two samples per symbol
++0x04    TIMING_GAIN       RW    see spec    [3:0] kp, [7:4] ki of the timing loop
++0x08    PHASE_GAIN        RW    see spec    [3:0] kp, [7:4] ki of the phase loop
++0x0C    FREQ_SHIFT        RW    see spec    [3:0] frequency estimator shift
++0x10    SOF_THRESHOLD     RW    see spec    [7:0] SOF hit threshold, in 1/256
++0x14    SCRAMBLE_SEED     RW    0x00001     [17:0] start state of the scrambling code's x register
++0x18    DROP_COUNT        RW    0           [15:0] FIFO words dropped, saturating at 0xFFFF; any write clears it
++0x1C    FRAME_COUNT       RO    0           [15:0] frames sent with their last flag, wrapping
++0x00    BRANCH_STATUS     RO    0           [0] locked, [7:1] PLS bits b1 to b7 of the last header, [12:8] weight code
++0x04    BRANCH_FREQ       RO    0           [19:0] frequency word (two's complement, 2^20 per turn per symbol)
++0x08    BRANCH_PHASE      RO    0           [11:0] pilot phase estimate
++0x0C    BRANCH_FRAME_LEN  RO    0           [15:0] length of the last reported frame, 0 for a rejected one
+=======  ================  ====  ==========  ==============================================================
+
+Carrier configuration (NCO_STEP to SCRAMBLE_SEED) is copied into a
+``clk_core`` shadow by a handshake that starts after each write. A write
+during a handshake starts another one after it, so the shadow always ends
+with the last values written; intermediate values may be skipped. The copy
+takes at most 12 ``clk_core`` and 6 ``clk_apb`` cycles. Configuration must be
+changed only while its carrier is off; a change while it runs takes effect at
+an arbitrary symbol.
+
+Status registers are copied back from ``clk_core`` continuously, and a read
+returns a copy that is at most 16 ``clk_apb`` cycles old.
+
+Carrier on and off
+------------------
+
+Each CONTROL bit is synchronized once into ``clk_core``, and that one copy
+drives the carrier's partitions, clock gates, alignment control and combiner.
+
+* On: the carrier's partitions leave reset with their clock gates closed, the
+  gates open two cycles later, and acquisition starts from a cleared state.
+  STATUS bit 8 + c is then 1.
+* Off: the combiner finishes the symbols already in its pipeline, the
+  partition gates close, and two cycles later the partitions are held in
+  reset and the alignment control is cleared. The FIFO keeps its words, which
+  the decoder can still read. A frame in flight ends without its last flag.
+
+No FIFO word of a carrier that is turned on again comes from before its new
+lock.
+
+Requests that meet
+------------------
+
+=================================================  ================================================================
+requests                                           outcome
+=================================================  ================================================================
+buffer write and read of one slot                  Writes and reads take alternate cycles, so they never meet in a
+                                                   cycle. A slot is read only after every branch that counts for it
+                                                   has written it, and an in-set branch never overwrites an unread
+                                                   slot, because a lagging branch leaves the set when the other is
+                                                   960 positions ahead.
+two branches' first symbols in one cycle           Branch 2c is taken first, then 2c + 1 in the same cycle; they pair.
+FIFO write when full                               The word is dropped and DROP_COUNT is incremented. Full is judged
+                                                   on the synchronized read pointer, so a word can be dropped up to
+                                                   four ``clk_fec`` cycles after a read freed a slot.
+FIFO read when empty                               ``fec{c}_valid`` is low and ``fec{c}_ready`` is ignored.
+DROP_COUNT write and a drop in one ``clk_core``    The clear comes first and the drop is counted, so the register
+cycle                                              reads 1.
+DROP_COUNT at 0xFFFF and a drop                    The count stays at 0xFFFF.
+CONTROL write while a carrier is turning off       The sequence in progress completes, then the new value is acted on.
+configuration write during a handshake             See above: the last written values reach the shadow.
+status read during a status refresh                The read returns either the old or the new copy as a whole.
+=================================================  ================================================================
+
+Resets
+------
+
+=====================  ==================================================================================================
+reset alone            effect
+=====================  ==================================================================================================
+``rst_core_n``         Every ``clk_core`` flop is reset: partitions, alignment control, combiners, FIFO write sides, the
+                       configuration shadow and the carrier sequencers. Each FIFO's read side is cleared two ``clk_fec``
+                       cycles after the assertion and stays empty, with ``fec{c}_valid`` low, until ``rst_core_n`` has
+                       been released. The APB registers keep their values; status reads return 0 and DROP_COUNT writes
+                       are ignored meanwhile. After the release the shadow is loaded again and carriers whose CONTROL
+                       bit is set restart, their partitions taking their first sample ``D_START`` cycles after it.
+``rst_fec_n``          The FIFO read sides are reset and ``fec{c}_valid`` is low. The write sides are cleared two
+                       ``clk_core`` cycles after the assertion, and combiner writes are counted in DROP_COUNT until
+                       ``rst_fec_n`` has been released; the demodulators keep running. The FIFOs restart empty.
+``rst_apb_n``          The APB registers return to their reset values and ``apb_pready`` is low. After the release the
+                       reset values are copied to the shadow, so both carriers turn off.
+=====================  ==================================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The first
+access after a reset ends may come in the first cycle of its domain after the
+release, and is served normally.
+
+Test interface
+--------------
+
+``scan_mode`` = 1 and ``scan_en`` = 1 select scan shift, in which
+``scan_clk`` on ``clk_core`` clocks every flop: the FIFO read sides and the
+APB registers through their clock multiplexers, and the regional clock gates
+held open. Chains 4b to 4b + 3 run through branch b and chains 16 to 19
+through the top's own logic, each of at most 1,000 flops, from ``scan_in[k]``
+to ``scan_out[k]``. In functional use both test inputs are 0.
+
+Constants
+---------
+
+==============  ======  ==================================================
+name            value   meaning
+==============  ======  ==================================================
+``D_START``     (RTL)   ``clk_core`` edges from ``rst_core_n`` rising to a partition's first sample
+pairing window  768     symbols after a frame's first symbol within which the other branch's start pairs with it
+removal margin  960     positions by which an in-set branch may lead a waiting one before that one leaves
+==============  ======  ==================================================
