@@ -1,0 +1,47 @@
+import numpy as np
+
+import channel
+import dvbs2
+
+# carrier symbol rate 2,000 ppm below half the sample rate, so that the timing
+# loop has room above its nominal step before the NCO clamps at 65,536
+NOMINAL_OFFSET = 2000e-6
+NCO_STEP = int(round(65536 * (1 - NOMINAL_OFFSET)))
+
+
+def symbol_period(drift_ppm=0.0):
+    """Symbol period in samples of a carrier whose rate is drift_ppm below nominal."""
+    return 2.0 / ((1 - NOMINAL_OFFSET) * (1 - drift_ppm * 1e-6))
+
+
+class Carrier:
+    """Transmitted frames of one carrier and their symbol positions."""
+
+    def __init__(self, pls_list, seed, code=0, reserved_slots=36):
+        rng = np.random.default_rng(seed)
+        self.scramble_seed = dvbs2.x_seed(code)
+        self.frames = [dvbs2.build_frame(pls, self.scramble_seed, rng, reserved_slots)
+                       for pls in pls_list]
+        self.starts = np.cumsum([0] + [frame.length for frame in self.frames])
+        self.symbols = np.concatenate([frame.symbols for frame in self.frames])
+
+    def frame_start(self, number):
+        return int(self.starts[number])
+
+
+def antenna_samples(carrier, samples, seed, start_symbol, drift_ppm=0.0,
+                    fraction=0.3, lag_symbols=0, frequency=0.0, **options):
+    """ADC samples of one antenna whose sample 0 falls at transmitted symbol start_symbol.
+
+    lag_symbols delays this antenna against the carrier, and frequency is the
+    carrier offset as a fraction of the symbol rate.  Blockages are given in
+    symbols of the transmitted stream.
+    """
+    period = symbol_period(drift_ppm)
+    delay = -(start_symbol - lag_symbols) * period + fraction
+    blockages = [(int(round(delay + first * period)), int(round(delay + last * period)))
+                 for first, last in options.pop("blockages_symbols", ())]
+    antenna = channel.Antenna(delay=delay, frequency=frequency / period,
+                              blockages=blockages, **options)
+    rng = np.random.default_rng(seed)
+    return channel.receive(carrier.symbols, period, antenna, samples, rng)
