@@ -73,7 +73,8 @@ if {$clock_gate ne ""} {
 }
 
 # results
-write_netlist $out/$top.v
+# The test enables of inferred clock gates are tied low here and joined to scan_en after this run.
+write_netlist $out/$top.mapped.v
 write_register_record $out/registers.tsv
 report_results > $out/results.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
@@ -84,6 +85,7 @@ report_check_types > $out/electrical.rpt
 # logic cells as the size check counts them, without buffers, ties and macros
 set logic 0
 set buffers 0
+set gates 0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     if {[get_property $cell is_macro] || $master in $blackboxes} {
@@ -94,10 +96,13 @@ foreach cell [get_cells *] {
     } else {
         incr logic
     }
+    if {$master eq $clock_gate} {
+        incr gates
+    }
 }
 set counts [open $out/counts.txt w]
 puts $counts "logic_cells $logic"
 puts $counts "buffers $buffers"
 puts $counts "registers [llength [all_registers]]"
-puts $counts "worst_slack_ns [format %.3f [worst_slack -max]]"
+puts $counts "inferred_clock_gates $gates"
 close $counts

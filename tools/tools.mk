@@ -13,7 +13,9 @@ KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIB := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # synthesis: $(1) top, $(2) output folder, $(3) SDC, $(4) options of tools/synth.tcl, $(5) sources
-synthesize = mkdir -p $(2) && $(SYNTH) tools/synth.tcl $(1) $(2) $(3) -threads $(SYNTH_THREADS) $(4) $(5) 2>&1 | tee $(2)/synth.log
+# Inferred clock gates open for shift through their test enable, which the run leaves tied low.
+synthesize = mkdir -p $(2) && $(SYNTH) tools/synth.tcl $(1) $(2) $(3) -threads $(SYNTH_THREADS) $(4) $(5) 2>&1 | tee $(2)/synth.log && \
+	python3 tools/tie_gate_test.py $(2)/$(1).mapped.v $(2)/$(1).v scan_en | tee -a $(2)/synth.log
 
 # the synthesis estimate of the layout, as the run printed it
 synthesis_result = grep -h 'FLOW-040\|FLOW-042' $(1)/synth.log
