@@ -79,13 +79,13 @@ bench: $(STAMPS)/bench-branch $(STAMPS)/bench-top
 # synthesis
 BRANCH_NETLIST := $(BUILD)/syn/demod_branch/demod_branch.v
 TOP_NETLIST := $(BUILD)/syn/sicuani_demod/sicuani_demod.v
-BRANCH_SYN_OPTIONS := -reset rst_core_n
-TOP_SYN_OPTIONS := -blackbox demod_branch -reset rst_core_n -reset rst_fec_n -reset rst_apb_n $(addprefix -macro ,$(TOP_MACROS))
+BRANCH_SYN_OPTIONS := -reset rst_core_n -clock_gate sg13g2_slgcp_1
+TOP_SYN_OPTIONS := -blackbox demod_branch -reset rst_core_n -reset rst_fec_n -reset rst_apb_n -clock_gate sg13g2_slgcp_1 $(addprefix -macro ,$(TOP_MACROS))
 
 $(BRANCH_NETLIST): $(STAMPS)/syn-branch.sum
 	$(call synthesize,demod_branch,$(@D),$(BRANCH_SDC),$(BRANCH_SYN_OPTIONS),$(BRANCH_RTL))
 $(STAMPS)/syn-branch.sum: FORCE
-	$(call stamp,$(BRANCH_RTL) $(BRANCH_SDC) tools/synth.tcl,$(TOOL_VERSIONS) $(BRANCH_SYN_OPTIONS) $(SYNTH_THREADS))
+	$(call stamp,$(BRANCH_RTL) $(BRANCH_SDC) tools/synth.tcl tools/tie_gate_test.py,$(TOOL_VERSIONS) $(BRANCH_SYN_OPTIONS) $(SYNTH_THREADS))
 syn-branch: $(BRANCH_NETLIST)
 	@$(call synthesis_result,$(<D))
 	@cat $(<D)/counts.txt
@@ -93,7 +93,7 @@ syn-branch: $(BRANCH_NETLIST)
 $(TOP_NETLIST): $(STAMPS)/syn-top.sum
 	$(call synthesize,sicuani_demod,$(@D),$(TOP_SDC),$(TOP_SYN_OPTIONS),$(TOP_RTL))
 $(STAMPS)/syn-top.sum: FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(TOOL_VERSIONS) $(TOP_SYN_OPTIONS) $(SYNTH_THREADS))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tie_gate_test.py,$(TOOL_VERSIONS) $(TOP_SYN_OPTIONS) $(SYNTH_THREADS))
 syn-top: $(TOP_NETLIST)
 	@$(call synthesis_result,$(<D))
 	@cat $(<D)/counts.txt
