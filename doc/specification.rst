@@ -54,16 +54,16 @@ After the header come S slots of 90 data symbols. With pilots on, a block of
 the last slot, so there are floor((S - 1) / 16) pilot blocks. The frame length
 in symbols is L = 90 + 90 S + 36 P floor((S - 1) / 16), with P the pilot flag.
 
-============  ===========  ======  ===========  =====================
-MODCOD        modulation   S (normal)  S (short)   bits per symbol
-============  ===========  ======  ===========  =====================
-1 to 11       QPSK         360     90           2
-12 to 17      8PSK         240     60           3
-18 to 23      16APSK       180     45           4
-24 to 28      32APSK       144     36           5
-0             dummy        36      36           (no data)
-29 to 31      reserved     (frame rejected)
-============  ===========  ======  ===========  =====================
+============  ===========  ==========  =========  ===============
+MODCOD        modulation   S (normal)  S (short)  bits per symbol
+============  ===========  ==========  =========  ===============
+1 to 11       QPSK         360         90         2
+12 to 17      8PSK         240         60         3
+18 to 23      16APSK       180         45         4
+24 to 28      32APSK       144         36         5
+0             dummy        36          36         (no data)
+29 to 31      reserved     rejected    rejected   (no data)
+============  ===========  ==========  =========  ===============
 
 A dummy frame has no pilots and carries no data. A 32APSK normal frame with
 pilots is 13,338 symbols long and a QPSK short frame with pilots 8,370 (S = 90,
@@ -83,6 +83,14 @@ The branch removes this scrambling, so every symbol at the LDPC interface is
 descrambled. The scrambling code is set per carrier as the 18-bit start state
 of the x register (bit i of the register value is x(n + i)); the host
 computes it from n. For n = 0 it is ``0x00001``.
+
+Both registers shift right by one bit per symbol and take the new bit into
+bit 17. Bit 0 of each register gives z(k). The term z(k + 131072) is the
+parity of the x register masked with ``0x08050`` (bits 4, 6 and 15) XOR the
+parity of the y register masked with ``0x0FF60`` (bits 5, 6 and 8 to 15).
+The reference model derives these masks from the recursions and checks the
+resulting sequence against direct stepping of x and y. They have not been
+checked against a published table.
 
 Branch partition
 ----------------
@@ -121,12 +129,20 @@ interpolant between them, the Gardner detector gives
 
 ``e = sat16(((I[k] - I[k-1]) * I_mid + (Q[k] - Q[k-1]) * Q_mid) >>> 8)``
 
-and the loop filter updates ``integ = sat24(integ + e)`` and
-``W = clamp(cfg_nco_step + (e >>> kp) + (integ >>> ki), 0, 65536)``, with kp
-and ki from ``cfg_timing_gain``. The new W is first used by the NCO in cycle
-n + 12, where n is the cycle of the on-time strobe. Until the first update,
-W equals ``cfg_nco_step``. The first on-time strobe after reset has no
-previous symbol, and gives no update.
+and the loop filter updates ``integ = sat24(integ + e)`` and then
+``W = clamp(cfg_nco_step + (e >>> kp) + (integ >>> ki), 0, 65536)`` with the
+updated ``integ``, and kp and ki from ``cfg_timing_gain``. The new W is first
+used by the NCO in cycle n + 12, where n is the cycle of the on-time strobe.
+Until the first update, W equals ``cfg_nco_step``. The first on-time strobe
+after reset has no previous symbol, and gives no update. ``acc``, ``integ``
+and the sample history are 0 after reset.
+
+Because W cannot exceed 65,536, ``cfg_nco_step`` must be set below it by
+more than the proportional path swings, or the integrator winds up at the
+clamp. The test cases use 65,405, which is 2,000 ppm below two samples per
+symbol, with carriers up to a few hundred ppm away from that rate. The
+register's reset value of 0x10000 leaves no room above the step and is not
+usable for a carrier at half the sample rate.
 
 SOF correlator and frame tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -137,7 +153,8 @@ correlator forms the differential product
 * dr[k] = (I[k] I[k-1] + Q[k] Q[k-1]) >>> 11 (S13)
 * di[k] = (Q[k] I[k-1] - I[k] Q[k-1]) >>> 11 (S13)
 
-and, taking z[k] as SOF symbol 26, the correlation over SOF symbols 2 to 26,
+with z[-1] = 0, and, taking z[k] as SOF symbol 26, the correlation over SOF
+symbols 2 to 26 (terms with a negative index are 0),
 with b_i = 1 - 2 a_i for SOF bit a_i and sigma_i = b_i b_(i-1) for even i and
 -b_i b_(i-1) for odd i:
 
@@ -145,20 +162,25 @@ with b_i = 1 - 2 a_i for SOF bit a_i and sigma_i = b_i b_(i-1) for even i and
 * Ci = - sum over i of sigma_i dr[k - 26 + i]
 * M = |Cr| + |Ci|, and P = sum over i of (|dr| + |di|) on the same 25 terms.
 
-A hit is ``M * 256 >= cfg_sof_threshold * P`` with P > 0. ``LAGS`` sets how
+A hit is ``M * 256 >= cfg_sof_threshold * P`` with P > 0 and k >= 25, so the
+first 25 symbols after reset never give a hit. Without that rule the few
+nonzero terms at start-up reach the threshold and start a false frame.
+``LAGS`` sets how
 many of the 25 terms are added per cycle (13 or 26 give the same results;
 52 adds a second set of lanes on the mid-point interpolants, used only while
 searching, described in the implementation plan).
 
 A coherent reference is formed at the same time from the last eight SOF
 symbols: R = sum over i = 19 to 26 of z[k - 26 + i] conj(s_i), where s_i is
-(1 + j) b_i for odd i and (-1 + j) b_i for even i. Rr and Ri are S16.
+(1 + j) b_i for odd i and (-1 + j) b_i for even i. Rr and Ri are the sums
+saturated to S16.
 
 The frame tracker has three states: search, header and locked.
 
 * In search, a hit on z[k] starts a frame: z[k] gets PL index 25, R is kept,
   and the tracker enters header.
-* In header and locked, each symbol gets the next PL index. The PLS symbols
+* In header and locked, each symbol gets the next PL index. R is taken again
+  at index 25 of every tracked frame, whether its SOF hit or not. The PLS symbols
   (index 26 to 89) give hard bits: with u = z conj(s_unit) for
   s_unit = (1 + j) at odd header position i = index + 1 and (-1 + j) at even i,
   the bit is 1 when ``Re(u) Rr + Im(u) Ri < 0``. The 64 bits are XORed with
@@ -166,22 +188,30 @@ The frame tracker has three states: search, header and locked.
   The first bit of each pair gives c_m, and the codeword of minimum Hamming
   distance to c gives b1 to b6 (on a tie, the lowest value of b1..b6 read as a
   binary number wins).
-* The decision is ready within 200 cycles after the symbol of index 89. The
-  branch reports it on ``sts_hdr_valid`` with ``sts_pls`` = {b1..b7} and
-  ``sts_frame_len`` = L. A reserved MODCOD (29 to 31) is reported with L = 0,
-  and the tracker returns to search. Otherwise the tracker is locked
-  (``sts_lock`` = 1) for the rest of the frame.
+* The decision takes effect at the symbol of index 190, which arrives at
+  least 200 cycles after the symbol of index 89, so a serial decoder has
+  time for it. The branch reports it on ``sts_hdr_valid`` with ``sts_pls`` =
+  {b1..b7} and ``sts_frame_len`` = L. A reserved MODCOD (29 to 31) is
+  reported with L = 0, the symbol of index 190 is not delivered, and the
+  tracker is in search from the next symbol on. Otherwise the tracker is
+  locked (``sts_lock`` = 1) from the symbol of index 190 for the rest of the
+  frame. A frame of MODCOD 0 is a dummy frame whatever b6 and b7 say, with
+  L = 3,330 and no pilots.
 * In locked, after index L - 1 the next symbol has index 0 of the next frame.
   The hit test at index 25 is the expected SOF. A missed SOF increments a miss
   count and the frame is still tracked, and a hit clears it. When the count
   reaches 2 the tracker returns to search, and ``sts_lock`` falls, at index
-  25 of that frame. PLS decoding repeats for every tracked frame.
+  25 of that frame. That symbol is not tested as a new SOF. PLS decoding
+  repeats for every tracked frame, and a locked frame whose decision is a
+  reserved MODCOD also drops ``sts_lock`` at index 190.
 
 Every symbol enters the phase unit, in arrival order and with the spacing
 of the timing strobes. Symbols of index 90 to L - 1 of every frame that
 reached index 90 are delivered from there on the ``sym_*`` port; the others
-only advance the phase. A frame rejected at its PLS decision delivers no more
-symbols after the decision.
+only advance the phase. A frame rejected at its PLS decision delivers its
+symbols of index 90 to 189 and no more. A delivered symbol is a pilot when
+the frame's decision has b7 = 1 and is not a dummy frame, and
+(index - 90) mod 1,476 >= 1,440.
 
 Descrambler
 ~~~~~~~~~~~
@@ -205,35 +235,52 @@ strobes, because every unit between them has a fixed latency and never stalls.
   -T[255 - a7..0] for a9..8 = 0, 1, 2, 3, cos(a) = sin(a + 256 mod 1024):
   zi = sat12((si cos + sq sin) >>> 11), zq = sat12((sq cos - si sin) >>> 11).
 * At the end of every cycle t in which a symbol enters, theta advances by
-  freq (mod 2^20).
+  freq (mod 2^20). Only delivered symbols are descrambled before
+  derotation. The others are derotated as they arrive, and the result is
+  not used.
 * For a pilot symbol entering in cycle t, the detector gives e = zq - zi
   (S13). The loop filter updates ``pinteg = sat24(pinteg + e)`` and the
   correction ``(e * 2^8 >>> kp) + (pinteg >>> ki)``, with kp and ki from
   ``cfg_phase_gain``, is added to theta at the end of cycle t + 7, so the
   first symbol to see it is one that enters in cycle t + 8 or later. This is
   the eight-cycle loop. In a cycle with both an advance and a correction, both
-  are added.
+  are added. The default gain has ki = 15, which leaves the integral path
+  nearly idle, because the frequency estimator takes up the drift.
 
 Pilot frequency estimator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Over the 36 pilots of a block (derotated), F = sum over k = 1 to 35 of
-(zq[k] zi[k-1] - zi[k] zq[k-1]). After the last pilot of the block,
-``freq = sat20(freq + (F >>> cfg_freq_shift))``, and the new value is used
-from the advance of the sixteenth symbol after that pilot on.
+The estimator takes the phase that the loop has corrected over a block as
+the drift since the previous block. F is the sum of the proportional
+corrections ``(e * 2^8) >>> kp`` of the 36 pilots of the block. After the
+last pilot of the block, ``freq = sat20(freq + (F >>> cfg_freq_shift))``,
+and the new value is used from the advance of the sixteenth symbol after
+that pilot on. Symbols are counted here, and for the weight code below, over
+every symbol that enters the phase unit.
+
+A pilot block spans 1,476 symbols, so ``cfg_freq_shift`` = 11 makes the
+update about 0.7 of the drift per block. An offset above about 1/2,952 of
+the symbol rate turns by more than half a turn per block and is taken for
+its alias. A differential estimate over the 36 pilots of one block is not
+used, because at 20 dB its error on one block is about 500 counts of freq,
+while 32APSK needs freq within about 10 counts.
 
 Pilot SNR and phase estimator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Over the 36 derotated pilots of a block, A = sum of (zi + zq) and
 E = sum of |zi - zq|, and the phase estimate is sum of (zq - zi). With
-lg(v) = 4 msb(v) + (the two bits below the most significant one) for v >= 4
-and lg(v) = 4 v for v < 4, the weight code is
+lg(v) = 4 msb(v) + (the two bits below the most significant one), where
+msb(v) is the position of the most significant one and bits below bit 0
+count as 0 (lg(1) = 0, lg(2) = 4, lg(3) = 6, lg(4) = 8), the weight code is
 ``clamp(lg(A) - 2 lg(E) + 48, 0, 31)``, or 0 when A <= 0; E = 0 is taken as 1.
 The code is carried with every delivered symbol (``sym_weight``), and changes
 at the thirty-second symbol after the last pilot of the block. It is 0 after
-reset and in frames without pilots until the first block. ``snr_phase`` is
-``sat12(phase sum >>> 6)`` and ``snr_valid`` pulses when both change.
+reset until the first block, and otherwise keeps its last value, also
+through frames without pilots and through a loss of lock. ``snr_phase`` is
+``sat12(phase sum >>> 6)`` and ``snr_valid`` pulses when both change, once
+per block, even when the values are unchanged. theta, freq, ``pinteg`` and the
+weight code are cleared only by reset.
 
 Symbol port
 ~~~~~~~~~~~
@@ -384,10 +431,10 @@ address    name                 type  reset      fields
 0x004      CONTROL              RW    0          bit c: carrier c on
 0x008      STATUS               RO    0          [3:0] branch lock, [7:4] branch in active set, [9:8] carrier running
 +0x00      NCO_STEP             RW    0x10000    [16:0] cfg_nco_step
-+0x04      TIMING_GAIN          RW    (model)    [7:0] cfg_timing_gain
-+0x08      PHASE_GAIN           RW    (model)    [7:0] cfg_phase_gain
-+0x0C      FREQ_SHIFT           RW    (model)    [3:0] cfg_freq_shift
-+0x10      SOF_THRESHOLD        RW    (model)    [7:0] cfg_sof_threshold
++0x04      TIMING_GAIN          RW    0xB3       [7:0] cfg_timing_gain
++0x08      PHASE_GAIN           RW    0xF3       [7:0] cfg_phase_gain
++0x0C      FREQ_SHIFT           RW    0xB        [3:0] cfg_freq_shift
++0x10      SOF_THRESHOLD        RW    0xD0       [7:0] cfg_sof_threshold
 +0x14      SCRAMBLE_SEED        RW    0x00001    [17:0] cfg_scramble_seed
 +0x18      DROP_COUNT           RW    0          [15:0] FIFO drops, saturating; any write clears it
 +0x1C      FRAME_COUNT          RO    0          [15:0] frames delivered with their last flag, wrapping
