@@ -103,24 +103,32 @@ syn-top: $(TOP_NETLIST)
 
 # equivalence of the partition's placed netlist with its RTL
 BRANCH_PLACED_NETLIST ?= $(BUILD)/pnr/demod_branch/placed.v
+BRANCH_PLACED_DEF ?= $(BUILD)/pnr/demod_branch/placed.def
+.PHONY: placed-branch early-branch early-top
+placed-branch: $(BRANCH_PLACED_DEF) $(BRANCH_PLACED_NETLIST)
+
 $(STAMPS)/eqcheck-branch: $(BRANCH_PLACED_NETLIST) $(BRANCH_NETLIST) tools/eqcheck.yaml.in tools/drop_output.py
 	$(call prove_equal,demod_branch,$(BRANCH_PLACED_NETLIST),$(BUILD)/eqcheck/demod_branch,$(BRANCH_RTL),$(BUILD)/syn/demod_branch/stages)
 	touch $@
 eqcheck-branch: $(STAMPS)/eqcheck-branch
 
 # sign-off
-BRANCH_PLACED_DEF ?= $(BUILD)/pnr/demod_branch/placed.def
-early: $(BRANCH_PLACED_DEF) $(TOP_NETLIST)
-	signoff run signoff/demod_branch.toml --early $(BRANCH_PLACED_DEF)
-	signoff run signoff/sicuani_demod.toml --early $(TOP_NETLIST)
+SIGNOFF_CORES ?= 2
+early-branch: $(BRANCH_PLACED_DEF)
+	signoff run -j $(SIGNOFF_CORES) signoff/demod_branch.toml --early $(BRANCH_PLACED_DEF)
+
+early-top: $(TOP_NETLIST)
+	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod.toml --early $(TOP_NETLIST)
+
+early: early-branch early-top
 
 test:
-	signoff run signoff/demod_branch.toml --only lock,design,bench
-	signoff run signoff/sicuani_demod.toml --only lock,design,bench
+	signoff run -j $(SIGNOFF_CORES) signoff/demod_branch.toml --only lock,design,bench
+	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod.toml --only lock,design,bench
 
 signoff:
-	signoff run signoff/demod_branch.toml
-	signoff run signoff/sicuani_demod.toml
+	signoff run -j $(SIGNOFF_CORES) signoff/demod_branch.toml
+	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod.toml
 
 clean:
 	rm -rf $(STAMPS) $(BUILD)/syn/demod_branch $(BUILD)/syn/sicuani_demod $(BUILD)/bench $(BUILD)/eqcheck

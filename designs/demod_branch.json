@@ -15,7 +15,7 @@
   "model": null,
   "macros": [],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/demod_branch.func.sdc", "constraints/demod_branch.shift.sdc"]},
+  "flow": {"config": null, "sdc": ["constraints/demod_branch.func.sdc"]},
   "goal": {"figure": "logic_cells", "claimed": null},
   "lineage": {"kind": "own", "documents": ["doc/specification.rst"]}
 }

@@ -23,7 +23,7 @@
   "model": null,
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "demod_branch"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/sicuani_demod.func.sdc", "constraints/sicuani_demod.shift.sdc"]},
+  "flow": {"config": null, "sdc": ["constraints/sicuani_demod.func.sdc"]},
   "goal": {"figure": "bench_carrier_mbaud", "claimed": null},
   "lineage": {"kind": "own", "documents": ["doc/specification.rst"]}
 }
