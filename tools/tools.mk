@@ -21,7 +21,11 @@ synthesize = mkdir -p $(2) && $(SYNTH) tools/synth.tcl $(1) $(2) $(3) -threads $
 synthesis_result = grep -h 'FLOW-040\|FLOW-042' $(1)/synth.log
 
 # lint of the sources: $(1) top, $(2) sources
-lint_rtl = $(SYNTH) lint --top $(1) --rules chip --ours $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v --empty-blackboxes $(2)
+# The kit's cell models hold primitives that lint cannot build, so the cells of the wrappers are declared by their ports alone.
+LINT_MODELS := $(wildcard tools/lint/*.v) \
+	$(KIT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(KIT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(KIT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+lint_rtl = $(SYNTH) lint --top $(1) --rules chip $(addprefix --ours ,$(LINT_MODELS)) --empty-blackboxes $(2)
 
 # one bench run in four states: $(1) bench top, $(2) sources, $(3) plusargs, $(4) log
 simulate = $(SIM) sim --threads $(SIM_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1; status=$$?; tail -n 1 $(4); test $$status -eq 0 && tail -n 1 $(4) | grep -qx 'BENCH PASS'

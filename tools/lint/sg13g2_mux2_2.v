@@ -1,0 +1,7 @@
+module sg13g2_mux2_2 (
+  input  wire A0,
+  input  wire A1,
+  input  wire S,
+  output wire X
+);
+endmodule
