@@ -40,7 +40,7 @@ $(STAMPS)/lint: $(STAMPS)/lint.sum
 	$(call lint_rtl,sicuani_demod,$(TOP_RTL))
 	touch $@
 $(STAMPS)/lint.sum: FORCE
-	$(call stamp,$(TOP_RTL),$(TOOL_VERSIONS))
+	$(call stamp,$(TOP_RTL) $(LINT_MODELS),$(TOOL_VERSIONS))
 lint: $(STAMPS)/lint
 
 # reference cases
