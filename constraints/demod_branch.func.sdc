@@ -5,7 +5,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # The top's trunk and regional gate reach the clock pin about 1.8 ns after the corner pin.
 # Until the top's tree is measured this estimate stands for them, so that latencies here read from the corner pin.
-set_clock_latency -source 1.8 [get_clocks clk_core]
+# A timing view leaves it out, because the top puts its own trunk in front of the view.
+if {![info exists ::timing_view]} {
+    set_clock_latency -source 1.8 [get_clocks clk_core]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -37,9 +40,9 @@ set adc [get_ports {adc_i[*] adc_q[*]}]
 set_input_delay {*}$core -max 3.75 $adc
 set_input_delay {*}$core -min 3.75 $adc
 
-# configuration and reset from the top's registers
+# configuration, reset and test controls from the top
 # 40% of the period is spent outside, which leaves 5.2 ns for the reset tree inside.
-set from_top [get_ports {rst_core_n cfg_* scan_in[*]}]
+set from_top [get_ports {rst_core_n cfg_* scan_mode scan_en scan_in[*]}]
 set_input_delay {*}$core -max 3.5 $from_top
 set_input_delay {*}$core -min 0.0 $from_top
 

@@ -4,7 +4,10 @@ set_clock_uncertainty -setup 0.25 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # The shift clock passes the top's trunk and its open regional gate, estimated at 1.8 ns as in functional mode.
-set_clock_latency -source 1.8 [get_clocks scan_clk]
+# A timing view leaves it out, because the top puts its own trunk in front of the view.
+if {![info exists ::timing_view]} {
+    set_clock_latency -source 1.8 [get_clocks scan_clk]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -30,7 +33,7 @@ set shift [at_mean_arrival scan_clk]
 
 # scan chains and other inputs
 # Each side of a port takes 40% of the shift period, which leaves the tester ample margin.
-set inputs [get_ports {rst_core_n adc_* cfg_* scan_in[*]}]
+set inputs [get_ports {rst_core_n adc_* cfg_* scan_mode scan_in[*]}]
 set_input_delay {*}$shift -max 16.0 $inputs
 set_input_delay {*}$shift -min 0.0 $inputs
 
