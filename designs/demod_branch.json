@@ -9,10 +9,18 @@
     "files": ["tb/demod_branch_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": []
+    "plusargs": [
+      "+case=branch_qpsk",
+      "+case=branch_8psk_16apsk",
+      "+case=branch_acq_32apsk",
+      "+case=branch_dummy",
+      "+case=branch_blockage",
+      "+case=branch_freq_offset",
+      "+case=branch_reserved"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/branch.py",
   "macros": [],
   "platform": "ihp-sg13g2",
   "flow": {"config": null, "sdc": ["constraints/demod_branch.func.sdc"]},

@@ -20,7 +20,7 @@
     "plusargs": []
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/top.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "demod_branch"],
   "platform": "ihp-sg13g2",
   "flow": {"config": null, "sdc": ["constraints/sicuani_demod.func.sdc"]},
