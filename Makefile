@@ -31,7 +31,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-.PHONY: all lint cases bench syn-branch syn-top eqcheck-branch early signoff test clean
+.PHONY: all lint cases bench bench-branch bench-top syn-branch syn-top eqcheck-branch early signoff test clean
 all: syn-branch syn-top
 
 # lint
@@ -74,7 +74,9 @@ $(STAMPS)/bench-top: $(STAMPS)/bench-top.sum
 $(STAMPS)/bench-top.sum: FORCE
 	$(call stamp,designs/sicuani_demod.json $(TOP_RTL) $(TOP_BENCH) $(CASES),$(TOOL_VERSIONS))
 
-bench: $(STAMPS)/bench-branch $(STAMPS)/bench-top
+bench-branch: $(STAMPS)/bench-branch
+bench-top: $(STAMPS)/bench-top
+bench: bench-branch bench-top
 
 # synthesis
 BRANCH_NETLIST := $(BUILD)/syn/demod_branch/demod_branch.v
