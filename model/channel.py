@@ -2,6 +2,7 @@ import numpy as np
 
 ROLL_OFF = 0.35
 PULSE_SPAN = 12
+FADE = 1000.0
 
 
 def raised_cosine(x, beta=ROLL_OFF):
@@ -23,8 +24,9 @@ class Antenna:
     """
 
     def __init__(self, delay=0.0, frequency=0.0, phase=0.0, phase_noise=0.0,
-                 gain=1.0, snr_db=20.0, blockages=()):
+                 gain=1.0, snr_db=20.0, blockages=(), extra_delay=None):
         self.delay = delay
+        self.extra_delay = extra_delay
         self.frequency = frequency
         self.phase = phase
         self.phase_noise = phase_noise
@@ -40,7 +42,10 @@ def receive(symbols, period, antenna, samples, rng, level=700.0):
     symbol in ADC counts at gain 1.
     """
     n = np.arange(samples, dtype=float)
-    position = (n - antenna.delay) / period
+    delay = antenna.delay
+    if antenna.extra_delay is not None:
+        delay = delay + antenna.extra_delay(n)
+    position = (n - delay) / period
     nearest = np.floor(position).astype(np.int64)
     signal = np.zeros(samples, dtype=complex)
     count = len(symbols)
@@ -55,8 +60,15 @@ def receive(symbols, period, antenna, samples, rng, level=700.0):
     amplitude = level * antenna.gain
     signal = signal * rotation * amplitude
 
+    # a blockage fades in and out over FADE samples, as a mast's shadow edge
+    # does at this symbol rate, so that no SOF sum is made of a few strong terms
+    envelope = np.ones(samples)
     for start, stop in antenna.blockages:
-        signal[max(start, 0):max(min(stop, samples), 0)] = 0.0
+        fall = np.clip((start - n) / FADE, 0.0, 1.0)
+        rise = np.clip((n - stop) / FADE, 0.0, 1.0)
+        shadow = np.maximum(fall, rise)
+        envelope = np.minimum(envelope, 0.5 - 0.5 * np.cos(np.pi * shadow))
+    signal = signal * envelope
 
     sigma = amplitude / np.sqrt(2.0 * 10.0 ** (antenna.snr_db / 10.0))
     noise = rng.normal(0.0, sigma, samples) + 1j * rng.normal(0.0, sigma, samples)

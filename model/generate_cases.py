@@ -11,6 +11,7 @@ import branch
 import casefiles
 import dvbs2
 import stream
+import topcases
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUTPUT = os.path.join(ROOT, "tests", "cases")
@@ -79,6 +80,14 @@ def main():
         config, adc_i, adc_q, result = branch_case(spec, spec["seed"])
         casefiles.write_branch_case(folder, config, adc_i, adc_q, result)
         summary(name, result)
+
+    for spec in topcases.TOP_CASES:
+        name = "top_" + spec.name
+        if args.only and args.only not in name:
+            continue
+        folder = os.path.join(args.output, name)
+        shutil.rmtree(folder, ignore_errors=True)
+        topcases.generate(spec, folder)
 
     print(f"generated in {time.time() - started:.1f} s")
 

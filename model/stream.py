@@ -41,7 +41,24 @@ def antenna_samples(carrier, samples, seed, start_symbol, drift_ppm=0.0,
     delay = -(start_symbol - lag_symbols) * period + fraction
     blockages = [(int(round(delay + first * period)), int(round(delay + last * period)))
                  for first, last in options.pop("blockages_symbols", ())]
+    symbols = carrier.symbols
+    echoes = options.pop("false_headers", ())
+    if echoes:
+        symbols = symbols.copy()
+        for position, pls, amplitude in echoes:
+            symbols[position:position + dvbs2.HEADER_LENGTH] = amplitude * dvbs2.header_symbols(pls)
+    ramp = options.pop("delay_ramp", None)
+    extra_delay = None
+    if ramp is not None:
+        # the path delay grows smoothly by extra symbols over the given span
+        first, span, extra = ramp
+        begin = delay + first * period
+        length = span * period
+
+        def extra_delay(n):
+            phase = np.clip((n - begin) / length, 0.0, 1.0)
+            return extra * period * (phase - np.sin(2 * np.pi * phase) / (2 * np.pi))
     antenna = channel.Antenna(delay=delay, frequency=frequency / period,
-                              blockages=blockages, **options)
+                              blockages=blockages, extra_delay=extra_delay, **options)
     rng = np.random.default_rng(seed)
-    return channel.receive(carrier.symbols, period, antenna, samples, rng)
+    return channel.receive(symbols, period, antenna, samples, rng)
