@@ -160,7 +160,7 @@ with b_i = 1 - 2 a_i for SOF bit a_i and sigma_i = b_i b_(i-1) for even i and
 
 * Cr = sum over i of sigma_i di[k - 26 + i]
 * Ci = - sum over i of sigma_i dr[k - 26 + i]
-* M = |Cr| + |Ci|, and P = sum over i of (|dr| + |di|) on the same 25 terms.
+* ``M = |Cr| + |Ci|``, and ``P`` = sum over i of ``|dr| + |di|`` on the same 25 terms.
 
 A hit is ``M * 256 >= cfg_sof_threshold * P`` with P > 0 and k >= 25, so the
 first 25 symbols after reset never give a hit. Without that rule the few
@@ -269,7 +269,7 @@ Pilot SNR and phase estimator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Over the 36 derotated pilots of a block, A = sum of (zi + zq) and
-E = sum of |zi - zq|, and the phase estimate is sum of (zq - zi). With
+E = sum of ``|zi - zq|``, and the phase estimate is sum of (zq - zi). With
 lg(v) = 4 msb(v) + (the two bits below the most significant one), where
 msb(v) is the position of the most significant one and bits below bit 0
 count as 0 (lg(1) = 0, lg(2) = 4, lg(3) = 6, lg(4) = 8), the weight code is
@@ -305,11 +305,15 @@ Each carrier keeps ``next_base``, an active set of branches, and per branch
 the base of the frame that it is writing and an open flag. A frame is open
 for pairing while its branch's index is below 90 + 768 (the pairing window,
 768 symbols, below the buffer depth of 1,024 less the removal margin of 64
-and the read latency). When a branch reports a first symbol (index 90):
+and the read latency) and the branch still tracks it. A frame closes early
+when its report rejects it or its branch's ``sts_lock`` falls. When a branch
+reports a first symbol (index 90):
 
 1. If the other branch of the carrier has an open, unpaired frame, the two
    are paired and the new frame takes that frame's base. If exactly one of the
-   two is in the active set, the other joins it from this frame on.
+   two is in the active set, the other joins it from this frame on. If
+   neither is, both join and the combiner's read position moves to the
+   frame's first symbol, as in step 3.
 2. Otherwise, if the branch is in the active set, its frame takes
    ``next_base`` and is open. If the other branch is also in the set and its
    SOF has not paired with this frame when the window closes, the other
@@ -330,13 +334,33 @@ position p while the other branch has written position p + 960. A branch that
 joins counts only for positions from its frame's first symbol on; its weight
 is zero before that.
 
+Which branches count for a position must not depend on how far the combiner
+has read, so joins and departures are bounded by positions already written:
+
+* A branch that joins a frame that the in-set branch opened earlier counts
+  from the position after the last one that the in-set branch had written,
+  or from the frame's first symbol if that is later.
+* A branch that leaves keeps counting for every position that it wrote before
+  it left, and for no later one.
+* The removal test is made on writes: when a branch writes position q while
+  the other in-set branch counts for q - 960 and has not written it, the
+  other branch leaves. The combiner keeps up with the slower branch, so this
+  is the same event as the combiner waiting at q - 960.
+* Events of one cycle are taken branch by branch, the lower branch first, and
+  for one branch in the order lock loss, symbol, header report. Two first
+  symbols in one cycle therefore pair.
+
 Combiner
 ~~~~~~~~
 
 The combiner of a carrier reads position p once every branch in the set that
 counts for p has written it and the frame's header report has arrived. Header
 positions (index 0 to 89) are skipped. It forwards data symbols (not pilots,
-not dummy frames) to the FIFO. With one branch counting, the symbol is that
+not dummy frames) to the FIFO. After the last position of a frame it goes on
+at the next frame, base plus L, once an in-set branch has reported that
+frame. When no branch counts for the position it waits at, the frame is
+abandoned, and reading resumes at the next frame that a branch joins alone
+or both branches join together. With one branch counting, the symbol is that
 branch's. With two, with weight codes c0 and c1 and d = c0 - c1, 
 n = N[d] from the table N[d] = floor(4096 / (1 + 2^(-d / 4)) + 0.5) for
 d = -31 to 31, and I = (n I0 + (4096 - n) I1) >>> 12, Q alike.
