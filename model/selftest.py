@@ -142,6 +142,72 @@ class ArithmeticTests(unittest.TestCase):
             self.assertEqual(top.WEIGHT_TABLE[31 + d] + top.WEIGHT_TABLE[31 - d], 4096)
 
 
+class FakeBranch:
+    """Delivered symbols of a branch locked on frames of the given lengths."""
+
+    def __init__(self, first_cycle, lengths, pls, weight, value, lock_loss=None):
+        self.cycles = []
+        self.symbols = []
+        self.reports = []
+        self.lock_events = []
+        cycle = first_cycle
+        k = 0
+        for length in lengths:
+            for index in range(length):
+                self.cycles.append(cycle)
+                if lock_loss is not None and cycle >= lock_loss:
+                    if not self.lock_events:
+                        self.lock_events.append((k, 0))
+                elif index >= 90:
+                    flags = (index == 90) | ((index == length - 1) << 1)
+                    flags |= dvbs2.is_pilot_index(index, True) << 2
+                    self.symbols.append((k, index, flags, weight, value, -value))
+                    if index == 190:
+                        self.reports.append((k, pls, length))
+                cycle += 2
+                k += 1
+
+
+class AlignmentTests(unittest.TestCase):
+    PLS = dvbs2.make_pls(dvbs2.APSK32, 1, 1)
+
+    def run_pair(self, lead, **options):
+        first = FakeBranch(0, [3402] * 3, self.PLS, 20, 400)
+        second = FakeBranch(2 * lead, [3402] * 3, self.PLS, 16, 200, **options)
+        return top.run_carrier([first, second])
+
+    def test_lead_within_window_pairs(self):
+        carrier, words, frames = self.run_pair(27)
+        joined = [entry for entry in carrier.log if entry[2] == "joins paired"]
+        self.assertEqual(len(joined), 1)
+        start = joined[0][3]
+        self.assertEqual(start, 90 + 27 + 1)
+        single = words[0] & 0xFFF
+        combined = words[40] & 0xFFF
+        self.assertEqual(single, 400)
+        n = top.WEIGHT_TABLE[31 + 4]
+        self.assertEqual(combined, (n * 400 + (4096 - n) * 200) >> 12)
+        self.assertEqual([f[3] for f in frames if f[4]], [3240, 3240, 3240])
+        self.assertEqual(words[0] >> 24 & 1, 1)
+        self.assertEqual(words[3239] >> 24 & 2, 2)
+        self.assertEqual(words[0] >> 26 & 31, 24)
+        self.assertEqual(words[0] >> 31, 1)
+
+    def test_lead_beyond_window_stays_out(self):
+        carrier, words, frames = self.run_pair(800)
+        self.assertFalse(any(entry[2].startswith("joins paired") for entry in carrier.log))
+        self.assertTrue(all(word & 0xFFF == 400 for word in words))
+
+    def test_leaving_branch_counts_what_it_wrote(self):
+        carrier, words, frames = self.run_pair(300, lock_loss=2 * (3402 + 300 + 10))
+        left = [entry for entry in carrier.log if entry[2] == "leaves, lock lost"]
+        self.assertEqual(len(left), 1)
+        last_written = left[0][3]
+        self.assertEqual(last_written, 3402 - 1)
+        second_frame = words[3240:]
+        self.assertTrue(all(word & 0xFFF == 400 for word in second_frame))
+
+
 class LockTests(unittest.TestCase):
     def test_locks_on_clean_signal(self):
         pls = dvbs2.make_pls(dvbs2.APSK32, 1, 1)
