@@ -1,0 +1,32 @@
+set design demod_branch
+
+# floorplan
+# The core is sized so that the cells after scan insertion, the clock tree
+# and repair fill 58 % of it. Tree and repair are taken as 8 % of the scan
+# netlist's area until a routed run measures them.
+set target_utilization 0.58
+set tree_and_repair 0.08
+set core_aspect [expr {765.0 / 830.0}]
+set row_site CoreSite
+set clock_port clk_core
+set north_ports {adc_i* adc_q*}
+set pin_corner_keepout 20
+
+# scan
+set scan_chains 4
+set scan_enable scan_en
+set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+
+# power grid
+set supply_pin_layer Metal5
+set rail_width 0.44
+set strap4_width 1.6
+set strap4_pitch 80.0
+set strap5_width 4.0
+set strap5_pitch 45.36
+
+# placement and routing
+set signal_layers Metal2-Metal4
+set place_density 0.66
+set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}

@@ -1,0 +1,74 @@
+PNR_THREADS ?= 4
+PNR_DIR := $(BUILD)/pnr
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+VIEW_CORNERS := slow typ fast
+BRANCH_VIEWS := $(PNR_DIR)/demod_branch/views
+BRANCH_VIEW_FILES := $(BRANCH_VIEWS)/demod_branch.lef $(foreach corner,$(VIEW_CORNERS),$(BRANCH_VIEWS)/demod_branch_$(corner).lib)
+
+BRANCH_PLACED_NETLIST := $(PNR_DIR)/demod_branch/3_place.v
+BRANCH_PLACED_DEF := $(PNR_DIR)/demod_branch/3_place.def
+TOP_PLACED_DEF := $(PNR_DIR)/sicuani_demod/3_place.def
+
+# one stage of a level: $(1) level, $(2) stage, $(3) netlist, $(4) constraints, $(5) corner
+run_stage = mkdir -p $(PNR_DIR)/$(1)/logs && \
+	FLOW_OUT=$(PNR_DIR)/$(1) FLOW_THREADS=$(PNR_THREADS) FLOW_CORNER=$(5) FLOW_NETLIST=$(3) FLOW_SDC='$(4)' \
+	FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) $(PNR) -exit flow/$(1)/$(2).tcl > $(PNR_DIR)/$(1)/logs/$(2)_$(5).log 2>&1 || \
+	{ tail -n 20 $(PNR_DIR)/$(1)/logs/$(2)_$(5).log; exit 1; }
+
+# Each stage restarts from the database of the stage before it, and is
+# redone only when that database, its own scripts or the settings change.
+# $(1) level, $(2) netlist, $(3) constraints, $(4) further inputs
+define level_stages
+$(PNR_DIR)/$(1)/1_floorplan.odb &: $(STAMPS)/pnr-$(1)-floorplan.sum
+	$$(call run_stage,$(1),floorplan,$(2),$(3),slow)
+$(STAMPS)/pnr-$(1)-floorplan.sum: FORCE $(2) $(4)
+	$$(call stamp,$(2) $(3) $(4) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,$(TOOL_VERSIONS))
+
+$(PNR_DIR)/$(1)/2_pdn.odb &: $(STAMPS)/pnr-$(1)-pdn.sum
+	$$(call run_stage,$(1),pdn,$(2),$(3),slow)
+$(STAMPS)/pnr-$(1)-pdn.sum: FORCE $(PNR_DIR)/$(1)/1_floorplan.odb
+	$$(call stamp,$(PNR_DIR)/$(1)/1_floorplan.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl,$(TOOL_VERSIONS))
+
+$(PNR_DIR)/$(1)/3_place.odb $(PNR_DIR)/$(1)/3_place.def $(PNR_DIR)/$(1)/3_place.v &: $(STAMPS)/pnr-$(1)-place.sum
+	$$(call run_stage,$(1),place,$(2),$(3),slow)
+$(STAMPS)/pnr-$(1)-place.sum: FORCE $(PNR_DIR)/$(1)/2_pdn.odb
+	$$(call stamp,$(PNR_DIR)/$(1)/2_pdn.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl,$(TOOL_VERSIONS))
+endef
+
+$(eval $(call level_stages,demod_branch,$(BRANCH_NETLIST),$(BRANCH_SDC),))
+$(eval $(call level_stages,sicuani_demod,$(TOP_NETLIST),$(TOP_SDC),$(BRANCH_VIEW_FILES)))
+
+# partition views, one session for each corner
+$(BRANCH_VIEW_FILES) &: $(STAMPS)/pnr-demod_branch-views.sum
+	$(foreach corner,$(VIEW_CORNERS),$(call run_stage,demod_branch,abstract,$(BRANCH_NETLIST),$(BRANCH_SDC),$(corner)) && ) true
+$(STAMPS)/pnr-demod_branch-views.sum: FORCE $(PNR_DIR)/demod_branch/3_place.odb
+	$(call stamp,$(PNR_DIR)/demod_branch/3_place.odb $(FLOW_LIB) flow/demod_branch/setup.tcl flow/demod_branch/abstract.tcl,$(TOOL_VERSIONS))
+
+# layout pictures, drawn from the placed DEF and cut to a small palette
+PICTURE_WIDTH := 1000
+doc/img/sicuani_demod.png: $(BRANCH_VIEW_FILES)
+doc/img/%.png: $(PNR_DIR)/%/3_place.def flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(PNR_DIR)/$*/picture.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+		FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) openroad -exit flow/lib/picture.tcl > $(PNR_DIR)/$*/logs/picture.log 2>&1
+	convert $(PNR_DIR)/$*/picture.png -colors 48 PNG8:$@
+
+# constraints, placement and supplies of each placed level
+check-placed-branch: $(BRANCH_PLACED_DEF) flow/demod_branch/check.tcl
+	$(call run_stage,demod_branch,check,$(BRANCH_NETLIST),$(BRANCH_SDC),slow)
+check-placed-top: $(TOP_PLACED_DEF) flow/sicuani_demod/check.tcl
+	$(call run_stage,sicuani_demod,check,$(TOP_NETLIST),$(TOP_SDC),slow)
+
+# floorplan and scan targets of each placed level
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) \
+	openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/$(1)/logs/check_floorplan.log | grep -v '^\[INFO'; \
+	test $${PIPESTATUS[0]} -eq 0
+check-floorplan-branch: $(BRANCH_PLACED_DEF) scripts/check_floorplan.tcl
+	$(call check_floorplan,demod_branch,$<)
+check-floorplan-top: $(TOP_PLACED_DEF) scripts/check_floorplan.tcl
+	$(call check_floorplan,sicuani_demod,$<)
+
+.PHONY: place-branch views-branch place-top pictures check-placed-branch check-placed-top check-floorplan-branch check-floorplan-top
+place-branch: $(BRANCH_PLACED_DEF)
+views-branch: $(BRANCH_VIEW_FILES)
+place-top: $(TOP_PLACED_DEF)
+pictures: doc/img/demod_branch.png doc/img/sicuani_demod.png

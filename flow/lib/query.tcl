@@ -1,0 +1,187 @@
+proc is_block {inst} {
+  return [expr {[[$inst getMaster] getType] eq "BLOCK"}]
+}
+
+proc is_repeater {inst} {
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+}
+
+# inputs whose cones the traces follow: data only, not clocks or resets
+proc data_inputs {inst} {
+  set master [$inst getMaster]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$master isSequential] && [[$iterm getMTerm] getName] ni {D}} {
+      continue
+    }
+    lappend inputs $iterm
+  }
+  return $inputs
+}
+
+# drivers of a net, seen through buffers and inverters
+proc drivers_of {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      foreach input [data_inputs $inst] {
+        set drivers [concat $drivers [drivers_of [$input getNet]]]
+      }
+    } else {
+      lappend drivers $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend drivers $bterm
+    }
+  }
+  return $drivers
+}
+
+# loads of a net, seen through buffers and inverters
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set loads [concat $loads [loads_of [$output getNet]]]
+        }
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend loads $bterm
+    }
+  }
+  return $loads
+}
+
+proc is_port {object} {
+  return [catch {$object getInst}]
+}
+
+# The block instance nearest upstream of one input pin, found breadth first
+# through data pins, across no more than the given number of logic cells.
+proc upstream_block {iterm depth} {
+  set front [list [$iterm getNet]]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach driver [drivers_of $net] {
+        if {[is_port $driver]} {
+          continue
+        }
+        set inst [$driver getInst]
+        if {[is_block $inst]} {
+          return $inst
+        }
+        foreach input [data_inputs $inst] {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set front [lsort -unique $next]
+  }
+  return ""
+}
+
+# The input port nearest upstream of one input pin.
+proc upstream_port {iterm depth} {
+  set front [list [$iterm getNet]]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach driver [drivers_of $net] {
+        if {[is_port $driver]} {
+          return [$driver getName]
+        }
+        foreach input [data_inputs [$driver getInst]] {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set front [lsort -unique $next]
+  }
+  return ""
+}
+
+# The output port nearest downstream of one output pin.
+proc downstream_port {iterm depth} {
+  set front [list [$iterm getNet]]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach load [loads_of $net] {
+        if {[is_port $load]} {
+          return [$load getName]
+        }
+        set inst [$load getInst]
+        if {[lsearch [data_inputs $inst] $load] < 0} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front [lsort -unique $next]
+  }
+  return ""
+}
+
+# the answer that most pins of a bus give
+proc majority {answers} {
+  set best ""
+  set best_count 0
+  foreach answer $answers {
+    if {$answer eq ""} {
+      continue
+    }
+    if {![info exists count($answer)]} {
+      set count($answer) 0
+    }
+    incr count($answer)
+    if {$count($answer) > $best_count} {
+      set best $answer
+      set best_count $count($answer)
+    }
+  }
+  return $best
+}
+
+proc bus_pins {inst pattern} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_name $port]
+  }
+  return $names
+}

@@ -1,0 +1,177 @@
+source [file dirname [info script]]/../lib/common.tcl
+source [file dirname [info script]]/setup.tcl
+load_netlist $design
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc width_of {inst} {
+  return [expr {double([[$inst getMaster] getWidth]) / $::dbu}]
+}
+
+proc height_of {inst} {
+  return [expr {double([[$inst getMaster] getHeight]) / $::dbu}]
+}
+
+proc place_fixed {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# partitions in branch order, each known by the ADC port that feeds it
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set port [upstream_port [$inst findITerm {adc_i[0]}] 4]
+    if {![regexp {^adc(\d+)_i} $port -> branch]} {
+      error "no ADC port reaches [$inst getName]"
+    }
+    set partition($branch) $inst
+  }
+}
+set branches [lsort -integer [array names partition]]
+set partition_width [width_of $partition(0)]
+set partition_height [height_of $partition(0)]
+
+# outline
+set strip [expr {ceil($strip_height / $row_height) * $row_height}]
+set die_width [expr {[llength $branches] * $partition_width + ([llength $branches] - 1) * $channel_width + 2 * $edge_margin}]
+set die_height [expr {$partition_height + $north_margin + $strip}]
+puts [format "floorplan: partition %.2f x %.2f um, die %.2f x %.2f um, aspect %.2f" \
+  $partition_width $partition_height $die_width $die_height [expr {$die_width / $die_height}]]
+set core_x [snap $core_margin $site_width]
+set core_y [expr {2 * $row_height}]
+set core_top [expr {$core_y + floor(($die_height - 2 * $core_y) / $row_height) * $row_height}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$die_width - $core_x}] $core_top]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+align_tracks
+
+# partitions in a row along the north edge, west to east
+set partition_y $strip
+foreach branch $branches {
+  set x [expr {$edge_margin + $branch * ($partition_width + $channel_width)}]
+  place_fixed $partition($branch) $x $partition_y R0
+  set partition_x($branch) $x
+}
+
+# SRAMs: each buffer belongs to the partition whose symbols it stores, and
+# each FIFO to the carrier whose LDPC port it feeds
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match RM_IHPSG13_1P_* $master]} {
+    set owners {}
+    foreach pin [bus_pins $inst A_DIN*] {
+      lappend owners [upstream_block $pin 6]
+    }
+    set owner [majority $owners]
+    foreach branch $branches {
+      if {$partition($branch) eq $owner} {
+        lappend buffer($branch) $inst
+      }
+    }
+  } elseif {[string match RM_IHPSG13_2P_* $master]} {
+    set ports {}
+    foreach pin [bus_pins $inst *_DOUT*] {
+      lappend ports [downstream_port $pin 4]
+    }
+    if {![regexp {^fec(\d+)_} [majority $ports] -> carrier]} {
+      error "no LDPC port is fed by [$inst getName]"
+    }
+    set fifo($carrier) $inst
+  }
+}
+foreach branch $branches {
+  if {![info exists buffer($branch)] || [llength $buffer($branch)] != 2} {
+    error "branch $branch has no pair of buffer SRAMs"
+  }
+}
+
+# Stacks stand west to east with their tops at the clear row. The buffer
+# stacks are spread evenly and leave equal gaps for combiner 0, the APB
+# registers with the trunk middle, and combiner 1; the FIFO stack keeps to
+# the east edge.
+set stacks {}
+foreach branch $branches {
+  lappend stacks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffer($branch)]
+}
+lappend stacks [list $fifo(1) $fifo(0)]
+set stack_top [expr {floor(($partition_y - $clear_row) / $row_height) * $row_height}]
+set used 0.0
+foreach stack $stacks {
+  set used [expr {$used + [width_of [lindex $stack 0]]}]
+}
+set fifo_gap [expr {2 * $macro_halo}]
+set gap [expr {floor(($die_width - 2 * $edge_margin - $used - $fifo_gap) / ([llength $stacks] - 2) / $site_width) * $site_width}]
+set x $edge_margin
+foreach stack $stacks {
+  lassign $stack upper lower
+  set height [height_of $upper]
+  set x [snap $x $site_width]
+  set upper_y [expr {floor(($stack_top - $height) / $row_height) * $row_height}]
+  set lower_y [expr {$upper_y - $stack_channel - $height}]
+  place_fixed $upper $x $upper_y R0
+  place_fixed $lower $x $lower_y MX
+  puts [format "floorplan: stack %s and %s at x %.2f, y %.2f to %.2f" \
+    [$upper getName] [$lower getName] $x $lower_y [expr {$upper_y + $height}]]
+  lappend stack_span [list $x [expr {$x + [width_of $upper]}]]
+  set x [expr {$x + [width_of $upper] + $gap}]
+  if {$stack eq [lindex $stacks end-1]} {
+    set x [expr {$die_width - $edge_margin - [width_of [lindex $stacks end 0]]}]
+  }
+}
+if {[lindex $stack_span end 0] - [lindex $stack_span end-1 1] < $fifo_gap} {
+  error "the FIFO stack leaves no room for the buffer stacks"
+}
+
+# keep-outs
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set clear_bottom [expr {$partition_y - $clear_row}]
+create_blockage -soft -region [list $core_x $clear_bottom [expr {$die_width - $core_x}] $partition_y]
+
+# pins by edge
+set apb_west [lindex $stack_span 1 1]
+set apb_east [lindex $stack_span 2 0]
+set fifo_upper_y [expr {[[$fifo(1) getBBox] yMin] / $dbu}]
+set fifo_lower_y [expr {[[$fifo(0) getBBox] yMax] / $dbu}]
+set fifo_middle [expr {($fifo_upper_y + $fifo_lower_y) / 2}]
+place_pin -pin_name clk_core -layer Metal4 -location [list $pin_corner_keepout 0] -force_to_die_boundary
+set pin_regions {}
+foreach branch $branches {
+  set west $partition_x($branch)
+  set east [expr {$west + $partition_width}]
+  lappend pin_regions "adc${branch}_*" top:$west-$east
+}
+lappend pin_regions {fec1_* clk_fec rst_fec_n} right:$fifo_middle-$fifo_upper_y
+lappend pin_regions fec0_* right:$fifo_lower_y-$fifo_middle
+lappend pin_regions {apb_* clk_apb rst_apb_n rst_core_n} bottom:$apb_west-$apb_east
+lappend pin_regions scan_* bottom:[expr {2 * $pin_corner_keepout}]-[expr {$die_width / 2}]
+set placed {clk_core}
+foreach {patterns region} $pin_regions {
+  set names [port_names $patterns]
+  set_io_pin_constraint -pin_names $names -region $region
+  set placed [concat $placed $names]
+}
+foreach name [port_names *] {
+  if {$name ni $placed} {
+    error "port $name has no edge"
+  }
+}
+place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance $pin_corner_keepout -min_distance 2 -min_distance_in_tracks
+
+# scan flops of the top's own logic
+scan_swap $scan_enable
+
+save_stage 1_floorplan

@@ -1,0 +1,28 @@
+source [file dirname [info script]]/../lib/common.tcl
+source [file dirname [info script]]/setup.tcl
+load_stage 2_pdn
+set_routing_layers -signal $signal_layers
+buffer_ports
+
+# first placement, for the chain order
+global_placement -timing_driven -density $place_density
+
+# scan chains of the top's own flops
+scan_stitch $scan_in_ports $scan_out_ports
+global_connect
+
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+
+save_stage 3_place
+report_stage 3_place
+
+# routability, judged on a global route that is not kept
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $out_dir/reports/congestion.rpt
