@@ -390,98 +390,38 @@ drops.
 Ports of the partition
 ----------------------
 
-==========================  =====  ======  ==============================================
-port                        dir    width   meaning
-==========================  =====  ======  ==============================================
-``clk_core``                in     1       115 MHz clock, pin at the middle of the south edge
-``rst_core_n``              in     1       reset, asserted asynchronously, released in step with ``clk_core`` by the top
-``adc_i``, ``adc_q``        in     12      ADC sample, S12, one per cycle (north edge)
-``cfg_nco_step``            in     17      nominal timing step W (U17)
-``cfg_timing_gain``         in     8       {ki[3:0], kp[3:0]} of the timing loop
-``cfg_phase_gain``          in     8       {ki[3:0], kp[3:0]} of the phase loop
-``cfg_freq_shift``          in     4       frequency estimator shift
-``cfg_sof_threshold``       in     8       SOF hit threshold (U8, of 256)
-``cfg_scramble_seed``       in     18      x register start state of the scrambling code
-``sym_valid``               out    1       one delivered symbol
-``sym_i``, ``sym_q``        out    12      symbol, S12
-``sym_index``               out    16      PL index
-``sym_flags``               out    3       {pilot, last, first}
-``sym_weight``              out    5       weight code
-``snr_valid``               out    1       pulse on a new estimate
-``snr_phase``               out    12      pilot phase estimate, S12
-``sts_lock``                out    1       frame tracker locked
-``sts_hdr_valid``           out    1       pulse with a PLS decision
-``sts_pls``                 out    7       {b1..b7} of the decision
-``sts_frame_len``           out    16      frame length L, 0 for a rejected frame
-``sts_freq``                out    20      frequency word, S20
-``scan_mode``, ``scan_en``  in     1       test mode and scan shift enable
-``scan_in``, ``scan_out``   in/out 4       scan chains (``scan_out`` is driven once chains are stitched)
-==========================  =====  ======  ==============================================
+========================  ======  =====  ===============================================
+port                      dir     width  meaning
+========================  ======  =====  ===============================================
+``clk_core``              in      1      115 MHz clock, pin at the middle of the south edge
+``rst_core_n``            in      1      reset, asserted asynchronously and released in step with ``clk_core`` by the top
+``adc_i``, ``adc_q``      in      12     ADC sample, S12, one per cycle (north edge)
+``cfg_nco_step``          in      17     nominal timing step W (U17)
+``cfg_timing_gain``       in      8      {ki[3:0], kp[3:0]} of the timing loop
+``cfg_phase_gain``        in      8      {ki[3:0], kp[3:0]} of the phase loop
+``cfg_freq_shift``        in      4      frequency estimator shift
+``cfg_sof_threshold``     in      8      SOF hit threshold (U8, of 256)
+``cfg_scramble_seed``     in      18     x register start state of the scrambling code
+``sym_valid``             out     1      one delivered symbol
+``sym_i``, ``sym_q``      out     12     symbol, S12
+``sym_index``             out     16     PL index
+``sym_flags``             out     3      {pilot, last, first}
+``sym_weight``            out     5      weight code
+``snr_valid``             out     1      pulse on a new estimate
+``snr_phase``             out     12     pilot phase estimate, S12
+``sts_lock``              out     1      frame tracker locked
+``sts_hdr_valid``         out     1      pulse with a PLS decision
+``sts_pls``               out     7      {b1..b7} of the decision
+``sts_frame_len``         out     16     frame length L, 0 for a rejected frame
+``sts_freq``              out     20     frequency word, S20
+``scan_mode``             in      1      test mode
+``scan_en``               in      1      scan shift enable
+``scan_in``               in      4      scan chain inputs
+``scan_out``              out     4      scan chain outputs, driven once the chains are stitched
+========================  ======  =====  ===============================================
 
 Every input is registered on entry and every output leaves a register.
 Configuration inputs are static while the partition runs.
 
-Ports of the top
-----------------
-
-==================================================  =====  ==============================
-port                                                dir    meaning
-==================================================  =====  ==============================
-``clk_core``, ``clk_fec``, ``clk_apb``              in     clocks (``clk_core`` also carries ``scan_clk`` in shift)
-``rst_core_n``, ``rst_fec_n``, ``rst_apb_n``        in     active-low resets, asynchronous assertion
-``adc{b}_i[11:0]``, ``adc{b}_q[11:0]``, b = 0..3    in     branch b's samples on ``clk_core``
-``fec{c}_data[31:0]``, ``fec{c}_valid``, c = 0..1   out    FIFO head word and valid, on ``clk_fec``
-``fec{c}_ready``                                    in     the decoder takes the head word
-``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``  in     APB (version 3) on ``clk_apb``
-``apb_pwrite``, ``apb_pwdata[31:0]``                in
-``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``  out
-``scan_mode``, ``scan_en``, ``scan_in[19:0]``       in     test; chains 4b to 4b + 3 are branch b's, 16 to 19 the top's
-``scan_out[19:0]``                                  out
-==================================================  =====  ==============================
-
-Registers
----------
-
-Registers are 32 bits wide at word addresses; ``apb_paddr[1:0]`` is ignored.
-The APB slave has no wait states. A write to a read-only or unmapped address,
-or a read of an unmapped one, ends with ``apb_pslverr`` high and changes
-nothing; an unmapped read returns 0. Carrier c's block is at 0x100 + 0x40 c,
-branch b's at 0x200 + 0x10 b.
-
-=========  ===================  ====  =========  ==========================================
-address    name                 type  reset      fields
-=========  ===================  ====  =========  ==========================================
-0x000      ID                   RO    0x53440001
-0x004      CONTROL              RW    0          bit c: carrier c on
-0x008      STATUS               RO    0          [3:0] branch lock, [7:4] branch in active set, [9:8] carrier running
-+0x00      NCO_STEP             RW    0x10000    [16:0] cfg_nco_step
-+0x04      TIMING_GAIN          RW    0xB3       [7:0] cfg_timing_gain
-+0x08      PHASE_GAIN           RW    0xF3       [7:0] cfg_phase_gain
-+0x0C      FREQ_SHIFT           RW    0xB        [3:0] cfg_freq_shift
-+0x10      SOF_THRESHOLD        RW    0xD0       [7:0] cfg_sof_threshold
-+0x14      SCRAMBLE_SEED        RW    0x00001    [17:0] cfg_scramble_seed
-+0x18      DROP_COUNT           RW    0          [15:0] FIFO drops, saturating; any write clears it
-+0x1C      FRAME_COUNT          RO    0          [15:0] frames delivered with their last flag, wrapping
-+0x00      BRANCH_STATUS        RO    0          [0] lock, [7:1] last PLS bits, [12:8] weight code
-+0x04      BRANCH_FREQ          RO    0          [19:0] frequency word
-+0x08      BRANCH_PHASE         RO    0          [11:0] pilot phase estimate
-+0x0C      BRANCH_FRAME_LEN     RO    0          [15:0] last reported frame length
-=========  ===================  ====  =========  ==========================================
-
-Configuration written over APB reaches the ``clk_core`` shadow copy through a
-handshake. A write during a handshake starts another once it ends, so the
-shadow always ends with the last values written. Status is copied back the
-same way and refreshed continuously. While ``clk_core`` is in reset, status
-reads return 0 and DROP_COUNT writes are ignored; configuration writes are
-kept and copied once ``clk_core`` leaves reset. While ``rst_apb_n`` holds the
-APB slave in reset, ``apb_pready`` is low.
-
-Carrier on and off
-------------------
-
-One synchronized copy of each CONTROL bit drives the carrier's sequence in
-``clk_core``. Off: the combiner drains, the carrier's partition clock gates
-close, and two cycles later its partitions are held in reset and its
-alignment control is cleared. On: the partitions' reset is released with
-their gates still closed, and the gates open two cycles later. ``sym_*`` and
-``sts_*`` of a partition that is not running are ignored.
+The ports and registers of the top level, the carrier on and off sequence
+and the effect of each reset alone are given in the interface description.
