@@ -85,11 +85,11 @@ offset   name              type  reset       fields
 0x000    ID                RO    0x53440001  block identifier
 0x004    CONTROL           RW    0           bit c: carrier c on
 0x008    STATUS            RO    0           [3:0] branch locked, [7:4] branch in its carrier's active set, [9:8] carrier running
-+0x00    NCO_STEP          RW    0x10000     [16:0] nominal timing step W, 65,536 for two samples per symbol
-+0x04    TIMING_GAIN       RW    see spec    [3:0] kp, [7:4] ki of the timing loop
-+0x08    PHASE_GAIN        RW    see spec    [3:0] kp, [7:4] ki of the phase loop
-+0x0C    FREQ_SHIFT        RW    see spec    [3:0] frequency estimator shift
-+0x10    SOF_THRESHOLD     RW    see spec    [7:0] SOF hit threshold, in 1/256
++0x00    NCO_STEP          RW    0x0FF7D     [16:0] nominal timing step W (65,536 is two samples per symbol)
++0x04    TIMING_GAIN       RW    0xB3        [3:0] kp, [7:4] ki of the timing loop
++0x08    PHASE_GAIN        RW    0xF3        [3:0] kp, [7:4] ki of the phase loop
++0x0C    FREQ_SHIFT        RW    0xB         [3:0] frequency estimator shift
++0x10    SOF_THRESHOLD     RW    0xD0        [7:0] SOF hit threshold, in 1/256
 +0x14    SCRAMBLE_SEED     RW    0x00001     [17:0] start state of the scrambling code's x register
 +0x18    DROP_COUNT        RW    0           [15:0] FIFO words dropped, saturating at 0xFFFF; any write clears it
 +0x1C    FRAME_COUNT       RO    0           [15:0] frames sent with their last flag, wrapping
@@ -98,6 +98,11 @@ offset   name              type  reset       fields
 +0x08    BRANCH_PHASE      RO    0           [11:0] pilot phase estimate
 +0x0C    BRANCH_FRAME_LEN  RO    0           [15:0] length of the last reported frame, 0 for a rejected one
 =======  ================  ====  ==========  ==============================================================
+
+The reset value of NCO_STEP is 2,000 ppm below two samples per symbol,
+because the timing step cannot exceed 65,536 and the loop needs room above
+its nominal step (see the specification's timing loop). The other defaults
+lock the loops on the signals of the test cases.
 
 Carrier configuration (NCO_STEP to SCRAMBLE_SEED) is copied into a
 ``clk_core`` shadow by a handshake that starts after each write. A write
