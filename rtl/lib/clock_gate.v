@@ -1,0 +1,15 @@
+module clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire scan_enable,
+  output wire gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GCLK (gated_clk),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (scan_enable)
+  );
+
+endmodule

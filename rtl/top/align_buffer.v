@@ -1,0 +1,83 @@
+module align_buffer (
+  input  wire        clk,
+  input  wire        reset_n,
+  input  wire        write_turn,
+  input  wire        load,
+  input  wire [9:0]  load_slot,
+  input  wire [31:0] load_word,
+  input  wire        read,
+  input  wire [9:0]  read_slot,
+  output wire        pending,
+  output wire [31:0] read_word
+);
+
+  // holding register
+  reg        held;
+  reg [9:0]  held_slot;
+  reg [31:0] held_word;
+
+  wire write_now = held & write_turn;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      held <= 1'b0;
+    end else if (load) begin
+      held <= 1'b1;
+    end else if (write_now) begin
+      held <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (load) begin
+      held_slot <= load_slot;
+      held_word <= load_word;
+    end
+  end
+
+  // two macros, slot bit 9 selects
+  wire [9:0]  slot = write_now ? held_slot : read_slot;
+  wire        access = write_now | read;
+  wire [31:0] macro_word_low;
+  wire [31:0] macro_word_high;
+
+  sram_sp_512x32 u_low (
+    .clk          (clk),
+    .enable       (access & ~slot[9]),
+    .write_enable (write_now),
+    .address      (slot[8:0]),
+    .write_data   (held_word),
+    .read_data    (macro_word_low)
+  );
+
+  sram_sp_512x32 u_high (
+    .clk          (clk),
+    .enable       (access & slot[9]),
+    .write_enable (write_now),
+    .address      (slot[8:0]),
+    .write_data   (held_word),
+    .read_data    (macro_word_high)
+  );
+
+  // capture flops sit at the macro outputs with nothing in front
+  reg [31:0] capture_low;
+  reg [31:0] capture_high;
+  reg        read_high;
+
+  always @(posedge clk) begin
+    capture_low <= macro_word_low;
+    capture_high <= macro_word_high;
+  end
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_high <= 1'b0;
+    end else if (read) begin
+      read_high <= read_slot[9];
+    end
+  end
+
+  assign pending = held;
+  assign read_word = read_high ? capture_high : capture_low;
+
+endmodule

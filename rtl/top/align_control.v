@@ -1,0 +1,548 @@
+module align_control (
+  input  wire        clk,
+  input  wire        reset_n,
+  input  wire        clear,
+  input  wire        running,
+  input  wire [1:0]  sym_valid,
+  input  wire [31:0] sym_index,
+  input  wire [5:0]  sym_flags,
+  input  wire [23:0] sym_i,
+  input  wire [23:0] sym_q,
+  input  wire [9:0]  sym_weight,
+  input  wire [1:0]  snr_valid,
+  input  wire [23:0] snr_phase,
+  input  wire [1:0]  sts_lock,
+  input  wire [1:0]  sts_hdr_valid,
+  input  wire [13:0] sts_pls,
+  input  wire [31:0] sts_frame_len,
+  output wire        write_turn,
+  output wire [1:0]  buffer_load,
+  output wire [19:0] buffer_load_slot,
+  output wire [63:0] buffer_load_word,
+  output wire [1:0]  buffer_read,
+  output wire [9:0]  buffer_read_slot,
+  output wire        buffer_activity,
+  output reg         read_request,
+  output reg         read_issued,
+  output reg  [1:0]  read_counts,
+  output reg  [5:0]  read_frame,
+  output wire [1:0]  member,
+  output wire [1:0]  lock,
+  output wire [13:0] last_pls,
+  output wire [31:0] last_len,
+  output wire [9:0]  last_weight,
+  output wire [23:0] last_phase
+);
+
+  localparam [15:0] HEADER = 16'd90;
+  localparam [15:0] WINDOW = 16'd768;
+  localparam [15:0] MARGIN = 16'd960;
+
+  integer a;
+
+  // write and read turns alternate
+  reg turn;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      turn <= 1'b0;
+    end else begin
+      turn <= ~turn;
+    end
+  end
+
+  assign write_turn = turn;
+
+  // partition outputs, registered on arrival
+  reg  [1:0]  arrive_valid;
+  reg  [1:0]  arrive_valid_d;
+  reg  [1:0]  arrive_first;
+  reg  [31:0] arrive_offset;
+  reg  [63:0] arrive_word;
+  reg  [1:0]  lock_now;
+  reg  [1:0]  lock_before;
+  reg  [1:0]  report_valid;
+  reg  [31:0] report_len;
+  reg  [31:0] report_next;
+  reg  [13:0] report_pls;
+  reg  [23:0] phase;
+
+  // branch and carrier state
+  reg  [1:0]  frame_valid;
+  reg  [31:0] frame_start;
+  reg  [1:0]  frame_open;
+  reg  [1:0]  frame_paired;
+  reg  [1:0]  written_valid;
+  reg  [31:0] written_to;
+  reg  [1:0]  interval;
+  reg  [1:0]  in_set;
+  reg  [31:0] counts_from;
+  reg  [31:0] counts_until;
+  reg  [15:0] next_start;
+  reg         counted_valid;
+  reg  [15:0] counted_start;
+  reg  [15:0] counted_len;
+  reg  [6:0]  counted_pls;
+  reg         restart_pending;
+  reg  [15:0] restart_target;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      arrive_valid <= 2'b00;
+      arrive_valid_d <= 2'b00;
+      arrive_first <= 2'b00;
+      arrive_offset <= 32'd0;
+      arrive_word <= 64'd0;
+      lock_now <= 2'b00;
+      lock_before <= 2'b00;
+      report_valid <= 2'b00;
+      report_len <= 32'd0;
+      report_next <= 32'd0;
+      report_pls <= 14'd0;
+      phase <= 24'd0;
+    end else begin
+      arrive_valid <= sym_valid & {2{running}};
+      arrive_valid_d <= arrive_valid;
+      lock_now <= sts_lock & {2{running}};
+      lock_before <= lock_now;
+      report_valid <= sts_hdr_valid & {2{running}};
+      for (a = 0; a < 2; a = a + 1) begin
+        if (sym_valid[a] && running) begin
+          arrive_first[a] <= sym_flags[3*a];
+          arrive_offset[16*a +: 16] <= sym_index[16*a +: 16] - HEADER;
+          arrive_word[32*a +: 32] <= {sym_weight[5*a +: 5], sym_flags[3*a +: 3], sym_q[12*a +: 12], sym_i[12*a +: 12]};
+        end
+        if (sts_hdr_valid[a] && running) begin
+          report_len[16*a +: 16] <= sts_frame_len[16*a +: 16];
+          report_next[16*a +: 16] <= frame_start[16*a +: 16] + sts_frame_len[16*a +: 16];
+          report_pls[7*a +: 7] <= sts_pls[7*a +: 7];
+        end
+        if (snr_valid[a] && running) begin
+          phase[12*a +: 12] <= snr_phase[12*a +: 12];
+        end
+      end
+      if (clear) begin
+        arrive_word <= 64'd0;
+        report_len <= 32'd0;
+        report_pls <= 14'd0;
+        phase <= 24'd0;
+      end
+    end
+  end
+
+  // positions of the symbols in the arrival registers
+  wire [15:0] place_zero = frame_start[15:0] + arrive_offset[15:0];
+  wire [15:0] place_one = frame_start[31:16] + arrive_offset[31:16];
+  wire [15:0] place_zero_next = frame_start[15:0] + arrive_offset[15:0] + 16'd1;
+  wire [15:0] place_one_next = frame_start[31:16] + arrive_offset[31:16] + 16'd1;
+
+  // what each branch has written before this cycle's events
+  wire [15:0] before_zero = arrive_valid_d[0] ? place_zero : written_to[15:0];
+  wire [15:0] before_one = arrive_valid_d[1] ? place_one : written_to[31:16];
+  wire [15:0] before_zero_next = arrive_valid_d[0] ? place_zero_next : written_to[15:0] + 16'd1;
+  wire [15:0] before_one_next = arrive_valid_d[1] ? place_one_next : written_to[31:16] + 16'd1;
+  wire [1:0]  before_valid = written_valid | arrive_valid_d;
+
+  wire [1:0] symbol = arrive_valid & (frame_valid | arrive_first);
+  wire [1:0] first = arrive_valid & arrive_first;
+  wire [1:0] lock_fall = lock_before & ~lock_now;
+
+  wire [1:0] window_end;
+  assign window_end[0] = arrive_valid[0] & ~arrive_first[0] & frame_open[0] & (arrive_offset[15:0] >= WINDOW);
+  assign window_end[1] = arrive_valid[1] & ~arrive_first[1] & frame_open[1] & (arrive_offset[31:16] >= WINDOW);
+
+  wire [15:0] start_one_next = frame_start[31:16] + 16'd1;
+  wire [15:0] next_start_next = next_start + 16'd1;
+
+  // signed distance tests on 16-bit positions
+  function not_before;
+    input [15:0] later;
+    input [15:0] earlier;
+    reg   [15:0] distance;
+    begin
+      distance = later - earlier;
+      not_before = ~distance[15];
+    end
+  endfunction
+
+  // events of one cycle: branch 2c first, then branch 2c + 1
+  reg        in_zero_a;
+  reg        in_one_a;
+  reg        pair_a;
+  reg [15:0] base_zero;
+  reg [15:0] position_zero;
+  reg [15:0] position_zero_next;
+  reg [15:0] target_zero;
+  reg        kick_one_a;
+  reg        open_zero_a;
+  reg        paired_zero_a;
+  reg        paired_one_a;
+  reg [15:0] start_zero_a;
+  reg        report_zero;
+  reg        reject_zero;
+  reg        duplicate_zero;
+  reg        count_zero;
+  reg        drop_zero;
+  reg        counted_valid_a;
+  reg [15:0] counted_start_a;
+  reg [15:0] counted_len_a;
+  reg [15:0] next_start_a;
+  reg [15:0] written_zero_a;
+  reg [15:0] written_zero_a_next;
+  reg        written_zero_valid_a;
+  reg        join_zero_a;
+  reg        join_one_a;
+  reg [15:0] from_zero_a;
+  reg        restart_a;
+  reg [15:0] restart_a_target;
+
+  reg        in_zero_b;
+  reg        in_one_b;
+  reg        pair_b;
+  reg [15:0] base_one;
+  reg [15:0] position_one;
+  reg [15:0] target_one;
+  reg        kick_zero_b;
+  reg        report_one;
+  reg        reject_one;
+  reg        duplicate_one;
+  reg        count_one;
+  reg        drop_one;
+  reg        join_zero_b;
+  reg        join_one_b;
+  reg [15:0] from_one_b;
+  reg        restart_b;
+  reg [15:0] restart_b_target;
+
+  reg        leave_zero;
+  reg [15:0] until_zero;
+  reg        leave_one;
+  reg [15:0] until_one;
+  reg [1:0]  in_set_next;
+
+  always @(*) begin
+    // branch 2c
+    in_zero_a = in_set[0] & ~lock_fall[0];
+    pair_a = first[0] & frame_open[1] & ~frame_paired[1];
+    base_zero = pair_a ? frame_start[31:16] : next_start;
+    position_zero = first[0] ? base_zero : place_zero;
+    position_zero_next = first[0] ? (pair_a ? start_one_next : next_start_next) : place_zero_next;
+
+    join_zero_a = first[0] & ~in_zero_a & (pair_a | ~in_set[1]);
+    join_one_a = pair_a & ~in_set[1];
+    if (pair_a && in_set[1] && before_valid[1] && not_before(before_one_next, frame_start[31:16])) begin
+      from_zero_a = before_one_next;
+    end else begin
+      from_zero_a = base_zero;
+    end
+    restart_a = first[0] & ~in_zero_a & ~in_set[1];
+    restart_a_target = base_zero;
+
+    in_zero_a = in_zero_a | join_zero_a;
+    in_one_a = in_set[1] | join_one_a;
+    open_zero_a = (first[0] | frame_open[0]) & ~window_end[0];
+    paired_zero_a = first[0] ? pair_a : frame_paired[0];
+    paired_one_a = frame_paired[1] | pair_a;
+    start_zero_a = first[0] ? base_zero : frame_start[15:0];
+
+    kick_one_a = window_end[0] & in_zero_a & ~frame_paired[0] & in_one_a;
+    target_zero = position_zero - MARGIN;
+    if (symbol[0] && in_zero_a && in_one_a && !kick_one_a && !pair_a &&
+        not_before(target_zero, counts_from[31:16]) &&
+        !(before_valid[1] && not_before(before_one, target_zero))) begin
+      kick_one_a = 1'b1;
+    end
+    in_one_a = in_one_a & ~kick_one_a;
+
+    report_zero = report_valid[0] & in_zero_a & (frame_valid[0] | first[0]);
+    reject_zero = report_zero & (report_len[15:0] == 16'd0);
+    duplicate_zero = report_zero & ~reject_zero & counted_valid & (counted_start == start_zero_a);
+    drop_zero = reject_zero | (duplicate_zero & (report_len[15:0] != counted_len));
+    count_zero = report_zero & ~reject_zero & ~duplicate_zero;
+    in_zero_a = in_zero_a & ~drop_zero;
+
+    counted_valid_a = counted_valid | count_zero;
+    counted_start_a = count_zero ? start_zero_a : counted_start;
+    counted_len_a = count_zero ? report_len[15:0] : counted_len;
+    next_start_a = count_zero ? report_next[15:0] : next_start;
+
+    written_zero_valid_a = symbol[0] | before_valid[0];
+    written_zero_a = symbol[0] ? position_zero : before_zero;
+    written_zero_a_next = symbol[0] ? position_zero_next : before_zero_next;
+
+    // branch 2c + 1
+    in_one_b = in_one_a & ~lock_fall[1];
+    pair_b = first[1] & open_zero_a & ~paired_zero_a;
+    base_one = pair_b ? start_zero_a : next_start_a;
+    position_one = first[1] ? base_one : place_one;
+
+    join_one_b = first[1] & ~in_one_b & (pair_b | ~in_zero_a);
+    join_zero_b = pair_b & ~in_zero_a;
+    if (pair_b && in_zero_a && written_zero_valid_a && not_before(written_zero_a_next, start_zero_a)) begin
+      from_one_b = written_zero_a_next;
+    end else begin
+      from_one_b = base_one;
+    end
+    restart_b = first[1] & ~in_one_b & ~in_zero_a;
+    restart_b_target = base_one;
+
+    in_one_b = in_one_b | join_one_b;
+    in_zero_b = in_zero_a | join_zero_b;
+
+    kick_zero_b = window_end[1] & in_one_b & ~paired_one_a & in_zero_b;
+    target_one = position_one - MARGIN;
+    if (symbol[1] && in_one_b && in_zero_b && !kick_zero_b && !pair_b &&
+        not_before(target_one, join_zero_a ? from_zero_a : counts_from[15:0]) &&
+        !(written_zero_valid_a && not_before(written_zero_a, target_one))) begin
+      kick_zero_b = 1'b1;
+    end
+    in_zero_b = in_zero_b & ~kick_zero_b;
+
+    report_one = report_valid[1] & in_one_b & (frame_valid[1] | first[1]);
+    reject_one = report_one & (report_len[31:16] == 16'd0);
+    duplicate_one = report_one & ~reject_one & counted_valid_a &
+                    (counted_start_a == (first[1] ? base_one : frame_start[31:16]));
+    drop_one = reject_one | (duplicate_one & (report_len[31:16] != counted_len_a));
+    count_one = report_one & ~reject_one & ~duplicate_one;
+    in_one_b = in_one_b & ~drop_one;
+
+    // the first leave of a branch in the cycle sets where it stops counting
+    leave_zero = 1'b0;
+    until_zero = before_zero;
+    if (in_set[0] && lock_fall[0]) begin
+      leave_zero = 1'b1;
+      until_zero = before_zero;
+    end else if (drop_zero) begin
+      leave_zero = 1'b1;
+      until_zero = written_zero_a;
+    end else if (kick_zero_b) begin
+      leave_zero = 1'b1;
+      until_zero = written_zero_a;
+    end
+
+    leave_one = 1'b0;
+    until_one = before_one;
+    if (kick_one_a) begin
+      leave_one = 1'b1;
+      until_one = before_one;
+    end else if (in_one_a && lock_fall[1]) begin
+      leave_one = 1'b1;
+      until_one = before_one;
+    end else if (drop_one) begin
+      leave_one = 1'b1;
+      until_one = symbol[1] ? position_one : before_one;
+    end
+
+    in_set_next = {in_one_b, in_zero_b};
+  end
+
+  // per branch state
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_valid <= 2'b00;
+      frame_start <= 32'd0;
+      frame_open <= 2'b00;
+      frame_paired <= 2'b00;
+      written_valid <= 2'b00;
+      written_to <= 32'd0;
+      interval <= 2'b00;
+      in_set <= 2'b00;
+      counts_from <= 32'd0;
+      counts_until <= 32'd0;
+    end else if (clear) begin
+      frame_valid <= 2'b00;
+      frame_open <= 2'b00;
+      frame_paired <= 2'b00;
+      written_valid <= 2'b00;
+      interval <= 2'b00;
+      in_set <= 2'b00;
+    end else begin
+      in_set <= in_set_next;
+
+      if (first[0]) begin
+        frame_valid[0] <= 1'b1;
+        frame_start[15:0] <= base_zero;
+      end
+      if (first[1]) begin
+        frame_valid[1] <= 1'b1;
+        frame_start[31:16] <= base_one;
+      end
+      frame_open <= {(first[1] | frame_open[1]) & ~window_end[1], open_zero_a};
+      frame_paired <= {first[1] ? pair_b : paired_one_a, paired_zero_a | pair_b};
+
+      if (symbol[0]) begin
+        written_valid[0] <= 1'b1;
+        written_to[15:0] <= position_zero;
+      end
+      if (symbol[1]) begin
+        written_valid[1] <= 1'b1;
+        written_to[31:16] <= position_one;
+      end
+
+      // a branch that leaves counts on to its last written position
+      if (leave_zero) begin
+        counts_until[15:0] <= until_zero;
+        interval[0] <= before_valid[0] | symbol[0];
+      end
+      if (join_zero_b) begin
+        interval[0] <= 1'b1;
+        counts_from[15:0] <= start_zero_a;
+      end else if (join_zero_a) begin
+        interval[0] <= 1'b1;
+        counts_from[15:0] <= from_zero_a;
+      end
+      if (leave_one) begin
+        counts_until[31:16] <= until_one;
+        interval[1] <= before_valid[1] | symbol[1];
+      end
+      if (join_one_b) begin
+        interval[1] <= 1'b1;
+        counts_from[31:16] <= from_one_b;
+      end else if (join_one_a) begin
+        interval[1] <= 1'b1;
+        counts_from[31:16] <= frame_start[31:16];
+      end
+    end
+  end
+
+  // read position against the branches
+  reg        started;
+  reg [15:0] position;
+  reg [15:0] frame_begin;
+  reg [15:0] frame_end;
+  reg [15:0] frame_after;
+  reg [6:0]  frame_pls;
+  reg        frame_known;
+  reg [9:0]  read_slot;
+
+  wire [1:0] counts;
+  assign counts[0] = interval[0] & not_before(position, counts_from[15:0]) &
+                     (in_set[0] | not_before(counts_until[15:0], position));
+  assign counts[1] = interval[1] & not_before(position, counts_from[31:16]) &
+                     (in_set[1] | not_before(counts_until[31:16], position));
+
+  wire [1:0] written;
+  assign written[0] = written_valid[0] & not_before(written_to[15:0], position);
+  assign written[1] = written_valid[1] & not_before(written_to[31:16], position);
+
+  wire restart_ahead_frame = restart_pending & ~not_before(frame_begin, restart_target);
+  wire restart_ahead = restart_pending & ~not_before(position, restart_target);
+  wire fill = counted_valid & (counted_start == frame_begin);
+  wire dummy = frame_pls[6:2] == 5'd0;
+  wire frame_done = position == frame_end;
+
+  wire start_now = ~started & restart_pending;
+  wire jump_unknown = started & ~frame_known & ~fill & restart_ahead_frame;
+  wire jump_gap = started & frame_known & ~dummy & ~|counts & restart_ahead;
+  wire restart_taken = start_now | jump_unknown | jump_gap | (restart_pending & ~restart_ahead);
+  wire issue = running & started & frame_known & ~dummy & (|counts) & ~|(counts & ~written) & ~turn;
+
+  // frames counted for the carrier
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      next_start <= HEADER;
+      counted_valid <= 1'b0;
+      counted_start <= 16'd0;
+      counted_len <= 16'd0;
+      counted_pls <= 7'd0;
+      restart_pending <= 1'b0;
+      restart_target <= 16'd0;
+    end else if (clear) begin
+      next_start <= HEADER;
+      counted_valid <= 1'b0;
+      restart_pending <= 1'b0;
+    end else begin
+      if (count_one) begin
+        next_start <= report_next[31:16];
+        counted_valid <= 1'b1;
+        counted_start <= first[1] ? base_one : frame_start[31:16];
+        counted_len <= report_len[31:16];
+        counted_pls <= report_pls[13:7];
+      end else if (count_zero) begin
+        next_start <= report_next[15:0];
+        counted_valid <= 1'b1;
+        counted_start <= start_zero_a;
+        counted_len <= report_len[15:0];
+        counted_pls <= report_pls[6:0];
+      end
+      if (restart_b) begin
+        restart_pending <= 1'b1;
+        restart_target <= restart_b_target;
+      end else if (restart_a) begin
+        restart_pending <= 1'b1;
+        restart_target <= restart_a_target;
+      end else if (restart_taken) begin
+        restart_pending <= 1'b0;
+      end
+    end
+  end
+
+  // read scheduler
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      started <= 1'b0;
+      position <= 16'd0;
+      frame_begin <= 16'd0;
+      frame_end <= 16'd0;
+      frame_after <= 16'd0;
+      frame_pls <= 7'd0;
+      frame_known <= 1'b0;
+      read_request <= 1'b0;
+      read_issued <= 1'b0;
+      read_counts <= 2'b00;
+      read_frame <= 6'd0;
+      read_slot <= 10'd0;
+    end else begin
+      read_request <= issue & ~clear;
+      read_issued <= read_request;
+      if (clear) begin
+        started <= 1'b0;
+        frame_known <= 1'b0;
+      end else if (start_now || jump_unknown || jump_gap) begin
+        started <= 1'b1;
+        position <= restart_target;
+        frame_begin <= restart_target;
+        frame_known <= 1'b0;
+      end else if (started && !frame_known) begin
+        if (fill) begin
+          frame_known <= 1'b1;
+          frame_pls <= counted_pls;
+          frame_after <= next_start;
+          frame_end <= next_start - (HEADER + 16'd1);
+        end
+      end else if (started && dummy) begin
+        position <= frame_after;
+        frame_begin <= frame_after;
+        frame_known <= 1'b0;
+      end else if (issue) begin
+        read_counts <= counts;
+        read_frame <= {frame_pls[1], frame_pls[6:2]};
+        read_slot <= position[9:0];
+        if (frame_done) begin
+          position <= frame_after;
+          frame_begin <= frame_after;
+          frame_known <= 1'b0;
+        end else begin
+          position <= position + 16'd1;
+        end
+      end
+    end
+  end
+
+  // buffer ports
+  assign buffer_load = symbol;
+  assign buffer_load_slot = {position_one[9:0], position_zero[9:0]};
+  assign buffer_load_word = arrive_word;
+  assign buffer_read = {2{read_issued}} & read_counts;
+  assign buffer_read_slot = read_slot;
+  assign buffer_activity = |(sym_valid & {2{running}}) | |arrive_valid | read_request | read_issued;
+
+  // status
+  assign member = in_set;
+  assign lock = lock_now;
+  assign last_pls = report_pls;
+  assign last_len = report_len;
+  assign last_weight = {arrive_word[63:59], arrive_word[31:27]};
+  assign last_phase = phase;
+
+endmodule

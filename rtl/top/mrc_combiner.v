@@ -1,0 +1,137 @@
+module mrc_combiner (
+  input  wire        clk,
+  input  wire        reset_n,
+  input  wire        read_issued,
+  input  wire [1:0]  read_counts,
+  input  wire [5:0]  read_frame,
+  input  wire [31:0] word_zero,
+  input  wire [31:0] word_one,
+  output wire        busy,
+  output reg         push,
+  output reg  [31:0] push_word
+);
+
+  // tags wait two edges for the buffer capture
+  reg        valid_a;
+  reg        valid_b;
+  reg [1:0]  counts_a;
+  reg [1:0]  counts_b;
+  reg [5:0]  frame_a;
+  reg [5:0]  frame_b;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      valid_a <= 1'b0;
+      valid_b <= 1'b0;
+      counts_a <= 2'b00;
+      counts_b <= 2'b00;
+      frame_a <= 6'd0;
+      frame_b <= 6'd0;
+    end else begin
+      valid_a <= read_issued;
+      valid_b <= valid_a;
+      if (read_issued) begin
+        counts_a <= read_counts;
+        frame_a <= read_frame;
+      end
+      counts_b <= counts_a;
+      frame_b <= frame_a;
+    end
+  end
+
+  // weight and differences
+  wire        both = &counts_b;
+  wire        only_one = counts_b[1] & ~counts_b[0];
+  // flags come from the first branch that counts
+  wire [2:0]  stored_flags = counts_b[0] ? word_zero[26:24] : word_one[26:24];
+  wire        pilot = stored_flags[2];
+  wire [5:0]  difference = {1'b0, word_zero[31:27]} - {1'b0, word_one[31:27]};
+  wire [11:0] table_weight;
+
+  mrc_weight_table u_table (
+    .difference (difference),
+    .weight     (table_weight)
+  );
+
+  wire [11:0] base_i = only_one | both ? word_one[11:0] : word_zero[11:0];
+  wire [11:0] base_q = only_one | both ? word_one[23:12] : word_zero[23:12];
+  wire [12:0] diff_i = {word_zero[11], word_zero[11:0]} - {word_one[11], word_one[11:0]};
+  wire [12:0] diff_q = {word_zero[23], word_zero[23:12]} - {word_one[23], word_one[23:12]};
+
+  reg         valid_c;
+  reg         keep_c;
+  reg  [7:0]  flags_c;
+  reg  [11:0] weight_c;
+  reg  [12:0] diff_i_c;
+  reg  [12:0] diff_q_c;
+  reg  [11:0] base_i_c;
+  reg  [11:0] base_q_c;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      valid_c <= 1'b0;
+      keep_c <= 1'b0;
+      flags_c <= 8'd0;
+      weight_c <= 12'd0;
+      diff_i_c <= 13'd0;
+      diff_q_c <= 13'd0;
+      base_i_c <= 12'd0;
+      base_q_c <= 12'd0;
+    end else begin
+      valid_c <= valid_b;
+      keep_c <= valid_b & ~pilot;
+      flags_c <= {frame_b, stored_flags[1:0]};
+      weight_c <= both ? table_weight : 12'd0;
+      diff_i_c <= both ? diff_i : 13'd0;
+      diff_q_c <= both ? diff_q : 13'd0;
+      base_i_c <= base_i;
+      base_q_c <= base_q;
+    end
+  end
+
+  // products
+  reg         valid_d;
+  reg         keep_d;
+  reg  [7:0]  flags_d;
+  reg  [24:0] product_i;
+  reg  [24:0] product_q;
+  reg  [11:0] base_i_d;
+  reg  [11:0] base_q_d;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      valid_d <= 1'b0;
+      keep_d <= 1'b0;
+      flags_d <= 8'd0;
+      product_i <= 25'd0;
+      product_q <= 25'd0;
+      base_i_d <= 12'd0;
+      base_q_d <= 12'd0;
+    end else begin
+      valid_d <= valid_c;
+      keep_d <= valid_c & keep_c;
+      flags_d <= flags_c;
+      product_i <= $signed({1'b0, weight_c}) * $signed(diff_i_c);
+      product_q <= $signed({1'b0, weight_c}) * $signed(diff_q_c);
+      base_i_d <= base_i_c;
+      base_q_d <= base_q_c;
+    end
+  end
+
+  // sum, exact within S12 because the result lies between the two inputs
+  wire [12:0] sum_i = {base_i_d[11], base_i_d} + product_i[24:12];
+  wire [12:0] sum_q = {base_q_d[11], base_q_d} + product_q[24:12];
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      push <= 1'b0;
+      push_word <= 32'd0;
+    end else begin
+      push <= valid_d & keep_d;
+      push_word <= {flags_d, sum_q[11:0], sum_i[11:0]};
+    end
+  end
+
+  assign busy = valid_a | valid_b | valid_c | valid_d | push;
+
+endmodule
