@@ -40,3 +40,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the chains"
+
+[[macro]]
+name = "demod_branch"
+lef = "build/pnr/demod_branch/views/demod_branch.lef"
+lib = { slow = "build/pnr/demod_branch/views/demod_branch_slow.lib", typical = "build/pnr/demod_branch/views/demod_branch_typ.lib", fast = "build/pnr/demod_branch/views/demod_branch_fast.lib" }
