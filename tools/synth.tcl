@@ -104,5 +104,5 @@ set counts [open $out/counts.txt w]
 puts $counts "logic_cells $logic"
 puts $counts "buffers $buffers"
 puts $counts "registers [llength [all_registers]]"
-puts $counts "inferred_clock_gates $gates"
+puts $counts "clock_gates $gates"
 close $counts
