@@ -36,6 +36,7 @@ module branch_tracker (
     reg        length_known;
     reg        missed;
     reg [10:0] segment;
+    reg [4:0]  warm_count;
 
     // the last header report describes the frame being tracked
     wire        pilots = hdr_pls[0] && (hdr_pls[6:2] != 5'd0);
@@ -44,9 +45,11 @@ module branch_tracker (
     wire [15:0] index_plus = index + 16'd1;
     wire        wrap = length_known && (index_plus == hdr_len);
     wire [15:0] index_next = wrap ? 16'd0 : index_plus;
-    wire        start = !tracking && sof_hit;
+    // the first 25 symbols after reset never hit
+    wire        hit = sof_hit && (warm_count == 5'd25);
+    wire        start = !tracking && hit;
     wire        sof_check = tracking && (index_next == 16'd25);
-    wire        lose = sof_check && !sof_hit && missed;
+    wire        lose = sof_check && !hit && missed;
     wire        decide = tracking && (index_next == DECISION_INDEX);
     wire        reject = decide && (dec_len == 16'd0);
     wire        deliver = tracking && (index_next >= 16'd90) && !reject;
@@ -70,8 +73,12 @@ module branch_tracker (
             length_known <= 1'b0;
             missed <= 1'b0;
             segment <= 11'd0;
+            warm_count <= 5'd0;
             trk_lock <= 1'b0;
         end else if (sym_valid) begin
+            if (warm_count != 5'd25)
+                warm_count <= warm_count + 5'd1;
+
             if (start) begin
                 tracking <= 1'b1;
                 index <= 16'd25;
@@ -87,7 +94,7 @@ module branch_tracker (
                 segment <= segment_next;
 
             if (sof_check) begin
-                missed <= !sof_hit;
+                missed <= !hit;
                 if (lose) begin
                     tracking <= 1'b0;
                     trk_lock <= 1'b0;

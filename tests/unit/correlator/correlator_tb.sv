@@ -271,6 +271,7 @@ module correlator_tb #(
         longint kept_r = 0;
         longint kept_i = 0;
         logic [63:0] bits = 64'd0;
+        bit usable;
 
         for (int i = 2; i <= 26; i++) begin
             int product = (1 - 2 * sof_bit(i)) * (1 - 2 * sof_bit(i - 1));
@@ -299,6 +300,7 @@ module correlator_tb #(
             end
             magnitude = (cr < 0 ? -cr : cr) + (ci < 0 ? -ci : ci);
             hit[k] = power > 0 && magnitude * 256 >= THRESHOLD * power;
+            usable = hit[k] && k >= 25;
 
             for (int i = 19; i <= 26; i++) begin
                 int n = k - 26 + i;
@@ -324,7 +326,7 @@ module correlator_tb #(
             want_report[k] = 0;
 
             if (!tracking) begin
-                if (hit[k]) begin
+                if (usable) begin
                     tracking = 1;
                     index = 25;
                     length = 0;
@@ -349,7 +351,7 @@ module correlator_tb #(
             if (index == 25) begin
                 kept_r = reference_r[k];
                 kept_i = reference_i[k];
-                if (hit[k]) begin
+                if (usable) begin
                     miss = 0;
                 end else begin
                     miss++;
@@ -464,10 +466,9 @@ module correlator_tb #(
     end
 
     initial begin
-        // The first symbol with a differential product always hits, because
-        // its window holds one term. The stream therefore starts at index 24,
-        // so that this hit is the end of a real SOF.
-        push_frame({5'd25, 1'b1, 1'b1}, 1, 1, 24);
+        for (int n = 0; n < 400; n++)
+            push_random(-1, -1);
+        push_frame({5'd25, 1'b1, 1'b1}, 1, 1, 0);
         push_frame({5'd4, 1'b1, 1'b0}, 1, 1, 0);
         push_frame({5'd0, 1'b1, 1'b1}, 1, 1, 0);
         push_frame({5'd20, 1'b1, 1'b1}, 1, 1, 0);
@@ -507,7 +508,8 @@ module correlator_tb #(
         // The stimulus must exercise every path: each frame that the tracker
         // should hold is reported with its own code at its index 190, and the
         // reference must see a rejection, a missed SOF that is bridged and one
-        // that loses lock. False hits make this unpredictable at a low threshold.
+        // that loses lock. False hits in the data make this unpredictable at a
+        // low threshold, where the run only compares with the reference.
         for (int f = 0; f < frame_count && THRESHOLD >= 200; f++) begin
             automatic int k = frame_start[f] + 190;
             if (frame_reported[f])
@@ -531,7 +533,7 @@ module correlator_tb #(
             $display("symbols %0d, frames %0d, reports %0d, rejections %0d, missed SOFs bridged %0d, lock losses %0d",
                      symbol_count, frame_count, reports, rejections, bridged, losses);
             $display("threshold %0d: hits away from a SOF %0d", THRESHOLD, false_hits);
-            expect_true(rejections >= 1 && bridged >= 1 && (losses >= 1 || THRESHOLD < 200),
+            expect_true(THRESHOLD < 200 || (rejections >= 1 && bridged >= 1 && losses >= 1),
                         "a tracker path was not exercised");
         end
 

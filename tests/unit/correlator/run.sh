@@ -13,24 +13,38 @@ correlator_rtl="$rtl/branch_corr_diff.v $rtl/branch_corr_sof.v $rtl/branch_corr_
 passed=0
 failed=0
 
-run() {
+compile() {
     local name=$1
     local top=$2
     local sources=$3
     shift 3
     mkdir -p "$build/$name"
-    if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-UNUSEDSIGNAL \
-            --top-module "$top" -Mdir "$build/$name" "$@" $sources > "$build/$name/build.log" 2>&1; then
-        echo "$name: build failed, see $build/$name/build.log"
-        failed=$((failed + 1))
-        return
-    fi
-    if "$build/$name/V$top" > "$build/$name/run.log" 2>&1; then
-        echo "$name: $(grep -E '^[0-9]+ passed' "$build/$name/run.log")"
+    verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-UNUSEDSIGNAL \
+        --top-module "$top" -Mdir "$build/$name" "$@" $sources > "$build/$name/build.log" 2>&1
+}
+
+execute() {
+    local name=$1
+    local binary=$2
+    local log=$3
+    shift 3
+    if "$binary" "$@" > "$log" 2>&1; then
+        echo "$name: $(grep -E '^[0-9]+ passed' "$log")"
         passed=$((passed + 1))
     else
-        echo "$name: FAILED, see $build/$name/run.log"
-        grep -m 5 FAIL "$build/$name/run.log"
+        echo "$name: FAILED, see $log"
+        grep -m 5 FAIL "$log"
+        failed=$((failed + 1))
+    fi
+}
+
+run() {
+    local name=$1
+    local top=$2
+    if compile "$@"; then
+        execute "$name" "$build/$name/V$top" "$build/$name/run.log"
+    else
+        echo "$name: build failed, see $build/$name/build.log"
         failed=$((failed + 1))
     fi
 }
@@ -39,6 +53,26 @@ run pls_decoder pls_decoder_tb "$bench/pls_decoder_tb.sv $rtl/branch_pls_decoder
 run corr_sof corr_sof_tb "$bench/corr_sof_tb.sv $rtl/branch_corr_sof.v"
 run correlator_200 correlator_tb "$bench/correlator_tb.sv $correlator_rtl" -GTHRESHOLD=200
 run correlator_150 correlator_tb "$bench/correlator_tb.sv $correlator_rtl" -GTHRESHOLD=150
+
+# the model's partition cases, with both lane counts
+for lags in 26 13; do
+    name=cases_$lags
+    if ! compile "$name" correlator_case_tb "$bench/correlator_case_tb.sv $correlator_rtl" -GLAGS=$lags; then
+        echo "$name: build failed, see $build/$name/build.log"
+        failed=$((failed + 1))
+        continue
+    fi
+    cases=$(ls -d "$root"/tests/cases/branch_* 2>/dev/null)
+    if [ -z "$cases" ]; then
+        echo "$name: no partition case in tests/cases"
+        failed=$((failed + 1))
+    fi
+    for folder in $cases; do
+        symbols=$(wc -l < "$folder/ontime.hex")
+        execute "$name $(basename "$folder")" "$build/$name/Vcorrelator_case_tb" "$build/$name/$(basename "$folder").log" \
+            +case="$folder" +symbols="$symbols"
+    done
+done
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
