@@ -52,12 +52,6 @@ doc/img/%.png: $(PNR_DIR)/%/3_place.def flow/lib/picture.tcl
 		FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) openroad -exit flow/lib/picture.tcl > $(PNR_DIR)/$*/logs/picture.log 2>&1
 	convert $(PNR_DIR)/$*/picture.png -colors 48 PNG8:$@
 
-# constraints, placement and supplies of each placed level
-check-placed-branch: $(BRANCH_PLACED_DEF) flow/demod_branch/check.tcl
-	$(call run_stage,demod_branch,check,$(BRANCH_NETLIST),$(BRANCH_SDC),slow)
-check-placed-top: $(TOP_PLACED_DEF) flow/sicuani_demod/check.tcl
-	$(call run_stage,sicuani_demod,check,$(TOP_NETLIST),$(TOP_SDC),slow)
-
 # floorplan and scan targets of each placed level
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) \
 	openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/$(1)/logs/check_floorplan.log | grep -v '^\[INFO'; \
@@ -67,8 +61,9 @@ check-floorplan-branch: $(BRANCH_PLACED_DEF) scripts/check_floorplan.tcl
 check-floorplan-top: $(TOP_PLACED_DEF) scripts/check_floorplan.tcl
 	$(call check_floorplan,sicuani_demod,$<)
 
-.PHONY: place-branch views-branch place-top pictures check-placed-branch check-placed-top check-floorplan-branch check-floorplan-top
+.PHONY: place-branch views-branch place-top pictures check-floorplan check-floorplan-branch check-floorplan-top
 place-branch: $(BRANCH_PLACED_DEF)
 views-branch: $(BRANCH_VIEW_FILES)
 place-top: $(TOP_PLACED_DEF)
 pictures: doc/img/demod_branch.png doc/img/sicuani_demod.png
+check-floorplan: check-floorplan-branch check-floorplan-top

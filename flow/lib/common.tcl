@@ -134,10 +134,13 @@ proc check_placed_design {} {
   }
   set die [$block getDieArea]
   set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
     }
+  }
+  foreach inst $macros {
     set box [$inst getBBox]
     if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
       lappend failures "[$inst getName] leaves the die"
@@ -145,8 +148,10 @@ proc check_placed_design {} {
     if {[$box xMin] % $grid || [$box yMin] % $grid} {
       lappend failures "[$inst getName] is off the manufacturing grid"
     }
-    foreach other [$block getInsts] {
-      if {$other ne $inst && [[$other getMaster] isBlock] && [$box overlaps [$other getBBox]]} {
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
         lappend failures "[$inst getName] overlaps [$other getName]"
       }
     }

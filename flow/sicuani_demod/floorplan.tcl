@@ -99,27 +99,33 @@ foreach branch $branches {
   }
 }
 
-# Stacks stand west to east with their tops at the clear row. The buffer
-# stacks are spread evenly and leave equal gaps for combiner 0, the APB
-# registers with the trunk middle, and combiner 1; the FIFO stack keeps to
-# the east edge.
+# Stacks stand west to east with their tops at the clear row. The FIFO
+# stack keeps to the east edge, and the buffer stacks are spread evenly
+# west of it, which leaves equal gaps for combiner 0, the APB registers
+# with the trunk middle, and combiner 1.
 set stacks {}
 foreach branch $branches {
   lappend stacks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffer($branch)]
 }
 lappend stacks [list $fifo(1) $fifo(0)]
-set stack_top [expr {floor(($partition_y - $clear_row) / $row_height) * $row_height}]
-set used 0.0
-foreach stack $stacks {
-  set used [expr {$used + [width_of [lindex $stack 0]]}]
+set fifo_x [expr {floor(($die_width - $edge_margin - [width_of $fifo(0)]) / $site_width) * $site_width}]
+set buffer_widths 0.0
+foreach branch $branches {
+  set buffer_widths [expr {$buffer_widths + [width_of [lindex $buffer($branch) 0]]}]
 }
 set fifo_gap [expr {2 * $macro_halo}]
-set gap [expr {floor(($die_width - 2 * $edge_margin - $used - $fifo_gap) / ([llength $stacks] - 2) / $site_width) * $site_width}]
+set gap [expr {floor(($fifo_x - $fifo_gap - $edge_margin - $buffer_widths) / ([llength $branches] - 1) / $site_width) * $site_width}]
+if {$gap < 2 * $macro_halo} {
+  error "the strip leaves no room between the buffer stacks"
+}
+set stack_top [expr {floor(($partition_y - $clear_row) / $row_height) * $row_height}]
 set x $edge_margin
 foreach stack $stacks {
   lassign $stack upper lower
+  if {$stack eq [lindex $stacks end]} {
+    set x $fifo_x
+  }
   set height [height_of $upper]
-  set x [snap $x $site_width]
   set upper_y [expr {floor(($stack_top - $height) / $row_height) * $row_height}]
   set lower_y [expr {$upper_y - $stack_channel - $height}]
   place_fixed $upper $x $upper_y R0
@@ -128,12 +134,6 @@ foreach stack $stacks {
     [$upper getName] [$lower getName] $x $lower_y [expr {$upper_y + $height}]]
   lappend stack_span [list $x [expr {$x + [width_of $upper]}]]
   set x [expr {$x + [width_of $upper] + $gap}]
-  if {$stack eq [lindex $stacks end-1]} {
-    set x [expr {$die_width - $edge_margin - [width_of [lindex $stacks end 0]]}]
-  }
-}
-if {[lindex $stack_span end 0] - [lindex $stack_span end-1 1] < $fifo_gap} {
-  error "the FIFO stack leaves no room for the buffer stacks"
 }
 
 # keep-outs

@@ -14,15 +14,17 @@ global_connect
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 improve_placement
 estimate_parasitics -placement
 
 save_stage 3_place
 report_stage 3_place
+check_placed_design
 
 # routability, judged on a global route that is not kept
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $out_dir/reports/congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $out_dir/reports/congestion.rpt
