@@ -45,6 +45,7 @@ module branch_tracker (
     wire [15:0] index_plus = index + 16'd1;
     wire        wrap = length_known && (index_plus == hdr_len);
     wire [15:0] index_next = wrap ? 16'd0 : index_plus;
+
     // the first 25 symbols after reset never hit
     wire        hit = sof_hit && (warm_count == 5'd25);
     wire        start = !tracking && hit;
