@@ -28,7 +28,7 @@ LINT_MODELS := $(wildcard tools/lint/*.v) \
 lint_rtl = $(SYNTH) lint --top $(1) --rules chip $(addprefix --ours ,$(LINT_MODELS)) --empty-blackboxes $(2)
 
 # one bench run in four states: $(1) bench top, $(2) sources, $(3) plusargs, $(4) log
-simulate = $(SIM) sim --threads $(SIM_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1; status=$$?; tail -n 1 $(4); test $$status -eq 0 && tail -n 1 $(4) | grep -qx 'BENCH PASS'
+simulate = status=0; $(SIM) sim --threads $(SIM_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1 || status=$$?; tail -n 1 $(4); test $$status -eq 0 && tail -n 1 $(4) | grep -qx 'BENCH PASS'
 
 # equivalence of a netlist with the RTL: $(1) top, $(2) netlist, $(3) work folder, $(4) sources, $(5) synthesis stages
 # The checker refuses a path through a link and inputs in its working folder, so it runs in the real folder with inputs below.
@@ -37,4 +37,4 @@ prove_equal = rm -rf $(3) && mkdir -p $(3)/in && \
 	$(SYNTH) ref --top $(1) --remove-port scan_out -o $(3)/in/ref.v --findings $(3)/in/ref.findings $(4) && \
 	python3 tools/drop_output.py $(2) $(1) scan_out > $(3)/in/netlist.v && cp -r $(5) $(3)/in/stages && \
 	sed -e 's|@TOP@|$(1)|g' -e 's|@LIB@|$(SLOW_LIB)|g' -e 's|@THREADS@|$(EQCHECK_THREADS)|g' tools/eqcheck.yaml.in > $(3)/job.yaml && \
-	(cd $$(readlink -f $(3)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1); status=$$?; tail -n 3 $(3)/eqcheck.log; exit $$status
+	status=0; (cd $$(readlink -f $(3)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1) || status=$$?; tail -n 3 $(3)/eqcheck.log; exit $$status
