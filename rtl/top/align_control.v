@@ -40,6 +40,17 @@ module align_control (
 
   integer a;
 
+  // signed distance tests on 16-bit positions
+  function not_before;
+    input [15:0] later;
+    input [15:0] earlier;
+    reg   [15:0] distance;
+    begin
+      distance = later - earlier;
+      not_before = ~distance[15];
+    end
+  endfunction
+
   // write and read turns alternate
   reg turn;
 
@@ -75,6 +86,8 @@ module align_control (
   reg  [1:0]  written_valid;
   reg  [31:0] written_to;
   reg  [1:0]  interval;
+  reg  [1:0]  from_passed;
+  reg  [1:0]  from_written;
   reg  [1:0]  in_set;
   reg  [31:0] counts_from;
   reg  [31:0] counts_until;
@@ -143,6 +156,9 @@ module align_control (
   wire [15:0] before_one_next = arrive_valid_d[1] ? place_one_next : written_to[31:16] + 16'd1;
   wire [1:0]  before_valid = written_valid | arrive_valid_d;
 
+  wire [1:0] from_written_now = {not_before(written_to[31:16], counts_from[31:16]),
+                                 not_before(written_to[15:0], counts_from[15:0])};
+
   wire [1:0] symbol = arrive_valid & (frame_valid | arrive_first);
   wire [1:0] first = arrive_valid & arrive_first;
   wire [1:0] lock_fall = lock_before & ~lock_now;
@@ -151,19 +167,14 @@ module align_control (
   assign window_end[0] = arrive_valid[0] & ~arrive_first[0] & frame_open[0] & (arrive_offset[15:0] >= WINDOW);
   assign window_end[1] = arrive_valid[1] & ~arrive_first[1] & frame_open[1] & (arrive_offset[31:16] >= WINDOW);
 
+  // a lost lock or a rejected frame closes the branch's frame for pairing
+  wire [1:0] refused;
+  assign refused[0] = report_valid[0] & (report_len[15:0] == 16'd0);
+  assign refused[1] = report_valid[1] & (report_len[31:16] == 16'd0);
+
   wire [15:0] start_one_next = frame_start[31:16] + 16'd1;
   wire [15:0] next_start_next = next_start + 16'd1;
 
-  // signed distance tests on 16-bit positions
-  function not_before;
-    input [15:0] later;
-    input [15:0] earlier;
-    reg   [15:0] distance;
-    begin
-      distance = later - earlier;
-      not_before = ~distance[15];
-    end
-  endfunction
 
   // events of one cycle: branch 2c first, then branch 2c + 1
   reg        in_zero_a;
@@ -240,7 +251,7 @@ module align_control (
 
     in_zero_a = in_zero_a | join_zero_a;
     in_one_a = in_set[1] | join_one_a;
-    open_zero_a = (first[0] | frame_open[0]) & ~window_end[0];
+    open_zero_a = (first[0] | (frame_open[0] & ~lock_fall[0])) & ~window_end[0] & ~refused[0];
     paired_zero_a = first[0] ? pair_a : frame_paired[0];
     paired_one_a = frame_paired[1] | pair_a;
     start_zero_a = first[0] ? base_zero : frame_start[15:0];
@@ -248,14 +259,14 @@ module align_control (
     kick_one_a = window_end[0] & in_zero_a & ~frame_paired[0] & in_one_a;
     target_zero = position_zero - MARGIN;
     if (symbol[0] && in_zero_a && in_one_a && !kick_one_a && !pair_a &&
-        not_before(target_zero, counts_from[31:16]) &&
+        (from_written[1] || not_before(target_zero, counts_from[31:16])) &&
         !(before_valid[1] && not_before(before_one, target_zero))) begin
       kick_one_a = 1'b1;
     end
     in_one_a = in_one_a & ~kick_one_a;
 
     report_zero = report_valid[0] & in_zero_a & (frame_valid[0] | first[0]);
-    reject_zero = report_zero & (report_len[15:0] == 16'd0);
+    reject_zero = report_zero & refused[0];
     duplicate_zero = report_zero & ~reject_zero & counted_valid & (counted_start == start_zero_a);
     drop_zero = reject_zero | (duplicate_zero & (report_len[15:0] != counted_len));
     count_zero = report_zero & ~reject_zero & ~duplicate_zero;
@@ -292,14 +303,15 @@ module align_control (
     kick_zero_b = window_end[1] & in_one_b & ~paired_one_a & in_zero_b;
     target_one = position_one - MARGIN;
     if (symbol[1] && in_one_b && in_zero_b && !kick_zero_b && !pair_b &&
-        not_before(target_one, join_zero_a ? from_zero_a : counts_from[15:0]) &&
+        (join_zero_a ? not_before(target_one, from_zero_a) :
+                       (from_written[0] || not_before(target_one, counts_from[15:0]))) &&
         !(written_zero_valid_a && not_before(written_zero_a, target_one))) begin
       kick_zero_b = 1'b1;
     end
     in_zero_b = in_zero_b & ~kick_zero_b;
 
     report_one = report_valid[1] & in_one_b & (frame_valid[1] | first[1]);
-    reject_one = report_one & (report_len[31:16] == 16'd0);
+    reject_one = report_one & refused[1];
     duplicate_one = report_one & ~reject_one & counted_valid_a &
                     (counted_start_a == (first[1] ? base_one : frame_start[31:16]));
     drop_one = reject_one | (duplicate_one & (report_len[31:16] != counted_len_a));
@@ -336,6 +348,37 @@ module align_control (
     in_set_next = {in_one_b, in_zero_b};
   end
 
+  // read position against the branches
+  reg        started;
+  reg [15:0] position;
+  reg [15:0] frame_begin;
+  reg [15:0] frame_end;
+  reg [15:0] frame_after;
+  reg [6:0]  frame_pls;
+  reg        frame_known;
+  reg [9:0]  read_slot;
+
+  // positions are 16 bits, so the ends of an interval are compared only while they are near
+  wire [1:0] from_reached = {not_before(position, counts_from[31:16]), not_before(position, counts_from[15:0])};
+  wire [1:0] until_ahead = {not_before(counts_until[31:16], position), not_before(counts_until[15:0], position)};
+  wire [1:0] counts = interval & (from_passed | from_reached) & (in_set | until_ahead);
+
+  wire [1:0] written;
+  assign written[0] = written_valid[0] & not_before(written_to[15:0], position);
+  assign written[1] = written_valid[1] & not_before(written_to[31:16], position);
+
+  wire restart_ahead_frame = restart_pending & ~not_before(frame_begin, restart_target);
+  wire restart_ahead = restart_pending & ~not_before(position, restart_target);
+  wire fill = counted_valid & (counted_start == frame_begin);
+  wire dummy = frame_pls[6:2] == 5'd0;
+  wire frame_done = position == frame_end;
+
+  wire start_now = ~started & restart_pending;
+  wire jump_unknown = started & ~frame_known & ~fill & restart_ahead_frame;
+  wire jump_gap = started & frame_known & ~dummy & ~|counts & restart_ahead;
+  wire restart_taken = start_now | jump_unknown | jump_gap | (restart_pending & ~restart_ahead);
+  wire issue = running & started & frame_known & ~dummy & (|counts) & ~|(counts & ~written) & ~turn;
+
   // per branch state
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -346,6 +389,8 @@ module align_control (
       written_valid <= 2'b00;
       written_to <= 32'd0;
       interval <= 2'b00;
+      from_passed <= 2'b00;
+      from_written <= 2'b00;
       in_set <= 2'b00;
       counts_from <= 32'd0;
       counts_until <= 32'd0;
@@ -355,9 +400,16 @@ module align_control (
       frame_paired <= 2'b00;
       written_valid <= 2'b00;
       interval <= 2'b00;
+      from_passed <= 2'b00;
+      from_written <= 2'b00;
       in_set <= 2'b00;
     end else begin
       in_set <= in_set_next;
+      if (started) begin
+        from_passed <= from_passed | (interval & from_reached);
+        interval <= interval & (in_set | until_ahead);
+      end
+      from_written <= from_written | (written_valid & from_written_now);
 
       if (first[0]) begin
         frame_valid[0] <= 1'b1;
@@ -367,7 +419,7 @@ module align_control (
         frame_valid[1] <= 1'b1;
         frame_start[31:16] <= base_one;
       end
-      frame_open <= {(first[1] | frame_open[1]) & ~window_end[1], open_zero_a};
+      frame_open <= {(first[1] | (frame_open[1] & ~lock_fall[1])) & ~window_end[1] & ~refused[1], open_zero_a};
       frame_paired <= {first[1] ? pair_b : paired_one_a, paired_zero_a | pair_b};
 
       if (symbol[0]) begin
@@ -386,9 +438,13 @@ module align_control (
       end
       if (join_zero_b) begin
         interval[0] <= 1'b1;
+        from_passed[0] <= 1'b0;
+        from_written[0] <= 1'b0;
         counts_from[15:0] <= start_zero_a;
       end else if (join_zero_a) begin
         interval[0] <= 1'b1;
+        from_passed[0] <= 1'b0;
+        from_written[0] <= 1'b0;
         counts_from[15:0] <= from_zero_a;
       end
       if (leave_one) begin
@@ -397,45 +453,17 @@ module align_control (
       end
       if (join_one_b) begin
         interval[1] <= 1'b1;
+        from_passed[1] <= 1'b0;
+        from_written[1] <= 1'b0;
         counts_from[31:16] <= from_one_b;
       end else if (join_one_a) begin
         interval[1] <= 1'b1;
+        from_passed[1] <= 1'b0;
+        from_written[1] <= 1'b0;
         counts_from[31:16] <= frame_start[31:16];
       end
     end
   end
-
-  // read position against the branches
-  reg        started;
-  reg [15:0] position;
-  reg [15:0] frame_begin;
-  reg [15:0] frame_end;
-  reg [15:0] frame_after;
-  reg [6:0]  frame_pls;
-  reg        frame_known;
-  reg [9:0]  read_slot;
-
-  wire [1:0] counts;
-  assign counts[0] = interval[0] & not_before(position, counts_from[15:0]) &
-                     (in_set[0] | not_before(counts_until[15:0], position));
-  assign counts[1] = interval[1] & not_before(position, counts_from[31:16]) &
-                     (in_set[1] | not_before(counts_until[31:16], position));
-
-  wire [1:0] written;
-  assign written[0] = written_valid[0] & not_before(written_to[15:0], position);
-  assign written[1] = written_valid[1] & not_before(written_to[31:16], position);
-
-  wire restart_ahead_frame = restart_pending & ~not_before(frame_begin, restart_target);
-  wire restart_ahead = restart_pending & ~not_before(position, restart_target);
-  wire fill = counted_valid & (counted_start == frame_begin);
-  wire dummy = frame_pls[6:2] == 5'd0;
-  wire frame_done = position == frame_end;
-
-  wire start_now = ~started & restart_pending;
-  wire jump_unknown = started & ~frame_known & ~fill & restart_ahead_frame;
-  wire jump_gap = started & frame_known & ~dummy & ~|counts & restart_ahead;
-  wire restart_taken = start_now | jump_unknown | jump_gap | (restart_pending & ~restart_ahead);
-  wire issue = running & started & frame_known & ~dummy & (|counts) & ~|(counts & ~written) & ~turn;
 
   // frames counted for the carrier
   always @(posedge clk or negedge reset_n) begin

@@ -56,7 +56,7 @@ module apb_regs #(
   wire       is_carrier = (word[9:5] == 5'b00010) && (word[3] == 1'b0);
   wire       carrier = word[4];
   wire [2:0] carrier_reg = word[2:0];
-  wire       is_branch = word[9:4] == 6'b000010;
+  wire       is_branch = word[9:4] == 6'b001000;
   wire [1:0] branch = word[3:2];
   wire [1:0] branch_reg = word[1:0];
 
