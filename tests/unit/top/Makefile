@@ -1,0 +1,93 @@
+root := $(abspath ../../..)
+build := $(root)/build/unit_top
+kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+macros := $(kit)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(kit)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(kit)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(kit)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+cells := $(wildcard $(root)/tests/models/*.v)
+library := $(wildcard $(root)/rtl/lib/*.v)
+top := $(wildcard $(root)/rtl/top/*.v)
+branch := $(wildcard $(root)/rtl/branch/*.v)
+verilate = mkdir -p $(build)/$(1) && verilator --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-MULTITOP --top-module $(1) -Mdir $(build)/$(1) -o $(1) $(2) > $(build)/$(1).build.log 2>&1 || \
+	(tail -20 $(build)/$(1).build.log; false)
+check = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+.PHONY: all fifo registers align combiner replay smoke clean
+
+all: fifo registers combiner align replay
+
+$(build)/fec_fifo_tb/fec_fifo_tb: fec_fifo_tb.sv $(library) $(top) $(cells)
+	$(call verilate,fec_fifo_tb,$(abspath $<) $(library) $(root)/rtl/top/fec_fifo.v $(cells) $(macros))
+
+$(build)/apb_regs_tb/apb_regs_tb: apb_regs_tb.sv $(library) $(top) $(cells)
+	$(call verilate,apb_regs_tb,$(abspath $<) $(library) $(root)/rtl/top/apb_regs.v $(root)/rtl/top/core_shadow.v $(cells))
+
+$(build)/mrc_combiner_tb/mrc_combiner_tb: mrc_combiner_tb.sv $(library) $(top) $(cells)
+	$(call verilate,mrc_combiner_tb,$(abspath $<) $(root)/rtl/top/mrc_combiner.v $(root)/rtl/top/mrc_weight_table.v)
+
+$(build)/align_tb/align_tb: align_tb.sv $(library) $(top) $(cells)
+	$(call verilate,align_tb,$(abspath $<) $(library) $(top) $(cells) $(macros))
+
+$(build)/top_smoke_tb/top_smoke_tb: top_smoke_tb.sv $(library) $(top) $(branch) $(cells)
+	$(call verilate,top_smoke_tb,$(abspath $<) $(library) $(top) $(branch) $(cells) $(macros))
+
+$(build)/top_replay_tb/top_replay_tb: top_smoke_tb.sv demod_branch_replay.sv $(library) $(top) $(cells)
+	mkdir -p $(build)/top_replay_tb && sed 's/module top_smoke_tb/module top_replay_tb/' $< > $(build)/top_replay_tb.sv
+	$(call verilate,top_replay_tb,$(build)/top_replay_tb.sv $(abspath demod_branch_replay.sv) $(library) $(top) $(cells) $(macros))
+
+fifo: $(build)/fec_fifo_tb/fec_fifo_tb
+	@cd $(root) && for test in flow overflow core_reset fec_reset saturate; do \
+	    $< +test=$$test > $(build)/fifo_$$test.log 2>&1; \
+	    if $(call check,$(build)/fifo_$$test.log); then echo "fifo $$test: pass"; \
+	    else echo "fifo $$test: FAIL"; grep 'BENCH FAIL' $(build)/fifo_$$test.log | head -5; exit 1; fi; \
+	    grep '^FIGURE' $(build)/fifo_$$test.log | sed "s/^/fifo $$test: /"; \
+	done
+
+registers: $(build)/apb_regs_tb/apb_regs_tb
+	@cd $(root) && for test in access handshake core_reset apb_reset; do \
+	    $< +test=$$test > $(build)/registers_$$test.log 2>&1; \
+	    if $(call check,$(build)/registers_$$test.log); then echo "registers $$test: pass"; \
+	    else echo "registers $$test: FAIL"; grep 'BENCH FAIL' $(build)/registers_$$test.log | head -5; exit 1; fi; \
+	    grep '^FIGURE' $(build)/registers_$$test.log | sed "s/^/registers $$test: /"; \
+	done
+
+combiner: $(build)/mrc_combiner_tb/mrc_combiner_tb
+	@cd $(root) && $< > $(build)/combiner.log 2>&1; \
+	if $(call check,$(build)/combiner.log); then echo "combiner: pass"; \
+	else echo "combiner: FAIL"; grep 'BENCH FAIL' $(build)/combiner.log | head -5; exit 1; fi; \
+	grep '^FIGURE' $(build)/combiner.log | sed "s/^/combiner: /"
+
+# event sequences and the words that the reference model makes of them
+$(build)/align_cases/done: align_events.py $(wildcard $(root)/model/*.py)
+	mkdir -p $(build)/align_cases
+	cd $(root) && python3 tests/unit/top/align_events.py $(build)/align_cases
+	touch $@
+
+align: $(build)/align_tb/align_tb $(build)/align_cases/done
+	@cd $(root) && for dir in $(build)/align_cases/*/; do \
+	    name=$$(basename $$dir); \
+	    $< +case=$$dir > $(build)/align_$$name.log 2>&1; \
+	    if $(call check,$(build)/align_$$name.log); then echo "align $$name: pass"; \
+	    else echo "align $$name: FAIL"; grep 'BENCH FAIL' $(build)/align_$$name.log | head -5; exit 1; fi; \
+	    grep '^FIGURE' $(build)/align_$$name.log | sed "s/^/align $$name: /"; \
+	done
+
+# the top with replayed partition outputs, for every partition case
+replay: $(build)/top_replay_tb/top_replay_tb
+	@cd $(root) && for dir in tests/cases/branch_*; do \
+	    name=$$(basename $$dir); \
+	    $< +case=$$dir > $(build)/replay_$$name.log 2>&1; \
+	    if $(call check,$(build)/replay_$$name.log); then echo "replay $$name: pass"; \
+	    else echo "replay $$name: FAIL"; grep 'BENCH FAIL' $(build)/replay_$$name.log | head -5; exit 1; fi; \
+	    grep '^FIGURE\|symbols' $(build)/replay_$$name.log | sed "s/^/replay $$name: /"; \
+	done
+
+# the top with the partitions' RTL, once it matches the reference model
+smoke: $(build)/top_smoke_tb/top_smoke_tb
+	@cd $(root) && $< > $(build)/smoke.log 2>&1; \
+	if $(call check,$(build)/smoke.log); then echo "smoke: pass"; \
+	else echo "smoke: FAIL"; grep 'BENCH FAIL' $(build)/smoke.log | head -5; exit 1; fi; \
+	grep '^FIGURE\|symbols' $(build)/smoke.log | sed "s/^/smoke: /"
+
+clean:
+	rm -rf $(build)

@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+"""Partition output sequences for the alignment testbench, and the FIFO words
+that the reference model's top level makes of them.
+
+Usage: python3 tests/unit/top/align_events.py FOLDER (from the repository root)
+
+Each antenna follows a plan of frames on its own symbol clock. A frame plan
+entry is (start, length, pls, mode): the symbol slot of index 0, the frame
+length, the PLS code and what the branch makes of it:
+
+  track    delivers index 90 to L - 1 and reports at index 190
+  acquire  the same, and sts_lock rises with the report
+  reject   delivers index 90 to 189, reports L = 0 and drops sts_lock
+  lose     delivers nothing and drops sts_lock at index 25
+
+A stall holds a locked branch's symbol clock for a number of slots, after
+which it goes on with the next index.
+"""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
+
+import dvbs2  # noqa: E402
+import top  # noqa: E402
+
+APSK32_SHORT = dvbs2.make_pls(dvbs2.APSK32, 1, 1)
+APSK32_NORMAL = dvbs2.make_pls(dvbs2.APSK32, 0, 1)
+QPSK_SHORT = dvbs2.make_pls(dvbs2.QPSK, 1, 1)
+PSK8_SHORT = dvbs2.make_pls(dvbs2.PSK8, 1, 0)
+APSK16_SHORT = dvbs2.make_pls(dvbs2.APSK16, 1, 1)
+DUMMY = dvbs2.make_pls(dvbs2.DUMMY, 0, 0)
+RESERVED = (30 << 2) | 0b11
+
+
+class Branch:
+    """Outputs of one partition, in the form that the reference model takes."""
+
+    def __init__(self, first_cycle, plan, seed, stalls=(), extra_cycles=()):
+        self.cycles = []
+        self.symbols = []
+        self.reports = []
+        self.lock_events = []
+        self.outputs = {}
+        draw = random.Random(seed)
+        weight = draw.randrange(32)
+        end = max(start + length for start, length, _, _ in plan)
+        frames = {}
+        for start, length, pls, mode in plan:
+            for slot in range(start, start + length):
+                frames[slot] = (slot - start, length, pls, mode)
+        cycle = first_cycle
+        locked = False
+        pauses = dict(stalls)
+        for slot in range(end):
+            cycle += 2 + (slot in extra_cycles) + 2 * pauses.get(slot, 0)
+            if slot not in frames:
+                continue
+            index, length, pls, mode = frames[slot]
+            k = len(self.cycles)
+            self.cycles.append(cycle)
+            output = {}
+            if mode == "lose" and index == 25 and locked:
+                self.lock_events.append((k, 0))
+                locked = False
+            if mode == "lose":
+                output["lock"] = locked
+                self.outputs[cycle] = output
+                continue
+            deliver = index >= 90 and not (mode == "reject" and index >= 190)
+            if slot % 1476 == 0:
+                weight = draw.randrange(32)
+            if deliver:
+                kind = dvbs2.modulation(pls >> 2)
+                pilot = kind != dvbs2.DUMMY and dvbs2.is_pilot_index(index, bool(pls & 1))
+                flags = int(index == 90) | (int(index == length - 1) << 1) | (int(pilot) << 2)
+                value_i = draw.randrange(-2048, 2048)
+                value_q = draw.randrange(-2048, 2048)
+                self.symbols.append((k, index, flags, weight, value_i, value_q))
+                output["symbol"] = (index, flags, weight, value_i, value_q)
+            if index == 190:
+                reported = 0 if mode == "reject" else length
+                self.reports.append((k, pls, reported))
+                output["report"] = (pls, reported)
+                if mode == "reject":
+                    if locked:
+                        self.lock_events.append((k, 0))
+                    locked = False
+                else:
+                    locked = True
+            output["lock"] = locked
+            self.outputs[cycle] = output
+
+
+def frames_from(start, plan):
+    """Plan entries for frames back to back from a slot."""
+    entries = []
+    for pls, mode in plan:
+        length = dvbs2.frame_length(pls)
+        entries.append((start, length, pls, mode))
+        start += length
+    return entries
+
+
+def line(output):
+    """One antenna's outputs in 80 bits: [73] valid, [72:57] index, [56:54] flags, [53:49] weight,
+    [48:37] I, [36:25] Q, [24] lock, [23] header valid, [22:16] PLS, [15:0] frame length."""
+    value = 0
+    if output is None:
+        return value
+    if "symbol" in output:
+        index, flags, weight, value_i, value_q = output["symbol"]
+        value |= 1 << 73 | index << 57 | flags << 54 | weight << 49
+        value |= (value_i & 0xFFF) << 37 | (value_q & 0xFFF) << 25
+    if output.get("lock"):
+        value |= 1 << 24
+    if "report" in output:
+        pls, length = output["report"]
+        value |= 1 << 23 | pls << 16 | length
+    return value
+
+
+def write_case(folder, name, branches, tail=3000):
+    path = os.path.join(folder, name)
+    os.makedirs(path, exist_ok=True)
+    cycles = max(max(branch.outputs) for branch in branches) + tail
+    with open(os.path.join(path, "events.hex"), "w") as events:
+        held = [{"lock": False}, {"lock": False}]
+        for cycle in range(cycles):
+            columns = []
+            for a, branch in enumerate(branches):
+                output = branch.outputs.get(cycle)
+                if output is not None:
+                    held[a] = {"lock": output.get("lock", False)}
+                    columns.append(line(output))
+                else:
+                    columns.append(line(held[a]))
+            events.write(f"{columns[1]:020x}{columns[0]:020x}\n")
+    carrier, words, frames = top.run_carrier(branches)
+    with open(os.path.join(path, "words.hex"), "w") as out:
+        for word in words:
+            out.write(f"{word:08x}\n")
+    with open(os.path.join(path, "meta.hex"), "w") as out:
+        out.write(f"{cycles:08x}\n{len(words):08x}\n")
+    print(f"{name}: {cycles} cycles, {len(words)} words, "
+          f"{sum(1 for f in frames if f[4])} complete frames, log {[entry[2] for entry in carrier.log]}")
+
+
+def main():
+    folder = sys.argv[1]
+    mixed = [APSK32_SHORT, QPSK_SHORT, DUMMY, PSK8_SHORT, APSK16_SHORT, APSK32_SHORT]
+
+    # leads within and beyond the window, over a normal frame and a short one
+    for lead in (0, 27, 513, 1000):
+        plan = [(APSK32_SHORT, "acquire"), (APSK32_NORMAL, "track"), (QPSK_SHORT, "track"),
+                (APSK32_SHORT, "track")]
+        first = Branch(40, frames_from(0, plan), 10 + lead)
+        second = Branch(40 + 2 * lead, frames_from(0, plan), 20 + lead)
+        write_case(folder, f"lead_{lead}", [first, second])
+
+    # antenna 0 leads by 100 with both ways of lagging, and a mix of frames with a dummy
+    plan = [(mixed[0], "acquire")] + [(pls, "track") for pls in mixed[1:]]
+    write_case(folder, "mixed", [Branch(40, frames_from(0, plan), 31),
+                                 Branch(240, frames_from(0, plan), 32, extra_cycles=range(0, 30000, 7))])
+    write_case(folder, "antenna_one_leads", [Branch(300, frames_from(0, plan), 33),
+                                             Branch(40, frames_from(0, plan), 34)])
+
+    # one branch locks a frame late
+    late = [(APSK32_SHORT, "lose"), (APSK32_SHORT, "acquire"), (QPSK_SHORT, "track"), (APSK32_SHORT, "track")]
+    both = [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track"), (QPSK_SHORT, "track"), (APSK32_SHORT, "track")]
+    write_case(folder, "late_lock", [Branch(40, frames_from(0, both), 41),
+                                     Branch(90, frames_from(0, late), 42)])
+
+    # a branch loses lock in mid-stream and locks again two frames later
+    lost = [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track"), (APSK32_SHORT, "lose"),
+            (APSK32_SHORT, "lose"), (APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")]
+    steady = [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 5
+    write_case(folder, "relock_zero", [Branch(40, frames_from(0, lost), 51),
+                                       Branch(80, frames_from(0, steady), 52)])
+    write_case(folder, "relock_one", [Branch(80, frames_from(0, steady), 53),
+                                      Branch(40, frames_from(0, lost), 54)])
+
+    # both lose lock, and only antenna 1 recovers
+    down = [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track"), (APSK32_SHORT, "lose"),
+            (APSK32_SHORT, "lose"), (APSK32_SHORT, "lose")]
+    up = [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track"), (APSK32_SHORT, "lose"),
+          (APSK32_SHORT, "lose"), (APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")]
+    write_case(folder, "one_recovers", [Branch(40, frames_from(0, down), 61),
+                                        Branch(60, frames_from(0, up), 62)])
+
+    # power-up with antenna 1 failed
+    write_case(folder, "one_failed", [Branch(40, frames_from(0, steady), 71),
+                                      Branch(40, [(0, 10, APSK32_SHORT, "lose")], 72)])
+
+    # a false start of frame on the antenna outside the set, with a dummy frame's length
+    false_start = [(1500, 3330, DUMMY, "acquire"), (1500 + 3330, 3402, APSK32_SHORT, "track")]
+    write_case(folder, "false_dummy", [Branch(40, frames_from(0, steady[:4]), 81),
+                                       Branch(40, false_start, 82)])
+
+    # a branch that stops delivering without losing lock, until the lead passes the removal margin
+    write_case(folder, "stall", [Branch(40, frames_from(0, steady), 91),
+                                 Branch(60, frames_from(0, steady), 92, stalls=[(5000, 1200)])])
+    write_case(folder, "short_stall", [Branch(40, frames_from(0, steady), 93),
+                                       Branch(60, frames_from(0, steady), 94, stalls=[(5000, 600)])])
+
+    # a reserved MODCOD rejected in mid-stream, on one branch and then on both
+    rejected = [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track"), (RESERVED, "reject"),
+                (APSK32_SHORT, "lose"), (APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")]
+    write_case(folder, "reject_one", [Branch(40, frames_from(0, rejected), 101),
+                                      Branch(70, frames_from(0, steady), 102)])
+    both_rejected = [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track"), (RESERVED, "reject"),
+                     (APSK32_SHORT, "lose"), (APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")]
+    write_case(folder, "reject_both", [Branch(40, frames_from(0, both_rejected), 103),
+                                       Branch(70, frames_from(0, both_rejected), 104)])
+
+    # random plans: leads that drift, lost and rejected frames, stalls and short frames
+    for seed in range(6):
+        draw = random.Random(1000 + seed)
+        kinds = [APSK32_SHORT, QPSK_SHORT, PSK8_SHORT, APSK16_SHORT, DUMMY, APSK32_SHORT]
+        frames = [draw.choice(kinds) for _ in range(7)]
+        branches = []
+        for a in range(2):
+            plan = []
+            locked = False
+            for pls in frames:
+                roll = draw.random()
+                if not locked:
+                    mode = "acquire" if roll < 0.6 else "lose"
+                elif roll < 0.1:
+                    mode = "lose"
+                elif roll < 0.15:
+                    mode = "reject"
+                else:
+                    mode = "track"
+                locked = mode in ("acquire", "track")
+                plan.append((RESERVED if mode == "reject" else pls, mode))
+            entries = []
+            start = 0
+            for pls, (told, mode) in zip(frames, plan):
+                entries.append((start, dvbs2.frame_length(pls), told, mode))
+                start += dvbs2.frame_length(pls)
+            lead = draw.randrange(0, 1100)
+            drift = draw.choice([5, 7, 11, 1000000])
+            stalls = [(draw.randrange(3000, 20000), draw.randrange(100, 1400))] if draw.random() < 0.4 else []
+            branches.append(Branch(40 + 2 * lead, entries, 2000 + 10 * seed + a, stalls=stalls,
+                                   extra_cycles=range(0, 60000, drift)))
+        write_case(folder, f"random_{seed}", branches)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,245 @@
+`timescale 1ns / 1ps
+
+// One carrier's alignment control, buffers and combiner, behind their clock gates as in the top, driven by
+// partition output sequences. The combined words are compared in order with the reference model's.
+module align_tb;
+
+  localparam int MAX_LINES = 1 << 18;
+
+  logic clk = 1'b0;
+  logic reset_n = 1'b0;
+  logic running = 1'b0;
+  logic clear = 1'b1;
+
+  always #4.3475 clk = ~clk;
+
+  logic [159:0] events [0:MAX_LINES-1];
+  logic [31:0]  words [0:MAX_LINES-1];
+  logic [31:0]  meta [0:1];
+
+  logic [1:0]  sym_valid = '0;
+  logic [31:0] sym_index = '0;
+  logic [5:0]  sym_flags = '0;
+  logic [23:0] sym_i = '0;
+  logic [23:0] sym_q = '0;
+  logic [9:0]  sym_weight = '0;
+  logic [1:0]  sts_lock = '0;
+  logic [1:0]  sts_hdr_valid = '0;
+  logic [13:0] sts_pls = '0;
+  logic [31:0] sts_frame_len = '0;
+
+  wire        write_turn;
+  wire [1:0]  load;
+  wire [19:0] load_slot;
+  wire [63:0] load_word;
+  wire [1:0]  read;
+  wire [9:0]  read_slot;
+  wire        activity;
+  wire        read_request;
+  wire        read_issued;
+  wire [1:0]  read_counts;
+  wire [5:0]  read_frame;
+  wire [1:0]  member;
+  wire [1:0]  lock;
+  wire [13:0] last_pls;
+  wire [31:0] last_len;
+  wire [9:0]  last_weight;
+  wire [23:0] last_phase;
+  wire [1:0]  pending;
+  wire [31:0] word_zero;
+  wire [31:0] word_one;
+  wire        busy;
+  wire        push;
+  wire [31:0] push_word;
+
+  align_control u_align (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .clear            (clear),
+    .running          (running),
+    .sym_valid        (sym_valid),
+    .sym_index        (sym_index),
+    .sym_flags        (sym_flags),
+    .sym_i            (sym_i),
+    .sym_q            (sym_q),
+    .sym_weight       (sym_weight),
+    .snr_valid        (2'b00),
+    .snr_phase        (24'd0),
+    .sts_lock         (sts_lock),
+    .sts_hdr_valid    (sts_hdr_valid),
+    .sts_pls          (sts_pls),
+    .sts_frame_len    (sts_frame_len),
+    .write_turn       (write_turn),
+    .buffer_load      (load),
+    .buffer_load_slot (load_slot),
+    .buffer_load_word (load_word),
+    .buffer_read      (read),
+    .buffer_read_slot (read_slot),
+    .buffer_activity  (activity),
+    .read_request     (read_request),
+    .read_issued      (read_issued),
+    .read_counts      (read_counts),
+    .read_frame       (read_frame),
+    .member           (member),
+    .lock             (lock),
+    .last_pls         (last_pls),
+    .last_len         (last_len),
+    .last_weight      (last_weight),
+    .last_phase       (last_phase)
+  );
+
+  // regional gates with their enable flops
+  logic buffer_enable;
+  logic combiner_enable;
+  wire  clk_buffer;
+  wire  clk_combiner;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      buffer_enable <= 1'b0;
+      combiner_enable <= 1'b0;
+    end else begin
+      buffer_enable <= activity | |pending;
+      combiner_enable <= read_request | read_issued | busy;
+    end
+  end
+
+  clock_gate u_buffer_gate (.clk(clk), .enable(buffer_enable), .scan_enable(1'b0), .gated_clk(clk_buffer));
+  clock_gate u_combiner_gate (.clk(clk), .enable(combiner_enable), .scan_enable(1'b0), .gated_clk(clk_combiner));
+
+  align_buffer u_zero (
+    .clk        (clk_buffer),
+    .reset_n    (reset_n),
+    .write_turn (write_turn),
+    .load       (load[0]),
+    .load_slot  (load_slot[9:0]),
+    .load_word  (load_word[31:0]),
+    .read       (read[0]),
+    .read_slot  (read_slot),
+    .pending    (pending[0]),
+    .read_word  (word_zero)
+  );
+
+  align_buffer u_one (
+    .clk        (clk_buffer),
+    .reset_n    (reset_n),
+    .write_turn (write_turn),
+    .load       (load[1]),
+    .load_slot  (load_slot[19:10]),
+    .load_word  (load_word[63:32]),
+    .read       (read[1]),
+    .read_slot  (read_slot),
+    .pending    (pending[1]),
+    .read_word  (word_one)
+  );
+
+  mrc_combiner u_combiner (
+    .clk         (clk_combiner),
+    .reset_n     (reset_n),
+    .read_issued (read_issued),
+    .read_counts (read_counts),
+    .read_frame  (read_frame),
+    .word_zero   (word_zero),
+    .word_one    (word_one),
+    .busy        (busy),
+    .push        (push),
+    .push_word   (push_word)
+  );
+
+  int cycle = -1;
+  bit verbose;
+  logic [1:0] member_before = 2'b00;
+
+  // with +verbose, changes of the active set
+  always @(posedge clk) begin
+    member_before <= member;
+    if (verbose && member != member_before) begin
+      $display("cycle %0d: active set %b, counts from %h %h until %h %h", cycle, member,
+               u_align.counts_from[15:0], u_align.counts_from[31:16], u_align.counts_until[15:0],
+               u_align.counts_until[31:16]);
+    end
+  end
+
+  int received = 0;
+  int errors = 0;
+  int gated = 0;
+  int reads = 0;
+  string case_dir;
+
+  // the partition outputs of line t leave their registers at edge t
+  always @(posedge clk) begin
+    if (running) begin
+      logic [159:0] value;
+      cycle <= cycle + 1;
+      value = (cycle + 1 < meta[0]) ? events[cycle + 1] : 160'd0;
+      for (int a = 0; a < 2; a++) begin
+        logic [79:0] column;
+        column = value[80*a +: 80];
+        sym_valid[a] <= column[73];
+        sym_index[16*a +: 16] <= column[72:57];
+        sym_flags[3*a +: 3] <= column[56:54];
+        sym_weight[5*a +: 5] <= column[53:49];
+        sym_i[12*a +: 12] <= column[48:37];
+        sym_q[12*a +: 12] <= column[36:25];
+        sts_lock[a] <= column[24];
+        sts_hdr_valid[a] <= column[23];
+        sts_pls[7*a +: 7] <= column[22:16];
+        sts_frame_len[16*a +: 16] <= column[15:0];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (push) begin
+      if ((received >= meta[1] || push_word !== words[received]) && errors < 10) begin
+        $display("BENCH FAIL word %0d at cycle %0d: %h, expected %h", received, cycle, push_word,
+                 received < meta[1] ? words[received] : 32'hx);
+        errors++;
+      end
+      received++;
+    end
+    if (!buffer_enable) begin
+      gated++;
+    end
+    if (read_request) begin
+      reads++;
+    end
+  end
+
+  initial begin
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      $display("BENCH FAIL no case given");
+      $finish;
+    end
+    $readmemh({case_dir, "/events.hex"}, events);
+    $readmemh({case_dir, "/words.hex"}, words);
+    $readmemh({case_dir, "/meta.hex"}, meta);
+    repeat (3) @(posedge clk);
+    reset_n <= 1'b1;
+    repeat (2) @(posedge clk);
+    clear <= 1'b0;
+    running <= 1'b1;
+    wait (cycle == meta[0] - 1);
+    repeat (200) @(posedge clk);
+    $display("FIGURE words %0d", received);
+    $display("FIGURE buffer_gate_closed_pct %0d", 100 * gated / meta[0]);
+    if (received != meta[1]) begin
+      $display("BENCH FAIL %0d words, expected %0d", received, meta[1]);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #100ms;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
