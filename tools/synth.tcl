@@ -86,23 +86,27 @@ report_check_types > $out/electrical.rpt
 set logic 0
 set buffers 0
 set gates 0
+set flops 0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     if {[get_property $cell is_macro] || $master in $blackboxes} {
         continue
+    }
+    if {[string match sg13g2_*df* $master]} {
+        incr flops
     }
     if {[get_property $cell is_buffer] || [string match sg13g2_tie* $master] || [string match sg13g2_dlygate* $master]} {
         incr buffers
     } else {
         incr logic
     }
-    if {$master eq $clock_gate} {
+    if {[string match sg13g2_*gcp_1 $master]} {
         incr gates
     }
 }
 set counts [open $out/counts.txt w]
 puts $counts "logic_cells $logic"
 puts $counts "buffers $buffers"
-puts $counts "registers [llength [all_registers]]"
+puts $counts "registers $flops"
 puts $counts "clock_gates $gates"
 close $counts
