@@ -17,7 +17,20 @@
     "files": ["tb/sicuani_demod_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +cases=top_workload",
+      "+test=reset_core",
+      "+test=reset_fec",
+      "+test=reset_apb",
+      "+test=carrier_cycle",
+      "+test=overflow",
+      "+test=dr7_config_off",
+      "+test=dr6_one_carrier +cases=top_carrier1_off",
+      "+test=dr1_leads +cases=top_lead_0_27,top_lead_513_1000",
+      "+test=dr2_late_lock +cases=top_late_and_blocked",
+      "+test=tunnel_recovery +cases=top_lost_and_failed",
+      "+test=false_sof +cases=top_false_sof"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/top.py",
