@@ -389,7 +389,8 @@ if {$level eq "sicuani_demod"} {
     }
     foreach sram [list $upper $lower] {
       lassign [box_of $sram] x0 y0 x1 y1
-      set halo [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+      set halo [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] \
+        [expr {min($y1 + $macro_halo, $partition_bottom - $clear_row)}]]
       set intruders 0
       foreach cell $cells {
         if {[overlaps $cell $halo]} {

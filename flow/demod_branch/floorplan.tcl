@@ -47,8 +47,9 @@ align_tracks
 
 # pins
 set die [$block getDieArea]
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-place_pin -pin_name $clock_port -layer Metal4 -location [list $middle 0] -force_to_die_boundary
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+place_pin -pin_name $clock_port -layer Metal4 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 set north [port_names $north_ports]
 set south {}
 foreach name [port_names *] {
@@ -56,7 +57,15 @@ foreach name [port_names *] {
     lappend south $name
   }
 }
-set_io_pin_constraint -pin_names $north -region top:*
+
+# The ADC pins are spread over the middle of the north edge, so that the
+# top's port buffers in the narrow margin above the partition do not crowd.
+set step [expr {$adc_pin_span * $die_width / [llength $north]}]
+set x [expr {(1 - $adc_pin_span) * $die_width / 2 + $step / 2}]
+foreach name [lsort -dictionary $north] {
+  place_pin -pin_name $name -layer Metal4 -location [list $x $die_height] -force_to_die_boundary
+  set x [expr {$x + $step}]
+}
 set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance $pin_corner_keepout -min_distance 2 -min_distance_in_tracks
 

@@ -10,6 +10,7 @@ set core_aspect [expr {765.0 / 830.0}]
 set row_site CoreSite
 set clock_port clk_core
 set north_ports {adc_i* adc_q*}
+set adc_pin_span 0.5
 set pin_corner_keepout 20
 
 # scan

@@ -185,3 +185,26 @@ proc port_names {patterns} {
   }
   return $names
 }
+
+# the highest row under a point, in database units
+proc row_below {x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y && [$box xMin] <= $x && $x <= [$box xMax]
+        && ($best eq "" || [$box yMax] > [[$best getBBox] yMax])} {
+      set best $row
+    }
+  }
+  return $best
+}
+
+# fixes a cell on the site of a row nearest to x
+proc place_in_row {inst row x} {
+  set origin [$row getOrigin]
+  set site [[$row getSite] getWidth]
+  set column [expr {round(double($x - [lindex $origin 0]) / $site)}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {[lindex $origin 0] + $column * $site}] [lindex $origin 1]
+  $inst setPlacementStatus FIRM
+}

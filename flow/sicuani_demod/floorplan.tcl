@@ -2,7 +2,7 @@ source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/setup.tcl
 load_netlist $design
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set site [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
@@ -17,6 +17,14 @@ proc width_of {inst} {
 
 proc height_of {inst} {
   return [expr {double([[$inst getMaster] getHeight]) / $::dbu}]
+}
+
+proc add_blockage {kind x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]]
+  if {$kind eq "soft"} {
+    $blockage setSoft
+  }
 }
 
 proc place_fixed {inst x y orient} {
@@ -136,10 +144,26 @@ foreach stack $stacks {
   set x [expr {$x + [width_of $upper] + $gap}]
 }
 
-# keep-outs
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Rows stay in the clear row, where the regional gates and their enable
+# flops go, so the SRAM halos stop below it. The soft blockage keeps other
+# cells out of the clear row, and the channels between partitions stay plain.
+cut_rows
 set clear_bottom [expr {$partition_y - $clear_row}]
-create_blockage -soft -region [list $core_x $clear_bottom [expr {$die_width - $core_x}] $partition_y]
+foreach stack $stacks {
+  foreach sram $stack {
+    set box [$sram getBBox]
+    set x0 [expr {max($core_x, [$box xMin] / $dbu - $macro_halo)}]
+    set y0 [expr {max($core_y, [$box yMin] / $dbu - $macro_halo)}]
+    set x1 [expr {min($die_width - $core_x, [$box xMax] / $dbu + $macro_halo)}]
+    set y1 [expr {min($clear_bottom, [$box yMax] / $dbu + $macro_halo)}]
+    add_blockage hard $x0 $y0 $x1 $y1
+  }
+}
+foreach branch [lrange $branches 1 end] {
+  set east [expr {$partition_x($branch)}]
+  add_blockage hard [expr {$east - $channel_width}] $partition_y $east $core_top
+}
+add_blockage soft $core_x $clear_bottom [expr {$die_width - $core_x}] $partition_y
 
 # pins by edge
 set apb_west [lindex $stack_span 1 1]

@@ -4,12 +4,37 @@ load_stage 2_pdn
 set_routing_layers -signal $signal_layers
 buffer_ports
 
+# Each partition's regional gate sits in the clear row under the partition's
+# clock pin, with the flop that launches its enable beside it, where the
+# trunk's arms will reach them.
+set block [ord::get_db_block]
+set gate_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  set pin [$inst findITerm $partition_clock]
+  set gate [[lindex [drivers_of [$pin getNet]] 0] getInst]
+  set flop [[lindex [drivers_of [[$gate findITerm GATE] getNet]] 0] getInst]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set row [row_below $pin_x [[$inst getBBox] yMin]]
+  set x [expr {$pin_x - [[$gate getMaster] getWidth] / 2}]
+  place_in_row $gate $row $x
+  place_in_row $flop $row [expr {[[$gate getBBox] xMin] - [[$flop getMaster] getWidth]}]
+  lappend gate_cells $gate $flop
+  puts "place: [$gate getName] and [$flop getName] under [$inst getName]"
+}
+
 # first placement, for the chain order
 global_placement -timing_driven -density $place_density
 
 # scan chains of the top's own flops
 scan_stitch $scan_in_ports $scan_out_ports
 global_connect
+foreach cell $gate_cells {
+  $cell setDoNotTouch 1
+}
 
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement

@@ -1,18 +1,20 @@
 set design sicuani_demod
 set partition_master demod_branch
+set partition_clock clk_core
 
 # floorplan
 # The outline follows from the partition: four partitions and three
 # channels across, plus the west and east margins, and the partition over
-# the strip in height.
-set channel_width 30.0
+# the strip in height. Channels are 62 sites, the widest that the site grid
+# allows under 30 um. Above the partitions lie three rows for the ADC port
+# buffers, one of which is cut with the partitions, and the core margin.
+set channel_width 29.76
 set edge_margin 24.96
-set north_margin 10.08
+set north_margin 18.9
 set strip_height 600.0
 set clear_row 40.0
 set stack_channel 100.0
 set macro_halo 20.0
-set sram_edge_margin 20.0
 set core_margin 10.08
 set pin_corner_keepout 30
 set port_edges {
