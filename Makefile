@@ -101,17 +101,17 @@ syn-top: $(TOP_NETLIST)
 	@cat $(<D)/counts.txt
 
 # layout
--include flow/flow.mk
+include flow/flow.mk
 
 # equivalence of the partition's placed netlist with its RTL
-BRANCH_PLACED_NETLIST ?= $(BUILD)/pnr/demod_branch/placed.v
-BRANCH_PLACED_DEF ?= $(BUILD)/pnr/demod_branch/placed.def
 .PHONY: placed-branch early-branch early-top
 placed-branch: $(BRANCH_PLACED_DEF) $(BRANCH_PLACED_NETLIST)
 
-$(STAMPS)/eqcheck-branch: $(BRANCH_PLACED_NETLIST) $(BRANCH_NETLIST) tools/eqcheck.yaml.in tools/drop_output.py
+$(STAMPS)/eqcheck-branch: $(STAMPS)/eqcheck-branch.sum
 	$(call prove_equal,demod_branch,$(BRANCH_PLACED_NETLIST),$(BUILD)/eqcheck/demod_branch,$(BRANCH_RTL),$(BUILD)/syn/demod_branch/stages)
 	touch $@
+$(STAMPS)/eqcheck-branch.sum: FORCE $(BRANCH_PLACED_NETLIST) $(BRANCH_NETLIST)
+	$(call stamp,$(BRANCH_PLACED_NETLIST) $(BRANCH_NETLIST) $(BRANCH_RTL) tools/eqcheck.yaml.in tools/drop_output.py,$(TOOL_VERSIONS))
 eqcheck-branch: $(STAMPS)/eqcheck-branch
 
 # sign-off
