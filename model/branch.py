@@ -91,7 +91,7 @@ def timing_loop(adc_i, adc_q, config):
             acc = total
             continue
         mu = ((65536 - acc) & 0xFFFF) >> 8
-        acc = total - 65536
+        acc = total & 0xFFFF
         yi = interpolate(c0i[n], c1i[n], c2i[n], c3i[n], mu)
         yq = interpolate(c0q[n], c1q[n], c2q[n], c3q[n], mu)
         if not ontime:
