@@ -9,8 +9,6 @@ module align_control (
   input  wire [23:0] sym_i,
   input  wire [23:0] sym_q,
   input  wire [9:0]  sym_weight,
-  input  wire [1:0]  snr_valid,
-  input  wire [23:0] snr_phase,
   input  wire [1:0]  sts_lock,
   input  wire [1:0]  sts_hdr_valid,
   input  wire [13:0] sts_pls,
@@ -29,9 +27,7 @@ module align_control (
   output wire [1:0]  member,
   output wire [1:0]  lock,
   output wire [13:0] last_pls,
-  output wire [31:0] last_len,
-  output wire [9:0]  last_weight,
-  output wire [23:0] last_phase
+  output wire [31:0] last_len
 );
 
   localparam [15:0] HEADER = 16'd90;
@@ -68,7 +64,8 @@ module align_control (
   reg  [1:0]  arrive_valid;
   reg  [1:0]  arrive_valid_d;
   reg  [1:0]  arrive_first;
-  reg  [31:0] arrive_offset;
+  reg  [31:0] arrive_place;
+  reg  [1:0]  arrive_beyond;
   reg  [63:0] arrive_word;
   reg  [1:0]  lock_now;
   reg  [1:0]  lock_before;
@@ -76,7 +73,6 @@ module align_control (
   reg  [31:0] report_len;
   reg  [31:0] report_next;
   reg  [13:0] report_pls;
-  reg  [23:0] phase;
 
   // branch and carrier state
   reg  [1:0]  frame_valid;
@@ -89,6 +85,9 @@ module align_control (
   reg  [1:0]  from_passed;
   reg  [1:0]  from_written;
   reg  [1:0]  in_set;
+  reg         kick_late;
+  reg         kick_late_written;
+  reg  [15:0] kick_late_until;
   reg  [31:0] counts_from;
   reg  [31:0] counts_until;
   reg  [15:0] next_start;
@@ -104,7 +103,7 @@ module align_control (
       arrive_valid <= 2'b00;
       arrive_valid_d <= 2'b00;
       arrive_first <= 2'b00;
-      arrive_offset <= 32'd0;
+      arrive_beyond <= 2'b00;
       arrive_word <= 64'd0;
       lock_now <= 2'b00;
       lock_before <= 2'b00;
@@ -112,7 +111,6 @@ module align_control (
       report_len <= 32'd0;
       report_next <= 32'd0;
       report_pls <= 14'd0;
-      phase <= 24'd0;
     end else begin
       arrive_valid <= sym_valid & {2{running}};
       arrive_valid_d <= arrive_valid;
@@ -122,7 +120,7 @@ module align_control (
       for (a = 0; a < 2; a = a + 1) begin
         if (sym_valid[a] && running) begin
           arrive_first[a] <= sym_flags[3*a];
-          arrive_offset[16*a +: 16] <= sym_index[16*a +: 16] - HEADER;
+          arrive_beyond[a] <= sym_index[16*a +: 16] >= HEADER + WINDOW;
           arrive_word[32*a +: 32] <= {sym_weight[5*a +: 5], sym_flags[3*a +: 3], sym_q[12*a +: 12], sym_i[12*a +: 12]};
         end
         if (sts_hdr_valid[a] && running) begin
@@ -130,24 +128,19 @@ module align_control (
           report_next[16*a +: 16] <= frame_start[16*a +: 16] + sts_frame_len[16*a +: 16];
           report_pls[7*a +: 7] <= sts_pls[7*a +: 7];
         end
-        if (snr_valid[a] && running) begin
-          phase[12*a +: 12] <= snr_phase[12*a +: 12];
-        end
       end
       if (clear) begin
-        arrive_word <= 64'd0;
         report_len <= 32'd0;
         report_pls <= 14'd0;
-        phase <= 24'd0;
       end
     end
   end
 
   // positions of the symbols in the arrival registers
-  wire [15:0] place_zero = frame_start[15:0] + arrive_offset[15:0];
-  wire [15:0] place_one = frame_start[31:16] + arrive_offset[31:16];
-  wire [15:0] place_zero_next = frame_start[15:0] + arrive_offset[15:0] + 16'd1;
-  wire [15:0] place_one_next = frame_start[31:16] + arrive_offset[31:16] + 16'd1;
+  wire [15:0] place_zero = arrive_place[15:0];
+  wire [15:0] place_one = arrive_place[31:16];
+  wire [15:0] place_zero_next = arrive_place[15:0] + 16'd1;
+  wire [15:0] place_one_next = arrive_place[31:16] + 16'd1;
 
   // what each branch has written before this cycle's events
   wire [15:0] before_zero = arrive_valid_d[0] ? place_zero : written_to[15:0];
@@ -159,13 +152,15 @@ module align_control (
   wire [1:0] from_written_now = {not_before(written_to[31:16], counts_from[31:16]),
                                  not_before(written_to[15:0], counts_from[15:0])};
 
+  wire [1:0] member_now = in_set & {1'b1, ~kick_late};
+
   wire [1:0] symbol = arrive_valid & (frame_valid | arrive_first);
   wire [1:0] first = arrive_valid & arrive_first;
   wire [1:0] lock_fall = lock_before & ~lock_now;
 
   wire [1:0] window_end;
-  assign window_end[0] = arrive_valid[0] & ~arrive_first[0] & frame_open[0] & (arrive_offset[15:0] >= WINDOW);
-  assign window_end[1] = arrive_valid[1] & ~arrive_first[1] & frame_open[1] & (arrive_offset[31:16] >= WINDOW);
+  assign window_end[0] = arrive_valid[0] & ~arrive_first[0] & frame_open[0] & arrive_beyond[0];
+  assign window_end[1] = arrive_valid[1] & ~arrive_first[1] & frame_open[1] & arrive_beyond[1];
 
   // a lost lock or a rejected frame closes the branch's frame for pairing
   wire [1:0] refused;
@@ -233,7 +228,7 @@ module align_control (
 
   always @(*) begin
     // branch 2c
-    in_zero_a = in_set[0] & ~lock_fall[0];
+    in_zero_a = member_now[0] & ~lock_fall[0];
     pair_a = first[0] & frame_open[1] & ~frame_paired[1];
     base_zero = pair_a ? frame_start[31:16] : next_start;
     position_zero = first[0] ? base_zero : place_zero;
@@ -265,15 +260,16 @@ module align_control (
     end
     in_one_a = in_one_a & ~kick_one_a;
 
-    report_zero = report_valid[0] & in_zero_a & (frame_valid[0] | first[0]);
+    // a report comes a hundred symbols after its frame's first symbol, never with it
+    report_zero = report_valid[0] & in_zero_a & frame_valid[0];
     reject_zero = report_zero & refused[0];
-    duplicate_zero = report_zero & ~reject_zero & counted_valid & (counted_start == start_zero_a);
+    duplicate_zero = report_zero & ~reject_zero & counted_valid & (counted_start == frame_start[15:0]);
     drop_zero = reject_zero | (duplicate_zero & (report_len[15:0] != counted_len));
     count_zero = report_zero & ~reject_zero & ~duplicate_zero;
     in_zero_a = in_zero_a & ~drop_zero;
 
     counted_valid_a = counted_valid | count_zero;
-    counted_start_a = count_zero ? start_zero_a : counted_start;
+    counted_start_a = count_zero ? frame_start[15:0] : counted_start;
     counted_len_a = count_zero ? report_len[15:0] : counted_len;
     next_start_a = count_zero ? report_next[15:0] : next_start;
 
@@ -308,12 +304,12 @@ module align_control (
         !(written_zero_valid_a && not_before(written_zero_a, target_one))) begin
       kick_zero_b = 1'b1;
     end
-    in_zero_b = in_zero_b & ~kick_zero_b;
+    // branch 2c leaves for this kick in the next cycle, which already treats it as gone
 
-    report_one = report_valid[1] & in_one_b & (frame_valid[1] | first[1]);
+    report_one = report_valid[1] & in_one_b & frame_valid[1];
     reject_one = report_one & refused[1];
     duplicate_one = report_one & ~reject_one & counted_valid_a &
-                    (counted_start_a == (first[1] ? base_one : frame_start[31:16]));
+                    (counted_start_a == frame_start[31:16]);
     drop_one = reject_one | (duplicate_one & (report_len[31:16] != counted_len_a));
     count_one = report_one & ~reject_one & ~duplicate_one;
     in_one_b = in_one_b & ~drop_one;
@@ -321,13 +317,10 @@ module align_control (
     // the first leave of a branch in the cycle sets where it stops counting
     leave_zero = 1'b0;
     until_zero = before_zero;
-    if (in_set[0] && lock_fall[0]) begin
+    if (member_now[0] && lock_fall[0]) begin
       leave_zero = 1'b1;
       until_zero = before_zero;
     end else if (drop_zero) begin
-      leave_zero = 1'b1;
-      until_zero = written_zero_a;
-    end else if (kick_zero_b) begin
       leave_zero = 1'b1;
       until_zero = written_zero_a;
     end
@@ -348,10 +341,25 @@ module align_control (
     in_set_next = {in_one_b, in_zero_b};
   end
 
+  // places of arriving symbols
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      arrive_place <= 32'd0;
+    end else begin
+      for (a = 0; a < 2; a = a + 1) begin
+        if (sym_valid[a] && running) begin
+          // symbols of a branch are two cycles apart, so a new frame start is in place before the next arrives
+          arrive_place[16*a +: 16] <= frame_start[16*a +: 16] + sym_index[16*a +: 16] - HEADER;
+        end else if (first[a]) begin
+          arrive_place[16*a +: 16] <= a ? base_one : base_zero;
+        end
+      end
+    end
+  end
+
   // read position against the branches
   reg        started;
   reg [15:0] position;
-  reg [15:0] frame_begin;
   reg [15:0] frame_end;
   reg [15:0] frame_after;
   reg [6:0]  frame_pls;
@@ -367,14 +375,14 @@ module align_control (
   assign written[0] = written_valid[0] & not_before(written_to[15:0], position);
   assign written[1] = written_valid[1] & not_before(written_to[31:16], position);
 
-  wire restart_ahead_frame = restart_pending & ~not_before(frame_begin, restart_target);
   wire restart_ahead = restart_pending & ~not_before(position, restart_target);
-  wire fill = counted_valid & (counted_start == frame_begin);
+  // while a frame is not known yet, the position is its first symbol
+  wire fill = counted_valid & (counted_start == position);
   wire dummy = frame_pls[6:2] == 5'd0;
   wire frame_done = position == frame_end;
 
   wire start_now = ~started & restart_pending;
-  wire jump_unknown = started & ~frame_known & ~fill & restart_ahead_frame;
+  wire jump_unknown = started & ~frame_known & ~fill & restart_ahead;
   wire jump_gap = started & frame_known & ~dummy & ~|counts & restart_ahead;
   wire restart_taken = start_now | jump_unknown | jump_gap | (restart_pending & ~restart_ahead);
   wire issue = running & started & frame_known & ~dummy & (|counts) & ~|(counts & ~written) & ~turn;
@@ -392,6 +400,9 @@ module align_control (
       from_passed <= 2'b00;
       from_written <= 2'b00;
       in_set <= 2'b00;
+      kick_late <= 1'b0;
+      kick_late_written <= 1'b0;
+      kick_late_until <= 16'd0;
       counts_from <= 32'd0;
       counts_until <= 32'd0;
     end else if (clear) begin
@@ -403,8 +414,12 @@ module align_control (
       from_passed <= 2'b00;
       from_written <= 2'b00;
       in_set <= 2'b00;
+      kick_late <= 1'b0;
     end else begin
       in_set <= in_set_next;
+      kick_late <= kick_zero_b;
+      kick_late_written <= written_zero_valid_a;
+      kick_late_until <= written_zero_a;
       if (started) begin
         from_passed <= from_passed | (interval & from_reached);
         interval <= interval & (in_set | until_ahead);
@@ -432,7 +447,10 @@ module align_control (
       end
 
       // a branch that leaves counts on to its last written position
-      if (leave_zero) begin
+      if (kick_late && in_set[0]) begin
+        counts_until[15:0] <= kick_late_until;
+        interval[0] <= kick_late_written;
+      end else if (leave_zero) begin
         counts_until[15:0] <= until_zero;
         interval[0] <= before_valid[0] | symbol[0];
       end
@@ -483,13 +501,13 @@ module align_control (
       if (count_one) begin
         next_start <= report_next[31:16];
         counted_valid <= 1'b1;
-        counted_start <= first[1] ? base_one : frame_start[31:16];
+        counted_start <= frame_start[31:16];
         counted_len <= report_len[31:16];
         counted_pls <= report_pls[13:7];
       end else if (count_zero) begin
         next_start <= report_next[15:0];
         counted_valid <= 1'b1;
-        counted_start <= start_zero_a;
+        counted_start <= frame_start[15:0];
         counted_len <= report_len[15:0];
         counted_pls <= report_pls[6:0];
       end
@@ -510,7 +528,6 @@ module align_control (
     if (!reset_n) begin
       started <= 1'b0;
       position <= 16'd0;
-      frame_begin <= 16'd0;
       frame_end <= 16'd0;
       frame_after <= 16'd0;
       frame_pls <= 7'd0;
@@ -529,7 +546,6 @@ module align_control (
       end else if (start_now || jump_unknown || jump_gap) begin
         started <= 1'b1;
         position <= restart_target;
-        frame_begin <= restart_target;
         frame_known <= 1'b0;
       end else if (started && !frame_known) begin
         if (fill) begin
@@ -540,7 +556,6 @@ module align_control (
         end
       end else if (started && dummy) begin
         position <= frame_after;
-        frame_begin <= frame_after;
         frame_known <= 1'b0;
       end else if (issue) begin
         read_counts <= counts;
@@ -548,7 +563,6 @@ module align_control (
         read_slot <= position[9:0];
         if (frame_done) begin
           position <= frame_after;
-          frame_begin <= frame_after;
           frame_known <= 1'b0;
         end else begin
           position <= position + 16'd1;
@@ -570,7 +584,5 @@ module align_control (
   assign lock = lock_now;
   assign last_pls = report_pls;
   assign last_len = report_len;
-  assign last_weight = {arrive_word[63:59], arrive_word[31:27]};
-  assign last_phase = phase;
 
 endmodule

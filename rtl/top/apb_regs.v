@@ -16,7 +16,7 @@ module apb_regs #(
   output reg          transfer_request,
   input  wire         transfer_ack,
   input  wire         status_request,
-  input  wire [317:0] status,
+  input  wire [159:0] status,
   output reg          status_ack
 );
 
@@ -207,10 +207,10 @@ module apb_regs #(
           clear_flight <= 2'b00;
         end
       end
-      // a status word started before the clear may still arrive after its acknowledge
+      // a snapshot taken before the clear may still arrive after its acknowledge
       if (landed) begin
         clear_settle <= clear_settle | clear_flight;
-      end else if (status_arrive) begin
+      end else if (status_arrive && !status[159]) begin
         clear_settle <= 2'b00;
       end
     end
@@ -233,8 +233,11 @@ module apb_regs #(
     end else if (!core_ready) begin
       copy <= 318'd0;
     end else begin
-      if (status_arrive) begin
-        copy <= status;
+      if (status_arrive && status[159]) begin
+        copy[317:159] <= status[158:0];
+      end
+      if (status_arrive && !status[159]) begin
+        copy[158:0] <= status[158:0];
       end
       // a cleared count reads 0 until a snapshot taken after the clear arrives
       if (drop_blocked[0]) begin

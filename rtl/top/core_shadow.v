@@ -19,7 +19,7 @@ module core_shadow #(
   input  wire [47:0]  last_phase,
   input  wire [79:0]  freq,
   output reg          status_request,
-  output reg  [317:0] status,
+  output reg  [159:0] status,
   input  wire         status_ack
 );
 
@@ -55,8 +55,9 @@ module core_shadow #(
     end
   end
 
-  // status snapshot, copied whole
+  // status snapshot, copied in two halves by turns
   wire [317:0] live;
+  reg          half;
 
   genvar b;
   generate
@@ -75,9 +76,11 @@ module core_shadow #(
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       status_request <= 1'b0;
-      status <= 318'd0;
+      status <= 160'd0;
+      half <= 1'b0;
     end else if (ack_seen == status_request) begin
-      status <= live;
+      status <= {half, half ? live[317:159] : live[158:0]};
+      half <= ~half;
       status_request <= ~status_request;
     end
   end

@@ -7,6 +7,7 @@ module fec_fifo (
   input  wire        drop_clear,
   output reg  [15:0] drop_count,
   output reg  [15:0] frame_count,
+  output wire        write_clock_needed,
   input  wire        clk_read,
   input  wire        read_reset_n,
   output wire        fec_valid,
@@ -37,20 +38,28 @@ module fec_fifo (
     .data_out (read_side_ready)
   );
 
-  wire [9:0] read_seen;
-
-  genvar k;
-  generate
-    for (k = 0; k < 10; k = k + 1) begin : read_decode
-      assign read_seen[k] = ^read_gray_synced[9:k];
-    end
-  endgenerate
-
-  wire full = (write_pointer[9] != read_seen[9]) && (write_pointer[8:0] == read_seen[8:0]);
+  // full and empty are judged on the Gray codes themselves
+  wire full = write_gray == {~read_gray_synced[9:8], read_gray_synced[7:0]};
   wire accept = push & ~full & read_side_ready;
   wire [9:0] write_next = write_pointer + 10'd1;
 
+  // the write side runs on the combiner's gated clock, which also opens for a clear
+  reg clear_request;
+  reg clear_done;
+
   always @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      clear_request <= 1'b0;
+    end else if (drop_clear) begin
+      clear_request <= ~clear_request;
+    end
+  end
+
+  wire clearing = clear_request != clear_done;
+
+  assign write_clock_needed = clearing | (~read_side_ready & (write_pointer != 10'd0));
+
+  always @(posedge clk_write or negedge core_reset_n) begin
     if (!core_reset_n) begin
       write_pointer <= 10'd0;
       write_gray <= 10'd0;
@@ -64,13 +73,15 @@ module fec_fifo (
   end
 
   // drop and frame counters
-  always @(posedge clk_core or negedge core_reset_n) begin
+  always @(posedge clk_write or negedge core_reset_n) begin
     if (!core_reset_n) begin
       drop_count <= 16'd0;
       frame_count <= 16'd0;
+      clear_done <= 1'b0;
     end else begin
-      // a clear and a drop in one cycle leave a count of one
-      if (drop_clear) begin
+      clear_done <= clear_request;
+      // a clear and a drop at one edge leave a count of one
+      if (clearing) begin
         drop_count <= {15'd0, push & ~accept};
       end else if (push && !accept && drop_count != 16'hFFFF) begin
         drop_count <= drop_count + 16'd1;
@@ -115,14 +126,6 @@ module fec_fifo (
     .data_out (write_side_ready)
   );
 
-  wire [9:0] write_seen;
-
-  generate
-    for (k = 0; k < 10; k = k + 1) begin : write_decode
-      assign write_seen[k] = ^write_gray_synced[9:k];
-    end
-  endgenerate
-
   // the capture register takes the macro output on every edge, with no logic in front
   reg [31:0] capture;
 
@@ -134,23 +137,20 @@ module fec_fifo (
   reg        captured;
   reg [31:0] head;
   reg [31:0] second;
-  reg [31:0] third;
   reg        head_valid;
   reg        second_valid;
-  reg        third_valid;
 
-  // three words wait at the port, so that reads can be issued ahead of the decoder
+  // two words wait at the port, enough for two words in three clk_fec cycles
   wire       pop = head_valid & fec_ready;
-  wire [1:0] held = {1'b0, head_valid} + {1'b0, second_valid} + {1'b0, third_valid};
+  wire [1:0] held = {1'b0, head_valid} + {1'b0, second_valid};
   wire [2:0] promised = {1'b0, held} + {2'b00, captured} + {2'b00, issued} - {2'b00, pop};
-  wire       available = write_seen != read_pointer;
+  wire       available = write_gray_synced != read_gray;
   wire [9:0] read_next = read_pointer + 10'd1;
 
-  assign read_issue = available & write_side_ready & (promised <= 3'd2);
+  assign read_issue = available & write_side_ready & (promised <= 3'd1);
 
   wire fill_head = pop ? second_valid : head_valid;
-  wire fill_second = pop ? third_valid : second_valid;
-  wire fill_third = ~pop & third_valid;
+  wire fill_second = ~pop & second_valid;
 
   always @(posedge clk_read or negedge read_reset_n) begin
     if (!read_reset_n) begin
@@ -160,7 +160,6 @@ module fec_fifo (
       captured <= 1'b0;
       head_valid <= 1'b0;
       second_valid <= 1'b0;
-      third_valid <= 1'b0;
     end else if (!write_side_ready) begin
       read_pointer <= 10'd0;
       read_gray <= 10'd0;
@@ -168,7 +167,6 @@ module fec_fifo (
       captured <= 1'b0;
       head_valid <= 1'b0;
       second_valid <= 1'b0;
-      third_valid <= 1'b0;
     end else begin
       issued <= read_issue;
       captured <= issued;
@@ -178,7 +176,6 @@ module fec_fifo (
       end
       head_valid <= fill_head | captured;
       second_valid <= fill_second | (captured & fill_head);
-      third_valid <= fill_third | (captured & fill_second);
     end
   end
 
@@ -193,8 +190,7 @@ module fec_fifo (
   end
 
   always @(posedge clk_read) begin
-    second <= fill_second ? (pop ? third : second) : capture;
-    third <= fill_third ? third : capture;
+    second <= fill_second ? second : capture;
   end
 
   assign fec_valid = head_valid;

@@ -89,12 +89,14 @@ module mrc_combiner (
     end
   end
 
-  // products
+  // products in two halves of the weight
   reg         valid_d;
   reg         keep_d;
   reg  [7:0]  flags_d;
-  reg  [24:0] product_i;
-  reg  [24:0] product_q;
+  reg  [18:0] upper_i;
+  reg  [18:0] upper_q;
+  reg  [18:0] lower_i;
+  reg  [18:0] lower_q;
   reg  [11:0] base_i_d;
   reg  [11:0] base_q_d;
 
@@ -103,35 +105,67 @@ module mrc_combiner (
       valid_d <= 1'b0;
       keep_d <= 1'b0;
       flags_d <= 8'd0;
-      product_i <= 25'd0;
-      product_q <= 25'd0;
+      upper_i <= 19'd0;
+      upper_q <= 19'd0;
+      lower_i <= 19'd0;
+      lower_q <= 19'd0;
       base_i_d <= 12'd0;
       base_q_d <= 12'd0;
     end else begin
       valid_d <= valid_c;
       keep_d <= valid_c & keep_c;
       flags_d <= flags_c;
-      product_i <= $signed({1'b0, weight_c}) * $signed(diff_i_c);
-      product_q <= $signed({1'b0, weight_c}) * $signed(diff_q_c);
+      upper_i <= $signed({1'b0, weight_c[11:6]}) * $signed(diff_i_c);
+      upper_q <= $signed({1'b0, weight_c[11:6]}) * $signed(diff_q_c);
+      lower_i <= $signed({1'b0, weight_c[5:0]}) * $signed(diff_i_c);
+      lower_q <= $signed({1'b0, weight_c[5:0]}) * $signed(diff_q_c);
       base_i_d <= base_i_c;
       base_q_d <= base_q_c;
     end
   end
 
+  reg         valid_e;
+  reg         keep_e;
+  reg  [7:0]  flags_e;
+  reg  [24:0] product_i;
+  reg  [24:0] product_q;
+  reg  [11:0] base_i_e;
+  reg  [11:0] base_q_e;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      valid_e <= 1'b0;
+      keep_e <= 1'b0;
+      flags_e <= 8'd0;
+      product_i <= 25'd0;
+      product_q <= 25'd0;
+      base_i_e <= 12'd0;
+      base_q_e <= 12'd0;
+    end else begin
+      valid_e <= valid_d;
+      keep_e <= keep_d;
+      flags_e <= flags_d;
+      product_i <= {upper_i, 6'd0} + {{6{lower_i[18]}}, lower_i};
+      product_q <= {upper_q, 6'd0} + {{6{lower_q[18]}}, lower_q};
+      base_i_e <= base_i_d;
+      base_q_e <= base_q_d;
+    end
+  end
+
   // sum, exact within S12 because the result lies between the two inputs
-  wire [12:0] sum_i = {base_i_d[11], base_i_d} + product_i[24:12];
-  wire [12:0] sum_q = {base_q_d[11], base_q_d} + product_q[24:12];
+  wire [12:0] sum_i = {base_i_e[11], base_i_e} + product_i[24:12];
+  wire [12:0] sum_q = {base_q_e[11], base_q_e} + product_q[24:12];
 
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       push <= 1'b0;
       push_word <= 32'd0;
     end else begin
-      push <= valid_d & keep_d;
-      push_word <= {flags_d, sum_q[11:0], sum_i[11:0]};
+      push <= valid_e & keep_e;
+      push_word <= {flags_e, sum_q[11:0], sum_i[11:0]};
     end
   end
 
-  assign busy = valid_a | valid_b | valid_c | valid_d | push;
+  assign busy = valid_a | valid_b | valid_c | valid_d | valid_e | push;
 
 endmodule

@@ -81,7 +81,7 @@ module sicuani_demod (
   wire [129:0] transfer;
   wire         transfer_request;
   wire         transfer_ack;
-  wire [317:0] status;
+  wire [159:0] status;
   wire         status_request;
   wire         status_ack;
   wire [127:0] shadow;
@@ -240,7 +240,10 @@ module sicuani_demod (
       assign partition_reset_n[c] = scan_mode ? core_reset_n : sequence_reset_n;
       assign partition_open[2*c] = gate_open;
       assign partition_open[2*c + 1] = gate_open;
+      // levels that the partitions hold between their updates, ignored while the carrier is off
       assign freq_seen[40*c +: 40] = running[c] ? sts_freq[40*c +: 40] : 40'd0;
+      assign last_weight[10*c +: 10] = running[c] ? sym_weight[10*c +: 10] : 10'd0;
+      assign last_phase[24*c +: 24] = running[c] ? snr_phase[24*c +: 24] : 24'd0;
 
       align_control u_align (
         .clk              (clk_core),
@@ -253,8 +256,6 @@ module sicuani_demod (
         .sym_i            (sym_i[24*c +: 24]),
         .sym_q            (sym_q[24*c +: 24]),
         .sym_weight       (sym_weight[10*c +: 10]),
-        .snr_valid        (snr_valid[2*c +: 2]),
-        .snr_phase        (snr_phase[24*c +: 24]),
         .sts_lock         (sts_lock[2*c +: 2]),
         .sts_hdr_valid    (sts_hdr_valid[2*c +: 2]),
         .sts_pls          (sts_pls[14*c +: 14]),
@@ -273,9 +274,7 @@ module sicuani_demod (
         .member           (member[2*c +: 2]),
         .lock             (lock[2*c +: 2]),
         .last_pls         (last_pls[14*c +: 14]),
-        .last_len         (last_len[32*c +: 32]),
-        .last_weight      (last_weight[10*c +: 10]),
-        .last_phase       (last_phase[24*c +: 24])
+        .last_len         (last_len[32*c +: 32])
       );
 
       align_buffer u_buffer_zero (
@@ -317,7 +316,9 @@ module sicuani_demod (
         .push_word   (push_word)
       );
 
-      assign combiner_open[c] = read_request | read_issued | combiner_busy;
+      wire write_clock_needed;
+
+      assign combiner_open[c] = read_request | read_issued | combiner_busy | write_clock_needed;
 
       fec_fifo u_fifo (
         .clk_core     (clk_core),
@@ -328,6 +329,7 @@ module sicuani_demod (
         .drop_clear   (drop_clear[c]),
         .drop_count   (drop_count[16*c +: 16]),
         .frame_count  (frame_count[16*c +: 16]),
+        .write_clock_needed (write_clock_needed),
         .clk_read     (clk_fec_tree),
         .read_reset_n (fec_reset_n),
         .fec_valid    (fec_valid[c]),

@@ -43,8 +43,6 @@ module align_tb;
   wire [1:0]  lock;
   wire [13:0] last_pls;
   wire [31:0] last_len;
-  wire [9:0]  last_weight;
-  wire [23:0] last_phase;
   wire [1:0]  pending;
   wire [31:0] word_zero;
   wire [31:0] word_one;
@@ -63,8 +61,6 @@ module align_tb;
     .sym_i            (sym_i),
     .sym_q            (sym_q),
     .sym_weight       (sym_weight),
-    .snr_valid        (2'b00),
-    .snr_phase        (24'd0),
     .sts_lock         (sts_lock),
     .sts_hdr_valid    (sts_hdr_valid),
     .sts_pls          (sts_pls),
@@ -83,9 +79,7 @@ module align_tb;
     .member           (member),
     .lock             (lock),
     .last_pls         (last_pls),
-    .last_len         (last_len),
-    .last_weight      (last_weight),
-    .last_phase       (last_phase)
+    .last_len         (last_len)
   );
 
   // regional gates with their enable flops

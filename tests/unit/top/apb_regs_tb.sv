@@ -32,7 +32,7 @@ module apb_regs_tb;
   wire [129:0] transfer;
   wire         transfer_request;
   wire         transfer_ack;
-  wire [317:0] status;
+  wire [159:0] status;
   wire         status_request;
   wire         status_ack;
   wire [127:0] shadow;

@@ -37,6 +37,7 @@ module fec_fifo_tb;
     .drop_clear   (drop_clear),
     .drop_count   (drop_count),
     .frame_count  (frame_count),
+    .write_clock_needed (),
     .clk_read     (clk_fec),
     .read_reset_n (fec_reset_n),
     .fec_valid    (fec_valid),
@@ -171,8 +172,8 @@ module fec_fifo_tb;
       settle(2000);
       writing = 1'b0;
       settle(50);
-      if (accepted != 515) begin
-        fail($sformatf("%0d words held, expected 512 in the macro and 3 at the port", accepted));
+      if (accepted != 514) begin
+        fail($sformatf("%0d words held, expected 512 in the macro and 2 at the port", accepted));
       end
       if (drop_count != dropped || dropped != pushed - accepted) begin
         fail($sformatf("drop count %0d, %0d dropped", drop_count, dropped));
@@ -253,7 +254,7 @@ module fec_fifo_tb;
       $display("FIGURE dropped_in_reset %0d", drop_count);
 
     end else if (test == "saturate") begin
-      // drops saturate at 0xFFFF, and a clear with a drop in the same cycle leaves 1
+      // drops saturate at 0xFFFF, and a clear that takes effect with a drop leaves 1
       ready_percent = 0;
       push_percent = 100;
       push_every_cycle = 1'b1;
@@ -268,8 +269,8 @@ module fec_fifo_tb;
       drop_clear <= 1'b0;
       writing = 1'b0;
       settle(5);
-      if (drop_count != 16'd2) begin
-        fail($sformatf("drop count %0d after a clear during drops, expected 2", drop_count));
+      if (drop_count != 16'd1) begin
+        fail($sformatf("drop count %0d after a clear during drops, expected 1", drop_count));
       end
       $display("FIGURE dropped %0d", dropped);
     end else begin
