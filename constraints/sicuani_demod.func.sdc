@@ -64,10 +64,11 @@ set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -max 9.0 $apb_out
 set_output_delay {*}$apb -min 0.0 $apb_out
 
-# scan ports
+# test ports
 # They carry no function in this mode and keep the partition's split of the clk_core period.
-set_input_delay {*}$core -max 3.5 [get_ports scan_in[*]]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in[*]]
+set test_in [get_ports {scan_mode scan_en scan_in[*]}]
+set_input_delay {*}$core -max 3.5 $test_in
+set_input_delay {*}$core -min 0.0 $test_in
 set_output_delay {*}$core -max 5.2 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
 

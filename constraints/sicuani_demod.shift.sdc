@@ -28,9 +28,10 @@ if {![info exists ::timing_view]} {
 source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival scan_clk]
 
-# scan chains and other inputs
+# scan chains, resets and other inputs
 # Each side of a port takes 40% of the shift period, which leaves the tester ample margin.
-set inputs [get_ports {adc* fec*_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[*]}]
+# The reset synchronizers pass the reset pins straight through in test mode, so the tester drives them in step with scan_clk.
+set inputs [get_ports {rst_core_n rst_fec_n rst_apb_n adc* fec*_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[*]}]
 set_input_delay {*}$shift -max 16.0 $inputs
 set_input_delay {*}$shift -min 0.0 $inputs
 
@@ -38,10 +39,3 @@ set_input_delay {*}$shift -min 0.0 $inputs
 set outputs [all_outputs]
 set_output_delay {*}$shift -max 16.0 $outputs
 set_output_delay {*}$shift -min 0.0 $outputs
-
-# asynchronous resets
-# Each reset pin clears its domain at once and is released through that domain's reset synchronizer.
-# Its delay is bounded to a clk_core period and its hold is not checked, since no clock launches it.
-set resets [get_ports {rst_core_n rst_fec_n rst_apb_n}]
-set_max_delay 8.695 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
