@@ -1,5 +1,5 @@
 module demod_branch #(
-    parameter LAGS = 26
+    parameter LAGS = 13
 ) (
     input  wire        clk_core,
     input  wire        rst_core_n,
