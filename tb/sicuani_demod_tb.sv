@@ -24,6 +24,7 @@ module sicuani_demod_tb;
   // An access in the first cycle after rst_apb_n may wait while the reset
   // synchronizer still holds the slave.
   localparam int RELEASE_WAITS = 3;
+  localparam int STATUS_CROSSING = 4;
 
   // a symbol component counts as clean from this size and half the magnitude
   localparam int CLEAN_LEVEL = 128;
@@ -711,46 +712,59 @@ module sicuani_demod_tb;
       fail($sformatf("carrier %0d: word %0d (%s) is more than the model delivers, before the last line", c, k, word_text(got_word[c][k])));
   endtask
 
-  // After a restart (reset or carrier on at restart_time), every word is
-  // either part of the model's stream from before, or from a frame that the
-  // design locked afresh: it starts a frame, comes no sooner than a fresh
-  // lock allows, and belongs to a later transmitted frame. A carrier that
-  // the restart did not stop may go on with the model's stream.
-  task automatic check_restart(input int c, input realtime restart_time, input string part);
-    int prefix = exact_prefix(c);
+  // Checks the words of a run that was disturbed. Words taken before
+  // exact_until are the model's. Every word belongs to a transmitted frame,
+  // frames come in order and once each, and a frame ends with its last flag
+  // only when complete. With fresh_lock set the design had stopped, so the
+  // first word after restart_time starts a frame and comes no sooner than a
+  // fresh lock allows. At least one frame completes after the restart.
+  task automatic check_restart(input int c, input realtime exact_until, input realtime restart_time,
+                               input bit fresh_lock, input string part);
+    int split = first_word_after(c, exact_until);
+    int restart = first_word_after(c, restart_time);
+    int upto = first_word_after(c, adc_end_time);
+    int matched = exact_prefix(c);
     int last_frame = -1;
     int complete;
     int ended_after = 0;
-    int earliest = first_word_after(c, restart_time + FRESH_LOCK_CYCLES * core_period_ns);
-    int upto = first_word_after(c, adc_end_time);
-    if (prefix > upto)
-      prefix = upto;
-    check_frames(c, 0, prefix, last_frame, complete, {part, ", before"});
-    if (prefix < earliest && prefix < upto)
-      fail($sformatf("%s, carrier %0d: word %0d (%s) at %0t differs from the model and comes before a fresh lock could deliver it",
-                     part, c, prefix, word_text(got_word[c][prefix]), got_time[c][prefix]));
-    check_frames(c, prefix, upto, last_frame, complete, {part, ", after"});
-    for (int k = 0; k < upto; k++)
-      if (got_word[c][k][25] && got_time[c][k] > restart_time)
+    if (matched < split)
+      fail($sformatf("%s, carrier %0d: word %0d (%s) differs from the model's %s before the disturbance", part, c, matched,
+                     word_text(got_word[c][matched]), word_text(expected_word(c, matched))));
+    check_frames(c, 0, upto, last_frame, complete, part);
+    if (fresh_lock && restart < upto) begin
+      if (!got_word[c][restart][24])
+        fail($sformatf("%s, carrier %0d: the first word after the restart (%s) does not start a frame", part, c,
+                       word_text(got_word[c][restart])));
+      if (got_time[c][restart] < restart_time + FRESH_LOCK_CYCLES * core_period_ns)
+        fail($sformatf("%s, carrier %0d: the first word after the restart came %0.1f clk_core cycles after it, before a fresh lock could deliver it",
+                       part, c, (got_time[c][restart] - restart_time) / core_period_ns));
+    end
+    for (int k = restart; k < upto; k++)
+      if (got_word[c][k][25])
         ended_after++;
     if (ended_after < 1)
       fail($sformatf("%s, carrier %0d: no frame completed after the restart", part, c));
-    $display("%s, carrier %0d: %0d words as the model, %0d frames completed after the restart, last frame %0d",
-             part, c, prefix, ended_after, last_frame);
+    $display("%s, carrier %0d: %0d words as the model, %0d words before the restart, %0d frames completed after it, last frame %0d",
+             part, c, matched, restart, ended_after, last_frame);
   endtask
 
-  // Largest gap between words of one frame, in clk_core cycles. A frame's
-  // words leave at the symbol rate, with pilot blocks of 72 cycles between
-  // them, so a longer gap means words held back.
+  // Largest gap between words of one frame, in clk_core cycles, from the
+  // second frame on. A frame's words leave at the symbol rate, with pilot
+  // blocks of 72 cycles between them, so a longer gap means words held back
+  // (the first frame may wait once for a lagging branch that joins).
   task automatic check_frame_gaps(input int c);
     real largest = 0.0;
     int at = 0;
+    int firsts = 0;
     int upto = first_word_after(c, adc_end_time);
-    for (int k = 1; k < upto; k++)
-      if (!got_word[c][k][24] && got_time[c][k] - got_time[c][k - 1] > largest) begin
+    for (int k = 1; k < upto; k++) begin
+      if (got_word[c][k][24])
+        firsts++;
+      else if (firsts >= 1 && got_time[c][k] - got_time[c][k - 1] > largest) begin
         largest = got_time[c][k] - got_time[c][k - 1];
         at = k;
       end
+    end
     largest = largest / core_period_ns;
     if (largest > 150.0)
       fail($sformatf("carrier %0d: word %0d came %0.1f clk_core cycles after the previous word of its frame", c, at, largest));
@@ -848,9 +862,10 @@ module sicuani_demod_tb;
         apb_write(cfg_writes[k][43:32], cfg_writes[k][31:0]);
   endtask
 
-  task automatic read_back_configuration();
+  task automatic read_back_configuration(input bit with_control);
     for (int k = 0; k < write_count; k++)
-      expect_register(cfg_writes[k][43:32], cfg_writes[k][31:0], "configuration read back");
+      if (with_control || cfg_writes[k][43:32] != CONTROL)
+        expect_register(cfg_writes[k][43:32], cfg_writes[k][31:0], "configuration read back");
   endtask
 
   task automatic expect_no_drops(input int c);
@@ -909,6 +924,7 @@ module sicuani_demod_tb;
   // writes are kept while it is low, an access follows in the first clk_apb
   // cycle after it, and both carriers lock afresh
   task automatic run_reset_core();
+    realtime assert_time;
     realtime release_time;
     logic [31:0] value;
     start_case(case_list, 1'b1, READY_RANDOM, READY_RANDOM);
@@ -916,6 +932,10 @@ module sicuani_demod_tb;
     @(posedge clk_core);
     #(0.37 * core_period_ns);
     rst_core_n = 1'b0;
+    assert_time = $realtime;
+
+    // status reads return 0 once the reset has crossed into clk_apb
+    repeat (STATUS_CROSSING) @(posedge clk_apb);
 
     expect_register(STATUS, 32'h0, "STATUS while clk_core is in reset");
     for (int c = 0; c < 2; c++)
@@ -924,7 +944,7 @@ module sicuani_demod_tb;
     expect_register(branch_register(2, BRANCH_FRAME_LEN), 32'h0, "BRANCH_FRAME_LEN while clk_core is in reset");
     apb_write(carrier_register(0, DROP_COUNT), 32'h0);
     write_configuration(1'b1);
-    read_back_configuration();
+    read_back_configuration(1'b1);
     wait_core_cycles(200);
 
     core_release_request = 1'b1;
@@ -937,7 +957,9 @@ module sicuani_demod_tb;
 
     wait_adc_end();
     for (int c = 0; c < 2; c++) begin
-      check_restart(c, release_time, "reset_core");
+      if (first_word_after(c, assert_time + 3 * FEC_PERIOD_NS) != first_word_after(c, release_time))
+        fail($sformatf("carrier %0d: words delivered while rst_core_n was low", c));
+      check_restart(c, assert_time + 3 * FEC_PERIOD_NS, release_time, 1'b1, "reset_core");
       expect_no_drops(c);
     end
   endtask
@@ -993,12 +1015,14 @@ module sicuani_demod_tb;
   // one completes in the first cycle after it, the registers return to
   // their reset values, and the configuration is written again
   task automatic run_reset_apb();
+    realtime assert_time;
     realtime restart_time;
     start_case(case_list, 1'b1, READY_RANDOM, READY_RANDOM);
     wait_mid_frame(2'b11, 500);
     @(posedge clk_apb);
     #7.7;
     rst_apb_n = 1'b0;
+    assert_time = $realtime;
 
     // an access attempted in reset must not complete
     @(negedge clk_apb);
@@ -1023,7 +1047,7 @@ module sicuani_demod_tb;
 
     wait_adc_end();
     for (int c = 0; c < 2; c++) begin
-      check_restart(c, restart_time, "reset_apb");
+      check_restart(c, assert_time, restart_time, 1'b0, "reset_apb");
       expect_no_drops(c);
     end
   endtask
@@ -1068,7 +1092,7 @@ module sicuani_demod_tb;
       int quiet_to = first_word_after(c, on_time[c]);
       if (quiet_to > quiet_from)
         fail($sformatf("carrier %0d: %0d words delivered while it was off", c, quiet_to - quiet_from));
-      check_restart(c, on_time[c], "carrier_cycle");
+      check_restart(c, on_time[c], on_time[c], 1'b1, "carrier_cycle");
       expect_no_drops(c);
     end
   endtask
@@ -1120,7 +1144,7 @@ module sicuani_demod_tb;
     wait_core_cycles(100);
     check_reset_values();
     write_configuration(1'b0);
-    read_back_configuration();
+    read_back_configuration(1'b0);
     wait_core_cycles(500);
     expect_register(STATUS, 32'h0, "STATUS configured with both carriers off");
     apb_write(CONTROL, control_value);
@@ -1133,7 +1157,7 @@ module sicuani_demod_tb;
     wait_adc_end();
     for (int c = 0; c < 2; c++)
       if (control_value[c]) begin
-        check_restart(c, on_time, "config_off");
+        check_restart(c, 0.0, on_time, 1'b1, "config_off");
         expect_no_drops(c);
       end
   endtask
