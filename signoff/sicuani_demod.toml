@@ -45,3 +45,43 @@ reason = "the layout swaps in scan flops and stitches the chains"
 name = "demod_branch"
 lef = "build/pnr/demod_branch/views/demod_branch.lef"
 lib = { slow = "build/pnr/demod_branch/views/demod_branch_slow.lib", typical = "build/pnr/demod_branch/views/demod_branch_typ.lib", fast = "build/pnr/demod_branch/views/demod_branch_fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["carrier[*].u_fifo.read_gray", "carrier[*].u_fifo.write_gray"]
+stages = 3
+reason = "Gray pointers of the two-clock FIFOs, which change one bit at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.transfer_request", "u_apb_regs.status_ack", "u_core_shadow.transfer_ack", "u_core_shadow.status_request"]
+reason = "toggle handshake of the configuration and status copies between clk_apb and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.transfer"]
+reason = "configuration words that the handshake holds still; the shadow loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_shadow.status"]
+reason = "status words that the handshake holds still; the APB copy loads them on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_fec_n", "rst_apb_n"]
+reason = "reset pins, asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_clock_reset.u_core_reset.stage2", "u_clock_reset.u_fec_reset.stage2"]
+reason = "each FIFO side learns through a synchronizer that the other side's domain is in reset"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["*"]
+to = ["scan_out"]
+reason = "scan outputs carry the chains in shift alone, and nothing reads them in functional mode"
