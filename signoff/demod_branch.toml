@@ -34,6 +34,16 @@ output_ns = [0.0, 5.2]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock group to another"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "nothing inside the partition depends on test mode, which the top uses for its clock muxes and reset bypass"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
