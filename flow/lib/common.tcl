@@ -78,6 +78,17 @@ proc save_stage {stage} {
   write_verilog $out_dir/$stage.v
 }
 
+# The kit's own tracks miss the cells' pin grid, so Metal1 to Metal5 get
+# tracks at the site width and at a ninth of the row height.
+proc make_cell_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+  align_tracks
+}
+
 proc core_utilization {} {
   set block [ord::get_db_block]
   set cell_area 0

@@ -14,7 +14,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [$inst findITerm $partition_clock]
-  set gate [[lindex [drivers_of [$pin getNet]] 0] getInst]
+  set driver [lindex [drivers_of [$pin getNet]] 0]
+  if {[is_port $driver] || [[$driver getInst] findITerm GATE] eq "NULL"} {
+    error "no regional gate drives the clock of [$inst getName]"
+  }
+  set gate [$driver getInst]
   set flop [[lindex [drivers_of [[$gate findITerm GATE] getNet]] 0] getInst]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
