@@ -33,6 +33,7 @@ module align_control (
   localparam [15:0] HEADER = 16'd90;
   localparam [15:0] WINDOW = 16'd768;
   localparam [15:0] MARGIN = 16'd960;
+  localparam [15:0] DECISION = 16'd190;
 
   integer a;
 
@@ -69,7 +70,11 @@ module align_control (
   reg  [63:0] arrive_word;
   reg  [1:0]  lock_now;
   reg  [1:0]  lock_before;
-  reg  [1:0]  report_valid;
+  reg  [1:0]  report_pending;
+  reg  [1:0]  arrive_decided;
+  reg  [1:0]  arrive_last_header;
+  reg  [1:0]  frame_decided;
+  reg  [1:0]  frame_header_done;
   reg  [31:0] report_len;
   reg  [31:0] report_next;
   reg  [13:0] report_pls;
@@ -107,7 +112,8 @@ module align_control (
       arrive_word <= 64'd0;
       lock_now <= 2'b00;
       lock_before <= 2'b00;
-      report_valid <= 2'b00;
+      arrive_decided <= 2'b00;
+      arrive_last_header <= 2'b00;
       report_len <= 32'd0;
       report_next <= 32'd0;
       report_pls <= 14'd0;
@@ -116,11 +122,12 @@ module align_control (
       arrive_valid_d <= arrive_valid;
       lock_now <= sts_lock & {2{running}};
       lock_before <= lock_now;
-      report_valid <= sts_hdr_valid & {2{running}};
       for (a = 0; a < 2; a = a + 1) begin
         if (sym_valid[a] && running) begin
           arrive_first[a] <= sym_flags[3*a];
           arrive_beyond[a] <= sym_index[16*a +: 16] >= HEADER + WINDOW;
+          arrive_decided[a] <= sym_index[16*a +: 16] >= DECISION;
+          arrive_last_header[a] <= sym_index[16*a +: 16] >= DECISION - 16'd1;
           arrive_word[32*a +: 32] <= {sym_weight[5*a +: 5], sym_flags[3*a +: 3], sym_q[12*a +: 12], sym_i[12*a +: 12]};
         end
         if (sts_hdr_valid[a] && running) begin
@@ -162,10 +169,18 @@ module align_control (
   assign window_end[0] = arrive_valid[0] & ~arrive_first[0] & frame_open[0] & arrive_beyond[0];
   assign window_end[1] = arrive_valid[1] & ~arrive_first[1] & frame_open[1] & arrive_beyond[1];
 
+  // A header report takes effect with its frame's symbol of index 190, as if it came with that symbol, because
+  // the partition gives its report before that symbol leaves its phase unit. A rejected frame has no such
+  // symbol and its report takes effect after the symbol of index 189.
+  wire [1:0] rejected = {report_len[31:16] == 16'd0, report_len[15:0] == 16'd0};
+  wire [1:0] arriving = arrive_valid & ~arrive_first & frame_valid;
+  wire [1:0] decided_now = arriving & arrive_decided;
+  wire [1:0] header_done_now = arriving & arrive_last_header;
+  wire [1:0] report_fire = report_pending & ((frame_decided | decided_now) & ~rejected |
+                                             (frame_header_done | header_done_now) & rejected);
+
   // a lost lock or a rejected frame closes the branch's frame for pairing
-  wire [1:0] refused;
-  assign refused[0] = report_valid[0] & (report_len[15:0] == 16'd0);
-  assign refused[1] = report_valid[1] & (report_len[31:16] == 16'd0);
+  wire [1:0] refused = report_fire & rejected;
 
   wire [15:0] start_one_next = frame_start[31:16] + 16'd1;
   wire [15:0] next_start_next = next_start + 16'd1;
@@ -261,7 +276,7 @@ module align_control (
     in_one_a = in_one_a & ~kick_one_a;
 
     // a report comes a hundred symbols after its frame's first symbol, never with it
-    report_zero = report_valid[0] & in_zero_a & frame_valid[0];
+    report_zero = report_fire[0] & in_zero_a & frame_valid[0];
     reject_zero = report_zero & refused[0];
     duplicate_zero = report_zero & ~reject_zero & counted_valid & (counted_start == frame_start[15:0]);
     drop_zero = reject_zero | (duplicate_zero & (report_len[15:0] != counted_len));
@@ -306,7 +321,7 @@ module align_control (
     end
     // branch 2c leaves for this kick in the next cycle, which already treats it as gone
 
-    report_one = report_valid[1] & in_one_b & frame_valid[1];
+    report_one = report_fire[1] & in_one_b & frame_valid[1];
     reject_one = report_one & refused[1];
     duplicate_one = report_one & ~reject_one & counted_valid_a &
                     (counted_start_a == frame_start[31:16]);
@@ -339,6 +354,23 @@ module align_control (
     end
 
     in_set_next = {in_one_b, in_zero_b};
+  end
+
+  // reports waiting for their frame's decision point
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      report_pending <= 2'b00;
+      frame_decided <= 2'b00;
+      frame_header_done <= 2'b00;
+    end else if (clear) begin
+      report_pending <= 2'b00;
+      frame_decided <= 2'b00;
+      frame_header_done <= 2'b00;
+    end else begin
+      report_pending <= (report_pending & ~report_fire) | (sts_hdr_valid & {2{running}});
+      frame_decided <= (frame_decided & ~first) | decided_now;
+      frame_header_done <= (frame_header_done & ~first) | header_done_now;
+    end
   end
 
   // places of arriving symbols

@@ -12,7 +12,7 @@ verilate = mkdir -p $(build)/$(1) && verilator --binary --timing -j 2 -DFUNCTION
 	(tail -20 $(build)/$(1).build.log; false)
 check = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
-.PHONY: all fifo registers align combiner replay smoke clean
+.PHONY: all fifo registers align combiner replay smoke cases clean
 
 all: fifo registers combiner align replay
 
@@ -80,6 +80,19 @@ replay: $(build)/top_replay_tb/top_replay_tb
 	    if $(call check,$(build)/replay_$$name.log); then echo "replay $$name: pass"; \
 	    else echo "replay $$name: FAIL"; grep 'BENCH FAIL' $(build)/replay_$$name.log | head -5; exit 1; fi; \
 	    grep '^FIGURE\|symbols' $(build)/replay_$$name.log | sed "s/^/replay $$name: /"; \
+	done
+
+$(build)/top_case_tb/top_case_tb: top_case_tb.sv $(library) $(top) $(branch) $(cells)
+	$(call verilate,top_case_tb,$(abspath $<) $(library) $(top) $(branch) $(cells) $(macros))
+
+# the top with the partitions' RTL on the reference model's top cases
+cases: $(build)/top_case_tb/top_case_tb
+	@cd $(root) && for dir in tests/cases/top_*; do \
+	    name=$$(basename $$dir); \
+	    $< +case=$$dir > $(build)/case_$$name.log 2>&1; \
+	    if $(call check,$(build)/case_$$name.log); then echo "case $$name: pass"; \
+	    else echo "case $$name: FAIL"; grep 'BENCH FAIL' $(build)/case_$$name.log | head -5; fi; \
+	    grep 'fec words' $(build)/case_$$name.log | sed "s/^/case $$name: /"; \
 	done
 
 # the top with the partitions' RTL, once it matches the reference model

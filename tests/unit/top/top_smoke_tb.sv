@@ -162,15 +162,16 @@ module top_smoke_tb;
   end
 
   always @(posedge clk_fec) begin
-    if (fec0_valid) begin
-      if ((received[0] >= expected_count || fec0_data !== expected[received[0]]) && errors < 10) begin
+    // the partitions go on past the end of the case, so only the case's words are compared
+    if (fec0_valid && received[0] < expected_count) begin
+      if (fec0_data !== expected[received[0]] && errors < 10) begin
         $display("BENCH FAIL fec0 word %0d: %h, expected %h", received[0], fec0_data, expected[received[0]]);
         errors++;
       end
       received[0]++;
     end
-    if (fec1_valid) begin
-      if ((received[1] >= expected_count || fec1_data !== expected[received[1]]) && errors < 10) begin
+    if (fec1_valid && received[1] < expected_count) begin
+      if (fec1_data !== expected[received[1]] && errors < 10) begin
         $display("BENCH FAIL fec1 word %0d: %h, expected %h", received[1], fec1_data, expected[received[1]]);
         errors++;
       end
