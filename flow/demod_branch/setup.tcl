@@ -3,7 +3,8 @@ set design demod_branch
 # floorplan
 # The core is sized so that the cells after scan insertion, the clock tree
 # and repair fill 58 % of it. Tree and repair are taken as 8 % of the scan
-# netlist's area until a routed run measures them.
+# netlist's area until a routed run measures them. The aspect of 765 by
+# 830 um puts four partitions and the strip below them near 2.5 to 1.
 set target_utilization 0.58
 set tree_and_repair 0.08
 set core_aspect [expr {765.0 / 830.0}]
@@ -14,7 +15,6 @@ set adc_pin_span 0.5
 set pin_corner_keepout 20
 
 # scan
-set scan_chains 4
 set scan_enable scan_en
 set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}

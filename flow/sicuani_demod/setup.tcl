@@ -8,6 +8,8 @@ set partition_clock clk_core
 # the strip in height. Channels are 62 sites, the widest that the site grid
 # allows under 30 um. Above the partitions lie three rows for the ADC port
 # buffers, one of which is cut with the partitions, and the core margin.
+# The strip holds the tallest stack, the FIFO pair with its channel at
+# 539.5 um, under the 40 um clear row.
 set channel_width 29.76
 set edge_margin 24.96
 set north_margin 18.9
