@@ -11,41 +11,57 @@ module mrc_combiner (
   output reg  [31:0] push_word
 );
 
-  // tags wait two edges for the buffer capture
+  // tags wait two edges for the buffer capture, then the words are registered on arrival from the buffers
   reg        valid_a;
   reg        valid_b;
+  reg        valid_w;
   reg [1:0]  counts_a;
   reg [1:0]  counts_b;
+  reg [1:0]  counts_w;
   reg [5:0]  frame_a;
   reg [5:0]  frame_b;
+  reg [5:0]  frame_w;
+  reg [31:0] zero_w;
+  reg [31:0] one_w;
 
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       valid_a <= 1'b0;
       valid_b <= 1'b0;
+      valid_w <= 1'b0;
       counts_a <= 2'b00;
       counts_b <= 2'b00;
+      counts_w <= 2'b00;
       frame_a <= 6'd0;
       frame_b <= 6'd0;
+      frame_w <= 6'd0;
     end else begin
       valid_a <= read_issued;
       valid_b <= valid_a;
+      valid_w <= valid_b;
       if (read_issued) begin
         counts_a <= read_counts;
         frame_a <= read_frame;
       end
       counts_b <= counts_a;
       frame_b <= frame_a;
+      counts_w <= counts_b;
+      frame_w <= frame_b;
     end
   end
 
+  always @(posedge clk) begin
+    zero_w <= word_zero;
+    one_w <= word_one;
+  end
+
   // weight and differences
-  wire        both = &counts_b;
-  wire        only_one = counts_b[1] & ~counts_b[0];
+  wire        both = &counts_w;
+  wire        only_one = counts_w[1] & ~counts_w[0];
   // flags come from the first branch that counts
-  wire [2:0]  stored_flags = counts_b[0] ? word_zero[26:24] : word_one[26:24];
+  wire [2:0]  stored_flags = counts_w[0] ? zero_w[26:24] : one_w[26:24];
   wire        pilot = stored_flags[2];
-  wire [5:0]  difference = {1'b0, word_zero[31:27]} - {1'b0, word_one[31:27]};
+  wire [5:0]  difference = {1'b0, zero_w[31:27]} - {1'b0, one_w[31:27]};
   wire [11:0] table_weight;
 
   mrc_weight_table u_table (
@@ -53,10 +69,10 @@ module mrc_combiner (
     .weight     (table_weight)
   );
 
-  wire [11:0] base_i = only_one | both ? word_one[11:0] : word_zero[11:0];
-  wire [11:0] base_q = only_one | both ? word_one[23:12] : word_zero[23:12];
-  wire [12:0] diff_i = {word_zero[11], word_zero[11:0]} - {word_one[11], word_one[11:0]};
-  wire [12:0] diff_q = {word_zero[23], word_zero[23:12]} - {word_one[23], word_one[23:12]};
+  wire [11:0] base_i = only_one | both ? one_w[11:0] : zero_w[11:0];
+  wire [11:0] base_q = only_one | both ? one_w[23:12] : zero_w[23:12];
+  wire [12:0] diff_i = {zero_w[11], zero_w[11:0]} - {one_w[11], one_w[11:0]};
+  wire [12:0] diff_q = {zero_w[23], zero_w[23:12]} - {one_w[23], one_w[23:12]};
 
   reg         valid_c;
   reg         keep_c;
@@ -78,9 +94,9 @@ module mrc_combiner (
       base_i_c <= 12'd0;
       base_q_c <= 12'd0;
     end else begin
-      valid_c <= valid_b;
-      keep_c <= valid_b & ~pilot;
-      flags_c <= {frame_b, stored_flags[1:0]};
+      valid_c <= valid_w;
+      keep_c <= valid_w & ~pilot;
+      flags_c <= {frame_w, stored_flags[1:0]};
       weight_c <= both ? table_weight : 12'd0;
       diff_i_c <= both ? diff_i : 13'd0;
       diff_q_c <= both ? diff_q : 13'd0;
@@ -166,6 +182,6 @@ module mrc_combiner (
     end
   end
 
-  assign busy = valid_a | valid_b | valid_c | valid_d | valid_e | push;
+  assign busy = valid_a | valid_b | valid_w | valid_c | valid_d | valid_e | push;
 
 endmodule
