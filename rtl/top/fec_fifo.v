@@ -184,7 +184,7 @@ module fec_fifo (
       head <= 32'd0;
     end else if (fill_head) begin
       head <= pop ? second : head;
-    end else begin
+    end else if (captured) begin
       head <= capture;
     end
   end
