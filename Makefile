@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/checks.mk
 
 BUILD := build
 STAMPS := $(BUILD)/stamps
