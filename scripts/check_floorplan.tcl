@@ -338,9 +338,13 @@ if {$level eq "sicuani_demod"} {
     if {[string match RM_IHPSG13_1P_* $master]} {
       set owners {}
       foreach pin [bus_pins $inst A_DIN*] {
-        lappend owners [upstream_block $pin 6]
+        lappend owners [upstream_instance $pin $partition_master 6]
       }
-      regexp {^adc(\d+)_i} [upstream_port [[majority $owners] findITerm {adc_i[0]}] 4] -> branch
+      set owner [majority $owners]
+      if {$owner eq "" || ![regexp {^adc(\d+)_i} [upstream_port [$owner findITerm {adc_i[0]}] 4] -> branch]} {
+        lappend problems "no partition feeds [$inst getName]"
+        continue
+      }
       lappend stack($branch) $inst
     } elseif {[string match RM_IHPSG13_2P_* $master]} {
       lappend stack(fifo) $inst

@@ -1,7 +1,3 @@
-proc is_block {inst} {
-  return [expr {[[$inst getMaster] getType] eq "BLOCK"}]
-}
-
 proc is_repeater {inst} {
   set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
   return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
@@ -77,9 +73,9 @@ proc is_port {object} {
   return [catch {$object getInst}]
 }
 
-# The block instance nearest upstream of one input pin, found breadth first
-# through data pins, across no more than the given number of logic cells.
-proc upstream_block {iterm depth} {
+# The nearest instance of a master upstream of one input pin, found breadth
+# first through data pins, across no more than the given number of cells.
+proc upstream_instance {iterm master depth} {
   set front [list [$iterm getNet]]
   for {set level 0} {$level < $depth} {incr level} {
     set next {}
@@ -89,7 +85,7 @@ proc upstream_block {iterm depth} {
           continue
         }
         set inst [$driver getInst]
-        if {[is_block $inst]} {
+        if {[[$inst getMaster] getName] eq $master} {
           return $inst
         }
         foreach input [data_inputs $inst] {

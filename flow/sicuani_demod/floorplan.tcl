@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
   if {[string match RM_IHPSG13_1P_* $master]} {
     set owners {}
     foreach pin [bus_pins $inst A_DIN*] {
-      lappend owners [upstream_block $pin 6]
+      lappend owners [upstream_instance $pin $partition_master 6]
     }
     set owner [majority $owners]
     foreach branch $branches {
