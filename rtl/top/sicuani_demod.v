@@ -156,43 +156,126 @@ module sicuani_demod (
   wire [3:0]  sts_hdr_valid;
   wire [27:0] sts_pls;
   wire [63:0] sts_frame_len;
-  wire [47:0] adc_i = {adc3_i, adc2_i, adc1_i, adc0_i};
-  wire [47:0] adc_q = {adc3_q, adc2_q, adc1_q, adc0_q};
 
-  genvar b;
-  generate
-    for (b = 0; b < 4; b = b + 1) begin : branch
-      demod_branch u_branch (
-        .clk_core          (clk_partition[b]),
-        .rst_core_n        (partition_reset_n[b/2]),
-        .adc_i             (adc_i[12*b +: 12]),
-        .adc_q             (adc_q[12*b +: 12]),
-        .cfg_nco_step      (shadow[63*(b/2) +: 17]),
-        .cfg_timing_gain   (shadow[63*(b/2) + 17 +: 8]),
-        .cfg_phase_gain    (shadow[63*(b/2) + 25 +: 8]),
-        .cfg_freq_shift    (shadow[63*(b/2) + 33 +: 4]),
-        .cfg_sof_threshold (shadow[63*(b/2) + 37 +: 8]),
-        .cfg_scramble_seed (shadow[63*(b/2) + 45 +: 18]),
-        .sym_valid         (sym_valid[b]),
-        .sym_i             (sym_i[12*b +: 12]),
-        .sym_q             (sym_q[12*b +: 12]),
-        .sym_index         (sym_index[16*b +: 16]),
-        .sym_flags         (sym_flags[3*b +: 3]),
-        .sym_weight        (sym_weight[5*b +: 5]),
-        .snr_valid         (snr_valid[b]),
-        .snr_phase         (snr_phase[12*b +: 12]),
-        .sts_lock          (sts_lock[b]),
-        .sts_hdr_valid     (sts_hdr_valid[b]),
-        .sts_pls           (sts_pls[7*b +: 7]),
-        .sts_frame_len     (sts_frame_len[16*b +: 16]),
-        .sts_freq          (sts_freq[20*b +: 20]),
-        .scan_mode         (scan_mode),
-        .scan_en           (scan_en),
-        .scan_in           (scan_in[4*b +: 4]),
-        .scan_out          (scan_out[4*b +: 4])
-      );
-    end
-  endgenerate
+  demod_branch u_branch0 (
+    .clk_core          (clk_partition[0]),
+    .rst_core_n        (partition_reset_n[0]),
+    .adc_i             (adc0_i),
+    .adc_q             (adc0_q),
+    .cfg_nco_step      (shadow[0 +: 17]),
+    .cfg_timing_gain   (shadow[17 +: 8]),
+    .cfg_phase_gain    (shadow[25 +: 8]),
+    .cfg_freq_shift    (shadow[33 +: 4]),
+    .cfg_sof_threshold (shadow[37 +: 8]),
+    .cfg_scramble_seed (shadow[45 +: 18]),
+    .sym_valid         (sym_valid[0]),
+    .sym_i             (sym_i[0 +: 12]),
+    .sym_q             (sym_q[0 +: 12]),
+    .sym_index         (sym_index[0 +: 16]),
+    .sym_flags         (sym_flags[0 +: 3]),
+    .sym_weight        (sym_weight[0 +: 5]),
+    .snr_valid         (snr_valid[0]),
+    .snr_phase         (snr_phase[0 +: 12]),
+    .sts_lock          (sts_lock[0]),
+    .sts_hdr_valid     (sts_hdr_valid[0]),
+    .sts_pls           (sts_pls[0 +: 7]),
+    .sts_frame_len     (sts_frame_len[0 +: 16]),
+    .sts_freq          (sts_freq[0 +: 20]),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[0 +: 4]),
+    .scan_out          (scan_out[0 +: 4])
+  );
+
+  demod_branch u_branch1 (
+    .clk_core          (clk_partition[1]),
+    .rst_core_n        (partition_reset_n[0]),
+    .adc_i             (adc1_i),
+    .adc_q             (adc1_q),
+    .cfg_nco_step      (shadow[0 +: 17]),
+    .cfg_timing_gain   (shadow[17 +: 8]),
+    .cfg_phase_gain    (shadow[25 +: 8]),
+    .cfg_freq_shift    (shadow[33 +: 4]),
+    .cfg_sof_threshold (shadow[37 +: 8]),
+    .cfg_scramble_seed (shadow[45 +: 18]),
+    .sym_valid         (sym_valid[1]),
+    .sym_i             (sym_i[12 +: 12]),
+    .sym_q             (sym_q[12 +: 12]),
+    .sym_index         (sym_index[16 +: 16]),
+    .sym_flags         (sym_flags[3 +: 3]),
+    .sym_weight        (sym_weight[5 +: 5]),
+    .snr_valid         (snr_valid[1]),
+    .snr_phase         (snr_phase[12 +: 12]),
+    .sts_lock          (sts_lock[1]),
+    .sts_hdr_valid     (sts_hdr_valid[1]),
+    .sts_pls           (sts_pls[7 +: 7]),
+    .sts_frame_len     (sts_frame_len[16 +: 16]),
+    .sts_freq          (sts_freq[20 +: 20]),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[4 +: 4]),
+    .scan_out          (scan_out[4 +: 4])
+  );
+
+  demod_branch u_branch2 (
+    .clk_core          (clk_partition[2]),
+    .rst_core_n        (partition_reset_n[1]),
+    .adc_i             (adc2_i),
+    .adc_q             (adc2_q),
+    .cfg_nco_step      (shadow[63 +: 17]),
+    .cfg_timing_gain   (shadow[80 +: 8]),
+    .cfg_phase_gain    (shadow[88 +: 8]),
+    .cfg_freq_shift    (shadow[96 +: 4]),
+    .cfg_sof_threshold (shadow[100 +: 8]),
+    .cfg_scramble_seed (shadow[108 +: 18]),
+    .sym_valid         (sym_valid[2]),
+    .sym_i             (sym_i[24 +: 12]),
+    .sym_q             (sym_q[24 +: 12]),
+    .sym_index         (sym_index[32 +: 16]),
+    .sym_flags         (sym_flags[6 +: 3]),
+    .sym_weight        (sym_weight[10 +: 5]),
+    .snr_valid         (snr_valid[2]),
+    .snr_phase         (snr_phase[24 +: 12]),
+    .sts_lock          (sts_lock[2]),
+    .sts_hdr_valid     (sts_hdr_valid[2]),
+    .sts_pls           (sts_pls[14 +: 7]),
+    .sts_frame_len     (sts_frame_len[32 +: 16]),
+    .sts_freq          (sts_freq[40 +: 20]),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[8 +: 4]),
+    .scan_out          (scan_out[8 +: 4])
+  );
+
+  demod_branch u_branch3 (
+    .clk_core          (clk_partition[3]),
+    .rst_core_n        (partition_reset_n[1]),
+    .adc_i             (adc3_i),
+    .adc_q             (adc3_q),
+    .cfg_nco_step      (shadow[63 +: 17]),
+    .cfg_timing_gain   (shadow[80 +: 8]),
+    .cfg_phase_gain    (shadow[88 +: 8]),
+    .cfg_freq_shift    (shadow[96 +: 4]),
+    .cfg_sof_threshold (shadow[100 +: 8]),
+    .cfg_scramble_seed (shadow[108 +: 18]),
+    .sym_valid         (sym_valid[3]),
+    .sym_i             (sym_i[36 +: 12]),
+    .sym_q             (sym_q[36 +: 12]),
+    .sym_index         (sym_index[48 +: 16]),
+    .sym_flags         (sym_flags[9 +: 3]),
+    .sym_weight        (sym_weight[15 +: 5]),
+    .snr_valid         (snr_valid[3]),
+    .snr_phase         (snr_phase[36 +: 12]),
+    .sts_lock          (sts_lock[3]),
+    .sts_hdr_valid     (sts_hdr_valid[3]),
+    .sts_pls           (sts_pls[21 +: 7]),
+    .sts_frame_len     (sts_frame_len[48 +: 16]),
+    .sts_freq          (sts_freq[60 +: 20]),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[12 +: 4]),
+    .scan_out          (scan_out[12 +: 4])
+  );
 
   assign scan_out[19:16] = 4'd0;
 
