@@ -1,0 +1,164 @@
+Implementation plan
+===================
+
+Sicuani-DEMOD is hardened as a top level (``sicuani_demod``) that holds four
+placed copies of one hardened partition (``demod_branch``, instances
+``u_branch0`` to ``u_branch3``) and ten SRAMs, in IHP SG13G2 at 115 MHz. This
+chapter gives the sizes, the floorplan, the clocking, the power grid and the
+timing budgets, and derives each from the function and the kit. Figures
+marked (est.) are estimates; the others name the run in runs/ that measured
+them.
+
+Levels and sizes
+----------------
+
+=================  ==========================  ============  ============  ===================
+level              planned cells (estimate)    measured      registers     run
+=================  ==========================  ============  ============  ===================
+``demod_branch``   16,000                      21,448        3,168         first synthesis
+``sicuani_demod``  12,000 (own cells)          17,339        3,570         first synthesis
+=================  ==========================  ============  ============  ===================
+
+Cells are logic cells without buffers at the slow corner, as the size check
+counts them. The first synthesis replaces the estimates: each partition
+plans 21,500 cells and the top 17,500, about 104,000 in all with the
+partitions, against the requirements' estimate of 76,000. The difference
+lies in the units, not in a single cause. The two Farrow rails need their
+own multipliers because a strobe can come in every cycle (7,500 cells
+against 5,000), the SOF correlator holds a 26-symbol history of 702 bits and
+a serial PLS decoder (10,900 against 3,500), and the top's alignment control
+implements the pairing, provisional-frame and removal rules exactly (3,500
+per carrier).
+
+``LAGS`` was set from the first synthesis to the allowed value nearest
+16,000 cells. With 13 lanes the partition came to 21,448 cells and with 26 to
+21,595, so ``LAGS`` is 13, and each symbol's SOF sum takes two cycles. The
+value 52 is not built (see the README's open items).
+
+Floorplan
+---------
+
+The partition's outline follows from its cell area at 58% utilization. The
+synthesized partition holds 345,182 um2 of cells, the swap to scan flops adds
+45,941 um2, and 8% is kept for the clock tree and timing repair, so the core
+needs 730,000 um2. At a near-square aspect this is 888.96 x 820.26 um of core
+in 0.48 um sites and 3.78 um rows, and 896.64 x 827.82 um with its margin.
+The ADC pins are on the north edge, spread over its middle half, and every
+other pin is on the south edge with the clock pin at its middle.
+
+The top places the four partitions in a row along the north edge in branch
+order from west to east, in the same orientation, with 29.76 um channels
+between them (the largest multiple of the 0.48 um track pitch under the
+30 um limit). An 18.9 um margin above the partitions holds the ADC port
+buffers. Below the row lies the strip:
+
+* a clear row of 40 um under the partitions for the trunk's arms, the
+  regional gates with their enable flops and the partitions' pin escapes;
+* from west to east the buffer stack of branch 0, combiner 0, the stack of
+  branch 1, the APB registers and the trunk's middle, the stack of branch 2,
+  combiner 1, the stack of branch 3, and the FIFO stack at the east edge
+  beside the LDPC ports.
+
+A buffer stack is two 416.64 x 191.34 um single-port SRAMs with the lower
+one mirrored, so that both pin edges face a 100 um channel that holds the
+buffer's control and capture flops: 2 x 191.34 + 100 = 482.7 um. The FIFO
+stack of two 685.49 x 219.77 um two-port SRAMs is 539.5 um high, so the strip
+needs 540 um plus the clear row, about 600 um with margins. The outline is
+3,725.76 x 1,447.74 um, 2.57 to 1.
+
+SRAM halos are 20 um and stop at the clear row. The channels between
+partitions are blocked for cells, and the clear row is blocked softly, so
+that only the clock structure and buffers go there.
+
+SRAM read path
+--------------
+
+The SRAMs' clock-to-output at the slow corner is 6.45 ns (single-port) and
+6.62 ns (two-port). With the 5% late derate a single-port read arrives at
+6.77 ns, against 8.695 ns less 0.25 ns of uncertainty and about 0.1 ns of
+setup, which leaves about 1.5 ns for the wire and the skew between the
+macro's clock pin and its capture flops. The capture flops therefore sit
+against the macro's data pins with no logic between, and the FIFO's read
+data is registered before the ``fec{c}_data`` ports, because 6.62 ns plus the
+5.0 ns output delay exceeds the 10 ns period of ``clk_fec``.
+
+Clock structure
+---------------
+
+The clock enters at the southwest corner. A trunk of the kit's largest
+buffers at a fixed pitch runs east in the clear row to the point where an H
+splits, one arm to the channel between partitions 0 and 1 and one to the
+channel between 2 and 3, then to the four partition clock pins. The split is
+placed where the arms come out equal in length and delay, not at the
+geometric middle, because the FIFO stack pushes the east stacks west. Trunk
+wires use Metal5 and TopMetal1 at double width and spacing. The top's own
+sinks hang from taps on the arms, with leaf trees balanced to the partitions'
+flops.
+
+Seven regional gates (``sg13g2_slgcp_1`` behind ``clock_gate``) sit on the
+trunk: one at each partition clock pin, enabled while its carrier runs, one
+per combiner, open while a read is requested or a stage holds a valid
+symbol, and one for the four alignment buffers, open for a write, a waiting
+write and a read with its capture edge. Each enable comes from a flop beside
+its gate, clocked at leaf latency from an ungated tap, whose input is
+computed from state registered one edge earlier. The gate is clocked 1.5 to
+2.2 ns (est.) before that flop, so the short enable path has about 5 ns of
+slack, and the latch in the gate takes the enable while its clock is high
+without a glitch.
+
+=================================================  ===========  ========
+budget at the slow corner                          plan (est.)  limit
+=================================================  ===========  ========
+trunk, corner pin to partition pin                 1.5 ns
+regional gate                                      0.3 ns
+tree inside a partition                            1.2 ns
+insertion delay, corner pin to any clock pin       3.0 ns       5.0 ns
+spread of the four partition pin arrivals          0.1 ns       0.3 ns
+skew inside a partition                            0.3 ns       0.5 ns
+skew across the block                              0.6 ns       0.8 ns
+enable path, gate flop to gate                     5 ns slack   8.695 ns
+flops behind a regional gate                       86%          85%
+=================================================  ===========  ========
+
+Flops outside the regional gates are the APB registers with their
+``clk_core`` shadow, the FIFO read sides, the alignment control, the
+synchronizers, the reset synchronizers, the carrier sequencers and the gate
+enable flops: 2,332 of the top's 3,570 flops. With four partitions of 3,249
+flops behind their gates and 1,238 more behind the combiner and buffer gates,
+85.9% of all flops are gated (first synthesis of the top), just above the
+limit, so every flop added outside the gates must be counted against it.
+
+In shift, every gate is held open through its test enable, and the FIFO
+read sides and the APB registers are clocked from ``clk_core`` through two
+clock multiplexers. The reset synchronizers pass their pins in scan mode.
+Chains are stitched by location, with a lock-up latch wherever a chain moves
+between ungated, gated and multiplexed flops.
+
+Timing budgets at the boundaries
+--------------------------------
+
+Every partition input and output is registered inside it. The partition's
+constraints give its clock pin the source latency that the top puts in
+front of it (1.8 ns, est., until the top's tree is measured), so that hold
+and setup across the boundary show at the partition's own level. The ADC
+inputs take their stated 3.75 ns as both minimum and maximum. Configuration
+and reset from the top take 40% of the period outside the partition, and
+symbols and status leave 60% of it outside, because those nets cross a
+channel to reach the buffer stacks. Flat timing across the hierarchy checks
+these budgets once both levels are routed.
+
+Power grid and IR drop
+----------------------
+
+In this kit Metal1 and Metal5 both run east-west, so the partition's grid
+joins its Metal1 followpins to Metal5 straps (4 um every 45.36 um, its supply
+pins) through Metal4 straps (1.6 um every 80 um, about 4% of Metal4). The
+partition's signals use Metal1 to Metal4. The top's grid has TopMetal1 straps
+(2.2 um every 75.6 um) running north to south over the whole block, joined
+to the partitions' Metal5 and to Metal5 straps over the SRAMs (2 um every
+20.16 um), whose supply pins are on Metal4. TopMetal2 is left to the chip.
+
+The 3% static drop is shared as 1.5% inside a partition and 1.5% in the top,
+because the drops of the two levels add. The top's analysis is fed at the
+crossings of its TopMetal1 straps with an assumed chip grid of TopMetal2
+straps at a 150 um pitch, as stated in the integration notes.
