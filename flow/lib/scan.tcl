@@ -147,6 +147,34 @@ proc is_capture_stage {inst} {
   return 0
 }
 
+# A capture stage, or a later stage whose output only feeds the next stage,
+# must not drive a lock-up latch or a scan-out buffer, because the crossing
+# check allows a synchronizer stage no load but the next flop.
+proc is_inner_sync_stage {inst} {
+  if {[is_capture_stage $inst]} {
+    return 1
+  }
+  set source ""
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    }
+  }
+  if {$source eq "" || [$source findITerm CLK] eq "NULL" || ![is_capture_stage $source]} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [[pin_net $inst Q] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads == 1}]
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -209,18 +237,22 @@ proc scan_stitch {scan_in_ports scan_out_ports} {
       }
       lappend members($group) $inst
     }
+    # a group ends where a latch or the scan-out buffer follows, so no inner
+    # synchronizer stage may stand last in its group
     set order {}
     foreach group $groups {
-      set order [concat $order $members($group)]
+      set flops $members($group)
+      set turns 0
+      while {$turns < [llength $flops] && [is_inner_sync_stage [lindex $flops end]]} {
+        set flops [concat [list [lindex $flops end]] [lrange $flops 0 end-1]]
+        incr turns
+      }
+      if {$turns == [llength $flops]} {
+        error "scan: clock group $group holds only synchronizer stages"
+      }
+      set order [concat $order $flops]
     }
     array unset members
-
-    # move synchronizer stages away from the chain end
-    set end [expr {[llength $order] - 1}]
-    for {set index $end} {$index > 0 && [is_capture_stage [lindex $order $index]]} {incr index -1} {}
-    if {$index < $end} {
-      set order [concat [lrange $order 0 [expr {$index - 1}]] [lrange $order [expr {$index + 1}] end] [list [lindex $order $index]]]
-    }
 
     # scan in buffer
     set port [$block findBTerm [lindex $scan_in_ports $chain]]
@@ -238,7 +270,7 @@ proc scan_stitch {scan_in_ports scan_out_ports} {
         lassign [inst_center $previous] x y
         set latch [new_cell $lockup_master "scan_lockup_${chain}_$link" $x $y]
         set tie [new_cell $tie_high_master "scan_lockup_tie_${chain}_$link" $x $y]
-        set tie_net [odb::dbNet_create $block "scan_lockup_tie_${chain}_$link"]
+        set tie_net [odb::dbNet_create $block "scan_lockup_high_${chain}_$link"]
         [$tie findITerm L_HI] connect $tie_net
         [$latch findITerm RESET_B] connect $tie_net
         [$latch findITerm D] connect $net
