@@ -241,16 +241,16 @@ proc scan_stitch {scan_in_ports scan_out_ports} {
     # synchronizer stage may stand last in its group
     set order {}
     foreach group $groups {
-      set flops $members($group)
+      set group_flops $members($group)
       set turns 0
-      while {$turns < [llength $flops] && [is_inner_sync_stage [lindex $flops end]]} {
-        set flops [concat [list [lindex $flops end]] [lrange $flops 0 end-1]]
+      while {$turns < [llength $group_flops] && [is_inner_sync_stage [lindex $group_flops end]]} {
+        set group_flops [concat [list [lindex $group_flops end]] [lrange $group_flops 0 end-1]]
         incr turns
       }
-      if {$turns == [llength $flops]} {
+      if {$turns == [llength $group_flops]} {
         error "scan: clock group $group holds only synchronizer stages"
       }
-      set order [concat $order $flops]
+      set order [concat $order $group_flops]
     }
     array unset members
 
