@@ -3,6 +3,8 @@ PNR := laypnr
 SIM := poppy
 EQCHECK := eqcheck
 
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 SYNTH_THREADS := 4
 SIM_THREADS := 2
 EQCHECK_THREADS := 4
