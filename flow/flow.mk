@@ -2,17 +2,25 @@ PNR_THREADS ?= 4
 PNR_DIR := $(BUILD)/pnr
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
 BRANCH_VIEWS := $(PNR_DIR)/demod_branch/views
 BRANCH_VIEW_FILES := $(BRANCH_VIEWS)/demod_branch.lef $(foreach corner,$(VIEW_CORNERS),$(BRANCH_VIEWS)/demod_branch_$(corner).lib)
+BRANCH_HANDOFF := $(BRANCH_VIEW_FILES) $(BRANCH_VIEWS)/demod_branch.v \
+	$(foreach corner,$(VIEW_CORNERS),$(BRANCH_VIEWS)/demod_branch_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(BRANCH_VIEWS)/demod_branch.$(mode).sdc)
 
 BRANCH_PLACED_NETLIST := $(PNR_DIR)/demod_branch/3_place.v
 BRANCH_PLACED_DEF := $(PNR_DIR)/demod_branch/3_place.def
 TOP_PLACED_DEF := $(PNR_DIR)/sicuani_demod/3_place.def
 
+# views of hardened blocks that each level reads; a partition never reads its own
+BLOCK_VIEWS_sicuani_demod := $(BRANCH_VIEWS)
+
 # one stage of a level: $(1) level, $(2) stage, $(3) netlist, $(4) constraints, $(5) corner
 run_stage = mkdir -p $(PNR_DIR)/$(1)/logs && \
 	FLOW_OUT=$(PNR_DIR)/$(1) FLOW_THREADS=$(PNR_THREADS) FLOW_CORNER=$(5) FLOW_NETLIST=$(3) FLOW_SDC='$(4)' \
-	FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) $(PNR) -exit flow/$(1)/$(2).tcl > $(PNR_DIR)/$(1)/logs/$(2)_$(5).log 2>&1 || \
+	FLOW_HOOKS=$(PNR_HOOKS) $(if $(BLOCK_VIEWS_$(1)),FLOW_BLOCK_VIEWS=$(BLOCK_VIEWS_$(1))) \
+	$(PNR) -exit flow/$(1)/$(2).tcl > $(PNR_DIR)/$(1)/logs/$(2)_$(5).log 2>&1 || \
 	{ tail -n 20 $(PNR_DIR)/$(1)/logs/$(2)_$(5).log; exit 1; }
 
 # Each stage restarts from the database of the stage before it, and is
@@ -22,27 +30,58 @@ define level_stages
 $(PNR_DIR)/$(1)/1_floorplan.odb &: $(STAMPS)/pnr-$(1)-floorplan.sum
 	$$(call run_stage,$(1),floorplan,$(2),$(3),slow)
 $(STAMPS)/pnr-$(1)-floorplan.sum: FORCE $(2) $(4)
-	$$(call stamp,$(2) $(3) $(4) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,$(TOOL_VERSIONS))
+	$$(call stamp,$(2) $(3) $(4) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,$(TOOL_VERSIONS) $(BLOCK_VIEWS_$(1)))
 
 $(PNR_DIR)/$(1)/2_pdn.odb &: $(STAMPS)/pnr-$(1)-pdn.sum
 	$$(call run_stage,$(1),pdn,$(2),$(3),slow)
 $(STAMPS)/pnr-$(1)-pdn.sum: FORCE $(PNR_DIR)/$(1)/1_floorplan.odb
-	$$(call stamp,$(PNR_DIR)/$(1)/1_floorplan.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl,$(TOOL_VERSIONS))
+	$$(call stamp,$(PNR_DIR)/$(1)/1_floorplan.odb $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl,$(TOOL_VERSIONS))
 
 $(PNR_DIR)/$(1)/3_place.odb $(PNR_DIR)/$(1)/3_place.def $(PNR_DIR)/$(1)/3_place.v &: $(STAMPS)/pnr-$(1)-place.sum
 	$$(call run_stage,$(1),place,$(2),$(3),slow)
 $(STAMPS)/pnr-$(1)-place.sum: FORCE $(PNR_DIR)/$(1)/2_pdn.odb
-	$$(call stamp,$(PNR_DIR)/$(1)/2_pdn.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl,$(TOOL_VERSIONS))
+	$$(call stamp,$(PNR_DIR)/$(1)/2_pdn.odb $(3) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/place.tcl,$(TOOL_VERSIONS))
 endef
 
 $(eval $(call level_stages,demod_branch,$(BRANCH_NETLIST),$(BRANCH_SDC),))
 $(eval $(call level_stages,sicuani_demod,$(TOP_NETLIST),$(TOP_SDC),$(BRANCH_VIEW_FILES)))
 
-# partition views, one session for each corner
-$(BRANCH_VIEW_FILES) &: $(STAMPS)/pnr-demod_branch-views.sum
+# back end of the partition, a stage restarting from the database before it:
+# $(1) script, $(2) database read, $(3) database written
+BRANCH_DIR := $(PNR_DIR)/demod_branch
+define branch_stage
+$(BRANCH_DIR)/$(3).odb $(BRANCH_DIR)/$(3).def &: $(STAMPS)/pnr-demod_branch-$(1).sum
+	$$(call run_stage,demod_branch,$(1),$(BRANCH_NETLIST),$(BRANCH_SDC),slow)
+$(STAMPS)/pnr-demod_branch-$(1).sum: FORCE $(BRANCH_DIR)/$(2).odb
+	$$(call stamp,$(BRANCH_DIR)/$(2).odb $(BRANCH_SDC) $(FLOW_LIB) $(PNR_HOOKS) flow/demod_branch/setup.tcl flow/demod_branch/$(1).tcl,$(TOOL_VERSIONS))
+endef
+
+$(eval $(call branch_stage,cts,3_place,4_cts))
+$(eval $(call branch_stage,grt,4_cts,5_1_grt))
+$(eval $(call branch_stage,route,5_1_grt,5_2_route))
+$(eval $(call branch_stage,eco,5_2_route,5_3_eco))
+$(eval $(call branch_stage,fill,5_3_eco,5_4_fill))
+$(eval $(call branch_stage,final,5_4_fill,6_final))
+
+# GDS of the partition, streamed from the final DEF with the kit's cell layouts
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+BRANCH_GDS := $(BRANCH_DIR)/6_final.gds
+$(BRANCH_GDS): $(STAMPS)/gds-demod_branch.sum
+	klayout -zz -r flow/lib/stream_gds.py -rd def=$(BRANCH_DIR)/6_final.def -rd gds=$@ \
+		-rd tech=$(KIT_PLATFORM)/sg13g2.lyt -rd lyt=$(BRANCH_DIR)/sg13g2.lyt \
+		-rd lefs="$(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef" \
+		-rd cells="$(KIT_PLATFORM)/gds/sg13g2_stdcell.gds" > $(BRANCH_DIR)/logs/gds.log 2>&1 || \
+		{ tail -n 20 $(BRANCH_DIR)/logs/gds.log; exit 1; }
+$(STAMPS)/gds-demod_branch.sum: FORCE $(BRANCH_DIR)/6_final.def
+	$(call stamp,$(BRANCH_DIR)/6_final.def flow/lib/stream_gds.py,$(shell klayout -v))
+
+# partition views from the final database, one session for each corner and each mode
+$(BRANCH_HANDOFF) &: $(STAMPS)/pnr-demod_branch-views.sum
 	$(foreach corner,$(VIEW_CORNERS),$(call run_stage,demod_branch,abstract,$(BRANCH_NETLIST),$(BRANCH_SDC),$(corner)) && ) true
-$(STAMPS)/pnr-demod_branch-views.sum: FORCE $(PNR_DIR)/demod_branch/3_place.odb
-	$(call stamp,$(PNR_DIR)/demod_branch/3_place.odb $(FLOW_LIB) flow/demod_branch/setup.tcl flow/demod_branch/abstract.tcl,$(TOOL_VERSIONS))
+	$(foreach mode,$(VIEW_MODES),$(call run_stage,demod_branch,constraints,$(BRANCH_NETLIST),constraints/demod_branch.$(mode).sdc,$(mode)) && ) true
+$(STAMPS)/pnr-demod_branch-views.sum: FORCE $(BRANCH_DIR)/6_final.odb
+	$(call stamp,$(BRANCH_DIR)/6_final.odb $(foreach mode,$(VIEW_MODES),constraints/demod_branch.$(mode).sdc) $(FLOW_LIB) $(PNR_HOOKS) \
+		flow/demod_branch/setup.tcl flow/demod_branch/abstract.tcl flow/demod_branch/constraints.tcl,$(TOOL_VERSIONS))
 
 # layout pictures, drawn from the placed DEF and cut to a small palette
 PICTURE_WIDTH := 1000
@@ -61,9 +100,15 @@ check-floorplan-branch: $(BRANCH_PLACED_DEF) scripts/check_floorplan.tcl
 check-floorplan-top: $(TOP_PLACED_DEF) scripts/check_floorplan.tcl
 	$(call check_floorplan,sicuani_demod,$<)
 
-.PHONY: place-branch views-branch place-top pictures check-floorplan check-floorplan-branch check-floorplan-top
+.PHONY: place-branch cts-branch grt-branch route-branch final-branch gds-branch views-branch place-top pictures check-floorplan check-floorplan-branch check-floorplan-top
+all: gds-branch views-branch
 place-branch: $(BRANCH_PLACED_DEF)
-views-branch: $(BRANCH_VIEW_FILES)
+cts-branch: $(BRANCH_DIR)/4_cts.def
+grt-branch: $(BRANCH_DIR)/5_1_grt.def
+route-branch: $(BRANCH_DIR)/5_2_route.def
+final-branch: $(BRANCH_DIR)/6_final.def
+gds-branch: $(BRANCH_GDS)
+views-branch: $(BRANCH_HANDOFF)
 place-top: $(TOP_PLACED_DEF)
 pictures: doc/img/demod_branch.png doc/img/sicuani_demod.png
 check-floorplan: check-floorplan-branch check-floorplan-top

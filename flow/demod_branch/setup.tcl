@@ -31,3 +31,24 @@ set strap5_pitch 45.36
 set signal_layers Metal2-Metal4
 set place_density 0.66
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+
+# clock tree and timing repair
+# Clusters hold at most 8 sinks, because the kit limits every net, clocks
+# too, to a fanout of 8. The skew bound is the plan's 0.3 ns, which keeps
+# the port registers within 0.3 ns of the mean arrival.
+set tree_cluster_size 8
+set tree_max_skew 0.3
+set repair_corners {slow fast}
+set setup_margin 0.05
+set hold_margin 0.05
+
+# routing
+# Detailed routing starts only from a global route without overflow whose
+# setup slack misses by less than route_slack_floor, which the routed
+# repair can still recover.
+set route_slack_floor -0.1
+
+# fill
+# Plain fill cells only, because the decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_diode sg13g2_antennanp

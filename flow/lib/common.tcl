@@ -6,6 +6,9 @@ file mkdir $out_dir/reports
 set_thread_count $::env(FLOW_THREADS)
 source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/query.tcl
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
 
 # library corners
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
@@ -26,15 +29,17 @@ proc read_physical_views {} {
   }
 }
 
-proc read_timing_views {corner} {
+# With scoped set, the libraries serve only their own corner of define_corners.
+proc read_timing_views {corner {scoped 0}} {
   global kit_dir sram_dir sram_masters cell_corner sram_corner
-  read_liberty $kit_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  set scope [expr {$scoped ? [list -corner $corner] : {}}]
+  read_liberty {*}$scope $kit_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
   foreach master $sram_masters {
-    read_liberty $sram_dir/lib/${master}_$sram_corner($corner).lib
+    read_liberty {*}$scope $sram_dir/lib/${master}_$sram_corner($corner).lib
   }
   if {[info exists ::env(FLOW_BLOCK_VIEWS)]} {
     foreach lib [glob -nocomplain $::env(FLOW_BLOCK_VIEWS)/*_$corner.lib] {
-      read_liberty $lib
+      read_liberty {*}$scope $lib
     }
   }
 }
@@ -68,6 +73,17 @@ proc load_stage {stage} {
   global out_dir
   read_db $out_dir/$stage.odb
   read_timing_views $::env(FLOW_CORNER)
+  read_constraints
+}
+
+# a stage timed at several corners in one session
+proc load_stage_corners {stage corners} {
+  global out_dir
+  read_db $out_dir/$stage.odb
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_timing_views $corner 1
+  }
   read_constraints
 }
 

@@ -1,0 +1,46 @@
+# klayout -zz -r stream_gds.py -rd def=DEF -rd gds=GDS -rd tech=KIT.lyt -rd lyt=OUT.lyt -rd lefs="TECH.lef CELLS.lef" -rd cells="CELLS.gds"
+import os
+import pya
+
+def path_list(text):
+    return [os.path.abspath(name) for name in text.split()]
+
+# The kit's technology with the LEF files and layer map given by full path,
+# so that the DEF is read with its vias wherever it lies.
+kit_lyt = os.path.abspath(tech)
+technology = pya.Technology()
+technology.load(kit_lyt)
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = path_list(lefs)
+lefdef.map_file = os.path.join(os.path.dirname(kit_lyt), lefdef.map_file)
+lefdef.read_lef_with_def = False
+technology.load_layout_options = options
+technology.save(os.path.abspath(lyt))
+
+streamed = pya.Layout()
+streamed.read(os.path.abspath(globals()["def"]), options)
+top = streamed.top_cell()
+
+# every cell of the DEF takes its drawn layout from the kit
+library = pya.Layout()
+for name in path_list(cells):
+    library.read(name)
+missing = []
+for cell in list(streamed.each_cell()):
+    if cell.cell_index() == top.cell_index() or cell.name.startswith(lefdef.via_cellname_prefix):
+        continue
+    drawn = library.cell(cell.name)
+    if drawn is None:
+        missing.append(cell.name)
+        continue
+    cell.clear()
+    cell.copy_tree(drawn)
+if missing:
+    raise RuntimeError("no layout for " + " ".join(sorted(missing)))
+
+vias = sum(1 for cell in streamed.each_cell() if cell.name.startswith(lefdef.via_cellname_prefix))
+if vias == 0:
+    raise RuntimeError("the DEF gave no via cells")
+streamed.write(os.path.abspath(gds))
+print("stream: %s, %d cells of the kit, %d via cells" % (gds, streamed.cells() - vias - 1, vias))
