@@ -3,6 +3,8 @@ design = "designs/demod_branch.json"
 
 [files]
 synth = "build/syn/demod_branch/demod_branch.v"
+def = "build/pnr/demod_branch/6_final.def"
+gds = "build/pnr/demod_branch/6_final.gds"
 
 [[mode]]
 name = "func"
