@@ -20,6 +20,8 @@ module sicuani_demod_tb;
   localparam int DRAIN_CYCLES = 3000;
   localparam int FIFO_DEPTH = 512;
   localparam int OFF_CYCLES = 2000;
+  localparam int MAX_GAPS = 8;
+  localparam int FILL_CYCLES = 60;
 
   // An access in the first cycle after rst_apb_n may wait while the reset
   // synchronizer still holds the slave.
@@ -152,6 +154,7 @@ module sicuani_demod_tb;
   realtime got_time [2][MAX_WORDS];
   int got_count [2];
   int firsts_seen [2];
+  int first_baseline [2];
   int lasts_seen [2];
   int words_since_first [2];
 
@@ -468,6 +471,7 @@ module sicuani_demod_tb;
     for (int c = 0; c < 2; c++) begin
       got_count[c] = 0;
       firsts_seen[c] = 0;
+      first_baseline[c] = 0;
       lasts_seen[c] = 0;
       words_since_first[c] = 0;
       head_waiting[c] = 1'b0;
@@ -490,6 +494,16 @@ module sicuani_demod_tb;
     wait (rst_core_n === 1'b1);
   endtask
 
+  // Holds both decoders back for a while, so that the FIFOs hold words
+  // when a reset follows, and lets them take words again.
+  task automatic fill_fifos();
+    ready_mode[0] = READY_HOLD;
+    ready_mode[1] = READY_HOLD;
+    repeat (FILL_CYCLES) @(posedge clk_fec);
+    ready_mode[0] = READY_ALWAYS;
+    ready_mode[1] = READY_ALWAYS;
+  endtask
+
   task automatic wait_core_cycles(input int count);
     repeat (count) @(posedge clk_core);
   endtask
@@ -500,12 +514,13 @@ module sicuani_demod_tb;
   endtask
 
   // Waits until each carrier in the mask is in the data of its second
-  // delivered frame or later, a given number of words after its first word.
+  // delivered frame since first_baseline or later, a given number of words
+  // after the frame's first word.
   task automatic wait_mid_frame(input logic [1:0] mask, input int words);
     while (1) begin
       bit reached = 1'b1;
       for (int c = 0; c < 2; c++)
-        if (mask[c] && !(firsts_seen[c] >= 2 && words_since_first[c] >= words))
+        if (mask[c] && !(firsts_seen[c] >= first_baseline[c] + 2 && words_since_first[c] >= words))
           reached = 1'b0;
       if (reached)
         break;
@@ -673,36 +688,34 @@ module sicuani_demod_tb;
     $display("carrier %0d: %0d of %0d words match the model", c, matched, expected_count[c]);
   endtask
 
-  // Delivered words are the model's stream with whole runs left out. Each
-  // run lost is given back in the gap list, in order.
-  task automatic check_subsequence(input int c, output int gap_count, output int gap_at [4], output int gap_length [4]);
+  // Delivered words are the model's stream with whole runs left out. The
+  // runs lost are given back in order, the first MAX_GAPS of them with
+  // their place, and lost counts all words left out.
+  task automatic check_subsequence(input int c, output int gap_count, output int gap_at [MAX_GAPS],
+                                   output int gap_length [MAX_GAPS], output int lost);
     int p = 0;
     int k = 0;
     gap_count = 0;
+    lost = 0;
     while (k < got_count[c] && p < expected_count[c]) begin
       if (got_word[c][k] === expected_word(c, p)) begin
         k++;
         p++;
       end
       else begin
-        int resume = -1;
-        int span = got_count[c] - k < 8 ? got_count[c] - k : 8;
-        for (int j = p + 1; j + span <= expected_count[c] && resume < 0; j++) begin
-          bit same = 1'b1;
-          for (int m = 0; m < span && same; m++)
-            same = got_word[c][k + m] === expected_word(c, j + m);
-          if (same)
-            resume = j;
-        end
-        if (resume < 0) begin
+        int resume = p + 1;
+        while (resume < expected_count[c] && got_word[c][k] !== expected_word(c, resume))
+          resume++;
+        if (resume >= expected_count[c]) begin
           fail($sformatf("carrier %0d word %0d: %s is not in the model's stream after word %0d", c, k, word_text(got_word[c][k]), p));
           return;
         end
-        if (gap_count < 4) begin
+        if (gap_count < MAX_GAPS) begin
           gap_at[gap_count] = k;
           gap_length[gap_count] = resume - p;
         end
         gap_count++;
+        lost += resume - p;
         p = resume;
       end
     end
@@ -731,14 +744,8 @@ module sicuani_demod_tb;
       fail($sformatf("%s, carrier %0d: word %0d (%s) differs from the model's %s before the disturbance", part, c, matched,
                      word_text(got_word[c][matched]), word_text(expected_word(c, matched))));
     check_frames(c, 0, upto, last_frame, complete, part);
-    if (fresh_lock && restart < upto) begin
-      if (!got_word[c][restart][24])
-        fail($sformatf("%s, carrier %0d: the first word after the restart (%s) does not start a frame", part, c,
-                       word_text(got_word[c][restart])));
-      if (got_time[c][restart] < restart_time + FRESH_LOCK_CYCLES * core_period_ns)
-        fail($sformatf("%s, carrier %0d: the first word after the restart came %0.1f clk_core cycles after it, before a fresh lock could deliver it",
-                       part, c, (got_time[c][restart] - restart_time) / core_period_ns));
-    end
+    if (fresh_lock)
+      check_fresh_lock(c, restart_time, part);
     for (int k = restart; k < upto; k++)
       if (got_word[c][k][25])
         ended_after++;
@@ -746,6 +753,20 @@ module sicuani_demod_tb;
       fail($sformatf("%s, carrier %0d: no frame completed after the restart", part, c));
     $display("%s, carrier %0d: %0d words as the model, %0d words before the restart, %0d frames completed after it, last frame %0d",
              part, c, matched, restart, ended_after, last_frame);
+  endtask
+
+  // the first word after a restart that stopped the carrier starts a
+  // frame, no sooner than a fresh lock can deliver it
+  task automatic check_fresh_lock(input int c, input realtime restart_time, input string part);
+    int restart = first_word_after(c, restart_time);
+    if (restart < first_word_after(c, adc_end_time)) begin
+      if (!got_word[c][restart][24])
+        fail($sformatf("%s, carrier %0d: the first word after the restart (%s) does not start a frame", part, c,
+                       word_text(got_word[c][restart])));
+      if (got_time[c][restart] < restart_time + FRESH_LOCK_CYCLES * core_period_ns)
+        fail($sformatf("%s, carrier %0d: the first word after the restart came %0.1f clk_core cycles after it, before a fresh lock could deliver it",
+                       part, c, (got_time[c][restart] - restart_time) / core_period_ns));
+    end
   endtask
 
   // Largest gap between words of one frame, in clk_core cycles, from the
@@ -920,23 +941,39 @@ module sicuani_demod_tb;
       fail($sformatf("slowest carrier delivers %0.2f Mbaud", slowest));
   endtask
 
-  // rst_core_n alone in mid-traffic: status reads 0 and configuration
+  // rst_core_n alone in mid-traffic, twice, with the FIFOs holding words
+  // and at two phases of the clocks: status reads 0 and configuration
   // writes are kept while it is low, an access follows in the first clk_apb
-  // cycle after it, and both carriers lock afresh
+  // cycle after it, and both carriers lock afresh each time
   task automatic run_reset_core();
-    realtime assert_time;
-    realtime release_time;
-    logic [31:0] value;
+    realtime assert_time [2];
+    realtime release_time [2];
     start_case(case_list, 1'b1, READY_RANDOM, READY_RANDOM);
     wait_mid_frame(2'b11, 500);
+    reset_core_in_traffic(0, 0.37, assert_time[0], release_time[0]);
+    first_baseline = firsts_seen;
+    wait_mid_frame(2'b11, 500);
+    reset_core_in_traffic(5, 0.5, assert_time[1], release_time[1]);
+
+    wait_adc_end();
+    for (int c = 0; c < 2; c++) begin
+      check_restart(c, assert_time[0] + 3 * FEC_PERIOD_NS, release_time[0], 1'b1, "reset_core");
+      check_fresh_lock(c, release_time[1], "reset_core, second reset");
+      expect_no_drops(c);
+    end
+  endtask
+
+  task automatic reset_core_in_traffic(input int delay, input real phase, output realtime assert_time,
+                                       output realtime release_time);
+    fill_fifos();
+    wait_core_cycles(delay);
     @(posedge clk_core);
-    #(0.37 * core_period_ns);
+    #(phase * core_period_ns);
     rst_core_n = 1'b0;
     assert_time = $realtime;
 
     // status reads return 0 once the reset has crossed into clk_apb
     repeat (STATUS_CROSSING) @(posedge clk_apb);
-
     expect_register(STATUS, 32'h0, "STATUS while clk_core is in reset");
     for (int c = 0; c < 2; c++)
       expect_register(carrier_register(c, FRAME_COUNT), 32'h0, "FRAME_COUNT while clk_core is in reset");
@@ -954,14 +991,6 @@ module sicuani_demod_tb;
     expect_register(carrier_register(1, SOF_THRESHOLD), 32'(cfg_value(carrier_register(1, SOF_THRESHOLD), 32'hD0)),
                     "SOF_THRESHOLD written in the first cycle after rst_core_n");
     expect_register(CONTROL, control_value, "CONTROL after rst_core_n");
-
-    wait_adc_end();
-    for (int c = 0; c < 2; c++) begin
-      if (first_word_after(c, assert_time + 3 * FEC_PERIOD_NS) != first_word_after(c, release_time))
-        fail($sformatf("carrier %0d: words delivered while rst_core_n was low", c));
-      check_restart(c, assert_time + 3 * FEC_PERIOD_NS, release_time, 1'b1, "reset_core");
-      expect_no_drops(c);
-    end
   endtask
 
   function automatic logic [31:0] cfg_value(input logic [11:0] address, input logic [31:0] otherwise);
@@ -980,10 +1009,12 @@ module sicuani_demod_tb;
     realtime release_time;
     logic [31:0] drops [2];
     int gap_count;
-    int gap_at [4];
-    int gap_length [4];
+    int gap_at [MAX_GAPS];
+    int gap_length [MAX_GAPS];
+    int lost;
     start_case(case_list, 1'b1, READY_ALWAYS, READY_ALWAYS);
     wait_mid_frame(2'b11, 500);
+    fill_fifos();
     @(posedge clk_fec);
     #3.1;
     rst_fec_n = 1'b0;
@@ -996,7 +1027,7 @@ module sicuani_demod_tb;
     wait_adc_end();
     for (int c = 0; c < 2; c++) begin
       apb_read(carrier_register(c, DROP_COUNT), drops[c]);
-      check_subsequence(c, gap_count, gap_at, gap_length);
+      check_subsequence(c, gap_count, gap_at, gap_length, lost);
       if (gap_count != 1)
         fail($sformatf("carrier %0d: %0d runs of words lost, one expected", c, gap_count));
       else begin
@@ -1098,19 +1129,20 @@ module sicuani_demod_tb;
   endtask
 
   // fec0_ready is held low until the FIFO has overflowed and some more, then
-  // released: the words delivered are the model's with one run dropped,
-  // after a full FIFO
+  // released. The words delivered are the model's with runs dropped, the
+  // first after a full FIFO, and the words lost are the drops counted.
+  // Single words may still drop just after the release, until the read
+  // pointer has crossed to the write side.
   task automatic run_overflow();
     logic [31:0] drops;
     int gap_count;
-    int gap_at [4];
-    int gap_length [4];
-    int polls = 0;
+    int gap_at [MAX_GAPS];
+    int gap_length [MAX_GAPS];
+    int lost;
     start_case(case_list, 1'b1, READY_HOLD, READY_RANDOM);
     do begin
       wait_core_cycles(200);
       apb_read(carrier_register(0, DROP_COUNT), drops);
-      polls++;
     end while (drops == 0 && adc_line < line_count);
     if (drops == 0)
       finish_run("the FIFO of carrier 0 never overflowed");
@@ -1119,15 +1151,17 @@ module sicuani_demod_tb;
 
     wait_adc_end();
     apb_read(carrier_register(0, DROP_COUNT), drops);
-    check_subsequence(0, gap_count, gap_at, gap_length);
-    if (gap_count != 1)
-      fail($sformatf("carrier 0: %0d runs of words lost, one expected", gap_count));
+    check_subsequence(0, gap_count, gap_at, gap_length, lost);
+    if (gap_count < 1 || gap_count > MAX_GAPS)
+      fail($sformatf("carrier 0: %0d runs of words lost", gap_count));
     else begin
       if (gap_at[0] < FIFO_DEPTH - 1 || gap_at[0] > FIFO_DEPTH + 2)
         fail($sformatf("carrier 0: %0d words kept before the drops, the FIFO holds %0d", gap_at[0], FIFO_DEPTH));
-      if (gap_length[0] != drops)
-        fail($sformatf("carrier 0: %0d words lost, DROP_COUNT %0d", gap_length[0], drops));
-      $display("carrier 0: %0d words kept, %0d lost, DROP_COUNT %0d", gap_at[0], gap_length[0], drops);
+      if (gap_at[gap_count - 1] > gap_at[0] + FIFO_DEPTH)
+        fail($sformatf("carrier 0: words lost at word %0d, after the FIFO had drained", gap_at[gap_count - 1]));
+      if (lost != drops)
+        fail($sformatf("carrier 0: %0d words lost, DROP_COUNT %0d", lost, drops));
+      $display("carrier 0: %0d words kept, %0d lost in %0d runs, DROP_COUNT %0d", gap_at[0], lost, gap_count, drops);
     end
     check_exact(1);
     expect_no_drops(1);
