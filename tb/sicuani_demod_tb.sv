@@ -1282,8 +1282,12 @@ module sicuani_demod_tb;
       "overflow": run_overflow();
       "dr7_config_off": run_config_off();
       "dr6_one_carrier": run_frame_end_off();
-      "dr1_leads": foreach (names[k]) run_exact(names[k], 1'b1);
-      "dr2_late_lock", "tunnel_recovery", "false_sof": foreach (names[k]) run_exact(names[k], 1'b0);
+      "dr1_leads":
+        foreach (names[k])
+          run_exact(names[k], 1'b1);
+      "dr2_late_lock", "tunnel_recovery", "false_sof":
+        foreach (names[k])
+          run_exact(names[k], 1'b0);
       default: finish_run($sformatf("unknown test %s", test_name));
     endcase
     finish_run("");
