@@ -1,0 +1,62 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack figures are at
+the slow corner with 5% OCV and 0.25 ns of setup uncertainty unless the
+record says otherwise. Hold is the worst hold slack at the stage, which
+before the clock tree uses ideal clocks. Area is the design area that the run reported: cells alone at synthesis, and
+at the top after placement the macros and partitions as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01_first_synthesis
+     - d5245ef (phase units not yet committed)
+     - demod_branch
+     - synthesis (LAGS 13 and 26)
+     - +0.06
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 345,727
+   * - r01_first_synthesis
+     - d5245ef
+     - sicuani_demod
+     - synthesis
+     - +0.04
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,249,388
+   * - r02_first_placement
+     - f9166b8
+     - demod_branch
+     - global placement
+     - +1.328
+     - 0
+     - +0.202
+     - 0
+     - n/a
+     - 423,895
+   * - r02_first_placement
+     - f9166b8
+     - sicuani_demod
+     - global placement
+     - +0.235
+     - 0
+     - -0.365
+     - 29 edges
+     - n/a
+     - 4,459,041 (with macros and partitions)
