@@ -8,6 +8,7 @@ module demod_branch_tb;
   localparam int RESET_CYCLES = 6;
   localparam int DRAIN_CYCLES = 2000;
   localparam int REPORT_LIMIT = 8;
+  localparam int PASSES = 2;
 
   real period_ns = 8.695;
   string case_name = "branch_qpsk";
@@ -87,31 +88,38 @@ module demod_branch_tb;
   int hdr_total;
   int snr_total;
 
-  // Strobe cycle of every delivered symbol, and of the symbols that trigger
-  // the first header report and the first estimate. The output latency
-  // measured on the first event of each kind tells which later events come
-  // from samples beyond the end of adc.hex, which the model never saw.
-  int strobe_of_symbol [0:MAX_STROBES-1];
-  int first_hdr_strobe;
-  int first_snr_strobe;
+  // Strobe cycle of the symbol behind every expected event, from the traces
+  // of the model. Each kind of event leaves at a fixed latency after its
+  // symbol's strobe, measured on its first event, which also tells which
+  // later events come from samples beyond the end of adc.hex.
+  int sym_strobe [0:MAX_STROBES-1];
+  int hdr_strobe [0:MAX_REPORTS-1];
+  int snr_strobe [0:MAX_REPORTS-1];
+  int lock_strobe [0:MAX_REPORTS-1];
+  bit lock_value [0:MAX_REPORTS-1];
+  int lock_total;
 
   int errors = 0;
   int cycle = -1;
   bit running = 1'b0;
+  int pass = 0;
 
-  int sym_count = 0;
-  int hdr_count = 0;
-  int snr_count = 0;
-  int sym_latency = 0;
-  int hdr_latency = 0;
-  int snr_latency = 0;
-  int last_sym_cycle = -2;
-  int pending_weight = -1;
+  int sym_count;
+  int hdr_count;
+  int snr_count;
+  int lock_count;
+  int sym_latency = -1;
+  int hdr_latency = -1;
+  int snr_latency = -1;
+  int lock_latency = -1;
+  int last_sym_cycle;
+  int pending_weight;
+  logic lock_seen;
 
   task automatic fail(input string message);
     errors++;
     if (errors <= REPORT_LIMIT)
-      $display("MISMATCH cycle %0d: %s", cycle, message);
+      $display("MISMATCH pass %0d cycle %0d: %s", pass, cycle, message);
     if (errors == REPORT_LIMIT)
       $display("further mismatches are counted but not printed");
   endtask
@@ -119,8 +127,8 @@ module demod_branch_tb;
   task automatic finish_run(input string reason);
     if (reason != "")
       $display("%s", reason);
-    $display("symbols %0d of %0d, header reports %0d of %0d, estimates %0d of %0d, latency %0d cycles, %0d mismatches",
-             sym_count, sym_total, hdr_count, hdr_total, snr_count, snr_total, sym_latency, errors);
+    $display("symbols %0d of %0d, header reports %0d of %0d, estimates %0d of %0d, lock changes %0d of %0d, %0d mismatches",
+             sym_count, sym_total, hdr_count, hdr_total, snr_count, snr_total, lock_count, lock_total, errors);
     if (errors == 0 && reason == "")
       $display("BENCH PASS");
     else
@@ -142,6 +150,8 @@ module demod_branch_tb;
       cycle <= cycle + 1;
 
   // stimulus
+  // The case runs twice. The second pass follows a reset in mid-traffic and
+  // must repeat the first, event for event and at the same latencies.
   initial begin
     void'($value$plusargs("case=%s", case_name));
     folder = {"tests/cases/", case_name, "/"};
@@ -169,8 +179,8 @@ module demod_branch_tb;
     $readmemh({folder, "ontime.hex"}, ontime);
     $readmemh({folder, "frm.hex"}, frm);
     index_strobes();
-    $display("case %s: %0d samples, %0d symbols, %0d header reports, %0d estimates",
-             case_name, sample_count, sym_total, hdr_total, snr_total);
+    $display("case %s: %0d samples, %0d symbols, %0d header reports, %0d estimates, %0d lock changes",
+             case_name, sample_count, sym_total, hdr_total, snr_total, lock_total);
 
     cfg_nco_step = cfg[0][16:0];
     cfg_timing_gain = cfg[1][7:0];
@@ -179,54 +189,107 @@ module demod_branch_tb;
     cfg_sof_threshold = cfg[4][7:0];
     cfg_scramble_seed = cfg[5][17:0];
 
-    repeat (RESET_CYCLES) @(negedge clk_core);
-    rst_core_n = 1'b1;
-    running = 1'b1;
-    for (int n = 0; n < sample_count; n++) begin
-      adc_i = adc[n][23:12];
-      adc_q = adc[n][11:0];
-      @(negedge clk_core);
-    end
-    adc_i = '0;
-    adc_q = '0;
-    repeat (DRAIN_CYCLES) @(negedge clk_core);
+    for (pass = 1; pass <= PASSES; pass++) begin
+      if (pass > 1) begin
+        @(posedge clk_core);
+        #(0.3 * period_ns);
+        rst_core_n = 1'b0;
+        running = 1'b0;
+        cycle = -1;
+      end
+      sym_count = 0;
+      hdr_count = 0;
+      snr_count = 0;
+      lock_count = 0;
+      last_sym_cycle = -2;
+      pending_weight = -1;
+      lock_seen = 1'b0;
 
-    if (sym_count != sym_total)
-      fail($sformatf("%0d symbols delivered, %0d expected", sym_count, sym_total));
-    if (hdr_count != hdr_total)
-      fail($sformatf("%0d header reports, %0d expected", hdr_count, hdr_total));
-    if (snr_count != snr_total)
-      fail($sformatf("%0d estimates, %0d expected", snr_count, snr_total));
+      repeat (RESET_CYCLES) @(negedge clk_core);
+      rst_core_n = 1'b1;
+      running = 1'b1;
+      for (int n = 0; n < sample_count; n++) begin
+        adc_i = adc[n][23:12];
+        adc_q = adc[n][11:0];
+        @(negedge clk_core);
+      end
+      adc_i = '0;
+      adc_q = '0;
+      repeat (DRAIN_CYCLES) @(negedge clk_core);
+
+      if (sym_count != sym_total)
+        fail($sformatf("%0d symbols delivered, %0d expected", sym_count, sym_total));
+      if (hdr_count != hdr_total)
+        fail($sformatf("%0d header reports, %0d expected", hdr_count, hdr_total));
+      if (snr_count != snr_total)
+        fail($sformatf("%0d estimates, %0d expected", snr_count, snr_total));
+      if (lock_count != lock_total)
+        fail($sformatf("%0d changes of sts_lock, %0d expected", lock_count, lock_total));
+      $display("pass %0d: latencies %0d (symbols), %0d (header reports), %0d (estimates), %0d (lock), %0d mismatches so far",
+               pass, sym_latency, hdr_latency, snr_latency, lock_latency, errors);
+    end
     finish_run("");
   end
 
   // watchdog
   initial begin
     #1;
-    #((MAX_SAMPLES + DRAIN_CYCLES + 100) * period_ns);
+    #(PASSES * (MAX_SAMPLES + DRAIN_CYCLES + 100) * period_ns);
     finish_run("watchdog: the run did not end");
   end
 
+  // A header report follows the symbol of index 190, an estimate the
+  // thirty-second symbol after a pilot block, and sts_lock changes with the
+  // symbol after which the trace's locked bit changes.
   function automatic void index_strobes();
     int delivered = 0;
+    int reports = 0;
+    int estimates = 0;
     int last_pilot = -1;
-    first_hdr_strobe = -1;
-    first_snr_strobe = -1;
+    bit locked = 1'b0;
+    lock_total = 0;
     for (int k = 0; k < MAX_STROBES && ontime[k][47:24] < sample_count; k++) begin
-      if (frm[k][21]) begin
-        strobe_of_symbol[delivered] = ontime[k][47:24];
+      int strobe = int'(ontime[k][47:24]);
+      if (frm[k][21] && delivered < MAX_STROBES) begin
+        sym_strobe[delivered] = strobe;
         delivered++;
       end
-      if (first_hdr_strobe < 0 && frm[k][20] && frm[k][15:0] == 16'd190)
-        first_hdr_strobe = ontime[k][47:24];
+      if (frm[k][20] && frm[k][15:0] == 16'd190 && reports < MAX_REPORTS) begin
+        hdr_strobe[reports] = strobe;
+        reports++;
+      end
       if (frm[k][21] && frm[k][18])
         last_pilot = k;
-      else if (first_snr_strobe < 0 && last_pilot >= 0 && k == last_pilot + 32)
-        first_snr_strobe = ontime[k][47:24];
+      else if (last_pilot >= 0 && k == last_pilot + 32 && estimates < MAX_REPORTS) begin
+        snr_strobe[estimates] = strobe;
+        estimates++;
+      end
+      if (frm[k][22] != locked && lock_total < MAX_REPORTS) begin
+        locked = frm[k][22];
+        lock_strobe[lock_total] = strobe;
+        lock_value[lock_total] = locked;
+        lock_total++;
+      end
     end
-    if (delivered != sym_total)
-      $display("note: the trace of %s marks %0d symbols delivered, sym.hex holds %0d", case_name, delivered, sym_total);
+    if (delivered != sym_total || reports != hdr_total || estimates != snr_total)
+      $display("note: the traces of %s give %0d symbols, %0d header reports and %0d estimates, the case files %0d, %0d and %0d",
+               case_name, delivered, reports, estimates, sym_total, hdr_total, snr_total);
   endfunction
+
+  // An event k of a kind with its strobe list: the first event of the
+  // first pass sets the kind's latency, and every event must come at its
+  // own strobe plus that latency. An event from samples beyond the end of
+  // adc.hex is not in the case and is not checked.
+  task automatic event_in_case(input string kind, input int k, input int total, input int strobe,
+                               inout int latency, output bit in_case);
+    if (latency < 0)
+      latency = cycle - strobe;
+    in_case = 1'b1;
+    if (k >= total)
+      in_case = cycle - latency < sample_count;
+    else if (cycle - strobe != latency)
+      fail($sformatf("%s %0d: %0d cycles after its strobe, the first came %0d after its own", kind, k, cycle - strobe, latency));
+  endtask
 
   // output checks
   // Outputs are sampled on the falling edge, half a cycle after the
@@ -242,22 +305,23 @@ module demod_branch_tb;
         check_header();
       if (snr_valid === 1'b1)
         check_estimate();
+      if (sts_lock !== lock_seen)
+        check_lock();
     end
   end
 
   task automatic check_symbol();
+    bit in_case;
     logic [63:0] got;
     logic [63:0] want;
-    int strobe;
     got = {sym_index, 5'd0, sym_flags, 3'd0, sym_weight, 8'd0, sym_i, sym_q};
 
     if (cycle == last_sym_cycle + 1)
       fail("sym_valid high in two consecutive cycles");
     last_sym_cycle = cycle;
 
-    if (sym_count == 0)
-      sym_latency = cycle - strobe_of_symbol[0];
-    if (cycle - sym_latency >= sample_count)
+    event_in_case("symbol", sym_count, sym_total, sym_count < sym_total ? sym_strobe[sym_count] : 0, sym_latency, in_case);
+    if (!in_case)
       return;
     if (sym_count >= sym_total) begin
       fail($sformatf("extra symbol: index %0d flags %b weight %0d I %0d Q %0d",
@@ -271,10 +335,6 @@ module demod_branch_tb;
       fail($sformatf("symbol %0d: index %0d flags %b weight %0d I %0d Q %0d, expected index %0d flags %b weight %0d I %0d Q %0d",
                      sym_count, sym_index, sym_flags, sym_weight, $signed(sym_i), $signed(sym_q),
                      want[63:48], want[42:40], want[36:32], $signed(want[23:12]), $signed(want[11:0])));
-    strobe = strobe_of_symbol[sym_count];
-    if (cycle - strobe != sym_latency)
-      fail($sformatf("symbol %0d: %0d cycles after its strobe, the first symbol came %0d after its own",
-                     sym_count, cycle - strobe, sym_latency));
     if (pending_weight >= 0 && sym_weight != pending_weight[4:0])
       fail($sformatf("symbol %0d: weight %0d, the last estimate announced %0d", sym_count, sym_weight, pending_weight));
     pending_weight = -1;
@@ -282,12 +342,12 @@ module demod_branch_tb;
   endtask
 
   task automatic check_header();
+    bit in_case;
     logic [31:0] got;
     logic [31:0] want;
     got = {sts_frame_len, 9'd0, sts_pls};
-    if (hdr_count == 0)
-      hdr_latency = cycle - first_hdr_strobe;
-    if (cycle - hdr_latency >= sample_count)
+    event_in_case("header report", hdr_count, hdr_total, hdr_count < hdr_total ? hdr_strobe[hdr_count] : 0, hdr_latency, in_case);
+    if (!in_case)
       return;
     if (hdr_count >= hdr_total) begin
       fail($sformatf("extra header report: L %0d PLS %b", sts_frame_len, sts_pls));
@@ -302,10 +362,10 @@ module demod_branch_tb;
   endtask
 
   task automatic check_estimate();
+    bit in_case;
     logic [23:0] want;
-    if (snr_count == 0)
-      snr_latency = cycle - first_snr_strobe;
-    if (cycle - snr_latency >= sample_count)
+    event_in_case("estimate", snr_count, snr_total, snr_count < snr_total ? snr_strobe[snr_count] : 0, snr_latency, in_case);
+    if (!in_case)
       return;
     if (snr_count >= snr_total) begin
       fail($sformatf("extra estimate: phase %0d", $signed(snr_phase)));
@@ -317,6 +377,19 @@ module demod_branch_tb;
       fail($sformatf("estimate %0d: phase %0d, expected %0d", snr_count, $signed(snr_phase), $signed(want[11:0])));
     pending_weight = want[20:16];
     snr_count++;
+  endtask
+
+  task automatic check_lock();
+    bit in_case;
+    lock_seen = sts_lock;
+    event_in_case("lock change", lock_count, lock_total, lock_count < lock_total ? lock_strobe[lock_count] : 0, lock_latency, in_case);
+    if (!in_case)
+      return;
+    if (lock_count >= lock_total)
+      fail($sformatf("extra change of sts_lock to %b", sts_lock));
+    else if (sts_lock !== lock_value[lock_count])
+      fail($sformatf("lock change %0d: sts_lock %b, expected %b", lock_count, sts_lock, lock_value[lock_count]));
+    lock_count++;
   endtask
 
 endmodule
