@@ -8,8 +8,11 @@ buffer_ports
 global_placement -timing_driven -density $place_density
 
 # scan chains by location
+# The scan port buffers are kept from the repairs, which would otherwise
+# take them out and leave a scan input on a flop and an antenna diode.
 scan_stitch $scan_in_ports $scan_out_ports
 global_connect
+set_dont_touch [get_cells {scan_in_buffer_* scan_out_buffer_*}]
 
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
