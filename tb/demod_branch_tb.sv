@@ -8,7 +8,7 @@ module demod_branch_tb;
   localparam int RESET_CYCLES = 6;
   localparam int DRAIN_CYCLES = 2000;
   localparam int REPORT_LIMIT = 8;
-  localparam int PASSES = 2;
+  localparam int PASSES = 3;
 
   real period_ns = 8.695;
   string case_name = "branch_qpsk";
@@ -150,8 +150,10 @@ module demod_branch_tb;
       cycle <= cycle + 1;
 
   // stimulus
-  // The case runs twice. The second pass follows a reset in mid-traffic and
-  // must repeat the first, event for event and at the same latencies.
+  // The case runs three times. Each later pass follows a reset in
+  // mid-traffic, one cycle later than the one before so that registers
+  // meet it in other states, and must repeat the first pass event for event
+  // and at the same latencies.
   initial begin
     void'($value$plusargs("case=%s", case_name));
     folder = {"tests/cases/", case_name, "/"};
@@ -191,7 +193,7 @@ module demod_branch_tb;
 
     for (pass = 1; pass <= PASSES; pass++) begin
       if (pass > 1) begin
-        @(posedge clk_core);
+        repeat (pass - 1) @(posedge clk_core);
         #(0.3 * period_ns);
         rst_core_n = 1'b0;
         running = 1'b0;
