@@ -5,7 +5,10 @@ One row per run that reached a stage worth recording. Slack figures are at
 the slow corner with 5% OCV and 0.25 ns of setup uncertainty unless the
 record says otherwise. Hold is the worst hold slack at the stage, which
 before the clock tree uses ideal clocks. Area is the design area that the run reported: cells alone at synthesis, and
-at the top after placement the macros and partitions as well.
+at the top after placement the macros and partitions as well. Rows of a
+signed-off layout give the sign-off's figures, with hold as the worst of
+every mode and corner and DRC as the markers of the router and of the kit's
+deck.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +63,23 @@ at the top after placement the macros and partitions as well.
      - 29 edges
      - n/a
      - 4,459,041 (with macros and partitions)
+   * - r03_branch_back_end
+     - 2543692
+     - demod_branch
+     - GDS, sign-off failed (electrical, mutants)
+     - +1.254
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 416,470
+   * - r04_branch_recorded_signoff
+     - d8df158
+     - demod_branch
+     - GDS and views, sign-off open (mutants)
+     - +1.125
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 415,251
