@@ -163,14 +163,16 @@ Resets
 reset alone            effect
 =====================  ==================================================================================================
 ``rst_core_n``         Every ``clk_core`` flop is reset: partitions, alignment control, combiners, FIFO write sides, the
-                       configuration shadow and the carrier sequencers. Each FIFO's read side is cleared two ``clk_fec``
-                       cycles after the assertion and stays empty, with ``fec{c}_valid`` low, until ``rst_core_n`` has
-                       been released. The APB registers keep their values; status reads return 0 and DROP_COUNT writes
+                       configuration shadow and the carrier sequencers. Each FIFO's read side is cleared at the third
+                       ``clk_fec`` edge after the assertion (the fourth when the assertion falls close to an edge); a
+                       word shown before that edge can still be taken at it. From then on the FIFO stays empty, with
+                       ``fec{c}_valid`` low, until ``rst_core_n`` has been released. The APB registers keep their values; status reads return 0 and DROP_COUNT writes
                        are ignored meanwhile. After the release the shadow is loaded again and carriers whose CONTROL
                        bit is set restart, their partitions taking their first sample ``D_START`` cycles after it.
-``rst_fec_n``          The FIFO read sides are reset and ``fec{c}_valid`` is low. The write sides are cleared two
-                       ``clk_core`` cycles after the assertion, and combiner writes are counted in DROP_COUNT until
-                       ``rst_fec_n`` has been released; the demodulators keep running. The FIFOs restart empty.
+``rst_fec_n``          The FIFO read sides are reset and ``fec{c}_valid`` is low. From the third ``clk_core`` edge after
+                       the assertion, combiner writes are counted in DROP_COUNT instead of written, until ``rst_fec_n``
+                       has been released, and the write sides are cleared. The demodulators keep running, and the
+                       FIFOs restart empty.
 ``rst_apb_n``          The APB registers return to their reset values and ``apb_pready`` is low. After the release the
                        reset values are copied to the shadow, so both carriers turn off.
 =====================  ==================================================================================================

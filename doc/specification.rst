@@ -380,12 +380,16 @@ Resets
 ~~~~~~
 
 Each reset pin asserts asynchronously in its own domain and is released
-through a synchronizer in that domain. A FIFO side whose peer domain is in
-reset is cleared synchronously, two cycles after the peer's reset asserts,
-and stays cleared until the peer is out of reset; the pointers cross through
-three stages, so the clear always comes before a pointer jump. While either
-side is in reset, ``fec{c}_valid`` is low and combiner writes are counted as
-drops.
+through a synchronizer in that domain. A FIFO side whose peer domain enters
+reset sees it through a two-stage synchronizer and is cleared by a
+registered clear at the third rising edge of its own clock after the
+assertion (the fourth when the assertion falls too close to an edge for the
+first stage). It stays cleared until the peer is out of reset. The pointers
+cross through three stages, so the peer's pointer jump reaches a side no
+earlier than its clear. A transfer can still complete at the edge of the
+clear, with a word that was valid before the reset. While either side is in
+reset after that edge, ``fec{c}_valid`` is low and combiner writes are
+counted as drops.
 
 Ports of the partition
 ----------------------

@@ -294,11 +294,11 @@ module sicuani_demod_tb;
           fail($sformatf("fec%0d_data is unknown while valid: %h", c, data[c]));
 
         // no transfer while either side is in reset
-        // The read side clears two cycles after rst_core_n asserts, so a
-        // word may still leave on the first two edges.
+        // The read side clears at the third clk_fec edge after rst_core_n
+        // asserts, so a word may still leave on the first three edges.
         if (!rst_fec_n && valid[c] !== 1'b0)
           fail($sformatf("fec%0d_valid is %b while rst_fec_n is low", c, valid[c]));
-        if (fec_edges_in_core_reset > 2 && valid[c] !== 1'b0)
+        if (fec_edges_in_core_reset > 3 && valid[c] !== 1'b0)
           fail($sformatf("fec%0d_valid is %b while rst_core_n is low", c, valid[c]));
 
         // a head word stays until it is taken
