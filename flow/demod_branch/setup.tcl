@@ -34,8 +34,9 @@ set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 
 # clock tree and timing repair
 # Clusters hold at most 8 sinks, because the kit limits every net, clocks
-# too, to a fanout of 8. The skew bound is the plan's 0.3 ns, which keeps
-# the port registers within 0.3 ns of the mean arrival.
+# too, to a fanout of 8. A skew bound of 0.3 ns keeps the port registers
+# within 0.3 ns of the mean arrival and leaves routing 0.2 ns of the
+# partition's 0.5 ns.
 set tree_cluster_size 8
 set tree_max_skew 0.3
 set repair_corners {slow fast}
@@ -47,8 +48,8 @@ set hold_margin 0.05
 # setup slack misses by less than route_slack_floor, which the routed
 # repair can still recover.
 set route_slack_floor -0.1
+set antenna_diode sg13g2_antennanp
 
 # fill
 # Plain fill cells only, because the decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set antenna_diode sg13g2_antennanp

@@ -1,4 +1,3 @@
-# klayout -zz -r stream_gds.py -rd def=DEF -rd gds=GDS -rd tech=KIT.lyt -rd lyt=OUT.lyt -rd lefs="TECH.lef CELLS.lef" -rd cells="CELLS.gds"
 import os
 import pya
 
@@ -42,5 +41,8 @@ if missing:
 vias = sum(1 for cell in streamed.each_cell() if cell.name.startswith(lefdef.via_cellname_prefix))
 if vias == 0:
     raise RuntimeError("the DEF gave no via cells")
-streamed.write(os.path.abspath(gds))
+# Without time stamps the same DEF always gives the same file.
+saving = pya.SaveLayoutOptions()
+saving.gds2_write_timestamps = False
+streamed.write(os.path.abspath(gds), saving)
 print("stream: %s, %d cells of the kit, %d via cells" % (gds, streamed.cells() - vias - 1, vias))
