@@ -102,7 +102,9 @@ foreach branch $branches {
   }
 }
 
-# Stacks stand west to east with their tops at the clear row. The FIFO
+# Stacks stand west to east on the south edge of the core, so that the
+# free rows between their tops and the clear row widen the way that the
+# partitions' pins take west and east over the stacks. The FIFO
 # stack keeps to the east edge, and the buffer stacks are spread evenly
 # west of it, which leaves equal gaps for combiner 0, the APB registers
 # with the trunk middle, and combiner 1.
@@ -121,7 +123,6 @@ set gap [expr {floor(($fifo_x - $fifo_gap - $edge_margin - $buffer_widths) / ([l
 if {$gap < 2 * $macro_halo} {
   error "the strip leaves no room between the buffer stacks"
 }
-set stack_top [expr {floor(($partition_y - $clear_row) / $row_height) * $row_height}]
 set x $edge_margin
 foreach stack $stacks {
   lassign $stack upper lower
@@ -129,8 +130,8 @@ foreach stack $stacks {
     set x $fifo_x
   }
   set height [height_of $upper]
-  set upper_y [expr {floor(($stack_top - $height) / $row_height) * $row_height}]
-  set lower_y [expr {$upper_y - $stack_channel - $height}]
+  set lower_y $core_y
+  set upper_y [expr {$lower_y + $height + $stack_channel}]
   place_fixed $upper $x $upper_y R0
   place_fixed $lower $x $lower_y MX
   puts [format "floorplan: stack %s and %s at x %.2f, y %.2f to %.2f" \
@@ -143,6 +144,23 @@ foreach stack $stacks {
 # flops go, so the SRAM halos stop below it. The soft blockage keeps other
 # cells out of the clear row, and the channels between partitions stay plain.
 cut_rows
+
+# The cut takes the rows of the north margin over the partitions too, which
+# sent the ADC port buffers down across the partitions to the clear row. The
+# margin's rows above the one against the partitions are laid again over
+# the whole core.
+set north_rows [expr {$partition_y + $partition_height + $row_height}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= round($north_rows * $dbu) - 1} {
+    set row_orient([[$row getBBox] yMin]) [$row getOrient]
+    odb::dbRow_destroy $row
+  }
+}
+set site_count [expr {int(round(($die_width - 2 * $core_x) / $site_width))}]
+foreach y [lsort -integer [array names row_orient]] {
+  odb::dbRow_create $block north_row_$y $site [expr {round($core_x * $dbu)}] $y $row_orient($y) HORIZONTAL \
+    $site_count [$site getWidth]
+}
 set clear_bottom [expr {$partition_y - $clear_row}]
 foreach stack $stacks {
   foreach sram $stack {
@@ -159,6 +177,28 @@ foreach branch [lrange $branches 1 end] {
   add_blockage hard [expr {$east - $channel_width}] $partition_y $east $core_top
 }
 add_blockage soft $core_x $clear_bottom [expr {$die_width - $core_x}] $partition_y
+
+# Where a stack's halo reaches into the clear row, no free rows lie between
+# them, and cells that the repairs put in the clear row there crowded the
+# partition's corner. That part of the clear row is blocked, but for a
+# window at each partition clock pin over it for the gate and its cells.
+foreach stack $stacks {
+  set box [[lindex $stack 0] getBBox]
+  if {[$box yMax] / $dbu + $macro_halo <= $clear_bottom} {
+    continue
+  }
+  set x0 [expr {max($core_x, [$box xMin] / $dbu - $macro_halo)}]
+  set x1 [expr {min($die_width - $core_x, [$box xMax] / $dbu + $macro_halo)}]
+  foreach branch $branches {
+    set pin_box [[$partition($branch) findITerm $partition_clock] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+    if {$pin_x > $x0 && $pin_x < $x1} {
+      add_blockage hard $x0 $clear_bottom [expr {$pin_x - $clock_window}] $partition_y
+      set x0 [expr {$pin_x + $clock_window}]
+    }
+  }
+  add_blockage hard $x0 $clear_bottom $x1 $partition_y
+}
 
 # pins by edge
 set apb_west [lindex $stack_span 1 1]

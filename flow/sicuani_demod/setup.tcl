@@ -19,6 +19,7 @@ set stack_channel 100.0
 set macro_halo 20.0
 set core_margin 10.08
 set pin_corner_keepout 30
+set clock_window 60.0
 set port_edges {
   clk_core south
   {adc*} north
@@ -39,7 +40,45 @@ set top_strap_pitch 75.6
 set sram_strap_width 2.0
 set sram_strap_pitch 20.16
 
+# clock structure
+# Clock cells in the clear row stand a given number of rows below the
+# partition edge: gates and pin taps in the top row, then the arms, the
+# trunk and the feeds of the other gates.
+set clock_port clk_core
+set trunk_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_8
+set feed_buffer sg13g2_buf_8
+set pad_buffer sg13g2_buf_2
+set pad_least_gap 0.07
+set leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_cluster_size 8
+set leaf_skew 0.1
+set trunk_layers Metal5-TopMetal1
+set gate_level 0
+set arm_level 2
+set trunk_level 4
+set feed_level 6
+
+# timing repair
+# Hold into the SRAMs needs 0.1 ns in hand at the fast corner, so every
+# repair keeps that margin.
+set timing_corners {slow fast}
+set hold_margin 0.1
+
 # placement and routing
+# TopMetal1 keeps its whole capacity, because over the SRAMs it is the only
+# way across, and a cut of 15 % rounded its two tracks a gcell there down
+# to one.
 set signal_layers Metal2-TopMetal1
 set place_density 0.60
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+set route_iterations 100
+set antenna_diode sg13g2_antennanp
+
+# Detailed routing starts only from a global route without overflow whose
+# setup slack misses by less than route_slack_floor.
+set route_slack_floor -0.1
+
+# fill
+# Plain fill cells only, because the decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
