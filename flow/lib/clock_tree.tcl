@@ -309,8 +309,8 @@ proc mean_stage_delay {insts} {
 }
 
 # Clock pins below a net, each with the region that it belongs to: the
-# regional gate or tap buffer nearest above it, or the multiplexer whose
-# output it hangs on.
+# regional gate or tap buffer nearest above it, or the multiplexer and the
+# input by which the clock reaches its tree.
 proc region_sinks {net region} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -320,14 +320,14 @@ proc region_sinks {net region} {
     set inst [$iterm getInst]
     set name [$inst getName]
     if {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
-      set sinks [concat $sinks [region_sinks [[$inst findITerm GCLK] getNet] $name]]
+      set sinks [concat $sinks [region_sinks [[$inst findITerm GCLK] getNet] [list $name]]]
     } elseif {[is_buffer_or_inverter $inst]} {
-      set below [expr {[string match clock_tap_* $name] ? $name : $region}]
+      set below [expr {[string match clock_tap_* $name] ? [list $name] : $region}]
       set sinks [concat $sinks [region_sinks [[$inst findITerm X] getNet] $below]]
     } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set sinks [concat $sinks [region_sinks [$output getNet] "$name output"]]
+          set sinks [concat $sinks [region_sinks [$output getNet] [list $name [[$iterm getMTerm] getName]]]]
         }
       }
     } else {
@@ -338,40 +338,66 @@ proc region_sinks {net region} {
 }
 
 # The regions of a clock, as a dict from name to the pin where the region
-# is padded, the clock pins in it and its group. A regional gate is padded
-# behind its output, so that it stays clocked early, and a tap ahead of its
-# input. The regions of hardened blocks with a tree of their own form one
-# group, which is padded alike, so that their pins stay matched. The trees of the test clock
-# multiplexers belong to other clocks and are left out.
+# is padded, the clock pins in it, its group and, behind a multiplexer, the
+# multiplexer's other clock input. A regional gate is padded behind its
+# output, so that it stays clocked early, and a tap and a multiplexer ahead
+# of their input. The regions of hardened blocks with a tree of their own
+# form one group, which is padded alike, so that their pins stay matched.
 proc clock_regions {port} {
   global block_insertion
   set block [ord::get_db_block]
   set sinks [dict create]
-  foreach {region iterm} [region_sinks [[$block findBTerm $port] getNet] trunk] {
-    if {![string match "* output" $region] && $region ne "trunk"} {
+  foreach {region iterm} [region_sinks [[$block findBTerm $port] getNet] [list trunk]] {
+    if {[lindex $region 0] ne "trunk"} {
       dict lappend sinks $region $iterm
     }
   }
   set regions [dict create]
   dict for {region members} $sinks {
-    set inst [$block findInst $region]
-    set pin [expr {[is_clock_gate $inst] ? [$inst findITerm GCLK] : [$inst findITerm A]}]
-    set group $region
+    lassign $region name entry
+    set inst [$block findInst $name]
+    set other ""
+    if {$entry ne ""} {
+      set pin [$inst findITerm $entry]
+      foreach iterm [$inst getITerms] {
+        if {$iterm ne $pin && [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [get_property [sta_pin $iterm] clocks]]} {
+          set other $iterm
+        }
+      }
+    } elseif {[is_clock_gate $inst]} {
+      set pin [$inst findITerm GCLK]
+    } else {
+      set pin [$inst findITerm A]
+    }
+    set group $name
     foreach iterm $members {
       if {[info exists block_insertion([[[$iterm getInst] getMaster] getName])]} {
         set group blocks
       }
     }
-    dict set regions $region [list $pin $members $group]
+    dict set regions $name [list $pin $members $group $other]
   }
   return $regions
+}
+
+# First, mean and last arrival of a region. Behind a multiplexer the tree is
+# timed on the functional clock, and the arrivals are moved by the gap
+# between the two inputs, which gives them as the test clock sees them.
+proc region_spread {region} {
+  lassign $region pin members group other
+  set spread [arrival_spread $members]
+  if {$other ne ""} {
+    set offset [expr {[clock_arrival $pin] - [clock_arrival $other]}]
+    set spread [lmap arrival $spread {expr {$arrival + $offset}}]
+  }
+  return $spread
 }
 
 # the mean clock arrival of each group of regions
 proc group_means {regions} {
   set sums [dict create]
   dict for {name region} $regions {
-    dict lappend sums [lindex $region 2] [lindex [arrival_spread [lindex $region 1]] 1]
+    dict lappend sums [lindex $region 2] [lindex [region_spread $region] 1]
   }
   set means [dict create]
   dict for {group values} $sums {
@@ -408,7 +434,7 @@ proc balance_clock_regions {port master min_gap before after} {
     uplevel #0 $before
     set added 0
     dict for {name region} $regions {
-      lassign $region pin members group
+      lassign $region pin members group other
       if {[dict exists $counts $group]} {
         set inst [$pin getInst]
         set kept [$inst isDoNotTouch]
@@ -434,22 +460,22 @@ proc report_clock_regions {port file} {
   global block_clock_pin
   set block [ord::get_db_block]
   set channel [open $file w]
-  array unset members
-  set regions {}
-  foreach {region iterm} [region_sinks [[$block findBTerm $port] getNet] trunk] {
-    if {![info exists members($region)]} {
-      lappend regions $region
-    }
-    lappend members($region) $iterm
-  }
-
   puts $channel "region                                          sinks   first (ns)   mean (ns)   last (ns)"
   set low ""
   set high ""
-  foreach region $regions {
-    lassign [arrival_spread $members($region)] first mean last
-    puts $channel [format "%-46s %6d %12.3f %11.3f %11.3f" $region [llength $members($region)] $first $mean $last]
-    if {[string match "* output" $region]} {
+  set shift_low ""
+  set shift_high ""
+  dict for {name region} [clock_regions $port] {
+    lassign [region_spread $region] first mean last
+    set label [expr {[lindex $region 3] ne "" ? "$name, as shifted" : $name}]
+    puts $channel [format "%-46s %6d %12.3f %11.3f %11.3f" $label [llength [lindex $region 1]] $first $mean $last]
+    if {$shift_low eq "" || $first < $shift_low} {
+      set shift_low $first
+    }
+    if {$shift_high eq "" || $last > $shift_high} {
+      set shift_high $last
+    }
+    if {[lindex $region 3] ne ""} {
       continue
     }
     if {$low eq "" || $first < $low} {
@@ -459,7 +485,6 @@ proc report_clock_regions {port file} {
       set high $last
     }
   }
-
   puts $channel "\npartition clock pins                               pin (ns)   flops, mean (ns)"
   set pins {}
   foreach inst [$block getInsts] {
@@ -496,7 +521,8 @@ proc report_clock_regions {port file} {
     }
   }
 
-  set summary [format "clock: insertion %.3f ns, skew %.3f ns across the block, partition pins within %.3f ns" $high [expr {$high - $low}] $pin_spread]
+  set summary [format "clock: insertion %.3f ns, skew %.3f ns across the block (%.3f ns as shifted), partition pins within %.3f ns" \
+    $high [expr {$high - $low}] [expr {$shift_high - $shift_low}] $pin_spread]
   puts $channel "\n$summary"
   close $channel
   puts $summary

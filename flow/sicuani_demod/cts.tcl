@@ -169,28 +169,41 @@ proc nearest_tap {x} {
 }
 
 set gates [concat [lmap partition $partitions {set partition_gate($partition)}] $combiner_gates [list $buffer_gate]]
-set muxes {}
+set mux_inputs {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {$inst in $gates || [$iterm isOutputSignal]} {
     continue
   }
   if {![[$inst getMaster] isSequential]} {
-    lappend muxes $inst
+    lappend mux_inputs $iterm
+    continue
   }
   lassign [iterm_center $iterm] x y
   move_to_net [list $iterm] [nearest_tap $x]
 }
 
-# feeds of the buffer gate at the split and of each combiner gate from the nearest tap point
+# Feeds of the buffer gate at the split, and of each combiner gate and each
+# test clock multiplexer from the trunk at the nearest tap point. The trees
+# behind the multiplexers then reach their flops in shift as early as the
+# others.
+proc feed_from_trunk {name pin} {
+  global feed_buffer tap_nets tap_x tap_trunk feed_level
+  lassign [inst_center [$pin getInst]] x y
+  set tap [nearest_tap $x]
+  set feed_net [clock_buffer $feed_buffer $name $tap_trunk($tap) [lindex $tap_x [lsearch -exact $tap_nets $tap]] [clear_row $feed_level]]
+  move_to_net [list $pin] $feed_net
+}
+
 set feed_net [clock_buffer $feed_buffer clock_feed_buffer $split_net $split_x [clear_row $feed_level]]
 move_to_net [list [$buffer_gate findITerm CLK]] $feed_net
 foreach gate $combiner_gates {
-  lassign [inst_center $gate] x y
-  set tap [nearest_tap $x]
-  set tap_index [lsearch -exact $tap_nets $tap]
-  set feed_net [clock_buffer $feed_buffer clock_feed_combiner_[lsearch -exact $combiner_gates $gate] $tap_trunk($tap) [lindex $tap_x $tap_index] [clear_row $feed_level]]
-  move_to_net [list [$gate findITerm CLK]] $feed_net
+  feed_from_trunk clock_feed_combiner_[lsearch -exact $combiner_gates $gate] [$gate findITerm CLK]
+}
+set muxes {}
+foreach iterm $mux_inputs {
+  feed_from_trunk clock_feed_mux_[llength $muxes] $iterm
+  lappend muxes [$iterm getInst]
 }
 if {[llength [$root_net getITerms]] != 1} {
   error "the corner pin still drives [expr {[llength [$root_net getITerms]] - 1}] pins besides the root buffer"
