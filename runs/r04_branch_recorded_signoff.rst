@@ -51,3 +51,9 @@ corner, where the shift constraints give the inputs a minimum delay of 0 ns.
 The flow repairs hold in the functional mode only, with scan_en left open,
 so these paths keep the 29 ps that they have without repair. Metal density
 was not checked.
+
+The GDS was then streamed without time stamps (commit bfb6a50), so that the
+same final DEF gives the same file, and a second whole run without
+``--record`` judged that file. It gave the same figures, passed the record
+check with 14 of 14 items, and ended with ``SIGNOFF OPEN demod_branch (not
+signed off): 27 passed; open: mutants``.

@@ -83,3 +83,13 @@ deck.
      - 0
      - 0
      - 415,251
+   * - r04_branch_recorded_signoff (second run)
+     - bfb6a50
+     - demod_branch
+     - GDS and views, sign-off open (mutants)
+     - +1.125
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 415,251
