@@ -21,15 +21,18 @@ streamed = pya.Layout()
 streamed.read(os.path.abspath(globals()["def"]), options)
 top = streamed.top_cell()
 
-# every cell of the DEF takes its drawn layout from the kit
-library = pya.Layout()
+# Every cell of the DEF takes its drawn layout from the first file that
+# holds it. The files are read apart, because a cell found in two of them
+# would otherwise get the shapes of both.
+libraries = []
 for name in path_list(cells):
-    library.read(name)
+    libraries.append(pya.Layout())
+    libraries[-1].read(name)
 missing = []
 for cell in list(streamed.each_cell()):
     if cell.cell_index() == top.cell_index() or cell.name.startswith(lefdef.via_cellname_prefix):
         continue
-    drawn = library.cell(cell.name)
+    drawn = next((library.cell(cell.name) for library in libraries if library.has_cell(cell.name)), None)
     if drawn is None:
         missing.append(cell.name)
         continue
@@ -45,4 +48,4 @@ if vias == 0:
 saving = pya.SaveLayoutOptions()
 saving.gds2_write_timestamps = False
 streamed.write(os.path.abspath(gds), saving)
-print("stream: %s, %d cells of the kit, %d via cells" % (gds, streamed.cells() - vias - 1, vias))
+print("stream: %s, %d drawn cells, %d via cells" % (gds, streamed.cells() - vias - 1, vias))
