@@ -13,8 +13,9 @@ $(eval $(call top_stage,cts,3_place,4_cts))
 $(eval $(call top_stage,global_route,4_cts,5_1_grt))
 $(eval $(call top_stage,route,5_1_grt,5_2_route))
 $(eval $(call top_stage,eco,5_2_route,5_3_eco))
-$(eval $(call top_stage,fill,5_3_eco,5_4_fill))
-$(eval $(call top_stage,final,5_4_fill,6_final))
+$(eval $(call top_stage,shift,5_3_eco,5_4_shift))
+$(eval $(call top_stage,fill,5_4_shift,5_5_fill))
+$(eval $(call top_stage,final,5_5_fill,6_final))
 
 # GDS of the top, streamed from the final DEF with the layouts of the kit's
 # cells, the SRAMs and the routed partition

@@ -3,7 +3,7 @@ source [file dirname [info script]]/../lib/routing.tcl
 source [file dirname [info script]]/../lib/clock_tree.tcl
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage_corners 5_4_fill $timing_corners
+load_stage_corners 5_5_fill $timing_corners
 read_block_insertions [lindex $timing_corners 0] $partition_clock
 global_connect
 check_power_grid -net VDD

@@ -64,6 +64,8 @@ set feed_level 6
 # repair keeps that margin.
 set timing_corners {slow fast}
 set hold_margin 0.1
+set shift_constraints constraints/sicuani_demod.shift.sdc
+set shift_hold_margin 0.05
 
 # placement and routing
 # TopMetal1 keeps its whole capacity, because over the SRAMs it is the only

@@ -1,0 +1,41 @@
+source [file dirname [info script]]/../lib/common.tcl
+source [file dirname [info script]]/../lib/routing.tcl
+source [file dirname [info script]]/setup.tcl
+
+# Shift is timed by its own constraints, whose inputs hold for no time
+# after scan_clk, so its hold misses are repaired here, apart from the
+# functional repairs. They tie scan_en, which the timer warns of at the
+# partitions' pins, so they are read here and not by the stage loader,
+# which stops on any warning.
+set ::clock_tree_built 1
+read_db $out_dir/5_3_eco.odb
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+  read_timing_views $corner 1
+}
+read_sdc $shift_constraints
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+save_stage 5_4_shift
+read_extracted_parasitics 5_4_shift $timing_corners
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "shift: routed hold slack %.3f ns" $hold]
+
+set markers 0
+if {$hold < $shift_hold_margin} {
+  set before [net_signatures]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $shift_hold_margin
+  detailed_placement
+  puts "shift: [unroute_changed_nets $before] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/reports/5_4_shift.drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  set markers [marker_count $out_dir/reports/5_4_shift.drc.rpt]
+  save_stage 5_4_shift
+  read_extracted_parasitics 5_4_shift $timing_corners
+}
+
+report_stage 5_4_shift
+append_figures 5_4_shift "router markers $markers, shift hold repaired below [format %.3f $shift_hold_margin] ns"
