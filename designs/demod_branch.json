@@ -16,7 +16,12 @@
       "+case=branch_dummy",
       "+case=branch_blockage",
       "+case=branch_freq_offset",
-      "+case=branch_reserved"
+      "+case=branch_reserved",
+      "+case=branch_blanking",
+      "+case=branch_weak_signal",
+      "+case=branch_full_scale",
+      "+case=branch_phase_open",
+      "+case=branch_freq_limit"
     ]
   },
   "spec": "doc/specification.rst",

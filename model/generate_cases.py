@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import shutil
 import sys
@@ -39,6 +40,30 @@ BRANCH_CASES = [
          snr_db=15.0, drift_ppm=200, frequency=2e-4, fraction=0.9),
     dict(name="reserved", seed=2006, frames=[APSK32_SHORT, APSK32_SHORT, RESERVED, APSK32_SHORT, APSK32_SHORT],
          code=0, cycles=31000, start=600, snr_db=20.0, drift_ppm=150, frequency=-4e-5, fraction=0.5),
+    # Blanked samples are exact zeros. Forty PLS symbols of the QPSK frame
+    # leave its codeword tied at distance 10 with two higher values, and a
+    # blank over the next SOF makes the reference zero, so that every PLS bit
+    # of that frame is 0 and decodes as a 32APSK normal frame.
+    dict(name="blanking", seed=2007, frames=[APSK32_SHORT, APSK32_SHORT, QPSK_SHORT] + [APSK32_SHORT] * 7,
+         code=0, cycles=76000, start=600, snr_db=20.0, drift_ppm=120, frequency=3e-5, fraction=0.6,
+         blanks_symbols=[(2 * 3402 + 36.5, 2 * 3402 + 76.5), (2 * 3402 + 8370 - 8, 2 * 3402 + 8370 + 27)]),
+    # products of a few counts, where one LSB decides a hit
+    dict(name="weak_signal", seed=2009, frames=[APSK32_SHORT] * 14, code=0, cycles=40000, start=600,
+         snr_db=20.0, drift_ppm=-80, frequency=2e-5, fraction=0.45, gain=0.08,
+         config=dict(sof_threshold=160)),
+    # a carrier 12 dB over the nominal level clips at the ADC, with both loop
+    # gains lowered to suit the level
+    dict(name="full_scale", seed=2010, frames=[APSK32_SHORT, PSK8_SHORT, APSK32_SHORT, APSK32_SHORT], code=0,
+         cycles=26000, start=600, snr_db=25.0, drift_ppm=250, frequency=6e-5, fraction=0.55, gain=4.2,
+         config=dict(timing_gain=0xD5, phase_gain=0xF4)),
+    # kp = 15 leaves the pilot phase error standing through each block
+    dict(name="phase_open", seed=2010, frames=[APSK32_SHORT, PSK8_SHORT] + [APSK32_SHORT] * 3, code=0,
+         cycles=34000, start=600, snr_db=25.0, drift_ppm=250, frequency=5e-5, fraction=0.55, gain=4.2,
+         config=dict(timing_gain=0xD5, phase_gain=0xFF)),
+    # kp = 0 with cfg_freq_shift = 0 overshoots, and freq reaches both limits
+    dict(name="freq_limit", seed=2013, frames=[APSK32_SHORT, PSK8_SHORT] + [APSK32_SHORT] * 3, code=0,
+         cycles=30000, start=600, snr_db=20.0, drift_ppm=-100, frequency=-4e-5, fraction=0.35,
+         config=dict(freq_shift=0, phase_gain=0xF0)),
 ]
 
 
@@ -52,14 +77,29 @@ def summary(name, result):
           f"final freq {result.freq_trace[-1][1] if result.freq_trace else 0}")
 
 
+def blank(adc_i, adc_q, spec):
+    """Forces the samples over each span of transmitted symbols to 0."""
+    period = stream.symbol_period(spec["drift_ppm"])
+    delay = -spec["start"] * period + spec["fraction"]
+    for first, last in spec.get("blanks_symbols", ()):
+        begin = max(0, math.floor(delay + first * period))
+        end = min(len(adc_i), math.ceil(delay + last * period))
+        adc_i[begin:end] = 0
+        adc_q[begin:end] = 0
+
+
 def branch_case(spec, seed):
     carrier = stream.Carrier(spec["frames"], seed, code=spec["code"])
     options = {key: spec[key] for key in ("snr_db", "drift_ppm", "frequency", "fraction")}
-    if "blockages_symbols" in spec:
-        options["blockages_symbols"] = spec["blockages_symbols"]
+    for key in ("blockages_symbols", "gain"):
+        if key in spec:
+            options[key] = spec[key]
     adc_i, adc_q = stream.antenna_samples(carrier, spec["cycles"], seed + 1, spec["start"],
                                           phase=0.4 * seed, phase_noise=5e-4, **options)
-    config = branch.Config(nco_step=stream.NCO_STEP, scramble_seed=carrier.scramble_seed)
+    blank(adc_i, adc_q, spec)
+    fields = dict(nco_step=stream.NCO_STEP, scramble_seed=carrier.scramble_seed)
+    fields.update(spec.get("config", {}))
+    config = branch.Config(**fields)
     result = branch.run_branch(adc_i, adc_q, config)
     return config, adc_i, adc_q, result
 
