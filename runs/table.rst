@@ -93,3 +93,33 @@ deck.
      - 0
      - 0
      - 415,251
+   * - top_congestion
+     - 2a28b87
+     - sicuani_demod
+     - global placement
+     - +1.074
+     - 0
+     - -0.379
+     - 0
+     - n/a
+     - 4,314,125 (with macros and partitions)
+   * - top_clock_trunk
+     - d57d378
+     - sicuani_demod
+     - clock tree
+     - +0.955
+     - 0
+     - +0.100
+     - n/a
+     - n/a
+     - 4,324,078 (with macros and partitions)
+   * - top_routed
+     - 4054d48
+     - sicuani_demod
+     - GDS, sign-off groups slack, clocks, electrical and layout passed
+     - +0.623 (sign-off +1.172)
+     - 0
+     - +0.125 (sign-off +0.062)
+     - 0
+     - 0 (router; deck not run)
+     - 4,337,080 (with macros and partitions)
