@@ -103,6 +103,7 @@ syn-top: $(TOP_NETLIST)
 
 # layout
 include flow/flow.mk
+include flow/top.mk
 include scripts/check_scan_shift.mk scripts/check_reset_x.mk scripts/clock_checks.mk
 
 # equivalence of the partition's placed netlist with its RTL

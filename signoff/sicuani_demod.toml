@@ -1,8 +1,15 @@
 include = "signoff/sicuani_demod.limits.toml"
 design = "designs/sicuani_demod.json"
 
+patience = 3
+
 [files]
 synth = "build/syn/sicuani_demod/sicuani_demod.v"
+def = "build/pnr/sicuani_demod/6_final.def"
+gds = "build/pnr/sicuani_demod/6_final.gds"
+
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -54,6 +61,8 @@ reason = "the layout swaps in scan flops and stitches the chains"
 [[macro]]
 name = "demod_branch"
 lef = "build/pnr/demod_branch/views/demod_branch.lef"
+gds = "build/pnr/demod_branch/6_final.gds"
+report = "build/signoff/demod_branch.whole/report.json"
 lib = { slow = "build/pnr/demod_branch/views/demod_branch_slow.lib", typical = "build/pnr/demod_branch/views/demod_branch_typ.lib", fast = "build/pnr/demod_branch/views/demod_branch_fast.lib" }
 
 [[crossing]]
