@@ -64,11 +64,18 @@ one mirrored, so that both pin edges face a 100 um channel that holds the
 buffer's control and capture flops: 2 x 191.34 + 100 = 482.7 um. The FIFO
 stack of two 685.49 x 219.77 um two-port SRAMs is 539.5 um high, so the strip
 needs 540 um plus the clear row, about 600 um with margins. The outline is
-3,725.76 x 1,447.74 um, 2.57 to 1.
+3,725.76 x 1,447.74 um, 2.57 to 1, fixed from the partition's measured
+area.
 
-SRAM halos are 20 um and stop at the clear row. The channels between
-partitions are blocked for cells, and the clear row is blocked softly, so
-that only the clock structure and buffers go there.
+The stacks stand on the south edge of the core, which leaves a band of
+free rows between their tops and the clear row. With the stacks' tops
+against the clear row, its 40 um were the only way east and west under the
+partitions, because an SRAM leaves little routing across its area, and the
+first global route overflowed there (run top_congestion). SRAM halos are
+20 um. The channels between partitions are blocked for cells, the clear row
+is blocked softly, so that mainly the clock structure and buffers go there,
+and over the FIFO stack it is blocked but for a 120 um window at partition
+3's clock pin.
 
 SRAM read path
 --------------
@@ -106,19 +113,34 @@ computed from state registered one edge earlier. The gate is clocked 1.5 to
 slack, and the latch in the gate takes the enable while its clock is high
 without a glitch.
 
-=================================================  ===========  ========
-budget at the slow corner                          plan (est.)  limit
-=================================================  ===========  ========
-trunk, corner pin to partition pin                 1.5 ns
-regional gate                                      0.3 ns
-tree inside a partition                            1.2 ns
-insertion delay, corner pin to any clock pin       3.0 ns       5.0 ns
-spread of the four partition pin arrivals          0.1 ns       0.3 ns
-skew inside a partition                            0.3 ns       0.5 ns
-skew across the block                              0.6 ns       0.8 ns
-enable path, gate flop to gate                     5 ns slack   8.695 ns
-flops behind a regional gate                       86%          85%
-=================================================  ===========  ========
+The trunk is built by script (run top_clock_trunk): a root buffer north of
+the corner pin, ``sg13g2_buf_16`` buffers at 463.2 um (half the partition
+pitch) along the clear row to the split at x = 1,862.9 um, two arms of
+926.4 um to the channel points, and 463.2 um from each to its partition
+gates, so the four arms are equal without padding. Each region is then
+padded with small buffers behind its gate, or ahead of its tap, up to the
+latest mean arrival, with each partition counted with its own tree from its
+timing view. The test clock multiplexers are fed from the trunk, so that in
+shift the FIFO read sides and APB registers are clocked with the rest.
+
+=================================================  ===========  ============  ========
+budget at the slow corner                          plan (est.)  measured      limit
+=================================================  ===========  ============  ========
+partition clock pin, from the corner pin           1.8 ns       1.84-1.86 ns
+tree inside a partition                            1.2 ns       0.99-1.42 ns
+insertion delay, corner pin to any clock pin       3.0 ns       2.976 ns      5.0 ns
+spread of the four partition pin arrivals          0.1 ns       0.022 ns      0.3 ns
+skew inside a partition                            0.3 ns       0.176 ns      0.5 ns
+skew across the block                              0.6 ns       0.240 ns      0.8 ns
+enable path slack, gate flop to gate (slow)        5 ns         5.607 ns      0 ns
+enable hold slack (fast)                                        0.644 ns      0 ns
+flops behind a regional gate                       86%          85.63%        85%
+=================================================  ===========  ============  ========
+
+The measured column comes from the project's clock report on the routed
+partition and the routed top with extracted wires (run top_routed), with
+the partitions' flops timed as the top's arrival at each partition pin plus
+the partition's own tree.
 
 Flops outside the regional gates are the APB registers with their
 ``clk_core`` shadow, the FIFO read sides, the alignment control, the
