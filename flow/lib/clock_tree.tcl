@@ -100,14 +100,16 @@ proc fix_clock_cell {inst x y} {
   return $inst
 }
 
-# a new clock buffer fixed at a point, driving a new net of its own name
+# A new clock buffer fixed at a point, driving a new net named after it. The
+# net takes a suffix, because a net and a cell of one name make the netlist
+# and the parasitics ambiguous to the tools that read them back.
 proc clock_buffer {master name input x y} {
   global clock_cells
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   fix_clock_cell $inst $x $y
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   lappend clock_cells $inst
@@ -285,10 +287,10 @@ proc pad_clock_pin {iterm count master} {
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     if {[$end isOutputSignal]} {
       set pad [insert_buffer -buffer_cell $master -net [get_nets [[$end getNet] getName]] \
-        -location $location -buffer_name clock_pad -net_name clock_pad]
+        -location $location -buffer_name clock_pad -net_name clock_pad_net]
     } else {
       set pad [insert_buffer -buffer_cell $master -load_pins [list [sta_pin $end]] \
-        -location $location -buffer_name clock_pad -net_name clock_pad]
+        -location $location -buffer_name clock_pad -net_name clock_pad_net]
     }
     set pad [[ord::get_db_block] findInst [get_full_name $pad]]
     fix_clock_cell $pad $x $y
