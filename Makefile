@@ -128,8 +128,7 @@ early-top: $(TOP_NETLIST)
 early: early-branch early-top
 
 test:
-	signoff run -j $(SIGNOFF_CORES) signoff/demod_branch.toml --only lock,design,bench
-	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod.toml --only lock,design,bench
+	bash scripts/test_steps.sh
 
 signoff:
 	signoff run -j $(SIGNOFF_CORES) signoff/demod_branch.toml
