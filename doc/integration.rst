@@ -10,23 +10,41 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/``. Nothing below is committed, because each view is
-generated from the committed sources.
+``build/handoff/``. Nothing there is committed, because each view is
+generated from the committed sources. The views of both levels are written
+from their final databases, each corner's timing view in a session of its
+own, so that no other corner's delays reach it. ``SHA256SUMS`` holds a
+checksum of every file.
 
-=====================  =====================================================
-view                   content
-=====================  =====================================================
-GDS                    ``sicuani_demod.gds`` with the partitions and SRAMs merged in
-LEF                    abstract of ``sicuani_demod``, pins on their edges, obstructions up to TopMetal1
-Liberty                timing views of ``sicuani_demod`` at the slow, typical and fast corners
-netlist                ``sicuani_demod.v`` and ``demod_branch.v`` after routing, with scan
-SPEF                   parasitics of both levels, per corner
-SDC                    ``sicuani_demod.func.sdc`` and ``sicuani_demod.shift.sdc``
-clock report           insertion delay and skew per region, partition pin arrivals and the gated share
-=====================  =====================================================
+==============================  ==============================================================
+file                            content
+==============================  ==============================================================
+``sicuani_demod.gds``           layout of the block with the four partitions and the ten SRAMs merged in
+``sicuani_demod.lef``           abstract of the block, pins on their edges, supply pins and obstructions up to TopMetal1
+``sicuani_demod_slow.lib``      timing view of the block at the slow corner (1.08 V, 125 C)
+``sicuani_demod_typ.lib``       timing view at the typical corner (1.2 V, 25 C)
+``sicuani_demod_fast.lib``      timing view at the fast corner (1.32 V, -40 C)
+``sicuani_demod.v``             netlist of the block after routing, with scan and without fill cells
+``sicuani_demod_CORNER.spef``   parasitics of the block's own nets at each of the three corners
+``sicuani_demod.func.sdc``      constraints of the functional mode as they resolve on the final layout
+``sicuani_demod.shift.sdc``     constraints of scan shift as they resolve on the final layout
+``sicuani_demod_clock.txt``     clock report: insertion delay and skew per region, partition pin arrivals, gate enable slack and the gated share
+``demod_branch.gds``            layout of the partition, as it is merged into the block
+``demod_branch.lef``            abstract of the partition
+``demod_branch_CORNER.lib``     timing views of the partition at the three corners
+``demod_branch.v``              netlist of the partition after routing
+``demod_branch_CORNER.spef``    parasitics of the partition's nets at the three corners
+``demod_branch.func.sdc``       constraints of the partition in the functional mode
+``demod_branch.shift.sdc``      constraints of the partition in scan shift
+==============================  ==============================================================
 
-The partition's own views (LEF, Liberty per corner, netlist, SPEF) are
-delivered beside them for flat timing at the chip level.
+The timing views cover the functional mode with ``scan_en`` left free, so
+the scan ports have arcs as well. In the written constraints each port delay
+counts from a named register clock pin, which stands for the mean clock
+arrival at the slow corner. The block's netlist instantiates the partition
+as ``demod_branch``, so flat timing at the chip level links both netlists
+and reads the partition's parasitics once for each instance (``u_branch0``
+to ``u_branch3``).
 
 Placement at the chip
 ---------------------

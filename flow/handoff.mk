@@ -1,0 +1,83 @@
+# views of the top from its final database, one session for each corner, then each mode
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_HANDOFF := $(TOP_VIEWS)/sicuani_demod.lef $(TOP_VIEWS)/sicuani_demod.v \
+	$(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/sicuani_demod_$(corner).lib $(TOP_VIEWS)/sicuani_demod_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/sicuani_demod.$(mode).sdc)
+
+$(TOP_HANDOFF) &: $(STAMPS)/pnr-sicuani_demod-views.sum
+	$(foreach corner,$(VIEW_CORNERS),$(call run_stage,sicuani_demod,views,$(TOP_NETLIST),$(TOP_SDC),$(corner)) && ) true
+	$(foreach mode,$(VIEW_MODES),$(call run_stage,sicuani_demod,views,$(TOP_NETLIST),constraints/sicuani_demod.$(mode).sdc,$(mode)) && ) true
+$(STAMPS)/pnr-sicuani_demod-views.sum: FORCE $(TOP_DIR)/6_final.odb $(BRANCH_VIEW_FILES)
+	$(call stamp,$(TOP_DIR)/6_final.odb $(BRANCH_VIEW_FILES) $(foreach mode,$(VIEW_MODES),constraints/sicuani_demod.$(mode).sdc) \
+		$(FLOW_LIB) $(PNR_HOOKS) flow/sicuani_demod/setup.tcl flow/sicuani_demod/views.tcl,$(TOOL_VERSIONS))
+
+# The final stage of each level writes its netlist and extracted
+# parasitics beside its database.
+FINAL_CORNERS := slow fast
+BRANCH_FINAL := $(BRANCH_DIR)/6_final.v $(foreach corner,$(FINAL_CORNERS),$(BRANCH_DIR)/6_final_$(corner).spef)
+TOP_FINAL := $(TOP_DIR)/6_final.v $(foreach corner,$(FINAL_CORNERS),$(TOP_DIR)/6_final_$(corner).spef)
+$(BRANCH_FINAL): $(BRANCH_DIR)/6_final.odb
+	test -f $@
+$(TOP_FINAL): $(TOP_DIR)/6_final.odb
+	test -f $@
+
+# clock report of the final layouts with extracted parasitics
+# A missed target leaves the report, which the hand-off carries all the
+# same, and its result, which the final checks judge.
+FINAL_DIR := $(BUILD)/final_checks
+FINAL_CLOCK_REPORT := $(FINAL_DIR)/clock/reports/clock_report.txt
+$(FINAL_CLOCK_REPORT): $(BRANCH_DIR)/6_final.odb $(TOP_DIR)/6_final.odb $(BRANCH_FINAL) $(TOP_FINAL) $(BRANCH_VIEW_FILES) \
+		scripts/clock_report.tcl scripts/clock_checks.mk
+	rm -f $@ $(@D)/clock_summary.txt
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final CLOCK_DIR=$(FINAL_DIR)/clock \
+		BRANCH_CLOCK_SPEF=$(BRANCH_DIR)/6_final_%.spef TOP_CLOCK_SPEF=$(TOP_DIR)/6_final_%.spef || test -s $@
+
+# hand-off
+HANDOFF_DIR := $(BUILD)/handoff
+.PHONY: views-top handoff
+views-top: $(TOP_HANDOFF)
+
+handoff: $(TOP_GDS) $(BRANCH_GDS) $(TOP_HANDOFF) $(BRANCH_HANDOFF) $(FINAL_CLOCK_REPORT)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(TOP_GDS) $(HANDOFF_DIR)/sicuani_demod.gds
+	cp $(BRANCH_GDS) $(HANDOFF_DIR)/demod_branch.gds
+	cp $(TOP_HANDOFF) $(BRANCH_HANDOFF) $(HANDOFF_DIR)
+	cp $(FINAL_CLOCK_REPORT) $(HANDOFF_DIR)/sicuani_demod_clock.txt
+	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
+	ls -l $(HANDOFF_DIR)
+
+# final checks
+# Every check runs even when one before it fails, and keeps its log and
+# result. The sign-off runs go one at a time, the partition first, because
+# the top's sign-off reads the partition's report.
+IR_LIMIT_PCT := 3.0
+final_check = { $(2); } > $(FINAL_DIR)/$(1).log 2>&1 && result=pass || result=fail; \
+	echo "$(1) $$result" >> $(FINAL_DIR)/results.txt; echo "$(1): $$result"
+
+.PHONY: check-reset-final check-clock-final signoff-all
+check-reset-final: CHECK_DIR := $(FINAL_DIR)
+check-reset-final: $(BRANCH_DIR)/6_final.v $(TOP_DIR)/6_final.v
+	$(call reset_x,demod_branch,final,$(BRANCH_DIR)/6_final.v,case=$(BRANCH_RESET_CASE))
+	$(call reset_x,sicuani_demod,final,$(TOP_DIR)/6_final.v $(BRANCH_DIR)/6_final.v,case=$(TOP_RESET_CASE))
+
+check-clock-final: $(FINAL_CLOCK_REPORT)
+	grep -qx 'result pass' $(FINAL_DIR)/clock/reports/clock_summary.txt
+
+signoff-all: $(BRANCH_GDS) $(BRANCH_HANDOFF) $(TOP_GDS)
+	mkdir -p $(FINAL_DIR)
+	rm -f $(FINAL_DIR)/results.txt
+	$(call final_check,signoff_demod_branch,signoff run -j $(SIGNOFF_CORES) signoff/demod_branch.toml --out $(BUILD)/signoff/demod_branch.whole)
+	$(call final_check,signoff_sicuani_demod,signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod.toml --out $(BUILD)/signoff/sicuani_demod.whole)
+	$(call final_check,scan,$(MAKE) --no-print-directory check-scan CHECK_DIR=$(FINAL_DIR) \
+		BRANCH_SCAN_NETLIST=$(BRANCH_DIR)/6_final.v TOP_SCAN_NETLIST=$(TOP_DIR)/6_final.v)
+	$(call final_check,reset_synthesis,$(MAKE) --no-print-directory check-reset CHECK_DIR=$(FINAL_DIR))
+	$(call final_check,reset_final,$(MAKE) --no-print-directory check-reset-final)
+	$(call final_check,clock,$(MAKE) --no-print-directory check-clock-final)
+	$(call final_check,flat_timing,$(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final FLAT_DIR=$(FINAL_DIR)/flat \
+		FLAT_TOP_SPEF=$(TOP_DIR)/6_final_%.spef FLAT_BRANCH_SPEF=$(BRANCH_DIR)/6_final_%.spef)
+	$(call final_check,floorplan,$(MAKE) --no-print-directory check-floorplan)
+	$(call final_check,ir_drop,python3 scripts/ir_sum.py --limit $(IR_LIMIT_PCT) --report $(FINAL_DIR)/ir_drop.txt \
+		--partition $(BUILD)/signoff/demod_branch.whole/report.json --top $(BUILD)/signoff/sicuani_demod.whole/report.json)
+	cat $(FINAL_DIR)/results.txt
+	! grep -q ' fail$$' $(FINAL_DIR)/results.txt
