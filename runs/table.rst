@@ -123,3 +123,13 @@ deck.
      - 0
      - 0 (router; deck not run)
      - 4,337,080 (with macros and partitions)
+   * - r05_final_checks
+     - 540c6ce
+     - sicuani_demod with partitions, flat
+     - GDS, flat timing of the final netlists with extracted parasitics
+     - +1.055
+     - 0
+     - +0.080 (shift, fast)
+     - n/a
+     - n/a
+     - n/a
