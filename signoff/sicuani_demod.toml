@@ -66,6 +66,13 @@ report = "build/signoff/demod_branch.whole/report.json"
 lib = { slow = "build/pnr/demod_branch/views/demod_branch_slow.lib", typical = "build/pnr/demod_branch/views/demod_branch_typ.lib", fast = "build/pnr/demod_branch/views/demod_branch_fast.lib" }
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["*"]
+to = ["scan_out"]
+reason = "scan outputs carry the chains in shift alone, and nothing reads them in functional mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["carrier[*].u_fifo.read_gray", "carrier[*].u_fifo.write_gray"]
 stages = 3
@@ -97,10 +104,3 @@ scheme = "reset"
 modes = ["func"]
 from = ["u_clock_reset.u_core_reset.stage2", "u_clock_reset.u_fec_reset.stage2"]
 reason = "each FIFO side learns through a synchronizer that the other side's domain is in reset"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["*"]
-to = ["scan_out"]
-reason = "scan outputs carry the chains in shift alone, and nothing reads them in functional mode"
