@@ -27,7 +27,7 @@
       "+test=dr7_config_off",
       "+test=dr6_one_carrier +cases=top_carrier1_off",
       "+test=dr1_leads +cases=top_lead_0_27,top_lead_513_1000",
-      "+test=dr2_late_lock +cases=top_late_and_blocked",
+      "+test=dr2_late_lock +cases=top_late_and_blocked,top_impaired",
       "+test=tunnel_recovery +cases=top_lost_and_failed",
       "+test=false_sof +cases=top_false_sof"
     ]

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import math
 import os
 import shutil
 import sys
@@ -77,26 +76,14 @@ def summary(name, result):
           f"final freq {result.freq_trace[-1][1] if result.freq_trace else 0}")
 
 
-def blank(adc_i, adc_q, spec):
-    """Forces the samples over each span of transmitted symbols to 0."""
-    period = stream.symbol_period(spec["drift_ppm"])
-    delay = -spec["start"] * period + spec["fraction"]
-    for first, last in spec.get("blanks_symbols", ()):
-        begin = max(0, math.floor(delay + first * period))
-        end = min(len(adc_i), math.ceil(delay + last * period))
-        adc_i[begin:end] = 0
-        adc_q[begin:end] = 0
-
-
 def branch_case(spec, seed):
     carrier = stream.Carrier(spec["frames"], seed, code=spec["code"])
     options = {key: spec[key] for key in ("snr_db", "drift_ppm", "frequency", "fraction")}
-    for key in ("blockages_symbols", "gain"):
+    for key in ("blockages_symbols", "blanks_symbols", "gain"):
         if key in spec:
             options[key] = spec[key]
     adc_i, adc_q = stream.antenna_samples(carrier, spec["cycles"], seed + 1, spec["start"],
                                           phase=0.4 * seed, phase_noise=5e-4, **options)
-    blank(adc_i, adc_q, spec)
     fields = dict(nco_step=stream.NCO_STEP, scramble_seed=carrier.scramble_seed)
     fields.update(spec.get("config", {}))
     config = branch.Config(**fields)

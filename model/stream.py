@@ -1,3 +1,5 @@
+import math
+
 import numpy as np
 
 import channel
@@ -34,13 +36,18 @@ def antenna_samples(carrier, samples, seed, start_symbol, drift_ppm=0.0,
     """ADC samples of one antenna whose sample 0 falls at transmitted symbol start_symbol.
 
     lag_symbols delays this antenna against the carrier, and frequency is the
-    carrier offset as a fraction of the symbol rate.  Blockages are given in
-    symbols of the transmitted stream.
+    carrier offset as a fraction of the symbol rate.  Blockages, blanks (samples
+    forced to 0) and bursts (noise of a given RMS in ADC counts added to the
+    samples) are given in symbols of the transmitted stream.
     """
     period = symbol_period(drift_ppm)
     delay = -(start_symbol - lag_symbols) * period + fraction
     blockages = [(int(round(delay + first * period)), int(round(delay + last * period)))
                  for first, last in options.pop("blockages_symbols", ())]
+    blanks = [(max(0, math.floor(delay + first * period)), max(0, math.ceil(delay + last * period)))
+              for first, last in options.pop("blanks_symbols", ())]
+    bursts = [(max(0, math.floor(delay + first * period)), max(0, math.ceil(delay + last * period)), rms)
+              for first, last, rms in options.pop("bursts_symbols", ())]
     symbols = carrier.symbols
     echoes = options.pop("false_headers", ())
     if echoes:
@@ -61,4 +68,15 @@ def antenna_samples(carrier, samples, seed, start_symbol, drift_ppm=0.0,
     antenna = channel.Antenna(delay=delay, frequency=frequency / period,
                               blockages=blockages, extra_delay=extra_delay, **options)
     rng = np.random.default_rng(seed)
-    return channel.receive(symbols, period, antenna, samples, rng)
+    adc_i, adc_q = channel.receive(symbols, period, antenna, samples, rng)
+
+    # bursts draw from a generator of their own, so the rest of the stream is unchanged
+    burst_rng = np.random.default_rng(seed + 1000)
+    for begin, end, rms in bursts:
+        count = len(adc_i[begin:end])
+        adc_i[begin:end] = np.clip(adc_i[begin:end] + np.round(burst_rng.normal(0.0, rms, count)), -2048, 2047)
+        adc_q[begin:end] = np.clip(adc_q[begin:end] + np.round(burst_rng.normal(0.0, rms, count)), -2048, 2047)
+    for begin, end in blanks:
+        adc_i[begin:end] = 0
+        adc_q[begin:end] = 0
+    return adc_i, adc_q

@@ -15,20 +15,23 @@ APSK16_SHORT = dvbs2.make_pls(dvbs2.APSK16, 1, 1)
 PSK8_SHORT = dvbs2.make_pls(dvbs2.PSK8, 1, 1)
 QPSK_SHORT = dvbs2.make_pls(dvbs2.QPSK, 1, 1)
 DUMMY = dvbs2.make_pls(dvbs2.DUMMY, 0, 0)
+RESERVED = dvbs2.make_pls(dvbs2.RESERVED, 1, 1, modcod=30)
 
 CONTROL = 0x004
 CARRIER_BLOCK = 0x100
 NCO_STEP = 0x00
 SCRAMBLE_SEED = 0x14
+CONFIG_REGISTERS = dict(timing_gain=0x04, phase_gain=0x08, freq_shift=0x0C, sof_threshold=0x10)
 
 
 class CarrierSpec:
-    def __init__(self, frames, seed, code=0, start=600, antennas=None):
+    def __init__(self, frames, seed, code=0, start=600, antennas=None, config=None):
         self.frames = frames
         self.seed = seed
         self.code = code
         self.start = start
         self.antennas = antennas or [{}, {}]
+        self.config = config or {}
 
 
 class TopCase:
@@ -107,6 +110,20 @@ TOP_CASES = [
         CarrierSpec([QPSK_SHORT] * 3, 4500, code=12,
                     antennas=[antenna(snr_db=16.0), antenna(lag_symbols=4, snr_db=16.0)]),
     ], control=1),
+    # Branch 1 leads. Branch 0 loses 40 PLS symbols of the QPSK frame, decided
+    # by the tie rule, and is blocked later, so that carrier 0 runs on branch 1
+    # alone. A burst over the start of one SOF of branch 1 makes it miss that
+    # SOF alone. Branch 3 stays at 0.07 of the nominal level.
+    TopCase("impaired", 70000, [
+        CarrierSpec([APSK32_SHORT, APSK32_SHORT, QPSK_SHORT] + [APSK32_SHORT] * 10, 4600, code=7,
+                    config=dict(phase_gain=0xF4),
+                    antennas=[antenna(blanks_symbols=[(2 * 3402 + 36.5, 2 * 3402 + 76.5)],
+                                      blockages_symbols=[(15600, 23000)]),
+                              antenna(lag_symbols=-18, fraction=1.3, snr_db=18.0,
+                                      bursts_symbols=[(8370 + 3 * 3402 - 2, 8370 + 3 * 3402 + 17, 1500.0)])]),
+        CarrierSpec([APSK32_SHORT, APSK32_SHORT, RESERVED] + [APSK32_SHORT] * 10, 4700, code=9,
+                    antennas=[antenna(fraction=0.7), antenna(lag_symbols=6, fraction=1.8, gain=0.07)]),
+    ]),
 ]
 
 
@@ -141,7 +158,7 @@ def generate(case, folder, verbose=True):
             columns.append((adc_i, adc_q))
             if case.control >> c & 1:
                 config = branch.Config(nco_step=stream.NCO_STEP,
-                                       scramble_seed=carrier.scramble_seed)
+                                       scramble_seed=carrier.scramble_seed, **spec.config)
                 start = defaults.D_START
                 results.append(branch.run_branch(adc_i[start:], adc_q[start:], config))
             else:
@@ -159,6 +176,8 @@ def generate(case, folder, verbose=True):
         block = CARRIER_BLOCK + 0x40 * c
         writes.append(((block + NCO_STEP) << 32) | stream.NCO_STEP)
         writes.append(((block + SCRAMBLE_SEED) << 32) | carrier.scramble_seed)
+        for name, value in sorted(case.carriers[c].config.items()):
+            writes.append(((block + CONFIG_REGISTERS[name]) << 32) | value)
     writes.append((CONTROL << 32) | case.control)
     casefiles.write_lines(os.path.join(folder, "cfg.hex"), writes, 11)
 
