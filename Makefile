@@ -105,6 +105,7 @@ syn-top: $(TOP_NETLIST)
 include flow/flow.mk
 include flow/top.mk
 include scripts/check_scan_shift.mk scripts/check_reset_x.mk scripts/clock_checks.mk
+include flow/handoff.mk
 
 # equivalence of the partition's placed netlist with its RTL
 .PHONY: placed-branch early-branch early-top
@@ -130,9 +131,13 @@ early: early-branch early-top
 test:
 	bash scripts/test_steps.sh
 
-signoff:
-	signoff run -j $(SIGNOFF_CORES) signoff/demod_branch.toml
-	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod.toml
+# every level from its sources to GDS, sign-off of each, then the project's own checks
+signoff: signoff-all
+
+# IR feed points of the top, where the assumed chip grid crosses its TopMetal1 stripes
+.PHONY: ir-sources
+ir-sources: $(PNR_DIR)/sicuani_demod/6_final.def
+	python3 scripts/chip_grid_sources.py $< signoff/sicuani_demod.sources.toml
 
 clean:
 	rm -rf $(STAMPS) $(BUILD)/syn/demod_branch $(BUILD)/syn/sicuani_demod $(BUILD)/bench $(BUILD)/eqcheck

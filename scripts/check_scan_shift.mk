@@ -13,6 +13,6 @@ check-scan-branch: $(BRANCH_SCAN_NETLIST)
 # shifted from the top's pins through the partitions and back.
 check-scan-top: $(TOP_SCAN_NETLIST) $(BRANCH_SCAN_NETLIST)
 	$(call scan_shift,sicuani_demod,$(TOP_SCAN_NETLIST),--chains 20 --block demod_branch=$(BRANCH_SCAN_NETLIST):4 \
-		--through $(foreach branch,0 1 2 3,'branch[$(branch)].u_branch'))
+		--through $(foreach branch,0 1 2 3,u_branch$(branch)))
 
 check-scan: check-scan-branch check-scan-top
