@@ -1,4 +1,4 @@
-include = "signoff/sicuani_demod.limits.toml"
+include = ["signoff/sicuani_demod.limits.toml", "signoff/sicuani_demod.sources.toml"]
 design = "designs/sicuani_demod.json"
 
 patience = 3
