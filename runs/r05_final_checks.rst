@@ -41,8 +41,12 @@ each of the 16 partition chains is reported as passing the wrong instance::
 
 The same script with ``--through u_branch0 u_branch1 u_branch2 u_branch3``
 passes every chain, each shifted in as many cycles as it has flops, and
-finds all 3,570 of the top's scan flops on its chains. The names in the
-recipe must follow the RTL before ``make signoff-all`` can pass.
+finds all 3,570 of the top's scan flops on its chains. Commit 3ea0dcc gave
+the recipe these names, and ``make check-scan-top`` then passed::
+
+    chain 19: 893 flops traced (893 of the level's own), 2 lock-up latches; shifted in 893 cycles
+    3570 scan flops in the level's own netlist, 3570 on its chains; 1316 cycles shifted
+    scan shift sicuani_demod: PASS
 
 Clock report
 ------------
