@@ -877,6 +877,75 @@ module sicuani_demod_tb;
     expect_register(CONTROL, 32'h0, "CONTROL after writes elsewhere");
   endtask
 
+  // Every carrier's configuration register keeps its own field and reads 0
+  // above it. Distinct values go to all twelve before any is read back, so a
+  // write that lands on another register shows, and the reset values are
+  // restored at the end.
+  task automatic check_configuration_fields();
+    logic [11:0] offsets [6] = '{NCO_STEP, TIMING_GAIN, PHASE_GAIN, FREQ_SHIFT, SOF_THRESHOLD, SCRAMBLE_SEED};
+    logic [31:0] masks [6] = '{32'h1FFFF, 32'hFF, 32'hFF, 32'hF, 32'hFF, 32'h3FFFF};
+    logic [31:0] resets [6] = '{32'h10000, 32'hB3, 32'hF3, 32'hB, 32'hD0, 32'h1};
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int c = 0; c < 2; c++)
+        for (int r = 0; r < 6; r++)
+          apb_write(carrier_register(c, offsets[r]), field_pattern(c, r, pass));
+      for (int c = 0; c < 2; c++)
+        for (int r = 0; r < 6; r++)
+          expect_register(carrier_register(c, offsets[r]), field_pattern(c, r, pass) & masks[r],
+                          "configuration field pattern");
+    end
+    for (int c = 0; c < 2; c++)
+      for (int r = 0; r < 6; r++) begin
+        apb_write(carrier_register(c, offsets[r]), resets[r]);
+        expect_register(carrier_register(c, offsets[r]), resets[r], "configuration field restored");
+      end
+  endtask
+
+  // the second pass complements the first, so every field bit is set once
+  function automatic logic [31:0] field_pattern(input int c, input int r, input int pass);
+    logic [63:0] doubled = {32'hA5C3_96E1, 32'hA5C3_96E1};
+    logic [31:0] value = 32'(doubled >> (32 - 6 * c - r));
+    return pass == 0 ? value : ~value;
+  endfunction
+
+  // With scan_mode high the APB registers run on clk_core through their clock
+  // multiplexer, and rst_apb_n acts without its synchronizer.
+  task automatic check_test_clocking();
+    logic [31:0] value;
+    scan_mode = 1'b1;
+    rst_apb_n = 1'b1;
+    core_apb_access(1'b1, carrier_register(1, SOF_THRESHOLD), 32'h5A, value);
+    core_apb_access(1'b0, carrier_register(1, SOF_THRESHOLD), 32'h0, value);
+    if (value !== 32'h5A)
+      fail($sformatf("test mode: SOF_THRESHOLD of carrier 1 reads %h after a write of 5a on clk_core", value));
+    core_apb_access(1'b0, ID, 32'h0, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("test mode: ID reads %h", value));
+    rst_apb_n = 1'b0;
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+  endtask
+
+  task automatic core_apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                 output logic [31:0] read_data);
+    @(negedge clk_core);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(negedge clk_core);
+    apb_penable = 1'b1;
+    @(posedge clk_core);
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
+      fail($sformatf("test mode: access to %h ended with pready %b pslverr %b", address, apb_pready, apb_pslverr));
+    read_data = apb_prdata;
+    @(negedge clk_core);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
   task automatic write_configuration(input bit with_control);
     for (int k = 0; k < write_count; k++)
       if (with_control || cfg_writes[k][43:32] != CONTROL)
@@ -1128,55 +1197,83 @@ module sicuani_demod_tb;
     end
   endtask
 
-  // fec0_ready is held low until the FIFO has overflowed and some more, then
-  // released. The words delivered are the model's with runs dropped, the
-  // first after a full FIFO, and the words lost are the drops counted.
-  // Single words may still drop just after the release, until the read
-  // pointer has crossed to the write side.
+  // fec0_ready is held low from the start until the FIFO has overflowed and
+  // some more, then released, and fec1_ready likewise in mid-traffic. The
+  // words delivered are the model's with runs dropped, the first after a full
+  // FIFO, and the words lost are the drops counted. Single words may still
+  // drop just after the release, until the read pointer has crossed to the
+  // write side.
   task automatic run_overflow();
+    int kept [2];
+    start_case(case_list, 1'b1, READY_HOLD, READY_RANDOM);
+    kept[0] = 0;
+    hold_until_overflow(0);
+    ready_mode[0] = READY_RANDOM;
+
+    // carrier 1 has lost nothing meanwhile, and is held once its pointers
+    // have gone eight times around their range
+    expect_no_drops(1);
+    wait (got_count[1] >= 16 * FIFO_DEPTH || adc_line >= line_count);
+    ready_mode[1] = READY_HOLD;
+    @(negedge clk_fec);
+    kept[1] = got_count[1];
+    hold_until_overflow(1);
+    ready_mode[1] = READY_RANDOM;
+
+    wait_adc_end();
+    if (exact_prefix(1) < kept[1])
+      fail($sformatf("carrier 1: word %0d of those taken before its hold differs from the model", exact_prefix(1)));
+    for (int c = 0; c < 2; c++) begin
+      check_overflow(c, kept[c]);
+      apb_write(carrier_register(c, DROP_COUNT), 32'h0);
+      expect_register(carrier_register(c, DROP_COUNT), 32'h0, "DROP_COUNT after a write");
+    end
+  endtask
+
+  task automatic hold_until_overflow(input int c);
+    logic [31:0] drops;
+    do begin
+      wait_core_cycles(200);
+      apb_read(carrier_register(c, DROP_COUNT), drops);
+    end while (drops == 0 && adc_line < line_count);
+    if (drops == 0)
+      finish_run($sformatf("the FIFO of carrier %0d never overflowed", c));
+    wait_core_cycles(3000);
+  endtask
+
+  // kept is the number of words taken before the hold began
+  task automatic check_overflow(input int c, input int kept);
     logic [31:0] drops;
     int gap_count;
     int gap_at [MAX_GAPS];
     int gap_length [MAX_GAPS];
     int lost;
-    start_case(case_list, 1'b1, READY_HOLD, READY_RANDOM);
-    do begin
-      wait_core_cycles(200);
-      apb_read(carrier_register(0, DROP_COUNT), drops);
-    end while (drops == 0 && adc_line < line_count);
-    if (drops == 0)
-      finish_run("the FIFO of carrier 0 never overflowed");
-    wait_core_cycles(3000);
-    ready_mode[0] = READY_RANDOM;
-
-    wait_adc_end();
-    apb_read(carrier_register(0, DROP_COUNT), drops);
-    check_subsequence(0, gap_count, gap_at, gap_length, lost);
+    apb_read(carrier_register(c, DROP_COUNT), drops);
+    check_subsequence(c, gap_count, gap_at, gap_length, lost);
     if (gap_count < 1 || gap_count > MAX_GAPS)
-      fail($sformatf("carrier 0: %0d runs of words lost", gap_count));
+      fail($sformatf("carrier %0d: %0d runs of words lost", c, gap_count));
     else begin
-      if (gap_at[0] < FIFO_DEPTH - 1 || gap_at[0] > FIFO_DEPTH + 2)
-        fail($sformatf("carrier 0: %0d words kept before the drops, the FIFO holds %0d", gap_at[0], FIFO_DEPTH));
+      if (gap_at[0] - kept < FIFO_DEPTH - 1 || gap_at[0] - kept > FIFO_DEPTH + 2)
+        fail($sformatf("carrier %0d: %0d words kept before the drops, the FIFO holds %0d", c, gap_at[0] - kept, FIFO_DEPTH));
       if (gap_at[gap_count - 1] > gap_at[0] + FIFO_DEPTH)
-        fail($sformatf("carrier 0: words lost at word %0d, after the FIFO had drained", gap_at[gap_count - 1]));
+        fail($sformatf("carrier %0d: words lost at word %0d, after the FIFO had drained", c, gap_at[gap_count - 1]));
       if (lost != drops)
-        fail($sformatf("carrier 0: %0d words lost, DROP_COUNT %0d", lost, drops));
-      $display("carrier 0: %0d words kept, %0d lost in %0d runs, DROP_COUNT %0d", gap_at[0], lost, gap_count, drops);
+        fail($sformatf("carrier %0d: %0d words lost, DROP_COUNT %0d", c, lost, drops));
+      $display("carrier %0d: %0d words taken before the hold, %0d kept in the FIFO, %0d lost in %0d runs, DROP_COUNT %0d",
+               c, kept, gap_at[0] - kept, lost, gap_count, drops);
     end
-    check_exact(1);
-    expect_no_drops(1);
-    apb_write(carrier_register(0, DROP_COUNT), 32'h0);
-    expect_register(carrier_register(0, DROP_COUNT), 32'h0, "DROP_COUNT after a write");
   endtask
 
   // Both carriers stay off after reset while the registers are checked and
-  // configured, and then are turned on.
+  // configured, and then are turned on. Test mode comes first.
   task automatic run_config_off();
     realtime on_time;
     logic [31:0] value;
+    check_test_clocking();
     start_case(case_list, 1'b0, READY_RANDOM, READY_RANDOM);
     wait_core_cycles(100);
     check_reset_values();
+    check_configuration_fields();
     write_configuration(1'b0);
     read_back_configuration(1'b0);
     wait_core_cycles(500);
