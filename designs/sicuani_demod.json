@@ -29,7 +29,7 @@
       "+test=dr1_leads +cases=top_lead_0_27,top_lead_513_1000",
       "+test=dr2_late_lock +cases=top_late_and_blocked,top_impaired",
       "+test=tunnel_recovery +cases=top_lost_and_failed",
-      "+test=false_sof +cases=top_false_sof"
+      "+test=false_sof +cases=top_false_sof,top_second_start"
     ]
   },
   "spec": "doc/specification.rst",

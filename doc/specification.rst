@@ -346,6 +346,12 @@ has read, so joins and departures are bounded by positions already written:
   the other in-set branch counts for q - 960 and has not written it, the
   other branch leaves. The combiner keeps up with the slower branch, so this
   is the same event as the combiner waiting at q - 960.
+* Events are taken in the order of the strobes that caused them. A symbol
+  leaves the partition 21 cycles after its strobe and a change of
+  ``sts_lock`` or a header report 15 cycles after its strobe, so the top
+  delays each lock change by 6 cycles and takes a report with its frame's
+  symbol of index 190. A lock loss at a rejected frame therefore comes after
+  the frame's last delivered symbol (index 189), which still counts.
 * Events of one cycle are taken branch by branch, the lower branch first, and
   for one branch in the order lock loss, symbol, header report. Two first
   symbols in one cycle therefore pair.

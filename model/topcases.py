@@ -124,6 +124,20 @@ TOP_CASES = [
         CarrierSpec([APSK32_SHORT, APSK32_SHORT, RESERVED] + [APSK32_SHORT] * 10, 4700, code=9,
                     antennas=[antenna(fraction=0.7), antenna(lag_symbols=6, fraction=1.8, gain=0.07)]),
     ]),
+    # Branch 1 leads and is blocked, so that it comes back while out of the
+    # set and is taken in by branch 0's pairing start. On carrier 1 branch 3
+    # leads, and branch 2 sees a reserved header in place of the fourth
+    # frame's and a dummy header 300 symbols later, so that it starts a
+    # second frame while branch 3's frame is open and already paired.
+    TopCase("second_start", 56000, [
+        CarrierSpec([APSK32_SHORT] * 10, 5000,
+                    antennas=[antenna(), antenna(lag_symbols=-25, fraction=1.2, snr_db=18.0,
+                                                 blockages_symbols=[(9000, 14000)])]),
+        CarrierSpec([APSK32_SHORT] * 10, 5100, code=14,
+                    antennas=[antenna(fraction=0.6, false_headers=[(3 * 3402, RESERVED, 1.0),
+                                                                   (3 * 3402 + 300, DUMMY, 1.0)]),
+                              antenna(lag_symbols=-30, fraction=1.6, snr_db=18.0)]),
+    ]),
 ]
 
 

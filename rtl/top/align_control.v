@@ -35,6 +35,10 @@ module align_control (
   localparam [15:0] MARGIN = 16'd960;
   localparam [15:0] DECISION = 16'd190;
 
+  // A partition's lock output leaves it 6 cycles sooner after its strobe than
+  // a symbol does, so the lock is delayed by 6 to keep events in strobe order.
+  localparam LOCK_DELAY = 6;
+
   integer a;
 
   // signed distance tests on 16-bit positions
@@ -68,6 +72,7 @@ module align_control (
   reg  [31:0] arrive_place;
   reg  [1:0]  arrive_beyond;
   reg  [63:0] arrive_word;
+  reg  [2*LOCK_DELAY-1:0] lock_line;
   reg  [1:0]  lock_now;
   reg  [1:0]  lock_before;
   reg  [1:0]  report_pending;
@@ -110,6 +115,7 @@ module align_control (
       arrive_first <= 2'b00;
       arrive_beyond <= 2'b00;
       arrive_word <= 64'd0;
+      lock_line <= {2*LOCK_DELAY{1'b0}};
       lock_now <= 2'b00;
       lock_before <= 2'b00;
       arrive_decided <= 2'b00;
@@ -120,7 +126,8 @@ module align_control (
     end else begin
       arrive_valid <= sym_valid & {2{running}};
       arrive_valid_d <= arrive_valid;
-      lock_now <= sts_lock & {2{running}};
+      lock_line <= {lock_line[2*LOCK_DELAY-3:0], sts_lock & {2{running}}};
+      lock_now <= lock_line[2*LOCK_DELAY-1 -: 2] & {2{running}};
       lock_before <= lock_now;
       for (a = 0; a < 2; a = a + 1) begin
         if (sym_valid[a] && running) begin
