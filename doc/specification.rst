@@ -140,9 +140,8 @@ and the sample history are 0 after reset.
 Because W cannot exceed 65,536, ``cfg_nco_step`` must be set below it by
 more than the proportional path swings, or the integrator winds up at the
 clamp. The test cases use 65,405, which is 2,000 ppm below two samples per
-symbol, with carriers up to a few hundred ppm away from that rate. The
-register's reset value of 0x10000 leaves no room above the step and is not
-usable for a carrier at half the sample rate.
+symbol, with carriers up to a few hundred ppm away from that rate, and the
+NCO_STEP register resets to that value (0x0FF7D).
 
 SOF correlator and frame tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

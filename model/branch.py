@@ -18,7 +18,7 @@ class Config:
               "sof_threshold", "scramble_seed")
     WIDTHS = (17, 8, 8, 4, 8, 18)
 
-    def __init__(self, nco_step=0x10000, timing_gain=None, phase_gain=None,
+    def __init__(self, nco_step=0x0FF7D, timing_gain=None, phase_gain=None,
                  freq_shift=None, sof_threshold=None, scramble_seed=1):
         import defaults
         self.nco_step = nco_step

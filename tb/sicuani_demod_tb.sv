@@ -846,7 +846,7 @@ module sicuani_demod_tb;
     expect_register(CONTROL, 32'h0, "CONTROL after reset");
     expect_register(STATUS, 32'h0, "STATUS with both carriers off");
     for (int c = 0; c < 2; c++) begin
-      expect_register(carrier_register(c, NCO_STEP), 32'h10000, "NCO_STEP after reset");
+      expect_register(carrier_register(c, NCO_STEP), 32'h0FF7D, "NCO_STEP after reset");
       expect_register(carrier_register(c, TIMING_GAIN), 32'hB3, "TIMING_GAIN after reset");
       expect_register(carrier_register(c, PHASE_GAIN), 32'hF3, "PHASE_GAIN after reset");
       expect_register(carrier_register(c, FREQ_SHIFT), 32'hB, "FREQ_SHIFT after reset");
@@ -884,7 +884,7 @@ module sicuani_demod_tb;
   task automatic check_configuration_fields();
     logic [11:0] offsets [6] = '{NCO_STEP, TIMING_GAIN, PHASE_GAIN, FREQ_SHIFT, SOF_THRESHOLD, SCRAMBLE_SEED};
     logic [31:0] masks [6] = '{32'h1FFFF, 32'hFF, 32'hFF, 32'hF, 32'hFF, 32'h3FFFF};
-    logic [31:0] resets [6] = '{32'h10000, 32'hB3, 32'hF3, 32'hB, 32'hD0, 32'h1};
+    logic [31:0] resets [6] = '{32'h0FF7D, 32'hB3, 32'hF3, 32'hB, 32'hD0, 32'h1};
     for (int pass = 0; pass < 2; pass++) begin
       for (int c = 0; c < 2; c++)
         for (int r = 0; r < 6; r++)
@@ -1139,7 +1139,7 @@ module sicuani_demod_tb;
     rst_apb_n = 1'b1;
     expect_register(ID, ID_VALUE, "ID in the first cycle after rst_apb_n", 1'b1);
     expect_register(CONTROL, 32'h0, "CONTROL after rst_apb_n");
-    expect_register(carrier_register(0, NCO_STEP), 32'h10000, "NCO_STEP after rst_apb_n");
+    expect_register(carrier_register(0, NCO_STEP), 32'h0FF7D, "NCO_STEP after rst_apb_n");
     expect_register(carrier_register(1, SCRAMBLE_SEED), 32'h1, "SCRAMBLE_SEED after rst_apb_n");
     wait_core_cycles(500);
     write_configuration(1'b1);

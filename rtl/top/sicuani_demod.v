@@ -33,7 +33,7 @@ module sicuani_demod (
   output wire [19:0] scan_out
 );
 
-  localparam [16:0] NCO_STEP_RESET = 17'h10000;
+  localparam [16:0] NCO_STEP_RESET = 17'h0FF7D;
   localparam [7:0]  TIMING_GAIN_RESET = 8'hB3;
   localparam [7:0]  PHASE_GAIN_RESET = 8'hF3;
   localparam [3:0]  FREQ_SHIFT_RESET = 4'hB;
