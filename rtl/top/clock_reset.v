@@ -62,11 +62,14 @@ module clock_reset (
   reg [1:0] combiner_enable;
   reg       buffer_enable;
 
+  // Every gate is open while the core is in reset, so that each flop behind one is clocked with its reset
+  // asserted. A reset line that is low from power-up has no falling edge, and a simulation from a random
+  // start would otherwise keep those flops at their start values.
   always @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      partition_enable <= 4'd0;
-      combiner_enable <= 2'd0;
-      buffer_enable <= 1'b0;
+      partition_enable <= 4'b1111;
+      combiner_enable <= 2'b11;
+      buffer_enable <= 1'b1;
     end else begin
       partition_enable <= partition_open;
       combiner_enable <= combiner_open;
