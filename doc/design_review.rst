@@ -103,3 +103,26 @@ Second review
      - medium
      - The lagging branch leaves when the other has written 960 positions past the one it waits on (1,024 less a 64-symbol margin for removal and read start-up).
      - Alignment unit bench, cases ``stall`` and ``short_stall``. A real partition cannot stop while locked, so no top case exists.
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - A partition's reset is held low from power-up with its clock gate closed, so in a simulation from a random start its flops see neither a falling reset edge nor a clock edge and keep their start state. The synthesized top failed 24 of 48 gate-level runs from random starts, with a false header report from branch 2.
+     - medium
+     - Every regional gate's enable flop resets to open, so the gated flops are clocked while their reset is asserted. Normal operation and the on sequence are unchanged.
+     - Gate-level simulation from random starts in sign-off (gatesim), and the four-state reset check.
+   * - L-2
+     - A branch that rejects a frame loses lock 15 cycles after the strobe of index 190, ahead of its symbols 187 to 189 (21 cycles), so the top combined those positions from the other branch alone where the model counted both.
+     - low
+     - The alignment control delays each lock by six cycles, so that events are taken in strobe order.
+     - Top bench run ``false_sof`` with case ``top_second_start``.

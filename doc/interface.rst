@@ -132,6 +132,11 @@ drives the carrier's partitions, clock gates, alignment control and combiner.
 No FIFO word of a carrier that is turned on again comes from before its new
 lock.
 
+While the core is in reset every regional clock gate is open, so that the
+flops behind the gates are clocked with their reset asserted. The gates
+close at the second ``clk_core`` edge after the reset synchronizer releases,
+and a carrier's partitions stay in reset until it is turned on.
+
 Requests that meet
 ------------------
 

@@ -111,7 +111,10 @@ its gate, clocked at leaf latency from an ungated tap, whose input is
 computed from state registered one edge earlier. The gate is clocked 1.5 to
 2.2 ns (est.) before that flop, so the short enable path has about 5 ns of
 slack, and the latch in the gate takes the enable while its clock is high
-without a glitch.
+without a glitch. Every enable flop resets to open, so that while the core
+is in reset the flops behind the gates are clocked with their reset
+asserted; the gates take their own enables from the first edge after the
+reset synchronizer releases.
 
 The trunk is built by script (run top_clock_trunk): a root buffer north of
 the corner pin, ``sg13g2_buf_16`` buffers at 463.2 um (half the partition
