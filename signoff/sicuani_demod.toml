@@ -66,13 +66,6 @@ report = "build/signoff/demod_branch.whole/report.json"
 lib = { slow = "build/pnr/demod_branch/views/demod_branch_slow.lib", typical = "build/pnr/demod_branch/views/demod_branch_typ.lib", fast = "build/pnr/demod_branch/views/demod_branch_fast.lib" }
 
 [[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["*"]
-to = ["scan_out"]
-reason = "scan outputs carry the chains in shift alone, and nothing reads them in functional mode"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["carrier[*].u_fifo.read_gray", "carrier[*].u_fifo.write_gray"]
 stages = 3
