@@ -133,3 +133,13 @@ deck.
      - n/a
      - n/a
      - n/a
+   * - r06_top_whole_signoff
+     - 431e0fa
+     - sicuani_demod
+     - GDS, whole sign-off, 28 checks passed, crossings failed on a stale entry, levels open
+     - +0.581
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 433,890 cells (5,393,932 die)
