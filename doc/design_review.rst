@@ -39,7 +39,7 @@ First review
      - Enable flops at the trunk points (0.8 to 1.5 ns) against leaf flops at 3.0 ns break the 0.8 ns skew limit and fail shift-mode hold by about 0.6 ns.
      - high
      - Enable flops are clocked at leaf latency beside their gates. Chains are ordered by location with lock-up latches where they move between ungated, gated and multiplexed flops.
-     - Clock report, gating slack at both corners in sign-off, shift-mode hold at the fast corner, and the scan shift simulation.
+     - Clock report, gating slack at both corners in sign-off, shift-mode hold at the fast corner, and the scan shift simulation, in runs r06 (top) and r07 (partition): enable slack 3.403 ns at slow and 0.816 ns hold at fast, shift hold +0.113 ns at the top, every chain shifted.
    * - DR5
      - A carrier turned off and on resumes with stale loop state and sends up to a frame of mislabelled symbols.
      - high
@@ -59,12 +59,12 @@ First review
      - A buffer stack (482.7 um) and the FIFO stack (539.5 um) do not fit a 480 um strip.
      - high
      - A strip of at least 600 um with a 40 um clear row, partitions sized from their measured area, H arms matched in length and delay.
-     - Floorplan check in CI and the first top placement.
+     - Floorplan check in CI, the first top placement (r02) and the top's congestion run (top_congestion), whose stacks now stand on the south edge.
    * - DR9
      - ADC capture flops at about 3.0 ns of clock latency fail hold with a 0 ns minimum input delay, and the partition's own run does not see the 1.8 ns of trunk and gate.
      - medium
      - Inputs take their delay as both minimum and maximum. The partition's constraints carry the top's source latency, and its port budgets come from flat timing.
-     - Sign-off timing at both levels with fast-corner hold, and the flat timing script.
+     - Sign-off timing at both levels with fast-corner hold (r06, r07), and the flat timing script (r06: hold +0.102 ns at fast across the boundary).
 
 Second review
 -------------
