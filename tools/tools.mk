@@ -32,6 +32,9 @@ lint_rtl = $(SYNTH) lint --top $(1) --rules chip $(addprefix --ours ,$(LINT_MODE
 # one bench run in four states: $(1) bench top, $(2) sources, $(3) plusargs, $(4) log
 simulate = status=0; $(SIM) sim --threads $(SIM_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1 || status=$$?; tail -n 1 $(4); test $$status -eq 0 && tail -n 1 $(4) | grep -qx 'BENCH PASS'
 
+# the files of the equivalence job, which its stamp reads
+EQUIV_FILES := tools/eqcheck.yaml.in tools/drop_output.py
+
 # equivalence of a netlist with the RTL: $(1) top, $(2) netlist, $(3) work folder, $(4) sources, $(5) synthesis stages
 # The checker refuses a path through a link and inputs in its working folder, so it runs in the real folder with inputs below.
 # Scan outputs are compared in no mode here: they leave both designs, and scan_en is held at 0.
