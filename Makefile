@@ -32,7 +32,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-.PHONY: all lint cases bench bench-branch bench-top syn-branch syn-top eqcheck-branch early signoff test clean
+.PHONY: all lint cases bench bench-branch bench-top syn-branch syn-top equiv-branch early signoff test clean
 all: syn-branch syn-top
 
 # lint
@@ -111,12 +111,12 @@ include flow/handoff.mk
 .PHONY: placed-branch early-branch early-top
 placed-branch: $(BRANCH_PLACED_DEF) $(BRANCH_PLACED_NETLIST)
 
-$(STAMPS)/eqcheck-branch: $(STAMPS)/eqcheck-branch.sum
-	$(call prove_equal,demod_branch,$(BRANCH_PLACED_NETLIST),$(BUILD)/eqcheck/demod_branch,$(BRANCH_RTL),$(BUILD)/syn/demod_branch/stages)
+$(STAMPS)/equiv-branch: $(STAMPS)/equiv-branch.sum
+	$(call prove_equal,demod_branch,$(BRANCH_PLACED_NETLIST),$(BUILD)/equiv/demod_branch,$(BRANCH_RTL),$(BUILD)/syn/demod_branch/stages)
 	touch $@
-$(STAMPS)/eqcheck-branch.sum: FORCE $(BRANCH_PLACED_NETLIST) $(BRANCH_NETLIST)
-	$(call stamp,$(BRANCH_PLACED_NETLIST) $(BRANCH_NETLIST) $(BRANCH_RTL) tools/eqcheck.yaml.in tools/drop_output.py,$(TOOL_VERSIONS))
-eqcheck-branch: $(STAMPS)/eqcheck-branch
+$(STAMPS)/equiv-branch.sum: FORCE $(BRANCH_PLACED_NETLIST) $(BRANCH_NETLIST)
+	$(call stamp,$(BRANCH_PLACED_NETLIST) $(BRANCH_NETLIST) $(BRANCH_RTL) $(EQUIV_FILES),$(TOOL_VERSIONS))
+equiv-branch: $(STAMPS)/equiv-branch
 
 # sign-off
 SIGNOFF_CORES ?= 2
@@ -140,4 +140,4 @@ ir-sources: $(PNR_DIR)/sicuani_demod/6_final.def
 	python3 scripts/chip_grid_sources.py $< signoff/sicuani_demod.sources.toml
 
 clean:
-	rm -rf $(STAMPS) $(BUILD)/syn/demod_branch $(BUILD)/syn/sicuani_demod $(BUILD)/bench $(BUILD)/eqcheck
+	rm -rf $(STAMPS) $(BUILD)/syn/demod_branch $(BUILD)/syn/sicuani_demod $(BUILD)/bench $(BUILD)/equiv

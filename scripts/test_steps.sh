@@ -34,7 +34,7 @@ done
 # partition to global placement
 step "partition synthesis" make syn-branch
 step "partition placement" make placed-branch
-step "partition equivalence" make eqcheck-branch
+step "partition equivalence" make equiv-branch
 step "partition early sign-off" make early-branch SIGNOFF_CORES=$CORES
 step "floorplan check" make check-floorplan-branch
 step "partition views" make views-branch
