@@ -143,3 +143,13 @@ deck.
      - 0
      - 0
      - 433,890 cells (5,393,932 die)
+   * - r07_partition_whole_signoff
+     - fb5ece7
+     - demod_branch
+     - GDS and views, sign-off open (mutants, 24 of 30)
+     - +1.125
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 415,251
