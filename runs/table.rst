@@ -153,3 +153,13 @@ deck.
      - 0
      - 0
      - 415,251
+   * - r08_top_signoff_open
+     - 0f39628
+     - sicuani_demod
+     - GDS, whole sign-off open (levels, from the partition's mutants)
+     - +0.581
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 433,890 cells (5,393,932 die)
