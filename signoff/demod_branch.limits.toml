@@ -19,3 +19,7 @@ uncertainty_ns = [0.05, 0.25]
 name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 742257

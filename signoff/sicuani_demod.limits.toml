@@ -50,3 +50,7 @@ output_ns = [9.0, 9.0]
 [[goal]]
 figure = "bench_carrier_mbaud"
 min = 45.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5393932
