@@ -3,12 +3,32 @@ source [file dirname [info script]]/setup.tcl
 set sdc $::env(FLOW_SDC)
 set mode [lindex [split [file tail $sdc] .] 1]
 
-# The mode's constraints as they resolve on the final layout, with the
-# port delays counted from the mean clock arrival at the slow corner.
+# The mode's constraints as they resolve on the final layout. All three
+# corners are loaded with their own parasitics, because the port delays are
+# written against one register clock pin, and that pin must lie near the
+# mean clock arrival at every corner, not at the slow one alone.
 set ::clock_tree_built 1
 read_db $out_dir/6_final.odb
-read_timing_views slow
-read_spef $out_dir/views/${design}_slow.spef
+set corners {slow typ fast}
+define_corners {*}$corners
+foreach corner $corners {
+  read_timing_views $corner 1
+}
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/views/${design}_$corner.spef
+}
 read_sdc $sdc
 source $kit_dir/setRC.tcl
-write_sdc $out_dir/views/$design.$mode.sdc
+set written $out_dir/views/$design.$mode.sdc
+write_sdc $written
+
+# With several corners loaded, write_sdc ties every driving cell to the
+# slow library by name. The name is dropped, so that the file reads at any
+# single corner.
+set channel [open $written]
+set text [read $channel]
+close $channel
+regsub -all { -library \S+} $text {} text
+set channel [open $written w]
+puts -nonewline $channel $text
+close $channel

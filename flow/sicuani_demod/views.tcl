@@ -40,13 +40,32 @@ if {[info exists cell_corner($view)]} {
     write_verilog -remove_cells $fill_cells $views/$design.v
   }
 } else {
-  # The mode's constraints as they resolve on the final layout, with the
-  # port delays counted from the mean clock arrival at the slow corner.
-  # The slow session must have written its parasitics first.
+  # The mode's constraints as they resolve on the final layout. All three
+  # corners are loaded with the parasitics that their sessions wrote,
+  # because the port delays are written against one register clock pin, and
+  # that pin must lie near the mean clock arrival at every corner.
   read_db $out_dir/6_final.odb
-  read_timing_views slow
-  read_spef $views/${design}_slow.spef
+  set corners {slow typ fast}
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_timing_views $corner 1
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $views/${design}_$corner.spef
+  }
   read_sdc $::env(FLOW_SDC)
   source $kit_dir/setRC.tcl
-  write_sdc $views/$design.$view.sdc
+  set written $views/$design.$view.sdc
+  write_sdc $written
+
+  # With several corners loaded, write_sdc ties every driving cell to the
+  # slow library by name. The name is dropped, so that the file reads at
+  # any single corner.
+  set channel [open $written]
+  set text [read $channel]
+  close $channel
+  regsub -all { -library \S+} $text {} text
+  set channel [open $written w]
+  puts -nonewline $channel $text
+  close $channel
 }
