@@ -444,6 +444,12 @@ set computed [catch {
         set shift_sinks [concat $shift_sinks $flop_insertion($region)]
       }
     }
+    # every region of the clock plan
+    foreach region {combiner0 combiner1 buffers ungated "apb (clk_apb)" "apb (scan_clk)" "fifo_read (clk_fec)" "fifo_read (scan_clk)"} {
+      if {$region ni $regions} {
+        lappend failures "$corner: no flops in the region $region"
+      }
+    }
     lassign [statistics $block_flops] count minimum mean maximum
     set block_skew [expr {$maximum - $minimum}]
     puts $report [format "%-28s %-9s %6d %8.3f %8.3f %8.3f %8.3f" "block" clk_core $count $minimum $mean $maximum $block_skew]
