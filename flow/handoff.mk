@@ -33,8 +33,12 @@ $(FINAL_CLOCK_REPORT): $(BRANCH_DIR)/6_final.odb $(TOP_DIR)/6_final.odb $(BRANCH
 		BRANCH_CLOCK_SPEF=$(BRANCH_DIR)/6_final_%.spef TOP_CLOCK_SPEF=$(TOP_DIR)/6_final_%.spef || test -s $@
 
 # hand-off
+# The manifest names the final databases, the sign-off run of each level and
+# whether that run read the same files, and the commit of the sources.
 HANDOFF_DIR := $(BUILD)/handoff
-.PHONY: views-top handoff
+LAYOUT_SOURCES := rtl designs constraints tools flow Makefile ':!flow/handoff.mk' \
+	':!flow/demod_branch/abstract.tcl' ':!flow/demod_branch/constraints.tcl' ':!flow/sicuani_demod/views.tcl'
+.PHONY: views-top handoff pin-table
 views-top: $(TOP_HANDOFF)
 
 handoff: $(TOP_GDS) $(BRANCH_GDS) $(TOP_HANDOFF) $(BRANCH_HANDOFF) $(FINAL_CLOCK_REPORT)
@@ -44,8 +48,15 @@ handoff: $(TOP_GDS) $(BRANCH_GDS) $(TOP_HANDOFF) $(BRANCH_HANDOFF) $(FINAL_CLOCK
 	cp $(BRANCH_GDS) $(HANDOFF_DIR)/demod_branch.gds
 	cp $(TOP_HANDOFF) $(BRANCH_HANDOFF) $(HANDOFF_DIR)
 	cp $(FINAL_CLOCK_REPORT) $(HANDOFF_DIR)/sicuani_demod_clock.txt
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --sources $(LAYOUT_SOURCES) \
+		--level demod_branch $(BRANCH_DIR) $(BUILD)/signoff/demod_branch.whole/report.json \
+		--level sicuani_demod $(TOP_DIR) $(BUILD)/signoff/sicuani_demod.whole/report.json
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
+
+# pins of the top by edge, for the integration notes
+pin-table: $(TOP_DIR)/6_final.def
+	python3 scripts/pin_table.py $<
 
 # final checks
 # Every check runs even when one before it fails, and keeps its log and
