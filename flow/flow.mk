@@ -92,13 +92,16 @@ doc/img/%.png: $(PNR_DIR)/%/3_place.def flow/lib/picture.tcl
 	convert $(PNR_DIR)/$*/picture.png -colors 48 PNG8:$@
 
 # floorplan and scan targets of each placed level
+# With AS_BUILT=1 the checks here and in scripts/ take the files as they stand
+# and remake none of them, because a copy of the build with a planted fault
+# holds only the files that its check reads.
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) \
 	openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/$(1)/logs/check_floorplan.log | grep -v '^\[INFO'; \
 	test $${PIPESTATUS[0]} -eq 0
-check-floorplan-branch: $(BRANCH_PLACED_DEF) scripts/check_floorplan.tcl
-	$(call check_floorplan,demod_branch,$<)
-check-floorplan-top: $(TOP_PLACED_DEF) scripts/check_floorplan.tcl
-	$(call check_floorplan,sicuani_demod,$<)
+check-floorplan-branch: $(if $(AS_BUILT),,$(BRANCH_PLACED_DEF))
+	$(call check_floorplan,demod_branch,$(BRANCH_PLACED_DEF))
+check-floorplan-top: $(if $(AS_BUILT),,$(TOP_PLACED_DEF))
+	$(call check_floorplan,sicuani_demod,$(TOP_PLACED_DEF))
 
 .PHONY: place-branch cts-branch grt-branch route-branch final-branch gds-branch views-branch place-top pictures check-floorplan check-floorplan-branch check-floorplan-top
 all: gds-branch views-branch

@@ -7,11 +7,11 @@ reset_x = CHECK_SIMULATE='$(CHECK_SIMULATE)' python3 scripts/check_reset_x.py --
 	--plusargs $(4) --sources $(3)
 
 .PHONY: check-reset check-reset-branch check-reset-top
-check-reset-branch: $(BRANCH_NETLIST)
+check-reset-branch: $(if $(AS_BUILT),,$(BRANCH_NETLIST))
 	$(call reset_x,demod_branch,rtl,$(BRANCH_RTL),case=$(BRANCH_RESET_CASE))
 	$(call reset_x,demod_branch,synthesis,$(BRANCH_NETLIST),case=$(BRANCH_RESET_CASE))
 
-check-reset-top: $(TOP_NETLIST) $(BRANCH_NETLIST)
+check-reset-top: $(if $(AS_BUILT),,$(TOP_NETLIST) $(BRANCH_NETLIST))
 	$(call reset_x,sicuani_demod,rtl,$(TOP_RTL),case=$(TOP_RESET_CASE))
 	$(call reset_x,sicuani_demod,synthesis,$(TOP_NETLIST) $(BRANCH_NETLIST),case=$(TOP_RESET_CASE))
 

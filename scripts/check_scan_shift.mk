@@ -6,12 +6,12 @@ scan_shift = CHECK_SIMULATE='$(CHECK_SIMULATE)' python3 scripts/check_scan_shift
 	--work $(CHECK_DIR)/scan/$(1) --top $(1) --netlist $(2) --bench tests/scan/scan_shift_driver.sv tests/scan/$(1)_scan_tb.sv $(3)
 
 .PHONY: check-scan check-scan-branch check-scan-top
-check-scan-branch: $(BRANCH_SCAN_NETLIST)
+check-scan-branch: $(if $(AS_BUILT),,$(BRANCH_SCAN_NETLIST))
 	$(call scan_shift,demod_branch,$(BRANCH_SCAN_NETLIST),--chains 4)
 
 # The partitions run as their own scan netlists, so that chains 0 to 15 are
 # shifted from the top's pins through the partitions and back.
-check-scan-top: $(TOP_SCAN_NETLIST) $(BRANCH_SCAN_NETLIST)
+check-scan-top: $(if $(AS_BUILT),,$(TOP_SCAN_NETLIST) $(BRANCH_SCAN_NETLIST))
 	$(call scan_shift,sicuani_demod,$(TOP_SCAN_NETLIST),--chains 20 --block demod_branch=$(BRANCH_SCAN_NETLIST):4 \
 		--through $(foreach branch,0 1 2 3,u_branch$(branch)))
 

@@ -21,7 +21,7 @@ clock_measure = name=$(1).$(3).$(4); rm -f $(CLOCK_DIR)/data/$$name; \
 	$(PNR) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/logs/$$name.log 2>&1 || tail -n 3 $(CLOCK_DIR)/logs/$$name.log;
 
 .PHONY: clock-report
-clock-report: $(BRANCH_CLOCK_DB) $(TOP_CLOCK_DB) $(BRANCH_VIEW_FILES) scripts/clock_report.tcl
+clock-report: $(if $(AS_BUILT),,$(BRANCH_CLOCK_DB) $(TOP_CLOCK_DB) $(BRANCH_VIEW_FILES))
 	mkdir -p $(CLOCK_DIR)/data $(CLOCK_DIR)/logs $(CLOCK_DIR)/reports
 	$(foreach corner,$(CLOCK_CORNERS),\
 		$(call clock_measure,demod_branch,$(BRANCH_CLOCK_DB),func,$(corner),$(BRANCH_CLOCK_SPEF)) \
@@ -50,7 +50,7 @@ flat_session = name=$(1).$(2); rm -f $(FLAT_DIR)/data/$$name $(FLAT_DIR)/data/$$
 	tail -n 3 $(FLAT_DIR)/logs/$$name.log;
 
 .PHONY: flat-timing
-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_BRANCH_NETLIST) scripts/flat_timing.tcl
+flat-timing: $(if $(AS_BUILT),,$(FLAT_TOP_NETLIST) $(FLAT_BRANCH_NETLIST))
 	mkdir -p $(FLAT_DIR)/data $(FLAT_DIR)/logs $(FLAT_DIR)/reports
 	$(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(call flat_session,$(mode),$(corner))))
 	FLAT_STEP=report FLAT_DIR=$(FLAT_DIR) FLAT_REPORT=$(FLAT_DIR)/reports/flat_timing.txt \
