@@ -78,9 +78,9 @@ check-clock-final: $(FINAL_CLOCK_REPORT)
 signoff-all: $(BRANCH_GDS) $(BRANCH_HANDOFF) $(TOP_GDS)
 	mkdir -p $(FINAL_DIR)
 	rm -f $(FINAL_DIR)/results.txt
-	$(call final_check,signoff_demod_branch,signoff run -j $(SIGNOFF_CORES) signoff/demod_branch.toml --out $(BUILD)/signoff/demod_branch.whole)
+	$(call final_check,signoff_demod_branch,signoff run -j $(SIGNOFF_CORES) signoff/demod_branch.toml --record --out $(BUILD)/signoff/demod_branch.whole)
 	$(call final_check,ir_sources,$(MAKE) --no-print-directory ir-sources)
-	$(call final_check,signoff_sicuani_demod,signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod.toml --out $(BUILD)/signoff/sicuani_demod.whole)
+	$(call final_check,signoff_sicuani_demod,signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod.toml --record --out $(BUILD)/signoff/sicuani_demod.whole)
 	$(call final_check,scan,$(MAKE) --no-print-directory check-scan CHECK_DIR=$(FINAL_DIR) \
 		BRANCH_SCAN_NETLIST=$(BRANCH_DIR)/6_final.v TOP_SCAN_NETLIST=$(TOP_DIR)/6_final.v)
 	$(call final_check,reset_synthesis,$(MAKE) --no-print-directory check-reset CHECK_DIR=$(FINAL_DIR))
