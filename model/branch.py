@@ -362,6 +362,7 @@ def phase_side(cycles, sym_i, sym_q, index, deliver, flags, config):
     weight_pending = None
     block = []
     symbols = []
+    port = []
     snr_reports = []
     freq_trace = []
     for k in range(len(cycles)):
@@ -377,10 +378,18 @@ def phase_side(cycles, sym_i, sym_q, index, deliver, flags, config):
             snr_reports.append((k, weight, weight_pending[2]))
             weight_pending = None
 
+        # symbols that are not delivered pass the descrambler unrotated
         if deliver[k]:
             position = int(index[k]) - 90
             s_i, s_q = descramble(sym_i[k], sym_q[k], int(sequence[position]))
-            z_i, z_q = derotate(s_i, s_q, theta)
+        else:
+            s_i, s_q = sym_i[k], sym_q[k]
+        z_i, z_q = derotate(s_i, s_q, theta)
+        tag_index = max(int(index[k]), 0)
+        tag_flags = int(flags[k]) if deliver[k] else 0
+        port.append([bool(deliver[k]), tag_index, tag_flags, weight, z_i, z_q, freq])
+
+        if deliver[k]:
             symbols.append((k, int(index[k]), int(flags[k]), weight, z_i, z_q))
             if flags[k] & 4:
                 error = z_q - z_i
@@ -403,7 +412,11 @@ def phase_side(cycles, sym_i, sym_q, index, deliver, flags, config):
                                       sat(spread >> 6, 12))
                     block = []
         theta = (theta + freq) & 0xFFFFF
-    return symbols, snr_reports, freq_trace
+
+        # sts_freq from 18 cycles after this strobe on
+        if freq_pending is not None and freq_pending[0] == k + 1:
+            port[-1][6] = freq_pending[1]
+    return symbols, port, snr_reports, freq_trace
 
 
 class BranchResult:
@@ -414,7 +427,7 @@ def run_branch(adc_i, adc_q, config):
     cycles, fractions, sym_i, sym_q = timing_loop(adc_i, adc_q, config)
     hit, rr, ri, magnitude, power = correlate(sym_i, sym_q, config.sof_threshold)
     index, deliver, flags, reports, lock_events = track(sym_i, sym_q, hit, rr, ri)
-    symbols, snr_reports, freq_trace = phase_side(cycles, sym_i, sym_q, index, deliver, flags, config)
+    symbols, port, snr_reports, freq_trace = phase_side(cycles, sym_i, sym_q, index, deliver, flags, config)
     result = BranchResult()
     result.cycles = cycles
     result.fractions = fractions
@@ -429,6 +442,7 @@ def run_branch(adc_i, adc_q, config):
     result.reports = reports
     result.lock_events = lock_events
     result.symbols = symbols
+    result.port = port
     result.snr_reports = snr_reports
     result.freq_trace = freq_trace
     result.samples = len(adc_i)

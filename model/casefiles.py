@@ -49,6 +49,10 @@ def write_branch_case(folder, config, adc_i, adc_q, result):
     write_lines(os.path.join(folder, "meta.hex"),
                 [result.samples, len(symbols), len(headers), len(reports)], 8)
 
+    port = [(word(freq, 20) << 64) | (int(delivered) << 44) | symbol_word(index, flags, weight, z_i, z_q)
+            for delivered, index, flags, weight, z_i, z_q, freq in result.port]
+    write_lines(os.path.join(folder, "port.hex"), port, 21)
+
     cycles = result.cycles
     ontime = [(word(c, 24) << 24) | (word(i, 12) << 12) | word(q, 12)
               for c, i, q in zip(cycles, result.ontime_i, result.ontime_q)]
