@@ -165,9 +165,26 @@ A hit is ``M * 256 >= cfg_sof_threshold * P`` with P > 0 and k >= 25, so the
 first 25 symbols after reset never give a hit. Without that rule the few
 nonzero terms at start-up reach the threshold and start a false frame.
 ``LAGS`` sets how
-many of the 25 terms are added per cycle (13 or 26 give the same results;
-52 adds a second set of lanes on the mid-point interpolants, used only while
-searching, described in the implementation plan).
+many of the 25 terms are added per cycle, and 13 and 26 give the same
+results. At 52 a second set of lanes forms the same metric on the mid-point
+interpolants, and a hit there while the tracker searches moves the strobes
+by half a symbol:
+
+* For on-time symbol z[k], m[k] is the last mid-point interpolant before it,
+  and m[k] = 0 until the first one. When two mid-point strobes come in a row,
+  m[k] is the later, and the Gardner detector uses it as well.
+* dm, Cm, Mm, Pm and the mid-point hit are formed from m as dr, di, Cr, Ci,
+  M, P and the hit are formed from z, with the same threshold and the same
+  rule on k.
+* A slip is taken at symbol k when the tracker is in search, z[k] gives no
+  hit and m[k] does. Neither z nor m gives a hit on the 25 symbols after a
+  slip (k + 1 to k + 25), in any state of the tracker.
+* When the on-time strobe of z[k] is in cycle n, the first on-time strobe
+  after the slip whose NCO decision falls in cycle n + 14 or later becomes a
+  mid-point strobe. The strobes alternate again from the next one, so the
+  former mid-points are the on-time interpolants from then on. ``acc``, W,
+  ``integ`` and ``mu`` are not changed by the slip.
+* The frame is not started at the slip. It is found at its next SOF.
 
 A coherent reference is formed at the same time from the last eight SOF
 symbols: R = sum over i = 19 to 26 of z[k - 26 + i] conj(s_i), where s_i is
@@ -289,6 +306,42 @@ Each delivered symbol is one cycle of ``sym_valid`` with ``sym_i``, ``sym_q``
 ``sym_weight`` (U5) and ``sym_flags``: bit 0 first (index 90), bit 1 last
 (index L - 1), bit 2 pilot.
 
+Every other symbol that enters the phase unit also reaches the port
+registers, with ``sym_valid`` low. Such a symbol is derotated but not
+descrambled, and its ``sym_flags`` is 0. Its ``sym_index`` is the PL index
+that the tracker gave it, or 0 in search. The symbol that starts a frame
+therefore shows 25, as does the symbol at which a second missed SOF ends a
+frame, and the decision symbol of a rejected frame shows 190. In every
+cycle the symbol port holds the last symbol that left the phase unit,
+delivered or not.
+
+Output timing
+~~~~~~~~~~~~~
+
+Each output register changes only with the event given for it below, a
+fixed number of cycles after the strobe of the symbol behind that event,
+and holds its value until the next such event. The pulses (``sym_valid``,
+``sts_hdr_valid`` and ``snr_valid``) are high in the cycle of their event
+alone. While ``rst_core_n`` is low, and after reset until its first event,
+every output except ``scan_out`` is 0.
+
+========================================================  ======  ========================================
+event                                                     cycles  outputs
+========================================================  ======  ========================================
+a symbol leaves the phase unit                            21      ``sym_valid``, ``sym_i``, ``sym_q``,
+                                                                  ``sym_index``, ``sym_flags``
+the thirty-second symbol after the last pilot of a block  21      ``sym_weight``, ``snr_valid``,
+                                                                  ``snr_phase``
+the fifteenth symbol after the last pilot of a block      18      ``sts_freq``
+the symbol of index 190                                   15      ``sts_hdr_valid``, ``sts_pls``,
+                                                                  ``sts_frame_len``
+the symbol at which the tracker locks or loses lock       15      ``sts_lock``
+========================================================  ======  ========================================
+
+The cycles count from the strobe of the symbol named in the event.
+``sts_pls`` and ``sts_frame_len`` keep the last decision, a rejected one
+included.
+
 Top level
 ---------
 
@@ -345,11 +398,11 @@ has read, so joins and departures are bounded by positions already written:
   the other in-set branch counts for q - 960 and has not written it, the
   other branch leaves. The combiner keeps up with the slower branch, so this
   is the same event as the combiner waiting at q - 960.
-* Events are taken in the order of the strobes that caused them. A symbol
-  leaves the partition 21 cycles after its strobe and a change of
-  ``sts_lock`` or a header report 15 cycles after its strobe, so the top
-  delays each lock change by 6 cycles and takes a report with its frame's
-  symbol of index 190. A lock loss at a rejected frame therefore comes after
+* Events are taken in the order of the strobes that caused them. Counted
+  from the same strobe, a symbol leaves the partition 6 cycles later than a
+  change of ``sts_lock`` or a header report (section Output timing), so the
+  top delays each lock change by 6 cycles and takes a report with its
+  frame's symbol of index 190. A lock loss at a rejected frame therefore comes after
   the frame's last delivered symbol (index 189), which still counts.
 * Events of one cycle are taken branch by branch, the lower branch first, and
   for one branch in the order lock loss, symbol, header report. Two first

@@ -9,6 +9,9 @@ module demod_branch_tb;
   localparam int DRAIN_CYCLES = 2000;
   localparam int REPORT_LIMIT = 8;
   localparam int PASSES = 3;
+  localparam int SYMBOL_LATENCY = 21;
+  localparam int HEADER_LATENCY = 15;
+  localparam int FREQ_LATENCY = 18;
 
   real period_ns = 8.695;
   string case_name = "branch_qpsk";
@@ -82,8 +85,10 @@ module demod_branch_tb;
   logic [23:0] snr_expected [0:MAX_REPORTS-1];
   logic [47:0] ontime [0:MAX_STROBES-1];
   logic [47:0] frm [0:MAX_STROBES-1];
+  logic [83:0] port_expected [0:MAX_STROBES-1];
 
   int sample_count;
+  int strobe_total;
   int sym_total;
   int hdr_total;
   int snr_total;
@@ -115,6 +120,14 @@ module demod_branch_tb;
   int last_sym_cycle;
   int pending_weight;
   logic lock_seen;
+
+  // per-cycle expectations: events that have reached the ports so far
+  int port_next;
+  int freq_next;
+  int hdr_next;
+  int snr_next;
+  int lock_next;
+  int port_cycles;
 
   task automatic fail(input string message);
     errors++;
@@ -181,6 +194,8 @@ module demod_branch_tb;
     $readmemh({folder, "ontime.hex"}, ontime);
     $readmemh({folder, "frm.hex"}, frm);
     index_strobes();
+    if (strobe_total > 0)
+      $readmemh({folder, "port.hex"}, port_expected, 0, strobe_total - 1);
     $display("case %s: %0d samples, %0d symbols, %0d header reports, %0d estimates, %0d lock changes",
              case_name, sample_count, sym_total, hdr_total, snr_total, lock_total);
 
@@ -206,6 +221,12 @@ module demod_branch_tb;
       last_sym_cycle = -2;
       pending_weight = -1;
       lock_seen = 1'b0;
+      port_next = 0;
+      freq_next = 0;
+      hdr_next = 0;
+      snr_next = 0;
+      lock_next = 0;
+      port_cycles = 0;
 
       repeat (RESET_CYCLES) @(negedge clk_core);
       rst_core_n = 1'b1;
@@ -227,8 +248,10 @@ module demod_branch_tb;
         fail($sformatf("%0d estimates, %0d expected", snr_count, snr_total));
       if (lock_count != lock_total)
         fail($sformatf("%0d changes of sts_lock, %0d expected", lock_count, lock_total));
-      $display("pass %0d: latencies %0d (symbols), %0d (header reports), %0d (estimates), %0d (lock), %0d mismatches so far",
-               pass, sym_latency, hdr_latency, snr_latency, lock_latency, errors);
+      if (port_cycles != sample_count + HEADER_LATENCY)
+        fail($sformatf("outputs compared in %0d cycles, %0d expected", port_cycles, sample_count + HEADER_LATENCY));
+      $display("pass %0d: latencies %0d (symbols), %0d (header reports), %0d (estimates), %0d (lock), outputs compared in %0d cycles, %0d mismatches so far",
+               pass, sym_latency, hdr_latency, snr_latency, lock_latency, port_cycles, errors);
     end
     finish_run("");
   end
@@ -250,8 +273,10 @@ module demod_branch_tb;
     int last_pilot = -1;
     bit locked = 1'b0;
     lock_total = 0;
+    strobe_total = 0;
     for (int k = 0; k < MAX_STROBES && ontime[k][47:24] < sample_count; k++) begin
       int strobe = int'(ontime[k][47:24]);
+      strobe_total++;
       if (frm[k][21] && delivered < MAX_STROBES) begin
         sym_strobe[delivered] = strobe;
         delivered++;
@@ -273,9 +298,11 @@ module demod_branch_tb;
         lock_total++;
       end
     end
-    if (delivered != sym_total || reports != hdr_total || estimates != snr_total)
-      $display("note: the traces of %s give %0d symbols, %0d header reports and %0d estimates, the case files %0d, %0d and %0d",
+    if (delivered != sym_total || reports != hdr_total || estimates != snr_total) begin
+      $display("the traces of %s give %0d symbols, %0d header reports and %0d estimates, the case files %0d, %0d and %0d",
                case_name, delivered, reports, estimates, sym_total, hdr_total, snr_total);
+      errors++;
+    end
   endfunction
 
   // An event k of a kind with its strobe list: the first event of the
@@ -309,8 +336,73 @@ module demod_branch_tb;
         check_estimate();
       if (sts_lock !== lock_seen)
         check_lock();
+      if (cycle >= 0 && cycle - HEADER_LATENCY < sample_count)
+        check_ports();
+    end else if (rst_core_n === 1'b0) begin
+      if ({sym_valid, sym_i, sym_q, sym_index, sym_flags, sym_weight, snr_valid, snr_phase,
+           sts_lock, sts_hdr_valid, sts_pls, sts_frame_len, sts_freq} !== '0)
+        fail("an output is not 0 in reset");
     end
   end
+
+  // Every output is compared in every cycle of the case, delivered or not.
+  // Between its events an output holds what the last event left, and it is 0
+  // until the first. An event reaches the ports at a fixed latency after the
+  // strobe of its symbol.
+  task automatic check_ports();
+    logic [83:0] port_want;
+    logic [19:0] freq_want;
+    logic [31:0] hdr_want;
+    logic [23:0] snr_want;
+    bit valid_want;
+    bit hdr_valid_want;
+    bit snr_valid_want;
+    bit lock_want;
+    port_cycles++;
+
+    while (port_next < strobe_total && int'(ontime[port_next][47:24]) + SYMBOL_LATENCY <= cycle)
+      port_next++;
+    while (freq_next < strobe_total && int'(ontime[freq_next][47:24]) + FREQ_LATENCY <= cycle)
+      freq_next++;
+    while (hdr_next < hdr_total && hdr_strobe[hdr_next] + HEADER_LATENCY <= cycle)
+      hdr_next++;
+    while (snr_next < snr_total && snr_strobe[snr_next] + SYMBOL_LATENCY <= cycle)
+      snr_next++;
+    while (lock_next < lock_total && lock_strobe[lock_next] + HEADER_LATENCY <= cycle)
+      lock_next++;
+
+    // symbol port
+    port_want = port_next > 0 ? port_expected[port_next - 1] : '0;
+    valid_want = port_next > 0 && port_want[44] && int'(ontime[port_next - 1][47:24]) + SYMBOL_LATENCY == cycle;
+    if ({sym_valid, sym_index, sym_flags, sym_weight, sym_i, sym_q}
+        !== {valid_want, port_want[63:48], port_want[42:40], port_want[36:32], port_want[23:0]})
+      fail($sformatf("symbol port after on-time symbol %0d: valid %b index %0d flags %b weight %0d I %0d Q %0d, expected valid %b index %0d flags %b weight %0d I %0d Q %0d",
+                     port_next - 1, sym_valid, sym_index, sym_flags, sym_weight, $signed(sym_i), $signed(sym_q),
+                     valid_want, port_want[63:48], port_want[42:40], port_want[36:32],
+                     $signed(port_want[23:12]), $signed(port_want[11:0])));
+
+    // frequency word
+    freq_want = freq_next > 0 ? port_expected[freq_next - 1][83:64] : '0;
+    if (sts_freq !== freq_want)
+      fail($sformatf("sts_freq %0d, expected %0d", $signed(sts_freq), $signed(freq_want)));
+
+    // header report and lock
+    hdr_want = hdr_next > 0 ? hdr_expected[hdr_next - 1] : '0;
+    hdr_valid_want = hdr_next > 0 && hdr_strobe[hdr_next - 1] + HEADER_LATENCY == cycle;
+    if ({sts_hdr_valid, sts_frame_len, sts_pls} !== {hdr_valid_want, hdr_want[31:16], hdr_want[6:0]})
+      fail($sformatf("header port: valid %b L %0d PLS %b, expected valid %b L %0d PLS %b",
+                     sts_hdr_valid, sts_frame_len, sts_pls, hdr_valid_want, hdr_want[31:16], hdr_want[6:0]));
+    lock_want = lock_next > 0 && lock_value[lock_next - 1];
+    if (sts_lock !== lock_want)
+      fail($sformatf("sts_lock %b, expected %b", sts_lock, lock_want));
+
+    // estimate
+    snr_want = snr_next > 0 ? snr_expected[snr_next - 1] : '0;
+    snr_valid_want = snr_next > 0 && snr_strobe[snr_next - 1] + SYMBOL_LATENCY == cycle;
+    if ({snr_valid, snr_phase} !== {snr_valid_want, snr_want[11:0]})
+      fail($sformatf("estimate port: valid %b phase %0d, expected valid %b phase %0d",
+                     snr_valid, $signed(snr_phase), snr_valid_want, $signed(snr_want[11:0])));
+  endtask
 
   task automatic check_symbol();
     bit in_case;
