@@ -63,8 +63,14 @@ def interpolate(c0, c1, c2, c3, mu):
 TIMING_DELAY = 12
 
 
-def timing_loop(adc_i, adc_q, config):
-    """On-time interpolants: cycle of the strobe, I, Q (lists)."""
+def timing_loop(adc_i, adc_q, config, slips=(), middles=None):
+    """On-time interpolants: cycle of the strobe, I, Q (lists).
+
+    slips holds cycles in ascending order. The first on-time strobe decided in
+    or after each of them is taken as a mid-point strobe. When middles is a
+    list, the mid-point interpolant held at each on-time strobe is appended.
+    """
+    slips = deque(slips)
     ci = farrow_coefficients(adc_i)
     cq = farrow_coefficients(adc_q)
     kp = config.timing_gain & 15
@@ -98,7 +104,13 @@ def timing_loop(adc_i, adc_q, config):
             middle = (yi, yq)
             ontime = True
             continue
+        if slips and slips[0] <= n:
+            slips.popleft()
+            middle = (yi, yq)
+            continue
         ontime = False
+        if middles is not None:
+            middles.append(middle if middle is not None else (0, 0))
         cycles.append(n)
         fractions.append(mu)
         out_i.append(yi)
@@ -423,10 +435,53 @@ class BranchResult:
     pass
 
 
-def run_branch(adc_i, adc_q, config):
-    cycles, fractions, sym_i, sym_q = timing_loop(adc_i, adc_q, config)
-    hit, rr, ri, magnitude, power = correlate(sym_i, sym_q, config.sof_threshold)
-    index, deliver, flags, reports, lock_events = track(sym_i, sym_q, hit, rr, ri)
+# mid-point search at LAGS = 52
+
+SLIP_DELAY = 14
+SLIP_HOLD = 25
+
+
+def search_slips(adc_i, adc_q, config):
+    """Timing loop, hits and tracking with the mid-point lanes of LAGS = 52.
+
+    A slip found at symbol k changes nothing up to symbol k, so the loop is
+    run again with each new slip until no further one is found.
+    """
+    slips = []
+    slip_cycles = []
+    while True:
+        middles = []
+        cycles, fractions, sym_i, sym_q = timing_loop(adc_i, adc_q, config, slip_cycles, middles)
+        mid_i = [m[0] for m in middles]
+        mid_q = [m[1] for m in middles]
+        hit, rr, ri, magnitude, power = correlate(sym_i, sym_q, config.sof_threshold)
+        mid_hit = correlate(mid_i, mid_q, config.sof_threshold)[0]
+        for k in slips:
+            hit[k + 1:k + 1 + SLIP_HOLD] = False
+            mid_hit[k + 1:k + 1 + SLIP_HOLD] = False
+        index, deliver, flags, reports, lock_events = track(sym_i, sym_q, hit, rr, ri)
+        later = np.arange(len(sym_i)) > (slips[-1] if slips else -1)
+        found = np.flatnonzero((index < 0) & mid_hit & ~hit & later)
+        if found.size == 0:
+            break
+        slips.append(int(found[0]))
+        slip_cycles.append(cycles[slips[-1]] + SLIP_DELAY)
+    return dict(cycles=cycles, fractions=fractions, sym_i=sym_i, sym_q=sym_q, mid_i=mid_i, mid_q=mid_q,
+                hit=hit, mid_hit=mid_hit, rr=rr, ri=ri, magnitude=magnitude, power=power, index=index,
+                deliver=deliver, flags=flags, reports=reports, lock_events=lock_events, slips=slips)
+
+
+def run_branch(adc_i, adc_q, config, lags=13):
+    if lags == 52:
+        search = search_slips(adc_i, adc_q, config)
+        cycles, fractions, sym_i, sym_q = (search[name] for name in ("cycles", "fractions", "sym_i", "sym_q"))
+        hit, rr, ri, magnitude, power = (search[name] for name in ("hit", "rr", "ri", "magnitude", "power"))
+        index, deliver, flags, reports, lock_events = (
+            search[name] for name in ("index", "deliver", "flags", "reports", "lock_events"))
+    else:
+        cycles, fractions, sym_i, sym_q = timing_loop(adc_i, adc_q, config)
+        hit, rr, ri, magnitude, power = correlate(sym_i, sym_q, config.sof_threshold)
+        index, deliver, flags, reports, lock_events = track(sym_i, sym_q, hit, rr, ri)
     symbols, port, snr_reports, freq_trace = phase_side(cycles, sym_i, sym_q, index, deliver, flags, config)
     result = BranchResult()
     result.cycles = cycles
@@ -446,4 +501,9 @@ def run_branch(adc_i, adc_q, config):
     result.snr_reports = snr_reports
     result.freq_trace = freq_trace
     result.samples = len(adc_i)
+    if lags == 52:
+        result.mid_i = search["mid_i"]
+        result.mid_q = search["mid_q"]
+        result.mid_hit = search["mid_hit"]
+        result.slips = search["slips"]
     return result
