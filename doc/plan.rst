@@ -32,8 +32,22 @@ per carrier).
 
 ``LAGS`` was set from the first synthesis to the allowed value nearest
 16,000 cells. With 13 lanes the partition came to 21,448 cells and with 26 to
-21,595, so ``LAGS`` is 13, and each symbol's SOF sum takes two cycles. The
-value 52 is not built (see the README's open items).
+21,595, so ``LAGS`` is 13, and each symbol's SOF sum takes two cycles.
+
+The value 52 is built and tested but not used. It adds a second
+differential multiplier pair, a 702-bit history and a set of 26 lanes, which
+form the SOF metric on the mid-point interpolants in the same cycle as the
+on-time one. While the tracker searches, a mid-point hit without an
+on-time hit drops one on-time strobe, so that the mid-points become the
+symbols (the specification, section SOF correlator and frame tracker). This
+recovers a timing phase that sits about half a symbol off before the loop
+has pulled in, and the frame is then found at its next SOF. Starting the
+frame at the slip itself would need the coherent reference and the PLS
+slicer on the mid-point stream as well, and is not done. Synthesized at 52,
+the partition comes to 26,774 logic cells and 4,072 registers against
+21,385 and 3,165 at 13, with an estimated 0.11 ns of slack. The logic of 52
+sits under generate conditions, so the partition at 13 synthesizes to the
+same netlist as before it was added.
 
 Floorplan
 ---------
