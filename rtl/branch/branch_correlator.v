@@ -21,7 +21,8 @@ module branch_correlator #(
     output wire        hdr_valid,
     output wire [6:0]  hdr_pls,
     output wire [15:0] hdr_len,
-    output wire        trk_lock
+    output wire        trk_lock,
+    output wire        strobe_slip
 );
 
     // Symbols are at least two cycles apart, so each delay stage below holds
@@ -100,6 +101,65 @@ module branch_correlator #(
         .sof_hit           (sof_hit)
     );
 
+    // mid-point lanes
+    // The mid-point interpolant held at each on-time strobe is paired with
+    // that symbol, so both sets of lanes give their hits in the same cycle.
+    wire mid_hit;
+
+    generate
+        if (LAGS == 52) begin : g_mid
+            reg [11:0] mid_cur_i;
+            reg [11:0] mid_cur_q;
+            reg [11:0] mid_prev_i;
+            reg [11:0] mid_prev_q;
+
+            always @(posedge clk_core or negedge rst_core_n) begin
+                if (!rst_core_n) begin
+                    mid_cur_i <= 12'd0;
+                    mid_cur_q <= 12'd0;
+                    mid_prev_i <= 12'd0;
+                    mid_prev_q <= 12'd0;
+                end else if (ontime_valid) begin
+                    mid_cur_i <= mid_i;
+                    mid_cur_q <= mid_q;
+                    mid_prev_i <= mid_cur_i;
+                    mid_prev_q <= mid_cur_q;
+                end
+            end
+
+            wire               mid_diff_valid;
+            wire signed [13:0] mid_diff_r;
+            wire signed [12:0] mid_diff_i;
+
+            branch_corr_diff u_mid_diff (
+                .clk_core   (clk_core),
+                .rst_core_n (rst_core_n),
+                .load       (ontime_valid),
+                .cur_i      (mid_cur_i),
+                .cur_q      (mid_cur_q),
+                .prev_i     (mid_prev_i),
+                .prev_q     (mid_prev_q),
+                .diff_valid (mid_diff_valid),
+                .diff_r     (mid_diff_r),
+                .diff_i     (mid_diff_i)
+            );
+
+            branch_corr_sof #(
+                .LAGS (LAGS)
+            ) u_mid_sof (
+                .clk_core          (clk_core),
+                .rst_core_n        (rst_core_n),
+                .diff_valid        (mid_diff_valid),
+                .diff_r            (mid_diff_r),
+                .diff_i            (mid_diff_i),
+                .cfg_sof_threshold (cfg_sof_threshold),
+                .sof_hit           (mid_hit)
+            );
+        end else begin : g_no_mid
+            assign mid_hit = 1'b0;
+        end
+    endgenerate
+
     // coherent reference
     wire signed [15:0] ref_r;
     wire signed [15:0] ref_i;
@@ -123,13 +183,16 @@ module branch_correlator #(
     wire [15:0] dec_len;
     wire       dec_pilots;
 
-    branch_tracker u_tracker (
+    branch_tracker #(
+        .LAGS (LAGS)
+    ) u_tracker (
         .clk_core    (clk_core),
         .rst_core_n  (rst_core_n),
         .sym_valid   (valid_delay[6]),
         .sym_i       (delay_6[23:12]),
         .sym_q       (delay_6[11:0]),
         .sof_hit     (sof_hit),
+        .mid_hit     (mid_hit),
         .dec_pls     (dec_pls),
         .dec_len     (dec_len),
         .dec_pilots  (dec_pilots),
@@ -137,6 +200,7 @@ module branch_correlator #(
         .slice       (slice),
         .slice_last  (slice_last),
         .slice_odd   (slice_odd),
+        .strobe_slip (strobe_slip),
         .frm_valid   (frm_valid),
         .frm_i       (frm_i),
         .frm_q       (frm_q),

@@ -1,4 +1,6 @@
-module branch_timing (
+module branch_timing #(
+    parameter LAGS = 26
+) (
     input  wire        clk_core,
     input  wire        rst_core_n,
     input  wire [16:0] cfg_nco_step,
@@ -8,6 +10,7 @@ module branch_timing (
     input  wire [11:0] ontime_q,
     input  wire [11:0] mid_i,
     input  wire [11:0] mid_q,
+    input  wire        strobe_slip,
     output reg         strobe,
     output reg         strobe_ontime,
     output reg  [7:0]  mu
@@ -33,6 +36,30 @@ module branch_timing (
     wire        nco_strobe = nco_sum[17] || nco_sum[16];
     wire [15:0] acc_negated = 16'd0 - acc;
 
+    // half-symbol slip
+    // The slip is taken on an on-time strobe, never on a mid-point one, so
+    // that two on-time strobes never come one interpolant apart.
+    wire slip_now;
+
+    generate
+        if (LAGS == 52) begin : g_slip
+            reg slip_pending;
+
+            always @(posedge clk_core or negedge rst_core_n) begin
+                if (!rst_core_n)
+                    slip_pending <= 1'b0;
+                else if (strobe_slip)
+                    slip_pending <= 1'b1;
+                else if (nco_strobe && !next_mid)
+                    slip_pending <= 1'b0;
+            end
+
+            assign slip_now = slip_pending && !next_mid;
+        end else begin : g_no_slip
+            assign slip_now = 1'b0;
+        end
+    endgenerate
+
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             acc <= 16'd0;
@@ -42,10 +69,10 @@ module branch_timing (
             mu <= 8'd0;
         end else begin
             acc <= nco_sum[15:0];
-            if (nco_strobe)
+            if (nco_strobe && !slip_now)
                 next_mid <= !next_mid;
             strobe <= nco_strobe;
-            strobe_ontime <= !next_mid;
+            strobe_ontime <= !next_mid && !slip_now;
             mu <= acc_negated[15:8];
         end
     end

@@ -1,10 +1,13 @@
-module branch_tracker (
+module branch_tracker #(
+    parameter LAGS = 26
+) (
     input  wire        clk_core,
     input  wire        rst_core_n,
     input  wire        sym_valid,
     input  wire [11:0] sym_i,
     input  wire [11:0] sym_q,
     input  wire        sof_hit,
+    input  wire        mid_hit,
     input  wire [6:0]  dec_pls,
     input  wire [15:0] dec_len,
     input  wire        dec_pilots,
@@ -12,6 +15,7 @@ module branch_tracker (
     output wire        slice,
     output wire        slice_last,
     output wire        slice_odd,
+    output wire        strobe_slip,
     output reg         frm_valid,
     output reg  [11:0] frm_i,
     output reg  [11:0] frm_q,
@@ -62,6 +66,17 @@ module branch_tracker (
     wire        known_now = decide || (length_known && !wrap);
     wire [15:0] length_now = decide ? dec_len : hdr_len;
 
+    // mid-point hit while searching
+    // A slip restarts the warm-up count, so neither set of lanes can hit on
+    // the 25 symbols that follow it.
+    generate
+        if (LAGS == 52) begin : g_slip
+            assign strobe_slip = sym_valid && !tracking && (warm_count == 5'd25) && mid_hit && !sof_hit;
+        end else begin : g_no_slip
+            assign strobe_slip = 1'b0;
+        end
+    endgenerate
+
     assign keep_ref = sym_valid && (start || sof_check);
     assign slice = sym_valid && tracking && (index_next >= 16'd26) && (index_next <= 16'd89);
     assign slice_last = index_next == 16'd89;
@@ -77,7 +92,9 @@ module branch_tracker (
             warm_count <= 5'd0;
             trk_lock <= 1'b0;
         end else if (sym_valid) begin
-            if (warm_count != 5'd25)
+            if (strobe_slip)
+                warm_count <= 5'd0;
+            else if (warm_count != 5'd25)
                 warm_count <= warm_count + 5'd1;
 
             if (start) begin

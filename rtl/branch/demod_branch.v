@@ -75,8 +75,11 @@ module demod_branch #(
     wire        mid_valid;
     wire [11:0] mid_i;
     wire [11:0] mid_q;
+    wire        strobe_slip;
 
-    branch_timing u_timing (
+    branch_timing #(
+        .LAGS (LAGS)
+    ) u_timing (
         .clk_core        (clk_core),
         .rst_core_n      (rst_core_n),
         .cfg_nco_step    (nco_step),
@@ -86,6 +89,7 @@ module demod_branch #(
         .ontime_q        (ontime_q),
         .mid_i           (mid_i),
         .mid_q           (mid_q),
+        .strobe_slip     (strobe_slip),
         .strobe          (strobe),
         .strobe_ontime   (strobe_ontime),
         .mu              (mu)
@@ -144,7 +148,8 @@ module demod_branch #(
         .hdr_valid         (hdr_valid),
         .hdr_pls           (hdr_pls),
         .hdr_len           (hdr_len),
-        .trk_lock          (trk_lock)
+        .trk_lock          (trk_lock),
+        .strobe_slip       (strobe_slip)
     );
 
     // carrier phase, frequency and snr
