@@ -66,12 +66,16 @@ discard a frame that has no last flag.
 APB interface
 -------------
 
-The slave follows APB version 3 with no wait states: ``apb_pready`` is high
-whenever ``rst_apb_n`` is released. ``apb_pslverr`` is high in the access
-phase of a write to a read-only or unmapped address, and of a read of an
-unmapped one, which returns 0. Such writes change nothing. ``apb_paddr[1:0]``
-is ignored, and every register is 32 bits wide. Inputs are valid 9 ns after
-the ``clk_apb`` edge and outputs 9 ns after it.
+The slave follows APB version 3. ``apb_pready`` is low while ``rst_apb_n``
+is asserted and rises at the third rising edge of ``clk_apb`` after
+``rst_apb_n`` rises. From then on every transfer completes without wait
+states, back-to-back transfers included. An access begun in the first cycle
+after the release completes with at most three wait states.
+``apb_pslverr`` is high in the access phase of a write to a read-only or
+unmapped address, and of a read of an unmapped one, which returns 0. Such
+writes change nothing. ``apb_paddr[1:0]`` is ignored, and every register is
+32 bits wide. Inputs are valid 9 ns after the ``clk_apb`` edge and outputs
+9 ns after it.
 
 Registers
 ---------
@@ -92,7 +96,7 @@ offset   name              type  reset       fields
 +0x10    SOF_THRESHOLD     RW    0xD0        [7:0] SOF hit threshold, in 1/256
 +0x14    SCRAMBLE_SEED     RW    0x00001     [17:0] start state of the scrambling code's x register
 +0x18    DROP_COUNT        RW    0           [15:0] FIFO words dropped, saturating at 0xFFFF; any write clears it
-+0x1C    FRAME_COUNT       RO    0           [15:0] frames sent with their last flag, wrapping
++0x1C    FRAME_COUNT       RO    0           [15:0] last words written into the FIFO, wrapping
 +0x00    BRANCH_STATUS     RO    0           [0] locked, [7:1] PLS bits b1 to b7 of the last header, [12:8] weight code
 +0x04    BRANCH_FREQ       RO    0           [19:0] frequency word (two's complement, 2^20 per turn per symbol)
 +0x08    BRANCH_PHASE      RO    0           [11:0] pilot phase estimate
@@ -104,16 +108,35 @@ because the timing step cannot exceed 65,536 and the loop needs room above
 its nominal step (see the specification's timing loop). The other defaults
 lock the loops on the signals of the test cases.
 
-Carrier configuration (NCO_STEP to SCRAMBLE_SEED) is copied into a
-``clk_core`` shadow by a handshake that starts after each write. A write
-during a handshake starts another one after it, so the shadow always ends
-with the last values written; intermediate values may be skipped. The copy
-takes at most 12 ``clk_core`` and 6 ``clk_apb`` cycles. Configuration must be
-changed only while its carrier is off; a change while it runs takes effect at
-an arbitrary symbol.
+CONTROL and the carrier configuration (NCO_STEP to SCRAMBLE_SEED) are copied
+into a ``clk_core`` shadow by a handshake. A write starts a copy at the next
+``clk_apb`` edge when none is in flight. A write during a copy starts another
+one after it, so the shadow always ends with the last values written, but a
+value that is replaced before its own copy starts is never acted on. A copy
+takes at most 12 ``clk_core`` and 6 ``clk_apb`` cycles. A read of a RW
+register returns the value written, also in the transfer right after the
+write.
 
-Status registers are copied back from ``clk_core`` continuously, and a read
-returns a copy that is at most 16 ``clk_apb`` cycles old.
+A configuration write while its carrier runs is not held back until the next
+start. The partitions use the new value as soon as the copy lands. NCO_STEP,
+TIMING_GAIN, PHASE_GAIN, FREQ_SHIFT and SOF_THRESHOLD then act from an
+arbitrary symbol, and symbols around the change may be corrupt.
+SCRAMBLE_SEED is taken at the first data symbol of each frame, so the first
+frame that starts after the copy is descrambled with the new seed.
+Configuration is meant to be changed while its carrier is off.
+
+DROP_COUNT and FRAME_COUNT are counted in ``clk_core``, as the words are
+written into the FIFO. A frame whose last word is dropped is not counted, and
+one whose words are later cleared from the FIFO by a reset stays counted.
+
+Status registers (STATUS, DROP_COUNT, FRAME_COUNT and the branch registers)
+are copied back from ``clk_core`` continuously, and a read returns a copy that
+is at most 16 ``clk_apb`` cycles old. Each register is read from one copy,
+with one exception: bits 12:0 of BRANCH_FREQ of branch 1 and its bits 19:13
+come from two successive copies, so a read while the frequency word changes
+can return a value that the branch never held. Different registers may come
+from different copies. After a DROP_COUNT write, reads return 0 until a copy
+taken after the clear arrives.
 
 Carrier on and off
 ------------------
@@ -126,11 +149,21 @@ drives the carrier's partitions, clock gates, alignment control and combiner.
   STATUS bit 8 + c is then 1.
 * Off: the combiner finishes the symbols already in its pipeline, the
   partition gates close, and two cycles later the partitions are held in
-  reset and the alignment control is cleared. The FIFO keeps its words, which
-  the decoder can still read. A frame in flight ends without its last flag.
+  reset and the alignment control is cleared. A frame in flight ends without
+  its last flag. The FIFO keeps its words, ``fec{c}_valid`` stays high while
+  it holds one, and the decoder can still read them. DROP_COUNT and
+  FRAME_COUNT keep their values.
 
-No FIFO word of a carrier that is turned on again comes from before its new
-lock.
+A carrier that is turned on again delivers no word of its own from before
+its new lock. Words that are still in the FIFO at the new start are delivered
+first, in order and none lost, and the new lock's words follow them, the
+first of these with a first flag.
+
+A CONTROL bit that is cleared and set again in back-to-back transfers gives a
+complete off and on, with a fresh lock, provided no copy was in flight when
+it was cleared. Otherwise the cleared value may be skipped and the carrier
+then runs on undisturbed. Software that must restart a carrier reads STATUS
+bit 8 + c as 0 before it sets the bit again.
 
 While the core is in reset every regional clock gate is open, so that the
 flops behind the gates are clocked with their reset asserted. The gates
@@ -149,16 +182,36 @@ buffer write and read of one slot                  Writes and reads take alterna
                                                    slot, because a lagging branch leaves the set when the other is
                                                    960 positions ahead.
 two branches' first symbols in one cycle           Branch 2c is taken first, then 2c + 1 in the same cycle; they pair.
-FIFO write when full                               The word is dropped and DROP_COUNT is incremented. Full is judged
-                                                   on the synchronized read pointer, so a word can be dropped up to
-                                                   four ``clk_fec`` cycles after a read freed a slot.
+FIFO write when full                               The word is dropped and DROP_COUNT is incremented. The FIFO holds
+                                                   514 words, 512 in the SRAM and two at the port.
+FIFO full and a read in one cycle                  The write is dropped. Full is judged on the read pointer after a
+                                                   three-stage synchronizer, so writes up to the third ``clk_core``
+                                                   edge after the read (the fourth when the read falls close to an
+                                                   edge) are dropped. The slot freed by the read takes the first
+                                                   write after that, and the FIFO is full again.
 FIFO read when empty                               ``fec{c}_valid`` is low and ``fec{c}_ready`` is ignored.
 DROP_COUNT write and a drop in one ``clk_core``    The clear comes first and the drop is counted, so the register
 cycle                                              reads 1.
+DROP_COUNT write while words drop                  A read in the next transfer returns 0. Every drop from the clear
+                                                   on is counted, and none before it.
 DROP_COUNT at 0xFFFF and a drop                    The count stays at 0xFFFF.
+write to STATUS, FRAME_COUNT or a branch register  The write is refused with ``apb_pslverr``, the count goes on, and a
+while the core updates it                          read in the next transfer returns the copy as if no write had come.
+write and read of one register in back-to-back     The read returns the value written (0 for DROP_COUNT).
+transfers
+two writes to one register during a copy           The last written value reaches the shadow, the first may be
+                                                   skipped.
+CONTROL cleared and set in back-to-back transfers  A complete off and on, as described above, when no copy was in
+                                                   flight at the first write. Otherwise the order is free: the carrier
+                                                   either restarts or runs on.
 CONTROL write while a carrier is turning off       The sequence in progress completes, then the new value is acted on.
-configuration write during a handshake             See above: the last written values reach the shadow.
-status read during a status refresh                The read returns either the old or the new copy as a whole.
+configuration write while its carrier runs         Taken at once, as described above, and not held to the next start.
+carrier turned off with words in its FIFO          The words stay and can be read, ``fec{c}_valid`` stays high, and
+                                                   DROP_COUNT is unchanged.
+carrier turned on while the FIFO still holds       The old words leave first and in order, then the new lock's words.
+words
+status read during a status refresh                The read returns either the old or the new copy, with the exception
+                                                   of BRANCH_FREQ of branch 1 given above.
 =================================================  ================================================================
 
 Resets
@@ -167,24 +220,43 @@ Resets
 =====================  ==================================================================================================
 reset alone            effect
 =====================  ==================================================================================================
-``rst_core_n``         Every ``clk_core`` flop is reset: partitions, alignment control, combiners, FIFO write sides, the
-                       configuration shadow and the carrier sequencers. Each FIFO's read side is cleared at the third
-                       ``clk_fec`` edge after the assertion (the fourth when the assertion falls close to an edge); a
-                       word shown before that edge can still be taken at it. From then on the FIFO stays empty, with
-                       ``fec{c}_valid`` low, until ``rst_core_n`` has been released. The APB registers keep their values; status reads return 0 and DROP_COUNT writes
-                       are ignored meanwhile. After the release the shadow is loaded again and carriers whose CONTROL
-                       bit is set restart, their partitions taking their first sample ``D_START`` cycles after it.
-``rst_fec_n``          The FIFO read sides are reset and ``fec{c}_valid`` is low. From the third ``clk_core`` edge after
-                       the assertion, combiner writes are counted in DROP_COUNT instead of written, until ``rst_fec_n``
-                       has been released, and the write sides are cleared. The demodulators keep running, and the
-                       FIFOs restart empty.
-``rst_apb_n``          The APB registers return to their reset values and ``apb_pready`` is low. After the release the
-                       reset values are copied to the shadow, so both carriers turn off.
+``rst_core_n``         Every ``clk_core`` flop is reset: partitions, alignment control, combiners, FIFO write sides,
+                       DROP_COUNT and FRAME_COUNT, the configuration shadow and the carrier sequencers. Each FIFO's
+                       read side is cleared at the third ``clk_fec`` edge after the assertion (the fourth when the
+                       assertion falls close to an edge), and its words are lost. A word shown before that edge can
+                       still be taken at it. From then on the FIFO stays empty, with ``fec{c}_valid`` low, until
+                       ``rst_core_n`` has been released. The APB registers keep their values and take writes, status
+                       reads (DROP_COUNT included) return 0, and DROP_COUNT writes are ignored meanwhile. After the
+                       release the shadow is loaded with the values last written, and carriers whose CONTROL bit is set
+                       restart with a fresh lock, their partitions taking their first sample ``D_START`` cycles after
+                       it. FRAME_COUNT counts from 0 again.
+``rst_fec_n``          The FIFO read sides are reset, their words are lost and ``fec{c}_valid`` is low. From the third
+                       ``clk_core`` edge after the assertion, combiner writes are counted in DROP_COUNT instead of
+                       written, until ``rst_fec_n`` has been released, and the write sides are cleared. The
+                       demodulators keep running, and the FIFOs restart empty. FRAME_COUNT keeps the frames whose words
+                       were lost.
+``rst_apb_n``          The APB registers return to their reset values and ``apb_pready`` is low. DROP_COUNT and
+                       FRAME_COUNT are not cleared, and read the counts of the core again once a copy has arrived (status
+                       reads return 0 for up to 16 ``clk_apb`` cycles after the release). A DROP_COUNT clear still in
+                       flight may be lost. After the release the reset values are copied to the shadow, so both
+                       carriers turn off as described above. Their FIFOs keep their words for the decoder.
 =====================  ==================================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The first
 access after a reset ends may come in the first cycle of its domain after the
-release, and is served normally.
+release, and is served as follows.
+
+* APB after ``rst_apb_n``: the access completes with at most three wait
+  states, as given under APB interface.
+* APB after ``rst_core_n``: the APB side was never in reset, so the access is
+  served without wait states. A configuration write is copied to the shadow
+  after the reload.
+* FIFO read after ``rst_fec_n``: ``fec{c}_ready`` may be high from the first
+  cycle. ``fec{c}_valid`` stays low until the first word written after the
+  release reaches the port, and that word is the first one the combiner writes
+  once the write side has seen the release.
+* ADC after ``rst_core_n``: the sample at the ``D_START``-th rising edge is
+  the first that a running carrier's partitions take.
 
 Test interface
 --------------
