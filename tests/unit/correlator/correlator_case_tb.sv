@@ -13,6 +13,8 @@ module correlator_case_tb #(
     logic        ontime_valid = 1'b0;
     logic [11:0] ontime_i = 12'd0;
     logic [11:0] ontime_q = 12'd0;
+    logic [11:0] mid_i = 12'd0;
+    logic [11:0] mid_q = 12'd0;
     logic [7:0]  cfg_sof_threshold = 8'd0;
 
     logic        frm_valid;
@@ -27,6 +29,7 @@ module correlator_case_tb #(
     logic [6:0]  hdr_pls;
     logic [15:0] hdr_len;
     logic        trk_lock;
+    logic        strobe_slip;
 
     branch_correlator #(
         .LAGS (LAGS)
@@ -37,8 +40,8 @@ module correlator_case_tb #(
         .ontime_i          (ontime_i),
         .ontime_q          (ontime_q),
         .mid_valid         (1'b0),
-        .mid_i             (12'd0),
-        .mid_q             (12'd0),
+        .mid_i             (mid_i),
+        .mid_q             (mid_q),
         .cfg_sof_threshold (cfg_sof_threshold),
         .frm_valid         (frm_valid),
         .frm_i             (frm_i),
@@ -51,7 +54,8 @@ module correlator_case_tb #(
         .hdr_valid         (hdr_valid),
         .hdr_pls           (hdr_pls),
         .hdr_len           (hdr_len),
-        .trk_lock          (trk_lock)
+        .trk_lock          (trk_lock),
+        .strobe_slip       (strobe_slip)
     );
 
     always #4.347 clk_core = !clk_core;
@@ -61,6 +65,8 @@ module correlator_case_tb #(
     logic [31:0] header [MAX_HEADERS];
     logic [19:0] config_words [6];
     logic [31:0] meta [4];
+    logic [24:0] held [MAX_SYMBOLS];
+    logic [23:0] slip [MAX_HEADERS];
 
     string case_dir;
     int symbols;
@@ -83,6 +89,9 @@ module correlator_case_tb #(
     int received = 0;
     int reported = 0;
     int delivered = 0;
+    int slips = 0;
+    int slips_expected = 0;
+    int mid_hits = 0;
 
     always @(posedge clk_core)
         cycle <= cycle + 1;
@@ -109,6 +118,21 @@ module correlator_case_tb #(
             delivered += int'(frm_deliver);
             received <= received + 1;
         end
+
+        // the raw mid-point hit and the slip flag come with the tracker's symbol
+        if (LAGS == 52 && rst_core_n && u_correlator.u_tracker.sym_valid && received < symbols) begin
+            expect_true(u_correlator.mid_hit == held[received][24],
+                        $sformatf("symbol %0d mid-point hit %b, expected %b", received, u_correlator.mid_hit,
+                                  held[received][24]));
+            mid_hits += int'(u_correlator.mid_hit);
+        end
+        if (rst_core_n && strobe_slip) begin
+            expect_true(u_correlator.u_tracker.sym_valid, "slip flag without a symbol");
+            expect_true(slips < slips_expected && int'(slip[slips]) == received,
+                        $sformatf("slip at symbol %0d, expected %0d", received,
+                                  slips < slips_expected ? int'(slip[slips]) : -1));
+            slips <= slips + 1;
+        end
         if (rst_core_n && hdr_valid) begin
             if (reported < headers)
                 expect_true({hdr_len, 9'd0, hdr_pls} == header[reported],
@@ -131,6 +155,12 @@ module correlator_case_tb #(
         $readmemh({case_dir, "/cfg.hex"}, config_words);
         $readmemh({case_dir, "/meta.hex"}, meta);
         headers = int'(meta[2]);
+        if (LAGS == 52) begin
+            $readmemh({case_dir, "/held.hex"}, held);
+            $readmemh({case_dir, "/slip.hex"}, slip);
+            while (slip[slips_expected] != 24'hffffff)
+                slips_expected++;
+        end
         cfg_sof_threshold = config_words[4][7:0];
 
         repeat (3) @(negedge clk_core);
@@ -141,6 +171,10 @@ module correlator_case_tb #(
             ontime_valid = 1'b1;
             ontime_i = ontime[k][23:12];
             ontime_q = ontime[k][11:0];
+            if (LAGS == 52) begin
+                mid_i = held[k][23:12];
+                mid_q = held[k][11:0];
+            end
             @(negedge clk_core);
             ontime_valid = 1'b0;
             if (k + 1 < symbols)
@@ -151,7 +185,9 @@ module correlator_case_tb #(
         expect_true(received == symbols, $sformatf("%0d of %0d symbols left", received, symbols));
         expect_true(reported == headers, $sformatf("%0d of %0d header reports", reported, headers));
         expect_true(delivered == int'(meta[1]), $sformatf("%0d symbols delivered, the case has %0d", delivered, meta[1]));
-        $display("%s: %0d symbols, %0d delivered, %0d header reports", case_dir, received, delivered, reported);
+        expect_true(slips == slips_expected, $sformatf("%0d slips, the case has %0d", slips, slips_expected));
+        $display("%s: %0d symbols, %0d delivered, %0d header reports, %0d mid-point hits, %0d slips", case_dir,
+                 received, delivered, reported, mid_hits, slips);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1, "correlator case failed");

@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unit_corr
+build=${UNIT_BUILD:-$root/build/unit_corr}
 bench=$root/tests/unit/correlator
 rtl=$root/rtl/branch
 jobs=${JOBS:-2}
@@ -54,17 +54,28 @@ run corr_sof corr_sof_tb "$bench/corr_sof_tb.sv $rtl/branch_corr_sof.v"
 run correlator_200 correlator_tb "$bench/correlator_tb.sv $correlator_rtl" -GTHRESHOLD=200
 run correlator_150 correlator_tb "$bench/correlator_tb.sv $correlator_rtl" -GTHRESHOLD=150
 
-# the model's partition cases, with both lane counts
-for lags in 26 13; do
+# the model's partition cases at each lane count, those of 52 written here by the model
+mkdir -p "$build"
+lag_cases=$build/lag_cases
+if ! python3 "$bench/lag_cases.py" --output "$lag_cases" > "$build/lag_cases.log" 2>&1; then
+    echo "lag_cases: generation failed, see $build/lag_cases.log"
+    failed=$((failed + 1))
+fi
+
+for lags in 26 13 52; do
     name=cases_$lags
     if ! compile "$name" correlator_case_tb "$bench/correlator_case_tb.sv $correlator_rtl" -GLAGS=$lags; then
         echo "$name: build failed, see $build/$name/build.log"
         failed=$((failed + 1))
         continue
     fi
-    cases=$(ls -d "$root"/tests/cases/branch_* 2>/dev/null)
+    source=$root/tests/cases
+    if [ "$lags" -eq 52 ]; then
+        source=$lag_cases
+    fi
+    cases=$(ls -d "$source"/branch_* 2>/dev/null)
     if [ -z "$cases" ]; then
-        echo "$name: no partition case in tests/cases"
+        echo "$name: no partition case in $source"
         failed=$((failed + 1))
     fi
     for folder in $cases; do

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module interp_timing_tb;
+module interp_timing_tb #(
+    parameter int LAGS = 26
+);
 
     localparam int MAX_SAMPLES = 1 << 20;
     localparam int LATENCY = 6;
@@ -12,6 +14,7 @@ module interp_timing_tb;
     logic [11:0] smp_q = 12'd0;
     logic [16:0] cfg_nco_step = 17'd0;
     logic [7:0]  cfg_timing_gain = 8'd0;
+    logic        strobe_slip;
 
     logic        strobe;
     logic        strobe_ontime;
@@ -23,7 +26,9 @@ module interp_timing_tb;
     logic [11:0] mid_i;
     logic [11:0] mid_q;
 
-    branch_timing u_timing (
+    branch_timing #(
+        .LAGS (LAGS)
+    ) u_timing (
         .clk_core        (clk_core),
         .rst_core_n      (rst_core_n),
         .cfg_nco_step    (cfg_nco_step),
@@ -33,6 +38,7 @@ module interp_timing_tb;
         .ontime_q        (ontime_q),
         .mid_i           (mid_i),
         .mid_q           (mid_q),
+        .strobe_slip     (strobe_slip),
         .strobe          (strobe),
         .strobe_ontime   (strobe_ontime),
         .mu              (mu)
@@ -62,6 +68,8 @@ module interp_timing_tb;
     logic [47:0] ontime_expected [0:MAX_SAMPLES - 1];
     logic [47:0] mid_expected [0:MAX_SAMPLES - 1];
     logic [31:0] meta [0:3];
+    logic [23:0] slip_cycle [0:63];
+    bit          slip_flag [0:MAX_SAMPLES - 1];
 
     string case_dir;
     int    samples;
@@ -106,6 +114,9 @@ module interp_timing_tb;
                 running <= 1'b0;
         end
     end
+
+    // slip flags in the cycles that the case gives
+    assign strobe_slip = running && slip_flag[cycle];
 
     // on-time and mid-point comparison
     always @(posedge clk_core) begin
@@ -181,6 +192,15 @@ module interp_timing_tb;
         $readmemh({case_dir, "/ontime.hex"}, ontime_expected);
         if (check_mid)
             $readmemh({case_dir, "/mid.hex"}, mid_expected);
+        if (LAGS == 52) begin
+            for (int k = 0; k < 64; k++)
+                slip_cycle[k] = 24'hffffff;
+            $readmemh({case_dir, "/slip_cycle.hex"}, slip_cycle);
+            for (int k = 0; k < 64 && slip_cycle[k] != 24'hffffff; k++) begin
+                slip_flag[slip_cycle[k]] = 1'b1;
+                $display("slip flag in cycle %0d", slip_cycle[k]);
+            end
+        end
         samples = int'(meta[0]);
         ontime_count = 0;
         while (ontime_count < MAX_SAMPLES && ontime_expected[ontime_count] !== UNUSED)
