@@ -163,3 +163,13 @@ deck.
      - 0
      - 0
      - 433,890 cells (5,393,932 die)
+   * - r09_lags_52
+     - 9d6a339
+     - demod_branch
+     - synthesis (LAGS 13 before and after, identical netlists, and LAGS 52)
+     - +0.23 (13), +0.11 (52)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 345,091 (13), 436,849 (52)
