@@ -35,6 +35,16 @@ module sicuani_demod_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_HOLD = 2;
+  localparam int READY_ONCE = 3;
+
+  // Words of a carrier that goes off have all left the combiner and the FIFO
+  // by this many clk_core cycles, at the random ready rate.
+  localparam int DRAIN_BOUND = 200;
+  localparam int RELEASE_AFTER_ON = 100;
+
+  // drops that a DROP_COUNT read may miss: 16 clk_apb cycles of copy age and
+  // the write that follows, at one push every two clk_core cycles
+  localparam int CLEAR_SLACK = 24;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CONTROL = 12'h004;
@@ -264,8 +274,13 @@ module sicuani_demod_tb;
       ready_state[c] = ready_state[c] ^ (ready_state[c] >> 17);
       ready_state[c] = ready_state[c] ^ (ready_state[c] << 5);
     end
-    fec0_ready = ready_mode[0] == READY_ALWAYS || (ready_mode[0] == READY_RANDOM && ready_state[0][7:0] < 8'd218);
-    fec1_ready = ready_mode[1] == READY_ALWAYS || (ready_mode[1] == READY_RANDOM && ready_state[1][7:0] < 8'd218);
+    fec0_ready = ready_mode[0] == READY_ALWAYS || ready_mode[0] == READY_ONCE
+                 || (ready_mode[0] == READY_RANDOM && ready_state[0][7:0] < 8'd218);
+    fec1_ready = ready_mode[1] == READY_ALWAYS || ready_mode[1] == READY_ONCE
+                 || (ready_mode[1] == READY_RANDOM && ready_state[1][7:0] < 8'd218);
+    for (int c = 0; c < 2; c++)
+      if (ready_mode[c] == READY_ONCE)
+        ready_mode[c] = READY_HOLD;
   end
 
   always @(negedge rst_core_n or negedge rst_fec_n)
@@ -339,13 +354,15 @@ module sicuani_demod_tb;
 
   // APB master
   // Each access starts on a falling edge of clk_apb and ends on one, so
-  // accesses follow back to back. With now set, the setup phase begins at
-  // once, for an access in the first cycle after a reset.
+  // accesses follow with one idle cycle. With now set, the setup phase begins
+  // at once, for an access in the first cycle after a reset, and with
+  // back_to_back set it follows the previous access phase directly.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
-                            output logic [31:0] read_data, output logic error, input bit now = 1'b0);
+                            output logic [31:0] read_data, output logic error, input bit now = 1'b0,
+                            input bit back_to_back = 1'b0);
     int waits = 0;
     int allowed = now ? RELEASE_WAITS : 0;
-    if (!now)
+    if (!now && !back_to_back)
       @(negedge clk_apb);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -373,28 +390,35 @@ module sicuani_demod_tb;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 1'b0,
-                           input bit now = 1'b0);
+                           input bit now = 1'b0, input bit back_to_back = 1'b0);
     logic [31:0] unused;
     logic error;
-    apb_access(1'b1, address, value, unused, error, now);
+    apb_access(1'b1, address, value, unused, error, now, back_to_back);
     if (error !== expect_error)
       fail($sformatf("APB write of %h to %h: pslverr %b, expected %b", value, address, error, expect_error));
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] value, input bit expect_error = 1'b0,
-                          input bit now = 1'b0);
+                          input bit now = 1'b0, input bit back_to_back = 1'b0);
     logic error;
-    apb_access(1'b0, address, 32'd0, value, error, now);
+    apb_access(1'b0, address, 32'd0, value, error, now, back_to_back);
     if (error !== expect_error)
       fail($sformatf("APB read of %h: pslverr %b, expected %b", address, error, expect_error));
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] want, input string what,
-                                 input bit now = 1'b0);
+                                 input bit now = 1'b0, input bit back_to_back = 1'b0);
     logic [31:0] value;
-    apb_read(address, value, 1'b0, now);
+    apb_read(address, value, 1'b0, now, back_to_back);
     if (value !== want)
       fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, want));
+  endtask
+
+  // a write and a read of one register in back-to-back transfers
+  task automatic write_then_read(input logic [11:0] address, input logic [31:0] value, input logic [31:0] want,
+                                 input string what, input bit expect_error = 1'b0);
+    apb_write(address, value, expect_error);
+    expect_register(address, want, what, 1'b0, 1'b1);
   endtask
 
   // case loading
@@ -758,15 +782,36 @@ module sicuani_demod_tb;
   // the first word after a restart that stopped the carrier starts a
   // frame, no sooner than a fresh lock can deliver it
   task automatic check_fresh_lock(input int c, input realtime restart_time, input string part);
-    int restart = first_word_after(c, restart_time);
-    if (restart < first_word_after(c, adc_end_time)) begin
-      if (!got_word[c][restart][24])
+    check_fresh_word(c, first_word_after(c, restart_time), restart_time, part);
+  endtask
+
+  // word k is the first of a restarted carrier
+  task automatic check_fresh_word(input int c, input int k, input realtime restart_time, input string part);
+    if (k < first_word_after(c, adc_end_time)) begin
+      if (!got_word[c][k][24])
         fail($sformatf("%s, carrier %0d: the first word after the restart (%s) does not start a frame", part, c,
-                       word_text(got_word[c][restart])));
-      if (got_time[c][restart] < restart_time + FRESH_LOCK_CYCLES * core_period_ns)
+                       word_text(got_word[c][k])));
+      if (got_time[c][k] < restart_time + FRESH_LOCK_CYCLES * core_period_ns)
         fail($sformatf("%s, carrier %0d: the first word after the restart came %0.1f clk_core cycles after it, before a fresh lock could deliver it",
-                       part, c, (got_time[c][restart] - restart_time) / core_period_ns));
+                       part, c, (got_time[c][k] - restart_time) / core_period_ns));
     end
+    else
+      fail($sformatf("%s, carrier %0d: no word after the restart", part, c));
+  endtask
+
+  // FRAME_COUNT counts last words as they enter the FIFO. Taken words with
+  // a last flag from from_time on are counted, and up to lost_lasts more may
+  // have been counted and then cleared from the FIFO.
+  task automatic check_frame_count(input int c, input realtime from_time, input int lost_lasts = 0);
+    logic [31:0] value;
+    int lasts = 0;
+    for (int k = first_word_after(c, from_time); k < got_count[c]; k++)
+      if (got_word[c][k][25])
+        lasts++;
+    apb_read(carrier_register(c, FRAME_COUNT), value);
+    if (value < 32'(lasts) || value > 32'(lasts + lost_lasts))
+      fail($sformatf("carrier %0d: FRAME_COUNT %0d, %0d frames taken with their last flag and %0d more may be lost",
+                     c, value, lasts, lost_lasts));
   endtask
 
   // Largest gap between words of one frame, in clk_core cycles, from the
@@ -971,6 +1016,7 @@ module sicuani_demod_tb;
       if (steady)
         check_frame_gaps(c);
       expect_no_drops(c);
+      check_frame_count(c, 0.0);
     end
   endtask
 
@@ -985,8 +1031,11 @@ module sicuani_demod_tb;
       int firsts = firsts_seen[c];
       wait ((firsts_seen[c] > firsts && words_since_first[c] >= 20) || adc_line >= line_count);
       expect_register(carrier_register(c, FRAME_COUNT), 32'(lasts_seen[c]), $sformatf("FRAME_COUNT of carrier %0d", c));
+
+      // a write to a register that the core counts is refused and leaves the count
+      write_then_read(carrier_register(c, FRAME_COUNT), 32'h0, 32'(lasts_seen[c]), "FRAME_COUNT after a refused write", 1'b1);
     end
-    expect_register(STATUS, 32'h3FF, "STATUS with both carriers locked");
+    write_then_read(STATUS, 32'h0, 32'h3FF, "STATUS after a refused write", 1'b1);
     for (int b = 0; b < 4; b++) begin
       apb_read(branch_register(b, BRANCH_STATUS), value);
       if (value[0] !== 1'b1 || value[31:13] !== '0)
@@ -1001,6 +1050,7 @@ module sicuani_demod_tb;
       check_frames(c, 0, got_count[c] < expected_count[c] ? got_count[c] : expected_count[c], last_frame, complete, "delivered");
       check_frame_gaps(c);
       expect_no_drops(c);
+      check_frame_count(c, 0.0);
       rate[c] = carrier_rate(c);
       $display("carrier %0d: %0.2f Mbaud delivered", c, rate[c]);
     end
@@ -1029,6 +1079,7 @@ module sicuani_demod_tb;
       check_restart(c, assert_time[0] + 3 * FEC_PERIOD_NS, release_time[0], 1'b1, "reset_core");
       check_fresh_lock(c, release_time[1], "reset_core, second reset");
       expect_no_drops(c);
+      check_frame_count(c, release_time[1]);
     end
   endtask
 
@@ -1048,6 +1099,7 @@ module sicuani_demod_tb;
       expect_register(carrier_register(c, FRAME_COUNT), 32'h0, "FRAME_COUNT while clk_core is in reset");
     expect_register(branch_register(1, BRANCH_STATUS), 32'h0, "BRANCH_STATUS while clk_core is in reset");
     expect_register(branch_register(2, BRANCH_FRAME_LEN), 32'h0, "BRANCH_FRAME_LEN while clk_core is in reset");
+    expect_register(carrier_register(1, DROP_COUNT), 32'h0, "DROP_COUNT while clk_core is in reset");
     apb_write(carrier_register(0, DROP_COUNT), 32'h0);
     write_configuration(1'b1);
     read_back_configuration(1'b1);
@@ -1081,6 +1133,7 @@ module sicuani_demod_tb;
     int gap_at [MAX_GAPS];
     int gap_length [MAX_GAPS];
     int lost;
+    int lost_lasts;
     start_case(case_list, 1'b1, READY_ALWAYS, READY_ALWAYS);
     wait_mid_frame(2'b11, 500);
     fill_fifos();
@@ -1104,6 +1157,13 @@ module sicuani_demod_tb;
           fail($sformatf("carrier %0d: the words lost end at word %0d, which does not span the reset", c, gap_at[0]));
         if (drops[c] == 0 || drops[c] > gap_length[0] || gap_length[0] > drops[c] + FIFO_DEPTH + 8)
           fail($sformatf("carrier %0d: %0d words lost, DROP_COUNT %0d", c, gap_length[0], drops[c]));
+
+        // frames whose last word was cleared from the FIFO stay counted
+        lost_lasts = 0;
+        for (int k = gap_at[0]; k < gap_at[0] + gap_length[0]; k++)
+          if (expected_word(c, k) & 32'h0200_0000)
+            lost_lasts++;
+        check_frame_count(c, 0.0, lost_lasts);
         $display("carrier %0d: %0d words lost at word %0d, DROP_COUNT %0d", c, gap_length[0], gap_at[0], drops[c]);
       end
       apb_write(carrier_register(c, DROP_COUNT), 32'h5A5A);
@@ -1113,10 +1173,13 @@ module sicuani_demod_tb;
 
   // rst_apb_n alone in mid-traffic: no access completes while it is low,
   // one completes in the first cycle after it, the registers return to
-  // their reset values, and the configuration is written again
+  // their reset values, both carriers stop while the counts of the core go
+  // on, and the configuration is written again
   task automatic run_reset_apb();
     realtime assert_time;
+    realtime release_time;
     realtime restart_time;
+    logic [31:0] value;
     start_case(case_list, 1'b1, READY_RANDOM, READY_RANDOM);
     wait_mid_frame(2'b11, 500);
     @(posedge clk_apb);
@@ -1137,40 +1200,65 @@ module sicuani_demod_tb;
     repeat (20) @(negedge clk_apb);
 
     rst_apb_n = 1'b1;
+    release_time = $realtime;
     expect_register(ID, ID_VALUE, "ID in the first cycle after rst_apb_n", 1'b1);
     expect_register(CONTROL, 32'h0, "CONTROL after rst_apb_n");
     expect_register(carrier_register(0, NCO_STEP), 32'h0FF7D, "NCO_STEP after rst_apb_n");
     expect_register(carrier_register(1, SCRAMBLE_SEED), 32'h1, "SCRAMBLE_SEED after rst_apb_n");
     wait_core_cycles(500);
+    apb_read(STATUS, value);
+    if (value !== 32'h0)
+      fail($sformatf("STATUS %h after rst_apb_n, both carriers should be off", value));
+    for (int c = 0; c < 2; c++)
+      check_frame_count(c, 0.0);
     write_configuration(1'b1);
     restart_time = $realtime;
 
     wait_adc_end();
     for (int c = 0; c < 2; c++) begin
-      check_restart(c, assert_time, restart_time, 1'b0, "reset_apb");
+      int quiet_from = first_word_after(c, release_time + DRAIN_BOUND * core_period_ns);
+      int quiet_to = first_word_after(c, restart_time);
+      if (quiet_to > quiet_from)
+        fail($sformatf("reset_apb, carrier %0d: %0d words delivered after the carriers went off", c, quiet_to - quiet_from));
+      check_restart(c, assert_time, restart_time, 1'b1, "reset_apb");
       expect_no_drops(c);
+      check_frame_count(c, 0.0);
     end
   endtask
 
   // Carrier 0 goes off in the data of a frame, with symbols flowing, and
   // carrier 1 just after a frame's last word, while its branches are in the
   // next header and deliver nothing. Each stays off for OFF_CYCLES.
+  // fec0_ready is held from shortly before the off until after the carrier
+  // is on again, so that its FIFO keeps words through the off and is still
+  // read when the new lock starts.
   task automatic run_carrier_cycle();
     realtime off_time [2];
     realtime on_time [2];
+    realtime release_time;
     logic [31:0] value;
+    int held_from;
+    int held;
     start_case(case_list, 1'b1, READY_RANDOM, READY_RANDOM);
 
     wait_mid_frame(2'b01, 700);
+    ready_mode[0] = READY_HOLD;
+    repeat (FILL_CYCLES) @(posedge clk_fec);
+    held_from = got_count[0];
     apb_write(CONTROL, control_value & ~32'h1);
     off_time[0] = $realtime;
     wait_core_cycles(OFF_CYCLES / 2);
     apb_read(STATUS, value);
     if (value[8] !== 1'b0 || value[1:0] !== 2'b00 || value[5:4] !== 2'b00)
       fail($sformatf("STATUS %h with carrier 0 off", value));
+    if (fec0_valid !== 1'b1)
+      fail("fec0_valid is low while carrier 0 is off with words in its FIFO");
     wait_core_cycles(OFF_CYCLES / 2);
     apb_write(CONTROL, control_value);
     on_time[0] = $realtime;
+    wait_core_cycles(RELEASE_AFTER_ON);
+    release_time = $realtime;
+    ready_mode[0] = READY_RANDOM;
 
     begin
       int lasts = lasts_seen[1];
@@ -1187,13 +1275,26 @@ module sicuani_demod_tb;
     on_time[1] = $realtime;
 
     wait_adc_end();
+
+    // the words held through the off come first after the release, all of
+    // them and as the model, and the new lock's words follow
+    held = first_word_after(0, on_time[0] + FRESH_LOCK_CYCLES * core_period_ns) - held_from;
+    if (first_word_after(0, release_time) != held_from || held < 1)
+      fail($sformatf("carrier 0: %0d words taken while held, %0d held words after the release",
+                     first_word_after(0, release_time) - held_from, held));
+    else begin
+      $display("carrier 0: %0d words kept in the FIFO through the off", held);
+      check_restart(0, got_time[0][held_from + held - 1] + 1.0, on_time[0], 1'b0, "carrier_cycle");
+      check_fresh_word(0, held_from + held, on_time[0], "carrier_cycle");
+    end
+    check_restart(1, on_time[1], on_time[1], 1'b1, "carrier_cycle");
     for (int c = 0; c < 2; c++) begin
       int quiet_from = first_word_after(c, off_time[c] + 1000 * core_period_ns);
       int quiet_to = first_word_after(c, on_time[c]);
       if (quiet_to > quiet_from)
         fail($sformatf("carrier %0d: %0d words delivered while it was off", c, quiet_to - quiet_from));
-      check_restart(c, on_time[c], on_time[c], 1'b1, "carrier_cycle");
       expect_no_drops(c);
+      check_frame_count(c, 0.0);
     end
   endtask
 
@@ -1202,12 +1303,27 @@ module sicuani_demod_tb;
   // words delivered are the model's with runs dropped, the first after a full
   // FIFO, and the words lost are the drops counted. Single words may still
   // drop just after the release, until the read pointer has crossed to the
-  // write side.
+  // write side. While carrier 0 is full, a single read frees one slot, which
+  // takes exactly one later word. While carrier 1 drops, DROP_COUNT is
+  // cleared: a read straight after reads 0, and the drops before the clear
+  // are those it missed.
   task automatic run_overflow();
     int kept [2];
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    logic [31:0] cleared;
     start_case(case_list, 1'b1, READY_HOLD, READY_RANDOM);
     kept[0] = 0;
     hold_until_overflow(0);
+    apb_read(carrier_register(0, DROP_COUNT), drops_before);
+    @(negedge clk_fec);
+    if (fec0_valid !== 1'b1)
+      fail("fec0_valid is low with the FIFO of carrier 0 full");
+    ready_mode[0] = READY_ONCE;
+    do begin
+      wait_core_cycles(200);
+      apb_read(carrier_register(0, DROP_COUNT), drops_after);
+    end while (drops_after < drops_before + 2 * CLEAR_SLACK && adc_line < line_count);
     ready_mode[0] = READY_RANDOM;
 
     // carrier 1 has lost nothing meanwhile, and is held once its pointers
@@ -1218,13 +1334,30 @@ module sicuani_demod_tb;
     @(negedge clk_fec);
     kept[1] = got_count[1];
     hold_until_overflow(1);
+
+    // the clear follows a read that shows words dropping
+    do begin
+      apb_read(carrier_register(1, DROP_COUNT), drops_before);
+      wait_core_cycles(40);
+      apb_read(carrier_register(1, DROP_COUNT), cleared);
+    end while (cleared == drops_before && adc_line < line_count);
+    write_then_read(carrier_register(1, DROP_COUNT), 32'h0, 32'h0, "DROP_COUNT read straight after a write while words drop");
+    do begin
+      wait_core_cycles(200);
+      apb_read(carrier_register(1, DROP_COUNT), drops_after);
+    end while (drops_after == 0 && adc_line < line_count);
+    if (drops_after == 0)
+      fail("carrier 1: no drop counted after DROP_COUNT was cleared");
     ready_mode[1] = READY_RANDOM;
 
     wait_adc_end();
     if (exact_prefix(1) < kept[1])
       fail($sformatf("carrier 1: word %0d of those taken before its hold differs from the model", exact_prefix(1)));
+    check_overflow(0, kept[0], 0, 0, 1'b1);
+    $display("carrier 1: DROP_COUNT read %0d before its clear", cleared);
+    check_overflow(1, kept[1], cleared, cleared + CLEAR_SLACK, 1'b0);
     for (int c = 0; c < 2; c++) begin
-      check_overflow(c, kept[c]);
+      check_frame_count(c, 0.0);
       apb_write(carrier_register(c, DROP_COUNT), 32'h0);
       expect_register(carrier_register(c, DROP_COUNT), 32'h0, "DROP_COUNT after a write");
     end
@@ -1241,8 +1374,11 @@ module sicuani_demod_tb;
     wait_core_cycles(3000);
   endtask
 
-  // kept is the number of words taken before the hold began
-  task automatic check_overflow(input int c, input int kept);
+  // kept is the number of words taken before the hold began. The words lost
+  // exceed DROP_COUNT by cleared_low to cleared_high, the drops of a clear.
+  // With single_read, one word is kept between the first two runs lost.
+  task automatic check_overflow(input int c, input int kept, input int cleared_low, input int cleared_high,
+                                input bit single_read);
     logic [31:0] drops;
     int gap_count;
     int gap_at [MAX_GAPS];
@@ -1257,18 +1393,30 @@ module sicuani_demod_tb;
         fail($sformatf("carrier %0d: %0d words kept before the drops, the FIFO holds %0d", c, gap_at[0] - kept, FIFO_DEPTH));
       if (gap_at[gap_count - 1] > gap_at[0] + FIFO_DEPTH)
         fail($sformatf("carrier %0d: words lost at word %0d, after the FIFO had drained", c, gap_at[gap_count - 1]));
-      if (lost != drops)
-        fail($sformatf("carrier %0d: %0d words lost, DROP_COUNT %0d", c, lost, drops));
+      if (lost - int'(drops) < cleared_low || lost - int'(drops) > cleared_high)
+        fail($sformatf("carrier %0d: %0d words lost, DROP_COUNT %0d, %0d to %0d cleared", c, lost, drops,
+                       cleared_low, cleared_high));
+      if (single_read && (gap_count < 2 || gap_at[1] != gap_at[0] + 1))
+        fail($sformatf("carrier %0d: the slot freed by a single read while full did not take exactly one word", c));
       $display("carrier %0d: %0d words taken before the hold, %0d kept in the FIFO, %0d lost in %0d runs, DROP_COUNT %0d",
                c, kept, gap_at[0] - kept, lost, gap_count, drops);
     end
   endtask
 
   // Both carriers stay off after reset while the registers are checked and
-  // configured, and then are turned on. Test mode comes first.
+  // configured, and then are turned on. Test mode comes first. Once the
+  // copy of CONTROL has landed, each seed is written wrong and right in
+  // back-to-back transfers, with no write after them, so the frames match
+  // only if the last value reaches the shadow. Once both run, carrier 0 is
+  // turned off and on by two back-to-back CONTROL writes and must lock
+  // afresh, and carrier 1 gets a wrong seed for one frame while it runs.
   task automatic run_config_off();
     realtime on_time;
+    realtime quick_time;
+    realtime seed_time;
+    realtime restore_time;
     logic [31:0] value;
+    logic [31:0] seed;
     check_test_clocking();
     start_case(case_list, 1'b0, READY_RANDOM, READY_RANDOM);
     wait_core_cycles(100);
@@ -1280,17 +1428,85 @@ module sicuani_demod_tb;
     expect_register(STATUS, 32'h0, "STATUS configured with both carriers off");
     apb_write(CONTROL, control_value);
     on_time = $realtime;
+    wait_core_cycles(20);
+    for (int c = 0; c < 2; c++) begin
+      seed = cfg_value(carrier_register(c, SCRAMBLE_SEED), 32'h1);
+      apb_write(carrier_register(c, SCRAMBLE_SEED), seed ^ 32'h15A5A, 1'b0, 1'b0, c == 1);
+      apb_write(carrier_register(c, SCRAMBLE_SEED), seed, 1'b0, 1'b0, 1'b1);
+      expect_register(carrier_register(c, SCRAMBLE_SEED), seed, "SCRAMBLE_SEED read straight after its write", 1'b0, 1'b1);
+    end
 
     wait_mid_frame(control_value[1:0], 20);
     apb_read(STATUS, value);
     if (value[9:8] !== control_value[1:0])
       fail($sformatf("STATUS %h after the carriers were turned on", value));
+    if (control_value[1:0] != 2'b11)
+      finish_run($sformatf("case %s does not run both carriers", case_list));
+
+    // off and on in back-to-back transfers, then read back at once
+    apb_write(CONTROL, control_value & ~32'h1);
+    apb_write(CONTROL, control_value, 1'b0, 1'b0, 1'b1);
+    quick_time = $realtime;
+    expect_register(CONTROL, control_value, "CONTROL read straight after its write", 1'b0, 1'b1);
+    wait_core_cycles(300);
+    apb_read(STATUS, value);
+    if (value[8] !== 1'b1)
+      fail($sformatf("STATUS %h: carrier 0 is not running again after CONTROL was cleared and set", value));
+
+    // a seed written while the carrier runs applies from its next frame
+    seed = cfg_value(carrier_register(1, SCRAMBLE_SEED), 32'h1);
+    begin
+      int firsts = firsts_seen[1];
+      wait ((firsts_seen[1] > firsts && words_since_first[1] >= 20) || adc_line >= line_count);
+      apb_write(carrier_register(1, SCRAMBLE_SEED), seed ^ 32'h15A5A);
+      seed_time = $realtime;
+      firsts = firsts_seen[1];
+      wait ((firsts_seen[1] > firsts && words_since_first[1] >= 20) || adc_line >= line_count);
+      apb_write(carrier_register(1, SCRAMBLE_SEED), seed);
+      restore_time = $realtime;
+    end
+
     wait_adc_end();
-    for (int c = 0; c < 2; c++)
-      if (control_value[c]) begin
-        check_restart(c, 0.0, on_time, 1'b1, "config_off");
-        expect_no_drops(c);
-      end
+    check_restart(0, 0.0, on_time, 1'b1, "config_off");
+    check_fresh_word(0, first_word_after(0, quick_time + DRAIN_BOUND * core_period_ns), quick_time,
+                     "config_off, off and on back to back");
+    check_seed_change(1, on_time, seed_time, restore_time);
+    for (int c = 0; c < 2; c++) begin
+      expect_no_drops(c);
+      check_frame_count(c, 0.0);
+    end
+  endtask
+
+  // The frame that starts between seed_time and restore_time is descrambled
+  // with the wrong seed and matches no transmitted frame. Every other frame
+  // matches, in order.
+  task automatic check_seed_change(input int c, input realtime on_time, input realtime seed_time,
+                                   input realtime restore_time);
+    int wrong_from = first_word_after(c, seed_time);
+    int wrong_to = first_word_after(c, restore_time);
+    int upto = first_word_after(c, adc_end_time);
+    int last_frame = -1;
+    int complete;
+    int windows;
+    int agreeing;
+    while (wrong_from < wrong_to && !got_word[c][wrong_from][24])
+      wrong_from++;
+    while (wrong_to < upto && !got_word[c][wrong_to][24])
+      wrong_to++;
+    if (wrong_from >= wrong_to) begin
+      fail($sformatf("config_off, carrier %0d: no frame started while the seed was wrong", c));
+      return;
+    end
+    check_fresh_lock(c, on_time, "config_off");
+    check_frames(c, 0, wrong_from, last_frame, complete, "config_off, before the seed change");
+    if (identify_frame(c, wrong_from, wrong_to - wrong_from, last_frame + 1, windows, agreeing) >= 0)
+      fail($sformatf("config_off, carrier %0d: the frame of words %0d to %0d matches a transmitted frame with the wrong seed",
+                     c, wrong_from, wrong_to - 1));
+    check_frames(c, wrong_to, upto, last_frame, complete, "config_off, after the seed was restored");
+    if (complete < 1)
+      fail($sformatf("config_off, carrier %0d: no frame completed after the seed was restored", c));
+    $display("config_off, carrier %0d: words %0d to %0d descrambled with the wrong seed, %0d frames complete after",
+             c, wrong_from, wrong_to - 1, complete);
   endtask
 
   // The carrier that is on goes off as the last complete frame of the
