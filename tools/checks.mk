@@ -1,5 +1,5 @@
 # simulator for the scan shift and reset checks, in four states
-# The kit's cell models run with their timing blocks off, and the SRAM models in their functional view.
+# the kit's cell models run with their timing blocks off, and the SRAM models in their functional view.
 # The check scripts fill in the bench top, a file list of sources and the plusargs.
 CHECK_SIMULATE := $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify +define+FUNCTIONAL --top {top} -f {sources} {plusargs}
 

@@ -1,5 +1,5 @@
 # clock tree with a bound on its skew
-# Without the bound the tree builder spends skew on data paths.
+# without the bound the tree builder spends skew on data paths.
 proc build_clock_tree {options max_skew} {
   clock_tree_synthesis {*}$options -max_skew $max_skew
 }

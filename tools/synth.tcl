@@ -1,5 +1,3 @@
-# gatesyn tools/synth.tcl TOP OUT SDC [-blackbox MODULE] [-parameter NAME=VALUE] [-reset PORT] [-macro CELL] [-clock_gate CELL] [-threads N] FILES..
-
 set top [lindex $argv 0]
 set out [lindex $argv 1]
 set sdc [lindex $argv 2]
@@ -38,12 +36,12 @@ foreach macro $macros {
 }
 
 # cells left to the layout
-# Scan flops come in by swap after the floorplan, lock-up latches and hold delays by the layout, clock gates only where named.
+# scan flops come in by swap after the floorplan, lock-up latches and hold delays by the layout, clock gates only where named.
 set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # registers as written
-# Every register keeps its name and polarity, so that equivalence and the sign-off netlist checks pair them one to one.
+# every register keeps its name and polarity, so that equivalence and the sign-off netlist checks pair them one to one.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -73,7 +71,7 @@ if {$clock_gate ne ""} {
 }
 
 # results
-# The test enables of inferred clock gates are tied low here and joined to scan_en after this run.
+# the test enables of inferred clock gates are tied low here and joined to scan_en after this run.
 write_netlist $out/$top.mapped.v
 write_register_record $out/registers.tsv
 report_results > $out/results.rpt
