@@ -3,11 +3,9 @@ Implementation plan
 
 Sicuani-DEMOD is hardened as a top level (``sicuani_demod``) that holds four
 placed copies of one hardened partition (``demod_branch``, instances
-``u_branch0`` to ``u_branch3``) and ten SRAMs, in IHP SG13G2 at 115 MHz. This
-chapter gives the sizes, the floorplan, the clocking, the power grid and the
-timing budgets, and derives each from the function and the kit. Figures
-marked (est.) are estimates; the others name the run in runs/ that measured
-them.
+``u_branch0`` to ``u_branch3``) and ten SRAMs, in IHP SG13G2 at 115 MHz. Each
+size and budget below is derived from the function and the PDK. Figures
+marked (est.) are estimates, and the others name the run that measured them.
 
 Levels and sizes
 ----------------
@@ -67,11 +65,11 @@ between them (the largest multiple of the 0.48 um track pitch under the
 buffers. Below the row lies the strip:
 
 * a clear row of 40 um under the partitions for the trunk's arms, the
-  regional gates with their enable flops and the partitions' pin escapes;
+  regional gates with their enable flops and the partitions' pin escapes
 * from west to east the buffer stack of branch 0, combiner 0, the stack of
   branch 1, the APB registers and the trunk's middle, the stack of branch 2,
   combiner 1, the stack of branch 3, and the FIFO stack at the east edge
-  beside the LDPC ports.
+  beside the LDPC ports
 
 A buffer stack is two 416.64 x 191.34 um single-port SRAMs with the lower
 one mirrored, so that both pin edges face a 100 um channel that holds the
@@ -106,7 +104,7 @@ data is registered before the ``fec{c}_data`` ports, because 6.62 ns plus the
 Clock structure
 ---------------
 
-The clock enters at the southwest corner. A trunk of the kit's largest
+The clock enters at the southwest corner. A trunk of the PDK's largest
 buffers at a fixed pitch runs east in the clear row to the point where an H
 splits, one arm to the channel between partitions 0 and 1 and one to the
 channel between 2 and 3, then to the four partition clock pins. The split is
@@ -127,7 +125,7 @@ computed from state registered one edge earlier. The gate is clocked 1.5 to
 slack, and the latch in the gate takes the enable while its clock is high
 without a glitch. Every enable flop resets to open, so that while the core
 is in reset the flops behind the gates are clocked with their reset
-asserted; the gates take their own enables from the first edge after the
+asserted. The gates take their own enables from the first edge after the
 reset synchronizer releases.
 
 The trunk is built by script (run top_clock_trunk): a root buffer north of
@@ -189,7 +187,7 @@ these budgets once both levels are routed.
 Power grid and IR drop
 ----------------------
 
-In this kit Metal1 and Metal5 both run east-west, so the partition's grid
+In this PDK Metal1 and Metal5 both run east-west, so the partition's grid
 joins its Metal1 followpins to Metal5 straps (4 um every 45.36 um, its supply
 pins) through Metal4 straps (1.6 um every 80 um, about 4% of Metal4). The
 partition's signals use Metal1 to Metal4. The top's grid has TopMetal1 straps

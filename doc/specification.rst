@@ -10,9 +10,8 @@ combines them by maximal-ratio weighting and hands the symbols to the decoder
 through a two-clock FIFO. Branch b carries carrier c = b / 2 on antenna
 a = b % 2.
 
-This document defines the function bit for bit, so that the reference model
-and the RTL give identical outputs. The ports and registers are listed in the
-interface description, the physical plan in the implementation plan.
+The function is defined bit for bit, and the reference model and the RTL
+must give identical outputs.
 
 Number formats
 --------------
@@ -74,15 +73,15 @@ frame's data part (k = 0 for the first symbol after the header) is multiplied
 by exp(j pi R(k) / 2), with R(k) the complex scrambling sequence of
 section 5.5.4 of the standard for the carrier's scrambling code n:
 
-* x(i + 18) = x(i + 7) xor x(i), with x(0) = 1 and x(1) to x(17) = 0;
-* y(i + 18) = y(i + 10) xor y(i + 7) xor y(i + 5) xor y(i), with y(0) to y(17) = 1;
-* z(i) = x((i + n) mod (2^18 - 1)) xor y(i);
-* R(k) = 2 z((k + 131072) mod (2^18 - 1)) + z(k).
+* x(i + 18) = x(i + 7) xor x(i), with x(0) = 1 and x(1) to x(17) = 0
+* y(i + 18) = y(i + 10) xor y(i + 7) xor y(i + 5) xor y(i), with y(0) to y(17) = 1
+* z(i) = x((i + n) mod (2^18 - 1)) xor y(i)
+* R(k) = 2 z((k + 131072) mod (2^18 - 1)) + z(k)
 
 The branch removes this scrambling, so every symbol at the LDPC interface is
 descrambled. The scrambling code is set per carrier as the 18-bit start state
-of the x register (bit i of the register value is x(n + i)); the host
-computes it from n. For n = 0 it is ``0x00001``.
+of the x register (bit i of the register value is x(n + i)), which the
+host computes from n. For n = 0 it is ``0x00001``.
 
 Both registers shift right by one bit per symbol and take the new bit into
 bit 17. Bit 0 of each register gives z(k). The term z(k + 131072) is the
@@ -106,7 +105,7 @@ Interpolator and timing loop
 The timing NCO holds ``acc`` (U16) and a step ``W`` (U17, 65,536 means one
 interpolant per sample, which is two samples per symbol). In every cycle n:
 
-* ``strobe = (acc + W >= 65536)``, and ``acc`` becomes ``(acc + W) mod 65536``;
+* ``strobe = (acc + W >= 65536)``, and ``acc`` becomes ``(acc + W) mod 65536``
 * ``mu`` (U8) is bits 15 to 8 of ``(65536 - acc) mod 65536``, taken from the
   old ``acc``.
 
@@ -223,7 +222,7 @@ The frame tracker has three states: search, header and locked.
 
 Every symbol enters the phase unit, in arrival order and with the spacing
 of the timing strobes. Symbols of index 90 to L - 1 of every frame that
-reached index 90 are delivered from there on the ``sym_*`` port; the others
+reached index 90 are delivered from there on the ``sym_*`` port. The others
 only advance the phase. A frame rejected at its PLS decision delivers its
 symbols of index 90 to 189 and no more. A delivered symbol is a pilot when
 the frame's decision has b7 = 1 and is not a dummy frame, and
@@ -242,7 +241,7 @@ Carrier phase loop
 
 The phase unit holds ``theta`` (U20, one turn is 2^20) and the frequency word
 ``freq`` (S20). Cycle t below is the cycle in which a symbol enters the phase
-unit; entries are at least two cycles apart, with the spacing of the on-time
+unit. Entries are at least two cycles apart, with the spacing of the on-time
 strobes, because every unit between them has a fixed latency and never stalls.
 
 * A symbol entering in cycle t is derotated by theta as it stands in cycle t.
@@ -289,7 +288,7 @@ E = sum of ``|zi - zq|``, and the phase estimate is sum of (zq - zi). With
 lg(v) = 4 msb(v) + (the two bits below the most significant one), where
 msb(v) is the position of the most significant one and bits below bit 0
 count as 0 (lg(1) = 0, lg(2) = 4, lg(3) = 6, lg(4) = 8), the weight code is
-``clamp(lg(A) - 2 lg(E) + 48, 0, 31)``, or 0 when A <= 0; E = 0 is taken as 1.
+``clamp(lg(A) - 2 lg(E) + 48, 0, 31)``, or 0 when A <= 0. E = 0 is taken as 1.
 The code is carried with every delivered symbol (``sym_weight``), and changes
 at the thirty-second symbol after the last pilot of the block. It is 0 after
 reset until the first block, and otherwise keeps its last value, also
@@ -370,7 +369,7 @@ reports a first symbol (index 90):
    ``next_base`` and is open. If the other branch is also in the set and its
    SOF has not paired with this frame when the window closes, the other
    branch leaves the set.
-3. Otherwise, if the set is empty, the branch joins alone; its frame takes
+3. Otherwise, if the set is empty, the branch joins alone. Its frame takes
    ``next_base``, and the combiner's read position moves to that frame's first
    symbol.
 4. Otherwise the frame is provisional: it takes ``next_base`` without moving
@@ -383,8 +382,8 @@ counts. A paired branch whose report gives another L leaves the set. A branch
 leaves the set when its ``sts_lock`` falls, when its report rejects the
 frame, when its carrier is turned off, or when the combiner waits on it for
 position p while the other branch has written position p + 960. A branch that
-joins counts only for positions from its frame's first symbol on; its weight
-is zero before that.
+joins counts only for positions from its frame's first symbol on, and its
+weight is zero before that.
 
 Which branches count for a position must not depend on how far the combiner
 has read, so joins and departures are bounded by positions already written:

@@ -2,7 +2,7 @@ r01: first synthesis at full size
 =================================
 
 Both levels were synthesized at the slow corner (1.08 V, 125 C) from the
-complete RTL, with the kit's technology LEF for wire estimates, registers
+complete RTL, with the PDK's technology LEF for wire estimates, registers
 kept as written, and clock gates inferred in the partition with
 ``sg13g2_slgcp_1``. The partition was run with ``LAGS`` at 13 and at 26.
 
@@ -14,16 +14,15 @@ level              LAGS    logic cells  registers  area (um2)   slack (synthesis
 ``sicuani_demod``  (own)   17,339       3,570      1,249,388    +0.04 ns
 =================  ======  ===========  =========  ===========  ===========================
 
-Logic cells are counted without buffers, as the size check counts them. The
-synthesis log reports for LAGS 13::
-
-    [FLOW-040] 21750 cells, 3168 of them registers, area 345727.1; the clock
-    of 8.69 ns is met with 0.06 ns to spare, by an estimate of the layout
+Logic cells are counted without buffers, as the size check counts them. For
+LAGS 13 the synthesis log gives 21,750 cells with buffers, 3,168 of them
+registers, and an area of 345,727.1 um2, and by its estimate of the layout
+the 8.69 ns clock is met with 0.06 ns to spare.
 
 Decision. ``LAGS`` is 13, the allowed value nearest the planned 16,000
 cells. The two settings differ by only 147 cells, because the SOF lanes add
 only the twelve terms whose sign is negative and keep the full sums as
-running sums; most of the correlator is its 702-bit symbol history, which
+running sums. Most of the correlator is its 702-bit symbol history, which
 does not depend on ``LAGS``. The value 52 is not built.
 
 Both levels exceed their estimates (16,000 and 12,000) by about 34% and

@@ -24,9 +24,9 @@ stage       utilization  setup WNS   TNS  hold             overflow  router mark
 
 The ECO stage found no violation on the extracted wires and left the routed
 database as it was. The tree holds 903 buffers for 3,169 clock pins, 279 of
-them clock gates::
-
-    [INFO CTS-0901]  Latency 1017.2 - 1155.3 ps, skew 138.1 ps, largest slew at a register 82.3 ps, wire 84939 um
+them clock gates. The tree builder reported a latency of 1017.2 to
+1155.3 ps, a skew of 138.1 ps, a largest slew at a register of 82.3 ps and
+84,939 um of wire.
 
 ======  ===========  ==========  ==========
 mode    corner       setup       hold

@@ -7,7 +7,7 @@ record says otherwise. Hold is the worst hold slack at the stage, which
 before the clock tree uses ideal clocks. Area is the design area that the run reported: cells alone at synthesis, and
 at the top after placement the macros and partitions as well. Rows of a
 signed-off layout give the sign-off's figures, with hold as the worst of
-every mode and corner and DRC as the markers of the router and of the kit's
+every mode and corner and DRC as the markers of the router and of the PDK's
 deck.
 
 .. list-table::

@@ -28,18 +28,18 @@ routing (19).
 
 Four things had to change before the balance held:
 
-* the partition's view from placement had no tree and a 4.1 pF clock pin,
+* The partition's view from placement had no tree and a 4.1 pF clock pin,
   so the partitions counted at their pins. The routed view gives 0.99 to
   1.42 ns from the pin to the middle of its flops, over the pin's slew, and
-  the balance takes that from the view at the slow corner;
-* pads placed one beside the other zig-zagged across the gate by up to
+  the balance takes that from the view at the slow corner.
+* Pads placed one beside the other zig-zagged across the gate by up to
   50 um a stage, and partitions with two or three pads differed by 0.1 ns.
   Pads now take the free site nearest to the cell they drive, counted
-  across and along the rows, and the partitions are padded as a group;
-* a pad ahead of the partition gate clocked the gate only 0.3 ns before
+  across and along the rows, and the partitions are padded as a group.
+* A pad ahead of the partition gate clocked the gate only 0.3 ns before
   its enable flop. With the pads behind the gates, the gates are clocked
-  at 0.98 to 1.52 ns and the enable flops with the other flops;
-* the multiplexers hung from leaf taps, so in shift the FIFO read sides
+  at 0.98 to 1.52 ns and the enable flops with the other flops.
+* The multiplexers hung from leaf taps, so in shift the FIFO read sides
   and the APB registers were clocked at 4.0 ns, 1.1 ns after the other
   flops, and sign-off failed shift hold at every corner on the paths from
   the clk_core flops into them (-0.78 ns at the slow corner, 489

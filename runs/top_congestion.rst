@@ -32,14 +32,14 @@ free rows that lay under them up between their tops and the clear row, and
 the overflow went to none. Three smaller faults showed once that was so,
 each on a single edge:
 
-* the cut of the rows around the partitions took the rows of the north
+* The cut of the rows around the partitions took the rows of the north
   margin as well, so the ADC port buffers of branches 1 and 2 were placed in
   the clear row and their nets ran down across the partitions and back. The
-  margin's rows above the one against the partitions are now laid again;
-* three read-side capture flops of the FIFO landed in the clear row above
+  margin's rows above the one against the partitions are now laid again.
+* Three read-side capture flops of the FIFO landed in the clear row above
   the FIFO stack, whose halo reaches the clear row, and crowded the corner
   of partition 3. That part of the clear row is blocked but for a 120 um
-  window at the partition's clock pin;
+  window at the partition's clock pin.
 * TopMetal1 over an SRAM's top edge had a capacity of one track a gcell
   after the 15% cut, though two fit, and it is the only vertical way there.
   TopMetal1 now keeps its whole capacity, and the global route also gets up
