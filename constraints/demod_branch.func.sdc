@@ -3,7 +3,7 @@ create_clock -name clk_core -period 8.695 [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
-# The top's trunk and regional gate reach the clock pin about 1.8 ns after the corner pin.
+# the top's trunk and regional gate reach the clock pin about 1.8 ns after the corner pin.
 # Until the top's tree is measured this estimate stands for them, so that latencies here read from the corner pin.
 # A timing view leaves it out, because the top puts its own trunk in front of the view.
 if {![info exists ::timing_view]} {
@@ -17,8 +17,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # functional mode
-# Shift is held off here, because it is timed in a mode of its own.
-# The layout sets scan_en_free to leave scan_en open, so that shift paths also get hold repair at clk_core.
+# shift held off
+# the layout sets scan_en_free to leave scan_en open, so that shift paths also get hold repair at clk_core
 if {![info exists ::scan_en_free]} {
     set_case_analysis 0 [get_ports scan_en]
 }

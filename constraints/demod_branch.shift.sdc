@@ -3,7 +3,7 @@ create_clock -name scan_clk -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
-# The shift clock passes the top's trunk and its open regional gate, estimated at 1.8 ns as in functional mode.
+# the shift clock passes the top's trunk and its open regional gate, estimated at 1.8 ns as in functional mode.
 # A timing view leaves it out, because the top puts its own trunk in front of the view.
 if {![info exists ::timing_view]} {
     set_clock_latency -source 1.8 [get_clocks scan_clk]
@@ -16,7 +16,6 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # shift mode
-# Scan enable is held high, so that every flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
@@ -32,7 +31,7 @@ source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival scan_clk]
 
 # scan chains and other inputs
-# Each side of a port takes 40% of the shift period, which leaves the tester ample margin.
+# each side of a port takes 40% of the shift period, which leaves the tester ample margin.
 set inputs [get_ports {rst_core_n adc_* cfg_* scan_mode scan_in[*]}]
 set_input_delay {*}$shift -max 16.0 $inputs
 set_input_delay {*}$shift -min 0.0 $inputs

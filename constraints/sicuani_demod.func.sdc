@@ -20,11 +20,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # functional mode
-# Test mode is held off, so that the test clock muxes pass clk_fec and clk_apb to the FIFO read sides and the APB registers.
+# test mode is held off, so that the test clock muxes pass clk_fec and clk_apb to the FIFO read sides and the APB registers.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Shift is held off here, because it is timed in a mode of its own.
-# The layout sets scan_en_free to leave scan_en open, so that shift paths also get hold repair at clk_core.
+# shift held off
+# the layout sets scan_en_free to leave scan_en open, so that shift paths also get hold repair at clk_core
 if {![info exists ::scan_en_free]} {
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -65,7 +65,7 @@ set_output_delay {*}$apb -max 9.0 $apb_out
 set_output_delay {*}$apb -min 0.0 $apb_out
 
 # test ports
-# They carry no function in this mode and keep the partition's split of the clk_core period.
+# they carry no function in this mode and keep the partition's split of the clk_core period.
 set test_in [get_ports {scan_mode scan_en scan_in[*]}]
 set_input_delay {*}$core -max 3.5 $test_in
 set_input_delay {*}$core -min 0.0 $test_in
@@ -73,14 +73,14 @@ set_output_delay {*}$core -max 5.2 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
 
 # asynchronous resets
-# Each reset pin clears its domain at once and is released through that domain's reset synchronizer.
+# each reset pin clears its domain at once and is released through that domain's reset synchronizer.
 # Its delay is bounded to a clk_core period and its hold is not checked, since no clock launches it.
 set resets [get_ports {rst_core_n rst_fec_n rst_apb_n}]
 set_max_delay 8.695 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # clock domain crossings
-# Every crossing ends in a synchronizer, or in data that a synchronized handshake holds still, so hold is not checked.
+# every crossing ends in a synchronizer, or in data that a synchronized handshake holds still, so hold is not checked.
 # Setup is bounded to the shorter period of the pair, which keeps the bits of a Gray pointer within one period of each other.
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fec]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fec]

@@ -10,10 +10,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # shift mode
-# Test mode turns both test clock muxes to clk_core, so that scan_clk reaches the FIFO read sides and the APB registers.
+# test mode turns both test clock muxes to clk_core, so that scan_clk reaches the FIFO read sides and the APB registers.
 set_case_analysis 1 [get_ports scan_mode]
 
-# Scan enable holds every regional gate open and has every flop load its scan input.
+# scan enable holds every regional gate open and has every flop load its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
@@ -29,7 +29,7 @@ source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival scan_clk]
 
 # scan chains, resets and other inputs
-# Each side of a port takes 40% of the shift period, which leaves the tester ample margin.
+# each side of a port takes 40% of the shift period, which leaves the tester ample margin.
 # The reset synchronizers pass the reset pins straight through in test mode, so the tester drives them in step with scan_clk.
 set inputs [get_ports {rst_core_n rst_fec_n rst_apb_n adc* fec*_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[*]}]
 set_input_delay {*}$shift -max 16.0 $inputs

@@ -23,7 +23,7 @@ run_stage = mkdir -p $(PNR_DIR)/$(1)/logs && \
 	$(PNR) -exit flow/$(1)/$(2).tcl > $(PNR_DIR)/$(1)/logs/$(2)_$(5).log 2>&1 || \
 	{ tail -n 20 $(PNR_DIR)/$(1)/logs/$(2)_$(5).log; exit 1; }
 
-# Each stage restarts from the database of the stage before it, and is
+# each stage restarts from the database of the stage before it, and is
 # redone only when that database, its own scripts or the settings change.
 # $(1) level, $(2) netlist, $(3) constraints, $(4) further inputs
 define level_stages
@@ -92,7 +92,7 @@ doc/img/%.png: $(PNR_DIR)/%/3_place.def flow/lib/picture.tcl
 	convert $(PNR_DIR)/$*/picture.png -colors 48 PNG8:$@
 
 # floorplan and scan targets of each placed level
-# With AS_BUILT=1 the checks here and in scripts/ take the files as they stand
+# with AS_BUILT=1 the checks here and in scripts/ take the files as they stand
 # and remake none of them, because a copy of the build with a planted fault
 # holds only the files that its check reads.
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) \

@@ -11,7 +11,7 @@ $(STAMPS)/pnr-sicuani_demod-views.sum: FORCE $(TOP_DIR)/6_final.odb $(BRANCH_VIE
 	$(call stamp,$(TOP_DIR)/6_final.odb $(BRANCH_VIEW_FILES) $(foreach mode,$(VIEW_MODES),constraints/sicuani_demod.$(mode).sdc) \
 		$(FLOW_LIB) $(PNR_HOOKS) flow/sicuani_demod/setup.tcl flow/sicuani_demod/views.tcl,$(TOOL_VERSIONS))
 
-# The final stage of each level writes its netlist and extracted
+# the final stage of each level writes its netlist and extracted
 # parasitics beside its database.
 FINAL_CORNERS := slow fast
 BRANCH_FINAL := $(BRANCH_DIR)/6_final.v $(foreach corner,$(FINAL_CORNERS),$(BRANCH_DIR)/6_final_$(corner).spef)
@@ -33,7 +33,7 @@ $(FINAL_CLOCK_REPORT): $(BRANCH_DIR)/6_final.odb $(TOP_DIR)/6_final.odb $(BRANCH
 		BRANCH_CLOCK_SPEF=$(BRANCH_DIR)/6_final_%.spef TOP_CLOCK_SPEF=$(TOP_DIR)/6_final_%.spef || test -s $@
 
 # hand-off
-# The manifest names the final databases, the sign-off run of each level and
+# the manifest names the final databases, the sign-off run of each level and
 # whether that run read the same files, and the commit of the sources.
 HANDOFF_DIR := $(BUILD)/handoff
 LAYOUT_SOURCES := rtl designs constraints tools flow Makefile ':!flow/handoff.mk' \
@@ -59,7 +59,7 @@ pin-table: $(TOP_DIR)/6_final.def
 	python3 scripts/pin_table.py $<
 
 # final checks
-# Every check runs even when one before it fails, and keeps its log and
+# every check runs even when one before it fails, and keeps its log and
 # result. The sign-off runs go one at a time, the partition first, because
 # the top's sign-off reads the partition's report.
 IR_LIMIT_PCT := 3.0

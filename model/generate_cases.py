@@ -39,7 +39,7 @@ BRANCH_CASES = [
          snr_db=15.0, drift_ppm=200, frequency=2e-4, fraction=0.9),
     dict(name="reserved", seed=2006, frames=[APSK32_SHORT, APSK32_SHORT, RESERVED, APSK32_SHORT, APSK32_SHORT],
          code=0, cycles=31000, start=600, snr_db=20.0, drift_ppm=150, frequency=-4e-5, fraction=0.5),
-    # Blanked samples are exact zeros. Forty PLS symbols of the QPSK frame
+    # blanked samples are exact zeros. Forty PLS symbols of the QPSK frame
     # leave its codeword tied at distance 10 with two higher values, and a
     # blank over the next SOF makes the reference zero, so that every PLS bit
     # of that frame is 0 and decodes as a 32APSK normal frame.

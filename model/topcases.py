@@ -110,7 +110,7 @@ TOP_CASES = [
         CarrierSpec([QPSK_SHORT] * 3, 4500, code=12,
                     antennas=[antenna(snr_db=16.0), antenna(lag_symbols=4, snr_db=16.0)]),
     ], control=1),
-    # Branch 1 leads. Branch 0 loses 40 PLS symbols of the QPSK frame, decided
+    # branch 1 leads. Branch 0 loses 40 PLS symbols of the QPSK frame, decided
     # by the tie rule, and is blocked later, so that carrier 0 runs on branch 1
     # alone. A burst over the start of one SOF of branch 1 makes it miss that
     # SOF alone. Branch 3 stays at 0.07 of the nominal level.
@@ -124,7 +124,7 @@ TOP_CASES = [
         CarrierSpec([APSK32_SHORT, APSK32_SHORT, RESERVED] + [APSK32_SHORT] * 10, 4700, code=9,
                     antennas=[antenna(fraction=0.7), antenna(lag_symbols=6, fraction=1.8, gain=0.07)]),
     ]),
-    # Branch 1 leads and is blocked, so that it comes back while out of the
+    # branch 1 leads and is blocked, so that it comes back while out of the
     # set and is taken in by branch 0's pairing start. On carrier 1 branch 3
     # leads, and branch 2 sees a reserved header in place of the fourth
     # frame's and a dummy header 300 symbols later, so that it starts a

@@ -9,7 +9,7 @@ scan_shift = CHECK_SIMULATE='$(CHECK_SIMULATE)' python3 scripts/check_scan_shift
 check-scan-branch: $(if $(AS_BUILT),,$(BRANCH_SCAN_NETLIST))
 	$(call scan_shift,demod_branch,$(BRANCH_SCAN_NETLIST),--chains 4)
 
-# The partitions run as their own scan netlists, so that chains 0 to 15 are
+# the partitions run as their own scan netlists, so that chains 0 to 15 are
 # shifted from the top's pins through the partitions and back.
 check-scan-top: $(if $(AS_BUILT),,$(TOP_SCAN_NETLIST) $(BRANCH_SCAN_NETLIST))
 	$(call scan_shift,sicuani_demod,$(TOP_SCAN_NETLIST),--chains 20 --block demod_branch=$(BRANCH_SCAN_NETLIST):4 \

@@ -338,7 +338,7 @@ def flops_off_chains(netlist, on_chain, prefix, failures):
 
 
 def delayed_cell_models(kit_model, work):
-    # Flop and latch outputs get 1 ns, so that a flop behind clock buffers or
+    # flop and latch outputs get 1 ns, so that a flop behind clock buffers or
     # gates never takes data that was launched on the same edge.
     os.makedirs(work, exist_ok=True)
     path = os.path.join(work, "cells_q_delay.v")

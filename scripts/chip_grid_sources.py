@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Write the sign-off's IR feed points of the top from its routed DEF.
-
-The chip is assumed to feed the block from TopMetal2 straps at a 150 um
-pitch, one set per supply, so each feed point is where such a strap crosses
-a TopMetal1 stripe of the same net.
-"""
 import argparse
 import re
 
@@ -14,7 +8,7 @@ parser.add_argument("output")
 parser.add_argument("--pitch", type=float, default=150.0)
 args = parser.parse_args()
 
-# strap rows of the assumed chip grid, VSS half a pitch after VDD
+# TopMetal2 strap rows of the assumed chip grid, VSS half a pitch after VDD
 offsets = {"VDD": args.pitch / 4, "VSS": 3 * args.pitch / 4}
 
 units = None

@@ -7,7 +7,7 @@ CLOCK_STAGE ?= 4_cts
 BRANCH_CLOCK_DB ?= $(PNR_DIR)/demod_branch/$(CLOCK_STAGE).odb
 TOP_CLOCK_DB ?= $(PNR_DIR)/sicuani_demod/$(CLOCK_STAGE).odb
 
-# Extracted parasitics are read where a file exists for the corner (% in
+# extracted parasitics are read where a file exists for the corner (% in
 # the path), and estimated from the placement otherwise.
 BRANCH_CLOCK_SPEF ?= $(PNR_DIR)/demod_branch/$(CLOCK_STAGE)_%.spef
 TOP_CLOCK_SPEF ?= $(PNR_DIR)/sicuani_demod/$(CLOCK_STAGE)_%.spef
@@ -37,7 +37,7 @@ FLAT_BRANCH_NETLIST ?= $(PNR_DIR)/demod_branch/$(FLAT_STAGE).v
 FLAT_CLOCKS ?= auto
 FLAT_DIR ?= $(CLOCK_DIR)/flat
 
-# Parasitics are given as paths with % for the corner, both levels or neither.
+# parasitics are given as paths with % for the corner, both levels or neither.
 FLAT_TOP_SPEF ?=
 FLAT_BRANCH_SPEF ?=
 

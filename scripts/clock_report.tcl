@@ -65,7 +65,7 @@ if {$step eq "measure"} {
     dict set latches [get_full_name $cell] 1
   }
 
-  # Walk the clock network from the corner pin through repeaters, clock
+  # walk the clock network from the corner pin through repeaters, clock
   # gates and the test clock muxes, noting for every sink the regional gate
   # and the mux that it lies behind.
   set front [list [list [get_ports clk_core] "" ""]]
@@ -311,7 +311,7 @@ proc number {value} {
   return $value
 }
 
-# An unexpected gap in the measurements stops the report, and counts as a failure.
+# an unexpected gap in the measurements stops the report, and counts as a failure.
 set targets {}
 set computed [catch {
   set branch_flops [dict get $info(demod_branch.func.slow) flops]
@@ -523,7 +523,7 @@ set computed [catch {
     puts $summary "gate_enable_setup_slack_ns.$corner [number $worst_setup]"
     puts $summary "gate_enable_hold_slack_ns.$corner [number $worst_hold]"
 
-    # Only gate enables are judged at the fast corner, because the other
+    # only gate enables are judged at the fast corner, because the other
     # clock targets hold at the slow corner.
     if {$corner eq "slow"} {
       lappend targets [list "insertion delay, functional" "at most 5.000" $insertion [expr {$insertion <= 5.0}]]

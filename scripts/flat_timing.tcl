@@ -29,7 +29,7 @@ if {$step eq "measure"} {
     give_up "parasitics are given for one level only"
   }
 
-  # The partitions are linked from their netlist, not from their timing view.
+  # the partitions are linked from their netlist, not from their timing view.
   unset -nocomplain ::env(FLOW_BLOCK_VIEWS)
   set ::env(FLOW_OUT) $::env(FLAT_DIR)
   set ::env(FLOW_THREADS) $::env(FLAT_THREADS)
@@ -117,7 +117,7 @@ if {$step eq "measure"} {
   }
 
   # paths through the partition ports, worst first
-  # Paths between registers are listed apart, because the scan and reset
+  # paths between registers are listed apart, because the scan and reset
   # paths from the top's ports fill the first list.
   file delete $::env(FLAT_DATA).paths
   set boundary {}

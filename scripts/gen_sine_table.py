@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Write rtl/branch/branch_sine_table.v, the quarter-wave sine table of the
-carrier phase loop: T[k] = round(2047 sin(2 pi (k + 0.5) / 1024)), k = 0..255."""
-
 import math
 import pathlib
 import sys

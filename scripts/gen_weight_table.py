@@ -1,14 +1,9 @@
 #!/usr/bin/env python3
-"""Write rtl/top/mrc_weight_table.v, the combiner's weight table N[d].
-
-N[d] = floor(4096 / (1 + 2^(-d/4)) + 0.5) for d = -31 to 31, where d is the
-difference of the two branches' weight codes. Run from the repository root.
-"""
-
 import decimal
 import pathlib
 import sys
 
+# relative to the repository root, where the script must run
 OUTPUT = pathlib.Path("rtl/top/mrc_weight_table.v")
 
 

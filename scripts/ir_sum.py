@@ -20,7 +20,7 @@ def rail_drops(path):
     if not drops or worst is None:
         raise ValueError("%s gives no static drop per rail" % path)
 
-    # The rails are printed rounded, so the worst must match the figure to that precision.
+    # the rails are printed rounded, so the worst must match the figure to that precision.
     if abs(max(drops.values()) - worst) > 0.001:
         raise ValueError("%s: worst rail %.4f %% does not match ir_drop_pct %.4f %%" % (path, max(drops.values()), worst))
     return drops, worst

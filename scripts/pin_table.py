@@ -29,7 +29,7 @@ for entry in section.split(";\n"):
     edge = min(distances, key=distances.get)
     pins.append((name.group(1), direction, layer, edge, x, y))
 
-# Bits of one bus on one edge and layer share a row.
+# bits of one bus on one edge and layer share a row.
 groups = {}
 for name, direction, layer, edge, x, y in pins:
     match = re.match(r"(.*)\[(\d+)\]$", name)

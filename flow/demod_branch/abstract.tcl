@@ -5,7 +5,7 @@ set corner $::env(FLOW_CORNER)
 set views $out_dir/views
 file mkdir $views
 
-# The view's constraints leave out every driving cell, whose delay would
+# the view's constraints leave out every driving cell, whose delay would
 # else be counted into the arcs, and the top's source latency, because the
 # top puts its own trunk in front of the view. Scan paths are kept.
 set view_sdc $out_dir/view_$corner.sdc

@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 set sdc $::env(FLOW_SDC)
 set mode [lindex [split [file tail $sdc] .] 1]
 
-# The mode's constraints as they resolve on the final layout. All three
+# the mode's constraints as they resolve on the final layout. All three
 # corners are loaded with their own parasitics, because the port delays are
 # written against one register clock pin, and that pin must lie near the
 # mean clock arrival at every corner, not at the slow one alone.
@@ -22,7 +22,7 @@ source $kit_dir/setRC.tcl
 set written $out_dir/views/$design.$mode.sdc
 write_sdc $written
 
-# With several corners loaded, write_sdc ties every driving cell to the
+# with several corners loaded, write_sdc ties every driving cell to the
 # slow library by name. The name is dropped, so that the file reads at any
 # single corner.
 set channel [open $written]

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 build_clock_tree [list -sink_clustering_size $tree_cluster_size] $tree_max_skew
 report_cts -out_file $out_dir/reports/cts.rpt
 
-# The port budgets count from the mean arrival at the registers, which the
+# the port budgets count from the mean arrival at the registers, which the
 # constraints find once the tree is built.
 set ::clock_tree_built 1
 read_constraints

@@ -29,7 +29,7 @@ set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: %d rows of %d sites, core %.2f x %.2f um" $rows $sites $core_width $core_height]
 
-# The margins are whole sites and rows, so that the die lies on the track
+# the margins are whole sites and rows, so that the die lies on the track
 # grid wherever the top places it.
 set margin_x [expr {8 * $site_width}]
 set margin_y $row_height
@@ -52,7 +52,7 @@ foreach name [port_names *] {
   }
 }
 
-# The ADC pins are spread over the middle of the north edge, so that the
+# the ADC pins are spread over the middle of the north edge, so that the
 # top's port buffers in the narrow margin above the partition do not crowd.
 set step [expr {$adc_pin_span * $die_width / [llength $north]}]
 set x [expr {(1 - $adc_pin_span) * $die_width / 2 + $step / 2}]

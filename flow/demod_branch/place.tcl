@@ -8,7 +8,7 @@ buffer_ports
 global_placement -timing_driven -density $place_density
 
 # scan chains by location
-# The scan port buffers are kept from the repairs, which would otherwise
+# the scan port buffers are kept from the repairs, which would otherwise
 # take them out and leave a scan input on a flop and an antenna diode.
 scan_stitch $scan_in_ports $scan_out_ports
 global_connect

@@ -1,7 +1,7 @@
 set design demod_branch
 
 # floorplan
-# The core is sized so that the cells after scan insertion, the clock tree
+# the core is sized so that the cells after scan insertion, the clock tree
 # and repair fill 58 % of it. Tree and repair are taken as 8 % of the scan
 # netlist's area until a routed run measures them. The aspect of 765 by
 # 830 um puts four partitions and the strip below them near 2.5 to 1.
@@ -33,7 +33,7 @@ set place_density 0.66
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 
 # clock tree and timing repair
-# Clusters hold at most 8 sinks, because the kit limits every net, clocks
+# clusters hold at most 8 sinks, because the kit limits every net, clocks
 # too, to a fanout of 8. A skew bound of 0.3 ns keeps the port registers
 # within 0.3 ns of the mean arrival and leaves routing 0.2 ns of the
 # partition's 0.5 ns.
@@ -44,12 +44,12 @@ set setup_margin 0.05
 set hold_margin 0.05
 
 # routing
-# Detailed routing starts only from a global route without overflow whose
+# detailed routing starts only from a global route without overflow whose
 # setup slack misses by less than route_slack_floor, which the routed
 # repair can still recover.
 set route_slack_floor -0.1
 set antenna_diode sg13g2_antennanp
 
 # fill
-# Plain fill cells only, because the decap cells break rule M1.b.
+# plain fill cells only, because the decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,7 +1,7 @@
 set clock_cell_boxes {}
 set clock_cells {}
 
-# Fixed cells, macros and hard blockages, which new clock cells keep clear
+# fixed cells, macros and hard blockages, which new clock cells keep clear
 # of, each with its instance or an empty name.
 proc note_fixed_cells {} {
   global clock_cell_boxes
@@ -32,7 +32,7 @@ proc row_at {x y} {
   return ""
 }
 
-# Fixes a cell on the free site nearest to a point, counted as the sum of
+# fixes a cell on the free site nearest to a point, counted as the sum of
 # the distances across and along the rows, past the cells and blockages in
 # clock_cell_boxes, so that chains of clock cells stay close together.
 proc fix_clock_cell {inst x y} {
@@ -128,7 +128,7 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Buffers and inverters, told apart by the first library that holds the
+# buffers and inverters, told apart by the first library that holds the
 # cell, since a session with several corners holds one of each.
 proc is_buffer_or_inverter {inst} {
   set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
@@ -153,7 +153,7 @@ proc is_clock_gate {inst} {
   return [expr {[$inst findITerm GCLK] ne "NULL"}]
 }
 
-# Clock pins at the ends of a clock net, seen through buffers, inverters
+# clock pins at the ends of a clock net, seen through buffers, inverters
 # and clock gates. A block pin, a flop, a latch or a multiplexer ends it.
 proc clock_sinks {net} {
   set sinks {}
@@ -181,7 +181,7 @@ proc sta_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# The latest rising clock arrival at a pin, and for a hardened block the
+# the latest rising clock arrival at a pin, and for a hardened block the
 # insertion from its pin to the middle, the first or the last of its flops
 # at the slew there, which its timing view gives.
 proc clock_arrival {iterm {kind middle}} {
@@ -231,7 +231,7 @@ proc arrival_spread {iterms} {
   return [list $low [expr {$sum / max(1, [llength $iterms])}] $high]
 }
 
-# The insertion of a hardened block from its clock pin to its flops, as
+# the insertion of a hardened block from its clock pin to its flops, as
 # tables over the slew at the pin: the rising min and max clock tree paths
 # of its Liberty view and their middle, by which its flops count in the
 # balance as the top's regions count by their mean.
@@ -276,7 +276,7 @@ proc read_block_insertions {corner clock_pin} {
   }
 }
 
-# Delays the clock by a chain of buffers, each fixed beside the one that
+# delays the clock by a chain of buffers, each fixed beside the one that
 # it drives or is driven by, and returns the buffers. At an input pin the
 # chain grows upstream from the pin, and at an output pin downstream.
 proc pad_clock_pin {iterm count master} {
@@ -310,7 +310,7 @@ proc mean_stage_delay {insts} {
   return [expr {$sum / [llength $insts]}]
 }
 
-# Clock pins below a net, each with the region that it belongs to: the
+# clock pins below a net, each with the region that it belongs to: the
 # regional gate or tap buffer nearest above it, or the multiplexer and the
 # input by which the clock reaches its tree.
 proc region_sinks {net region} {
@@ -339,7 +339,7 @@ proc region_sinks {net region} {
   return $sinks
 }
 
-# The regions of a clock, as a dict from name to the pin where the region
+# the regions of a clock, as a dict from name to the pin where the region
 # is padded, the clock pins in it, its group and, behind a multiplexer, the
 # multiplexer's other clock input. A regional gate is padded behind its
 # output, so that it stays clocked early, and a tap and a multiplexer ahead
@@ -382,7 +382,7 @@ proc clock_regions {port} {
   return $regions
 }
 
-# First, mean and last arrival of a region. Behind a multiplexer the tree is
+# first, mean and last arrival of a region. Behind a multiplexer the tree is
 # timed on the functional clock, and the arrivals are moved by the gap
 # between the two inputs, which gives them as the test clock sees them.
 proc region_spread {region} {
@@ -408,7 +408,7 @@ proc group_means {regions} {
   return $means
 }
 
-# Pads every group of regions up to the latest mean arrival of any group,
+# pads every group of regions up to the latest mean arrival of any group,
 # first by a single stage wherever it falls short by more than min_gap, so
 # that the delay of a stage is measured, and then by as many stages as each
 # shortfall holds. Each round of edits is wrapped in the given scripts,
@@ -456,7 +456,7 @@ proc balance_clock_regions {port master min_gap before after} {
   return $pads
 }
 
-# Arrivals by region, at the partition pins, along the trunk and at the
+# arrivals by region, at the partition pins, along the trunk and at the
 # gate enables, as tables in a report file and a summary on the log.
 proc report_clock_regions {port file} {
   global block_clock_pin

@@ -29,7 +29,7 @@ proc read_physical_views {} {
   }
 }
 
-# With scoped set, the libraries serve only their own corner of define_corners.
+# with scoped set, the libraries serve only their own corner of define_corners.
 proc read_timing_views {corner {scoped 0}} {
   global kit_dir sram_dir sram_masters cell_corner sram_corner
   set scope [expr {$scoped ? [list -corner $corner] : {}}]
@@ -44,7 +44,7 @@ proc read_timing_views {corner {scoped 0}} {
   }
 }
 
-# The layout leaves scan_en open, so that shift paths are placed and
+# the layout leaves scan_en open, so that shift paths are placed and
 # repaired with the rest. A constraint that names nothing stops the stage.
 proc read_constraints {} {
   global kit_dir
@@ -94,7 +94,7 @@ proc save_stage {stage} {
   write_verilog $out_dir/$stage.v
 }
 
-# The kit's own tracks miss the cells' pin grid, so Metal1 to Metal5 get
+# the kit's own tracks miss the cells' pin grid, so Metal1 to Metal5 get
 # tracks at the site width and at a ninth of the row height.
 proc make_cell_tracks {} {
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -140,7 +140,7 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 2 -digits 3 >> $report
 }
 
-# The placed level must have every endpoint constrained, a legal placement
+# the placed level must have every endpoint constrained, a legal placement
 # with its macros on the grid, and every supply pin on a supply net.
 proc check_placed_design {} {
   global out_dir

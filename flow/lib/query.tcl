@@ -73,7 +73,7 @@ proc is_port {object} {
   return [catch {$object getInst}]
 }
 
-# The nearest instance of a master upstream of one input pin, found breadth
+# the nearest instance of a master upstream of one input pin, found breadth
 # first through data pins, across no more than the given number of cells.
 proc upstream_instance {iterm master depth} {
   set front [list [$iterm getNet]]
@@ -98,7 +98,7 @@ proc upstream_instance {iterm master depth} {
   return ""
 }
 
-# The input port nearest upstream of one input pin.
+# the input port nearest upstream of one input pin.
 proc upstream_port {iterm depth} {
   set front [list [$iterm getNet]]
   for {set level 0} {$level < $depth} {incr level} {
@@ -118,7 +118,7 @@ proc upstream_port {iterm depth} {
   return ""
 }
 
-# The output port nearest downstream of one output pin.
+# the output port nearest downstream of one output pin.
 proc downstream_port {iterm depth} {
   set front [list [$iterm getNet]]
   for {set level 0} {$level < $depth} {incr level} {

@@ -1,4 +1,4 @@
-# The kit's extraction rules hold one nominal model. The slow corner takes
+# the kit's extraction rules hold one nominal model. The slow corner takes
 # its wire capacitance 12 % above it and the fast corner 12 % below, as the
 # sign-off extraction does, by the unit in the header of a copy of the SPEF.
 array set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}

@@ -31,7 +31,7 @@ proc is_scan_flop {inst} {
   return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
 }
 
-# Each flop is rebuilt as its scan twin on the same nets. SCD takes the D
+# each flop is rebuilt as its scan twin on the same nets. SCD takes the D
 # net until the chains are stitched, so that the swap alone changes no
 # function in either state of scan_en.
 proc scan_swap {scan_enable} {
@@ -196,7 +196,7 @@ proc band_order {flops band upward} {
   return $order
 }
 
-# Flops are split into chains by x, each chain going north through the west
+# flops are split into chains by x, each chain going north through the west
 # half of its strip and back south through the east half, so that both ends
 # stay near the south edge. Within a chain the flops of one clock group are
 # kept together, and a lock-up latch is put wherever the group changes.

@@ -4,7 +4,7 @@ import pya
 def path_list(text):
     return [os.path.abspath(name) for name in text.split()]
 
-# The kit's technology with the LEF files and layer map given by full path,
+# the kit's technology with the LEF files and layer map given by full path,
 # so that the DEF is read with its vias wherever it lies.
 kit_lyt = os.path.abspath(tech)
 technology = pya.Technology()
@@ -21,7 +21,7 @@ streamed = pya.Layout()
 streamed.read(os.path.abspath(globals()["def"]), options)
 top = streamed.top_cell()
 
-# Every cell of the DEF takes its drawn layout from the first file that
+# every cell of the DEF takes its drawn layout from the first file that
 # holds it. The files are read apart, because a cell found in two of them
 # would otherwise get the shapes of both.
 libraries = []
@@ -44,7 +44,7 @@ if missing:
 vias = sum(1 for cell in streamed.each_cell() if cell.name.startswith(lefdef.via_cellname_prefix))
 if vias == 0:
     raise RuntimeError("the DEF gave no via cells")
-# Without time stamps the same DEF always gives the same file.
+# without time stamps the same DEF always gives the same file.
 saving = pya.SaveLayoutOptions()
 saving.gds2_write_timestamps = False
 streamed.write(os.path.abspath(gds), saving)

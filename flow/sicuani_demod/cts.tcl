@@ -42,7 +42,7 @@ foreach partition $partitions {
 }
 set edge_y [[[lindex $partitions 0] getBBox] yMin]
 
-# The H splits halfway between the middles of the two pairs of pins, so
+# the H splits halfway between the middles of the two pairs of pins, so
 # all four arms come out equally long. The pitch is half a partition
 # pitch, which puts a trunk buffer at every channel and under every pin.
 lassign $pin_x x0 x1 x2 x3
@@ -93,7 +93,7 @@ foreach gate $combiner_gates {
 }
 set combiner_gates [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $combiner_gates]
 
-# The root buffer takes the first free site north of the corner pin, above
+# the root buffer takes the first free site north of the corner pin, above
 # the halo of the corner's stack, and the trunk runs on north to the clear
 # row and east to the split, with a riser buffer where the way north is
 # longer than half a pitch.
@@ -139,7 +139,7 @@ foreach partition $partitions side {west west east east} {
   move_to_net [list [$partition_gate($partition) findITerm CLK]] $arm_net($side)
 }
 
-# Taps for the top's own flops stand at every pin, at both channel points
+# taps for the top's own flops stand at every pin, at both channel points
 # and at the split, and each flop hangs from the nearest.
 set taps [list \
   $x0 $arm_net(west) $gate_level $west_point $arm_net(west) $feed_level $x1 $arm_net(west) $gate_level \
@@ -183,7 +183,7 @@ foreach iterm $sinks {
   move_to_net [list $iterm] [nearest_tap $x]
 }
 
-# Feeds of the buffer gate at the split, and of each combiner gate and each
+# feeds of the buffer gate at the split, and of each combiner gate and each
 # test clock multiplexer from the trunk at the nearest tap point. The trees
 # behind the multiplexers then reach their flops in shift as early as the
 # others.
@@ -246,7 +246,7 @@ foreach inst [concat $clock_cells $pads] {
   $inst setDoNotTouch 1
 }
 
-# Port budgets count from the clock as built, so the constraints are read
+# port budgets count from the clock as built, so the constraints are read
 # again before the repairs.
 set ::clock_tree_built 1
 read_constraints

@@ -23,7 +23,7 @@ proc route_changes {} {
   read_extracted_parasitics 5_3_eco $timing_corners
 }
 
-# The extracted wires move the regions apart once more, so the pads are
+# the extracted wires move the regions apart once more, so the pads are
 # trimmed on them, each round routed and extracted before the next.
 note_fixed_cells
 set pads [balance_clock_regions $clock_port $pad_buffer $pad_least_gap {

@@ -102,7 +102,7 @@ foreach branch $branches {
   }
 }
 
-# Stacks stand west to east on the south edge of the core, so that the
+# stacks stand west to east on the south edge of the core, so that the
 # free rows between their tops and the clear row widen the way that the
 # partitions' pins take west and east over the stacks. The FIFO
 # stack keeps to the east edge, and the buffer stacks are spread evenly
@@ -140,12 +140,12 @@ foreach stack $stacks {
   set x [expr {$x + [width_of $upper] + $gap}]
 }
 
-# Rows stay in the clear row, where the regional gates and their enable
+# rows stay in the clear row, where the regional gates and their enable
 # flops go, so the SRAM halos stop below it. The soft blockage keeps other
 # cells out of the clear row, and the channels between partitions stay plain.
 cut_rows
 
-# The cut takes the rows of the north margin over the partitions too, which
+# the cut takes the rows of the north margin over the partitions too, which
 # sent the ADC port buffers down across the partitions to the clear row. The
 # margin's rows above the one against the partitions are laid again over
 # the whole core.
@@ -178,7 +178,7 @@ foreach branch [lrange $branches 1 end] {
 }
 add_blockage soft $core_x $clear_bottom [expr {$die_width - $core_x}] $partition_y
 
-# Where a stack's halo reaches into the clear row, no free rows lie between
+# where a stack's halo reaches into the clear row, no free rows lie between
 # them, and cells that the repairs put in the clear row there crowded the
 # partition's corner. That part of the clear row is blocked, but for a
 # window at each partition clock pin over it for the gate and its cells.

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
-# The partition's abstract carries no antenna values, so a diode goes
+# the partition's abstract carries no antenna values, so a diode goes
 # beside each of its inputs, just outside its edge, and beside each cell
 # input that it drives.
 set diodes 0
@@ -56,7 +56,7 @@ estimate_parasitics -placement
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# More rounds than the router's own end of them, which left single edges
+# more rounds than the router's own end of them, which left single edges
 # over the SRAMs overflowed.
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations $route_iterations \
@@ -67,7 +67,7 @@ if {$overflow > 0} {
 }
 estimate_parasitics -global_routing
 
-# The routes move the regions' arrivals apart, so the pads are trimmed on
+# the routes move the regions' arrivals apart, so the pads are trimmed on
 # them before the repairs.
 note_fixed_cells
 set pads [balance_clock_regions $clock_port $pad_buffer $pad_least_gap {

@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 define_pdn_grid -name partitions -macro -cells $partition_master -grid_over_boundary
 add_pdn_connect -grid partitions -layers {Metal5 TopMetal1}
 
-# The SRAMs' supply pins run north to south on Metal4, so Metal5 straps
+# the SRAMs' supply pins run north to south on Metal4, so Metal5 straps
 # cross them. The pitch is below the height of the short VDD! pin.
 define_pdn_grid -name srams -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
 add_pdn_stripe -grid srams -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]

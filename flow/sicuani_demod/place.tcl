@@ -4,7 +4,7 @@ load_stage 2_pdn
 set_routing_layers -signal $signal_layers
 buffer_ports
 
-# Each partition's regional gate sits in the clear row under the partition's
+# each partition's regional gate sits in the clear row under the partition's
 # clock pin, with the flop that launches its enable beside it, where the
 # trunk's arms will reach them.
 set block [ord::get_db_block]

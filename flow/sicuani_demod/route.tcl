@@ -13,7 +13,7 @@ detailed_route -output_drc $out_dir/reports/5_2_route.drc.rpt \
 set markers [marker_count $out_dir/reports/5_2_route.drc.rpt]
 set antenna_nets [check_antennas -report_file $out_dir/reports/5_2_route.antenna.rpt]
 
-# The database is saved before extraction, which drops the router's patches.
+# the database is saved before extraction, which drops the router's patches.
 save_stage 5_2_route
 read_extracted_parasitics 5_2_route $timing_corners
 report_stage 5_2_route

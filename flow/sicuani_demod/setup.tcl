@@ -3,7 +3,7 @@ set partition_master demod_branch
 set partition_clock clk_core
 
 # floorplan
-# The outline follows from the partition: four partitions and three
+# the outline follows from the partition: four partitions and three
 # channels across, plus the west and east margins, and the partition over
 # the strip in height. Channels are 62 sites, the widest that the site grid
 # allows under 30 um. Above the partitions lie three rows for the ADC port
@@ -41,7 +41,7 @@ set sram_strap_width 2.0
 set sram_strap_pitch 20.16
 
 # clock structure
-# Clock cells in the clear row stand a given number of rows below the
+# clock cells in the clear row stand a given number of rows below the
 # partition edge: gates and pin taps in the top row, then the arms, the
 # trunk and the feeds of the other gates.
 set clock_port clk_core
@@ -60,7 +60,7 @@ set trunk_level 4
 set feed_level 6
 
 # timing repair
-# Hold into the SRAMs needs 0.1 ns in hand at the fast corner, so every
+# hold into the SRAMs needs 0.1 ns in hand at the fast corner, so every
 # repair keeps that margin.
 set timing_corners {slow fast}
 set hold_margin 0.1
@@ -77,10 +77,10 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set route_iterations 100
 set antenna_diode sg13g2_antennanp
 
-# Detailed routing starts only from a global route without overflow whose
+# detailed routing starts only from a global route without overflow whose
 # setup slack misses by less than route_slack_floor.
 set route_slack_floor -0.1
 
 # fill
-# Plain fill cells only, because the decap cells break rule M1.b.
+# plain fill cells only, because the decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -2,7 +2,7 @@ source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/routing.tcl
 source [file dirname [info script]]/setup.tcl
 
-# Shift is timed by its own constraints, whose inputs hold for no time
+# shift is timed by its own constraints, whose inputs hold for no time
 # after scan_clk, so its hold misses are repaired here, apart from the
 # functional repairs. They tie scan_en, which the timer warns of at the
 # partitions' pins, so they are read here and not by the stage loader,

@@ -7,7 +7,7 @@ file mkdir $views
 set ::clock_tree_built 1
 
 if {[info exists cell_corner($view)]} {
-  # The timing view's constraints leave out every driving cell, whose
+  # the timing view's constraints leave out every driving cell, whose
   # delay would else be counted into the arcs. Scan paths are kept.
   set view_sdc $out_dir/view_$view.sdc
   set source [open $::env(FLOW_SDC)]
@@ -40,7 +40,7 @@ if {[info exists cell_corner($view)]} {
     write_verilog -remove_cells $fill_cells $views/$design.v
   }
 } else {
-  # The mode's constraints as they resolve on the final layout. All three
+  # the mode's constraints as they resolve on the final layout. All three
   # corners are loaded with the parasitics that their sessions wrote,
   # because the port delays are written against one register clock pin, and
   # that pin must lie near the mean clock arrival at every corner.
@@ -58,7 +58,7 @@ if {[info exists cell_corner($view)]} {
   set written $views/$design.$view.sdc
   write_sdc $written
 
-  # With several corners loaded, write_sdc ties every driving cell to the
+  # with several corners loaded, write_sdc ties every driving cell to the
   # slow library by name. The name is dropped, so that the file reads at
   # any single corner.
   set channel [open $written]

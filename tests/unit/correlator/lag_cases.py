@@ -18,7 +18,7 @@ import stream
 # output, which is 13 cycles after the strobe
 SLIP_FLAG_DELAY = 13
 
-# The first SOF arrives 60 symbols after reset, before the timing loop has
+# the first SOF arrives 60 symbols after reset, before the timing loop has
 # pulled in, with the mid-points nearer the symbol centres.
 MID_SEARCH = dict(name="mid_search", seed=2100, frames=4, cycles=16000, start=3402 - 60, fraction=0.0)
 

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Write a phase unit trace from the reference model: the symbols as the frame
-tracker hands them over, and the symbol port, estimates and frequency word that
-the model gives for them."""
-
 import argparse
 import pathlib
 import sys

@@ -1,22 +1,4 @@
 #!/usr/bin/env python3
-"""Partition output sequences for the alignment testbench, and the FIFO words
-that the reference model's top level makes of them.
-
-Usage: python3 tests/unit/top/align_events.py FOLDER (from the repository root)
-
-Each antenna follows a plan of frames on its own symbol clock. A frame plan
-entry is (start, length, pls, mode): the symbol slot of index 0, the frame
-length, the PLS code and what the branch makes of it:
-
-  track    delivers index 90 to L - 1 and reports at index 190
-  acquire  the same, and sts_lock rises with the report
-  reject   delivers index 90 to 189, reports L = 0 and drops sts_lock
-  lose     delivers nothing and drops sts_lock at index 25
-
-A stall holds a locked branch's symbol clock for a number of slots, after
-which it goes on with the next index.
-"""
-
 import os
 import random
 import sys
@@ -35,6 +17,14 @@ DUMMY = dvbs2.make_pls(dvbs2.DUMMY, 0, 0)
 RESERVED = (30 << 2) | 0b11
 
 
+# plan entries are (start, length, pls, mode): the symbol slot of index 0, the
+# frame length, the PLS code and what the branch makes of it
+#   track    delivers index 90 to L - 1 and reports at index 190
+#   acquire  the same, and sts_lock rises with the report
+#   reject   delivers index 90 to 189, reports L = 0 and drops sts_lock
+#   lose     delivers nothing and drops sts_lock at index 25
+# a stall holds a locked branch's symbol clock for a number of slots, after
+# which it goes on with the next index
 class Branch:
     """Outputs of one partition, in the form that the reference model takes."""
 
