@@ -93,7 +93,7 @@ module demod_branch_tb;
   int hdr_total;
   int snr_total;
 
-  // Strobe cycle of the symbol behind every expected event, from the traces
+  // strobe cycle of the symbol behind every expected event, from the traces
   // of the model. Each kind of event leaves at a fixed latency after its
   // symbol's strobe, measured on its first event, which also tells which
   // later events come from samples beyond the end of adc.hex.
@@ -163,7 +163,7 @@ module demod_branch_tb;
       cycle <= cycle + 1;
 
   // stimulus
-  // The case runs three times. Each later pass follows a reset in
+  // the case runs three times. Each later pass follows a reset in
   // mid-traffic, one cycle later than the one before so that registers
   // meet it in other states, and must repeat the first pass event for event
   // and at the same latencies.
@@ -305,7 +305,7 @@ module demod_branch_tb;
     end
   endfunction
 
-  // An event k of a kind with its strobe list: the first event of the
+  // an event k of a kind with its strobe list: the first event of the
   // first pass sets the kind's latency, and every event must come at its
   // own strobe plus that latency. An event from samples beyond the end of
   // adc.hex is not in the case and is not checked.
@@ -321,7 +321,7 @@ module demod_branch_tb;
   endtask
 
   // output checks
-  // Outputs are sampled on the falling edge, half a cycle after the
+  // outputs are sampled on the falling edge, half a cycle after the
   // registers that drive them have settled.
   always @(negedge clk_core) begin
     if (running) begin
@@ -345,7 +345,7 @@ module demod_branch_tb;
     end
   end
 
-  // Every output is compared in every cycle of the case, delivered or not.
+  // every output is compared in every cycle of the case, delivered or not.
   // Between its events an output holds what the last event left, and it is 0
   // until the first. An event reaches the ports at a fixed latency after the
   // strobe of its symbol.

@@ -11,7 +11,7 @@ module branch_corr_diff (
     output wire signed [12:0] diff_i
 );
 
-    // The two multipliers are shared over the two cycles of a symbol:
+    // the two multipliers are shared over the two cycles of a symbol:
     // x forms I I' then Q Q', y forms Q I' then I Q'.
     reg [1:0] stage;
 

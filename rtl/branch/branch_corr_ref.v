@@ -25,7 +25,7 @@ module branch_corr_ref (
             window <= {window[7*ENTRY-1:0], sum_a, sum_b};
     end
 
-    // Entry n holds sof symbol i = 26 - n. An odd i adds b_i (a + j b),
+    // entry n holds sof symbol i = 26 - n. An odd i adds b_i (a + j b),
     // an even i adds b_i (b - j a).
     wire [8*14-1:0] term_r;
     wire [8*14-1:0] term_i;
@@ -44,7 +44,7 @@ module branch_corr_ref (
         end
     endgenerate
 
-    // The sum always fits S16, because at most four terms reach 4096 and the
+    // the sum always fits S16, because at most four terms reach 4096 and the
     // other four stop at 4095.
     reg signed [15:0] full_r;
     reg signed [15:0] full_i;

@@ -14,7 +14,7 @@ module branch_corr_sof #(
     localparam ENTRY = 27;
     localparam PASSES = (LAGS >= 26) ? 1 : 2;
 
-    // Twelve of the 25 terms have sigma = -1. Each sum is formed as the
+    // twelve of the 25 terms have sigma = -1. Each sum is formed as the
     // running sum of all 25 terms less twice the sum of those twelve, so the
     // lanes add only those.
     localparam NEGATIVE = 12;

@@ -25,7 +25,7 @@ module branch_correlator #(
     output wire        strobe_slip
 );
 
-    // Symbols are at least two cycles apart, so each delay stage below holds
+    // symbols are at least two cycles apart, so each delay stage below holds
     // a symbol for two cycles. The tracker takes a symbol seven cycles after
     // its strobe, and frm_valid follows one cycle later.
     reg [6:0] valid_delay;
@@ -102,7 +102,7 @@ module branch_correlator #(
     );
 
     // mid-point lanes
-    // The mid-point interpolant held at each on-time strobe is paired with
+    // the mid-point interpolant held at each on-time strobe is paired with
     // that symbol, so both sets of lanes give their hits in the same cycle.
     wire mid_hit;
 

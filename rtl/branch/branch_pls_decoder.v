@@ -11,7 +11,7 @@ module branch_pls_decoder (
 
     localparam [63:0] SCRAMBLE = 64'h719D83C953422DFA;
 
-    // Hard bits arrive in pairs (c_m, c_m xor b7). The first bit of each pair
+    // hard bits arrive in pairs (c_m, c_m xor b7). The first bit of each pair
     // is kept and the pairs that differ are counted.
     reg  [5:0]  position;
     reg  [31:0] code;

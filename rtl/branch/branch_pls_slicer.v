@@ -14,7 +14,7 @@ module branch_pls_slicer (
     output reg                bit_last
 );
 
-    // With a = I + Q and b = Q - I, Re(u) Rr + Im(u) Ri is
+    // with a = I + Q and b = Q - I, Re(u) Rr + Im(u) Ri is
     // I (Rr - Ri) + Q (Rr + Ri) at an even index and
     // Q (Rr - Ri) - I (Rr + Ri) at an odd one.
     reg signed [16:0] kept_diff;

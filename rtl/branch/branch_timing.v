@@ -16,7 +16,7 @@ module branch_timing #(
     output reg  [7:0]  mu
 );
 
-    // The loop takes exactly 12 cycles from the strobe decision in cycle n:
+    // the loop takes exactly 12 cycles from the strobe decision in cycle n:
     // the nco and farrow coefficients in n, the horner stages in n+1 to n+3,
     // scaling and saturation in n+4 and n+5, the detector in n+6 to n+8, the
     // integrator in n+9, the sum in n+10 and the clamp into step in n+11.
@@ -37,7 +37,7 @@ module branch_timing #(
     wire [15:0] acc_negated = 16'd0 - acc;
 
     // half-symbol slip
-    // The slip is taken on an on-time strobe, never on a mid-point one, so
+    // the slip is taken on an on-time strobe, never on a mid-point one, so
     // that two on-time strobes never come one interpolant apart.
     wire slip_now;
 

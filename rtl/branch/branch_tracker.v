@@ -30,7 +30,7 @@ module branch_tracker #(
     output reg         trk_lock
 );
 
-    // The decision is taken at a fixed index, so that the symbols delivered
+    // the decision is taken at a fixed index, so that the symbols delivered
     // ahead of a rejection do not depend on the symbol spacing.
     localparam [15:0] DECISION_INDEX = 16'd190;
 

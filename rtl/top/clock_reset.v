@@ -62,7 +62,7 @@ module clock_reset (
   reg [1:0] combiner_enable;
   reg       buffer_enable;
 
-  // Every gate is open while the core is in reset, so that each flop behind one is clocked with its reset
+  // every gate is open while the core is in reset, so that each flop behind one is clocked with its reset
   // asserted. A reset line that is low from power-up has no falling edge, and a simulation from a random
   // start would otherwise keep those flops at their start values.
   always @(posedge clk_core or negedge core_reset_n) begin

@@ -213,7 +213,7 @@ module correlator_tb #(
         end
     endtask
 
-    // reference, symbol by symbol from the specification
+    // reference, symbol by symbol
     bit hit [MAX_SYMBOLS];
     int reference_r [MAX_SYMBOLS];
     int reference_i [MAX_SYMBOLS];
@@ -505,7 +505,7 @@ module correlator_tb #(
         expect_true(received == symbol_count, $sformatf("%0d of %0d symbols left", received, symbol_count));
         expect_true(probed == symbol_count, $sformatf("%0d of %0d symbols probed", probed, symbol_count));
 
-        // The stimulus must exercise every path: each frame that the tracker
+        // the stimulus must exercise every path: each frame that the tracker
         // should hold is reported with its own code at its index 190, and the
         // reference must see a rejection, a missed SOF that is bridged and one
         // that loses lock. False hits in the data make this unpredictable at a

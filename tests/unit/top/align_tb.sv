@@ -1,7 +1,5 @@
 `timescale 1ns / 1ps
 
-// One carrier's alignment control, buffers and combiner, behind their clock gates as in the top, driven by
-// partition output sequences. The combined words are compared in order with the reference model's.
 module align_tb;
 
   localparam int MAX_LINES = 1 << 18;

@@ -1,6 +1,5 @@
 `timescale 1ns / 1ps
 
-// The APB registers with their clk_core half. Runs: +test=access, handshake, core_reset, apb_reset.
 module apb_regs_tb;
 
   localparam [62:0] CARRIER_DEFAULT = {18'h00001, 8'hD0, 4'hB, 8'hF3, 8'hB3, 17'h10000};

@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 
-// Test double of the partition: replays a partition case's outputs, timed by its frame tracker trace,
-// so that the top's own logic can be checked apart from the partition's.
+// stands in for the partition in the top's unit benches, replaying a case's outputs at the times of its
+// tracker trace
 module demod_branch #(
   parameter LAGS = 26
 ) (

@@ -1,7 +1,5 @@
 `timescale 1ns / 1ps
 
-// The FIFO between clk_core and clk_fec. Words are sequence numbers, so order, loss and duplication show
-// directly. Runs: +test=flow, overflow, core_reset, fec_reset, saturate.
 module fec_fifo_tb;
 
   logic clk_core = 1'b0;
@@ -69,6 +67,7 @@ module fec_fifo_tb;
   endtask
 
   // writer: at most one word every two cycles, as the combiner gives them, unless told otherwise
+  // words are sequence numbers, so that order, loss and duplication show directly
   bit last_pushed = 1'b0;
   int out_of_reset = 0;
 

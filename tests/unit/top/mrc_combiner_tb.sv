@@ -1,6 +1,5 @@
 `timescale 1ns / 1ps
 
-// Combiner arithmetic against the weight formula computed here in floating point.
 module mrc_combiner_tb;
 
   localparam int READS = 200000;

@@ -1,7 +1,5 @@
 `timescale 1ns / 1ps
 
-// The top with its partitions on one of the reference model's top cases, compared word for word. The samples
-// are placed so that the partitions' sample 0 is the case's line D_START, whatever the RTL's start delay.
 module top_case_tb;
 
   localparam int MAX_LINES = 1 << 18;
@@ -130,6 +128,7 @@ module top_case_tb;
     $readmemh({case_dir, "/cfg.hex"}, writes);
     $readmemh({case_dir, "/fec0.hex"}, words_zero);
     $readmemh({case_dir, "/fec1.hex"}, words_one);
+    // the partitions take line D_START as their sample 0, whatever the start delay of the RTL
     shift = meta[7] - RTL_START;
 
     repeat (3) @(posedge clk_apb);

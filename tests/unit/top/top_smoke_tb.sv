@@ -1,7 +1,5 @@
 `timescale 1ns / 1ps
 
-// All four partitions take one partition case's samples, so both antennas of each carrier agree and the
-// combined words equal the case's delivered data symbols.
 module top_smoke_tb;
 
   localparam int MAX_LINES = 1 << 17;
@@ -97,6 +95,7 @@ module top_smoke_tb;
   endtask
 
   // expected words: data symbols of each reported frame, with the frame's PLS
+  // all four partitions take the same samples, so both antennas of a carrier agree
   task automatic expect_words();
     int frame = -1;
     logic [6:0] pls;
