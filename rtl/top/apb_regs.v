@@ -71,10 +71,10 @@ module apb_regs #(
 
   wire [9:0]  status_main = copy[9:0];
   wire [31:0] drop_copy = copy[41:10];
-  wire [31:0] frame_copy = copy[73:42];
-  wire [51:0] branch_status = copy[125:74];
-  wire [79:0] branch_freq = copy[205:126];
-  wire [47:0] branch_phase = copy[253:206];
+  wire [79:0] branch_freq = copy[121:42];
+  wire [51:0] branch_status = {copy[229:191], copy[134:122]};
+  wire [47:0] branch_phase = {copy[253:230], copy[158:135]};
+  wire [31:0] frame_copy = copy[190:159];
   wire [63:0] branch_len = copy[317:254];
 
   wire [62:0] selected_config = carrier ? carrier_config[125:63] : carrier_config[62:0];

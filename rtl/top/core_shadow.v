@@ -57,20 +57,26 @@ module core_shadow #(
 
   // status snapshot, copied in two halves by turns
   wire [317:0] live;
+  wire [51:0]  branch_word;
   reg          half;
 
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : branch_status
-      assign live[74 + 13*b +: 13] = {last_weight[5*b +: 5], last_pls[7*b +: 7], lock[b]};
+      assign branch_word[13*b +: 13] = {last_weight[5*b +: 5], last_pls[7*b +: 7], lock[b]};
     end
   endgenerate
 
+  // every register lies wholly in one half, so that a read never mixes two snapshots
   assign live[9:0] = {running, member, lock};
   assign live[41:10] = drop_count;
-  assign live[73:42] = frame_count;
-  assign live[205:126] = freq;
-  assign live[253:206] = last_phase;
+  assign live[121:42] = freq;
+  assign live[134:122] = branch_word[12:0];
+  assign live[158:135] = last_phase[23:0];
+
+  assign live[190:159] = frame_count;
+  assign live[229:191] = branch_word[51:13];
+  assign live[253:230] = last_phase[47:24];
   assign live[317:254] = last_len;
 
   always @(posedge clk or negedge reset_n) begin
