@@ -40,13 +40,27 @@ module core_shadow #(
     .data_out (ack_seen)
   );
 
+  // first load after reset
+  // The apb half goes on reloading transfer until its synchronizer sees this reset end, up to three
+  // clk_apb edges later. The first load is held off for 16 edges so that it finds the copy still.
+  reg [4:0] settle;
+  wire      settled = settle[4];
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      settle <= 5'd0;
+    end else if (!settled) begin
+      settle <= settle + 5'd1;
+    end
+  end
+
   // configuration from the apb half
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       transfer_ack <= 1'b0;
       shadow <= {2'b00, CARRIER_DEFAULT, CARRIER_DEFAULT};
       drop_clear <= 2'b00;
-    end else if (request_seen != transfer_ack) begin
+    end else if (settled && request_seen != transfer_ack) begin
       transfer_ack <= request_seen;
       shadow <= transfer[127:0];
       drop_clear <= transfer[129:128];
