@@ -21,6 +21,10 @@ The three clocks are asynchronous to each other. Each reset pin is active
 low, asserts asynchronously and is released inside the block through a
 two-stage synchronizer of its own domain, so it may rise at any time.
 
+``clk_apb`` may run below 50 MHz but must not run below 22.6 MHz. The bound
+comes from the first configuration copy after a core reset and is derived
+under Registers.
+
 ADC interface
 -------------
 
@@ -117,6 +121,29 @@ takes at most 12 ``clk_core`` and 6 ``clk_apb`` cycles. A read of a RW
 register returns the value written, also in the transfer right after the
 write.
 
+While the core is in reset, and until the APB side sees it out of reset, the
+copy is reloaded from the registers at every ``clk_apb`` edge with its request
+raised. The APB side sees the release of the core's reset synchronizer at the
+second ``clk_apb`` edge after it, or at the third when the release falls too
+close to an edge for the first synchronizer stage. The shadow takes its first
+copy at the 17th ``clk_core`` edge after that release, which is edge 18 when
+the first edge with ``rst_core_n`` high counts as edge 0. A write that completes before the edge at which the APB
+side sees the release is in that first copy. A write that completes at that
+edge or later is copied once the first copy has been acknowledged. Every copy
+reaches the shadow whole, with no mix of old and new bits.
+
+The last reload comes at most three ``clk_apb`` periods after the release, and
+the first load 17 ``clk_core`` periods after it (147.8 ns at 115 MHz). The
+copy must then hold still for at least 15 ns before the load, which covers
+the delay of the copy flops, the path across the block and the setup time of
+the shadow::
+
+    3 T_apb + 15 ns <= 147.8 ns
+    T_apb <= 44.3 ns, or clk_apb >= 22.6 MHz
+
+At the specified 50 MHz the margin is 87.8 ns. A slower ``clk_core`` only
+lengthens the hold-off.
+
 A configuration write while its carrier runs is not held back until the next
 start. The partitions use the new value as soon as the copy lands. NCO_STEP,
 TIMING_GAIN, PHASE_GAIN, FREQ_SHIFT and SOF_THRESHOLD then act from an
@@ -131,12 +158,9 @@ one whose words are later cleared from the FIFO by a reset stays counted.
 
 Status registers (STATUS, DROP_COUNT, FRAME_COUNT and the branch registers)
 are copied back from ``clk_core`` continuously, and a read returns a copy that
-is at most 16 ``clk_apb`` cycles old. Each register is read from one copy,
-with one exception: bits 12:0 of BRANCH_FREQ of branch 1 and its bits 19:13
-come from two successive copies, so a read while the frequency word changes
-can return a value that the branch never held. Different registers may come
-from different copies. After a DROP_COUNT write, reads return 0 until a copy
-taken after the clear arrives.
+is at most 16 ``clk_apb`` cycles old. Each register is read whole from one
+copy, but different registers may come from different copies. After a
+DROP_COUNT write, reads return 0 until a copy taken after the clear arrives.
 
 Carrier on and off
 ------------------
@@ -205,13 +229,16 @@ CONTROL cleared and set in back-to-back transfers  A complete off and on, as des
                                                    flight at the first write. Otherwise the order is free: the carrier
                                                    either restarts or runs on.
 CONTROL write while a carrier is turning off       The sequence in progress completes, then the new value is acted on.
+configuration or CONTROL write as the core leaves  In the first copy if it completes before the edge at which the APB
+reset                                              side sees the release, otherwise in the next copy, as described
+                                                   under Registers. Either copy arrives whole.
 configuration write while its carrier runs         Taken at once, as described above, and not held to the next start.
 carrier turned off with words in its FIFO          The words stay and can be read, ``fec{c}_valid`` stays high, and
                                                    DROP_COUNT is unchanged.
 carrier turned on while the FIFO still holds       The old words leave first and in order, then the new lock's words.
 words
-status read during a status refresh                The read returns either the old or the new copy, with the exception
-                                                   of BRANCH_FREQ of branch 1 given above.
+status read during a status refresh                The read returns the whole register from either the old or the new
+                                                   copy.
 =================================================  ================================================================
 
 Resets
@@ -227,9 +254,9 @@ reset alone            effect
                        still be taken at it. From then on the FIFO stays empty, with ``fec{c}_valid`` low, until
                        ``rst_core_n`` has been released. The APB registers keep their values and take writes, status
                        reads (DROP_COUNT included) return 0, and DROP_COUNT writes are ignored meanwhile. After the
-                       release the shadow is loaded with the values last written, and carriers whose CONTROL bit is set
-                       restart with a fresh lock, their partitions taking their first sample ``D_START`` cycles after
-                       it. FRAME_COUNT counts from 0 again.
+                       release the shadow takes its first copy as described under Registers, and carriers whose
+                       CONTROL bit is set restart with a fresh lock, their partitions taking their first sample
+                       ``D_START`` cycles after it. FRAME_COUNT counts from 0 again.
 ``rst_fec_n``          The FIFO read sides are reset, their words are lost and ``fec{c}_valid`` is low. From the third
                        ``clk_core`` edge after the assertion, combiner writes are counted in DROP_COUNT instead of
                        written, until ``rst_fec_n`` has been released, and the write sides are cleared. The
@@ -249,8 +276,8 @@ release, and is served as follows.
 * APB after ``rst_apb_n``: the access completes with at most three wait
   states, as given under APB interface.
 * APB after ``rst_core_n``: the APB side was never in reset, so the access is
-  served without wait states. A configuration write is copied to the shadow
-  after the reload.
+  served without wait states. A configuration write reaches the shadow in the
+  first or the next copy, as described under Registers.
 * FIFO read after ``rst_fec_n``: ``fec{c}_ready`` may be high from the first
   cycle. ``fec{c}_valid`` stays low until the first word written after the
   release reaches the port, and that word is the first one the combiner writes
@@ -274,7 +301,7 @@ Constants
 ==============  ======  ==================================================
 name            value   meaning
 ==============  ======  ==================================================
-``D_START``     (RTL)   ``clk_core`` edges from ``rst_core_n`` rising to a partition's first sample
+``D_START``     21      ``clk_core`` edges from ``rst_core_n`` rising to a partition's first sample
 pairing window  768     symbols after a frame's first symbol within which the other branch's start pairs with it
 removal margin  960     positions by which an in-set branch may lead a waiting one before that one leaves
 ==============  ======  ==================================================
