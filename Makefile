@@ -131,6 +131,14 @@ early: early-branch early-top
 test:
 	bash scripts/test_steps.sh
 
+# unit benches of the partition's units (the correlator and timing unit at LAGS 13, 26 and 52) and of the top's units
+.PHONY: unit
+unit:
+	UNIT_BUILD=$(abspath $(BUILD))/unit/correlator bash tests/unit/correlator/run.sh
+	bash tests/unit/phase/run.sh $(abspath $(BUILD))/unit/phase
+	$(MAKE) --no-print-directory -C tests/unit/timing all lags_52 build=$(abspath $(BUILD))/unit/timing
+	$(MAKE) --no-print-directory -C tests/unit/top all build=$(abspath $(BUILD))/unit/top
+
 # every level from its sources to GDS, sign-off of each, then the project's own checks
 signoff: signoff-all
 

@@ -82,7 +82,7 @@ def main():
     cycles = (np.cumsum(spacing) - spacing[0]).tolist()
 
     config = branch.Config(scramble_seed=seed_state, phase_gain=args.phase_gain, freq_shift=args.freq_shift)
-    delivered, reports, freq_trace = branch.phase_side(cycles, sym_i, sym_q, index, deliver, flags, config)
+    delivered, _port, reports, freq_trace = branch.phase_side(cycles, sym_i, sym_q, index, deliver, flags, config)
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
