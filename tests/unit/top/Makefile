@@ -44,7 +44,7 @@ fifo: $(build)/fec_fifo_tb/fec_fifo_tb
 	done
 
 registers: $(build)/apb_regs_tb/apb_regs_tb
-	@cd $(root) && for test in access handshake core_reset apb_reset; do \
+	@cd $(root) && for test in access handshake core_reset apb_reset status_reads reset_copy; do \
 	    $< +test=$$test > $(build)/registers_$$test.log 2>&1; \
 	    if $(call check,$(build)/registers_$$test.log); then echo "registers $$test: pass"; \
 	    else echo "registers $$test: FAIL"; grep 'BENCH FAIL' $(build)/registers_$$test.log | head -5; exit 1; fi; \
