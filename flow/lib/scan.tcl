@@ -237,6 +237,19 @@ proc scan_stitch {scan_in_ports scan_out_ports} {
       }
       lappend members($group) $inst
     }
+    # The chain ends on a group of clk_core where it holds one, because a
+    # scan output driven from another clock crosses domains in functional mode.
+    set last_core -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set sample [lindex $members([lindex $groups $index]) 0]
+      if {"clk_core" in [clock_names "[$sample getName]/CLK"]} {
+        set last_core $index
+      }
+    }
+    if {$last_core >= 0} {
+      set groups [concat [lreplace $groups $last_core $last_core] [list [lindex $groups $last_core]]]
+    }
+
     # a group ends where a latch or the scan-out buffer follows, so no inner
     # synchronizer stage may stand last in its group
     set order {}
