@@ -3,7 +3,7 @@
 module top_case_tb;
 
   localparam int MAX_LINES = 1 << 18;
-  localparam int RTL_START = 7;
+  localparam int RTL_START = 21;
 
   logic clk_core = 1'b0;
   logic clk_fec = 1'b0;

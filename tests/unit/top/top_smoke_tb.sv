@@ -3,7 +3,7 @@
 module top_smoke_tb;
 
   localparam int MAX_LINES = 1 << 17;
-  localparam int D_START = 7;
+  localparam int D_START = 21;
 
   logic clk_core = 1'b0;
   logic clk_fec = 1'b0;
@@ -140,18 +140,19 @@ module top_smoke_tb;
     end
   end
 
+  // the first edge at which partition 0 is out of reset takes its sample 0
   always @(posedge dut.clk_partition[0]) begin
-    if (first_partition_edge < 0 && rst_core_n) begin
+    if (first_partition_edge < 0 && rst_core_n && dut.partition_reset_n[0]) begin
       first_partition_edge = edge_count + 1;
     end
   end
 
   // the partition's own output against the case
   always @(posedge dut.clk_partition[0]) begin
-    if (dut.branch[0].u_branch.sym_valid && symbols_seen < meta[1]) begin
+    if (dut.u_branch0.sym_valid && symbols_seen < meta[1]) begin
       logic [63:0] got;
-      got = {dut.branch[0].u_branch.sym_index, 5'd0, dut.branch[0].u_branch.sym_flags, 3'd0,
-             dut.branch[0].u_branch.sym_weight, 8'd0, dut.branch[0].u_branch.sym_i, dut.branch[0].u_branch.sym_q};
+      got = {dut.u_branch0.sym_index, 5'd0, dut.u_branch0.sym_flags, 3'd0,
+             dut.u_branch0.sym_weight, 8'd0, dut.u_branch0.sym_i, dut.u_branch0.sym_q};
       if (got !== sym[symbols_seen] && errors < 10) begin
         $display("BENCH FAIL partition symbol %0d: %h, expected %h", symbols_seen, got, sym[symbols_seen]);
         errors++;
