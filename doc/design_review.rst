@@ -126,3 +126,23 @@ Later changes
      - low
      - The alignment control delays each lock by six cycles, so that events are taken in strobe order.
      - Top bench run ``false_sof`` with case ``top_second_start``.
+   * - L-3
+     - The status copy reaches the APB side in two halves, and BRANCH_FREQ of branch 1 lay across them, so a read while the word changed could join bits 12:0 of one snapshot to bits 19:13 of the next and give a value the branch never held.
+     - medium
+     - The snapshot is laid out so that no register crosses the halves. Widths, addresses and contents are unchanged.
+     - Register unit bench, test ``status_reads``, which fails on 102 reads of that register with the layout before.
+   * - L-4
+     - After a core reset the shadow took its first configuration copy 26 ns after the release, while the APB side went on reloading the copy until its synchronizer saw the release, up to 60 ns later, so a write at that moment could reach the shadow torn.
+     - medium
+     - The shadow's first load waits 16 more ``clk_core`` edges (edge 18, 147.8 ns), and ``D_START`` grows from 7 to 21. ``clk_apb`` must run at 22.6 MHz or more.
+     - Register unit bench, test ``reset_copy`` (88 resets at eight clock phases), and every top case, generated again for the new ``D_START``.
+   * - L-5
+     - With the status copy laid out anew, three of the top's scan chains ended on flops of ``clk_fec`` or ``clk_apb``, and their scan outputs crossed domains in functional mode.
+     - low
+     - The scan stitch ends every chain on a ``clk_core`` group where the chain holds one. The partition's chains are unchanged.
+     - Sign-off crossings check on the rebuilt top.
+   * - L-6
+     - ``LAGS`` = 52, which the specification accepts, behaved as 26.
+     - low
+     - A second set of lanes correlates the mid-point interpolants, and a mid-point hit while searching slips the strobe by half a symbol. All of it sits under ``LAGS`` = 52, and the built partition at 13 synthesizes to the same netlist.
+     - Correlator and timing unit benches at ``LAGS`` 13, 26 and 52 against the reference model, and the equivalence check of the netlist at 13.
