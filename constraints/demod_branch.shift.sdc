@@ -16,6 +16,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # shift mode
+# scan enable is held high, so that every flop loads its scan input
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
