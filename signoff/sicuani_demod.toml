@@ -112,8 +112,12 @@ command = "make --no-print-directory flat-timing AS_BUILT=1 FLAT_STAGE=6_final F
 says = "violation: func.slow: setup WNS"
 needs = ["build/pnr/demod_branch/6_final.v", "build/pnr/sicuani_demod/6_final.v", "build/pnr/demod_branch/6_final_slow.spef", "build/pnr/demod_branch/6_final_fast.spef", "build/pnr/sicuani_demod/6_final_slow.spef", "build/pnr/sicuani_demod/6_final_fast.spef"]
 
+# The IR sum reads the top's own report, which a whole run writes only at
+# its end, so this fault runs at a release, after make signoff has written
+# both levels' reports.
 [[fault]]
 name = "partition_ir_over_share"
+release = true
 build = "python3 tests/faults/ir_over_share.py build/signoff/demod_branch.whole/report.json"
 command = "python3 scripts/ir_sum.py --limit 3.0 --report build/final_checks/ir_drop.txt --partition build/signoff/demod_branch.whole/report.json --top build/signoff/sicuani_demod.whole/report.json"
 says = "VDD drops"
