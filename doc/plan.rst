@@ -13,20 +13,20 @@ Levels and sizes
 =================  ==========================  ============  ============  ===================
 level              planned cells (estimate)    measured      registers     run
 =================  ==========================  ============  ============  ===================
-``demod_branch``   16,000                      21,448        3,168         first synthesis
-``sicuani_demod``  12,000 (own cells)          17,339        3,570         first synthesis
+``demod_branch``   16,000                      21,385        3,165         r07
+``sicuani_demod``  12,000 (own cells)          17,499        3,599         r11
 =================  ==========================  ============  ============  ===================
 
 Cells are logic cells without buffers at the slow corner, as the size check
-counts them. The first synthesis replaces the estimates: each partition
-plans 21,500 cells and the top 17,500, about 104,000 in all with the
-partitions, against the requirements' estimate of 76,000. The difference
-lies in the units, not in a single cause. The two Farrow rails need their
-own multipliers because a strobe can come in every cycle (7,500 cells
-against 5,000), the SOF correlator holds a 26-symbol history of 702 bits and
-a serial PLS decoder (10,900 against 3,500), and the top's alignment control
-implements the pairing, provisional-frame and removal rules exactly (3,500
-per carrier).
+counts them. The first synthesis replaced the estimates: each partition plans
+21,500 cells and the top 17,500, about 104,000 in all with the partitions,
+against the requirements' estimate of 76,000. The difference lies in the
+units, not in a single cause. The two Farrow rails need their own multipliers
+because a strobe can come in every cycle (7,500 cells against 5,000), the SOF
+correlator holds a 26-symbol history of 702 bits and a serial PLS decoder
+(10,900 against 3,500), and the top's alignment control implements the
+pairing, provisional-frame and removal rules exactly (3,500 per carrier). The
+closing run counts 103,039 logic cells over both levels (r11).
 
 ``LAGS`` was set from the first synthesis to the allowed value nearest
 16,000 cells. With 13 lanes the partition came to 21,448 cells and with 26 to
@@ -141,29 +141,29 @@ shift the FIFO read sides and APB registers are clocked with the rest.
 =================================================  ===========  ============  ========
 budget at the slow corner                          plan (est.)  measured      limit
 =================================================  ===========  ============  ========
-partition clock pin, from the corner pin           1.8 ns       1.84-1.86 ns
-tree inside a partition                            1.2 ns       0.99-1.42 ns
-insertion delay, corner pin to any clock pin       3.0 ns       2.976 ns      5.0 ns
-spread of the four partition pin arrivals          0.1 ns       0.022 ns      0.3 ns
+partition clock pin, from the corner pin           1.8 ns       2.25-2.28 ns
+tree inside a partition                            1.2 ns       0.94-1.12 ns
+insertion delay, corner pin to any clock pin       3.0 ns       3.392 ns      5.0 ns
+spread of the four partition pin arrivals          0.1 ns       0.027 ns      0.3 ns
 skew inside a partition                            0.3 ns       0.176 ns      0.5 ns
-skew across the block                              0.6 ns       0.240 ns      0.8 ns
-enable path slack, gate flop to gate (slow)        5 ns         5.607 ns      0 ns
-enable hold slack (fast)                                        0.644 ns      0 ns
-flops behind a regional gate                       86%          85.63%        85%
+skew across the block                              0.6 ns       0.284 ns      0.8 ns
+enable path slack, gate flop to gate (slow)        5 ns         4.462 ns      0 ns
+enable hold slack (fast)                                        0.817 ns      0 ns
+flops behind a regional gate                       86%          85.48%        85%
 =================================================  ===========  ============  ========
 
-The measured column comes from the project's clock report on the routed
-partition and the routed top with extracted wires (run top_routed), with
-the partitions' flops timed as the top's arrival at each partition pin plus
-the partition's own tree.
+The measured column comes from the project's clock report on the final
+layouts of both levels with extracted wires (run r11), with the partitions'
+flops timed as the top's arrival at each partition pin plus the partition's
+own tree.
 
 Flops outside the regional gates are the APB registers with their
 ``clk_core`` shadow, the FIFO read sides, the alignment control, the
 synchronizers, the reset synchronizers, the carrier sequencers and the gate
-enable flops: 2,332 of the top's 3,570 flops. With four partitions of 3,249
+enable flops: 2,361 of the top's 3,599 flops. With four partitions of 3,165
 flops behind their gates and 1,238 more behind the combiner and buffer gates,
-85.9% of all flops are gated (first synthesis of the top), just above the
-limit, so every flop added outside the gates must be counted against it.
+85.5% of all flops are gated (r11), just above the limit, so every flop
+added outside the gates must be counted against it.
 
 In shift, every gate is held open through its test enable, and the FIFO
 read sides and the APB registers are clocked from ``clk_core`` through two
