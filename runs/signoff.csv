@@ -12,16 +12,16 @@ demod_branch,synth_cells,21680
 demod_branch,timed_endpoints,19768
 demod_branch,wire_length_um,762362
 sicuani_demod,bench_carrier_mbaud,57.37
-sicuani_demod,cell_area_um2,433892
+sicuani_demod,cell_area_um2,432154
 sicuani_demod,core_area_um2,5.30872e+06
 sicuani_demod,die_area_um2,5.39393e+06
 sicuani_demod,excepted_endpoints,1032
 sicuani_demod,exceptions,14
-sicuani_demod,hold_slack_ns,0.112961
+sicuani_demod,hold_slack_ns,0.06303
 sicuani_demod,max_delays_ns,8.695
 sicuani_demod,period_ns,8.695
-sicuani_demod,power_mw,149.597
-sicuani_demod,setup_slack_ns,0.581153
-sicuani_demod,synth_cells,18398
-sicuani_demod,timed_endpoints,22125
-sicuani_demod,wire_length_um,2.00723e+06
+sicuani_demod,power_mw,148.335
+sicuani_demod,setup_slack_ns,1.13473
+sicuani_demod,synth_cells,18517
+sicuani_demod,timed_endpoints,22155
+sicuani_demod,wire_length_um,1.99899e+06

@@ -173,3 +173,33 @@ deck.
      - n/a
      - n/a
      - 345,091 (13), 436,849 (52)
+   * - r10_own_check_faults
+     - 526e9ad
+     - both
+     - each own check failing on its planted fault (layouts of r07 and r06)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r11_closing_signoff
+     - ce2ed0d
+     - demod_branch
+     - make signoff from a clean checkout, whole sign-off open (mutants, 25 of 30)
+     - +1.125
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 415,251
+   * - r11_closing_signoff
+     - ce2ed0d
+     - sicuani_demod
+     - make signoff from a clean checkout, whole sign-off open (levels), own checks passed
+     - +1.135
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 432,154 cells (5,393,932 die)
