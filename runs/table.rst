@@ -203,3 +203,13 @@ deck.
      - 0
      - 0
      - 432,154 cells (5,393,932 die)
+   * - r12_release_1_0
+     - b982c3f
+     - both
+     - release bars on the build of r11: partition FAIL (mutants), top FAIL (levels)
+     - +1.125, +1.135
+     - 0
+     - +0.029, +0.063
+     - 0
+     - 0
+     - as r11
