@@ -91,11 +91,54 @@ if {$step eq "measure"} {
     foreach partition $partitions {
       read_spef -path [get_full_name $partition] $branch_spef
     }
-    with_output_to_variable annotation {report_parasitic_annotation}
-    if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
-      give_up "the parasitic annotation report did not parse"
+    set parasitics "$top_spef, and $branch_spef in each partition"
+
+    # drivers without parasitics, by class
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set section ""
+    array set drivers {unannotated {} partial {}}
+    foreach line [split $annotation "\n"] {
+      if {[regexp {^Found ([0-9]+) unannotated drivers} $line -> count(unannotated)]} {
+        set section unannotated
+      } elseif {[regexp {^Found ([0-9]+) partially unannotated drivers} $line -> count(partial)]} {
+        set section partial
+      } elseif {$section ne "" && [string trim $line] ne ""} {
+        lappend drivers($section) [string trim $line]
+      }
     }
-    set parasitics "$top_spef, and $branch_spef in each partition ($unannotated drivers unannotated)"
+    foreach section {unannotated partial} {
+      if {![info exists count($section)] || $count($section) != [llength $drivers($section)]} {
+        give_up "the parasitic annotation report did not parse"
+      }
+    }
+
+    # A driver whose net reaches no other pin gets no wire from the router,
+    # so the extraction writes no entry for it and none is missing.
+    set unannotated {}
+    foreach name $drivers(unannotated) {
+      set driver [get_pins -quiet $name]
+      if {$driver eq ""} {
+        set driver [get_ports -quiet $name]
+      }
+      if {$driver eq ""} {
+        give_up "unannotated driver $name is not in the design"
+      }
+      set name [get_full_name $driver]
+      set loads 0
+      foreach net [get_nets -quiet -of_objects $driver] {
+        set connected [$net connected_pin_iterator]
+        while {[$connected has_next]} {
+          if {[get_full_name [$connected next]] ne $name} {
+            incr loads
+          }
+        }
+        $connected finish
+      }
+      lappend unannotated [list [expr {$loads ? "loaded" : "unloaded"}] $name]
+    }
+    foreach name $drivers(partial) {
+      lappend unannotated [list partial $name]
+    }
   } else {
     set parasitics "none, wires are not timed"
   }
@@ -105,6 +148,12 @@ if {$step eq "measure"} {
   puts $data [list info parasitics $parasitics]
   puts $data [list info clocks "$clocks (largest fanout of a register clock net $largest_fanout)"]
   puts $data [list info partitions [lmap partition $partitions {get_full_name $partition}]]
+  if {$top_spef ne ""} {
+    puts $data [list figure unannotated_drivers [expr {$count(unannotated) + $count(partial)}]]
+    foreach driver $unannotated {
+      puts $data [list unannotated {*}$driver]
+    }
+  }
   foreach {check side} {setup max hold min} {
     puts $data [list figure ${check}_wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
     puts $data [list figure ${check}_tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
@@ -178,6 +227,7 @@ foreach session $sessions {
   close $channel
 
   array unset figure
+  set unannotated [dict create]
   set paths {}
   set internal {}
   set worst {}
@@ -204,6 +254,9 @@ foreach session $sessions {
       }
       worst {
         lappend worst [lrange $line 1 end]
+      }
+      unannotated {
+        dict lappend unannotated [lindex $line 1] [lindex $line 2]
       }
       default {
         lappend failures "$session: line does not parse: $line"
@@ -253,6 +306,40 @@ foreach session $sessions {
     puts $report "Worst setup and hold paths through the partition ports"
     puts $report [string trimright [read $channel]]
     close $channel
+  }
+
+  # drivers without parasitics, by class
+  # only a driver with no load is expected here: its net has no wire.
+  if {[info exists figure(unannotated_drivers)]} {
+    set classes {unloaded "no load, so no wire" loaded "drives a load" partial "annotated in part"}
+    set count 0
+    puts $report ""
+    puts $report "Drivers without parasitics"
+    puts $report ""
+    puts $report [format "%-24s %6s" class count]
+    foreach {class title} $classes {
+      set pins [expr {[dict exists $unannotated $class] ? [dict get $unannotated $class] : {}}]
+      puts $report [format "%-24s %6d" $title [llength $pins]]
+      incr count [llength $pins]
+      if {$class ne "unloaded"} {
+        foreach pin $pins {
+          lappend violations "$session: $pin has no parasitics ($title)"
+        }
+      }
+    }
+    if {$count != $figure(unannotated_drivers)} {
+      lappend failures "$session: $figure(unannotated_drivers) drivers without parasitics, $count of them classed"
+    }
+    puts $summary "unannotated_drivers.$mode.$corner $count"
+    foreach {class title} $classes {
+      if {[dict exists $unannotated $class]} {
+        puts $report ""
+        puts $report [string totitle $title]
+        foreach pin [dict get $unannotated $class] {
+          puts $report "  $pin"
+        }
+      }
+    }
   }
 }
 

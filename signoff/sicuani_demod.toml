@@ -22,6 +22,13 @@ command = "make --no-print-directory flat-timing AS_BUILT=1 FLAT_STAGE=6_final F
 says = "violation: func.slow: setup WNS"
 needs = ["build/pnr/demod_branch/6_final.v", "build/pnr/sicuani_demod/6_final.v", "build/pnr/demod_branch/6_final_slow.spef", "build/pnr/demod_branch/6_final_fast.spef", "build/pnr/sicuani_demod/6_final_slow.spef", "build/pnr/sicuani_demod/6_final_fast.spef"]
 
+[[fault]]
+name = "partition_net_unextracted"
+build = "python3 tests/faults/spef_drop_net.py --spef build/pnr/demod_branch/6_final_slow.spef --pin 'sts_freq\\[1\\]\\$_DFF_PN0_:Q'"
+command = "make --no-print-directory flat-timing AS_BUILT=1 FLAT_STAGE=6_final FLAT_DIR=build/final_checks/flat FLAT_TOP_SPEF=build/pnr/sicuani_demod/6_final_%.spef FLAT_BRANCH_SPEF=build/pnr/demod_branch/6_final_%.spef || { grep '^violation' build/final_checks/flat/reports/flat_timing.txt; exit 1; }"
+says = "has no parasitics (drives a load)"
+needs = ["build/pnr/demod_branch/6_final.v", "build/pnr/sicuani_demod/6_final.v", "build/pnr/demod_branch/6_final_slow.spef", "build/pnr/demod_branch/6_final_fast.spef", "build/pnr/sicuani_demod/6_final_slow.spef", "build/pnr/sicuani_demod/6_final_fast.spef"]
+
 # The IR sum reads the top's own report, which a whole run writes only at
 # its end, so this fault runs at a release, after make signoff has written
 # both levels' reports.
