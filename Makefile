@@ -142,6 +142,12 @@ unit:
 # every level from its sources to GDS, sign-off of each, then the project's own checks
 signoff: signoff-all
 
+# power of each level by class, from the sign-off's power reports
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/demod_branch.whole/report.json
+	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/sicuani_demod.whole/report.json --partition $(BUILD)/signoff/demod_branch.whole/report.json
+
 # IR feed points of the top, where the assumed chip grid crosses its TopMetal1 stripes
 .PHONY: ir-sources
 ir-sources: $(PNR_DIR)/sicuani_demod/6_final.def
