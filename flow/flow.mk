@@ -1,6 +1,7 @@
 PNR_THREADS ?= 4
 PNR_DIR := $(BUILD)/pnr
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+# scripts that every stage sources; the spare, ECO and picture scripts count only for their own steps
+FLOW_LIB := $(filter-out flow/lib/spares.tcl flow/lib/eco_metal.tcl flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 BRANCH_VIEWS := $(PNR_DIR)/demod_branch/views
@@ -9,9 +10,9 @@ BRANCH_HANDOFF := $(BRANCH_VIEW_FILES) $(BRANCH_VIEWS)/demod_branch.v \
 	$(foreach corner,$(VIEW_CORNERS),$(BRANCH_VIEWS)/demod_branch_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(BRANCH_VIEWS)/demod_branch.$(mode).sdc)
 
-BRANCH_PLACED_NETLIST := $(PNR_DIR)/demod_branch/3_place.v
-BRANCH_PLACED_DEF := $(PNR_DIR)/demod_branch/3_place.def
-TOP_PLACED_DEF := $(PNR_DIR)/sicuani_demod/3_place.def
+BRANCH_PLACED_NETLIST := $(PNR_DIR)/demod_branch/3_spares.v
+BRANCH_PLACED_DEF := $(PNR_DIR)/demod_branch/3_spares.def
+TOP_PLACED_DEF := $(PNR_DIR)/sicuani_demod/3_spares.def
 
 # views of hardened blocks that each level reads; a partition never reads its own
 BLOCK_VIEWS_sicuani_demod := $(BRANCH_VIEWS)
@@ -41,6 +42,11 @@ $(PNR_DIR)/$(1)/3_place.odb $(PNR_DIR)/$(1)/3_place.def $(PNR_DIR)/$(1)/3_place.
 	$$(call run_stage,$(1),place,$(2),$(3),slow)
 $(STAMPS)/pnr-$(1)-place.sum: FORCE $(PNR_DIR)/$(1)/2_pdn.odb
 	$$(call stamp,$(PNR_DIR)/$(1)/2_pdn.odb $(3) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/place.tcl,$(TOOL_VERSIONS))
+
+$(PNR_DIR)/$(1)/3_spares.odb $(PNR_DIR)/$(1)/3_spares.def $(PNR_DIR)/$(1)/3_spares.v &: $(STAMPS)/pnr-$(1)-spares.sum
+	$$(call run_stage,$(1),spares,$(2),$(3),slow)
+$(STAMPS)/pnr-$(1)-spares.sum: FORCE $(PNR_DIR)/$(1)/3_place.odb
+	$$(call stamp,$(PNR_DIR)/$(1)/3_place.odb $(3) $(FLOW_LIB) $(PNR_HOOKS) flow/lib/spares.tcl flow/$(1)/setup.tcl flow/$(1)/spares.tcl,$(TOOL_VERSIONS))
 endef
 
 $(eval $(call level_stages,demod_branch,$(BRANCH_NETLIST),$(BRANCH_SDC),))
@@ -56,7 +62,7 @@ $(STAMPS)/pnr-demod_branch-$(1).sum: FORCE $(BRANCH_DIR)/$(2).odb
 	$$(call stamp,$(BRANCH_DIR)/$(2).odb $(BRANCH_SDC) $(FLOW_LIB) $(PNR_HOOKS) flow/demod_branch/setup.tcl flow/demod_branch/$(1).tcl,$(TOOL_VERSIONS))
 endef
 
-$(eval $(call branch_stage,cts,3_place,4_cts))
+$(eval $(call branch_stage,cts,3_spares,4_cts))
 $(eval $(call branch_stage,grt,4_cts,5_1_grt))
 $(eval $(call branch_stage,route,5_1_grt,5_2_route))
 $(eval $(call branch_stage,eco,5_2_route,5_3_eco))
@@ -86,10 +92,12 @@ $(STAMPS)/pnr-demod_branch-views.sum: FORCE $(BRANCH_DIR)/6_final.odb
 # layout pictures, drawn from the placed DEF and cut to a small palette
 PICTURE_WIDTH := 1000
 doc/img/sicuani_demod.png: $(BRANCH_VIEW_FILES)
-doc/img/%.png: $(PNR_DIR)/%/3_place.def flow/lib/picture.tcl
+# spare cells are marked in lime.
+doc/img/%.png: $(PNR_DIR)/%/3_spares.def flow/lib/picture.tcl flow/lib/mark_spares.py
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(PNR_DIR)/$*/picture.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 		FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) openroad -exit flow/lib/picture.tcl > $(PNR_DIR)/$*/logs/picture.log 2>&1
-	convert $(PNR_DIR)/$*/picture.png -colors 48 PNG8:$@
+	python3 flow/lib/mark_spares.py --def $< --picture $(PNR_DIR)/$*/picture.png --output $(PNR_DIR)/$*/picture_spares.png
+	convert $(PNR_DIR)/$*/picture_spares.png -colors 48 PNG8:$@
 
 # floorplan and scan targets of each placed level
 # with AS_BUILT=1 the checks here and in scripts/ take the files as they stand

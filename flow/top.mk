@@ -9,7 +9,7 @@ $(STAMPS)/pnr-sicuani_demod-$(1).sum: FORCE $(TOP_DIR)/$(2).odb $(BRANCH_VIEW_FI
 		flow/sicuani_demod/setup.tcl flow/sicuani_demod/$(1).tcl,$(TOOL_VERSIONS))
 endef
 
-$(eval $(call top_stage,cts,3_place,4_cts))
+$(eval $(call top_stage,cts,3_spares,4_cts))
 $(eval $(call top_stage,global_route,4_cts,5_1_grt))
 $(eval $(call top_stage,route,5_1_grt,5_2_route))
 $(eval $(call top_stage,eco,5_2_route,5_3_eco))
@@ -32,14 +32,16 @@ $(TOP_GDS): $(STAMPS)/gds-sicuani_demod.sum
 $(STAMPS)/gds-sicuani_demod.sum: FORCE $(TOP_DIR)/6_final.def $(BRANCH_GDS)
 	$(call stamp,$(TOP_DIR)/6_final.def $(TOP_GDS_LEFS) $(TOP_GDS_CELLS) flow/lib/stream_gds.py,$(shell klayout -v))
 
-# pictures of the clock tree and of the routed top, cut to a small palette
+# pictures of the clock tree and of the routed top, with the spare cells
+# marked, cut to a small palette
 TOP_PICTURES := doc/img/sicuani_demod_clock.png doc/img/sicuani_demod_routed.png
-$(TOP_PICTURES) &: $(TOP_DIR)/6_final.def flow/sicuani_demod/pictures.tcl
+$(TOP_PICTURES) &: $(TOP_DIR)/6_final.def flow/sicuani_demod/pictures.tcl flow/lib/mark_spares.py
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) \
 		PICTURE_CLOCK=$(TOP_DIR)/clock.png PICTURE_ROUTED=$(TOP_DIR)/routed.png \
 		openroad -exit flow/sicuani_demod/pictures.tcl > $(TOP_DIR)/logs/pictures.log 2>&1
 	convert $(TOP_DIR)/clock.png -colors 48 PNG8:doc/img/sicuani_demod_clock.png
-	convert $(TOP_DIR)/routed.png -colors 48 PNG8:doc/img/sicuani_demod_routed.png
+	python3 flow/lib/mark_spares.py --def $< --picture $(TOP_DIR)/routed.png --output $(TOP_DIR)/routed_spares.png --size 9
+	convert $(TOP_DIR)/routed_spares.png -colors 48 PNG8:doc/img/sicuani_demod_routed.png
 
 .PHONY: cts-top grt-top route-top final-top gds-top pictures-top
 cts-top: $(TOP_DIR)/4_cts.def

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/routing.tcl
 source [file dirname [info script]]/setup.tcl
-load_stage_corners 3_place $repair_corners
+load_stage_corners 3_spares $repair_corners
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/clock_tree.tcl
 source [file dirname [info script]]/setup.tcl
-load_stage_corners 3_place $timing_corners
+load_stage_corners 3_spares $timing_corners
 set block [ord::get_db_block]
 set root_net [[$block findBTerm $clock_port] getNet]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

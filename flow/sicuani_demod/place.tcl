@@ -4,6 +4,14 @@ load_stage 2_pdn
 set_routing_layers -signal $signal_layers
 buffer_ports
 
+# the reset ports' buffers are kept from the repairs, which would otherwise
+# take one out and leave the port on a synchronizer's first stage.
+foreach port {rst_core_n rst_fec_n rst_apb_n} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+
 # each partition's regional gate sits in the clear row under the partition's
 # clock pin, with the flop that launches its enable beside it, where the
 # trunk's arms will reach them.
