@@ -142,6 +142,12 @@ unit:
 # every level from its sources to GDS, sign-off of each, then the project's own checks
 signoff: signoff-all
 
+# tables of each level's spare cells, from the final DEFs of the run named by RUN
+.PHONY: spare-tables
+spare-tables: $(BRANCH_DIR)/6_final.def $(TOP_DIR)/6_final.def
+	test -n "$(RUN)"
+	$(foreach level,demod_branch sicuani_demod,python3 scripts/spare_table.py --def $(PNR_DIR)/$(level)/6_final.def --output doc/spares/$(level).csv --run $(RUN) && ) true
+
 # power of each level by class, from the sign-off's power reports
 .PHONY: power-breakdown
 power-breakdown:

@@ -1,6 +1,6 @@
 CHECK_DIR ?= $(BUILD)/checks
 BRANCH_SCAN_NETLIST ?= $(BRANCH_PLACED_NETLIST)
-TOP_SCAN_NETLIST ?= $(PNR_DIR)/sicuani_demod/3_place.v
+TOP_SCAN_NETLIST ?= $(PNR_DIR)/sicuani_demod/3_spares.v
 
 scan_shift = CHECK_SIMULATE='$(CHECK_SIMULATE)' python3 scripts/check_scan_shift.py --cells $(CHECK_CELLS) --models $(CHECK_MODELS) \
 	--work $(CHECK_DIR)/scan/$(1) --top $(1) --netlist $(2) --bench tests/scan/scan_shift_driver.sv tests/scan/$(1)_scan_tb.sv $(3)

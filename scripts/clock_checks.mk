@@ -31,7 +31,7 @@ clock-report: $(if $(AS_BUILT),,$(BRANCH_CLOCK_DB) $(TOP_CLOCK_DB) $(BRANCH_VIEW
 		CLOCK_SUMMARY=$(CLOCK_DIR)/reports/clock_summary.txt $(PNR) -exit scripts/clock_report.tcl
 
 # flat timing of the top with its partitions, from the netlists of one stage
-FLAT_STAGE ?= 3_place
+FLAT_STAGE ?= 3_spares
 FLAT_TOP_NETLIST ?= $(PNR_DIR)/sicuani_demod/$(FLAT_STAGE).v
 FLAT_BRANCH_NETLIST ?= $(PNR_DIR)/demod_branch/$(FLAT_STAGE).v
 FLAT_CLOCKS ?= auto

@@ -13,4 +13,7 @@ if {[info exists ::env(FLOW_BLOCK_VIEWS)]} {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# the die area alone, so that marks can be drawn on it from the DEF
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+save_image -width $::env(PICTURE_WIDTH) -area $area $::env(PICTURE_PNG)

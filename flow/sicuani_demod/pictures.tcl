@@ -10,9 +10,11 @@ foreach lef [glob $::env(FLOW_BLOCK_VIEWS)/*.lef] {
 }
 read_def $::env(PICTURE_DEF)
 set width $::env(PICTURE_WIDTH)
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
 
 # routed top, without fill and supply nets
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width $width -area $area -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option [list {Instances/Physical/Fill cell} false] $::env(PICTURE_ROUTED)
 
 # clock tree: the clock nets and clock gates alone
@@ -22,4 +24,4 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -width $width {*}$options $::env(PICTURE_CLOCK)
+save_image -width $width -area $area {*}$options $::env(PICTURE_CLOCK)
