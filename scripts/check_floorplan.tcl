@@ -215,12 +215,51 @@ proc fanout_pins {net {parity 0}} {
   return $pins
 }
 
+# spare cells, counted in the utilization above; spare flops stay off the
+# chains with their scan enable on a tie cell
 set flops {}
+set spares 0
+set spare_flops 0
+set cells 0
+set clusters {}
+set loose_spares {}
 foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    incr cells
+    if {[is_scan_flop $inst]} {
+      lappend flops $inst
+    }
+    continue
+  }
+  if {[string match sg13g2_tie* [$master getName]]} {
+    continue
+  }
+  incr spares
+  lappend clusters [lindex [split $name _] 1]
   if {[is_scan_flop $inst]} {
-    lappend flops $inst
+    incr spare_flops
+    set driver ""
+    foreach iterm [[[$inst findITerm SCE] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || [$driver getName] ne "sg13g2_tielo"} {
+      lappend loose_spares $name
+    }
   }
 }
+set spare_share [expr {100.0 * $spares / max(1, $cells)}]
+verdict spares [expr {$spares > 0 && $spare_share >= 1.0 && $spare_share <= 2.0 && [llength $loose_spares] == 0}] \
+  [format "%d spare cells in %d clusters, %.2f %% of the other %d cells, %d spare flops%s" $spares \
+    [llength [lsort -unique $clusters]] $spare_share $cells $spare_flops \
+    [expr {[llength $loose_spares] ? ", [llength $loose_spares] without a tied scan enable, such as [lindex $loose_spares 0]" : " with scan enable tied low"}]]
+
 set enabled 0
 foreach item [fanout_pins [[$block findBTerm $scan_enable] getNet]] {
   lassign $item iterm parity

@@ -326,15 +326,22 @@ def trace_chains(netlist, chain_count, block_chains):
     return chains, on_chain
 
 
+# spare flops hold their scan enable low and stay off the chains until an
+# ECO takes one, so they are counted apart.
+def is_spare(instance):
+    return instance.lstrip("\\").startswith("spare_")
+
+
 def flops_off_chains(netlist, on_chain, prefix, failures):
-    scan_flops = [instance for instance in netlist.masters if netlist.kind(instance) == "scan_flop"]
+    scan_flops = [instance for instance in netlist.masters if netlist.kind(instance) == "scan_flop" and not is_spare(instance)]
+    spare_flops = [instance for instance in netlist.masters if netlist.kind(instance) == "scan_flop" and is_spare(instance)]
     plain_flops = [instance for instance in netlist.masters if netlist.kind(instance) == "flop"]
     unchained = [instance for instance in scan_flops if instance not in on_chain]
     if unchained:
         failures.append("%s%d scan flops on no chain, such as %s" % (prefix, len(unchained), unchained[0]))
     if plain_flops:
         failures.append("%s%d flops without scan, such as %s" % (prefix, len(plain_flops), plain_flops[0]))
-    return scan_flops, plain_flops
+    return scan_flops, spare_flops
 
 
 def delayed_cell_models(kit_model, work):
@@ -417,12 +424,13 @@ def main():
     netlist = Netlist(read_modules(args.netlist)[args.top], cells, blocks)
     chains, on_chain = trace_chains(netlist, args.chains, block_chains)
 
-    scan_flops, _ = flops_off_chains(netlist, on_chain, "", failures)
+    scan_flops, spare_flops = flops_off_chains(netlist, on_chain, "", failures)
+    block_spares = {}
     for name, block_netlist in blocks.items():
         block_on_chain = set()
         for chain in block_chains[name]:
             block_on_chain.update(chain.flops)
-        flops_off_chains(block_netlist, block_on_chain, name + ": ", failures)
+        _, block_spares[name] = flops_off_chains(block_netlist, block_on_chain, name + ": ", failures)
     traced = time.time()
 
     # shift
@@ -477,6 +485,8 @@ def main():
 
     report.append("%d scan flops in the level's own netlist, %d on its chains; %d cycles shifted" % (
         len(scan_flops), len(on_chain), cycles))
+    report.append("spare flops, off the chains with their scan enable tied low: %d in the level's own netlist%s" % (
+        len(spare_flops), "".join(", %d in %s" % (len(spares), name) for name, spares in block_spares.items())))
     report.append("trace %.1f s, simulation %.1f s" % (traced - started, simulated - traced))
     report.extend("FAIL: " + failure for failure in failures)
     report.append("scan shift %s: %s" % (args.top, "FAIL" if failures else "PASS"))

@@ -141,6 +141,7 @@ if {$step eq "measure"} {
   puts $data [list info largest_fanout $largest_fanout]
   puts $data [list info inferred_gates $inferred_gates]
   puts $data [list info flops [dict size $flops]]
+  puts $data [list info spare_flops [llength [lsearch -all [dict keys $flops] spare_*]]]
   puts $data [list info latches [dict size $latches]]
   foreach pin $other_loads {
     puts $data [list other $pin]
@@ -558,6 +559,21 @@ set computed [catch {
   puts $report [format "Flops behind a regional gate: %d of %d (%.1f %%), with %d flops in each of %d partitions and %d in the top. Gates that synthesis inferred inside the partitions (%s) and at the top (%s) are not counted as regional." \
     $gated $all_flops $share $branch_flops $partitions $top_flops \
     [dict get $info(demod_branch.func.slow) inferred_gates] [dict get $info(sicuani_demod.func.slow) inferred_gates]]
+
+  # spare flops count as flops of the region whose clock they take
+  set spare_regions [dict create]
+  foreach sink $records(sicuani_demod.func.slow,sink) {
+    lassign $sink kind pin cell gate mux
+    if {$kind eq "flop" && [string match spare_* $cell]} {
+      dict incr spare_regions [region_of $gate $mux]
+    }
+  }
+  set spare_text {}
+  dict for {region count} $spare_regions {
+    lappend spare_text "$count $region"
+  }
+  puts $report [format "Spare flops are counted as flops of the region whose clock they are on: %d in each partition, behind its regional gate, and at the top %s." \
+    [dict get $info(demod_branch.func.slow) spare_flops] [expr {[llength $spare_text] ? [join $spare_text ", "] : "none"}]]
   puts $summary "flops $all_flops"
   puts $summary "gated_flops $gated"
   puts $summary [format "gated_flops_pct %.2f" $share]

@@ -148,6 +148,12 @@ if {$step eq "measure"} {
   puts $data [list info parasitics $parasitics]
   puts $data [list info clocks "$clocks (largest fanout of a register clock net $largest_fanout)"]
   puts $data [list info partitions [lmap partition $partitions {get_full_name $partition}]]
+
+  # spare cells are timed with the rest: their tied inputs start no path,
+  # and a spare flop is timed only at its clock and reset pins.
+  set spare_cells [get_cells -quiet -hierarchical spare_*]
+  set spare_flops [get_cells -quiet -hierarchical -filter "is_sequential == 1" spare_*]
+  puts $data [list info spares "[llength $spare_cells] spare and tie cells over both levels, [llength $spare_flops] of them flops, timed with the rest"]
   if {$top_spef ne ""} {
     puts $data [list figure unannotated_drivers [expr {$count(unannotated) + $count(partial)}]]
     foreach driver $unannotated {

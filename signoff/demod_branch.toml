@@ -21,7 +21,14 @@ needs = ["build/syn/demod_branch/demod_branch.v"]
 
 [[fault]]
 name = "adc_pin_on_south_edge"
-build = "python3 tests/faults/pin_off_edge.py build/pnr/demod_branch/3_place.def"
+build = "python3 tests/faults/pin_off_edge.py build/pnr/demod_branch/3_spares.def"
 command = "make --no-print-directory check-floorplan-branch AS_BUILT=1"
 says = "adc_i[0] on south, not north"
-needs = ["build/pnr/demod_branch/3_place.def"]
+needs = ["build/pnr/demod_branch/3_spares.def"]
+
+[[fault]]
+name = "spare_flop_on_scan_enable"
+build = "python3 tests/faults/spare_scan_enable.py build/pnr/demod_branch/3_spares.def"
+command = "make --no-print-directory check-floorplan-branch AS_BUILT=1"
+says = "without a tied scan enable"
+needs = ["build/pnr/demod_branch/3_spares.def"]
