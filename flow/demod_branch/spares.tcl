@@ -4,9 +4,10 @@ source [file dirname [info script]]/setup.tcl
 load_stage 3_place
 set_routing_layers -signal $signal_layers
 
-# clusters of spare cells make up about 1.5 % of the placed cells
+# clusters of spare cells make up about 1.5 % of the placed cells. The
+# partition's reset port carries a reset that the top has synchronized.
 report_cell_mix $spare_families
-insert_spares $spare_kinds 0.015
+insert_spares $spare_kinds 0.015 {rst_core_n}
 global_connect
 detailed_placement
 check_placement

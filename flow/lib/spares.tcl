@@ -38,19 +38,23 @@ proc is_functional_flop {inst} {
     && [$inst findITerm CLK] ne "NULL" && [$inst findITerm RESET_B] ne "NULL"}]
 }
 
-# a reset that a cell drives, neither a port, which only synchronizers may
-# take, nor a tie cell, which holds a flop that the design never resets
-proc has_driven_reset {inst} {
+# a reset that logic or a synchronized reset port drives, seen through
+# buffers: not a raw reset port, which only synchronizers may take, nor a
+# tie cell, which holds a flop that the design never resets
+proc has_driven_reset {inst reset_ports} {
   set net [[$inst findITerm RESET_B] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
     return 0
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [expr {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]}]
-    }
+  set sources [drivers_of $net]
+  if {[llength $sources] != 1} {
+    return 0
   }
-  return 0
+  set source [lindex $sources 0]
+  if {[is_port $source]} {
+    return [expr {[$source getName] in $reset_ports}]
+  }
+  return [expr {![string match sg13g2_tie* [[[$source getInst] getMaster] getName]]}]
 }
 
 # share of each cell family in the placed netlist, by master
@@ -252,7 +256,7 @@ proc insert_spare_cluster {cluster x y kinds flops} {
 }
 
 # clusters of the given kinds at points that follow the placed logic
-proc insert_spares {kinds share} {
+proc insert_spares {kinds share reset_ports} {
   set block [ord::get_db_block]
   set cells_per_cluster 0
   foreach {kind master count} $kinds {
@@ -269,7 +273,7 @@ proc insert_spares {kinds share} {
 
   set flops {}
   foreach inst [$block getInsts] {
-    if {[is_functional_flop $inst] && [has_driven_reset $inst]} {
+    if {[is_functional_flop $inst] && [has_driven_reset $inst $reset_ports]} {
       set net [[$inst findITerm CLK] getNet]
       if {[ungated_clock_net $net] eq $net} {
         lappend flops [concat $inst [inst_center $inst]]

@@ -6,7 +6,7 @@ set_routing_layers -signal $signal_layers
 
 # clusters of spare cells make up about 1.5 % of the placed cells
 report_cell_mix $spare_families
-insert_spares $spare_kinds 0.015
+insert_spares $spare_kinds 0.015 {}
 global_connect
 detailed_placement
 check_placement
