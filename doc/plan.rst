@@ -199,3 +199,69 @@ The 3% static drop is shared as 1.5% inside a partition and 1.5% in the top,
 because the drops of the two levels add. The top's analysis is fed at the
 crossings of its TopMetal1 straps with an assumed chip grid of TopMetal2
 straps at a 150 um pitch, as stated in the integration notes.
+
+Spare cells
+-----------
+
+Both levels hold spare cells, so that a late change of function can go in
+through the metal layers alone. They are placed in a stage of their own
+after global placement and before the clock tree, about 1.5% of each
+level's placed cells, in clusters of 15:
+
+==================  ======================  =====
+kind                cell                    count
+==================  ======================  =====
+inverter            ``sg13g2_inv_1``        3
+NAND2               ``sg13g2_nand2_1``      2
+NOR2                ``sg13g2_nor2_1``       2
+AOI                 ``sg13g2_a21oi_1``      1
+AOI                 ``sg13g2_a22oi_1``      1
+OAI                 ``sg13g2_o21ai_1``      1
+XOR2                ``sg13g2_xor2_1``       1
+MUX2                ``sg13g2_mux2_1``       1
+buffer              ``sg13g2_buf_2``        1
+buffer              ``sg13g2_buf_4``        1
+scan flop, reset    ``sg13g2_sdfrbpq_1``    1
+==================  ======================  =====
+
+The kinds follow the netlists' own mix. In the partition, inverters,
+NAND, NOR and OAI cells are each about a tenth of the cells, AOI cells a
+fifth, XOR and XNOR 15%, and flops 13.5%, and nearly all of them are of the
+smallest drive. An XNOR is an XOR and an inverter. Each cluster holds one
+flop, because a spare flop also takes a share of the clock tree and the
+partition must stay within its 58% utilization.
+
+The clusters follow the placed logic. The placed cell area is cut in
+halves along the longer side, again and again, each half receiving
+clusters in proportion to its area, and each cluster stands on the
+occupied 20 um bin nearest the middle of its part. The partition gets 23
+clusters spread over its core, and the top 23, all in the strip, beside the
+alignment units, combiners, APB registers, shadow, FIFOs and buffers'
+capture in proportion to their cells. Every input is tied low through an
+``sg13g2_tielo`` cell of at most eight loads, which is the PDK's fanout
+limit. Outputs are open, and the gates and tie cells are kept from the
+repairs.
+
+A spare flop takes the clock and the reset of the nearest functional flop
+that hangs on an ungated clock (the partition's clock, or the clock of a
+region at the top) and whose reset comes from logic or the partition's
+synchronized reset port, and it is placed beside that flop. The tree
+builder then reaches it within that flop's sink cluster. An ECO that takes
+it connects only D and Q, and it keeps scan enable and scan data tied low,
+so a register added by an ECO is not on a scan chain. The partition's
+tree had 903 buffers without spares. With the spare flops at the clusters'
+middles it grew to 1,215 and took the partition past 58%, and beside their
+functional flops it grows to 1,025 (run r13). In the clock figures of the
+closing run the cost is small: the share of flops behind a regional gate
+stays at 85.48%, since the partitions' spares are behind their partitions'
+gates and 17 of the top's 23 are not, and the skew inside a partition is
+0.192 ns against 0.176 ns without spares. The partition's utilization with
+spares is 57.95%.
+
+A metal-only ECO starts from a level's released routed database and a
+list of edits that connect spares into named nets and disconnect pins. It
+reroutes only the nets it touches, and has a sign-off configuration of its
+own whose frozen table holds the base layers, pins, pin order and outline
+to the release. A change of function is first made in the RTL and
+synthesized, and its new logic is then mapped by hand onto the spares
+nearest the change, as the integration notes describe.
