@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/mutant_proofs.mk
 
 BUILD := build
 STAMPS := $(BUILD)/stamps
