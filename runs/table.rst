@@ -213,3 +213,63 @@ deck.
      - 0
      - 0
      - as r11
+   * - r13_spare_cells
+     - 848e964 to 3b24771
+     - demod_branch
+     - GDS in eight spare-cell trials; the last, as built, at 57.95% utilization (flow figures)
+     - +0.999
+     - 0
+     - +0.042
+     - 0
+     - n/a
+     - 422,592
+   * - r14_mutant_proofs
+     - 592b521
+     - demod_branch
+     - proofs of the surviving mutants: 7, 20 and 26 proved, 3 and 24 not proved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r15_top_extra_drc
+     - b982c3f (layout of r11)
+     - sicuani_demod
+     - DRC with the PDK's extra rules, 862 rules, no marker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - r16_closing_with_spares
+     - 17786a5
+     - both
+     - make signoff from a clean checkout: partition open (mutants), top FAIL on two planted faults too weak for the new layout
+     - +1.106, +0.941
+     - 0
+     - +0.041, +0.114
+     - 0
+     - 0
+     - 422,592 and 445,796 cells
+   * - r17_closing_signoff_1_1
+     - 0c0877d
+     - demod_branch
+     - make signoff from a clean checkout, whole sign-off open (mutants, 25 of 30)
+     - +1.106
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 422,592
+   * - r17_closing_signoff_1_1
+     - 0c0877d
+     - sicuani_demod
+     - make signoff from a clean checkout, whole sign-off open (levels), own checks passed
+     - +0.941
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 445,796 cells (5,393,932 die)
