@@ -107,6 +107,7 @@ include flow/flow.mk
 include flow/top.mk
 include scripts/check_scan_shift.mk scripts/check_reset_x.mk scripts/clock_checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # equivalence of the partition's placed netlist with its RTL
 .PHONY: placed-branch early-branch early-top
