@@ -273,3 +273,13 @@ deck.
      - 0
      - 0
      - 445,796 cells (5,393,932 die)
+   * - r18_eco_rehearsal
+     - a6c092d
+     - both
+     - metal-only ECO variants with a spare inverter pair in one net; frozen, equiv, rtl, DRC, LVS and timing passed
+     - +1.106, +0.941
+     - 0
+     - +0.041, +0.114
+     - 0
+     - 0
+     - unchanged
