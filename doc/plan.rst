@@ -141,19 +141,19 @@ shift the FIFO read sides and APB registers are clocked with the rest.
 =================================================  ===========  ============  ========
 budget at the slow corner                          plan (est.)  measured      limit
 =================================================  ===========  ============  ========
-partition clock pin, from the corner pin           1.8 ns       2.25-2.28 ns
-tree inside a partition                            1.2 ns       0.94-1.12 ns
-insertion delay, corner pin to any clock pin       3.0 ns       3.392 ns      5.0 ns
-spread of the four partition pin arrivals          0.1 ns       0.027 ns      0.3 ns
-skew inside a partition                            0.3 ns       0.176 ns      0.5 ns
-skew across the block                              0.6 ns       0.284 ns      0.8 ns
-enable path slack, gate flop to gate (slow)        5 ns         4.462 ns      0 ns
-enable hold slack (fast)                                        0.817 ns      0 ns
+partition clock pin, from the corner pin           1.8 ns       2.13-2.18 ns
+tree inside a partition                            1.2 ns       0.94-1.14 ns
+insertion delay, corner pin to any clock pin       3.0 ns       3.314 ns      5.0 ns
+spread of the four partition pin arrivals          0.1 ns       0.051 ns      0.3 ns
+skew inside a partition                            0.3 ns       0.192 ns      0.5 ns
+skew across the block                              0.6 ns       0.259 ns      0.8 ns
+enable path slack, gate flop to gate (slow)        5 ns         4.297 ns      0 ns
+enable hold slack (fast)                                        0.790 ns      0 ns
 flops behind a regional gate                       86%          85.48%        85%
 =================================================  ===========  ============  ========
 
 The measured column comes from the project's clock report on the final
-layouts of both levels with extracted wires (run r11), with the partitions'
+layouts of both levels with extracted wires (run r17), with the partitions'
 flops timed as the top's arrival at each partition pin plus the partition's
 own tree.
 
@@ -163,7 +163,9 @@ synchronizers, the reset synchronizers, the carrier sequencers and the gate
 enable flops: 2,361 of the top's 3,599 flops. With four partitions of 3,165
 flops behind their gates and 1,238 more behind the combiner and buffer gates,
 85.5% of all flops are gated (r11), just above the limit, so every flop
-added outside the gates must be counted against it.
+added outside the gates must be counted against it. The spare cells add
+23 flops to each partition, behind its gate, and 23 to the top, 6 of them
+behind a combiner or buffer gate, which leaves the share at 85.48% (r17).
 
 In shift, every gate is held open through its test enable, and the FIFO
 read sides and the APB registers are clocked from ``clk_core`` through two
