@@ -283,3 +283,13 @@ deck.
      - 0
      - 0
      - unchanged
+   * - r19_release_1_1
+     - a6c092d
+     - both
+     - release bars on the build of r17: partition FAIL (mutants), top FAIL (levels)
+     - +1.106, +0.941
+     - 0
+     - +0.041, +0.114
+     - 0
+     - 0
+     - as r17
