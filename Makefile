@@ -144,6 +144,18 @@ unit:
 # every level from its sources to GDS, sign-off of each, then the project's own checks
 signoff: signoff-all
 
+# where each level's power goes, by unit, register group, clock gate, clock net and SRAM
+STDCELL_TYP_LIB := $(KIT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYP_LIBS := $(foreach macro,$(TOP_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+.PHONY: power-analysis
+power-analysis:
+	mkdir -p $(BUILD)/power
+	python3 scripts/power_analysis.py --run $(BUILD)/signoff/demod_branch.whole --depth 2 \
+		--liberty $(STDCELL_TYP_LIB) --output $(BUILD)/power/demod_branch.rst
+	python3 scripts/power_analysis.py --run $(BUILD)/signoff/sicuani_demod.whole --depth 2 \
+		--liberty $(STDCELL_TYP_LIB) $(addprefix --liberty ,$(SRAM_TYP_LIBS)) --liberty $(BRANCH_VIEWS)/demod_branch_typ.lib \
+		--partition demod_branch=$(BUILD)/signoff/demod_branch.whole/report.json --output $(BUILD)/power/sicuani_demod.rst
+
 # tables of each level's spare cells, from the final DEFs of the run named by RUN
 .PHONY: spare-tables
 spare-tables: $(BRANCH_DIR)/6_final.def $(TOP_DIR)/6_final.def

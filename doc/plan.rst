@@ -186,6 +186,42 @@ symbols and status leave 60% of it outside, because those nets cross a
 channel to reach the buffer stacks. Flat timing across the hierarchy checks
 these budgets once both levels are routed.
 
+Power
+-----
+
+Power is measured by the sign-off at the typical corner on each level's
+workload, as the integration notes describe. Release 1.1 measured 27.08 mW
+for a partition and 42.28 mW for the top's own cells and SRAMs (r17).
+Release 1.2 sets goals of 23.0 mW and 38.0 mW in each level's own sign-off
+configuration. Registers and the clock tree take three quarters of the
+partition and over half of the top, and symbols arrive at most every second
+cycle, so the budget goes to clocking registers only when they load:
+
+==========================================================  ============  ============
+lever (estimate from the analysis of r17, run r20)          partition     top
+==========================================================  ============  ============
+load conditions on registers clocked every cycle            1.2 mW        1.5 mW
+clock gates inferred at the top                                           3.5-4.5 mW
+==========================================================  ============  ============
+
+The correlator's shift registers and the interpolator's datapath are busy
+in every symbol or sample by their function, and hold most of the
+partition's idle clocking, so the partition's budget falls short of its
+goal. The partition keeps its clock tree: four other trees were either
+dearer or broke the 150 ps limit on clock slew. The trunk costs under 1 mW
+and is left as it is, and each SRAM already asserts its chip enable only
+for an access.
+
+A register gets a load condition only where the unit's ports stay equal in
+every cycle from reset, which the equivalence checker proves against
+release 1.1 unit by unit. Synthesis replaces each enable of eight flops or
+more by a gate (``sg13g2_slgcp_1``) beside its flops, whose test enable is
+joined to ``scan_en``. The top's synthesis sees its reset pins as inputs
+timed to their own clocks, because it gates no enable behind a reset that
+only an exception constrains; the layout and the sign-off keep the
+exception. Inferred gates are not regional gates, and the share of flops
+behind a regional gate does not count them.
+
 Power grid and IR drop
 ----------------------
 
