@@ -63,6 +63,8 @@ foreach parameter $parameters {
     lappend read_options -parameter $parameter
 }
 read_rtl {*}$read_options {*}$files
+# the constraints keep a branch of their own for synthesis
+set ::synthesis 1
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
