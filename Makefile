@@ -70,11 +70,15 @@ $(STAMPS)/bench-branch: $(STAMPS)/bench-branch.sum
 $(STAMPS)/bench-branch.sum: FORCE
 	$(call stamp,designs/demod_branch.json $(BRANCH_RTL) $(BRANCH_BENCH) $(CASES),$(TOOL_VERSIONS))
 
+# the top's bench also needs models of the SRAMs, from the kit, and of the cells behind the clock wrappers
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+TOP_BENCH_MODELS := $(sort $(wildcard tests/models/*.v)) $(foreach macro,$(TOP_MACROS),$(SRAM_MODELS)/$(macro).v) \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $(STAMPS)/bench-top: $(STAMPS)/bench-top.sum
-	$(call run_bench,sicuani_demod,sicuani_demod_tb,$(TOP_RTL) $(TOP_BENCH),8.695)
+	$(call run_bench,sicuani_demod,sicuani_demod_tb,$(TOP_RTL) $(TOP_BENCH) $(TOP_BENCH_MODELS),8.695)
 	touch $@
 $(STAMPS)/bench-top.sum: FORCE
-	$(call stamp,designs/sicuani_demod.json $(TOP_RTL) $(TOP_BENCH) $(CASES),$(TOOL_VERSIONS))
+	$(call stamp,designs/sicuani_demod.json $(TOP_RTL) $(TOP_BENCH) $(TOP_BENCH_MODELS) $(CASES),$(TOOL_VERSIONS))
 
 bench-branch: $(STAMPS)/bench-branch
 bench-top: $(STAMPS)/bench-top
