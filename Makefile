@@ -88,7 +88,7 @@ bench: bench-branch bench-top
 BRANCH_NETLIST := $(BUILD)/syn/demod_branch/demod_branch.v
 TOP_NETLIST := $(BUILD)/syn/sicuani_demod/sicuani_demod.v
 BRANCH_SYN_OPTIONS := -reset rst_core_n -clock_gate sg13g2_slgcp_1
-TOP_SYN_OPTIONS := -blackbox demod_branch -reset rst_core_n -reset rst_fec_n -reset rst_apb_n $(addprefix -macro ,$(TOP_MACROS))
+TOP_SYN_OPTIONS := -blackbox demod_branch -reset rst_core_n -reset rst_fec_n -reset rst_apb_n $(addprefix -macro ,$(TOP_MACROS)) -clock_gate sg13g2_slgcp_1
 
 $(BRANCH_NETLIST): $(STAMPS)/syn-branch.sum
 	$(call synthesize,demod_branch,$(@D),$(BRANCH_SDC),$(BRANCH_SYN_OPTIONS),$(BRANCH_RTL))

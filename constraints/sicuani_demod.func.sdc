@@ -76,8 +76,16 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
 # each reset pin clears its domain at once and is released through that domain's reset synchronizer.
 # Its delay is bounded to a clk_core period and its hold is not checked, since no clock launches it.
 set resets [get_ports {rst_core_n rst_fec_n rst_apb_n}]
-set_max_delay 8.695 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+if {[info exists ::synthesis]} {
+    # synthesis gates no register enable behind a reset that reaches it only through an exception,
+    # so there each reset pin is an input of its own domain, which bounds it about as the exception does.
+    set_input_delay {*}$core -max 0.0 [get_ports rst_core_n]
+    set_input_delay {*}$fec -max 0.0 [get_ports rst_fec_n]
+    set_input_delay {*}$apb -max 0.0 [get_ports rst_apb_n]
+} else {
+    set_max_delay 8.695 -ignore_clock_latency -from $resets
+    set_false_path -hold -from $resets
+}
 
 # clock domain crossings
 # every crossing ends in a synchronizer, or in data that a synchronized handshake holds still, so hold is not checked.

@@ -153,6 +153,12 @@ proc is_clock_gate {inst} {
   return [expr {[$inst findITerm GCLK] ne "NULL"}]
 }
 
+# the top's seven regional gates sit in the clock and reset unit; the other
+# gates are those that synthesis infers for register enables
+proc is_regional_gate {inst} {
+  return [expr {[is_clock_gate $inst] && [string match u_clock_reset.* [$inst getName]]}]
+}
+
 # clock pins at the ends of a clock net, seen through buffers, inverters
 # and clock gates. A block pin, a flop, a latch or a multiplexer ends it.
 proc clock_sinks {net} {
@@ -175,6 +181,78 @@ proc clock_sinks {net} {
     }
   }
   return $sinks
+}
+
+# A gate that synthesis inferred holds eight flops or fewer, and one buffer
+# at their middle drives them. The gate alone gave a clock slew of 0.73 ns
+# at the slow corner, and a tree of its own came out 0.4 ns later than the
+# flops beside it. Returns the buffers.
+proc drive_inferred_gates {master} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $inst] || [is_regional_gate $inst]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      # a lock-up latch of the scan chain stays on the gate itself
+      if {[$iterm isInputSignal] && ![string match sg13g2_dl* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+        lassign [iterm_center $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set output [clock_buffer $master [$inst getName]_drive $net $x $y]
+    move_to_net $loads $output
+    lappend buffers [$output getName]
+  }
+  return $buffers
+}
+
+# A clock net that drives more pins than the kit's fanout limit hands the
+# excess, with one pin more, to a new buffer at their middle. The tree
+# builder left ten loads on one tap.
+proc limit_clock_fanout {master limit} {
+  set buffers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set moved [lrange [lsort -command {apply {{a b} {
+      expr {[lindex [iterm_center $a] 0] - [lindex [iterm_center $b] 0]}
+    }}} $loads] 0 [expr {[llength $loads] - $limit}]]
+    set xs {}
+    set ys {}
+    foreach iterm $moved {
+      lassign [iterm_center $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set output [clock_buffer $master fanout_split_[llength $buffers] $net $x $y]
+    move_to_net $moved $output
+    lappend buffers [$output getName]
+  }
+  return $buffers
 }
 
 proc sta_pin {iterm} {
@@ -321,8 +399,10 @@ proc region_sinks {net region} {
     }
     set inst [$iterm getInst]
     set name [$inst getName]
-    if {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+    if {[is_regional_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
       set sinks [concat $sinks [region_sinks [[$inst findITerm GCLK] getNet] [list $name]]]
+    } elseif {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set sinks [concat $sinks [region_sinks [[$inst findITerm GCLK] getNet] $region]]
     } elseif {[is_buffer_or_inverter $inst]} {
       set below [expr {[string match clock_tap_* $name] ? [list $name] : $region}]
       set sinks [concat $sinks [region_sinks [[$inst findITerm X] getNet] $below]]

@@ -11,7 +11,7 @@ read_block_insertions [lindex $timing_corners 0] $partition_clock
 set combiner_gates {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
-  if {![is_clock_gate $inst]} {
+  if {![is_regional_gate $inst]} {
     continue
   }
   set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
@@ -175,6 +175,11 @@ foreach iterm $sinks {
   if {$inst in $gates || [$iterm isOutputSignal]} {
     continue
   }
+  if {[is_clock_gate $inst]} {
+    lassign [iterm_center $iterm] x y
+    move_to_net [list $iterm] [nearest_tap $x]
+    continue
+  }
   if {![[$inst getMaster] isSequential]} {
     lappend mux_inputs $iterm
     continue
@@ -229,11 +234,18 @@ foreach gate $gates {
 foreach inst $muxes {
   lappend tree_nets [[$inst findITerm X] getNet]
 }
+
+# behind each gate that synthesis inferred, one buffer drives its flops
+set gate_buffers [drive_inferred_gates $gate_buffer]
+puts "clock: [llength $gate_buffers] gates drive their flops through one $gate_buffer"
 set tree_names {}
 foreach net $tree_nets {
   lappend tree_names [$net getName]
 }
 build_clock_tree [list -clk_nets $tree_names -buf_list $leaf_buffers -sink_clustering_size $leaf_cluster_size -apply_ndr none] $leaf_skew
+set splits [limit_clock_fanout $split_buffer $leaf_cluster_size]
+puts "clock: [llength $splits] clock nets split for fanout"
+detailed_placement
 estimate_parasitics -placement
 
 # pads that bring every region to the latest
