@@ -7,6 +7,7 @@ set macros {}
 set resets {}
 set clock_gate {}
 set threads 4
+set effort medium
 set files {}
 foreach {option value} [lrange $argv 3 end] {
     switch -- $option {
@@ -16,6 +17,7 @@ foreach {option value} [lrange $argv 3 end] {
         -reset { lappend resets $value }
         -clock_gate { set clock_gate $value }
         -threads { set threads $value }
+        -effort { set effort $value }
         default { lappend files $option $value }
     }
 }
@@ -67,7 +69,7 @@ read_rtl {*}$read_options {*}$files
 set ::synthesis 1
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages
+synthesize -effort $effort -stages $out/stages
 if {$clock_gate ne ""} {
     write_hints $out/stages
 }
