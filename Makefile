@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/checks.mk
 include tools/mutant_proofs.mk
+include tools/release_equal.mk
 
 BUILD := build
 STAMPS := $(BUILD)/stamps

@@ -63,10 +63,28 @@ module align_buffer (
   reg [31:0] capture_low;
   reg [31:0] capture_high;
   reg        read_high;
+  reg        read_low_done;
+  reg        read_high_done;
+
+  // a macro output changes only in the cycle after a read of that macro, so the capture loads then alone.
+  // the done bits are set in reset to copy the output once, as the flops without a load condition did.
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_low_done <= 1'b1;
+      read_high_done <= 1'b1;
+    end else begin
+      read_low_done <= read & ~write_now & ~read_slot[9];
+      read_high_done <= read & ~write_now & read_slot[9];
+    end
+  end
 
   always @(posedge clk) begin
-    capture_low <= macro_word_low;
-    capture_high <= macro_word_high;
+    if (read_low_done) begin
+      capture_low <= macro_word_low;
+    end
+    if (read_high_done) begin
+      capture_high <= macro_word_high;
+    end
   end
 
   always @(posedge clk or negedge reset_n) begin
