@@ -20,11 +20,13 @@ set core_area [expr {($cell_area + $scan_growth) * (1 + $tree_and_repair) / $tar
 set site [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
 puts [format "floorplan: cells %.0f um2, scan adds %.0f um2, core %.0f um2 at %.0f %% with %.0f %% for tree and repair" \
   $cell_area $scan_growth $core_area [expr {100 * $target_utilization}] [expr {100 * $tree_and_repair}]]
+
+# The outline stays as released, because the top's floorplan, its channels
+# and the die area are built on it. The estimate above is only reported.
+set sites $outline_sites
+set rows $outline_rows
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: %d rows of %d sites, core %.2f x %.2f um" $rows $sites $core_width $core_height]

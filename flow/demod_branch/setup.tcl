@@ -1,13 +1,16 @@
 set design demod_branch
 
 # floorplan
-# the core is sized so that the cells after scan insertion, the clock tree
-# and repair fill 58 % of it. Tree and repair are taken as 8 % of the scan
-# netlist's area until a routed run measures them. The aspect of 765 by
-# 830 um puts four partitions and the strip below them near 2.5 to 1.
+# The core was sized at RTL freeze so that the cells after scan insertion,
+# the clock tree and repair filled 58 % of it, with tree and repair taken
+# as 8 % of the scan netlist's area, at an aspect near 765 by 830 um that
+# puts four partitions and the strip below them near 2.5 to 1. It stays at
+# those 217 rows of 1,852 sites (888.96 x 820.26 um), and the floorplan
+# reports what the netlist would ask for.
 set target_utilization 0.58
 set tree_and_repair 0.08
-set core_aspect [expr {765.0 / 830.0}]
+set outline_sites 1852
+set outline_rows 217
 set row_site CoreSite
 set clock_port clk_core
 set north_ports {adc_i* adc_q*}
