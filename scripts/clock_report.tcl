@@ -194,6 +194,26 @@ if {$step eq "measure"} {
     }
     puts $data [list gate $name $slack(max) $slack(min) $launch [get_property $gate_clock arrival_max_rise] $launch_arrival]
   }
+
+  # gates that synthesis inferred, with the worst slack on their enables
+  set inferred 0
+  set inferred_setup NA
+  set inferred_hold NA
+  foreach cell [get_cells *] {
+    set lib_cell [get_lib_cells -quiet -of_objects $cell]
+    if {$lib_cell eq "" || ![get_property $lib_cell is_clock_gate] || [string match $regional_gate_cells [get_full_name $cell]]} {
+      continue
+    }
+    incr inferred
+    set enable [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+    foreach {kind property} {setup slack_max hold slack_min} {
+      set slack [get_property $enable $property]
+      if {[string is double -strict $slack] && abs($slack) < 1e6 && ([set inferred_$kind] eq "NA" || $slack < [set inferred_$kind])} {
+        set inferred_$kind $slack
+      }
+    }
+  }
+  puts $data [list inferred $inferred $inferred_setup $inferred_hold]
   close $data
   exit 0
 }
@@ -228,7 +248,7 @@ foreach name $level_files {
   set before [llength $failures]
   set info($name) [dict create]
   set clocks($name) [dict create]
-  foreach kind {sink gate other unreached} {
+  foreach kind {sink gate other unreached inferred} {
     set records($name,$kind) {}
   }
   foreach line $lines {
@@ -246,7 +266,7 @@ foreach name $level_files {
       error {
         lappend failures "$name: [lindex $line 1]"
       }
-      sink - gate - other - unreached {
+      sink - gate - other - unreached - inferred {
         lappend records($name,[lindex $line 0]) [lrange $line 1 end]
       }
       default {
@@ -520,6 +540,22 @@ set computed [catch {
     }
     if {[llength $records($top,gate)] != 7} {
       lappend failures "$corner: [llength $records($top,gate)] regional gates found, not 7"
+    }
+
+    # the gates that synthesis inferred are timed by the sign-off like any
+    # register; the report gives their worst enable slack beside the others
+    puts $report ""
+    foreach level [list $top $branch] {
+      if {[llength $records($level,inferred)] != 1} {
+        lappend failures "$level: no count of inferred gates"
+        continue
+      }
+      lassign [lindex $records($level,inferred) 0] count setup hold
+      puts $report [format "%s: %d gates inferred by synthesis, worst enable slack %s ns setup and %s ns hold" \
+        $level $count [number $setup] [number $hold]]
+      if {$count > 0 && !([is_time $setup] && $setup >= 0.0 && [is_time $hold] && $hold >= 0.0)} {
+        lappend failures "$level: an inferred gate's enable misses its setup or hold, or has no check"
+      }
     }
     puts $summary "gate_enable_setup_slack_ns.$corner [number $worst_setup]"
     puts $summary "gate_enable_hold_slack_ns.$corner [number $worst_hold]"
