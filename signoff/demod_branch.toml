@@ -1,5 +1,10 @@
 include = ["signoff/demod_branch.limits.toml", "signoff/demod_branch.checks.toml"]
 
+# power at the typical corner on the workload, 15% below release 1.1's 27.08 mW
+[[goal]]
+figure = "power_mw"
+max = 23.0
+
 [files]
 synth = "build/syn/demod_branch/demod_branch.v"
 def = "build/pnr/demod_branch/6_final.def"

@@ -1,5 +1,13 @@
 include = ["signoff/sicuani_demod.limits.toml", "signoff/sicuani_demod.sources.toml", "signoff/sicuani_demod.checks.toml"]
 
+# power of the block at the typical corner on the workload: the top's own
+# cells and SRAMs at 38.0 mW, 10% below release 1.1's 42.28 mW, and the four
+# partitions at their goal of 23.0 mW. The top's own share has no figure of
+# its own in the report, so the integration notes give it by class.
+[[goal]]
+figure = "power_mw"
+max = 130.0
+
 [files]
 synth = "build/syn/sicuani_demod/sicuani_demod.v"
 def = "build/pnr/sicuani_demod/6_final.def"
