@@ -207,9 +207,10 @@ if {$step eq "measure"} {
     incr inferred
     set enable [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
     foreach {kind property} {setup slack_max hold slack_min} {
-      set slack [get_property $enable $property]
-      if {[string is double -strict $slack] && abs($slack) < 1e6 && ([set inferred_$kind] eq "NA" || $slack < [set inferred_$kind])} {
-        set inferred_$kind $slack
+      set enable_slack [get_property $enable $property]
+      if {[string is double -strict $enable_slack] && abs($enable_slack) < 1e6 &&
+          ([set inferred_$kind] eq "NA" || $enable_slack < [set inferred_$kind])} {
+        set inferred_$kind $enable_slack
       }
     }
   }

@@ -186,36 +186,78 @@ proc clock_sinks {net} {
 # A gate that synthesis inferred holds eight flops or fewer, and one buffer
 # at their middle drives them. The gate alone gave a clock slew of 0.73 ns
 # at the slow corner, and a tree of its own came out 0.4 ns later than the
-# flops beside it. Returns the buffers.
-proc drive_inferred_gates {master} {
+# flops beside it. A scan lock-up latch that the stitch hung on the gate
+# gets a buffer of its own, because beside the flops it broke the fanout
+# limit, and on the gate itself its slew was 0.45 ns. Returns the buffers.
+proc drive_inferred_gates {master latch_master} {
   set buffers {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_clock_gate $inst] || [is_regional_gate $inst]} {
       continue
     }
     set net [[$inst findITerm GCLK] getNet]
-    set loads {}
-    set xs {}
-    set ys {}
+    set flops {}
+    set latches {}
     foreach iterm [$net getITerms] {
-      # a lock-up latch of the scan chain stays on the gate itself
-      if {[$iterm isInputSignal] && ![string match sg13g2_dl* [[[$iterm getInst] getMaster] getName]]} {
-        lappend loads $iterm
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match sg13g2_dl* [[[$iterm getInst] getMaster] getName]]} {
+        lappend latches $iterm
+      } else {
+        lappend flops $iterm
+      }
+    }
+    foreach {loads cell suffix} [list $flops $master drive $latches $latch_master drive_latch] {
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm $loads {
         lassign [iterm_center $iterm] x y
         lappend xs $x
         lappend ys $y
       }
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      set output [clock_buffer $cell [$inst getName]_$suffix $net $x $y]
+      move_to_net $loads $output
+      lappend buffers [[[ord::get_db_block] findInst [$inst getName]_$suffix] getName]
     }
-    if {[llength $loads] == 0} {
-      continue
-    }
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    set output [clock_buffer $master [$inst getName]_drive $net $x $y]
-    move_to_net $loads $output
-    lappend buffers [$output getName]
   }
   return $buffers
+}
+
+# Each of the given buffers whose loads see a clock slew over the limit
+# takes the next size up, as long as the list holds one. Flops of one gate
+# can stand far apart, and eight of them behind a buf_4 saw 0.19 ns at the
+# typical corner. Returns the count of swaps.
+proc strengthen_clock_buffers {names sizes limit} {
+  set swaps 0
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    while {1} {
+      set worst 0.0
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max_rise])}]
+        }
+      }
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$worst <= $limit || $index < 0 || $index == [llength $sizes] - 1} {
+        break
+      }
+      # the larger cell takes the free site nearest to where it stood
+      lassign [inst_center $inst] x y
+      replace_cell $name [lindex $sizes [expr {$index + 1}]]
+      $inst setPlacementStatus PLACED
+      fix_clock_cell $inst $x $y
+      estimate_parasitics -placement
+      incr swaps
+    }
+  }
+  return $swaps
 }
 
 # A clock net that drives more pins than the kit's fanout limit hands the

@@ -236,8 +236,8 @@ foreach inst $muxes {
 }
 
 # behind each gate that synthesis inferred, one buffer drives its flops
-set gate_buffers [drive_inferred_gates $gate_buffer]
-puts "clock: [llength $gate_buffers] gates drive their flops through one $gate_buffer"
+set gate_buffers [drive_inferred_gates $gate_buffer $latch_buffer]
+puts "clock: [llength $gate_buffers] buffers drive the flops and latches of the inferred gates"
 set tree_names {}
 foreach net $tree_nets {
   lappend tree_names [$net getName]
@@ -245,6 +245,10 @@ foreach net $tree_nets {
 build_clock_tree [list -clk_nets $tree_names -buf_list $leaf_buffers -sink_clustering_size $leaf_cluster_size -apply_ndr none] $leaf_skew
 set splits [limit_clock_fanout $split_buffer $leaf_cluster_size]
 puts "clock: [llength $splits] clock nets split for fanout"
+detailed_placement
+estimate_parasitics -placement
+set swaps [strengthen_clock_buffers $gate_buffers $gate_buffer_sizes $gate_slew_limit]
+puts "clock: $swaps buffers behind inferred gates made larger for slew"
 detailed_placement
 estimate_parasitics -placement
 

@@ -53,6 +53,9 @@ set pad_least_gap 0.07
 set leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_cluster_size 8
 set gate_buffer sg13g2_buf_4
+set gate_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set gate_slew_limit 0.15
+set latch_buffer sg13g2_buf_2
 set split_buffer sg13g2_buf_8
 set leaf_skew 0.1
 set trunk_layers Metal5-TopMetal1
@@ -74,10 +77,13 @@ set shift_hold_margin 0.05
 # way across, and a cut of 15 % rounded its two tracks a gcell there down
 # to one.
 # A density of 0.60 left 9 tracks of overflow in the clear row once the
-# inferred clock gates were added, and 0.55 routed.
+# inferred clock gates were added, and 0.55 routed. With the buffers behind
+# the gates one horizontal track was still short under partition 2's gate.
+# Metal3 at 0.45 left that gcell's capacity as it was, and Metal5 at 0.10
+# as well gave the track back.
 set signal_layers Metal2-TopMetal1
 set place_density 0.55
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+set route_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.10 TopMetal1 0.0}
 set route_iterations 100
 set antenna_diode sg13g2_antennanp
 
