@@ -128,27 +128,27 @@ one at a time.
      - The combiner's stages loaded only when their inputs differed. After reset the buffers' capture registers hold the SRAM's unknown output, so the compares are unknown, and in the netlist each compare drives a clock gate. The registers went unknown and kept themselves so through their own compare, and ``fec0_data`` and ``fec1_data`` were unknown while valid in 3,010 and 5,181 samples of the synthesized top. The RTL view passed.
      - high
      - The combiner's load conditions were withdrawn, and the combiner is release 1.1's.
-     - Four-state reset check on the synthesized top in the closing run, and the reviewer's run with only the alignment buffer changed, which passed.
+     - Four-state reset check on the synthesized top in the closing run (r23), and the reviewer's run with only the alignment buffer changed, which passed.
    * - R3-2
      - A load ``if (next != value)`` keeps the register where ``next`` is unknown in RTL, where the gated netlist goes unknown, so the RTL view of the reset check no longer stands for the netlist.
      - medium
      - No such load remains: the partition keeps release 1.1's RTL, and the alignment buffer's condition is a flag flop that resets to 1. The reset check runs on the RTL and on the synthesized netlist of both levels.
-     - Four-state reset check, both views, both levels, in the closing run.
+     - Four-state reset check, both views, both levels, in the closing run (r23).
    * - R3-3
      - The scan stitch puts flops behind a regional gate and flops behind a gate that synthesis inferred on an ungated tap in one clock group, so a chain can pass between them without a lock-up latch, while the inferred gate and its buffer clock the second later.
      - medium
      - None in the stitch. Shift paths are repaired for hold in the flow with the scan enable free, and the sign-off times shift mode at the fast corner.
-     - Sign-off slack in shift mode at both corners, and the scan shift simulation through every chain of the routed top, in the closing run.
+     - Sign-off slack in shift mode at both corners, and the scan shift simulation through every chain of the routed top, in the closing run (r23).
    * - R3-4
      - With the combiner's terms gated, its multiplier stage launched from late-clocked flops and was the top's worst endpoint in synthesis (-0.839 ns with ideal clocks).
      - medium
      - Withdrawn with R3-1.
-     - Sign-off slack of the top in the closing run.
+     - Sign-off slack of the top in the closing run (r23).
    * - R3-5
      - The project's clock report gave enable slack for the seven regional gates only, not for the gates that synthesis infers.
      - low
      - The report gives the worst enable slack of the inferred gates of each level at both corners, and fails on a miss.
-     - Clock report in the closing run. The sign-off times every gate's enable through the cell's own checks as well.
+     - Clock report in the closing run (r23). The sign-off times every gate's enable through the cell's own checks as well.
    * - R3-6
      - The combiner's change flags did not clear a state that a scan session left, so traffic after scan without a core reset could carry a wrong product.
      - low
@@ -202,14 +202,14 @@ Later changes
      - The alignment buffers' capture registers (256 flops) were clocked in 98.5% of cycles and changed in 7% (run r20, where the power of release 1.1 is analysed).
      - low
      - Each capture register loads only in the cycle after a read of its macro, from a flag flop set in reset, so that synthesis gates it. The macro's output moves only on a read.
-     - The unit proved equal at its ports to release 1.1 from reset (``make release-equal``), the top bench, the reset check on both views and the sign-off, in the closing run.
+     - The unit proved equal at its ports to release 1.1 from reset (``make release-equal``), the top bench, the reset check on both views and the sign-off, in the closing run (r23).
    * - L-8
      - Synthesis gated none of the top's flops, because their resets reach them through the synchronizers' test bypass from pins that only an exception bounds (runs r20 and r21).
      - low
      - The top is synthesized with clock gating, and the constraints give synthesis alone the reset pins as inputs timed to their own clocks. Each inferred gate hangs from the nearest tap and drives its flops through one buffer, and clock nets over the fanout limit are split.
-     - Equivalence of the netlist with the RTL, sign-off slack, clocks and electrical, and the clock report, in the closing run.
+     - Equivalence of the netlist with the RTL, sign-off slack, clocks and electrical, and the clock report, in the closing run (r23).
    * - L-9
      - The partition's power could only fall with load conditions that took its utilization past 58% (run r22).
      - low
      - The partition keeps release 1.1's RTL, is synthesized at high effort, and keeps its released outline.
-     - Equivalence of the netlist with the RTL and the partition's sign-off in the closing run.
+     - Equivalence of the netlist with the RTL and the partition's sign-off in the closing run (r23).

@@ -13,8 +13,8 @@ Levels and sizes
 =================  ==========================  ============  ============  ===================
 level              planned cells (estimate)    measured      registers     run
 =================  ==========================  ============  ============  ===================
-``demod_branch``   16,000                      21,385        3,165         r07
-``sicuani_demod``  12,000 (own cells)          17,499        3,599         r11
+``demod_branch``   16,000                      20,647        3,165         r23
+``sicuani_demod``  12,000 (own cells)          16,009        3,607         r23
 =================  ==========================  ============  ============  ===================
 
 Cells are logic cells without buffers at the slow corner, as the size check
@@ -26,7 +26,10 @@ because a strobe can come in every cycle (7,500 cells against 5,000), the SOF
 correlator holds a 26-symbol history of 702 bits and a serial PLS decoder
 (10,900 against 3,500), and the top's alignment control implements the
 pairing, provisional-frame and removal rules exactly (3,500 per carrier). The
-closing run counts 103,039 logic cells over both levels (r11).
+closing run of release 1.1 counted 103,039 logic cells over both levels
+(r11). Release 1.2 synthesizes the partition at high effort (20,647 cells,
+21,385 before) and the top with inferred clock gates (16,009 cells), 98,597
+in all (r23).
 
 ``LAGS`` was set from the first synthesis to the allowed value nearest
 16,000 cells. With 13 lanes the partition came to 21,448 cells and with 26 to
@@ -50,10 +53,13 @@ same netlist as before it was added.
 Floorplan
 ---------
 
-The partition's outline follows from its cell area at 58% utilization. The
-synthesized partition holds 345,182 um2 of cells, the swap to scan flops adds
-45,941 um2, and 8% is kept for the clock tree and timing repair, so the core
-needs 730,000 um2. At a near-square aspect this is 888.96 x 820.26 um of core
+The partition's outline followed from its cell area at 58% utilization
+when the RTL froze. The synthesized partition held 345,182 um2 of cells,
+the swap to scan flops added 45,941 um2, and 8% was kept for the clock tree
+and timing repair, so the core needed 730,000 um2. Since release 1.2 the
+outline is fixed at those 217 rows of 1,852 sites, because the top's
+floorplan and the die area are built on it, and a later netlist must fit
+it. At a near-square aspect this is 888.96 x 820.26 um of core
 in 0.48 um sites and 3.78 um rows, and 896.64 x 827.82 um with its margin.
 The ADC pins are on the north edge, spread over its middle half, and every
 other pin is on the south edge with the clock pin at its middle.
@@ -141,21 +147,23 @@ shift the FIFO read sides and APB registers are clocked with the rest.
 =================================================  ===========  ============  ========
 budget at the slow corner                          plan (est.)  measured      limit
 =================================================  ===========  ============  ========
-partition clock pin, from the corner pin           1.8 ns       2.13-2.18 ns
-tree inside a partition                            1.2 ns       0.94-1.14 ns
-insertion delay, corner pin to any clock pin       3.0 ns       3.314 ns      5.0 ns
-spread of the four partition pin arrivals          0.1 ns       0.051 ns      0.3 ns
-skew inside a partition                            0.3 ns       0.192 ns      0.5 ns
-skew across the block                              0.6 ns       0.259 ns      0.8 ns
-enable path slack, gate flop to gate (slow)        5 ns         4.297 ns      0 ns
-enable hold slack (fast)                                        0.790 ns      0 ns
-flops behind a regional gate                       86%          85.48%        85%
+partition clock pin, from the corner pin           1.8 ns       2.67-2.70 ns
+tree inside a partition                            1.2 ns       0.92-1.07 ns
+insertion delay, corner pin to any clock pin       3.0 ns       3.778 ns      5.0 ns
+spread of the four partition pin arrivals          0.1 ns       0.034 ns      0.3 ns
+skew inside a partition                            0.3 ns       0.152 ns      0.5 ns
+skew across the block                              0.6 ns       0.364 ns      0.8 ns
+enable path slack, gate flop to gate (slow)        5 ns         3.665 ns      0 ns
+enable hold slack (fast)                                        0.983 ns      0 ns
+flops behind a regional gate                       86%          85.49%        85%
 =================================================  ===========  ============  ========
 
 The measured column comes from the project's clock report on the final
-layouts of both levels with extracted wires (run r17), with the partitions'
+layouts of both levels with extracted wires (run r23), with the partitions'
 flops timed as the top's arrival at each partition pin plus the partition's
-own tree.
+own tree. Release 1.2 reaches everything about 0.46 ns later than release
+1.1 (3.314 ns), because the top's regions with inferred gates are padded to
+a later mean.
 
 Flops outside the regional gates are the APB registers with their
 ``clk_core`` shadow, the FIFO read sides, the alignment control, the
@@ -164,8 +172,9 @@ enable flops: 2,361 of the top's 3,599 flops. With four partitions of 3,165
 flops behind their gates and 1,238 more behind the combiner and buffer gates,
 85.5% of all flops are gated (r11), just above the limit, so every flop
 added outside the gates must be counted against it. The spare cells add
-23 flops to each partition, behind its gate, and 23 to the top, 6 of them
-behind a combiner or buffer gate, which leaves the share at 85.48% (r17).
+22 flops to each partition, behind its gate, and 22 to the top, 7 of them
+behind a combiner or buffer gate, which leaves the share at 85.49% (r23).
+Gates that synthesis infers are not regional gates and do not count.
 
 In shift, every gate is held open through its test enable, and the FIFO
 read sides and the APB registers are clocked from ``clk_core`` through two
@@ -197,20 +206,29 @@ configuration. Registers and the clock tree take three quarters of the
 partition and over half of the top, and symbols arrive at most every second
 cycle, so the budget goes to clocking registers only when they load:
 
-==========================================================  ============  ============
-lever (estimate from the analysis of r17, run r20)          partition     top
-==========================================================  ============  ============
-load conditions on registers clocked every cycle            1.2 mW        1.5 mW
-clock gates inferred at the top                                           3.5-4.5 mW
-==========================================================  ============  ============
+================================================  ============  ============  ============  ============
+lever                                             partition     partition     top           top
+                                                  estimate      measured      estimate      measured
+================================================  ============  ============  ============  ============
+load conditions on registers clocked every cycle  1.2 mW        0.16-0.30     1.5 mW        with the gates
+clock gates inferred at the top                                               3.5-4.5 mW    5.79 mW
+synthesis at high effort                                        0.22 mW
+================================================  ============  ============  ============  ============
 
-The correlator's shift registers and the interpolator's datapath are busy
-in every symbol or sample by their function, and hold most of the
-partition's idle clocking, so the partition's budget falls short of its
-goal. The partition keeps its clock tree: four other trees were either
-dearer or broke the 150 ps limit on clock slew. The trunk costs under 1 mW
-and is left as it is, and each SRAM already asserts its chip enable only
-for an access.
+The estimates come from the analysis of release 1.1 (run r20), the
+measurements from the trials (r21, r22) and the closing run (r23). At the
+top, the alignment buffers' capture loads and the inferred gates were
+measured together: the top's own cells and SRAMs fell from 42.28 to
+36.49 mW. In the partition, load conditions saved 0.16 to 0.30 mW, because
+the tree puts a chain of inverters behind every new gate, and took the
+utilization to 57.77 to 58.04%, so the partition keeps release 1.1's RTL
+and ends at 26.86 mW against its goal of 23.0 mW. The correlator's shift
+registers and the interpolator's datapath are busy in every symbol or
+sample by their function, and hold most of the partition's idle clocking.
+The partition keeps its clock tree: four other trees were either dearer or
+broke the 150 ps limit on clock slew. The trunk costs under 1 mW and is
+left as it is, and each SRAM already asserts its chip enable only for an
+access.
 
 A register gets a load condition only where the unit's ports stay equal in
 every cycle from reset, which the equivalence checker proves against
@@ -290,11 +308,12 @@ so a register added by an ECO is not on a scan chain. The partition's
 tree had 903 buffers without spares. With the spare flops at the clusters'
 middles it grew to 1,215 and took the partition past 58%, and beside their
 functional flops it grows to 1,025 (run r13). In the clock figures of the
-closing run the cost is small: the share of flops behind a regional gate
-stays at 85.48%, since the partitions' spares are behind their partitions'
-gates and 17 of the top's 23 are not, and the skew inside a partition is
-0.192 ns against 0.176 ns without spares. The partition's utilization with
-spares is 57.95%.
+closing run of release 1.1 the cost is small: the share of flops behind a
+regional gate stays at 85.48%, since the partitions' spares are behind
+their partitions' gates and 17 of the top's 23 are not, and the skew inside
+a partition is 0.192 ns against 0.176 ns without spares (r17). Release 1.2
+holds 22 clusters at each level (330 spares) and the partition's
+utilization with spares is 56.86% (r23).
 
 A metal-only ECO starts from a level's released routed database and a
 list of edits that connect spares into named nets and disconnect pins. It

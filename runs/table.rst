@@ -293,3 +293,53 @@ deck.
      - 0
      - 0
      - as r17
+   * - r20_power_analysis
+     - 0c0877d (databases of r17)
+     - both
+     - power by unit, register group, clock gate, clock net and SRAM; four partition trees judged after the tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as r17
+   * - r21_top_gating_trials
+     - 7056106 with the trials' edits
+     - sicuani_demod
+     - synthesis with inferred clock gates, five trees behind them, routed trials at the sign-off's power, slack and clocks
+     - +0.540
+     - 0
+     - +0.105
+     - 0
+     - n/a
+     - n/a
+   * - r22_partition_power_trials
+     - 7056106 with the trials' edits
+     - demod_branch
+     - three builds to the final layout: load conditions (two sets) and high-effort synthesis, judged by the sign-off's power, placement and slack
+     - +0.869 to +1.051
+     - 0
+     - +0.032 to +0.058
+     - 0
+     - n/a
+     - 414,609 to 423,238
+   * - r23_closing_signoff_1_2
+     - 91f7964
+     - demod_branch
+     - make signoff from a clean checkout, whole sign-off open (mutants, 25 of 30, and the power goal, 26.86 mW)
+     - +0.937
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 414,609
+   * - r23_closing_signoff_1_2
+     - 91f7964
+     - sicuani_demod
+     - make signoff from a clean checkout, whole sign-off open (levels, and the block's power goal, 143.94 mW), own checks passed
+     - +0.596
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 440,948 cells (5,393,932 die)
