@@ -343,3 +343,13 @@ deck.
      - 0
      - 0
      - 440,948 cells (5,393,932 die)
+   * - r24_release_1_2
+     - 7aed97c
+     - both
+     - release bars on the build of r23: partition FAIL (mutants, power goal), top FAIL (levels, power goal)
+     - +0.937, +0.596
+     - 0
+     - +0.046, +0.090
+     - 0
+     - 0
+     - as r23
