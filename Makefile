@@ -8,8 +8,28 @@ include tools/checks.mk
 include tools/mutant_proofs.mk
 include tools/release_equal.mk
 
+# what a synthesis or layout stage is redone for, beside its files
+FLOW_SETTINGS = $(TOOL_VERSIONS) $(call grade_settings,$(LAYOUT_GRADE))
+
 BUILD := build
 STAMPS := $(BUILD)/stamps
+
+# speed grades
+# Each grade gives, in ns, the clk_core period, the partition's input and
+# output budgets, and the top's test-port input and output budgets in the
+# functional mode, which the constraints read from the environment. One
+# layout serves both grades: it is built at LAYOUT_GRADE, and each sign-off
+# configuration times it at its own grade. The plan's speed-grade section
+# derives the 130 MHz budgets.
+GRADE_VARIABLES := CORE_PERIOD_NS BRANCH_INPUT_MAX_NS BRANCH_OUTPUT_MAX_NS TOP_TEST_INPUT_MAX_NS TOP_TEST_OUTPUT_MAX_NS
+GRADE_115 := 8.695 3.5 5.2 3.5 5.2
+GRADE_130 := 7.692 4.0 6.4 3.0 4.6
+LAYOUT_GRADE ?= 130
+ifneq ($(words $(GRADE_$(LAYOUT_GRADE))),$(words $(GRADE_VARIABLES)))
+$(error no speed grade $(LAYOUT_GRADE))
+endif
+grade_settings = $(join $(addsuffix =,$(GRADE_VARIABLES)),$(GRADE_$(1)))
+$(foreach setting,$(call grade_settings,$(LAYOUT_GRADE)),$(eval export $(setting)))
 
 # design description
 design_field = $(shell python3 -c 'import glob, json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(*(name for pattern in (value if isinstance(value, list) else [value]) for name in sorted(glob.glob(pattern)) or [pattern]))' $(1) $(2))
@@ -93,10 +113,13 @@ TOP_NETLIST := $(BUILD)/syn/sicuani_demod/sicuani_demod.v
 BRANCH_SYN_OPTIONS := -reset rst_core_n -clock_gate sg13g2_slgcp_1 -effort high
 TOP_SYN_OPTIONS := -blackbox demod_branch -reset rst_core_n -reset rst_fec_n -reset rst_apb_n $(addprefix -macro ,$(TOP_MACROS)) -clock_gate sg13g2_slgcp_1
 
+# the speed grade whose period the partition is synthesized at
+BRANCH_SYN_GRADE ?= $(LAYOUT_GRADE)
+
 $(BRANCH_NETLIST): $(STAMPS)/syn-branch.sum
-	$(call synthesize,demod_branch,$(@D),$(BRANCH_SDC),$(BRANCH_SYN_OPTIONS),$(BRANCH_RTL))
+	export $(call grade_settings,$(BRANCH_SYN_GRADE)) && $(call synthesize,demod_branch,$(@D),$(BRANCH_SDC),$(BRANCH_SYN_OPTIONS),$(BRANCH_RTL))
 $(STAMPS)/syn-branch.sum: FORCE
-	$(call stamp,$(BRANCH_RTL) $(BRANCH_SDC) tools/synth.tcl tools/tie_gate_test.py,$(TOOL_VERSIONS) $(BRANCH_SYN_OPTIONS) $(SYNTH_THREADS))
+	$(call stamp,$(BRANCH_RTL) $(BRANCH_SDC) tools/synth.tcl tools/tie_gate_test.py,$(FLOW_SETTINGS) $(BRANCH_SYN_OPTIONS) $(SYNTH_THREADS) $(call grade_settings,$(BRANCH_SYN_GRADE)))
 syn-branch: $(BRANCH_NETLIST)
 	@$(call synthesis_result,$(<D))
 	@cat $(<D)/counts.txt
@@ -104,7 +127,7 @@ syn-branch: $(BRANCH_NETLIST)
 $(TOP_NETLIST): $(STAMPS)/syn-top.sum
 	$(call synthesize,sicuani_demod,$(@D),$(TOP_SDC),$(TOP_SYN_OPTIONS),$(TOP_RTL))
 $(STAMPS)/syn-top.sum: FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tie_gate_test.py,$(TOOL_VERSIONS) $(TOP_SYN_OPTIONS) $(SYNTH_THREADS))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tie_gate_test.py,$(FLOW_SETTINGS) $(TOP_SYN_OPTIONS) $(SYNTH_THREADS))
 syn-top: $(TOP_NETLIST)
 	@$(call synthesis_result,$(<D))
 	@cat $(<D)/counts.txt

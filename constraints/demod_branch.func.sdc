@@ -1,5 +1,17 @@
+# speed grade
+# The clk_core period and the partition's port budgets come from the speed
+# grade: a sign-off configuration gives them as its mode's variables, and
+# the build as its environment. Nothing here has a default, so a session
+# without a grade stops at once.
+foreach name {CORE_PERIOD_NS BRANCH_INPUT_MAX_NS BRANCH_OUTPUT_MAX_NS} {
+    if {![info exists ::env($name)]} {
+        error "constraints: no speed grade, $name is not set"
+    }
+}
+set core_period $::env(CORE_PERIOD_NS)
+
 # clk_core
-create_clock -name clk_core -period 8.695 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -41,13 +53,15 @@ set_input_delay {*}$core -max 3.75 $adc
 set_input_delay {*}$core -min 3.75 $adc
 
 # configuration, reset and test controls from the top
-# 40% of the period is spent outside, which leaves 5.2 ns for the reset tree inside.
+# The grade's input budget is spent outside (3.5 ns at 115 MHz, 40% of the
+# period); the rest of the period is left for the reset tree inside.
 set from_top [get_ports {rst_core_n cfg_* scan_mode scan_en scan_in[*]}]
-set_input_delay {*}$core -max 3.5 $from_top
+set_input_delay {*}$core -max $::env(BRANCH_INPUT_MAX_NS) $from_top
 set_input_delay {*}$core -min 0.0 $from_top
 
 # symbols and status to the top's buffer stacks
-# 60% of the period is spent outside, because these nets cross a channel to reach the buffer stacks.
+# The grade's output budget is spent outside (5.2 ns at 115 MHz, 60% of the
+# period), because these nets cross a channel to reach the buffer stacks.
 set to_top [get_ports {sym_* snr_* sts_* scan_out[*]}]
-set_output_delay {*}$core -max 5.2 $to_top
+set_output_delay {*}$core -max $::env(BRANCH_OUTPUT_MAX_NS) $to_top
 set_output_delay {*}$core -min 0.0 $to_top

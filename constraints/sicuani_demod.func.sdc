@@ -1,5 +1,17 @@
+# speed grade
+# The clk_core period and the partition's port budgets come from the speed
+# grade: a sign-off configuration gives them as its mode's variables, and
+# the build as its environment. Nothing here has a default, so a session
+# without a grade stops at once.
+foreach name {CORE_PERIOD_NS TOP_TEST_INPUT_MAX_NS TOP_TEST_OUTPUT_MAX_NS} {
+    if {![info exists ::env($name)]} {
+        error "constraints: no speed grade, $name is not set"
+    }
+}
+set core_period $::env(CORE_PERIOD_NS)
+
 # clk_core
-create_clock -name clk_core -period 8.695 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -65,11 +77,12 @@ set_output_delay {*}$apb -max 9.0 $apb_out
 set_output_delay {*}$apb -min 0.0 $apb_out
 
 # test ports
-# they carry no function in this mode and keep the partition's split of the clk_core period.
+# they carry no function in this mode; the grade gives their budgets, which the plan derives from the
+# paths through the partitions (3.5 ns in and 5.2 ns out at 115 MHz, the partition's split of the period).
 set test_in [get_ports {scan_mode scan_en scan_in[*]}]
-set_input_delay {*}$core -max 3.5 $test_in
+set_input_delay {*}$core -max $::env(TOP_TEST_INPUT_MAX_NS) $test_in
 set_input_delay {*}$core -min 0.0 $test_in
-set_output_delay {*}$core -max 5.2 [get_ports scan_out[*]]
+set_output_delay {*}$core -max $::env(TOP_TEST_OUTPUT_MAX_NS) [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
 
 # asynchronous resets
@@ -83,18 +96,18 @@ if {[info exists ::synthesis]} {
     set_input_delay {*}$fec -max 0.0 [get_ports rst_fec_n]
     set_input_delay {*}$apb -max 0.0 [get_ports rst_apb_n]
 } else {
-    set_max_delay 8.695 -ignore_clock_latency -from $resets
+    set_max_delay $core_period -ignore_clock_latency -from $resets
     set_false_path -hold -from $resets
 }
 
 # clock domain crossings
 # every crossing ends in a synchronizer, or in data that a synchronized handshake holds still, so hold is not checked.
 # Setup is bounded to the shorter period of the pair, which keeps the bits of a Gray pointer within one period of each other.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fec]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fec]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fec]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_fec] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fec] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fec] -to [get_clocks clk_core]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]

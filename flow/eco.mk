@@ -17,7 +17,7 @@ $(PNR_DIR)/$(1)-$(ECO_NAME)/6_final.odb $(PNR_DIR)/$(1)-$(ECO_NAME)/6_final.def 
 	$$(call run_eco,$(1),$(2))
 $(STAMPS)/eco-$(1)-$(ECO_NAME).sum: FORCE $(PNR_DIR)/$(1)/6_final.odb $(3)
 	$$(call stamp,$(PNR_DIR)/$(1)/6_final.odb $(ECO_EDITS)/$(1).edits $(2) $(3) $(FLOW_LIB) $(PNR_HOOKS) \
-		flow/$(1)/setup.tcl flow/lib/eco_metal.tcl,$(TOOL_VERSIONS) $(BLOCK_VIEWS_$(1)))
+		flow/$(1)/setup.tcl flow/lib/eco_metal.tcl,$(FLOW_SETTINGS) $(BLOCK_VIEWS_$(1)))
 
 $(PNR_DIR)/$(1)-$(ECO_NAME)/6_final.gds: $(STAMPS)/eco-gds-$(1)-$(ECO_NAME).sum
 	klayout -zz -r flow/lib/stream_gds.py -rd def=$(PNR_DIR)/$(1)-$(ECO_NAME)/6_final.def -rd gds=$$@ \

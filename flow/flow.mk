@@ -31,22 +31,22 @@ define level_stages
 $(PNR_DIR)/$(1)/1_floorplan.odb &: $(STAMPS)/pnr-$(1)-floorplan.sum
 	$$(call run_stage,$(1),floorplan,$(2),$(3),slow)
 $(STAMPS)/pnr-$(1)-floorplan.sum: FORCE $(2) $(4)
-	$$(call stamp,$(2) $(3) $(4) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,$(TOOL_VERSIONS) $(BLOCK_VIEWS_$(1)))
+	$$(call stamp,$(2) $(3) $(4) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,$(FLOW_SETTINGS) $(BLOCK_VIEWS_$(1)))
 
 $(PNR_DIR)/$(1)/2_pdn.odb &: $(STAMPS)/pnr-$(1)-pdn.sum
 	$$(call run_stage,$(1),pdn,$(2),$(3),slow)
 $(STAMPS)/pnr-$(1)-pdn.sum: FORCE $(PNR_DIR)/$(1)/1_floorplan.odb
-	$$(call stamp,$(PNR_DIR)/$(1)/1_floorplan.odb $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl,$(TOOL_VERSIONS))
+	$$(call stamp,$(PNR_DIR)/$(1)/1_floorplan.odb $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl,$(FLOW_SETTINGS))
 
 $(PNR_DIR)/$(1)/3_place.odb $(PNR_DIR)/$(1)/3_place.def $(PNR_DIR)/$(1)/3_place.v &: $(STAMPS)/pnr-$(1)-place.sum
 	$$(call run_stage,$(1),place,$(2),$(3),slow)
 $(STAMPS)/pnr-$(1)-place.sum: FORCE $(PNR_DIR)/$(1)/2_pdn.odb
-	$$(call stamp,$(PNR_DIR)/$(1)/2_pdn.odb $(3) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/place.tcl,$(TOOL_VERSIONS))
+	$$(call stamp,$(PNR_DIR)/$(1)/2_pdn.odb $(3) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/place.tcl,$(FLOW_SETTINGS))
 
 $(PNR_DIR)/$(1)/3_spares.odb $(PNR_DIR)/$(1)/3_spares.def $(PNR_DIR)/$(1)/3_spares.v &: $(STAMPS)/pnr-$(1)-spares.sum
 	$$(call run_stage,$(1),spares,$(2),$(3),slow)
 $(STAMPS)/pnr-$(1)-spares.sum: FORCE $(PNR_DIR)/$(1)/3_place.odb
-	$$(call stamp,$(PNR_DIR)/$(1)/3_place.odb $(3) $(FLOW_LIB) $(PNR_HOOKS) flow/lib/spares.tcl flow/$(1)/setup.tcl flow/$(1)/spares.tcl,$(TOOL_VERSIONS))
+	$$(call stamp,$(PNR_DIR)/$(1)/3_place.odb $(3) $(FLOW_LIB) $(PNR_HOOKS) flow/lib/spares.tcl flow/$(1)/setup.tcl flow/$(1)/spares.tcl,$(FLOW_SETTINGS))
 endef
 
 $(eval $(call level_stages,demod_branch,$(BRANCH_NETLIST),$(BRANCH_SDC),))
@@ -59,7 +59,7 @@ define branch_stage
 $(BRANCH_DIR)/$(3).odb $(BRANCH_DIR)/$(3).def &: $(STAMPS)/pnr-demod_branch-$(1).sum
 	$$(call run_stage,demod_branch,$(1),$(BRANCH_NETLIST),$(BRANCH_SDC),slow)
 $(STAMPS)/pnr-demod_branch-$(1).sum: FORCE $(BRANCH_DIR)/$(2).odb
-	$$(call stamp,$(BRANCH_DIR)/$(2).odb $(BRANCH_SDC) $(FLOW_LIB) $(PNR_HOOKS) flow/demod_branch/setup.tcl flow/demod_branch/$(1).tcl,$(TOOL_VERSIONS))
+	$$(call stamp,$(BRANCH_DIR)/$(2).odb $(BRANCH_SDC) $(FLOW_LIB) $(PNR_HOOKS) flow/demod_branch/setup.tcl flow/demod_branch/$(1).tcl,$(FLOW_SETTINGS))
 endef
 
 $(eval $(call branch_stage,cts,3_spares,4_cts))
@@ -87,7 +87,7 @@ $(BRANCH_HANDOFF) &: $(STAMPS)/pnr-demod_branch-views.sum
 	$(foreach mode,$(VIEW_MODES),$(call run_stage,demod_branch,constraints,$(BRANCH_NETLIST),constraints/demod_branch.$(mode).sdc,$(mode)) && ) true
 $(STAMPS)/pnr-demod_branch-views.sum: FORCE $(BRANCH_DIR)/6_final.odb
 	$(call stamp,$(BRANCH_DIR)/6_final.odb $(foreach mode,$(VIEW_MODES),constraints/demod_branch.$(mode).sdc) $(FLOW_LIB) $(PNR_HOOKS) \
-		flow/demod_branch/setup.tcl flow/demod_branch/abstract.tcl flow/demod_branch/constraints.tcl,$(TOOL_VERSIONS))
+		flow/demod_branch/setup.tcl flow/demod_branch/abstract.tcl flow/demod_branch/constraints.tcl,$(FLOW_SETTINGS))
 
 # layout pictures, drawn from the placed DEF and cut to a small palette
 PICTURE_WIDTH := 1000

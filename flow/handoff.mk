@@ -9,7 +9,7 @@ $(TOP_HANDOFF) &: $(STAMPS)/pnr-sicuani_demod-views.sum
 	$(foreach mode,$(VIEW_MODES),$(call run_stage,sicuani_demod,views,$(TOP_NETLIST),constraints/sicuani_demod.$(mode).sdc,$(mode)) && ) true
 $(STAMPS)/pnr-sicuani_demod-views.sum: FORCE $(TOP_DIR)/6_final.odb $(BRANCH_VIEW_FILES)
 	$(call stamp,$(TOP_DIR)/6_final.odb $(BRANCH_VIEW_FILES) $(foreach mode,$(VIEW_MODES),constraints/sicuani_demod.$(mode).sdc) \
-		$(FLOW_LIB) $(PNR_HOOKS) flow/sicuani_demod/setup.tcl flow/sicuani_demod/views.tcl,$(TOOL_VERSIONS))
+		$(FLOW_LIB) $(PNR_HOOKS) flow/sicuani_demod/setup.tcl flow/sicuani_demod/views.tcl,$(FLOW_SETTINGS))
 
 # the final stage of each level writes its netlist and extracted
 # parasitics beside its database.
@@ -32,6 +32,14 @@ $(FINAL_CLOCK_REPORT): $(BRANCH_DIR)/6_final.odb $(TOP_DIR)/6_final.odb $(BRANCH
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final CLOCK_DIR=$(FINAL_DIR)/clock \
 		BRANCH_CLOCK_SPEF=$(BRANCH_DIR)/6_final_%.spef TOP_CLOCK_SPEF=$(TOP_DIR)/6_final_%.spef || test -s $@
 
+# the same at the 115 MHz grade, whose gate enables have a longer period
+FINAL_CLOCK_REPORT_115 := $(FINAL_DIR)/clock_115/reports/clock_report.txt
+$(FINAL_CLOCK_REPORT_115): $(BRANCH_DIR)/6_final.odb $(TOP_DIR)/6_final.odb $(BRANCH_FINAL) $(TOP_FINAL) $(BRANCH_VIEW_FILES) \
+		scripts/clock_report.tcl scripts/clock_checks.mk
+	rm -f $@ $(@D)/clock_summary.txt
+	$(MAKE) --no-print-directory clock-report TIMING_GRADE=115 CLOCK_STAGE=6_final CLOCK_DIR=$(FINAL_DIR)/clock_115 \
+		BRANCH_CLOCK_SPEF=$(BRANCH_DIR)/6_final_%.spef TOP_CLOCK_SPEF=$(TOP_DIR)/6_final_%.spef || test -s $@
+
 # hand-off
 # the manifest names the final databases, the sign-off run of each level and
 # whether that run read the same files, and the commit of the sources.
@@ -41,7 +49,7 @@ LAYOUT_SOURCES := rtl designs constraints tools flow Makefile ':!flow/handoff.mk
 .PHONY: views-top handoff pin-table
 views-top: $(TOP_HANDOFF)
 
-handoff: $(TOP_GDS) $(BRANCH_GDS) $(TOP_HANDOFF) $(BRANCH_HANDOFF) $(FINAL_CLOCK_REPORT)
+handoff: $(TOP_GDS) $(BRANCH_GDS) $(TOP_HANDOFF) $(BRANCH_HANDOFF) $(FINAL_CLOCK_REPORT) $(FINAL_CLOCK_REPORT_115)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(TOP_GDS) $(HANDOFF_DIR)/sicuani_demod.gds
@@ -66,7 +74,7 @@ IR_LIMIT_PCT := 3.0
 final_check = { $(2); } > $(FINAL_DIR)/$(1).log 2>&1 && result=pass || result=fail; \
 	echo "$(1) $$result" >> $(FINAL_DIR)/results.txt; echo "$(1): $$result"
 
-.PHONY: check-reset-final check-clock-final signoff-all
+.PHONY: check-reset-final check-clock-final check-clock-final-115 signoff-all
 check-reset-final: CHECK_DIR := $(FINAL_DIR)
 check-reset-final: $(BRANCH_DIR)/6_final.v $(TOP_DIR)/6_final.v
 	$(call reset_x,demod_branch,final,$(BRANCH_DIR)/6_final.v,case=$(BRANCH_RESET_CASE))
@@ -75,21 +83,31 @@ check-reset-final: $(BRANCH_DIR)/6_final.v $(TOP_DIR)/6_final.v
 check-clock-final: $(FINAL_CLOCK_REPORT)
 	grep -qx 'result pass' $(FINAL_DIR)/clock/reports/clock_summary.txt
 
+check-clock-final-115: $(FINAL_CLOCK_REPORT_115)
+	grep -qx 'result pass' $(FINAL_DIR)/clock_115/reports/clock_summary.txt
+
 signoff-all: $(BRANCH_GDS) $(BRANCH_HANDOFF) $(TOP_GDS)
 	mkdir -p $(FINAL_DIR)
 	rm -f $(FINAL_DIR)/results.txt
 	$(call final_check,signoff_demod_branch,signoff run -j $(SIGNOFF_CORES) signoff/demod_branch.toml --record --out $(BUILD)/signoff/demod_branch.whole)
+	$(call final_check,signoff_demod_branch_130,signoff run -j $(SIGNOFF_CORES) signoff/demod_branch_130.toml --record --out $(BUILD)/signoff/demod_branch_130.whole)
 	$(call final_check,ir_sources,$(MAKE) --no-print-directory ir-sources)
 	$(call final_check,signoff_sicuani_demod,signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod.toml --record --out $(BUILD)/signoff/sicuani_demod.whole)
+	$(call final_check,signoff_sicuani_demod_130,signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod_130.toml --record --out $(BUILD)/signoff/sicuani_demod_130.whole)
 	$(call final_check,scan,$(MAKE) --no-print-directory check-scan CHECK_DIR=$(FINAL_DIR) \
 		BRANCH_SCAN_NETLIST=$(BRANCH_DIR)/6_final.v TOP_SCAN_NETLIST=$(TOP_DIR)/6_final.v)
 	$(call final_check,reset_synthesis,$(MAKE) --no-print-directory check-reset CHECK_DIR=$(FINAL_DIR))
 	$(call final_check,reset_final,$(MAKE) --no-print-directory check-reset-final)
 	$(call final_check,clock,$(MAKE) --no-print-directory check-clock-final)
+	$(call final_check,clock_115,$(MAKE) --no-print-directory check-clock-final-115)
 	$(call final_check,flat_timing,$(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final FLAT_DIR=$(FINAL_DIR)/flat \
 		FLAT_TOP_SPEF=$(TOP_DIR)/6_final_%.spef FLAT_BRANCH_SPEF=$(BRANCH_DIR)/6_final_%.spef)
+	$(call final_check,flat_timing_115,$(MAKE) --no-print-directory flat-timing TIMING_GRADE=115 FLAT_STAGE=6_final \
+		FLAT_DIR=$(FINAL_DIR)/flat_115 FLAT_TOP_SPEF=$(TOP_DIR)/6_final_%.spef FLAT_BRANCH_SPEF=$(BRANCH_DIR)/6_final_%.spef)
 	$(call final_check,floorplan,$(MAKE) --no-print-directory check-floorplan)
 	$(call final_check,ir_drop,python3 scripts/ir_sum.py --limit $(IR_LIMIT_PCT) --report $(FINAL_DIR)/ir_drop.txt \
 		--partition $(BUILD)/signoff/demod_branch.whole/report.json --top $(BUILD)/signoff/sicuani_demod.whole/report.json)
+	$(call final_check,ir_drop_130,python3 scripts/ir_sum.py --limit $(IR_LIMIT_PCT) --report $(FINAL_DIR)/ir_drop_130.txt \
+		--partition $(BUILD)/signoff/demod_branch_130.whole/report.json --top $(BUILD)/signoff/sicuani_demod_130.whole/report.json)
 	cat $(FINAL_DIR)/results.txt
 	! grep -q ' fail$$' $(FINAL_DIR)/results.txt

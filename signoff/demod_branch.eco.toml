@@ -1,7 +1,7 @@
 # a metal-only ECO of the released partition, on its spare cells:
 # signoff run signoff/demod_branch.eco.toml -D eco=NAME
 name = "demod_branch-eco"
-include = ["signoff/demod_branch.limits.toml", "signoff/demod_branch.checks.toml"]
+include = ["signoff/demod_branch.limits.toml", "signoff/demod_branch.grade115.toml", "signoff/demod_branch.checks.toml"]
 
 [vars]
 eco = "rehearsal"

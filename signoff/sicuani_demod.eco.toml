@@ -1,7 +1,7 @@
 # a metal-only ECO of the released top, on its spare cells:
 # signoff run signoff/sicuani_demod.eco.toml -D eco=NAME
 name = "sicuani_demod-eco"
-include = ["signoff/sicuani_demod.limits.toml", "signoff/sicuani_demod.sources.toml", "signoff/sicuani_demod.checks.toml"]
+include = ["signoff/sicuani_demod.limits.toml", "signoff/sicuani_demod.sources.toml", "signoff/sicuani_demod.grade115.toml", "signoff/sicuani_demod.checks.toml"]
 
 [vars]
 eco = "rehearsal"

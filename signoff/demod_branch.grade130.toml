@@ -1,0 +1,32 @@
+# the 130 MHz speed grade of the partition: clk_core at 7.692 ns, and the
+# partition's port budgets that the plan's speed-grade section gives for it.
+# The constraints take the period and budgets from the mode's variables, so
+# every grade times the same layout at its own period. Keep these figures
+# equal to the Makefile's GRADE_130.
+
+[[mode]]
+name = "func"
+sdc = ["constraints/demod_branch.func.sdc"]
+vars = { CORE_PERIOD_NS = "7.692", BRANCH_INPUT_MAX_NS = "4.0", BRANCH_OUTPUT_MAX_NS = "6.4" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/demod_branch.shift.sdc"]
+
+[[timing.port]]
+name = "adc_*"
+modes = ["func"]
+input_ns = [3.75, 3.75]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 6.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
