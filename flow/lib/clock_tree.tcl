@@ -22,14 +22,37 @@ proc note_fixed_cells {} {
 }
 
 # the row that holds a point, in database units
-proc row_at {x y} {
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
-      return $row
+# whether a point lies on a placed macro
+proc inside_macro {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+        return 1
+      }
     }
   }
-  return ""
+  return 0
+}
+
+# the row at a height that holds x, or else the one whose end is nearest
+# to x, since rows stop at the SRAMs and their halos.
+proc row_at {x y} {
+  set nearest ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax]} {
+      if {[$box xMin] <= $x && $x < [$box xMax]} {
+        return $row
+      }
+      set gap [expr {min(abs([$box xMin] - $x), abs([$box xMax] - $x))}]
+      if {$nearest eq "" || $gap < $nearest_gap} {
+        set nearest $row
+        set nearest_gap $gap
+      }
+    }
+  }
+  return $nearest
 }
 
 # fixes a cell on the free site nearest to a point, counted as the sum of
@@ -221,6 +244,19 @@ proc drive_inferred_gates {master latch_master} {
       }
       set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
       set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      # loads on both sides of an SRAM put their middle on the macro: the
+      # buffer then goes to the load nearest that middle.
+      if {[inside_macro $x $y]} {
+        set best ""
+        foreach load_x $xs load_y $ys {
+          set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set target [list $load_x $load_y]
+          }
+        }
+        lassign $target x y
+      }
       set output [clock_buffer $cell [$inst getName]_$suffix $net $x $y]
       move_to_net $loads $output
       lappend buffers [[[ord::get_db_block] findInst [$inst getName]_$suffix] getName]
