@@ -113,8 +113,11 @@ TOP_NETLIST := $(BUILD)/syn/sicuani_demod/sicuani_demod.v
 BRANCH_SYN_OPTIONS := -reset rst_core_n -clock_gate sg13g2_slgcp_1 -effort high
 TOP_SYN_OPTIONS := -blackbox demod_branch -reset rst_core_n -reset rst_fec_n -reset rst_apb_n $(addprefix -macro ,$(TOP_MACROS)) -clock_gate sg13g2_slgcp_1
 
-# the speed grade whose period the partition is synthesized at
-BRANCH_SYN_GRADE ?= $(LAYOUT_GRADE)
+# the speed grade whose period the partition is synthesized at: 115 MHz,
+# which gives release 1.2's netlist. Synthesized at 130 MHz it took 1.5%
+# more cell area and 58.1% utilization, over the limit of 58%, while the
+# layout repairs the 115 MHz netlist to 130 MHz at 57.7% (plan, speed grade).
+BRANCH_SYN_GRADE ?= 115
 
 $(BRANCH_NETLIST): $(STAMPS)/syn-branch.sum
 	export $(call grade_settings,$(BRANCH_SYN_GRADE)) && $(call synthesize,demod_branch,$(@D),$(BRANCH_SDC),$(BRANCH_SYN_OPTIONS),$(BRANCH_RTL))
