@@ -24,6 +24,8 @@ STAMPS := $(BUILD)/stamps
 GRADE_VARIABLES := CORE_PERIOD_NS BRANCH_INPUT_MAX_NS BRANCH_OUTPUT_MAX_NS TOP_TEST_INPUT_MAX_NS TOP_TEST_OUTPUT_MAX_NS
 GRADE_115 := 8.695 3.5 5.2 3.5 5.2
 GRADE_130 := 7.692 4.0 6.4 3.0 4.6
+# release 1.2's budgets at the 130 MHz period, with which run r25 timed release 1.2's layouts
+GRADE_130_12 := 7.692 3.5 5.2 3.5 5.2
 LAYOUT_GRADE ?= 130
 ifneq ($(words $(GRADE_$(LAYOUT_GRADE))),$(words $(GRADE_VARIABLES)))
 $(error no speed grade $(LAYOUT_GRADE))

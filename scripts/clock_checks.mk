@@ -65,6 +65,7 @@ PC_STAGE ?= 6_final
 PC_DIR ?= $(BUILD)/path_classes
 PC_PNR_DIR ?= $(PNR_DIR)
 PC_THREADS ?= 2
+PC_WINDOW ?= 0.5
 PC_SESSIONS := $(foreach level,demod_branch sicuani_demod flat,$(foreach mode,func shift,$(foreach corner,slow fast,$(level).$(mode).$(corner))))
 pc_level = $(word 1,$(subst ., ,$(1)))
 pc_corner = $(word 3,$(subst ., ,$(1)))
@@ -72,7 +73,7 @@ pc_corner = $(word 3,$(subst ., ,$(1)))
 $(PC_DIR)/data/%: FORCE
 	@mkdir -p $(PC_DIR)/data $(PC_DIR)/logs
 	@rm -f $@
-	$(call grade_settings,$(TIMING_GRADE)) PC_LEVEL=$(call pc_level,$*) PC_MODE=$(word 2,$(subst ., ,$*)) PC_CORNER=$(call pc_corner,$*) PC_DATA=$@ FLOW_THREADS=$(PC_THREADS) \
+	$(call grade_settings,$(TIMING_GRADE)) PC_LEVEL=$(call pc_level,$*) PC_MODE=$(word 2,$(subst ., ,$*)) PC_CORNER=$(call pc_corner,$*) PC_DATA=$@ PC_WINDOW=$(PC_WINDOW) FLOW_THREADS=$(PC_THREADS) \
 		PC_DB=$(PC_PNR_DIR)/$(call pc_level,$*)/$(PC_STAGE).odb PC_SPEF=$(PC_PNR_DIR)/$(call pc_level,$*)/$(PC_STAGE)_$(call pc_corner,$*).spef \
 		PC_TOP_NETLIST=$(PC_PNR_DIR)/sicuani_demod/$(PC_STAGE).v PC_BRANCH_NETLIST=$(PC_PNR_DIR)/demod_branch/$(PC_STAGE).v \
 		PC_TOP_SPEF=$(PC_PNR_DIR)/sicuani_demod/$(PC_STAGE)_$(call pc_corner,$*).spef \

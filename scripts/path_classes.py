@@ -58,6 +58,7 @@ def main():
     paths = collections.defaultdict(list)
     periods = {}
     boundary = collections.defaultdict(list)
+    finished = set()
     for name in args.sessions:
         path = pathlib.Path(name)
         session = path.name
@@ -73,6 +74,8 @@ def main():
                 elif kind == "info":
                     fields = dict(zip(words[1::2], words[2::2]))
                     periods[session] = fields["period"]
+                elif kind == "done":
+                    finished.add(session)
                 elif kind == "end":
                     check, cls, slack = words[1], words[2], float(words[3])
                     ends[(session, check, cls)].append(slack)
@@ -93,25 +96,29 @@ def main():
                 failures.append(f"{session}:{number}: line does not parse ({error}): {line[:80]}")
         if session not in periods and not any(f.startswith(session) for f in failures):
             failures.append(f"{session}: no session header")
+        if session not in finished and not any(f.startswith(session) for f in failures):
+            failures.append(f"{session}: the session ended before its last line, see its log")
 
     out = []
     out.append(args.title)
     out.append("=" * len(args.title))
     out.append("")
     out.append("Written by scripts/path_classes.py from the sessions of scripts/path_classes.tcl.")
-    out.append("Slacks in ns; TNS is the sum of the negative slacks of the failing endpoints.")
+    out.append("Slacks in ns. Endpoints are classed up to the window's slack, so a class that passes shows its")
+    out.append("worst slack; failing counts the endpoints under zero and TNS sums their slacks.")
     out.append("")
     out.append("Sessions: " + ", ".join(f"{s} (clk_core {periods.get(s, '?')} ns)" for s in (pathlib.Path(n).name for n in args.sessions)))
     out.append("")
-    header = f"{'session':<28} {'check':<6} {'class':<52} {'count':>6} {'WNS':>8} {'TNS':>9}"
+    header = f"{'session':<28} {'check':<6} {'class':<52} {'failing':>7} {'WNS':>8} {'TNS':>9}"
     out.append(header)
     out.append("-" * len(header))
     for (session, check, cls), slacks in sorted(ends.items(), key=lambda item: (item[0][0], item[0][1], min(item[1]))):
-        out.append(f"{session:<28} {check:<6} {cls:<52} {len(slacks):>6} {min(slacks):>8.3f} {sum(slacks):>9.3f}")
+        failing = [slack for slack in slacks if slack < 0]
+        out.append(f"{session:<28} {check:<6} {cls:<52} {len(failing):>7} {min(slacks):>8.3f} {sum(failing):>9.3f}")
     sessions_without = [pathlib.Path(n).name for n in args.sessions
                         if pathlib.Path(n).name in periods and not any(key[0] == pathlib.Path(n).name for key in ends)]
     for session in sessions_without:
-        out.append(f"{session:<28} {'-':<6} {'no failing endpoint':<52} {0:>6}")
+        out.append(f"{session:<28} {'-':<6} {'no endpoint within the window':<52} {0:>7}")
     out.append("")
     out.append("Three worst paths of each class: launch and capture are the clock arrivals at the")
     out.append("start and end registers (a port's launch is its external delay and reference latency),")
@@ -121,12 +128,12 @@ def main():
         out.append("")
         out.append(f"{session}, {check}, {cls}")
         for slack, start, end, numbers in rows:
-            launch, cell, wire, capture, crpr, skew, margin, uncertainty, derate = numbers
-            derate_text = "NA" if derate is None else f"{derate:.3f}"
+            text = ["NA" if value is None else f"{value:.3f}" for value in numbers]
+            launch, cell, wire, capture, crpr, skew, margin, uncertainty, derate = text
             out.append(f"  {slack:8.3f}  {start} -> {end}")
-            out.append(f"            launch {launch:.3f}, cell {cell:.3f}, wire {wire:.3f}, capture {capture:.3f}, "
-                       f"CRPR {crpr:.3f}, skew {skew:+.3f}, margin {margin:.3f}, uncertainty {uncertainty:.3f}, "
-                       f"derate {derate_text}")
+            out.append(f"            launch {launch}, cell {cell}, wire {wire}, capture {capture}, "
+                       f"CRPR {crpr}, skew {skew}, margin {margin}, uncertainty {uncertainty}, "
+                       f"derate {derate}")
     if boundary:
         out.append("")
         out.append("Partition boundary in flat timing (func, slow), worst setup path through each port of the four")
@@ -144,7 +151,7 @@ def main():
     for failure in failures:
         out.append(f"could not run: {failure}")
     pathlib.Path(args.output).write_text("\n".join(out) + "\n")
-    print(f"path classes: {sum(len(v) for v in ends.values())} failing endpoints, {len(failures)} failures, see {args.output}")
+    print(f"path classes: {sum(1 for v in ends.values() for slack in v if slack < 0)} failing endpoints, {len(failures)} failures, see {args.output}")
     return 1 if failures else 0
 
 

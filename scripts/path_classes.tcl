@@ -7,7 +7,7 @@
 # the environment, as for every session that reads the constraints.
 #
 # Each line of PC_DATA is a Tcl list: 'end CHECK CLASS SLACK START END' for
-# every endpoint with negative slack, and 'path CHECK CLASS SLACK START END
+# every endpoint with a slack under PC_WINDOW (0 unless given), and 'path CHECK CLASS SLACK START END
 # LAUNCH CELL WIRE CAPTURE CRPR SKEW MARGIN UNCERTAINTY DERATE' for the three
 # worst of each class, in ns. DERATE is the slack that the 5% derates take
 # from that start and end: the same path timed with the derates at 1.0.
@@ -83,9 +83,10 @@ if {$level eq "flat"} {
 proc unit_of {name} {
   set name [regsub -all {\[[0-9]+\]} $name {[*]}]
   set parts [split [regsub {/[^/]*$} $name ""] "./"]
-  if {[llength $parts] > 1} {
-    set parts [lrange $parts 0 end-1]
+  if {[llength $parts] < 2} {
+    return "(level)"
   }
+  set parts [lrange $parts 0 end-1]
   set parts [lmap part $parts {expr {[string match u_branch* $part] ? [continue] : $part}}]
   if {![llength $parts]} {
     return "(level)"
@@ -168,6 +169,14 @@ proc path_class {start end group} {
   }
 }
 
+proc pin_or_port {name} {
+  set port [get_ports -quiet $name]
+  if {$port ne ""} {
+    return $port
+  }
+  return [get_pins $name]
+}
+
 proc direction_of {name} {
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
@@ -182,22 +191,35 @@ proc direction_of {name} {
 }
 
 # stage delays of one path end, in ns
+# A point whose arrival the timer does not give leaves the launch, cell and
+# wire figures of its path as NA.
 proc stages {end} {
   set points [get_property $end points]
-  set first [lindex $points 0]
-  set launch [get_property $first arrival]
-  set previous $launch
-  set cell 0.0
-  set wire 0.0
-  foreach point [lrange $points 1 end] {
-    set arrival [get_property $point arrival]
-    set delay [expr {$arrival - $previous}]
-    if {[direction_of [get_full_name [get_property $point pin]]] eq "input"} {
-      set wire [expr {$wire + $delay}]
-    } else {
-      set cell [expr {$cell + $delay}]
+  set launch NA
+  set cell NA
+  set wire NA
+  if {![catch {
+    set first [lindex $points 0]
+    set launch_time [get_property $first arrival]
+    set previous $launch_time
+    set cell_time 0.0
+    set wire_time 0.0
+    foreach point [lrange $points 1 end] {
+      set arrival [get_property $point arrival]
+      set delay [expr {$arrival - $previous}]
+      if {[direction_of [get_full_name [get_property $point pin]]] eq "input"} {
+        set wire_time [expr {$wire_time + $delay}]
+      } else {
+        set cell_time [expr {$cell_time + $delay}]
+      }
+      set previous $arrival
     }
-    set previous $arrival
+  } message]} {
+    set launch $launch_time
+    set cell $cell_time
+    set wire $wire_time
+  } else {
+    puts "path classes: stages of a path to [get_full_name [get_property $end endpoint]] not read: $message"
   }
   set ns 1e9
   set capture [expr {[$end target_clk_delay] * $ns}]
@@ -210,32 +232,37 @@ proc stages {end} {
   } else {
     set uncertainty [expr {$required - $edge - $capture + $crpr - $margin}]
   }
-  set skew [expr {$capture + $crpr - $launch}]
+  set skew [expr {$launch eq "NA" ? "NA" : $capture + $crpr - $launch}]
   return [list $launch $cell $wire $capture $crpr $skew $margin $uncertainty]
 }
 
+# endpoints up to this slack are classed, so that a class that passes
+# still shows its worst slack; only negative ones count as failing.
+set window [expr {[info exists ::env(PC_WINDOW)] ? $::env(PC_WINDOW) : 0.0}]
 set data [open $::env(PC_DATA) w]
 puts $data [list info level $level mode $mode corner $corner period $::env(CORE_PERIOD_NS)]
 array set worst {}
 foreach {check side} {setup max hold min} {
-  set ends [find_timing_paths -path_delay $side -group_path_count 200000 -endpoint_path_count 1 -slack_max 0]
-  set rows {}
+  # The failing endpoints come first, sorted by slack, so that the first three
+  # of a class are its worst, whose stages are read at once: the timer gives
+  # no points for some paths of a search that returned thousands.
+  set ends [find_timing_paths -path_delay $side -group_path_count 200000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+  set counted [dict create]
   foreach end $ends {
     set start [get_full_name [get_property $end startpoint]]
     set stop [get_full_name [get_property $end endpoint]]
-    set slack [get_property $end slack]
     set class [path_class $start $stop [$end path_group_name]]
-    puts $data [list end $check $class $slack $start $stop]
-    lappend rows [list $slack $class $start $stop $end]
-  }
-  # the three worst of each class, with their stages
-  set counted [dict create]
-  foreach row [lsort -real -index 0 $rows] {
-    lassign $row slack class start stop end
     dict incr counted $class
     if {[dict get $counted $class] <= 3} {
-      lappend worst($check) [list $class $slack $start $stop {*}[stages $end]]
+      lappend worst($check) [list $class [get_property $end slack] $start $stop {*}[stages $end]]
     }
+  }
+  unset -nocomplain ends end
+  # then every endpoint within the window, classed, without stages
+  foreach end [find_timing_paths -path_delay $side -group_path_count 200000 -endpoint_path_count 1 -slack_max $window] {
+    set start [get_full_name [get_property $end startpoint]]
+    set stop [get_full_name [get_property $end endpoint]]
+    puts $data [list end $check [path_class $start $stop [$end path_group_name]] [get_property $end slack] $start $stop]
   }
 }
 
@@ -268,7 +295,8 @@ if {$level eq "flat" && $mode eq "func" && $corner eq "slow"} {
       set slack [get_property $end slack]
       set name [get_full_name $pin]
       set at ""
-      foreach point [get_property $end points] {
+      set points [get_property $end points]
+      foreach point $points {
         if {[get_full_name [get_property $point pin]] in [lmap leaf $leaves {get_full_name $leaf}]} {
           set at [get_property $point arrival]
         }
@@ -276,7 +304,7 @@ if {$level eq "flat" && $mode eq "func" && $corner eq "slow"} {
       if {$at eq ""} {
         continue
       }
-      set launch [get_property [lindex [get_property $end points] 0] arrival]
+      set launch [get_property [lindex $points 0] arrival]
       set capture [expr {([$end target_clk_delay] + [$end check_crpr]) * 1e9}]
       set required [expr {$at + $slack}]
       if {[get_property $pin direction] eq "output"} {
@@ -302,9 +330,7 @@ foreach {check side} {setup max hold min} {
   }
   foreach row $worst($check) {
     lassign $row class slack start stop
-    set from [expr {[get_ports -quiet $start] ne "" ? [get_ports $start] : [get_pins $start]}]
-    set to [expr {[get_ports -quiet $stop] ne "" ? [get_ports $stop] : [get_pins $stop]}]
-    set found [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1]
+    set found [find_timing_paths -from [pin_or_port $start] -to [pin_or_port $stop] -path_delay $side -group_path_count 1]
     if {[llength $found]} {
       set derate [expr {[get_property [lindex $found 0] slack] - $slack}]
     } else {
@@ -313,5 +339,6 @@ foreach {check side} {setup max hold min} {
     puts $data [list path $check $class $slack $start $stop {*}[lrange $row 4 end] $derate]
   }
 }
+puts $data [list done]
 close $data
 exit 0
