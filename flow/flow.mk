@@ -4,11 +4,14 @@ PNR_DIR := $(BUILD)/pnr
 FLOW_LIB := $(filter-out flow/lib/spares.tcl flow/lib/eco_metal.tcl flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
+# the functional constraints are also written at each grade besides the layout's
+VIEW_GRADES := $(filter-out $(LAYOUT_GRADE),115 130)
 BRANCH_VIEWS := $(PNR_DIR)/demod_branch/views
 BRANCH_VIEW_FILES := $(BRANCH_VIEWS)/demod_branch.lef $(foreach corner,$(VIEW_CORNERS),$(BRANCH_VIEWS)/demod_branch_$(corner).lib)
 BRANCH_HANDOFF := $(BRANCH_VIEW_FILES) $(BRANCH_VIEWS)/demod_branch.v \
 	$(foreach corner,$(VIEW_CORNERS),$(BRANCH_VIEWS)/demod_branch_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),$(BRANCH_VIEWS)/demod_branch.$(mode).sdc)
+	$(foreach mode,$(VIEW_MODES),$(BRANCH_VIEWS)/demod_branch.$(mode).sdc) \
+	$(foreach grade,$(VIEW_GRADES),$(BRANCH_VIEWS)/demod_branch.func_$(grade).sdc)
 
 BRANCH_PLACED_NETLIST := $(PNR_DIR)/demod_branch/3_spares.v
 BRANCH_PLACED_DEF := $(PNR_DIR)/demod_branch/3_spares.def
@@ -85,6 +88,8 @@ $(STAMPS)/gds-demod_branch.sum: FORCE $(BRANCH_DIR)/6_final.def
 $(BRANCH_HANDOFF) &: $(STAMPS)/pnr-demod_branch-views.sum
 	$(foreach corner,$(VIEW_CORNERS),$(call run_stage,demod_branch,abstract,$(BRANCH_NETLIST),$(BRANCH_SDC),$(corner)) && ) true
 	$(foreach mode,$(VIEW_MODES),$(call run_stage,demod_branch,constraints,$(BRANCH_NETLIST),constraints/demod_branch.$(mode).sdc,$(mode)) && ) true
+	$(foreach grade,$(VIEW_GRADES),export $(call grade_settings,$(grade)) && \
+		$(call run_stage,demod_branch,constraints,$(BRANCH_NETLIST),constraints/demod_branch.func.sdc,func_$(grade)) && ) true
 $(STAMPS)/pnr-demod_branch-views.sum: FORCE $(BRANCH_DIR)/6_final.odb
 	$(call stamp,$(BRANCH_DIR)/6_final.odb $(foreach mode,$(VIEW_MODES),constraints/demod_branch.$(mode).sdc) $(FLOW_LIB) $(PNR_HOOKS) \
 		flow/demod_branch/setup.tcl flow/demod_branch/abstract.tcl flow/demod_branch/constraints.tcl,$(FLOW_SETTINGS))

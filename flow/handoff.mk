@@ -2,11 +2,14 @@
 TOP_VIEWS := $(TOP_DIR)/views
 TOP_HANDOFF := $(TOP_VIEWS)/sicuani_demod.lef $(TOP_VIEWS)/sicuani_demod.v \
 	$(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/sicuani_demod_$(corner).lib $(TOP_VIEWS)/sicuani_demod_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/sicuani_demod.$(mode).sdc)
+	$(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/sicuani_demod.$(mode).sdc) \
+	$(foreach grade,$(VIEW_GRADES),$(TOP_VIEWS)/sicuani_demod.func_$(grade).sdc)
 
 $(TOP_HANDOFF) &: $(STAMPS)/pnr-sicuani_demod-views.sum
 	$(foreach corner,$(VIEW_CORNERS),$(call run_stage,sicuani_demod,views,$(TOP_NETLIST),$(TOP_SDC),$(corner)) && ) true
 	$(foreach mode,$(VIEW_MODES),$(call run_stage,sicuani_demod,views,$(TOP_NETLIST),constraints/sicuani_demod.$(mode).sdc,$(mode)) && ) true
+	$(foreach grade,$(VIEW_GRADES),export $(call grade_settings,$(grade)) && \
+		$(call run_stage,sicuani_demod,views,$(TOP_NETLIST),constraints/sicuani_demod.func.sdc,func_$(grade)) && ) true
 $(STAMPS)/pnr-sicuani_demod-views.sum: FORCE $(TOP_DIR)/6_final.odb $(BRANCH_VIEW_FILES)
 	$(call stamp,$(TOP_DIR)/6_final.odb $(BRANCH_VIEW_FILES) $(foreach mode,$(VIEW_MODES),constraints/sicuani_demod.$(mode).sdc) \
 		$(FLOW_LIB) $(PNR_HOOKS) flow/sicuani_demod/setup.tcl flow/sicuani_demod/views.tcl,$(FLOW_SETTINGS))
@@ -56,9 +59,12 @@ handoff: $(TOP_GDS) $(BRANCH_GDS) $(TOP_HANDOFF) $(BRANCH_HANDOFF) $(FINAL_CLOCK
 	cp $(BRANCH_GDS) $(HANDOFF_DIR)/demod_branch.gds
 	cp $(TOP_HANDOFF) $(BRANCH_HANDOFF) $(HANDOFF_DIR)
 	cp $(FINAL_CLOCK_REPORT) $(HANDOFF_DIR)/sicuani_demod_clock.txt
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --sources $(LAYOUT_SOURCES) \
+	cp $(FINAL_CLOCK_REPORT_115) $(HANDOFF_DIR)/sicuani_demod_clock_115.txt
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --sources $(LAYOUT_SOURCES) --layout-grade $(LAYOUT_GRADE) \
 		--level demod_branch $(BRANCH_DIR) $(BUILD)/signoff/demod_branch.whole/report.json \
-		--level sicuani_demod $(TOP_DIR) $(BUILD)/signoff/sicuani_demod.whole/report.json
+		--level sicuani_demod $(TOP_DIR) $(BUILD)/signoff/sicuani_demod.whole/report.json \
+		--run demod_branch_130 $(BUILD)/signoff/demod_branch_130.whole/report.json \
+		--run sicuani_demod_130 $(BUILD)/signoff/sicuani_demod_130.whole/report.json
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
 

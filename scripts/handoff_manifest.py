@@ -42,8 +42,11 @@ def kind_of(name, level):
         (r"_(slow|typ|fast)\.lib$", "timing model, {} corner"),
         (r"\.v$", "netlist"),
         (r"_(slow|typ|fast)\.spef$", "parasitics, {} corner"),
-        (r"\.(func|shift)\.sdc$", "constraints, {} mode"),
-        (r"_clock\.txt$", "clock report"),
+        (r"\.(func)\.sdc$", "constraints, {} mode, " + LAYOUT_GRADE),
+        (r"\.(shift)\.sdc$", "constraints, {} mode"),
+        (r"\.func_(\d+)\.sdc$", "constraints, func mode, {} MHz grade"),
+        (r"_clock\.txt$", "clock report, " + LAYOUT_GRADE),
+        (r"_clock_(\d+)\.txt$", "clock report, {} MHz grade"),
     ]
     for pattern, kind in patterns:
         match = re.search(pattern, rest)
@@ -56,8 +59,12 @@ parser = argparse.ArgumentParser()
 parser.add_argument("handoff")
 parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "LAYOUT", "REPORT"),
                     help="a level, the folder of its final database and the report.json of its sign-off")
+parser.add_argument("--run", nargs=2, action="append", default=[], metavar=("NAME", "REPORT"),
+                    help="a further sign-off of a level's layout, such as another speed grade's")
+parser.add_argument("--layout-grade", required=True, help="the speed grade in MHz that the layouts were built at")
 parser.add_argument("--sources", nargs="+", required=True, help="paths whose content the layouts are built from")
 args = parser.parse_args()
+LAYOUT_GRADE = "%s MHz grade, the layout's own" % args.layout_grade
 
 problems = []
 lines = ["Hand-off of sicuani_demod", ""]
@@ -80,7 +87,7 @@ lines.append("")
 # sign-off runs, and the files that each one read
 signed = {}
 run_rows = [["level", "report", "verdict", "report written", "checks not passed"]]
-for name, layout, report_path in args.level:
+for name, layout, report_path in [(n, l, r) for n, l, r in args.level] + [(n, None, r) for n, r in args.run]:
     if not os.path.exists(report_path):
         run_rows.append([name, report_path, "missing", "", ""])
         problems.append("no sign-off report " + report_path)
@@ -139,7 +146,7 @@ for file_name in sorted(os.listdir(args.handoff)):
     if kind == "layout":
         origin = databases[(level, "6_final.gds")]
         source = origin + ", streamed from 6_final.def"
-    elif kind == "clock report":
+    elif kind.startswith("clock report"):
         origin = None
         source = " and ".join(databases[(name, "6_final.odb")] for name in layouts)
     else:

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/setup.tcl
 set sdc $::env(FLOW_SDC)
-set mode [lindex [split [file tail $sdc] .] 1]
+set view $::env(FLOW_CORNER)
 
 # the mode's constraints as they resolve on the final layout. All three
 # corners are loaded with their own parasitics, because the port delays are
@@ -19,7 +19,7 @@ foreach corner $corners {
 }
 read_sdc $sdc
 source $kit_dir/setRC.tcl
-set written $out_dir/views/$design.$mode.sdc
+set written $out_dir/views/$design.$view.sdc
 write_sdc $written
 
 # with several corners loaded, write_sdc ties every driving cell to the
