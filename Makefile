@@ -145,7 +145,7 @@ include flow/handoff.mk
 include flow/eco.mk
 
 # equivalence of the partition's placed netlist with its RTL
-.PHONY: placed-branch early-branch early-top
+.PHONY: placed-branch early-branch early-top early-branch-130 early-top-130
 placed-branch: $(BRANCH_PLACED_DEF) $(BRANCH_PLACED_NETLIST)
 
 $(STAMPS)/equiv-branch: $(STAMPS)/equiv-branch.sum
@@ -163,7 +163,13 @@ early-branch: $(BRANCH_PLACED_DEF)
 early-top: $(TOP_NETLIST)
 	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod.toml --early $(TOP_NETLIST)
 
-early: early-branch early-top
+early-branch-130: $(BRANCH_PLACED_DEF)
+	signoff run -j $(SIGNOFF_CORES) signoff/demod_branch_130.toml --early $(BRANCH_PLACED_DEF) --out $(BUILD)/signoff/demod_branch_130.early
+
+early-top-130: $(TOP_NETLIST)
+	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod_130.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/sicuani_demod_130.early
+
+early: early-branch early-top early-branch-130 early-top-130
 
 test:
 	bash scripts/test_steps.sh

@@ -36,12 +36,14 @@ step "partition synthesis" make syn-branch
 step "partition placement" make placed-branch
 step "partition equivalence" make equiv-branch
 step "partition early sign-off" make early-branch SIGNOFF_CORES=$CORES
+step "partition early sign-off, 130 MHz" make early-branch-130 SIGNOFF_CORES=$CORES
 step "floorplan check" make check-floorplan-branch
 step "partition views" make views-branch
 
 # top
 step "top synthesis" make syn-top
 step "top early sign-off" make early-top SIGNOFF_CORES=$CORES
+step "top early sign-off, 130 MHz" make early-top-130 SIGNOFF_CORES=$CORES
 
 echo "$passed passed, $failed failed"
 test $failed -eq 0
