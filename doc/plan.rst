@@ -195,6 +195,191 @@ symbols and status leave 60% of it outside, because those nets cross a
 channel to reach the buffer stacks. Flat timing across the hierarchy checks
 these budgets once both levels are routed.
 
+Speed grade: 130 MHz
+--------------------
+
+Release 1.3 adds a second grade with ``clk_core`` at 130 MHz (7.692 ns), for
+a 130 MS/s ADC, on the same RTL, outline, pins, partition placement, SRAMs
+and floorplan. ``clk_fec``, ``clk_apb`` and ``scan_clk``, the uncertainties
+(setup 0.25 ns, hold 50 ps), the 5% derates and the block's port budgets
+(ADC 3.75 ns, LDPC 5.0 ns out and 4.5 ns in, APB 9 ns) stay as they are in
+absolute terms. One layout per level is closed at 7.692 ns and signed off
+twice: ``demod_branch`` and ``sicuani_demod`` at 115 MHz and
+``demod_branch_130`` and ``sicuani_demod_130`` at 130 MHz. Each
+configuration gives its mode the grade's variables (``CORE_PERIOD_NS``, the
+partition's ``BRANCH_INPUT_MAX_NS`` and ``BRANCH_OUTPUT_MAX_NS``, and the
+top's ``TOP_TEST_INPUT_MAX_NS`` and ``TOP_TEST_OUTPUT_MAX_NS``), and the
+constraints read them, with no default, so that each configuration times
+the same GDS at its own period; the build takes the same figures from the
+Makefile's ``GRADE_115`` and ``GRADE_130``. The crossings' and resets'
+``set_max_delay`` follow the ``clk_core`` period, the shorter of each pair,
+and so tighten from 8.695 to 7.692 ns. The bench's ``carrier_mbaud`` stays
+scaled to 115 MHz, so the grade's rate is that figure times 130/115.
+
+Analysis of release 1.2 at 7.692 ns (run r25)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make path-classes`` timed r23's final layouts at 7.692 ns with release
+1.2's budgets, at both levels and flat, in both modes at both corners.
+Only setup at the slow corner failed; hold, the fast corner and shift
+passed everywhere, since the period does not enter them.
+
+======================================  ==========  =======  ========  ===================================================
+class (func, slow)                      level       failing  WNS (ns)  worst path
+======================================  ==========  =======  ========  ===================================================
+partition reg-to-reg, by unit           partition   20       -0.161    ``u_correlator.u_diff.stage[1]`` to ``u_sof.history[12]``
+  (u_sof 6, u_phase 5, u_timing 4,
+  u_snr 2, u_interp 2, u_slicer 1)
+ADC inputs                              all         0        (passes)
+partition outputs into the top          top         7        -0.513    ``u_branch3/scan_out[1]`` to ``scan_out[13]``
+                                        flat        4        -0.439    ``u_branch3/sts_frame_len[1]`` to ``carrier[1].u_align.report_next[31]``
+top reg-to-reg, ``carrier[*].u_align``  top, flat   2        -0.356    ``report_len[4]`` to ``kick_late``
+SRAM and FIFO pins                      top, flat   24       -0.243    ``u_buffer_one.u_high`` ``A_DOUT[28]`` to ``capture_high[28]``
+clock-gate enables                      top, flat   3        -0.076    ``carrier[1].u_align.frame_open[1]`` to ``clockgate$_75``
+block ports (test inputs)               top / flat  1        -0.147 /  ``scan_in[18]`` to ``u_apb_regs.prdata[29]`` (SCD)
+                                                             -0.293
+======================================  ==========  =======  ========  ===================================================
+
+The worst path of each class, in ns (launch and capture are the clock
+arrivals at the start and end registers, derate is the slack that the 5%
+derates take from the path):
+
+- partition reg-to-reg: launch 3.143, cells 6.877, wires 0.004, capture
+  2.747, CRPR 0.021, setup 0.346, derate 0.420. The logic between two
+  registers is 6.6 to 6.9 ns deep at the slow corner in every failing unit,
+  against 7.692 - 0.25 - 0.35 - 0.38 of skew = 6.7 ns.
+- partition outputs into the top (flat): launch 4.056 at the partition's
+  flop, cells 6.793 in the top's alignment report logic, capture 3.219,
+  CRPR 0.126, derate 0.562. The partition's flops are clocked 0.71 ns later
+  than the top's capture flops once the derates are applied (launch late,
+  capture early), and the common path ends at the trunk.
+- ``scan_out`` (top): 4.537 at the partition pin, 1.46 ns to the port, and
+  5.2 ns of output delay, a budget of release 1.2 that is the partition's
+  split of an 8.695 ns period.
+- top reg-to-reg ``u_align``: cells 6.724, skew -0.723, derate 0.599.
+- SRAM read: the macro's data at 10.297 ns (its clock arrival and its
+  clock-to-output of 6.45 ns, derated), 0.42 ns of cells ahead of the
+  capture flop, capture 3.218, setup 0.437.
+- clock-gate enables: cells 5.931 from ``frame_open[1]`` to the gate, whose
+  clock arrives 1.15 ns before its enable flop's.
+- ``scan_in[18]`` to ``prdata[29]``: the input delay counts from the mean
+  arrival (3.77 ns) plus 3.5 ns, against the crossing's ``set_max_delay`` of
+  one ``clk_core`` period, which is 1.0 ns shorter now.
+
+Causes and fixes, in the order of the issue's levers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ==========================================================  ==========  ==============
+class                                  fix                                                         budget      measured (r26)
+=====================================  ==========================================================  ==========  ==============
+block ports (test inputs)              constraints: the top's test inputs at 3.0 ns in the         +500 ps     +0.211 (flat)
+                                       functional mode, from the measured path to the SRAM-side
+                                       APB flops
+``scan_out`` through the partitions    constraints: the top's test outputs at 4.6 ns               +600 ps     +0.86 (flat)
+partition reg-to-reg                   layout repair at the new period; synthesis at it was        +200 ps     +0.173
+                                       measured and not taken (utilization 58.1%)
+partition outputs into the top         synthesis of the top at 7.692 ns (the alignment report      +300 ps     +0.356
+                                       logic), and the partition's output budget at 6.4 ns,
+                                       which keeps its output flops beside the pins
+top reg-to-reg ``u_align``             synthesis of the top at 7.692 ns                            +300 ps     +0.429
+SRAM read                              synthesis and repair at 7.692 ns with no buffer ahead of    +300 ps     +0.290
+                                       the capture flops; the tree reaches the SRAMs 0.55 ns
+                                       earlier (insertion 3.04 against 3.78 ns)
+clock-gate enables                     synthesis of the top at 7.692 ns                            +100 ps     +2.898
+=====================================  ==========================================================  ==========  ==============
+
+The budget column was written from r25 before the trial layouts; the
+measured column is the worst slack of the class at 7.692 ns in the trial
+layout of r26 (b2) from the project's own timing, whose extraction reads
+0.1 to 0.13 ns worse than the sign-off's for the partition. Placement
+regions, useful skew, extra sizing, routing changes and the ECO stage were
+not needed: every class passed after the constraints, the budgets and the
+choice of synthesis period, so none was made, and no RTL changed.
+
+Synthesis period. At 7.692 ns the partition's netlist took 1.5% more cell
+area (344,101 against 338,855 um2, 21,244 logic cells against 20,647) and
+the layout 58.1% utilization, over the limit of 58%. Synthesized at 8.695 ns
+(release 1.2's netlist) and laid out and repaired at 7.692 ns it came to
+57.7% with setup +0.306 ns at the sign-off, so the partition is synthesized
+at the 115 MHz period (``BRANCH_SYN_GRADE``). The top is synthesized at
+7.692 ns: its logic cells rose from 16,009 to 16,086.
+
+Port budgets at 130 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets count from the mean clock arrival at its flops. r25
+measured, in flat timing, the time that the top takes outside each port
+group (its launching flop's clock, the wires and the top's buffers to the
+pin, counted from the partition's capturing clock; or from the pin to the
+top's capture flop, counted from the partition's launching clock) and the
+time that the partition takes inside:
+
+===========================  ===============  ===============  ===============  ===============
+port group                   outside, r25     inside, r25      outside, r26     inside, r26
+===========================  ===============  ===============  ===============  ===============
+``cfg_*`` (worst group)      3.988 ns         1.088 ns         3.595 ns         1.083 ns
+``rst_core_n``               2.322 ns         3.791 ns         1.558 ns         3.327 ns
+``sym_*``                    6.573 ns         0.731 ns         6.378 ns         0.755 ns
+``sts_frame_*``              7.484 ns         0.711 ns         6.988 ns         0.669 ns
+``snr_*``                    3.407 ns         0.805 ns         2.881 ns         1.097 ns
+===========================  ===============  ===============  ===============  ===============
+
+- Inputs: 4.0 ns. It covers the configuration words as the top delivers
+  them (3.99 ns at worst in r25) and leaves the partition 3.69 ns, above the
+  reset tree's 3.33 to 3.79 ns.
+- Outputs: 6.4 ns. It leaves the partition 1.04 ns from its clock to the
+  pin, above its slowest output (1.10 ns for ``snr_*`` in r26 flat, which
+  passes alone at +0.32 ns), and gives the top most of the period, which its
+  alignment report logic needs. The ``sts_frame_*`` ports take up to 6.99 ns
+  outside, 0.59 ns more than the budget: they pass only because the
+  partition's output flops drive them within 0.67 ns. The top's own timing
+  with the partition's views and flat timing judge those paths; the
+  partition's budget does not.
+- The top's test ports in the functional mode, which carry no function
+  there: 3.0 ns in and 4.6 ns out, from the paths through the partitions to
+  the scan ports and from ``scan_in`` to the APB flops.
+
+The 115 MHz grade keeps release 1.2's budgets (3.5 and 5.2 ns at both
+levels). The partition closed at 130 MHz meets them: its inside times are
+bounded by 7.692 - 4.0 = 3.69 ns and 7.692 - 0.25 - 6.4 = 1.04 ns, shorter
+than the 5.20 and 3.25 ns that the 115 MHz budgets leave.
+
+Clock, floorplan and one layout for both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk, the taps, the regional gates, the pads that bring each region
+to the latest and the partition placement are those of release 1.2. No
+useful skew is used. In r26 (b2) the clock report gives insertion 3.041 ns,
+skews 0.140 and 0.274 ns, pin spread 0.051 ns, gate enables +2.898 ns
+setup and +0.694 ns hold at 130 MHz (+3.901 ns setup at 115 MHz), and
+85.50% of flops behind a regional gate. The clock builder now puts the
+buffer of an inferred gate whose flops lie on both sides of an SRAM at the
+flop nearest their middle (at 7.692 ns the top's synthesis gave one such
+gate, ``clockgate$_168``, whose middle fell on the macro), and global route
+leaves to detailed routing an edge over the adjusted capacity where the
+router reports free tracks (one edge of one track over an SRAM in r26).
+
+What the 130 MHz layout costs the 115 MHz grade is measured at the closing
+run against release 1.2 (r23): setup at 115 MHz is +1.41 and +1.29 ns
+(partition and top, r26 sign-off timing), hold +0.033 and +0.106 ns;
+partition utilization 57.7% against 56.86%; power is judged in the closing
+run against the 2% rule.
+
+Failure cases for review
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Boundary paths: ``sts_frame_*`` and ``sym_*`` into the alignment buffers
+  take more than the partition's output budget (above).
+- Hold after upsizing: the repairs at 7.692 ns upsize cells; hold at the
+  fast corner is judged at both grades, since the constraints' minimum
+  delays and hold uncertainty do not change with the period.
+- Scan shift: 25 MHz, unchanged; the top's test-port budgets in the
+  functional mode changed.
+- The FIFO crossing: the Gray pointers' ``set_max_delay`` is one
+  ``clk_core`` period, 7.692 ns at 130 MHz, and at 115 MHz 8.695 ns as before.
+- The regional gates' enables: computed from state registered one edge
+  earlier; their slack at 7.692 ns is in the clock report of each grade.
+
 Power
 -----
 
