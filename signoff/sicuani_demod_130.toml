@@ -2,6 +2,10 @@
 # timed with clk_core at 7.692 ns. No power goal applies to this grade.
 include = ["signoff/sicuani_demod_130.limits.toml", "signoff/sicuani_demod.sources.toml", "signoff/sicuani_demod.grade130.toml", "signoff/sicuani_demod.checks.toml", "signoff/sicuani_demod.layout.toml"]
 
+# the workload's clk_core at the grade's period, so that power counts 130 MHz
+[power]
+workload = "test=workload +period_ns=7.692"
+
 # The IR sum reads the top's own report, which a whole run writes only at
 # its end, so this fault runs at a release, after make signoff has written
 # both levels' reports.
