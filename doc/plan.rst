@@ -189,11 +189,13 @@ Every partition input and output is registered inside it. The partition's
 constraints give its clock pin the source latency that the top puts in
 front of it (1.8 ns, est., until the top's tree is measured), so that hold
 and setup across the boundary show at the partition's own level. The ADC
-inputs take their stated 3.75 ns as both minimum and maximum. Configuration
-and reset from the top take 40% of the period outside the partition, and
-symbols and status leave 60% of it outside, because those nets cross a
-channel to reach the buffer stacks. Flat timing across the hierarchy checks
-these budgets once both levels are routed.
+inputs take their stated 3.75 ns as both minimum and maximum. At 115 MHz
+configuration and reset from the top take 40% of the period outside the
+partition (3.5 ns), and symbols and status leave 60% of it outside
+(5.2 ns), because those nets cross a channel to reach the buffer stacks.
+The 130 MHz grade's budgets are derived in the next section. Flat timing
+across the hierarchy judges the boundary paths once both levels are
+routed.
 
 Speed grade: 130 MHz
 --------------------
@@ -264,7 +266,12 @@ derates take from the path):
   clock arrives 1.15 ns before its enable flop's.
 - ``scan_in[18]`` to ``prdata[29]``: the input delay counts from the mean
   arrival (3.77 ns) plus 3.5 ns, against the crossing's ``set_max_delay`` of
-  one ``clk_core`` period, which is 1.0 ns shorter now.
+  one ``clk_core`` period, which is 1.0 ns shorter now. The bound ignores the
+  capture clock's latency but not the reference pin's arrival that the
+  input delay carries, so the slack of this path measures the tree's
+  insertion more than its 0.83 ns of logic. ``scan_in`` has no function in
+  this mode, where ``scan_en`` is held low, and shift mode times it on
+  ``clk_core``.
 
 Causes and fixes, in the order of the issue's levers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,9 +280,8 @@ Causes and fixes, in the order of the issue's levers
 class                                  fix                                                         budget      measured (r26)
 =====================================  ==========================================================  ==========  ==============
 block ports (test inputs)              constraints: the top's test inputs at 3.0 ns in the         +500 ps     +0.211 (flat)
-                                       functional mode, from the measured path to the SRAM-side
-                                       APB flops
-``scan_out`` through the partitions    constraints: the top's test outputs at 4.6 ns               +600 ps     +0.86 (flat)
+                                       functional mode, from the measured path to the APB flops
+``scan_out`` through the partitions    constraints: the top's test outputs at 4.6 ns               +600 ps     +0.770 (flat)
 partition reg-to-reg                   layout repair at the new period; synthesis at it was        +200 ps     +0.173
                                        measured and not taken (utilization 58.1%)
 partition outputs into the top         synthesis of the top at 7.692 ns (the alignment report      +300 ps     +0.356
@@ -285,10 +291,10 @@ top reg-to-reg ``u_align``             synthesis of the top at 7.692 ns         
 SRAM read                              synthesis and repair at 7.692 ns with no buffer ahead of    +300 ps     +0.290
                                        the capture flops; the tree reaches the SRAMs 0.55 ns
                                        earlier (insertion 3.04 against 3.78 ns)
-clock-gate enables                     synthesis of the top at 7.692 ns                            +100 ps     +2.898
+clock-gate enables                     synthesis of the top at 7.692 ns                            +100 ps     +0.573
 =====================================  ==========================================================  ==========  ==============
 
-The budget column was written from r25 before the trial layouts; the
+The budget column was written from r25 before the trial layouts, and the
 measured column is the worst slack of the class at 7.692 ns in the trial
 layout of r26 (b2) from the project's own timing, whose extraction reads
 0.1 to 0.13 ns worse than the sign-off's for the partition. Placement
@@ -325,22 +331,47 @@ port group                   outside, r25     inside, r25      outside, r26     
 ===========================  ===============  ===============  ===============  ===============
 
 - Inputs: 4.0 ns. It covers the configuration words as the top delivers
-  them (3.99 ns at worst in r25) and leaves the partition 3.69 ns, above the
-  reset tree's 3.33 to 3.79 ns.
-- Outputs: 6.4 ns. It leaves the partition 1.04 ns from its clock to the
-  pin, above its slowest output (1.10 ns for ``snr_*`` in r26 flat, which
-  passes alone at +0.32 ns), and gives the top most of the period, which its
-  alignment report logic needs. The ``sts_frame_*`` ports take up to 6.99 ns
-  outside, 0.59 ns more than the budget: they pass only because the
-  partition's output flops drive them within 0.67 ns. The top's own timing
-  with the partition's views and flat timing judge those paths; the
-  partition's budget does not.
+  them (3.99 ns at worst in r25, 3.60 ns in r26) and leaves the partition
+  3.69 ns, against at most 1.09 ns that they take inside.
+- Reset: 2.5 ns, a budget of its own. The top's reset synchronizer reaches
+  the partitions within 1.56 to 2.32 ns, and the partition's reset tree
+  takes 3.33 to 3.79 ns, which the 4.0 ns input budget would not leave it.
+- Outputs: 6.4 ns. It leaves the partition 1.04 ns from its mean clock to
+  the pin and gives the top most of the period, which its alignment report
+  logic needs. Alone the partition meets it with +0.32 ns on its outputs
+  (r26); in flat timing the slowest output takes 1.10 ns (``snr_*``) from
+  its own flop, which is clocked later than the mean.
 - The top's test ports in the functional mode, which carry no function
   there: 3.0 ns in and 4.6 ns out, from the paths through the partitions to
   the scan ports and from ``scan_in`` to the APB flops.
 
+Several port groups take more outside the partition than its budgets
+allow, in both grades (r26, flat, func, slow):
+
+=================  ===============  ============  ============
+port group         outside          130 MHz       115 MHz
+=================  ===============  ============  ============
+``adc_*``          4.607 ns         3.75 ns       3.75 ns
+``scan_in``        4.986, 5.486 ns  4.0 ns        3.5 ns
+``sts_frame_*``    6.988 ns         6.4 ns        5.2 ns
+``scan_out``       6.607, 7.207 ns  6.4 ns        5.2 ns
+``sym_*``          6.378 ns                       5.2 ns
+``sts_*``          5.250 ns                       5.2 ns
+=================  ===============  ============  ============
+
+The two figures of the test ports are at 130 and 115 MHz, since their
+outside time holds the top's test-port budget. These paths pass because the
+partition's side of them is short (its output flops drive the pins within
+0.39 to 0.88 ns, and its ADC and scan inputs reach their flops within
+0.94 ns), and no budget split can hold both sides of the ``sts_frame_*``
+paths, whose two sides sum to 7.66 ns. The partition's budgets therefore do
+not bound the boundary on their own. The top's timing with the partition's
+views and flat timing of both levels judge these paths, at both grades, and
+``make signoff`` runs flat timing at both; a partition rebuilt or changed
+by an ECO must pass both again with the top, not only its own sign-off.
+
 The 115 MHz grade keeps release 1.2's budgets (3.5 and 5.2 ns at both
-levels). The partition closed at 130 MHz meets them: its inside times are
+levels, the reset with the other inputs at 3.5 ns). The partition closed at 130 MHz meets them: its inside times are
 bounded by 7.692 - 4.0 = 3.69 ns and 7.692 - 0.25 - 6.4 = 1.04 ns, shorter
 than the 5.20 and 3.25 ns that the 115 MHz budgets leave.
 
@@ -350,9 +381,16 @@ Clock, floorplan and one layout for both grades
 The trunk, the taps, the regional gates, the pads that bring each region
 to the latest and the partition placement are those of release 1.2. No
 useful skew is used. In r26 (b2) the clock report gives insertion 3.041 ns,
-skews 0.140 and 0.274 ns, pin spread 0.051 ns, gate enables +2.898 ns
-setup and +0.694 ns hold at 130 MHz (+3.901 ns setup at 115 MHz), and
-85.50% of flops behind a regional gate. The clock builder now puts the
+skews 0.140 and 0.274 ns, pin spread 0.051 ns, and 85.50% of flops behind
+a regional gate. The regional gates' enables have +2.898 ns setup at
+130 MHz (+3.901 ns at 115 MHz) and +0.694 ns hold; the gates that
+synthesis inferred have +0.573 ns setup at the top and +1.024 ns in the
+partition at 130 MHz, and +0.204 and +0.225 ns hold. The worst regional
+enable, ``combiner_enable[0]``, stands beside its gate, but its output runs
+east through two small inverters to a large one beside a scan load over
+1,650 um away and back, 2.19 ns of cells, where the plan expected about
+5 ns of slack. It passes at both grades, and the scan stitch's placement of
+that inverter is left as it is. The clock builder now puts the
 buffer of an inferred gate whose flops lie on both sides of an SRAM at the
 flop nearest their middle (at 7.692 ns the top's synthesis gave one such
 gate, ``clockgate$_168``, whose middle fell on the macro), and global route
@@ -360,10 +398,16 @@ leaves to detailed routing an edge over the adjusted capacity where the
 router reports free tracks (one edge of one track over an SRAM in r26).
 
 What the 130 MHz layout costs the 115 MHz grade is measured at the closing
-run against release 1.2 (r23): setup at 115 MHz is +1.41 and +1.29 ns
-(partition and top, r26 sign-off timing), hold +0.033 and +0.106 ns;
-partition utilization 57.7% against 56.86%; power is judged in the closing
-run against the 2% rule.
+run against release 1.2 (r23). A target that it misses, or a figure that
+it worsens by more than 2% (power in particular), is named here with its
+cost and decided. In r26 setup at 115 MHz is +1.41 and +1.29 ns (partition
+and top, sign-off timing), hold +0.033 and +0.106 ns, and the partition's
+utilization 57.7% against 56.86%.
+
+Power at 130 MHz is measured on the same workloads with ``clk_core`` at
+7.692 ns: each 130 MHz configuration runs its workload with
+``+period_ns=7.692``, since the sign-off runs the clock with the most
+registers at the constraints' period.
 
 Failure cases for review
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,6 +421,8 @@ Failure cases for review
   functional mode changed.
 - The FIFO crossing: the Gray pointers' ``set_max_delay`` is one
   ``clk_core`` period, 7.692 ns at 130 MHz, and at 115 MHz 8.695 ns as before.
+  It bounds each bit's delay, and so the spread between the bits to less
+  than a period; the measured spread is at most 0.37 ns.
 - The regional gates' enables: computed from state registered one edge
   earlier; their slack at 7.692 ns is in the clock report of each grade.
 
