@@ -155,6 +155,89 @@ one at a time.
      - Withdrawn with R3-1.
      -
 
+Review of the 130 MHz grade
+---------------------------
+
+The plan's speed-grade section (budgets, clock and floorplan) was read by a
+reviewer who had no part in it, with the constraints, the grade's
+configurations and the RTL of the paths in question. The reviewer timed
+the trial layout of r26 at both grades with the project's path classes and
+a few flat sessions of its own, and did not run the sign-off. The review
+came after the two trial layouts of r26, which the flow builds in four
+minutes, and before the closing layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - Several port groups take more outside the partition than its budgets allow, at both grades (``sts_frame_*`` 6.99 ns against 6.4, ``scan_out``, ``scan_in``, ``adc_*`` against 3.75, and at 115 MHz ``sym_*`` and ``sts_*``), so a partition rebuilt alone or changed by an ECO could pass its own sign-off and fail at the top.
+     - medium
+     - The plan lists every such group and gives the reason (no split holds both sides of ``sts_frame_*``, whose sides sum to 7.66 ns), and states that the top's timing with the views and flat timing judge these paths at both grades and must pass again after any change to the partition.
+     - Flat timing at both grades in ``make signoff``, and the top's sign-off at both grades.
+   * - R4-2
+     - The 4.0 ns input budget left the reset tree 3.69 ns, less than the 3.79 ns that it took in r25, so a closing layout with as deep a tree would fail recovery inside the partition.
+     - medium
+     - The reset has a budget of its own, 2.5 ns at 130 MHz, against the 1.56 to 2.32 ns that the top takes, and 3.5 ns at 115 MHz as before.
+     - Sign-off of the partition at both grades in the closing run.
+   * - R4-3
+     - The test inputs' slack to the APB flops measures the tree's insertion, because the input delay carries the reference pin's arrival while the crossing's bound ignores the capture latency.
+     - low
+     - Noted in the plan; the 3.0 ns budget stands, since a false path would take the crossing's bound away, which the sign-off requires.
+     - Sign-off timing of the top at both grades.
+   * - R4-4
+     - The plan gave the regional gates' enable slack as that of every gate; the inferred gates' worst is +0.573 ns at the top. The enable of ``combiner_enable[0]`` runs 1,650 um east to a scan load and back (2.19 ns of cells).
+     - low
+     - The plan gives both kinds apart and the route of that enable.
+     - Clock report at both grades, which fails on a missed enable.
+   * - R4-5
+     - The 130 MHz configurations would have measured power on the workload at 8.695 ns, the bench's default, where the sign-off runs the busiest clock at the constraints' period.
+     - high
+     - Each 130 MHz configuration and its ECO variant run the workload with ``+period_ns=7.692``.
+     - Power and IR checks of the 130 MHz runs.
+   * - R4-6
+     - The metal-only ECO configurations timed only the 115 MHz grade.
+     - medium
+     - ``demod_branch_130.eco`` and ``sicuani_demod_130.eco`` add the 130 MHz grade.
+     - Not run: no ECO is made in this release.
+   * - R4-7
+     - The plan quoted figures of r26 before its record existed, left the 2% rule undefined, gave one scan output slack from another measure, and kept the 115 MHz wording in its boundary section.
+     - low
+     - Record r26 written, the rule defined and the passages corrected.
+     -
+   * - R4-8
+     - The Gray pointers' bound of one period limits each bit's delay, not the spread between them, which at 130 MHz equals the source period.
+     - low
+     - Noted in the plan with the measured spread of 0.37 ns at most.
+     -
+
+Two more cases of the grade were found after the review:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-10
+     - With ``clk_core`` at 7.692 ns the top's workload run drops 4 of carrier 1's symbols near its end (at about 590 us), with the FIFO full while the bench's decoder takes 85% of its ``clk_fec`` cycles at random. At 7.9 and 8.2 ns the same run drops none. The combiner fills the FIFO at up to one word a ``clk_core`` cycle in bursts, so at 130 MHz a decoder that accepts 85.2 M words/s in random cycles falls behind during a burst.
+     - medium
+     - None in the design: the FIFO and its SRAM stay as released, and the ports must stay cycle-equal to release 1.2. The integration notes state the decoder's share of ready cycles that the grade needs, and the 130 MHz power and IR checks run on that workload as it is.
+     - The workload run at 7.692 ns, in the 130 MHz power check and by hand.
+   * - L-11
+     - The lower bound on ``clk_apb`` comes from 17 ``clk_core`` periods after a core reset, which shrink from 147.8 to 130.8 ns at 130 MHz.
+     - low
+     - At 130 MHz ``clk_apb`` must run at 25.9 MHz or more (3 T_apb + 15 ns <= 130.8 ns); the interface gives both bounds.
+     - Derived, not simulated.
+
 Later changes
 -------------
 

@@ -9,21 +9,25 @@ behaviour of the data path behind the ports is given in the specification.
 Clocks and resets
 -----------------
 
-===============  =========  =============================================================
-clock            frequency  ports timed by it
-===============  =========  =============================================================
-``clk_core``     115 MHz    ``adc{b}_i``, ``adc{b}_q``; also ``scan_clk`` (25 MHz) in shift
-``clk_fec``      100 MHz    ``fec{c}_data``, ``fec{c}_valid``, ``fec{c}_ready``, ``rst_fec_n``
-``clk_apb``      50 MHz     ``apb_*``, ``rst_apb_n``
-===============  =========  =============================================================
+===============  ===================  =============================================================
+clock            frequency            ports timed by it
+===============  ===================  =============================================================
+``clk_core``     115 MHz or 130 MHz   ``adc{b}_i``, ``adc{b}_q``; also ``scan_clk`` (25 MHz) in shift
+``clk_fec``      100 MHz              ``fec{c}_data``, ``fec{c}_valid``, ``fec{c}_ready``, ``rst_fec_n``
+``clk_apb``      50 MHz               ``apb_*``, ``rst_apb_n``
+===============  ===================  =============================================================
+
+The block comes in two speed grades of one layout, with ``clk_core`` at
+115 MHz (8.695 ns) or 130 MHz (7.692 ns) from the same divider. Every other
+clock and every port budget is the same in both.
 
 The three clocks are asynchronous to each other. Each reset pin is active
 low, asserts asynchronously and is released inside the block through a
 two-stage synchronizer of its own domain, so it may rise at any time.
 
-``clk_apb`` may run below 50 MHz but must not run below 22.6 MHz. The bound
-comes from the first configuration copy after a core reset and is derived
-under Registers.
+``clk_apb`` may run below 50 MHz but must not run below 22.6 MHz, or
+25.9 MHz in the 130 MHz grade. The bound comes from the first configuration
+copy after a core reset and is derived under Registers.
 
 ADC interface
 -------------
@@ -142,7 +146,9 @@ the shadow::
     T_apb <= 44.3 ns, or clk_apb >= 22.6 MHz
 
 At the specified 50 MHz the margin is 87.8 ns. A slower ``clk_core`` only
-lengthens the hold-off.
+lengthens the hold-off. In the 130 MHz grade the first load comes 130.8 ns
+after the release, so ``T_apb`` <= 38.6 ns, or ``clk_apb`` >= 25.9 MHz, with
+70.8 ns of margin at 50 MHz.
 
 A configuration write while its carrier runs is not held back until the next
 start. The partitions use the new value as soon as the copy lands. NCO_STEP,

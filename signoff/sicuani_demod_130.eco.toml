@@ -26,4 +26,4 @@ reason = "the change is made in metal alone: every cell, spare, SRAM, partition 
 
 # the workload's clk_core at the grade's period, so that power counts 130 MHz
 [power]
-workload = "test=workload +period_ns=7.692"
+workload = "test=workload,cases=top_workload +period_ns=7.692"

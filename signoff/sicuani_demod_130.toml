@@ -4,7 +4,7 @@ include = ["signoff/sicuani_demod_130.limits.toml", "signoff/sicuani_demod.sourc
 
 # the workload's clk_core at the grade's period, so that power counts 130 MHz
 [power]
-workload = "test=workload +period_ns=7.692"
+workload = "test=workload,cases=top_workload +period_ns=7.692"
 
 # The IR sum reads the top's own report, which a whole run writes only at
 # its end, so this fault runs at a release, after make signoff has written
