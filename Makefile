@@ -16,18 +16,16 @@ STAMPS := $(BUILD)/stamps
 
 # speed grades
 # Each grade gives, in ns, the clk_core period, the partition's input and
-# output budgets, the top's test-port input and output budgets in the
-# functional mode and the partition's reset input budget, which the
-# constraints read from the environment. One
+# output budgets, and the top's test-port input and output budgets in the
+# functional mode, which the constraints read from the environment. One
 # layout serves both grades: it is built at LAYOUT_GRADE, and each sign-off
 # configuration times it at its own grade. The plan's speed-grade section
 # derives the 130 MHz budgets.
-GRADE_VARIABLES := CORE_PERIOD_NS BRANCH_INPUT_MAX_NS BRANCH_OUTPUT_MAX_NS TOP_TEST_INPUT_MAX_NS TOP_TEST_OUTPUT_MAX_NS \
-	BRANCH_RESET_MAX_NS
-GRADE_115 := 8.695 3.5 5.2 3.5 5.2 3.5
-GRADE_130 := 7.692 4.0 6.4 3.0 4.6 2.5
+GRADE_VARIABLES := CORE_PERIOD_NS BRANCH_INPUT_MAX_NS BRANCH_OUTPUT_MAX_NS TOP_TEST_INPUT_MAX_NS TOP_TEST_OUTPUT_MAX_NS
+GRADE_115 := 8.695 3.5 5.2 3.5 5.2
+GRADE_130 := 7.692 4.0 6.4 3.0 4.6
 # release 1.2's budgets at the 130 MHz period, with which run r25 timed release 1.2's layouts
-GRADE_130_12 := 7.692 3.5 5.2 3.5 5.2 3.5
+GRADE_130_12 := 7.692 3.5 5.2 3.5 5.2
 LAYOUT_GRADE ?= 130
 ifneq ($(words $(GRADE_$(LAYOUT_GRADE))),$(words $(GRADE_VARIABLES)))
 $(error no speed grade $(LAYOUT_GRADE))

@@ -3,7 +3,7 @@
 # grade: a sign-off configuration gives them as its mode's variables, and
 # the build as its environment. Nothing here has a default, so a session
 # without a grade stops at once.
-foreach name {CORE_PERIOD_NS BRANCH_INPUT_MAX_NS BRANCH_OUTPUT_MAX_NS BRANCH_RESET_MAX_NS} {
+foreach name {CORE_PERIOD_NS BRANCH_INPUT_MAX_NS BRANCH_OUTPUT_MAX_NS} {
     if {![info exists ::env($name)]} {
         error "constraints: no speed grade, $name is not set"
     }
@@ -52,16 +52,12 @@ set adc [get_ports {adc_i[*] adc_q[*]}]
 set_input_delay {*}$core -max 3.75 $adc
 set_input_delay {*}$core -min 3.75 $adc
 
-# configuration and test controls from the top
-# The grade's input budget is spent outside (3.5 ns at 115 MHz, 40% of the period).
-set from_top [get_ports {cfg_* scan_mode scan_en scan_in[*]}]
+# configuration, reset and test controls from the top
+# The grade's input budget is spent outside (3.5 ns at 115 MHz, 40% of the
+# period); the rest of the period is left for the reset tree inside.
+set from_top [get_ports {rst_core_n cfg_* scan_mode scan_en scan_in[*]}]
 set_input_delay {*}$core -max $::env(BRANCH_INPUT_MAX_NS) $from_top
 set_input_delay {*}$core -min 0.0 $from_top
-
-# reset from the top's synchronizer
-# The reset has a budget of its own, so that the rest of the period is left for the reset tree inside.
-set_input_delay {*}$core -max $::env(BRANCH_RESET_MAX_NS) [get_ports rst_core_n]
-set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
 
 # symbols and status to the top's buffer stacks
 # The grade's output budget is spent outside (5.2 ns at 115 MHz, 60% of the

@@ -183,8 +183,8 @@ minutes, and before the closing layout.
    * - R4-2
      - The 4.0 ns input budget left the reset tree 3.69 ns, less than the 3.79 ns that it took in r25, so a closing layout with as deep a tree would fail recovery inside the partition.
      - medium
-     - The reset has a budget of its own, 2.5 ns at 130 MHz, against the 1.56 to 2.32 ns that the top takes, and 3.5 ns at 115 MHz as before.
-     - Sign-off of the partition at both grades in the closing run.
+     - A reset budget of its own, 2.5 ns against the 1.56 to 2.32 ns that the top takes, was built (r26, b4) and withdrawn: the partition's utilization rose to 58.1%, over its limit. The reset keeps the 4.0 ns budget, and its recovery inside the partition passes at +0.44 ns in the closing layout, which is that of r26 (b2).
+     - Sign-off of the partition at both grades in the closing run, which judges the recovery at the 4.0 ns budget.
    * - R4-3
      - The test inputs' slack to the APB flops measures the tree's insertion, because the input delay carries the reference pin's arrival while the crossing's bound ignores the capture latency.
      - low

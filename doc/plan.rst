@@ -333,9 +333,14 @@ port group                   outside, r25     inside, r25      outside, r26     
 - Inputs: 4.0 ns. It covers the configuration words as the top delivers
   them (3.99 ns at worst in r25, 3.60 ns in r26) and leaves the partition
   3.69 ns, against at most 1.09 ns that they take inside.
-- Reset: 2.5 ns, a budget of its own. The top's reset synchronizer reaches
-  the partitions within 1.56 to 2.32 ns, and the partition's reset tree
-  takes 3.33 to 3.79 ns, which the 4.0 ns input budget would not leave it.
+- The reset shares the 4.0 ns, which leaves its tree inside 3.69 ns. The
+  top's reset synchronizer reaches the partitions within 1.56 to 2.32 ns,
+  and the tree took 3.79 ns in r25 and 3.33 ns in r26, whose recovery
+  passes at +0.44 ns. A budget of its own (2.5 ns) was tried in r26 (b4):
+  it took the partition's utilization to 58.1%, over the limit of 58%,
+  through the repairs after the tree and at global route, so it was
+  withdrawn, and the partition's sign-off judges the reset's recovery at
+  the 4.0 ns budget.
 - Outputs: 6.4 ns. It leaves the partition 1.04 ns from its mean clock to
   the pin and gives the top most of the period, which its alignment report
   logic needs. Alone the partition meets it with +0.32 ns on its outputs
@@ -371,7 +376,7 @@ views and flat timing of both levels judge these paths, at both grades, and
 by an ECO must pass both again with the top, not only its own sign-off.
 
 The 115 MHz grade keeps release 1.2's budgets (3.5 and 5.2 ns at both
-levels, the reset with the other inputs at 3.5 ns). The partition closed at 130 MHz meets them: its inside times are
+levels). The partition closed at 130 MHz meets them: its inside times are
 bounded by 7.692 - 4.0 = 3.69 ns and 7.692 - 0.25 - 6.4 = 1.04 ns, shorter
 than the 5.20 and 3.25 ns that the 115 MHz budgets leave.
 

@@ -67,6 +67,16 @@ level              115 setup   115 hold    130 setup   130 hold
 ``sicuani_demod``  +1.293      +0.106      +0.282      +0.099
 =================  ==========  ==========  ==========  ==========
 
+After the review, a third build (b4) gave the partition's reset a budget
+of its own, 2.5 ns in place of the 4.0 ns that it shares with the other
+inputs. The layout changed with it: the repairs after the tree and at
+global route took the partition's utilization from 57.7% to 58.1%, over the
+limit, for a setup of +0.230 ns (own timing), and the top's tree builder
+met the same fault as in b1 with a fanout split whose loads lay on both
+sides of the SRAM. The budget was withdrawn, the split buffer now goes to
+the load nearest the middle as the gate buffer does, and the build with
+both (b5) gave both levels' final DEFs byte for byte equal to b2's.
+
 The trial layouts were full layouts, built before the review of the plan's
 speed-grade section, because the flow takes four minutes to GDS; the
 review's findings went into the closing run. Not run here: the whole

@@ -7,7 +7,7 @@
 [[mode]]
 name = "func"
 sdc = ["constraints/demod_branch.func.sdc"]
-vars = { CORE_PERIOD_NS = "8.695", BRANCH_INPUT_MAX_NS = "3.5", BRANCH_RESET_MAX_NS = "3.5", BRANCH_OUTPUT_MAX_NS = "5.2" }
+vars = { CORE_PERIOD_NS = "8.695", BRANCH_INPUT_MAX_NS = "3.5", BRANCH_OUTPUT_MAX_NS = "5.2" }
 
 [[mode]]
 name = "shift"
@@ -23,11 +23,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
-
-[[timing.port]]
-name = "rst_core_n"
-modes = ["func"]
-input_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = "*"

@@ -22,6 +22,25 @@ proc note_fixed_cells {} {
 }
 
 # the row that holds a point, in database units
+# the middle of a group of loads, or the load nearest it where the middle
+# falls on an SRAM, as it does for loads on both sides of one
+proc loads_middle {xs ys} {
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  if {![inside_macro $x $y]} {
+    return [list $x $y]
+  }
+  set best ""
+  foreach load_x $xs load_y $ys {
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set target [list $load_x $load_y]
+    }
+  }
+  return $target
+}
+
 # whether a point lies on a placed macro
 proc inside_macro {x y} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -242,21 +261,7 @@ proc drive_inferred_gates {master latch_master} {
         lappend xs $x
         lappend ys $y
       }
-      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-      # loads on both sides of an SRAM put their middle on the macro: the
-      # buffer then goes to the load nearest that middle.
-      if {[inside_macro $x $y]} {
-        set best ""
-        foreach load_x $xs load_y $ys {
-          set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-          if {$best eq "" || $distance < $best} {
-            set best $distance
-            set target [list $load_x $load_y]
-          }
-        }
-        lassign $target x y
-      }
+      lassign [loads_middle $xs $ys] x y
       set output [clock_buffer $cell [$inst getName]_$suffix $net $x $y]
       move_to_net $loads $output
       lappend buffers [[[ord::get_db_block] findInst [$inst getName]_$suffix] getName]
@@ -324,8 +329,7 @@ proc limit_clock_fanout {master limit} {
       lappend xs $x
       lappend ys $y
     }
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [loads_middle $xs $ys] x y
     set output [clock_buffer $master fanout_split_[llength $buffers] $net $x $y]
     move_to_net $moved $output
     lappend buffers [$output getName]
