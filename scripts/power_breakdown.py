@@ -63,6 +63,9 @@ def main():
     parser.add_argument("--partition", action="append", default=[],
                         help="report.json of a hardened partition that the level instantiates")
     parser.add_argument("--tolerance", type=float, default=0.1, help="percent of the total")
+    parser.add_argument("--scale-dynamic", type=float, default=None, metavar="FACTOR",
+                        help="also print an estimate with every cell's and SRAM's internal and switching power "
+                             "times FACTOR and its leakage as measured, such as for a faster clock")
     args = parser.parse_args()
 
     failures = []
@@ -157,6 +160,39 @@ def main():
         print("%-22s %12.3f %12.3f" % (title, mine, theirs))
         if abs(mine - theirs) > limit:
             failures.append("%s: %.3f mW by class, %.3f mW in the report (%s)" % (title, mine, theirs, figure))
+
+    # an estimate at another clock rate: dynamic power scales with the
+    # rate of every pin, leakage does not, and partitions take the power
+    # of the report given for them
+    if args.scale_dynamic is not None:
+        scaled = dict((name, 0.0) for name in CLASSES)
+        for row in rows:
+            cell = row["cell"]
+            if cell in partitions:
+                kind = "partitions"
+                watts = partitions[cell][1] / 1000.0
+            else:
+                watts = (float(row["internal_w"]) + float(row["switching_w"])) * args.scale_dynamic + float(row["leakage_w"])
+                if not cell.startswith(CELL_PREFIX):
+                    kind = "SRAMs"
+                elif clock_pins.get(row["instance"], 0) >= 2:
+                    kind = "clock tree"
+                elif REGISTER.match(cell):
+                    kind = "registers"
+                else:
+                    kind = "other logic"
+            scaled[kind] += watts * 1000.0
+        print()
+        print("estimate with dynamic power times %.4f, leakage as measured" % args.scale_dynamic)
+        print("%-22s %10s" % ("class", "power (mW)"))
+        for name in CLASSES:
+            if name == "partitions" and not partitions:
+                continue
+            print("%-22s %10.3f" % (name, scaled[name]))
+        own = sum(scaled[name] for name in CLASSES if name != "partitions")
+        if partitions:
+            print("%-22s %10.3f" % ("own cells and SRAMs", own))
+        print("%-22s %10.3f" % ("total", sum(scaled.values())))
 
     for failure in failures:
         print("power breakdown: %s" % failure)
