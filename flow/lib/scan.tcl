@@ -124,12 +124,25 @@ proc clock_names {pin_name} {
 
 # A flop whose D comes from a port, a tie or a flop on another clock is
 # the first stage of a synchronizer, or may be, and must not end a chain.
+# Buffers and inverters that synthesis put on the way are looked through.
 proc is_capture_stage {inst} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return 1
-  }
   set own [clock_names "[$inst getName]/CLK"]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set repeater ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match {sg13g2_[bi][un][fv]*} [[[$iterm getInst] getMaster] getName]]} {
+        set repeater [$iterm getInst]
+      }
+    }
+    if {$repeater eq ""} {
+      break
+    }
+    set net [[$repeater findITerm A] getNet]
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
