@@ -209,6 +209,16 @@ power-breakdown:
 	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/demod_branch.whole/report.json
 	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/sicuani_demod.whole/report.json --partition $(BUILD)/signoff/demod_branch.whole/report.json
 
+# power of the 130 MHz grade: the partition's from its sign-off, and the top's
+# own cells and SRAMs estimated from the 115 MHz sign-off with dynamic power
+# scaled by the ratio of the periods, since the top's 130 MHz workload fails
+.PHONY: power-breakdown-130
+power-breakdown-130:
+	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/demod_branch_130.whole/report.json
+	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/sicuani_demod.whole/report.json \
+		--partition $(BUILD)/signoff/demod_branch.whole/report.json --estimate-partition $(BUILD)/signoff/demod_branch_130.whole/report.json \
+		--scale-dynamic $(shell python3 -c 'print(round($(word 1,$(GRADE_115)) / $(word 1,$(GRADE_130)), 6))')
+
 # IR feed points of the top, where the assumed chip grid crosses its TopMetal1 stripes
 .PHONY: ir-sources
 ir-sources: $(PNR_DIR)/sicuani_demod/6_final.def

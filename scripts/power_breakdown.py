@@ -66,6 +66,8 @@ def main():
     parser.add_argument("--scale-dynamic", type=float, default=None, metavar="FACTOR",
                         help="also print an estimate with every cell's and SRAM's internal and switching power "
                              "times FACTOR and its leakage as measured, such as for a faster clock")
+    parser.add_argument("--estimate-partition", action="append", default=[],
+                        help="report.json of a partition whose power the estimate takes in place of --partition's")
     args = parser.parse_args()
 
     failures = []
@@ -91,6 +93,10 @@ def main():
         for path in args.partition:
             partition = load_report(path)
             partitions[partition["top"]] = (path, partition["figures"]["power_mw"])
+        estimate_partitions = dict(partitions)
+        for path in args.estimate_partition:
+            partition = load_report(path)
+            estimate_partitions[partition["top"]] = (path, partition["figures"]["power_mw"])
     except (OSError, ValueError, KeyError) as error:
         print("power breakdown: cannot be made: %s" % error)
         sys.exit(1)
@@ -168,9 +174,9 @@ def main():
         scaled = dict((name, 0.0) for name in CLASSES)
         for row in rows:
             cell = row["cell"]
-            if cell in partitions:
+            if cell in estimate_partitions:
                 kind = "partitions"
-                watts = partitions[cell][1] / 1000.0
+                watts = estimate_partitions[cell][1] / 1000.0
             else:
                 watts = (float(row["internal_w"]) + float(row["switching_w"])) * args.scale_dynamic + float(row["leakage_w"])
                 if not cell.startswith(CELL_PREFIX):
@@ -184,6 +190,8 @@ def main():
             scaled[kind] += watts * 1000.0
         print()
         print("estimate with dynamic power times %.4f, leakage as measured" % args.scale_dynamic)
+        for cell, (path, power) in sorted(estimate_partitions.items()):
+            print("partition    %s, %s (%.2f mW an instance)" % (cell, path, power))
         print("%-22s %10s" % ("class", "power (mW)"))
         for name in CLASSES:
             if name == "partitions" and not partitions:
