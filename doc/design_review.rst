@@ -178,12 +178,12 @@ minutes, and before the closing layout.
    * - R4-1
      - Several port groups take more outside the partition than its budgets allow, at both grades (``sts_frame_*`` 6.99 ns against 6.4, ``scan_out``, ``scan_in``, ``adc_*`` against 3.75, and at 115 MHz ``sym_*`` and ``sts_*``), so a partition rebuilt alone or changed by an ECO could pass its own sign-off and fail at the top.
      - medium
-     - The plan lists every such group and gives the reason (no split holds both sides of ``sts_frame_*``, whose sides sum to 7.66 ns), and states that the top's timing with the views and flat timing judge these paths at both grades and must pass again after any change to the partition.
+     - The plan lists every such group in the closing layout and gives the reason (in r26 no split could hold both sides of ``sts_frame_*``, and the outside times move with each layout of the top), and states that the top's timing with the views and flat timing judge these paths at both grades and must pass again after any change to the partition.
      - Flat timing at both grades in ``make signoff``, and the top's sign-off at both grades.
    * - R4-2
      - The 4.0 ns input budget left the reset tree 3.69 ns, less than the 3.79 ns that it took in r25, so a closing layout with as deep a tree would fail recovery inside the partition.
      - medium
-     - A reset budget of its own, 2.5 ns against the 1.56 to 2.32 ns that the top takes, was built (r26, b4) and withdrawn: the partition's utilization rose to 58.1%, over its limit. The reset keeps the 4.0 ns budget, and its recovery inside the partition passes at +0.44 ns in the closing layout, which is that of r26 (b2).
+     - A reset budget of its own, 2.5 ns against the 1.56 to 2.32 ns that the top takes, was built (r26, b4) and withdrawn: the partition's utilization rose to 58.1%, over its limit. The reset keeps the 4.0 ns budget, and its recovery inside the partition passed at +0.44 ns in r26 (b2).
      - Sign-off of the partition at both grades in the closing run, which judges the recovery at the 4.0 ns budget.
    * - R4-3
      - The test inputs' slack to the APB flops measures the tree's insertion, because the input delay carries the reference pin's arrival while the crossing's bound ignores the capture latency.

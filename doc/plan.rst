@@ -351,29 +351,34 @@ port group                   outside, r25     inside, r25      outside, r26     
   the scan ports and from ``scan_in`` to the APB flops.
 
 Several port groups take more outside the partition than its budgets
-allow, in both grades (r26, flat, func, slow):
+allow, in the closing layout (r27, flat, func, slow):
 
-=================  ===============  ============  ============
-port group         outside          130 MHz       115 MHz
-=================  ===============  ============  ============
-``adc_*``          4.607 ns         3.75 ns       3.75 ns
-``scan_in``        4.986, 5.486 ns  4.0 ns        3.5 ns
-``sts_frame_*``    6.988 ns         6.4 ns        5.2 ns
-``scan_out``       6.607, 7.207 ns  6.4 ns        5.2 ns
-``sym_*``          6.378 ns                       5.2 ns
-``sts_*``          5.250 ns                       5.2 ns
-=================  ===============  ============  ============
+=====================  ================  ============  ============
+port group             outside           130 MHz       115 MHz
+=====================  ================  ============  ============
+``adc_*``              4.829 ns          3.75 ns       3.75 ns
+``cfg_nco_*``          4.266 ns          4.0 ns        3.5 ns
+``cfg_timing_*``       4.122 ns          4.0 ns        3.5 ns
+``cfg_phase_*``        3.917 ns                        3.5 ns
+``scan_in``            5.039, 5.539 ns   4.0 ns        3.5 ns
+``scan_out``           6.953 ns                        5.2 ns
+``sts_frame_*``        6.324 ns                        5.2 ns
+``sym_*``              6.280 ns                        5.2 ns
+=====================  ================  ============  ============
 
-The two figures of the test ports are at 130 and 115 MHz, since their
-outside time holds the top's test-port budget. These paths pass because the
-partition's side of them is short (its output flops drive the pins within
-0.39 to 0.88 ns, and its ADC and scan inputs reach their flops within
-0.94 ns), and no budget split can hold both sides of the ``sts_frame_*``
-paths, whose two sides sum to 7.66 ns. The partition's budgets therefore do
-not bound the boundary on their own. The top's timing with the partition's
-views and flat timing of both levels judge these paths, at both grades, and
-``make signoff`` runs flat timing at both; a partition rebuilt or changed
-by an ECO must pass both again with the top, not only its own sign-off.
+The two figures of ``scan_in`` and the one of ``scan_out`` hold the top's
+test-port budget of the grade (``scan_out`` takes 6.353 ns at 130 MHz).
+These paths pass because the partition's side of them is short: its output
+flops drive the pins within 0.54 to 0.82 ns, and its ADC, configuration
+and scan inputs reach their flops within 1.14 ns. In r26 the
+``sts_frame_*`` ports took 6.988 ns outside, more than any output budget
+could give while leaving the partition its 0.67 ns inside. The outside
+times move with each layout of the top by some 0.5 ns, so the partition's
+budgets do not bound the boundary on their own. The top's timing with the
+partition's views and flat timing of both levels judge these paths, at both
+grades, and ``make signoff`` runs flat timing at both; a partition rebuilt
+or changed by an ECO must pass both again with the top, not only its own
+sign-off.
 
 The 115 MHz grade keeps release 1.2's budgets (3.5 and 5.2 ns at both
 levels). The partition closed at 130 MHz meets them: its inside times are
