@@ -147,23 +147,24 @@ shift the FIFO read sides and APB registers are clocked with the rest.
 =================================================  ===========  ============  ========
 budget at the slow corner                          plan (est.)  measured      limit
 =================================================  ===========  ============  ========
-partition clock pin, from the corner pin           1.8 ns       2.67-2.70 ns
-tree inside a partition                            1.2 ns       0.92-1.07 ns
-insertion delay, corner pin to any clock pin       3.0 ns       3.778 ns      5.0 ns
-spread of the four partition pin arrivals          0.1 ns       0.034 ns      0.3 ns
-skew inside a partition                            0.3 ns       0.152 ns      0.5 ns
-skew across the block                              0.6 ns       0.364 ns      0.8 ns
-enable path slack, gate flop to gate (slow)        5 ns         3.665 ns      0 ns
-enable hold slack (fast)                                        0.983 ns      0 ns
-flops behind a regional gate                       86%          85.49%        85%
+partition clock pin, from the corner pin           1.8 ns       2.24-2.29 ns
+tree inside a partition                            1.2 ns       0.94-1.13 ns
+insertion delay, corner pin to any clock pin       3.0 ns       3.418 ns      5.0 ns
+spread of the four partition pin arrivals          0.1 ns       0.047 ns      0.3 ns
+skew inside a partition                            0.3 ns       0.195 ns      0.5 ns
+skew across the block                              0.6 ns       0.345 ns      0.8 ns
+enable path slack, gate flop to gate (slow)        5 ns         3.683 ns      0 ns
+enable hold slack (fast)                                        0.848 ns      0 ns
+flops behind a regional gate                       86%          85.50%        85%
 =================================================  ===========  ============  ========
 
 The measured column comes from the project's clock report on the final
-layouts of both levels with extracted wires (run r23), with the partitions'
-flops timed as the top's arrival at each partition pin plus the partition's
-own tree. Release 1.2 reaches everything about 0.46 ns later than release
-1.1 (3.314 ns), because the top's regions with inferred gates are padded to
-a later mean.
+layouts of both levels with extracted wires (run r27, release 1.3), with
+the partitions' flops timed as the top's arrival at each partition pin plus
+the partition's own tree. The enable slack is at 130 MHz (4.686 ns at
+115 MHz). Release 1.2 reached everything at 3.778 ns and release 1.1 at
+3.314 ns; release 1.3's top, synthesized at 7.692 ns, pads its regions to
+an earlier mean.
 
 Flops outside the regional gates are the APB registers with their
 ``clk_core`` shadow, the FIFO read sides, the alignment control, the
@@ -390,12 +391,15 @@ Clock, floorplan and one layout for both grades
 
 The trunk, the taps, the regional gates, the pads that bring each region
 to the latest and the partition placement are those of release 1.2. No
-useful skew is used. In r26 (b2) the clock report gives insertion 3.041 ns,
-skews 0.140 and 0.274 ns, pin spread 0.051 ns, and 85.50% of flops behind
-a regional gate. The regional gates' enables have +2.898 ns setup at
-130 MHz (+3.901 ns at 115 MHz) and +0.694 ns hold; the gates that
-synthesis inferred have +0.573 ns setup at the top and +1.024 ns in the
-partition at 130 MHz, and +0.204 and +0.225 ns hold. The worst regional
+useful skew is used. In r26 (b2) the clock report gave insertion 3.041 ns,
+skews 0.140 and 0.274 ns and pin spread 0.051 ns. The closing layout
+(r27), whose scan stitch changed after r26, gives insertion 3.418 ns,
+skews 0.195 and 0.345 ns, pin spread 0.047 ns and 85.50% of flops behind a
+regional gate. The regional gates' enables have +3.683 ns setup at 130 MHz
+(+4.686 ns at 115 MHz) and +0.848 ns hold; the gates that synthesis
+inferred have +0.930 ns setup at the top and +1.000 ns in the partition at
+130 MHz, and +0.251 and +0.211 ns hold. In r26 the worst inferred enable
+was +0.573 ns. The worst regional
 enable, ``combiner_enable[0]``, stands beside its gate, but its output runs
 east through two small inverters to a large one beside a scan load over
 1,650 um away and back, 2.19 ns of cells, where the plan expected about
@@ -410,9 +414,26 @@ router reports free tracks (one edge of one track over an SRAM in r26).
 What the 130 MHz layout costs the 115 MHz grade is measured at the closing
 run against release 1.2 (r23). A target that it misses, or a figure that
 it worsens by more than 2% (power in particular), is named here with its
-cost and decided. In r26 setup at 115 MHz is +1.41 and +1.29 ns (partition
-and top, sign-off timing), hold +0.033 and +0.106 ns, and the partition's
-utilization 57.7% against 56.86%.
+cost and decided. In the closing run (r27) every 115 MHz target holds.
+Setup at 115 MHz is +1.253 and +0.899 ns (partition and top), better than
+release 1.2's +0.937 and +0.596 ns, and hold +0.059 and +0.105 ns against
++0.046 and +0.090 ns. Figures that moved by more than 2%:
+
+=====================================  ===============  ===============  ========  ==========
+figure at 115 MHz                      release 1.2      release 1.3      change    limit
+=====================================  ===============  ===============  ========  ==========
+partition utilization                  56.86%           57.60%           +1.3%     58%
+skew inside a partition                0.152 ns         0.195 ns         +28%      0.5 ns
+partition IR drop, worst rail          0.077%           0.085%           +10%      1.5%
+insertion delay                        3.778 ns         3.418 ns         -10%      5.0 ns
+partition power                        26.86 mW         27.17 mW         +1.2%     23.0 mW goal
+block power                            143.94 mW        144.89 mW        +0.7%     130 mW goal
+=====================================  ===============  ===============  ========  ==========
+
+Power, the figure that the rule names first, moves by less than 2%, and
+every other figure that moves stays far inside its limit, so one layout for
+both grades is kept. The partition's power goal was already missed at
+release 1.2 and stays pending.
 
 Power at 130 MHz is measured on the same workloads with ``clk_core`` at
 7.692 ns: each 130 MHz configuration runs its workload with

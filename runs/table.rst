@@ -353,3 +353,43 @@ deck.
      - 0
      - 0
      - as r23
+   * - r25_speed_grade_analysis
+     - c3514f8
+     - both
+     - release 1.2's final layouts (r23, built again) timed at 130 MHz with release 1.2's budgets, the project's own timing: 171 failing endpoints, flat worst -0.439
+     - -0.161, -0.513
+     - -1.062, -4.533
+     - +0.046, +0.090
+     - 0
+     - 0
+     - as r23
+   * - r26_speed_grade_trials
+     - a2f6984
+     - both
+     - trial layouts at 130 MHz (b2, partition synthesized at 115 MHz), sign-off timing only
+     - +0.306, +0.282
+     - 0
+     - +0.041, +0.099
+     - 0
+     - 0
+     - 421,082 cells (partition)
+   * - r27_closing_signoff_1_3
+     - 054d8f4
+     - demod_branch
+     - make signoff from a clean checkout, both grades open (mutants, and at 115 MHz the power goal, 27.17 mW)
+     - +1.253 (115), +0.250 (130)
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 420,021
+   * - r27_closing_signoff_1_3
+     - 054d8f4
+     - sicuani_demod
+     - make signoff from a clean checkout, both grades open (levels; at 115 MHz the block's power goal, 144.89 mW; at 130 MHz power and IR, whose workload fails)
+     - +0.899 (115), +0.346 (130)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 436,603 cells (5,393,932 die)
