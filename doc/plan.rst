@@ -13,8 +13,8 @@ Levels and sizes
 =================  ==========================  ============  ============  ===================
 level              planned cells (estimate)    measured      registers     run
 =================  ==========================  ============  ============  ===================
-``demod_branch``   16,000                      20,647        3,165         r23
-``sicuani_demod``  12,000 (own cells)          16,009        3,607         r23
+``demod_branch``   16,000                      20,647        3,165         r27
+``sicuani_demod``  12,000 (own cells)          16,086        3,607         r27
 =================  ==========================  ============  ============  ===================
 
 Cells are logic cells without buffers at the slow corner, as the size check
@@ -29,7 +29,8 @@ pairing, provisional-frame and removal rules exactly (3,500 per carrier). The
 closing run of release 1.1 counted 103,039 logic cells over both levels
 (r11). Release 1.2 synthesizes the partition at high effort (20,647 cells,
 21,385 before) and the top with inferred clock gates (16,009 cells), 98,597
-in all (r23).
+in all (r23). Release 1.3 synthesizes the top at 7.692 ns (16,086 cells)
+and keeps the partition's netlist, 98,674 in all (r27).
 
 ``LAGS`` was set from the first synthesis to the allowed value nearest
 16,000 cells. With 13 lanes the partition came to 21,448 cells and with 26 to

@@ -454,7 +454,7 @@ Ports of the partition
 ========================  ======  =====  ===============================================
 port                      dir     width  meaning
 ========================  ======  =====  ===============================================
-``clk_core``              in      1      115 MHz clock, pin at the middle of the south edge
+``clk_core``              in      1      115 or 130 MHz clock, pin at the middle of the south edge
 ``rst_core_n``            in      1      reset, asserted asynchronously and released in step with ``clk_core`` by the top
 ``adc_i``, ``adc_q``      in      12     ADC sample, S12, one per cycle (north edge)
 ``cfg_nco_step``          in      17     nominal timing step W (U17)
