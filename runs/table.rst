@@ -393,3 +393,13 @@ deck.
      - 0
      - 0
      - 436,603 cells (5,393,932 die)
+   * - r28_release_1_3
+     - 8cd1a63
+     - both
+     - release bars on the build of r27, both grades: partition FAIL (mutants; at 115 MHz the power goal), top FAIL (levels; at 115 MHz the power goal; at 130 MHz power and IR)
+     - +1.253, +0.899 (115); +0.250, +0.346 (130)
+     - 0
+     - +0.059, +0.105
+     - 0
+     - 0
+     - as r27
