@@ -275,7 +275,7 @@ derates take from the path):
   this mode, where ``scan_en`` is held low, and shift mode times it on
   ``clk_core``.
 
-Causes and fixes, in the order of the issue's levers
+Causes and fixes, in the order of the levers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =====================================  ==========================================================  ==========  ==============
