@@ -41,6 +41,11 @@ BRANCH_RTL := $(call design_field,designs/demod_branch.json,files)
 TOP_RTL := $(call design_field,designs/sicuani_demod.json,files)
 BRANCH_BENCH := $(call design_field,designs/demod_branch.json,bench files)
 TOP_BENCH := $(call design_field,designs/sicuani_demod.json,bench files)
+# the released top's RTL: release 1.3's sources with the patch of the ECO
+# in flow/eco.mk, applied to a copy
+RELEASE_ECO := fifo_read
+RELEASE_RTL_DIR := $(BUILD)/eco/$(RELEASE_ECO)/rtl
+RELEASE_TOP_RTL := $(patsubst rtl/%,$(RELEASE_RTL_DIR)/%,$(TOP_RTL))
 BRANCH_SDC := constraints/demod_branch.func.sdc
 TOP_SDC := constraints/sicuani_demod.func.sdc
 TOP_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -63,9 +68,10 @@ all: syn-branch syn-top
 $(STAMPS)/lint: $(STAMPS)/lint.sum
 	$(call lint_rtl,demod_branch,$(BRANCH_RTL))
 	$(call lint_rtl,sicuani_demod,$(TOP_RTL))
+	$(call lint_rtl,sicuani_demod,$(RELEASE_TOP_RTL))
 	touch $@
-$(STAMPS)/lint.sum: FORCE
-	$(call stamp,$(TOP_RTL) $(LINT_MODELS),$(TOOL_VERSIONS))
+$(STAMPS)/lint.sum: FORCE $(RELEASE_TOP_RTL)
+	$(call stamp,$(TOP_RTL) $(RELEASE_TOP_RTL) $(LINT_MODELS),$(TOOL_VERSIONS))
 lint: $(STAMPS)/lint
 
 # reference cases
@@ -79,13 +85,14 @@ cases: $(STAMPS)/cases
 
 # benches on the RTL, in four states
 CASES := $(sort $(shell find tests/cases -type f 2>/dev/null))
-run_bench = mkdir -p $(BUILD)/bench/$(1); run=0; failed=0; \
+# $(1) design, $(2) bench top, $(3) sources, $(4) clk_core period, $(5) log folder, if not the design's
+run_bench = mkdir -p $(BUILD)/bench/$(or $(5),$(1)); run=0; failed=0; \
 	while read -r words; do \
-		run=$$((run + 1)); log=$(BUILD)/bench/$(1)/run$$run.log; \
-		echo "$(1) run $$run: $$words"; \
+		run=$$((run + 1)); log=$(BUILD)/bench/$(or $(5),$(1))/run$$run.log; \
+		echo "$(or $(5),$(1)) run $$run: $$words"; \
 		( $(call simulate,$(2),$(3),$$words +period_ns=$(4),$$log) ) || failed=$$((failed + 1)); \
 	done < <($(call bench_runs,designs/$(1).json)); \
-	echo "$(1): $$((run - failed)) of $$run runs passed"; test $$failed -eq 0
+	echo "$(or $(5),$(1)): $$((run - failed)) of $$run runs passed"; test $$failed -eq 0
 
 $(STAMPS)/bench-branch: $(STAMPS)/bench-branch.sum
 	$(call run_bench,demod_branch,demod_branch_tb,$(BRANCH_RTL) $(BRANCH_BENCH),8.695)
@@ -141,8 +148,8 @@ syn-top: $(TOP_NETLIST)
 include flow/flow.mk
 include flow/top.mk
 include scripts/check_scan_shift.mk scripts/check_reset_x.mk scripts/clock_checks.mk
-include flow/handoff.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 # equivalence of the partition's placed netlist with its RTL
 .PHONY: placed-branch early-branch early-top early-branch-130 early-top-130
@@ -160,14 +167,14 @@ SIGNOFF_CORES ?= 2
 early-branch: $(BRANCH_PLACED_DEF)
 	signoff run -j $(SIGNOFF_CORES) signoff/demod_branch.toml --early $(BRANCH_PLACED_DEF)
 
-early-top: $(TOP_NETLIST)
-	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod.toml --early $(TOP_NETLIST)
+early-top: $(RELEASE_TOP_NETLIST)
+	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod.toml --early $(RELEASE_TOP_NETLIST)
 
 early-branch-130: $(BRANCH_PLACED_DEF)
 	signoff run -j $(SIGNOFF_CORES) signoff/demod_branch_130.toml --early $(BRANCH_PLACED_DEF) --out $(BUILD)/signoff/demod_branch_130.early
 
-early-top-130: $(TOP_NETLIST)
-	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod_130.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/sicuani_demod_130.early
+early-top-130: $(RELEASE_TOP_NETLIST)
+	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod_130.toml --early $(RELEASE_TOP_NETLIST) --out $(BUILD)/signoff/sicuani_demod_130.early
 
 early: early-branch early-top early-branch-130 early-top-130
 
@@ -176,11 +183,19 @@ test:
 
 # unit benches of the partition's units (the correlator and timing unit at LAGS 13, 26 and 52) and of the top's units
 .PHONY: unit
-unit:
+unit: $(RELEASE_TOP_RTL)
 	UNIT_BUILD=$(abspath $(BUILD))/unit/correlator bash tests/unit/correlator/run.sh
 	bash tests/unit/phase/run.sh $(abspath $(BUILD))/unit/phase
 	$(MAKE) --no-print-directory -C tests/unit/timing all lags_52 build=$(abspath $(BUILD))/unit/timing
-	$(MAKE) --no-print-directory -C tests/unit/top all build=$(abspath $(BUILD))/unit/top
+	$(MAKE) --no-print-directory -C tests/unit/top all build=$(abspath $(BUILD))/unit/top rtl=$(abspath $(RELEASE_RTL_DIR))
+
+# occupancy of the FIFOs and alignment buffers on the locked workload, for
+# the released RTL and its patched copy, at each period given
+OCCUPANCY_PERIODS ?= 8.695 7.692
+.PHONY: occupancy
+occupancy: $(RELEASE_TOP_RTL)
+	bash tests/occupancy/run.sh $(BUILD)/occupancy/release_1_3 rtl "+test=workload +cases=top_workload" $(OCCUPANCY_PERIODS)
+	bash tests/occupancy/run.sh $(BUILD)/occupancy/$(RELEASE_ECO) $(RELEASE_RTL_DIR) "+test=workload +cases=top_workload" $(OCCUPANCY_PERIODS)
 
 # every level from its sources to GDS, sign-off of each, then the project's own checks
 signoff: signoff-all
@@ -199,9 +214,10 @@ power-analysis:
 
 # tables of each level's spare cells, from the final DEFs of the run named by RUN
 .PHONY: spare-tables
-spare-tables: $(BRANCH_DIR)/6_final.def $(TOP_DIR)/6_final.def
+spare-tables: $(BRANCH_DIR)/6_final.def $(RELEASE_TOP_DIR)/6_final.def
 	test -n "$(RUN)"
-	$(foreach level,demod_branch sicuani_demod,python3 scripts/spare_table.py --def $(PNR_DIR)/$(level)/6_final.def --output doc/spares/$(level).csv --run $(RUN) && ) true
+	python3 scripts/spare_table.py --def $(BRANCH_DIR)/6_final.def --output doc/spares/demod_branch.csv --run $(RUN)
+	python3 scripts/spare_table.py --def $(RELEASE_TOP_DIR)/6_final.def --output doc/spares/sicuani_demod.csv --run $(RUN)
 
 # power of each level by class, from the sign-off's power reports
 .PHONY: power-breakdown
@@ -209,19 +225,16 @@ power-breakdown:
 	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/demod_branch.whole/report.json
 	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/sicuani_demod.whole/report.json --partition $(BUILD)/signoff/demod_branch.whole/report.json
 
-# power of the 130 MHz grade: the partition's from its sign-off, and the top's
-# own cells and SRAMs estimated from the 115 MHz sign-off with dynamic power
-# scaled by the ratio of the periods, since the top's 130 MHz workload fails
+# power of the 130 MHz grade, from both levels' sign-offs at that grade
 .PHONY: power-breakdown-130
 power-breakdown-130:
 	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/demod_branch_130.whole/report.json
-	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/sicuani_demod.whole/report.json \
-		--partition $(BUILD)/signoff/demod_branch.whole/report.json --estimate-partition $(BUILD)/signoff/demod_branch_130.whole/report.json \
-		--scale-dynamic $(shell python3 -c 'print(round($(word 1,$(GRADE_115)) / $(word 1,$(GRADE_130)), 6))')
+	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/sicuani_demod_130.whole/report.json \
+		--partition $(BUILD)/signoff/demod_branch_130.whole/report.json
 
 # IR feed points of the top, where the assumed chip grid crosses its TopMetal1 stripes
 .PHONY: ir-sources
-ir-sources: $(PNR_DIR)/sicuani_demod/6_final.def
+ir-sources: $(RELEASE_TOP_DIR)/6_final.def
 	python3 scripts/chip_grid_sources.py $< signoff/sicuani_demod.sources.toml
 
 clean:

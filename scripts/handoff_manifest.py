@@ -61,6 +61,8 @@ parser.add_argument("--level", nargs=3, action="append", required=True, metavar=
                     help="a level, the folder of its final database and the report.json of its sign-off")
 parser.add_argument("--run", nargs=2, action="append", default=[], metavar=("NAME", "REPORT"),
                     help="a further sign-off of a level's layout, such as another speed grade's")
+parser.add_argument("--eco", nargs=3, action="append", default=[], metavar=("NAME", "BASE", "ECO"),
+                    help="a level whose final database is an ECO: the folder of the base database and the ECO's folder of patch and edits")
 parser.add_argument("--layout-grade", required=True, help="the speed grade in MHz that the layouts were built at")
 parser.add_argument("--sources", nargs="+", required=True, help="paths whose content the layouts are built from")
 args = parser.parse_args()
@@ -128,6 +130,26 @@ lines.append("")
 lines.extend(table(database_rows))
 lines.append("The .odb is written by the same final stage as the .def, which the sign-off reads.")
 lines.append("")
+
+# ECOs: the base database that each ECO started from, and the ECO's own files
+if args.eco:
+    eco_rows = [["level", "file", "role", "written", "sha256"]]
+    for name, base, eco in args.eco:
+        entries = [(os.path.join(base, file_name), "base database") for file_name in ("6_final.odb", "6_final.def")]
+        entries += [(os.path.join(eco, file_name), "ECO") for file_name in sorted(os.listdir(eco))]
+        for path, role in entries:
+            if not os.path.isfile(path):
+                problems.append("no ECO file " + path)
+                eco_rows.append([name, path, role, "missing", ""])
+                continue
+            eco_rows.append([name, path, role, utc_time(os.path.getmtime(path)), sha256(path)[:16]])
+        last_eco = git("log", "-1", "--format=%h %cI", "--", eco).split()
+        if last_eco:
+            lines.append("The ECO of %s in %s last changed in commit %s (%s)." % (name, eco, last_eco[0], last_eco[1]))
+    lines.append("ECOs")
+    lines.append("")
+    lines.extend(table(eco_rows))
+    lines.append("")
 
 # views, with the sign-off's record of those that it read itself
 view_rows = [["file", "content", "written from", "sha256", "sign-off read it"]]

@@ -19,7 +19,9 @@ step() {
     fi
 }
 
-# tests on the RTL, and the mutants once a level's bench passes
+# tests on the RTL, and the mutants once a level's bench passes. The top's
+# configuration holds the released RTL, release 1.3's with the FIFO read
+# patch, which make applies to a copy.
 step "RTL lint" make lint
 for level in demod_branch sicuani_demod; do
     before=$failed
@@ -41,7 +43,7 @@ step "floorplan check" make check-floorplan-branch
 step "partition views" make views-branch
 
 # top
-step "top synthesis" make syn-top
+step "top synthesis" make syn-top syn-top-release
 step "top early sign-off" make early-top SIGNOFF_CORES=$CORES
 step "top early sign-off, 130 MHz" make early-top-130 SIGNOFF_CORES=$CORES
 

@@ -3,13 +3,14 @@
 name = "sicuani_demod-eco"
 include = ["signoff/sicuani_demod.limits.toml", "signoff/sicuani_demod.sources.toml", "signoff/sicuani_demod.grade115.toml", "signoff/sicuani_demod.checks.toml"]
 
+design = "designs/sicuani_demod.json"
+
 [vars]
 eco = "rehearsal"
 
-# The RTL is unchanged, so the variant is held to the released synthesis.
-# A functional ECO points synth at the netlist synthesized from its patched
-# RTL copy, and design at that copy's description. An included value
-# cannot be replaced, so design then moves out of the shared settings.
+# The RTL is unchanged, so the variant is held to release 1.3's synthesis
+# and RTL. The functional ECO of release 1.4 is signed off by the level's
+# own configurations, which name the patched RTL copy and its synthesis.
 [files]
 synth = "build/syn/sicuani_demod/sicuani_demod.v"
 def = "build/pnr/sicuani_demod-$eco/6_final.def"

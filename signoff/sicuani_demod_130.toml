@@ -6,6 +6,12 @@ include = ["signoff/sicuani_demod_130.limits.toml", "signoff/sicuani_demod.sourc
 [power]
 workload = "test=workload,cases=top_workload +period_ns=7.692"
 
-# The IR-sum fault is shown in the 115 MHz configuration only: at 130 MHz the
-# top's power check fails on its workload (see signoff/pending), so its run
-# gives no drop for the sum to read.
+# The IR sum reads the top's own report, which a whole run writes only at
+# its end, so this fault runs at a release, after make signoff has written
+# both levels' reports at this grade.
+[[fault]]
+name = "partition_ir_over_share"
+release = true
+build = "python3 tests/faults/ir_over_share.py build/signoff/demod_branch_130.whole/report.json"
+command = "python3 scripts/ir_sum.py --limit 3.0 --report build/final_checks/ir_drop_130.txt --partition build/signoff/demod_branch_130.whole/report.json --top build/signoff/sicuani_demod_130.whole/report.json"
+says = "VDD drops"
