@@ -52,13 +52,22 @@ $(STAMPS)/bench-top-$(RELEASE_ECO): $(STAMPS)/bench-top-$(RELEASE_ECO).sum
 $(STAMPS)/bench-top-$(RELEASE_ECO).sum: FORCE $(RELEASE_TOP_RTL)
 	$(call stamp,designs/sicuani_demod.json $(RELEASE_TOP_RTL) $(TOP_BENCH) $(TOP_BENCH_MODELS) $(CASES),$(TOOL_VERSIONS) $(GRADE_115) $(GRADE_130))
 
+# the ECO's netlist must shift every scan chain, checked with the partition's final netlist
+$(STAMPS)/eco-scan-$(RELEASE_ECO): $(STAMPS)/eco-scan-$(RELEASE_ECO).sum
+	$(MAKE) --no-print-directory check-scan-top AS_BUILT=1 CHECK_DIR=$(RELEASE_TOP_DIR)/checks \
+		TOP_SCAN_NETLIST=$(RELEASE_TOP_DIR)/6_final.v BRANCH_SCAN_NETLIST=$(BRANCH_DIR)/6_final.v
+	touch $@
+$(STAMPS)/eco-scan-$(RELEASE_ECO).sum: FORCE $(RELEASE_TOP_DIR)/6_final.v $(BRANCH_DIR)/6_final.v
+	$(call stamp,$(RELEASE_TOP_DIR)/6_final.v $(BRANCH_DIR)/6_final.v scripts/check_scan_shift.py tests/scan/scan_shift_driver.sv \
+		tests/scan/sicuani_demod_scan_tb.sv,$(TOOL_VERSIONS))
+
 .PHONY: rtl-release syn-top-release bench-top-release eco-top-release
 rtl-release: $(RELEASE_TOP_RTL)
 syn-top-release: $(RELEASE_TOP_NETLIST)
 	@$(call synthesis_result,$(<D))
 	@cat $(<D)/counts.txt
 bench-top-release: $(STAMPS)/bench-top-$(RELEASE_ECO)
-eco-top-release: $(RELEASE_TOP_GDS)
+eco-top-release: $(RELEASE_TOP_GDS) $(STAMPS)/eco-scan-$(RELEASE_ECO)
 $(eval $(call eco_level,sicuani_demod,$(TOP_SDC),$(BRANCH_VIEW_FILES),$(TOP_GDS_LEFS),$(TOP_GDS_CELLS),$(RELEASE_ECO)))
 
 BRANCH_GDS_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef

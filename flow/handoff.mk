@@ -101,7 +101,7 @@ check-clock-final: $(FINAL_CLOCK_REPORT)
 check-clock-final-115: $(FINAL_CLOCK_REPORT_115)
 	grep -qx 'result pass' $(FINAL_DIR)/clock_115/reports/clock_summary.txt
 
-signoff-all: $(BRANCH_GDS) $(BRANCH_HANDOFF) $(RELEASE_TOP_GDS) $(RELEASE_TOP_NETLIST)
+signoff-all: $(BRANCH_GDS) $(BRANCH_HANDOFF) $(RELEASE_TOP_GDS) $(RELEASE_TOP_NETLIST) $(STAMPS)/eco-scan-$(RELEASE_ECO)
 	mkdir -p $(FINAL_DIR)
 	rm -f $(FINAL_DIR)/results.txt
 	$(call final_check,bench_release,$(MAKE) --no-print-directory bench-top-release)

@@ -72,6 +72,60 @@ proc cone_ends {iterm} {
   return [lsort -unique $ends]
 }
 
+# whether a pin's fan-out cone, through combinational cells, reaches a
+# scan data or scan enable pin
+proc reaches_scan {iterm} {
+  set seen {}
+  set work [list $iterm]
+  while {[llength $work]} {
+    set work [lassign $work current]
+    set inst [$current getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match *sdf* [$master getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] in {SCD SCE}} {
+          return 1
+        }
+      }
+      lappend work {*}[functional_loads $net]
+    }
+  }
+  return 0
+}
+
+# The inputs that a register's output feeds in function, each with the
+# registers that it reaches. An input that feeds only scan pins (a buffer
+# of the chain) stays, and one that feeds both is refused.
+proc function_loads {net} {
+  set loads {}
+  foreach iterm [functional_loads $net] {
+    set ends [cone_ends $iterm]
+    set scan [reaches_scan $iterm]
+    if {![llength $ends] && $scan} {
+      continue
+    }
+    if {[llength $ends] && $scan} {
+      error "[pin_path $iterm] feeds scan pins and [join $ends {, }]"
+    }
+    if {![llength $ends]} {
+      error "[pin_path $iterm] feeds nothing"
+    }
+    lappend loads [list $iterm $ends]
+  }
+  return $loads
+}
+
 proc distance {inst x y} {
   lassign [$inst getLocation] ix iy
   return [expr {abs($ix - $x) + abs($iy - $y)}]
@@ -106,7 +160,7 @@ proc spare_tie_net {x y needed} {
 }
 
 # Bits whose macro output, routed to the port registers, exceeded the
-# macro's output capacitance limit of 0.06 pF in the first round (run r30).
+# macro's output capacitance limit of 0.064 pF in the first round (run r30).
 # Their port-side inputs go through the spare buffer nearest the macro pin.
 set buffered_bits {0 {3 6}}
 
@@ -149,8 +203,8 @@ foreach carrier {0 1} {
   # capture flag: to the read flag or to a tie-low net, by what each input feeds
   set to_issued {}
   set to_tie {}
-  foreach iterm [functional_loads $captured_net] {
-    set ends [cone_ends $iterm]
+  foreach load [function_loads $captured_net] {
+    lassign $load iterm ends
     set request [lsearch -all -inline -regexp $ends {u_fifo\.(read_pointer|read_gray|issued)|u_sram}]
     set port [lsearch -all -inline -regexp $ends {u_fifo\.(head|second)}]
     if {[llength $request] && ![llength $port]} {
@@ -188,16 +242,26 @@ foreach carrier {0 1} {
     set macro_net [[$flop findITerm D] getNet]
     set target [$macro_net getName]
     if {[dict exists $buffered_bits $carrier] && $bit in [dict get $buffered_bits $carrier]} {
-      lassign [$flop getLocation] x y
-      set buffer [spare_buffer $x $y]
+      set pin ""
+      foreach iterm [$macro_net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set pin $iterm
+        }
+      }
+      if {$pin eq ""} {
+        error "carrier $carrier: capture\[$bit\] does not take a macro output"
+      }
+      set box [$pin getBBox]
+      set buffer [spare_buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       set target fifo_read_c${carrier}_word$bit
       lappend lines "net $target" "disconnect [$buffer getName]/A" "connect [$buffer getName]/A [$macro_net getName]" \
         "connect [$buffer getName]/X $target"
     }
     set ends {}
-    foreach iterm [functional_loads [[$flop findITerm Q] getNet]] {
+    foreach load [function_loads [[$flop findITerm Q] getNet]] {
+      lassign $load iterm reached
       lappend lines "disconnect [pin_path $iterm]" "connect [pin_path $iterm] $target"
-      lappend ends {*}[cone_ends $iterm]
+      lappend ends {*}$reached
     }
     foreach register [list head\\\[$bit\\\] second\\\[$bit\\\]] {
       if {![llength [lsearch -all -regexp $ends "u_fifo\\.$register"]]} {
