@@ -24,6 +24,13 @@ clock and every port budget is the same in both.
 The three clocks are asynchronous to each other. Each reset pin is active
 low, asserts asynchronously and is released inside the block through a
 two-stage synchronizer of its own domain, so it may rise at any time.
+``rst_core_n`` and ``rst_fec_n`` must be held low for at least 40 ns, four
+``clk_fec`` periods, while both clocks run. The other FIFO side clears at
+the third edge of its own clock after the assertion, the fourth near an
+edge, so 40 ns covers four periods of either clock in both grades, and the
+side in reset restarts only after its peer has cleared. A shorter pulse can
+be missed by the peer, which then goes on with its old pointer, and the
+decoder can receive old or repeated words.
 
 ``clk_apb`` may run below 50 MHz but must not run below 22.6 MHz, or
 25.9 MHz in the 130 MHz grade. The bound comes from the first configuration
@@ -54,6 +61,16 @@ rising edge of ``clk_fec`` at which ``fec{c}_valid`` and ``fec{c}_ready`` are
 both high, and the next word, if any, is shown from that edge on. Outputs
 leave flops and are valid 5.0 ns after the edge at the pins; ``fec{c}_ready``
 must be valid 4.5 ns after the edge.
+
+While the FIFO holds words, ``fec{c}_valid`` stays high and a word leaves at
+every edge at which ``fec{c}_ready`` is high. A word written into an empty
+FIFO is shown at the second ``clk_fec`` edge after its Gray pointer has
+passed the three-stage synchronizer. Release 1.4 shortened the read side by
+one ``clk_fec`` cycle: in release 1.3 a word was shown one edge later, and
+a backlog drained at two words in three cycles at most. The order, the
+words and the frames delivered are unchanged, so a backlog left when a
+carrier is turned off, when a branch loses lock or when ``rst_apb_n`` turns
+the carriers off simply drains sooner.
 
 =======  ===================================================================
 bits     content of ``fec{c}_data``

@@ -461,6 +461,101 @@ Failure cases for review
 - The regional gates' enables: computed from state registered one edge
   earlier; their slack at 7.692 ns is in the clock report of each grade.
 
+FIFO read rate (release 1.4)
+----------------------------
+
+Release 1.3 drops four words of carrier 1 near the end of the locked top
+workload with ``clk_core`` at 7.692 ns. Run r29 traced both FIFOs and the
+alignment buffers through that workload (``make occupancy``) and found the
+cause on the FIFO's read side, not in the combiner.
+
+Rates
+~~~~~
+
+The alignment control issues a buffer read on alternate ``clk_core`` cycles
+only, so the combiner writes at most one word every two cycles: 0.5 words
+per ``clk_core`` cycle, 57.5 M words/s at 115 MHz and 65.0 M at 130 MHz. On
+the workload it writes 0.47 to 0.49 words per cycle through every frame,
+since headers, pilots and dummy frames are not written, and the alignment
+buffers catch up during them. There are no bursts above that rate.
+
+The FIFO of release 1.3 read its SRAM into a capture register and from
+there into the two port registers (``head`` and ``second``). A read took
+three ``clk_fec`` edges from request to port, and with two port words in
+flight at most the read side served two words in three cycles, 66.7 M
+words/s. With the bench's decoder ready in 85.2% of cycles at random, a
+cycle model of the read side serves 0.612 words a cycle, 61.2 M words/s.
+That is above the write rate at 115 MHz and below it at 130 MHz.
+
+=============================  ==================  ==================
+figure (locked workload)       115 MHz             130 MHz
+=============================  ==================  ==================
+write rate, during frames      54.0 to 56.4 M/s    61.0 to 63.7 M/s
+read rate, release 1.3         61.2 M/s            61.2 M/s
+FIFO highest, release 1.3      11 and 8 words      388 and 512 words
+drops, release 1.3             0                   4 (carrier 1)
+read rate, release 1.4         85.2 M/s            85.2 M/s
+FIFO highest, release 1.4      7 and 6 words       7 and 8 words
+alignment buffers highest      102 positions       102 positions
+=============================  ==================  ==================
+
+At 130 MHz every 50 us of frames builds 20 to 136 words in the FIFO, more
+where a carrier's frames carry more data symbols; it falls only while a
+carrier has nothing to write (carrier 1 between 161 and 214 us, while it
+acquires again). The alignment buffers stay within 102 positions of the
+read position in both grades, against 1,024 slots and the kick margin of
+960, and the fix does not change them. Release 1.3 drops nothing down to
+7.693 ns. The grade's margin after the fix is in the run record.
+
+Fix
+~~~
+
+The port registers take the SRAM output at the edge after the read, so a
+read issued as a word leaves lands in time for the next, and the two port
+words serve one word in every ``clk_fec`` cycle. The count of words in
+flight loses the captured word, and the capture register goes. Nothing
+else changes: the FIFO still holds 514 words (512 in the SRAM and two at
+the port), a full FIFO drops the word and counts it, full and empty are
+judged on the same pointers, and the write side, the crossings and the
+resets are those of release 1.3.
+
+The read path is now the SRAM's clock-to-output (6.62 ns, two-port, slow
+corner, about 7.0 ns with the 5% derate at the new loads) and one mux into
+the port registers, against the 10 ns ``clk_fec`` period less 0.25 ns of
+uncertainty and about 0.35 ns of setup, which leaves about 2.4 ns for the
+wire, the mux and the skew. The port registers stay at the east edge, so
+``fec{c}_data`` still leaves flops. Where a macro output's route to them
+exceeds the SRAM's output capacitance limit of 0.064 pF, a spare buffer
+carries it.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The change is a metal-only ECO of release 1.3's top (``eco/fifo_read``),
+with no new cell. In the netlist each function of the old capture flag
+(``captured``) is kept and fed another net: the read request's count takes
+a spare tie-low net, and the port registers' loads take the read flag
+(``issued``), which is exactly the new RTL. Each input that read a capture
+register takes the SRAM output. The capture registers and flag stay
+placed, in their scan chains, and read by nothing else. The partitions keep
+their release 1.3 RTL, netlist, layout and views.
+
+Failure cases for review
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Capacity: a stalled decoder must still see 514 words kept, since a third
+  word in flight would break the locked overflow run's bounds.
+- The read side's first word after each reset and after a carrier is turned
+  on again, and a decoder that is ready in the first cycle after
+  ``rst_fec_n``.
+- A full FIFO with a single read: the slot freed takes exactly one word.
+- Scan: the capture registers stay in their chains with their data from
+  the SRAM, so shift is unchanged and capture still observes the SRAM. A
+  capture register's output that feeds a buffer of the chain must stay
+  where it is.
+- Timing and electrical limits of the new SRAM-to-port paths, at both
+  grades (the ``clk_fec`` side does not change with the grade).
+
 Power
 -----
 

@@ -431,7 +431,13 @@ FIFO
 
 A full FIFO drops the symbol and counts it in ``DROP_COUNT``. ``fec{c}_valid``
 shows the head word, which leaves on a ``clk_fec`` edge with valid and ready
-high.
+high. The FIFO holds 514 words, 512 in its SRAM and two at the port. The
+read side fetches a word from the SRAM as a word leaves the port, and the
+fetched word reaches the port at the next ``clk_fec`` edge, so while the
+FIFO holds words and the decoder is ready, one word leaves at every edge.
+In release 1.3 the fetched word passed a capture register first, which
+took one ``clk_fec`` cycle more and served at most two words in three
+cycles.
 
 Resets
 ~~~~~~
@@ -443,7 +449,10 @@ registered clear at the third rising edge of its own clock after the
 assertion (the fourth when the assertion falls too close to an edge for the
 first stage). It stays cleared until the peer is out of reset. The pointers
 cross through three stages, so the peer's pointer jump reaches a side no
-earlier than its clear. A transfer can still complete at the edge of the
+earlier than its clear. This holds for a reset held low for at least 40 ns,
+four ``clk_fec`` periods: the side in reset then restarts after its peer
+has cleared. A shorter pulse can escape the peer's synchronizer, and the
+peer then goes on with its old pointer. A transfer can still complete at the edge of the
 clear, with a word that was valid before the reset. While either side is in
 reset after that edge, ``fec{c}_valid`` is low and combiner writes are
 counted as drops.
