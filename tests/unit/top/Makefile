@@ -1,37 +1,48 @@
 root := $(abspath ../../..)
 build := $(root)/build/unit_top
+rtl ?= $(root)/rtl
 kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 macros := $(kit)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(kit)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(kit)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(kit)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 cells := $(wildcard $(root)/tests/models/*.v)
-library := $(wildcard $(root)/rtl/lib/*.v)
-top := $(wildcard $(root)/rtl/top/*.v)
-branch := $(wildcard $(root)/rtl/branch/*.v)
+library := $(wildcard $(rtl)/lib/*.v)
+top := $(wildcard $(rtl)/top/*.v)
+branch := $(wildcard $(rtl)/branch/*.v)
 verilate = mkdir -p $(build)/$(1) && verilator --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-	-Wno-MULTITOP --top-module $(1) -Mdir $(build)/$(1) -o $(1) $(2) > $(build)/$(1).build.log 2>&1 || \
+	-Wno-MULTITOP --top-module $(1) -Mdir $(build)/$(1) -o $(1) $(2) > $(build)/$(1).build.log 2>&1 && touch $(build)/$(1)/$(1) || \
 	(tail -20 $(build)/$(1).build.log; false)
 check = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
-.PHONY: all fifo registers align combiner replay smoke cases clean
+.PHONY: all fifo limits registers align combiner replay smoke cases traffic clean FORCE
 
-all: fifo registers combiner align replay
+all: fifo limits registers combiner align replay traffic
 
-$(build)/fec_fifo_tb/fec_fifo_tb: fec_fifo_tb.sv $(library) $(top) $(cells)
-	$(call verilate,fec_fifo_tb,$(abspath $<) $(library) $(root)/rtl/top/fec_fifo.v $(cells) $(macros))
+# clk_core periods of the 115 MHz and 130 MHz grades
+periods := 8.695 7.692
 
-$(build)/apb_regs_tb/apb_regs_tb: apb_regs_tb.sv $(library) $(top) $(cells)
-	$(call verilate,apb_regs_tb,$(abspath $<) $(library) $(root)/rtl/top/apb_regs.v $(root)/rtl/top/core_shadow.v $(cells))
+# The benches depend on the name of the RTL copy as well, because another copy with older files would not
+# rebuild them in the same build folder.
+$(build)/rtl.path: FORCE
+	@mkdir -p $(build) && echo '$(rtl)' | cmp -s - $@ || echo '$(rtl)' > $@
 
-$(build)/mrc_combiner_tb/mrc_combiner_tb: mrc_combiner_tb.sv $(library) $(top) $(cells)
-	$(call verilate,mrc_combiner_tb,$(abspath $<) $(root)/rtl/top/mrc_combiner.v $(root)/rtl/top/mrc_weight_table.v)
+FORCE:
 
-$(build)/align_tb/align_tb: align_tb.sv $(library) $(top) $(cells)
+$(build)/fec_fifo_tb/fec_fifo_tb: fec_fifo_tb.sv $(build)/rtl.path $(library) $(top) $(cells)
+	$(call verilate,fec_fifo_tb,$(abspath $<) $(library) $(rtl)/top/fec_fifo.v $(cells) $(macros))
+
+$(build)/apb_regs_tb/apb_regs_tb: apb_regs_tb.sv $(build)/rtl.path $(library) $(top) $(cells)
+	$(call verilate,apb_regs_tb,$(abspath $<) $(library) $(rtl)/top/apb_regs.v $(rtl)/top/core_shadow.v $(cells))
+
+$(build)/mrc_combiner_tb/mrc_combiner_tb: mrc_combiner_tb.sv $(build)/rtl.path $(library) $(top) $(cells)
+	$(call verilate,mrc_combiner_tb,$(abspath $<) $(rtl)/top/mrc_combiner.v $(rtl)/top/mrc_weight_table.v)
+
+$(build)/align_tb/align_tb: align_tb.sv $(build)/rtl.path $(library) $(top) $(cells)
 	$(call verilate,align_tb,$(abspath $<) $(library) $(top) $(cells) $(macros))
 
-$(build)/top_smoke_tb/top_smoke_tb: top_smoke_tb.sv $(library) $(top) $(branch) $(cells)
+$(build)/top_smoke_tb/top_smoke_tb: top_smoke_tb.sv $(build)/rtl.path $(library) $(top) $(branch) $(cells)
 	$(call verilate,top_smoke_tb,$(abspath $<) $(library) $(top) $(branch) $(cells) $(macros))
 
-$(build)/top_replay_tb/top_replay_tb: top_smoke_tb.sv demod_branch_replay.sv $(library) $(top) $(cells)
+$(build)/top_replay_tb/top_replay_tb: top_smoke_tb.sv demod_branch_replay.sv $(build)/rtl.path $(library) $(top) $(cells)
 	mkdir -p $(build)/top_replay_tb && sed 's/module top_smoke_tb/module top_replay_tb/' $< > $(build)/top_replay_tb.sv
 	$(call verilate,top_replay_tb,$(build)/top_replay_tb.sv $(abspath demod_branch_replay.sv) $(library) $(top) $(cells) $(macros))
 
@@ -41,6 +52,17 @@ fifo: $(build)/fec_fifo_tb/fec_fifo_tb
 	    if $(call check,$(build)/fifo_$$test.log); then echo "fifo $$test: pass"; \
 	    else echo "fifo $$test: FAIL"; grep 'BENCH FAIL' $(build)/fifo_$$test.log | head -5; exit 1; fi; \
 	    grep '^FIGURE' $(build)/fifo_$$test.log | sed "s/^/fifo $$test: /"; \
+	done
+
+# the FIFO at the limits of its rate and depth at each grade, and its reset runs at 130 MHz as well
+limits: $(build)/fec_fifo_tb/fec_fifo_tb
+	@cd $(root) && for run in $(foreach period,$(periods),$(foreach test,rate long_stall ready_share longest_stall,$(test):$(period))) \
+	    core_reset:7.692 fec_reset:7.692; do \
+	    test=$${run%%:*}; period=$${run#*:}; log=$(build)/fifo_$${test}_$$period.log; \
+	    $< +test=$$test +period_ns=$$period > $$log 2>&1; \
+	    if $(call check,$$log); then echo "fifo $$test $$period: pass"; \
+	    else echo "fifo $$test $$period: FAIL"; grep 'BENCH FAIL' $$log | head -5; exit 1; fi; \
+	    grep '^FIGURE' $$log | sed "s/^/fifo $$test $$period: /"; \
 	done
 
 registers: $(build)/apb_regs_tb/apb_regs_tb
@@ -82,7 +104,7 @@ replay: $(build)/top_replay_tb/top_replay_tb
 	    grep '^FIGURE\|symbols' $(build)/replay_$$name.log | sed "s/^/replay $$name: /"; \
 	done
 
-$(build)/top_case_tb/top_case_tb: top_case_tb.sv $(library) $(top) $(branch) $(cells)
+$(build)/top_case_tb/top_case_tb: top_case_tb.sv $(build)/rtl.path $(library) $(top) $(branch) $(cells)
 	$(call verilate,top_case_tb,$(abspath $<) $(library) $(top) $(branch) $(cells) $(macros))
 
 # the top with the partitions' RTL on the reference model's top cases
@@ -94,6 +116,18 @@ cases: $(build)/top_case_tb/top_case_tb
 	    else echo "case $$name: FAIL"; grep 'BENCH FAIL' $(build)/case_$$name.log | head -5; fi; \
 	    grep 'fec words' $(build)/case_$$name.log | sed "s/^/case $$name: /"; \
 	done
+
+# the top with the partitions' RTL and a decoder that holds off, with a lock loss, a carrier off and on, and
+# each reset in mid-traffic, at each grade
+traffic: $(build)/top_case_tb/top_case_tb
+	@cd $(root) && for period in $(periods); do for run in backlog_lock_loss:top_late_and_blocked carrier_cycle:top_workload \
+	    reset_core:top_workload reset_fec:top_workload reset_apb:top_workload; do \
+	    test=$${run%%:*}; log=$(build)/traffic_$${test}_$$period.log; \
+	    $< +test=$$test +case=tests/cases/$${run#*:} +period_ns=$$period > $$log 2>&1; \
+	    if $(call check,$$log); then echo "traffic $$test $$period: pass"; \
+	    else echo "traffic $$test $$period: FAIL"; grep 'BENCH FAIL' $$log | head -5; exit 1; fi; \
+	    grep '^FIGURE' $$log | sed "s/^/traffic $$test $$period: /"; \
+	done; done
 
 # the top with the partitions' RTL, once it matches the reference model
 smoke: $(build)/top_smoke_tb/top_smoke_tb
