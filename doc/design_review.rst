@@ -230,13 +230,60 @@ Two more cases of the grade were found after the review:
    * - L-10
      - With ``clk_core`` at 7.692 ns the top's workload run drops 4 of carrier 1's symbols near its end (at about 590 us), with the FIFO full while the bench's decoder takes 85% of its ``clk_fec`` cycles at random. At 7.9 and 8.2 ns the same run drops none. The combiner fills the FIFO at up to one word a ``clk_core`` cycle in bursts, so at 130 MHz a decoder that accepts 85.2 M words/s in random cycles falls behind during a burst.
      - medium
-     - None in the design: the FIFO and its SRAM stay as released, and the ports must stay cycle-equal to release 1.2. The integration notes state the decoder's share of ready cycles that the grade needs, and the 130 MHz power and IR checks run on that workload as it is.
-     - The workload run at 7.692 ns, in the 130 MHz power check and by hand.
+     - None in release 1.3. The cause given here was wrong: run r29 showed that the combiner writes at most one word in two cycles, and that the FIFO's read side, at two words in three ``clk_fec`` cycles, fell behind. Release 1.4 fixes the read side (R5-1 to R5-3, runs r29 to r31).
+     - The workload run at 7.692 ns in the locked bench, in the 130 MHz power check and in ``make occupancy``.
    * - L-11
      - The lower bound on ``clk_apb`` comes from 17 ``clk_core`` periods after a core reset, which shrink from 147.8 to 130.8 ns at 130 MHz.
      - low
      - At 130 MHz ``clk_apb`` must run at 25.9 MHz or more (3 T_apb + 15 ns <= 130.8 ns); the interface gives both bounds.
      - Derived, not simulated.
+
+Review of the FIFO read change
+------------------------------
+
+The FIFO read change of release 1.4 (the plan's FIFO read section, the
+RTL patch, the edits of its metal-only ECO and the specification's FIFO and
+reset text) was read by a reviewer who had no part in it. The reviewer
+simulated the patched RTL and the ECO netlist on the locked bench at both
+periods (24 runs each, and the ECO netlist in lockstep with the RTL with no
+mismatch at the ports), a FIFO unit bench of its own over stalls, single
+reads while full, each reset in mid-traffic and short reset pulses, the
+scan shift check on the ECO netlist, and timing of the new paths with a
+reduced SDC of its own. It did not run the sign-off. The review came after
+the first ECO trials of r30 and before the closing layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - The ECO's edits moved ``rebuffer6409/A``, a buffer of scan chain 19 behind ``carrier[0].u_fifo.capture[6]``, onto the SRAM output, so the chain ended after 758 of its 902 flops and 144 scan flops were on no chain. The scan shift simulation of the ECO netlist fails on it.
+     - high
+     - The edit generator leaves on the register every load that feeds only scan pins and refuses one that feeds both, and the ECO counts as built only when the scan shift simulation of its netlist passes.
+     - ``make eco-top-release`` and the scan check of ``make signoff`` (r30, r31).
+   * - R5-2
+     - A reset pulse shorter than the other FIFO side's synchronizer can see lets one side restart with its old pointer: a 0.5 ns ``rst_fec_n`` pulse at 8.695 ns gave 1,018 old or repeated words, and a 0.1 ns ``rst_core_n`` pulse at 7.692 ns left the read side uncleared. Over 201 phases a 100 ps ``rst_fec_n`` pulse failed at 12 in release 1.3 and at 37 with the faster read side. The specification claimed that the peer's pointer jump never reaches a side before its clear.
+     - medium
+     - Older than this change. The interface and specification now require ``rst_core_n`` and ``rst_fec_n`` to be held low for at least 40 ns, four ``clk_fec`` periods, which covers the peer's clear at its third or fourth edge in both grades; the RTL is unchanged.
+     - A reset-pulse sweep in the FIFO unit bench (``make unit``).
+   * - R5-3
+     - The plan gave the new read rate as 85.1 M words/s (it is 85.2, the ready share times 100 MHz), the SRAM's output limit as 0.06 pF (0.064 in its Liberty view) and its derated clock-to-output as 6.95 ns (7.02 at the new loads), and the generator chose spare buffers by their distance from the capture flop, not from the SRAM pin.
+     - low
+     - Figures corrected; the generator measures from the SRAM pin (the same two buffers are chosen).
+     - The ECO stage's limit count and the sign-off's electrical check.
+
+The reviewer's cases that held: 514 words kept with the decoder stalled from
+the start and after 20,000 cycles of random ready, at both periods and
+several clock phases; one word for one read while full; each reset alone
+in mid-traffic with a read in the first ``clk_fec`` cycle after it; a carrier
+turned off and on with a full FIFO; a word into an empty FIFO shown at the
+second ``clk_fec`` edge after the synchronizer; the four-state reset check
+on the RTL and the ECO netlist; and the rates of the plan.
 
 Later changes
 -------------
