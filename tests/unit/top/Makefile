@@ -13,7 +13,7 @@ verilate = mkdir -p $(build)/$(1) && verilator --binary --timing -j 2 -DFUNCTION
 	(tail -20 $(build)/$(1).build.log; false)
 check = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
-.PHONY: all fifo limits registers align combiner replay smoke cases traffic clean FORCE
+.PHONY: all fifo limits reset_pulse reset_at_512 short_pulses registers align combiner replay smoke cases traffic clean FORCE
 
 all: fifo limits registers combiner align replay traffic
 
@@ -54,7 +54,8 @@ fifo: $(build)/fec_fifo_tb/fec_fifo_tb
 	    grep '^FIGURE' $(build)/fifo_$$test.log | sed "s/^/fifo $$test: /"; \
 	done
 
-# the FIFO at the limits of its rate and depth at each grade, and its reset runs at 130 MHz as well
+# the FIFO at the limits of its rate and depth at each grade, its reset runs at 130 MHz as well, and reset pulses
+# of the shortest width allowed
 limits: $(build)/fec_fifo_tb/fec_fifo_tb
 	@cd $(root) && for run in $(foreach period,$(periods),$(foreach test,rate long_stall ready_share longest_stall,$(test):$(period))) \
 	    core_reset:7.692 fec_reset:7.692; do \
@@ -64,6 +65,61 @@ limits: $(build)/fec_fifo_tb/fec_fifo_tb
 	    else echo "fifo $$test $$period: FAIL"; grep 'BENCH FAIL' $$log | head -5; exit 1; fi; \
 	    grep '^FIGURE' $$log | sed "s/^/fifo $$test $$period: /"; \
 	done
+	$(call pulse_sweep,40000,strict)
+	$(reset_at_512_runs)
+
+# One pulse of rst_core_n or rst_fec_n in mid-traffic, at 50 phases 0.4 ns apart after a clk_fec edge, for each
+# reset at each grade. The phases start 0.1 ns after the edge, because a pulse must not start on a clock edge.
+pulse_phases := $(shell seq 100 400 19700)
+
+define pulse_sweep
+@cd $(root) && for period in $(periods); do for reset in core fec; do \
+    failing=0; phases=; first=; words=0; \
+    for phase in $(pulse_phases); do \
+	log=$(build)/fifo_pulse_$${reset}_$(1)_$${period}_$$phase.log; \
+	$(build)/fec_fifo_tb/fec_fifo_tb +test=reset_pulse +reset=$$reset +pulse_ps=$(1) +phase_ps=$$phase \
+	    +period_ns=$$period > $$log 2>&1; \
+	count=$$(sed -n 's/^FIGURE reset_pulse .* old_or_repeated \([0-9]*\) .*/\1/p' $$log); \
+	words=$$((words + $${count:-0})); \
+	if $(call check,$$log); then :; else failing=$$((failing + 1)); phases="$$phases $$phase"; first=$${first:-$$phase}; fi; \
+    done; \
+    name="fifo reset_pulse $$reset $(1)ps $$period"; \
+    echo "$$name: FIGURE failing_phases $$failing of 50 old_or_repeated_words $$words"; \
+    if [ $$failing -gt 0 ]; then echo "$$name: FIGURE failing_phase_ps$$phases"; fi; \
+    $(if $(2),if [ $$failing -gt 0 ]; then \
+	grep 'BENCH FAIL' $(build)/fifo_pulse_$${reset}_$(1)_$${period}_$$first.log | head -5; exit 1; \
+    else echo "$$name: pass"; fi;) \
+done; done
+endef
+
+# rst_fec_n held for 40 ns with the read pointer at 512, at 20 phases over a clk_fec period, at each grade
+define reset_at_512_runs
+@cd $(root) && for period in $(periods); do for phase in $$(seq 250 500 9750); do \
+    log=$(build)/fifo_fec_reset_at_512_$${period}_$$phase.log; \
+    $(build)/fec_fifo_tb/fec_fifo_tb +test=fec_reset_at_512 +phase_ps=$$phase +period_ns=$$period > $$log 2>&1; \
+    if $(call check,$$log); then :; else echo "fifo fec_reset_at_512 $$period $$phase: FAIL"; \
+	grep 'BENCH FAIL' $$log | head -5; exit 1; fi; \
+    done; \
+    echo "fifo fec_reset_at_512 $$period: pass"; \
+    cat $(build)/fifo_fec_reset_at_512_$${period}_*.log | awk -v name="fifo fec_reset_at_512 $$period" \
+	'/^FIGURE fec_reset_at_512/ { for (k = 3; k < NF; k += 2) value[$$k] = $$(k + 1) + 0; \
+	    dropped = value["dropped"]; margin = value["margin_ns"]; \
+	    if (runs == 0 || dropped < fewest) fewest = dropped; if (runs == 0 || dropped > most) most = dropped; \
+	    if (runs == 0 || margin < low) low = margin; runs++ } \
+	END { printf "%s: FIGURE phases %d dropped %d to %d smallest_margin_ns %.3f\n", name, runs, fewest, most, low }'; \
+done
+endef
+
+reset_pulse: $(build)/fec_fifo_tb/fec_fifo_tb
+	$(call pulse_sweep,40000,strict)
+
+reset_at_512: $(build)/fec_fifo_tb/fec_fifo_tb
+	$(reset_at_512_runs)
+
+# pulses shorter than the interface allows, which some phases fail; not part of all
+short_pulses: $(build)/fec_fifo_tb/fec_fifo_tb
+	$(call pulse_sweep,500,)
+	$(call pulse_sweep,100,)
 
 registers: $(build)/apb_regs_tb/apb_regs_tb
 	@cd $(root) && for test in access handshake core_reset apb_reset status_reads reset_copy; do \

@@ -102,6 +102,28 @@ module fec_fifo_tb;
   int core_edges_after = -1;
   int first_from_edge [5] = '{default: -1};
 
+  // words taken out of order or from before a reset
+  int old_or_repeated = 0;
+
+  // A reset asserted at the instant of a clock edge meets that edge in an arbitrary order in a zero-delay
+  // simulation, and the edge counts of the checks no longer hold, so a pulse must not start on an edge.
+  realtime pulse_start = -1.0;
+  bit pulse_on_edge = 1'b0;
+  realtime last_edge = -1.0;
+
+  always @(posedge clk_core or posedge clk_fec) begin
+    last_edge = $realtime;
+    if ($realtime == pulse_start) begin
+      pulse_on_edge = 1'b1;
+    end
+  end
+
+  // pushes while the write side sees the read side in reset, and the first push once it is back
+  bit watch_read_reset = 1'b0;
+  bit read_reset_seen = 1'b0;
+  int pushes_in_read_reset = 0;
+  int first_after_read_reset = -1;
+
   task automatic fail(input string text);
     if (errors < 10) begin
       $display("BENCH FAIL %s", text);
@@ -135,6 +157,12 @@ module fec_fifo_tb;
           first_from_edge[edge_number] = push_word[24:0];
         end
       end
+      if (watch_read_reset && !dut.read_side_ready) begin
+        read_reset_seen = 1'b1;
+        pushes_in_read_reset++;
+      end else if (watch_read_reset && read_reset_seen && first_after_read_reset < 0) begin
+        first_after_read_reset = push_word[24:0];
+      end
       if (dut.accept) begin
         accepted++;
         if (push_word[25]) begin
@@ -161,6 +189,9 @@ module fec_fifo_tb;
     if (fec_valid && fec_ready) begin
       int value;
       value = fec_data & 32'h01FF_FFFF;
+      if (value <= last_seen || value < lowest_allowed) begin
+        old_or_repeated++;
+      end
       if (value <= last_seen) begin
         fail($sformatf("word %0d after %0d: order lost or repeated", value, last_seen));
       end
@@ -407,6 +438,156 @@ module fec_fifo_tb;
     end
   endtask
 
+  // One pulse of rst_core_n or rst_fec_n, phase_ps after a clk_fec edge, with about 300 words held and the decoder
+  // ready at random. Old words may leave until the read side clears, at the third clk_fec edge after a core reset
+  // (the fourth near an edge) and at once in a read reset. After that every word taken is newer than the clear and
+  // in order, and every word written since the clear is taken or counted in DROP_COUNT.
+  task automatic reset_pulse(input bit core, input int width_ps, input int phase_ps);
+    string which = core ? "core" : "fec";
+    int first_new;
+    int received_at_clear;
+    int dropped_at_clear;
+    int new_words;
+    start_count();
+    fill_part(300);
+    ready_level = -1;
+    ready_percent = 70;
+    repeat (500) @(posedge clk_fec);
+    if (drop_count != 0) begin
+      fail($sformatf("drop count %0d before the reset", drop_count));
+    end
+    old_or_repeated = 0;
+    #(phase_ps / 1000.0);
+
+    counting = 1'b0;
+    first_from_edge = '{default: -1};
+    core_edges_after = 0;
+    first_new = generated;
+    received_at_clear = received;
+    dropped_at_clear = dropped;
+    pulse_start = $realtime;
+    pulse_on_edge = last_edge == pulse_start;
+    if (core) begin
+      rst_core_n = 1'b0;
+    end else begin
+      rst_fec_n = 1'b0;
+      lowest_allowed = first_new;
+    end
+    fork
+      begin
+        #(width_ps / 1000.0);
+        rst_core_n = 1'b1;
+        rst_fec_n = 1'b1;
+      end
+      begin
+        if (core) begin
+          repeat (4) @(posedge clk_fec);
+          @(negedge clk_fec);
+          lowest_allowed = first_new;
+          received_at_clear = received;
+        end else begin
+          wait (first_from_edge[3] >= 0);
+          lowest_allowed = first_from_edge[3];
+        end
+      end
+    join
+    core_edges_after = -1;
+    if (pulse_on_edge) begin
+      fail($sformatf("the reset starts on a clock edge at phase %0d ps", phase_ps));
+    end
+
+    settle(3000);
+    drain();
+    new_words = generated - lowest_allowed;
+    if (received - received_at_clear + int'(drop_count) != new_words || int'(drop_count) != dropped - dropped_at_clear) begin
+      fail($sformatf("%0d words written after the clear, %0d taken, DROP_COUNT %0d, %0d refused", new_words,
+                     received - received_at_clear, drop_count, dropped - dropped_at_clear));
+    end
+    if (received == received_at_clear) begin
+      fail("no word taken after the reset");
+    end
+    if (!core && width_ps >= 40000 && drop_count == 0) begin
+      fail("no write dropped during a 40 ns read reset");
+    end
+    $display("FIGURE reset_pulse %s width_ps %0d phase_ps %0d old_or_repeated %0d dropped %0d taken_after_clear %0d",
+             which, width_ps, phase_ps, old_or_repeated, drop_count, received - received_at_clear);
+  endtask
+
+  // Exactly 512 words pass, so the read pointer stands at 512 (Gray 10'h300) on an empty FIFO, and rst_fec_n is
+  // pulsed while the writer pushes in every cycle. A read pointer copy still at 10'h300 when read_side_ready rises
+  // would make the cleared write_gray look full and drop words that must be taken.
+  task automatic fec_reset_at_512(input int width_ps, input int phase_ps);
+    realtime assertion_time;
+    realtime pointer_clear_time = -1.0;
+    realtime copy_clear_time = -1.0;
+    realtime ready_time = -1.0;
+    int received_at_release;
+    ready_level = ALWAYS;
+    push_percent = 100;
+    push_every_cycle = 1'b1;
+    writing = 1'b1;
+    wait (generated == 512);
+    writing = 1'b0;
+    wait (received == 512);
+    settle(20);
+    if (dut.read_pointer != 10'd512 || dut.read_gray != 10'h300 || dut.read_gray_synced != 10'h300
+        || dut.write_gray != 10'h300 || drop_count != 0) begin
+      fail($sformatf("before the reset: read pointer %0d, read_gray %h, its copy %h, write_gray %h, DROP_COUNT %0d",
+                     dut.read_pointer, dut.read_gray, dut.read_gray_synced, dut.write_gray, drop_count));
+    end
+    @(posedge clk_fec);
+    #(phase_ps / 1000.0);
+
+    watch_read_reset = 1'b1;
+    pulse_start = $realtime;
+    pulse_on_edge = last_edge == pulse_start;
+    rst_fec_n = 1'b0;
+    assertion_time = $realtime;
+    lowest_allowed = generated;
+    writing = 1'b1;
+    fork
+      begin
+        #(width_ps / 1000.0);
+        rst_fec_n = 1'b1;
+      end
+      begin
+        wait (dut.read_gray != 10'h300);
+        pointer_clear_time = $realtime;
+      end
+      begin
+        wait (dut.read_gray_synced != 10'h300);
+        copy_clear_time = $realtime;
+      end
+      begin
+        wait (!dut.read_side_ready);
+        wait (dut.read_side_ready);
+        ready_time = $realtime;
+      end
+    join
+    received_at_release = received;
+    if (pulse_on_edge) begin
+      fail($sformatf("the reset starts on a clock edge at phase %0d ps", phase_ps));
+    end
+    wait (first_after_read_reset >= 0);
+    lowest_allowed = first_after_read_reset;
+    settle(200);
+    writing = 1'b0;
+    drain();
+    watch_read_reset = 1'b0;
+
+    if (pushes_in_read_reset == 0 || drop_count != pushes_in_read_reset) begin
+      fail($sformatf("DROP_COUNT %0d, %0d pushes while the write side saw the read side in reset", drop_count,
+                     pushes_in_read_reset));
+    end
+    if (received - received_at_release != generated - first_after_read_reset) begin
+      fail($sformatf("%0d words taken after the release, %0d written from word %0d on", received - received_at_release,
+                     generated - first_after_read_reset, first_after_read_reset));
+    end
+    $display("FIGURE fec_reset_at_512 width_ps %0d phase_ps %0d dropped %0d taken_after_release %0d read_gray_clear_ns %0.3f copy_clear_ns %0.3f ready_rise_ns %0.3f margin_ns %0.3f",
+             width_ps, phase_ps, drop_count, received - received_at_release, pointer_clear_time - assertion_time,
+             copy_clear_time - assertion_time, ready_time - assertion_time, ready_time - copy_clear_time);
+  endtask
+
   // the longest stall from an empty FIFO without a drop, by bisection on its length in clk_fec cycles
   task automatic stall_trial(input int cycles, output int drops, output int written);
     int from;
@@ -429,9 +610,15 @@ module fec_fifo_tb;
   endtask
 
   initial begin
+    string reset_name = "fec";
+    int width_ps = 40000;
+    int phase_ps = 2500;
     if (!$value$plusargs("test=%s", test)) begin
       test = "flow";
     end
+    void'($value$plusargs("reset=%s", reset_name));
+    void'($value$plusargs("pulse_ps=%d", width_ps));
+    void'($value$plusargs("phase_ps=%d", phase_ps));
     settle(3);
     rst_core_n <= 1'b1;
     rst_fec_n <= 1'b1;
@@ -716,6 +903,15 @@ module fec_fifo_tb;
       $display("FIGURE longest_stall_cycles %0d", low);
       $display("FIGURE longest_stall_ns %0.1f", low * 10.0);
       $display("FIGURE longest_stall_writes %0d", written_longest);
+
+    end else if (test == "reset_pulse") begin
+      if (reset_name != "core" && reset_name != "fec") begin
+        fail({"unknown reset ", reset_name});
+      end
+      reset_pulse(reset_name == "core", width_ps, phase_ps);
+
+    end else if (test == "fec_reset_at_512") begin
+      fec_reset_at_512(width_ps, phase_ps);
 
     end else begin
       fail({"unknown test ", test});

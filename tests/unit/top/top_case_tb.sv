@@ -256,6 +256,36 @@ module top_case_tb;
     reset_since_edge = 1'b0;
   end
 
+  // A carrier's combiner clock stays stopped while the carrier is off and drained, both resets are released and no
+  // DROP_COUNT clear is in flight. The count of idle edges starts again at any change, so that the enable flop, the
+  // gate's latch and the read side's return after rst_fec_n have settled before an edge counts as stray.
+  localparam int SETTLE_EDGES = 16;
+  int combiner_idle_edges [2] = '{0, 0};
+  int combiner_quiet_edges [2] = '{0, 0};
+  int combiner_stray_edges [2] = '{0, 0};
+
+  for (genvar c = 0; c < 2; c++) begin : combiner_watch
+    always @(posedge clk_core) begin
+      if (rst_core_n && rst_fec_n && dut.carrier[c].u_sequencer.clear && !dut.carrier[c].u_fifo.clearing) begin
+        combiner_idle_edges[c]++;
+      end else begin
+        combiner_idle_edges[c] = 0;
+      end
+      if (combiner_idle_edges[c] > SETTLE_EDGES) begin
+        combiner_quiet_edges[c]++;
+      end
+    end
+
+    always @(posedge dut.clk_combiner[c]) begin
+      if (combiner_idle_edges[c] > SETTLE_EDGES) begin
+        if (combiner_stray_edges[c] == 0) begin
+          fail($sformatf("carrier %0d: combiner clock runs while the carrier is off and idle", c));
+        end
+        combiner_stray_edges[c]++;
+      end
+    end
+  end
+
   always @(posedge clk_apb) begin
     if (!rst_apb_n && apb_pready) begin
       fail("apb_pready high while rst_apb_n is low");
@@ -932,6 +962,17 @@ module top_case_tb;
     end
     if (!compare_exact) begin
       $display("FIGURE closest_writes_cycles %0.1f %0.1f", closest_pushes[0], closest_pushes[1]);
+      for (int c = 0; c < 2; c++) begin
+        $display("FIGURE carrier%0d_combiner_idle_cycles %0d clock_edges %0d", c, combiner_quiet_edges[c],
+                 combiner_stray_edges[c]);
+      end
+    end
+
+    // both tests turn each carrier off for far longer than the settling time
+    for (int c = 0; c < 2; c++) begin
+      if ((test == "carrier_cycle" || test == "reset_apb") && combiner_quiet_edges[c] == 0) begin
+        fail($sformatf("carrier %0d was never off and idle", c));
+      end
     end
     if (errors == 0) begin
       $display("BENCH PASS");
