@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import os
 import random
 import sys
@@ -109,33 +110,79 @@ def line(output):
     if "report" in output:
         pls, length = output["report"]
         value |= 1 << 23 | pls << 16 | length
+    elif "decision" in output:
+        pls, length = output["decision"]
+        value |= pls << 16 | length
     return value
 
 
-def write_case(folder, name, branches, tail=3000):
+# With partition timing, a lock change or header report leaves 6 cycles ahead of its symbol and the last
+# decision stays on sts_pls and sts_frame_len. The older cases give both in the symbol's line instead.
+def columns(branch, cycles, partition):
+    lead = 6 if partition else 0
+    status = {cycle - lead: output for cycle, output in branch.outputs.items()}
+    values = []
+    held = {"lock": False}
+    for cycle in range(cycles):
+        output = {}
+        if "symbol" in branch.outputs.get(cycle, {}):
+            output["symbol"] = branch.outputs[cycle]["symbol"]
+        if cycle in status:
+            held["lock"] = status[cycle].get("lock", False)
+            if "report" in status[cycle]:
+                output["report"] = status[cycle]["report"]
+                if partition:
+                    held["decision"] = status[cycle]["report"]
+        output.update({key: value for key, value in held.items() if key not in output})
+        values.append(line(output))
+    return values
+
+
+def cut(branch, end):
+    """What the carrier sees of a branch before the cycle at which it is turned off."""
+    part = copy.copy(branch)
+    part.symbols = [entry for entry in branch.symbols if branch.cycles[entry[0]] < end]
+    part.reports = [entry for entry in branch.reports if branch.cycles[entry[0]] < end]
+    part.lock_events = [entry for entry in branch.lock_events if branch.cycles[entry[0]] < end]
+    part.outputs = {cycle: output for cycle, output in branch.outputs.items() if cycle < end}
+    return part
+
+
+# Bit 79 of a line turns the carrier off while it is set. The carrier takes the lines before the first such line.
+# The partitions go on until they are reset and are fresh from the line given as the fourth entry of meta.hex.
+def write_case(folder, name, branches, tail=3000, partition=False, restart=None):
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
-    cycles = max(max(branch.outputs) for branch in branches) + tail
+    runs = [branches]
+    off = range(0)
+    resume = 0
+    if restart is not None:
+        off_cycle, off_length, later = restart
+        runs = [[cut(branch, off_cycle) for branch in branches], later]
+        off = range(off_cycle - 1, off_cycle - 1 + off_length)
+        resume = off_cycle + off_length + 50
+        assert min(min(branch.outputs) for branch in later) > resume + 6
+    cycles = max(max(branch.outputs) for branch in runs[-1]) + tail
+    lines = [columns(branch, cycles, partition) for branch in branches]
+    if restart is not None:
+        after = [columns(branch, cycles, partition) for branch in later]
+        for a in range(2):
+            lines[a] = lines[a][:resume] + after[a][resume:]
     with open(os.path.join(path, "events.hex"), "w") as events:
-        held = [{"lock": False}, {"lock": False}]
         for cycle in range(cycles):
-            columns = []
-            for a, branch in enumerate(branches):
-                output = branch.outputs.get(cycle)
-                if output is not None:
-                    held[a] = {"lock": output.get("lock", False)}
-                    columns.append(line(output))
-                else:
-                    columns.append(line(held[a]))
-            events.write(f"{columns[1]:020x}{columns[0]:020x}\n")
-    carrier, words, frames = top.run_carrier(branches)
+            first = lines[0][cycle] | (cycle in off) << 79
+            events.write(f"{lines[1][cycle]:020x}{first:020x}\n")
+    results = [top.run_carrier(run) for run in runs]
+    words = [word for _, run_words, _ in results for word in run_words]
     with open(os.path.join(path, "words.hex"), "w") as out:
         for word in words:
             out.write(f"{word:08x}\n")
     with open(os.path.join(path, "meta.hex"), "w") as out:
-        out.write(f"{cycles:08x}\n{len(words):08x}\n")
-    print(f"{name}: {cycles} cycles, {len(words)} words, "
-          f"{sum(1 for f in frames if f[4])} complete frames, log {[entry[2] for entry in carrier.log]}")
+        out.write(f"{cycles:08x}\n{len(words):08x}\n{len(results[0][1]):08x}\n{resume:08x}\n")
+    for number, (carrier, run_words, frames) in enumerate(results):
+        label = name if len(results) == 1 else f"{name} run {number + 1}"
+        print(f"{label}: {cycles} cycles, {len(run_words)} words, "
+              f"{sum(1 for f in frames if f[4])} complete frames, log {[entry[2] for entry in carrier.log]}")
 
 
 def main():
@@ -237,6 +284,38 @@ def main():
             branches.append(Branch(40 + 2 * lead, entries, 2000 + 10 * seed + a, stalls=stalls,
                                    extra_cycles=range(0, 60000, drift)))
         write_case(folder, f"random_{seed}", branches)
+
+    # the remaining cases give the partition's output timing
+
+    # antenna 1 joins a frame of antenna 0 between two of its symbols that are three cycles apart
+    second = Branch(90, frames_from(0, late), 111)
+    join = second.cycles[second.symbols[0][0]]
+    slot = Branch(40, frames_from(0, both), 112).cycles.index(join - 2) + 1
+    write_case(folder, "join_after_gap", [Branch(40, frames_from(0, both), 112, extra_cycles=[slot]), second],
+               partition=True)
+
+    # antenna 0 rejects a paired frame and finds a false start of frame inside antenna 1's pairing window
+    again = frames_from(0, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    again += [(6804, 300, RESERVED, "reject")]
+    again += frames_from(7104, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track"), (APSK32_SHORT, "track")])
+    write_case(folder, "sof_after_reject", [Branch(40, again, 121), Branch(40, frames_from(0, steady), 122)],
+               partition=True)
+
+    # Antenna 1 trails by 700 symbols and joins alone on a false start of frame while the combiner still reads
+    # antenna 0's last frame, and then the carrier goes off. A CONTROL bit cleared and set in back-to-back writes
+    # holds carrier_on low for 9 cycles at 115 MHz, and here that clears the carrier for a single cycle.
+    ahead = [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track"), (APSK32_SHORT, "track"), (APSK32_SHORT, "lose"),
+             (APSK32_SHORT, "lose")]
+    behind = frames_from(0, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    behind += [(6804, 2800, APSK32_SHORT, "lose")]
+    behind += frames_from(9604, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    trailing = Branch(1440, behind, 132)
+    off_cycle = trailing.cycles[9604 + 90] + 150
+    for name, off_length in (("restart_short_off", 9), ("restart_long_off", 100)):
+        later = [Branch(off_cycle + off_length + 100, frames_from(0, both[:3]), 133),
+                 Branch(off_cycle + off_length + 160, frames_from(0, both[:3]), 134)]
+        write_case(folder, name, [Branch(40, frames_from(0, ahead), 131), trailing], partition=True,
+                   restart=(off_cycle, off_length, later))
 
 
 if __name__ == "__main__":

@@ -6,14 +6,15 @@ module align_tb;
 
   logic clk = 1'b0;
   logic reset_n = 1'b0;
-  logic running = 1'b0;
-  logic clear = 1'b1;
+  logic carrier_on = 1'b0;
+  wire  running;
+  wire  clear;
 
   always #4.3475 clk = ~clk;
 
   logic [159:0] events [0:MAX_LINES-1];
   logic [31:0]  words [0:MAX_LINES-1];
-  logic [31:0]  meta [0:1];
+  logic [31:0]  meta [0:3];
 
   logic [1:0]  sym_valid = '0;
   logic [31:0] sym_index = '0;
@@ -47,6 +48,19 @@ module align_tb;
   wire        busy;
   wire        push;
   wire [31:0] push_word;
+  wire        partition_reset_n;
+  wire        gate_open;
+
+  carrier_sequencer u_sequencer (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .carrier_on        (carrier_on),
+    .combiner_busy     (read_request | read_issued | busy),
+    .partition_reset_n (partition_reset_n),
+    .gate_open         (gate_open),
+    .running           (running),
+    .clear             (clear)
+  );
 
   align_control u_align (
     .clk              (clk),
@@ -139,6 +153,7 @@ module align_tb;
   );
 
   int cycle = -1;
+  bit restarted;
   bit verbose;
   logic [1:0] member_before = 2'b00;
 
@@ -153,17 +168,54 @@ module align_tb;
   end
 
   int received = 0;
+  int received_after = 0;
   int errors = 0;
+  int clear_cycles = 0;
   int gated = 0;
   int reads = 0;
   string case_dir;
 
-  // the partition outputs of line t leave their registers at edge t
+  function automatic logic [159:0] line_at(int t);
+    return events[t < meta[0] ? t : meta[0] - 1];
+  endfunction
+
   always @(posedge clk) begin
-    if (running) begin
+    if (running || cycle >= 0) begin
       logic [159:0] value;
       cycle <= cycle + 1;
-      value = (cycle + 1 < meta[0]) ? events[cycle + 1] : 160'd0;
+      value = line_at(cycle + 1);
+      carrier_on <= ~value[79];
+    end
+  end
+
+  // The partitions' outputs are reset with them and hold while their clock gate is closed, so they come from
+  // the lines only while the partitions run. After a restart the lines of the earlier run are not theirs.
+  logic partition_enable;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      partition_enable <= 1'b0;
+    end else begin
+      partition_enable <= gate_open;
+    end
+  end
+
+  // the partition outputs of line t leave their registers at edge t
+  always @(posedge clk or negedge partition_reset_n) begin
+    if (!partition_reset_n) begin
+      sym_valid <= '0;
+      sym_index <= '0;
+      sym_flags <= '0;
+      sym_weight <= '0;
+      sym_i <= '0;
+      sym_q <= '0;
+      sts_lock <= '0;
+      sts_hdr_valid <= '0;
+      sts_pls <= '0;
+      sts_frame_len <= '0;
+    end else if (partition_enable && (running || cycle >= 0)) begin
+      logic [159:0] value;
+      value = (restarted && cycle + 1 < meta[3]) ? 160'd0 : line_at(cycle + 1);
       for (int a = 0; a < 2; a++) begin
         logic [79:0] column;
         column = value[80*a +: 80];
@@ -181,20 +233,60 @@ module align_tb;
     end
   end
 
+  // Words of a run that the carrier ends are only checked as far as they came, because the combiner stops at
+  // the off wherever it is. The next run starts from a cleared carrier and must give every word of its own.
   always @(posedge clk) begin
+    if (clear && cycle >= 0) begin
+      restarted <= 1'b1;
+      clear_cycles++;
+    end
     if (push) begin
-      if ((received >= meta[1] || push_word !== words[received]) && errors < 10) begin
-        $display("BENCH FAIL word %0d at cycle %0d: %h, expected %h", received, cycle, push_word,
-                 received < meta[1] ? words[received] : 32'hx);
+      int expected;
+      expected = restarted ? meta[2] + received_after : received;
+      if ((expected >= (restarted ? meta[1] : meta[2]) || push_word !== words[expected]) && errors < 10) begin
+        $display("BENCH FAIL word %0d at cycle %0d: %h, expected %h", expected, cycle, push_word,
+                 expected < meta[1] ? words[expected] : 32'hx);
         errors++;
       end
-      received++;
+      if (restarted) begin
+        received_after++;
+      end else begin
+        received++;
+      end
     end
     if (!buffer_enable) begin
       gated++;
     end
     if (read_request) begin
       reads++;
+    end
+  end
+
+  // last header per branch, from the cycle after its report
+  logic [13:0] expected_pls;
+  logic [31:0] expected_len;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      expected_pls <= '0;
+      expected_len <= '0;
+    end else begin
+      if ((last_pls !== expected_pls || last_len !== expected_len) && errors < 10) begin
+        $display("BENCH FAIL cycle %0d: last PLS %h %h and length %0d %0d, expected %h %h and %0d %0d", cycle,
+                 last_pls[6:0], last_pls[13:7], last_len[15:0], last_len[31:16], expected_pls[6:0],
+                 expected_pls[13:7], expected_len[15:0], expected_len[31:16]);
+        errors++;
+      end
+      for (int a = 0; a < 2; a++) begin
+        if (sts_hdr_valid[a] && running) begin
+          expected_pls[7*a +: 7] <= sts_pls[7*a +: 7];
+          expected_len[16*a +: 16] <= sts_frame_len[16*a +: 16];
+        end
+      end
+      if (clear) begin
+        expected_pls <= '0;
+        expected_len <= '0;
+      end
     end
   end
 
@@ -210,13 +302,19 @@ module align_tb;
     repeat (3) @(posedge clk);
     reset_n <= 1'b1;
     repeat (2) @(posedge clk);
-    clear <= 1'b0;
-    running <= 1'b1;
+    carrier_on <= 1'b1;
     wait (cycle == meta[0] - 1);
     repeat (200) @(posedge clk);
-    $display("FIGURE words %0d", received);
+    $display("FIGURE words %0d", received + received_after);
     $display("FIGURE buffer_gate_closed_pct %0d", 100 * gated / meta[0]);
-    if (received != meta[1]) begin
+    if (restarted) begin
+      $display("FIGURE words_before_off %0d of %0d", received, meta[2]);
+      $display("FIGURE clear_cycles %0d", clear_cycles);
+      if (received_after != meta[1] - meta[2]) begin
+        $display("BENCH FAIL %0d words after the restart, expected %0d", received_after, meta[1] - meta[2]);
+        errors++;
+      end
+    end else if (received != meta[1]) begin
       $display("BENCH FAIL %0d words, expected %0d", received, meta[1]);
       errors++;
     end
