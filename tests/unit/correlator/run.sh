@@ -51,8 +51,20 @@ run() {
 
 run pls_decoder pls_decoder_tb "$bench/pls_decoder_tb.sv $rtl/branch_pls_decoder.v $rtl/branch_pls_count.v"
 run corr_sof corr_sof_tb "$bench/corr_sof_tb.sv $rtl/branch_corr_sof.v"
+run corr_diff corr_diff_tb "$bench/corr_diff_tb.sv $rtl/branch_corr_diff.v"
 run correlator_200 correlator_tb "$bench/correlator_tb.sv $correlator_rtl" -GTHRESHOLD=200
 run correlator_150 correlator_tb "$bench/correlator_tb.sv $correlator_rtl" -GTHRESHOLD=150
+
+# resets in mid-frame at each lane count, on the case that locks first
+for lags in 26 13 52; do
+    name=reset_$lags
+    if compile "$name" correlator_reset_tb "$bench/correlator_reset_tb.sv $correlator_rtl" -GLAGS=$lags; then
+        execute "$name" "$build/$name/Vcorrelator_reset_tb" "$build/$name/run.log" +case="$root/tests/cases/branch_weak_signal"
+    else
+        echo "$name: build failed, see $build/$name/build.log"
+        failed=$((failed + 1))
+    fi
+done
 
 # the model's partition cases at each lane count, those of 52 written here by the model
 mkdir -p "$build"
