@@ -223,14 +223,15 @@ spare-tables: $(BRANCH_DIR)/6_final.def $(RELEASE_TOP_DIR)/6_final.def
 .PHONY: power-breakdown
 power-breakdown:
 	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/demod_branch.whole/report.json
-	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/sicuani_demod.whole/report.json --partition $(BUILD)/signoff/demod_branch.whole/report.json
+	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/sicuani_demod.whole/report.json --partition $(BUILD)/signoff/demod_branch.whole/report.json \
+		--layout $(RELEASE_TOP_DIR)/6_final.def
 
 # power of the 130 MHz grade, from both levels' sign-offs at that grade
 .PHONY: power-breakdown-130
 power-breakdown-130:
 	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/demod_branch_130.whole/report.json
 	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/sicuani_demod_130.whole/report.json \
-		--partition $(BUILD)/signoff/demod_branch_130.whole/report.json
+		--partition $(BUILD)/signoff/demod_branch_130.whole/report.json --layout $(RELEASE_TOP_DIR)/6_final.def
 
 # IR feed points of the top, where the assumed chip grid crosses its TopMetal1 stripes
 .PHONY: ir-sources

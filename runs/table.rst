@@ -403,3 +403,43 @@ deck.
      - 0
      - 0
      - as r27
+   * - r29_fifo_occupancy_analysis
+     - 8a42faa
+     - sicuani_demod
+     - RTL of release 1.3 on the locked workload with occupancy probes: at 7.692 ns carrier 1's FIFO fills to 512 words and drops 4 (read side 0.612 words a clk_fec cycle against 0.47 to 0.49 written a clk_core cycle); no drop down to 7.693 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r30_fifo_read_eco
+     - 11d2b35
+     - sicuani_demod
+     - metal-only ECO of release 1.3's top for the FIFO read change, four rounds: two SRAM outputs through spare buffers, the scan chain kept; trial sign-off at 130 MHz on round 3 passed 30 checks with power and IR measured
+     - +0.346 (130)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 436,603 cells, no cell added
+   * - r31_closing_signoff_1_4
+     - edf2783
+     - demod_branch
+     - make signoff from a clean checkout, layout equal to r27's, both grades open (mutants, and at 115 MHz the power goal, 27.17 mW)
+     - +1.253 (115), +0.250 (130)
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 420,021
+   * - r31_closing_signoff_1_4
+     - edf2783
+     - sicuani_demod
+     - make signoff from a clean checkout, release 1.3's top with the FIFO read ECO, both grades open (levels; at 115 MHz the block's power goal, 144.93 mW); power and IR measured at 130 MHz
+     - +0.899 (115), +0.346 (130)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 436,603 cells (5,393,932 die)

@@ -62,6 +62,8 @@ def main():
     parser.add_argument("--report", required=True, help="report.json of the level's sign-off")
     parser.add_argument("--partition", action="append", default=[],
                         help="report.json of a hardened partition that the level instantiates")
+    parser.add_argument("--layout", default=None,
+                        help="the DEF that the sign-off judged, where its inputs hold more than one of the level")
     parser.add_argument("--tolerance", type=float, default=0.1, help="percent of the total")
     parser.add_argument("--scale-dynamic", type=float, default=None, metavar="FACTOR",
                         help="also print an estimate with every cell's and SRAM's internal and switching power "
@@ -81,7 +83,10 @@ def main():
 
         # the layout that the sign-off read, for its clock nets
         level = report["top"]
-        layouts = [path for path in report.get("inputs", {}) if path.endswith(".def") and "/%s/" % level in path]
+        if args.layout:
+            layouts = [path for path in report.get("inputs", {}) if path == args.layout]
+        else:
+            layouts = [path for path in report.get("inputs", {}) if path.endswith(".def") and "/%s/" % level in path]
         if len(layouts) != 1:
             raise ValueError("%s names %d layouts of %s, not one" % (args.report, len(layouts), level))
         layout = layouts[0]
