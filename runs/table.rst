@@ -443,3 +443,13 @@ deck.
      - 0
      - 0
      - 436,603 cells (5,393,932 die)
+   * - r33_top_extra_drc_1_4
+     - 11d2b35
+     - sicuani_demod
+     - DRC with the PDK's extra rules on the released top (the GDS of r31): 862 rules, 0 markers
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - as r31
