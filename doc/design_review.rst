@@ -343,3 +343,8 @@ Later changes
      - low
      - The partition keeps release 1.1's RTL, is synthesized at high effort, and keeps its released outline.
      - Equivalence of the netlist with the RTL and the partition's sign-off in the closing run (r23).
+   * - L-12
+     - With ``clk_core`` at 7.692 ns the locked top workload ended with ``DROP_COUNT of carrier 1: register 158 reads 00000004, expected 00000000`` (r27, r28). The FIFO's read side served at most two words in three ``clk_fec`` cycles, 0.612 at the bench's decoder, against the combiner's 0.47 to 0.49 words a ``clk_core`` cycle (r29).
+     - high
+     - Release 1.4 changes the RTL late, as a patch to a copy: the port registers take the SRAM output at the edge after the read, so the read side serves one word a cycle and still holds 514 words. It is built as a metal-only ECO of release 1.3's top (r30), reviewed (R5-1 to R5-3).
+     - The locked bench at both periods, the FIFO and top unit cases at the limits, and the sign-off of both grades with power and IR at 130 MHz, in the closing run (r31).

@@ -85,6 +85,40 @@ release 1.3, with one survivor in the changed module (``read_gray`` of
 carrier 1 losing its reset, which the read side's own clear masks but for
 one read pointer value). The closing run (r31) signs off round 4.
 
+The locked workload after the change
+------------------------------------
+
+With the patched RTL the locked workload drops nothing down to a
+``clk_core`` period of 5.55 ns (180 MHz), where carrier 1's FIFO holds up
+to 435 words; at 5.50 ns it drops 73 and 131 words and fails. Release 1.3
+dropped nothing only down to 7.693 ns (r29). Against the 130 MHz grade's
+7.692 ns that is a margin of 28% in period; at 7.692 ns the FIFOs hold at
+most 7 and 8 words. The periods below 7.692 ns were run on the RTL alone
+and say nothing of timing.
+
+===========  ===============  =============  ===========
+period (ns)  FIFO highest     drops          bench
+===========  ===============  =============  ===========
+8.695        7, 6             0              pass
+7.692        7, 8             0              pass
+6.40         18, 12           0              pass
+6.00         29, 29           0              pass
+5.60         126, 256         0              pass
+5.55         282, 435         0              pass
+5.50         512, 512         73, 131        fail
+5.45         512, 512         381, 331       fail
+===========  ===============  =============  ===========
+
+At 115 MHz the change delivers the same words in the same order, and
+sooner. The time at which each word left the port was logged in both
+releases on the locked workload at 8.695 ns (``tests/occupancy/run.sh``
+with ``+leave_log=PATH``): of carrier 0's 34,862 words 31,655 left earlier,
+by one to 14 ``clk_fec`` cycles (14.5 ns on average), and 3,207 in the same
+cycle; of carrier 1's 34,095 words 30,830 left earlier, by up to 10 cycles
+(14.6 ns on average). No word left later. A word written into an empty
+FIFO now leaves one cycle sooner, and a word behind others leaves sooner
+still, since the backlog drains at one word a cycle.
+
 Tests at the limits
 -------------------
 

@@ -2,6 +2,8 @@
 // lines that scripts/occupancy.py reads
 
 module fifo_occupancy_probe (
+  input wire       clk_read,
+  input wire       fec_ready,
   input wire       clk_core,
   input wire       core_reset_n,
   input wire [9:0] write_pointer,
@@ -59,6 +61,25 @@ module fifo_occupancy_probe (
   final
     $display("OCCUPANCY fifo_end %m highest %0d at %0t drops %0d", highest, highest_at, drops);
 
+  // with +leave_log=PATH, the time at which each word leaves the port
+  string leave_path;
+  int leave_file = 0;
+
+  function automatic string carrier_of(string path);
+    for (int k = 0; k + 8 < path.len(); k++)
+      if (path.substr(k, k + 7) == "carrier[")
+        return path.substr(k + 8, k + 8);
+    return "x";
+  endfunction
+
+  initial
+    if ($value$plusargs("leave_log=%s", leave_path))
+      leave_file = $fopen({leave_path, ".", carrier_of($sformatf("%m"))}, "w");
+
+  always @(posedge clk_read)
+    if (leave_file != 0 && head_valid && fec_ready)
+      $fdisplay(leave_file, "%0t", $realtime);
+
 endmodule
 
 module align_occupancy_probe (
@@ -109,6 +130,8 @@ module align_occupancy_probe (
 endmodule
 
 bind fec_fifo fifo_occupancy_probe fifo_probe (
+    .clk_read         (clk_read),
+    .fec_ready        (fec_ready),
     .clk_core         (clk_core),
     .core_reset_n     (core_reset_n),
     .write_pointer    (write_pointer),
