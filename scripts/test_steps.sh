@@ -43,7 +43,7 @@ step "floorplan check" make check-floorplan-branch
 step "partition views" make views-branch
 
 # top
-step "top synthesis" make syn-top syn-top-release
+step "top synthesis" make syn-top-release
 step "top early sign-off" make early-top SIGNOFF_CORES=$CORES
 step "top early sign-off, 130 MHz" make early-top-130 SIGNOFF_CORES=$CORES
 
