@@ -55,7 +55,7 @@ $(FINAL_CLOCK_REPORT_115): $(BRANCH_DIR)/6_final.odb $(RELEASE_TOP_DIR)/6_final.
 # the manifest names the final databases, the sign-off run of each level and
 # whether that run read the same files, and the commit of the sources.
 HANDOFF_DIR := $(BUILD)/handoff
-LAYOUT_SOURCES := rtl designs constraints tools flow Makefile ':!flow/handoff.mk' \
+LAYOUT_SOURCES := rtl eco designs constraints tools flow Makefile ':!flow/handoff.mk' \
 	':!flow/demod_branch/abstract.tcl' ':!flow/demod_branch/constraints.tcl' ':!flow/sicuani_demod/views.tcl'
 .PHONY: views-top handoff pin-table
 views-top: $(TOP_HANDOFF)

@@ -134,6 +134,7 @@ lines.append("")
 # ECOs: the base database that each ECO started from, and the ECO's own files
 if args.eco:
     eco_rows = [["level", "file", "role", "written", "sha256"]]
+    eco_notes = []
     for name, base, eco in args.eco:
         entries = [(os.path.join(base, file_name), "base database") for file_name in ("6_final.odb", "6_final.def")]
         entries += [(os.path.join(eco, file_name), "ECO") for file_name in sorted(os.listdir(eco))]
@@ -145,10 +146,11 @@ if args.eco:
             eco_rows.append([name, path, role, utc_time(os.path.getmtime(path)), sha256(path)[:16]])
         last_eco = git("log", "-1", "--format=%h %cI", "--", eco).split()
         if last_eco:
-            lines.append("The ECO of %s in %s last changed in commit %s (%s)." % (name, eco, last_eco[0], last_eco[1]))
+            eco_notes.append("The ECO of %s in %s last changed in commit %s (%s)." % (name, eco, last_eco[0], last_eco[1]))
     lines.append("ECOs")
     lines.append("")
     lines.extend(table(eco_rows))
+    lines.extend(eco_notes)
     lines.append("")
 
 # views, with the sign-off's record of those that it read itself
