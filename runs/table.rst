@@ -453,3 +453,13 @@ deck.
      - 
      - 0
      - as r31
+   * - r32_release_1_4
+     - a2bceb7
+     - both
+     - release bars on the build of r31, both grades: partition FAIL (mutants; at 115 MHz the power goal), top FAIL (levels; at 115 MHz the block's power goal)
+     - +1.253, +0.899 (115); +0.250, +0.346 (130)
+     - 0
+     - +0.059, +0.105
+     - 0
+     - 0
+     - as r31
