@@ -14,8 +14,12 @@ Levels and sizes
 level              planned cells (estimate)    measured      registers     run
 =================  ==========================  ============  ============  ===================
 ``demod_branch``   16,000                      20,647        3,165         r27
-``sicuani_demod``  12,000 (own cells)          16,086        3,607         r27
+``sicuani_demod``  12,000 (own cells)          16,035        3,541         r31
 =================  ==========================  ============  ============  ===================
+
+The top's figures are those of the released RTL, release 1.3's with the
+FIFO read patch, whose synthesis has 66 registers fewer (the capture
+registers and flags). Its layout is release 1.3's, with 3,607 registers.
 
 Cells are logic cells without buffers at the slow corner, as the size check
 counts them. The first synthesis replaced the estimates: each partition plans
