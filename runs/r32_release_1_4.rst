@@ -50,3 +50,9 @@ manifest that names the four whole runs of r31, the ECO's base database
 and its files (eco/fifo_read), with no warning. It first ran at a2bceb7 in
 70 seconds, and again at e197311, after the manifest was given its ECO
 table under a heading of its own, in 12 seconds.
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed its 15 steps on
+a2bceb7 in 22.0 minutes beside the release runs, which held eight of the 15
+cores, over the 20-minute aim. It then synthesized the top twice, once
+from release 1.3's RTL for nothing that CI reads; commit 96b1fd4 dropped
+that step, and CI passed its 15 steps alone on e197311 in 15.9 minutes.
