@@ -67,6 +67,19 @@ The new SRAM-to-port paths have 1.51 ns (carrier 0) and 2.05 ns
 (carrier 1) of setup slack at the slow corner; the port registers' worst
 path is still the one from ``fec0_ready`` (+0.87 ns), as in release 1.3.
 
+Configurations
+--------------
+
+The ECO is the released top, so the level's own configurations of both
+grades (``sicuani_demod`` and ``sicuani_demod_130``) sign it off. Through
+signoff/sicuani_demod.layout.toml they name the ECO's DEF and GDS, the
+patched RTL copy (designs/sicuani_demod_fifo_read.json) and its synthesis,
+and a [frozen] table that holds the layout to release 1.3's base layers,
+pins, pin order and outline, with the same locked limits. The metal-only
+ECO configurations (``sicuani_demod.eco`` and ``sicuani_demod_130.eco``)
+stay for an ECO that leaves the RTL unchanged, such as the rehearsal of
+r18, and now name release 1.3's design themselves.
+
 Trial sign-off
 --------------
 
