@@ -9,29 +9,35 @@ include tools/mutant_proofs.mk
 include tools/release_equal.mk
 
 # what a synthesis or layout stage is redone for, beside its files
-FLOW_SETTINGS = $(TOOL_VERSIONS) $(call grade_settings,$(LAYOUT_GRADE))
+FLOW_SETTINGS = $(TOOL_VERSIONS) $(call grade_settings,$(LAYOUT_BUDGETS))
 
 BUILD := build
 STAMPS := $(BUILD)/stamps
 
 # speed grades
-# Each grade gives, in ns, the clk_core period, the partition's input and
-# output budgets, and the top's test-port input and output budgets in the
-# functional mode, which the constraints read from the environment. One
-# layout serves both grades: it is built at LAYOUT_GRADE, and each sign-off
-# configuration times it at its own grade. The plan's speed-grade section
-# derives the 130 MHz budgets.
-GRADE_VARIABLES := CORE_PERIOD_NS BRANCH_INPUT_MAX_NS BRANCH_OUTPUT_MAX_NS TOP_TEST_INPUT_MAX_NS TOP_TEST_OUTPUT_MAX_NS
-GRADE_115 := 8.695 3.5 5.2 3.5 5.2
-GRADE_130 := 7.692 4.0 6.4 3.0 4.6
+# Each grade gives the clk_core period in ns, the partition's port budgets
+# as MIN:MAX pairs in ns (ADC, configuration, reset, test inputs, symbols,
+# status, scan outputs, and the shift mode's inputs and outputs), and the
+# top's test-port input and output budgets in the functional mode. The
+# constraints read them from the environment. One layout serves both
+# grades: it is built at LAYOUT_GRADE, and each sign-off configuration
+# times it at its own grade. The plan's speed-grade and boundary-budget
+# sections derive the figures.
+GRADE_VARIABLES := CORE_PERIOD_NS BRANCH_ADC_NS BRANCH_CONFIG_NS BRANCH_RESET_NS BRANCH_TEST_NS BRANCH_SYMBOL_NS \
+	BRANCH_STATUS_NS BRANCH_SCAN_OUT_NS BRANCH_SHIFT_INPUT_NS BRANCH_SHIFT_OUTPUT_NS TOP_TEST_INPUT_MAX_NS TOP_TEST_OUTPUT_MAX_NS
+GRADE_115 := 8.695 3.40:4.70 0.00:4.50 0.20:3.30 -0.04:5.50 0.05:6.05 -0.07:7.25 0.10:7.25 -0.03:19.20 0.00:17.95 3.5 5.2
+GRADE_130 := 7.692 3.40:4.70 0.00:4.50 0.20:3.30 -0.04:5.00 0.05:6.05 -0.07:6.70 0.10:6.65 -0.03:19.20 0.00:17.95 3.0 4.6
+# release 1.4's budgets, with which the released layouts were synthesized
+# and built. The build keeps them, so that make reproduces those layouts.
+GRADE_115_14 := 8.695 3.75:3.75 0.0:3.5 0.0:3.5 0.0:3.5 0.0:5.2 0.0:5.2 0.0:5.2 0.0:16.0 0.0:16.0 3.5 5.2
+GRADE_130_14 := 7.692 3.75:3.75 0.0:4.0 0.0:4.0 0.0:4.0 0.0:6.4 0.0:6.4 0.0:6.4 0.0:16.0 0.0:16.0 3.0 4.6
 # release 1.2's budgets at the 130 MHz period, with which run r25 timed release 1.2's layouts
-GRADE_130_12 := 7.692 3.5 5.2 3.5 5.2
+GRADE_130_12 := 7.692 3.75:3.75 0.0:3.5 0.0:3.5 0.0:3.5 0.0:5.2 0.0:5.2 0.0:5.2 0.0:16.0 0.0:16.0 3.5 5.2
 LAYOUT_GRADE ?= 130
-ifneq ($(words $(GRADE_$(LAYOUT_GRADE))),$(words $(GRADE_VARIABLES)))
-$(error no speed grade $(LAYOUT_GRADE))
-endif
+LAYOUT_BUDGETS ?= 130_14
+$(foreach grade,115 130 $(LAYOUT_BUDGETS),$(if $(filter $(words $(GRADE_$(grade))),$(words $(GRADE_VARIABLES))),,$(error speed grade $(grade) has not $(words $(GRADE_VARIABLES)) figures)))
 grade_settings = $(join $(addsuffix =,$(GRADE_VARIABLES)),$(GRADE_$(1)))
-$(foreach setting,$(call grade_settings,$(LAYOUT_GRADE)),$(eval export $(setting)))
+$(foreach setting,$(call grade_settings,$(LAYOUT_BUDGETS)),$(eval export $(setting)))
 
 # design description
 design_field = $(shell python3 -c 'import glob, json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(*(name for pattern in (value if isinstance(value, list) else [value]) for name in sorted(glob.glob(pattern)) or [pattern]))' $(1) $(2))
@@ -126,7 +132,7 @@ TOP_SYN_OPTIONS := -blackbox demod_branch -reset rst_core_n -reset rst_fec_n -re
 # which gives release 1.2's netlist. Synthesized at 130 MHz it took 1.5%
 # more cell area and 58.1% utilization, over the limit of 58%, while the
 # layout repairs the 115 MHz netlist to 130 MHz at 57.7% (plan, speed grade).
-BRANCH_SYN_GRADE ?= 115
+BRANCH_SYN_GRADE ?= 115_14
 
 $(BRANCH_NETLIST): $(STAMPS)/syn-branch.sum
 	export $(call grade_settings,$(BRANCH_SYN_GRADE)) && $(call synthesize,demod_branch,$(@D),$(BRANCH_SDC),$(BRANCH_SYN_OPTIONS),$(BRANCH_RTL))

@@ -1,9 +1,11 @@
 # speed grade
 # The clk_core period and the partition's port budgets come from the speed
 # grade: a sign-off configuration gives them as its mode's variables, and
-# the build as its environment. Nothing here has a default, so a session
-# without a grade stops at once.
-foreach name {CORE_PERIOD_NS BRANCH_INPUT_MAX_NS BRANCH_OUTPUT_MAX_NS} {
+# the build as its environment. Each budget is a pair MIN:MAX in ns, counted
+# from the mean clock arrival at the partition's registers. Nothing here has
+# a default, so a session without a grade stops at once.
+foreach name {CORE_PERIOD_NS BRANCH_ADC_NS BRANCH_CONFIG_NS BRANCH_RESET_NS BRANCH_TEST_NS
+              BRANCH_SYMBOL_NS BRANCH_STATUS_NS BRANCH_SCAN_OUT_NS} {
     if {![info exists ::env($name)]} {
         error "constraints: no speed grade, $name is not set"
     }
@@ -48,20 +50,42 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
 # ADC
+lassign [split $::env(BRANCH_ADC_NS) :] low high
 set adc [get_ports {adc_i[*] adc_q[*]}]
-set_input_delay {*}$core -max 3.75 $adc
-set_input_delay {*}$core -min 3.75 $adc
+set_input_delay {*}$core -max $high $adc
+set_input_delay {*}$core -min $low $adc
 
-# configuration, reset and test controls from the top
-# The grade's input budget is spent outside (3.5 ns at 115 MHz, 40% of the
-# period); the rest of the period is left for the reset tree inside.
-set from_top [get_ports {rst_core_n cfg_* scan_mode scan_en scan_in[*]}]
-set_input_delay {*}$core -max $::env(BRANCH_INPUT_MAX_NS) $from_top
-set_input_delay {*}$core -min 0.0 $from_top
+# configuration from the top's shadow registers
+lassign [split $::env(BRANCH_CONFIG_NS) :] low high
+set config [get_ports cfg_*]
+set_input_delay {*}$core -max $high $config
+set_input_delay {*}$core -min $low $config
 
-# symbols and status to the top's buffer stacks
-# The grade's output budget is spent outside (5.2 ns at 115 MHz, 60% of the
-# period), because these nets cross a channel to reach the buffer stacks.
-set to_top [get_ports {sym_* snr_* sts_* scan_out[*]}]
-set_output_delay {*}$core -max $::env(BRANCH_OUTPUT_MAX_NS) $to_top
-set_output_delay {*}$core -min 0.0 $to_top
+# reset from the top's synchronizer
+# its budget leaves the rest of the period to the reset tree inside
+lassign [split $::env(BRANCH_RESET_NS) :] low high
+set_input_delay {*}$core -max $high [get_ports rst_core_n]
+set_input_delay {*}$core -min $low [get_ports rst_core_n]
+
+# test controls and scan chains from the top's ports
+lassign [split $::env(BRANCH_TEST_NS) :] low high
+set test [get_ports {scan_mode scan_en scan_in[*]}]
+set_input_delay {*}$core -max $high $test
+set_input_delay {*}$core -min $low $test
+
+# symbols to the alignment buffers
+lassign [split $::env(BRANCH_SYMBOL_NS) :] low high
+set symbols [get_ports sym_*]
+set_output_delay {*}$core -max $high $symbols
+set_output_delay {*}$core -min $low $symbols
+
+# status to the alignment control and the status registers
+lassign [split $::env(BRANCH_STATUS_NS) :] low high
+set status [get_ports {snr_* sts_*}]
+set_output_delay {*}$core -max $high $status
+set_output_delay {*}$core -min $low $status
+
+# scan chains to the top's ports
+lassign [split $::env(BRANCH_SCAN_OUT_NS) :] low high
+set_output_delay {*}$core -max $high [get_ports scan_out[*]]
+set_output_delay {*}$core -min $low [get_ports scan_out[*]]

@@ -1,3 +1,11 @@
+# speed grade
+# the shift budgets are pairs MIN:MAX in ns, from the mean clock arrival
+foreach name {BRANCH_SHIFT_INPUT_NS BRANCH_SHIFT_OUTPUT_NS} {
+    if {![info exists ::env($name)]} {
+        error "constraints: no shift budget, $name is not set"
+    }
+}
+
 # scan_clk
 create_clock -name scan_clk -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks scan_clk]
@@ -32,12 +40,13 @@ source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival scan_clk]
 
 # scan chains and other inputs
-# each side of a port takes 40% of the shift period, which leaves the tester ample margin.
+lassign [split $::env(BRANCH_SHIFT_INPUT_NS) :] low high
 set inputs [get_ports {rst_core_n adc_* cfg_* scan_mode scan_in[*]}]
-set_input_delay {*}$shift -max 16.0 $inputs
-set_input_delay {*}$shift -min 0.0 $inputs
+set_input_delay {*}$shift -max $high $inputs
+set_input_delay {*}$shift -min $low $inputs
 
 # outputs
+lassign [split $::env(BRANCH_SHIFT_OUTPUT_NS) :] low high
 set outputs [all_outputs]
-set_output_delay {*}$shift -max 16.0 $outputs
-set_output_delay {*}$shift -min 0.0 $outputs
+set_output_delay {*}$shift -max $high $outputs
+set_output_delay {*}$shift -min $low $outputs

@@ -87,12 +87,14 @@ $(STAMPS)/gds-demod_branch.sum: FORCE $(BRANCH_DIR)/6_final.def
 # partition views from the final database, one session for each corner and each mode
 $(BRANCH_HANDOFF) &: $(STAMPS)/pnr-demod_branch-views.sum
 	$(foreach corner,$(VIEW_CORNERS),$(call run_stage,demod_branch,abstract,$(BRANCH_NETLIST),$(BRANCH_SDC),$(corner)) && ) true
-	$(foreach mode,$(VIEW_MODES),$(call run_stage,demod_branch,constraints,$(BRANCH_NETLIST),constraints/demod_branch.$(mode).sdc,$(mode)) && ) true
+	$(foreach mode,$(VIEW_MODES),export $(call grade_settings,$(LAYOUT_GRADE)) && \
+		$(call run_stage,demod_branch,constraints,$(BRANCH_NETLIST),constraints/demod_branch.$(mode).sdc,$(mode)) && ) true
 	$(foreach grade,$(VIEW_GRADES),export $(call grade_settings,$(grade)) && \
 		$(call run_stage,demod_branch,constraints,$(BRANCH_NETLIST),constraints/demod_branch.func.sdc,func_$(grade)) && ) true
 $(STAMPS)/pnr-demod_branch-views.sum: FORCE $(BRANCH_DIR)/6_final.odb
 	$(call stamp,$(BRANCH_DIR)/6_final.odb $(foreach mode,$(VIEW_MODES),constraints/demod_branch.$(mode).sdc) $(FLOW_LIB) $(PNR_HOOKS) \
-		flow/demod_branch/setup.tcl flow/demod_branch/abstract.tcl flow/demod_branch/constraints.tcl,$(FLOW_SETTINGS))
+		flow/demod_branch/setup.tcl flow/demod_branch/abstract.tcl flow/demod_branch/constraints.tcl,$(FLOW_SETTINGS) \
+		$(foreach grade,115 130,$(call grade_settings,$(grade))))
 
 # layout pictures, drawn from the placed DEF and cut to a small palette
 PICTURE_WIDTH := 1000
