@@ -153,7 +153,7 @@ syn-top: $(TOP_NETLIST)
 # layout
 include flow/flow.mk
 include flow/top.mk
-include scripts/check_scan_shift.mk scripts/check_reset_x.mk scripts/clock_checks.mk
+include scripts/check_scan_shift.mk scripts/check_reset_x.mk scripts/clock_checks.mk scripts/boundary.mk
 include flow/eco.mk
 include flow/handoff.mk
 
