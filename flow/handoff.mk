@@ -13,12 +13,14 @@ TOP_HANDOFF := $(TOP_VIEWS)/sicuani_demod.lef $(TOP_VIEWS)/sicuani_demod.v \
 
 $(TOP_HANDOFF) &: $(STAMPS)/pnr-sicuani_demod-views.sum
 	$(foreach corner,$(VIEW_CORNERS),$(call run_top_views,$(TOP_SDC),$(corner)) && ) true
-	$(foreach mode,$(VIEW_MODES),$(call run_top_views,constraints/sicuani_demod.$(mode).sdc,$(mode)) && ) true
+	$(foreach mode,$(VIEW_MODES),export $(call grade_settings,$(LAYOUT_GRADE)) && \
+		$(call run_top_views,constraints/sicuani_demod.$(mode).sdc,$(mode)) && ) true
 	$(foreach grade,$(VIEW_GRADES),export $(call grade_settings,$(grade)) && \
 		$(call run_top_views,constraints/sicuani_demod.func.sdc,func_$(grade)) && ) true
 $(STAMPS)/pnr-sicuani_demod-views.sum: FORCE $(RELEASE_TOP_DIR)/6_final.odb $(BRANCH_VIEW_FILES)
 	$(call stamp,$(RELEASE_TOP_DIR)/6_final.odb $(BRANCH_VIEW_FILES) $(foreach mode,$(VIEW_MODES),constraints/sicuani_demod.$(mode).sdc) \
-		$(FLOW_LIB) $(PNR_HOOKS) flow/sicuani_demod/setup.tcl flow/sicuani_demod/views.tcl,$(FLOW_SETTINGS))
+		$(FLOW_LIB) $(PNR_HOOKS) flow/sicuani_demod/setup.tcl flow/sicuani_demod/views.tcl,$(FLOW_SETTINGS) \
+		$(foreach grade,115 130,$(call grade_settings,$(grade))))
 
 # the final stage of each level writes its netlist and extracted
 # parasitics beside its database.
@@ -51,6 +53,57 @@ $(FINAL_CLOCK_REPORT_115): $(BRANCH_DIR)/6_final.odb $(RELEASE_TOP_DIR)/6_final.
 		TOP_CLOCK_DB=$(RELEASE_TOP_DIR)/6_final.odb BRANCH_CLOCK_SPEF=$(BRANCH_DIR)/6_final_%.spef \
 		TOP_CLOCK_SPEF=$(RELEASE_TOP_DIR)/6_final_%.spef || test -s $@
 
+# timing views of both levels against full timing of their routed layouts,
+# and the top's boundary slack with the partitions by their view and flat
+VIEW_CHECK_DIR ?= $(BUILD)/view_check
+VIEW_CHECK_THREADS ?= 4
+VIEW_TOLERANCE_NS := 0.02
+VIEW_CHECK_GRADES := 115 130
+BOUNDARY_CORNERS := slow fast
+
+# one session: $(1) name, $(2) its variables
+view_session = rm -f $(VIEW_CHECK_DIR)/data/$(1); start=$$(date +%s); \
+	$(2) VIEW_THREADS=$(VIEW_CHECK_THREADS) VIEW_DATA=$(VIEW_CHECK_DIR)/data/$(1) \
+	$(PNR) -exit scripts/view_check.tcl > $(VIEW_CHECK_DIR)/logs/$(1).log 2>&1 || tail -n 3 $(VIEW_CHECK_DIR)/logs/$(1).log; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(VIEW_CHECK_DIR)/logs/runtimes.txt;
+
+# arcs of a corner's view, under the constraints that it was written with
+view_branch = VIEW_STEP=arcs VIEW_LEVEL=demod_branch VIEW_TIMING=full VIEW_CORNER=$(1) VIEW_PROBE_LOAD=0 \
+	$(call grade_settings,$(LAYOUT_BUDGETS)) VIEW_SDC=$(BRANCH_DIR)/view_$(1).sdc VIEW_DB=$(BRANCH_DIR)/6_final.odb \
+	VIEW_SPEF=$(BRANCH_VIEWS)/demod_branch_$(1).spef
+view_top = VIEW_STEP=arcs VIEW_LEVEL=sicuani_demod VIEW_TIMING=full VIEW_CORNER=$(1) VIEW_PROBE_LOAD=0 \
+	$(call grade_settings,$(LAYOUT_BUDGETS)) VIEW_SDC=$(RELEASE_TOP_DIR)/view_$(1).sdc \
+	VIEW_TOP_NETLIST=$(RELEASE_TOP_DIR)/6_final.v VIEW_BRANCH_NETLIST=$(BRANCH_DIR)/6_final.v \
+	VIEW_TOP_SPEF=$(TOP_VIEWS)/sicuani_demod_$(1).spef VIEW_BRANCH_SPEF=$(BRANCH_VIEWS)/demod_branch_$(1).spef
+
+# boundary slack in the functional mode: $(1) grade, $(2) corner
+boundary_view = VIEW_STEP=boundary VIEW_LEVEL=sicuani_demod VIEW_TIMING=view VIEW_CORNER=$(2) \
+	$(call grade_settings,$(1)) VIEW_SDC=$(TOP_SDC) VIEW_DB=$(RELEASE_TOP_DIR)/6_final.odb \
+	VIEW_SPEF=$(RELEASE_TOP_DIR)/6_final_$(2).spef VIEW_BLOCK_VIEWS=$(BRANCH_VIEWS)
+boundary_flat = VIEW_STEP=boundary VIEW_LEVEL=sicuani_demod VIEW_TIMING=full VIEW_CORNER=$(2) \
+	$(call grade_settings,$(1)) VIEW_SDC=$(TOP_SDC) \
+	VIEW_TOP_NETLIST=$(RELEASE_TOP_DIR)/6_final.v VIEW_BRANCH_NETLIST=$(BRANCH_DIR)/6_final.v \
+	VIEW_TOP_SPEF=$(RELEASE_TOP_DIR)/6_final_$(2).spef VIEW_BRANCH_SPEF=$(BRANCH_DIR)/6_final_$(2).spef
+
+.PHONY: view-check
+view-check: $(if $(AS_BUILT),,$(TOP_HANDOFF) $(BRANCH_HANDOFF) $(BRANCH_FINAL) $(TOP_FINAL))
+	mkdir -p $(VIEW_CHECK_DIR)/data $(VIEW_CHECK_DIR)/logs $(VIEW_CHECK_DIR)/reports
+	rm -f $(VIEW_CHECK_DIR)/logs/runtimes.txt
+	$(foreach corner,$(VIEW_CORNERS),$(call view_session,demod_branch.$(corner),$(call view_branch,$(corner))))
+	$(foreach corner,$(VIEW_CORNERS),$(call view_session,sicuani_demod.$(corner),$(call view_top,$(corner))))
+	$(foreach grade,$(VIEW_CHECK_GRADES),$(foreach corner,$(BOUNDARY_CORNERS),\
+		$(call view_session,boundary_view.$(grade).$(corner),$(call boundary_view,$(grade),$(corner))) \
+		$(call view_session,boundary_flat.$(grade).$(corner),$(call boundary_flat,$(grade),$(corner)))))
+	python3 scripts/view_check.py --tolerance $(VIEW_TOLERANCE_NS) \
+		--report $(VIEW_CHECK_DIR)/reports/view_check.txt --summary $(VIEW_CHECK_DIR)/reports/view_summary.txt \
+		$(foreach corner,$(VIEW_CORNERS),--session demod_branch.$(corner) $(VIEW_CHECK_DIR)/data/demod_branch.$(corner) \
+			$(BRANCH_VIEWS)/demod_branch_$(corner).lib) \
+		$(foreach corner,$(VIEW_CORNERS),--session sicuani_demod.$(corner) $(VIEW_CHECK_DIR)/data/sicuani_demod.$(corner) \
+			$(TOP_VIEWS)/sicuani_demod_$(corner).lib) \
+		$(foreach grade,$(VIEW_CHECK_GRADES),$(foreach corner,$(BOUNDARY_CORNERS),--boundary \
+			"$(word 1,$(GRADE_$(grade))) ns ($(grade) MHz), $(corner)" \
+			$(VIEW_CHECK_DIR)/data/boundary_view.$(grade).$(corner) $(VIEW_CHECK_DIR)/data/boundary_flat.$(grade).$(corner)))
+
 # hand-off
 # the manifest names the final databases, the sign-off run of each level and
 # whether that run read the same files, and the commit of the sources.
@@ -61,6 +114,7 @@ LAYOUT_SOURCES := rtl eco designs constraints tools flow Makefile ':!flow/handof
 views-top: $(TOP_HANDOFF)
 
 handoff: $(RELEASE_TOP_GDS) $(BRANCH_GDS) $(TOP_HANDOFF) $(BRANCH_HANDOFF) $(FINAL_CLOCK_REPORT) $(FINAL_CLOCK_REPORT_115)
+	$(MAKE) --no-print-directory view-check || true
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(RELEASE_TOP_GDS) $(HANDOFF_DIR)/sicuani_demod.gds
@@ -73,7 +127,9 @@ handoff: $(RELEASE_TOP_GDS) $(BRANCH_GDS) $(TOP_HANDOFF) $(BRANCH_HANDOFF) $(FIN
 		--level sicuani_demod $(RELEASE_TOP_DIR) $(BUILD)/signoff/sicuani_demod.whole/report.json \
 		--eco sicuani_demod $(TOP_DIR) eco/$(RELEASE_ECO) \
 		--run demod_branch_130 $(BUILD)/signoff/demod_branch_130.whole/report.json \
-		--run sicuani_demod_130 $(BUILD)/signoff/sicuani_demod_130.whole/report.json
+		--run sicuani_demod_130 $(BUILD)/signoff/sicuani_demod_130.whole/report.json \
+		--check view_check $(VIEW_CHECK_DIR)/reports/view_summary.txt $(VIEW_CHECK_DIR)/reports/view_check.txt
+	cp $(VIEW_CHECK_DIR)/reports/view_check.txt $(HANDOFF_DIR)/sicuani_demod_view_check.txt
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
 
@@ -121,6 +177,8 @@ signoff-all: $(BRANCH_GDS) $(BRANCH_HANDOFF) $(RELEASE_TOP_GDS) $(RELEASE_TOP_NE
 	$(call final_check,flat_timing_115,$(MAKE) --no-print-directory flat-timing TIMING_GRADE=115 FLAT_STAGE=6_final \
 		FLAT_DIR=$(FINAL_DIR)/flat_115 FLAT_TOP_NETLIST=$(RELEASE_TOP_DIR)/6_final.v FLAT_TOP_SPEF=$(RELEASE_TOP_DIR)/6_final_%.spef \
 		FLAT_BRANCH_SPEF=$(BRANCH_DIR)/6_final_%.spef)
+	$(call final_check,boundary_budgets,$(MAKE) --no-print-directory boundary-budgets TIMING_GRADE=130 BOUNDARY_DIR=$(FINAL_DIR)/boundary)
+	$(call final_check,boundary_budgets_115,$(MAKE) --no-print-directory boundary-budgets TIMING_GRADE=115 BOUNDARY_DIR=$(FINAL_DIR)/boundary_115)
 	$(call final_check,floorplan,$(MAKE) --no-print-directory check-floorplan)
 	$(call final_check,ir_drop,python3 scripts/ir_sum.py --limit $(IR_LIMIT_PCT) --report $(FINAL_DIR)/ir_drop.txt \
 		--partition $(BUILD)/signoff/demod_branch.whole/report.json --top $(BUILD)/signoff/sicuani_demod.whole/report.json)

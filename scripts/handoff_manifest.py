@@ -63,6 +63,8 @@ parser.add_argument("--run", nargs=2, action="append", default=[], metavar=("NAM
                     help="a further sign-off of a level's layout, such as another speed grade's")
 parser.add_argument("--eco", nargs=3, action="append", default=[], metavar=("NAME", "BASE", "ECO"),
                     help="a level whose final database is an ECO: the folder of the base database and the ECO's folder of patch and edits")
+parser.add_argument("--check", nargs=3, action="append", default=[], metavar=("NAME", "SUMMARY", "REPORT"),
+                    help="a check of the views whose summary ends in a result line")
 parser.add_argument("--layout-grade", required=True, help="the speed grade in MHz that the layouts were built at")
 parser.add_argument("--sources", nargs="+", required=True, help="paths whose content the layouts are built from")
 args = parser.parse_args()
@@ -185,6 +187,25 @@ for file_name in sorted(os.listdir(args.handoff)):
         read = "no, it read another"
         problems.append(file_name + " differs from the file that the sign-off read")
     view_rows.append([file_name, kind, source, digest[:16], read])
+if args.check:
+    check_rows = [["check", "result", "report"]]
+    for name, summary, report in args.check:
+        result = None
+        if os.path.exists(summary):
+            with open(summary) as handle:
+                for line in handle:
+                    if line.startswith("result "):
+                        result = line.split()[1]
+        if result is None:
+            problems.append("the check %s left no result in %s" % (name, summary))
+            result = "none"
+        elif result != "pass":
+            problems.append("the check %s says %s" % (name, result))
+        check_rows.append([name, result, report])
+    lines.append("Checks of the views")
+    lines.append("")
+    lines.extend(table(check_rows))
+    lines.append("")
 lines.append("Views")
 lines.append("")
 lines.extend(table(view_rows))
