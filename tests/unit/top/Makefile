@@ -13,9 +13,23 @@ verilate = mkdir -p $(build)/$(1) && verilator --binary --timing -j 2 -DFUNCTION
 	(tail -20 $(build)/$(1).build.log; false)
 check = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
-.PHONY: all fifo limits reset_pulse reset_at_512 short_pulses registers align combiner replay smoke cases traffic clean FORCE
+# A case whose folder holds the file listed_miss is a miss that the README lists. Its failure is reported as
+# "FAIL (listed miss)" with its first differing words and figures, and the run goes on; the same case passing, or
+# failing other than on differing words, stops the run. Any other failure stops the run as before.
+define run_listed
+if [ -f $(2)/listed_miss ]; then \
+    if $(call check,$(3)); then echo "$(1): pass, but it is listed as a miss: take it off the list"; exit 1; fi; \
+    if ! grep -q 'BENCH FAIL.* word ' $(3) || grep -q 'BENCH FAIL \(watchdog\|no case\)' $(3); then \
+        echo "$(1): FAIL, and not as listed"; grep 'BENCH FAIL' $(3) | head -5; exit 1; fi; \
+    echo "$(1): FAIL (listed miss)"; grep 'BENCH FAIL' $(3) | head -5; misses=$$((misses + 1)); \
+elif $(call check,$(3)); then echo "$(1): pass"; \
+else echo "$(1): FAIL"; grep 'BENCH FAIL' $(3) | head -5; exit 1; fi
+endef
 
-all: fifo limits registers combiner align replay traffic
+.PHONY: all fifo limits reset_pulse reset_at_512 short_pulses registers align combiner replay smoke cases traffic \
+	rejoin clean FORCE
+
+all: fifo limits registers combiner align replay traffic rejoin
 
 # clk_core periods of the 115 MHz and 130 MHz grades
 periods := 8.695 7.692
@@ -142,13 +156,13 @@ $(build)/align_cases/done: align_events.py $(wildcard $(root)/model/*.py)
 	touch $@
 
 align: $(build)/align_tb/align_tb $(build)/align_cases/done
-	@cd $(root) && for dir in $(build)/align_cases/*/; do \
+	@cd $(root) && misses=0; for dir in $(build)/align_cases/*/; do \
 	    name=$$(basename $$dir); \
 	    $< +case=$$dir > $(build)/align_$$name.log 2>&1; \
-	    if $(call check,$(build)/align_$$name.log); then echo "align $$name: pass"; \
-	    else echo "align $$name: FAIL"; grep 'BENCH FAIL' $(build)/align_$$name.log | head -5; exit 1; fi; \
+	    $(call run_listed,align $$name,$$dir,$(build)/align_$$name.log); \
 	    grep '^FIGURE' $(build)/align_$$name.log | sed "s/^/align $$name: /"; \
-	done
+	done; \
+	if [ $$misses -gt 0 ]; then echo "align: $$misses listed misses"; fi
 
 # the top with replayed partition outputs, for every partition case
 replay: $(build)/top_replay_tb/top_replay_tb
@@ -184,6 +198,20 @@ traffic: $(build)/top_case_tb/top_case_tb
 	    else echo "traffic $$test $$period: FAIL"; grep 'BENCH FAIL' $$log | head -5; exit 1; fi; \
 	    grep '^FIGURE' $$log | sed "s/^/traffic $$test $$period: /"; \
 	done; done
+
+# the top with the partitions' RTL on the reference model's case top_rejoin, in which a branch of each carrier
+# rejoins before the combiner has read what it wrote: a listed miss, as in align
+$(build)/top_rejoin/done: rejoin_top_case.py $(wildcard $(root)/model/*.py)
+	mkdir -p $(build)/top_rejoin
+	cd $(root) && python3 tests/unit/top/rejoin_top_case.py $(build)/top_rejoin > $(build)/top_rejoin.txt
+	touch $@
+
+rejoin: $(build)/top_case_tb/top_case_tb $(build)/top_rejoin/done
+	@cd $(root) && misses=0; log=$(build)/case_top_rejoin.log; \
+	$< +case=$(build)/top_rejoin > $$log 2>&1; \
+	$(call run_listed,case top_rejoin,$(build)/top_rejoin,$$log); \
+	grep '^FIGURE\|fec words' $$log | sed "s/^/case top_rejoin: /"; \
+	if [ $$misses -gt 0 ]; then echo "rejoin: $$misses listed miss"; fi
 
 # the top with the partitions' RTL, once it matches the reference model
 smoke: $(build)/top_smoke_tb/top_smoke_tb

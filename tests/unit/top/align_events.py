@@ -150,9 +150,17 @@ def cut(branch, end):
 
 # Bit 79 of a line turns the carrier off while it is set. The carrier takes the lines before the first such line.
 # The partitions go on until they are reset and are fresh from the line given as the fourth entry of meta.hex.
-def write_case(folder, name, branches, tail=3000, partition=False, restart=None):
+# A case with listed set is a miss that the README lists: the file listed_miss names it, and the Makefile reports
+# the case's failure as listed instead of stopping.
+def write_case(folder, name, branches, tail=3000, partition=False, restart=None, listed=None):
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
+    marker = os.path.join(path, "listed_miss")
+    if listed is not None:
+        with open(marker, "w") as out:
+            out.write(listed + "\n")
+    elif os.path.exists(marker):
+        os.remove(marker)
     runs = [branches]
     off = range(0)
     resume = 0
@@ -316,6 +324,66 @@ def main():
                  Branch(off_cycle + off_length + 160, frames_from(0, both[:3]), 134)]
         write_case(folder, name, [Branch(40, frames_from(0, ahead), 131), trailing], partition=True,
                    restart=(off_cycle, off_length, later))
+
+    rejoin_cases(folder)
+
+
+REJOIN_MISS = ("README, open items: the alignment control keeps one counting interval a branch, so a branch that "
+               "leaves and rejoins before the combiner has read what it wrote loses those positions")
+
+
+def false_start(plan, lost, hit, pls, mode):
+    """Plan entries for a tracker that returns to search at slot lost and hits a false SOF at slot hit.
+
+    The false frame's index 25 falls on slot hit. Its entry goes first, so that the entry of the frame lost at
+    slot lost (its index 0 to lost - start) overwrites the slots that the false frame's index 0 to 24 would take.
+    """
+    start, _, lost_pls, lost_mode = plan.pop()
+    entries = [(hit - 25, dvbs2.frame_length(pls) or 300, pls, mode), (start, lost - start + 1, lost_pls, lost_mode)]
+    return plan + entries
+
+
+# A branch that leaves and rejoins while the combiner has not yet read every position that it wrote before it
+# left. The specification keeps the branch counting for those positions, as the reference model does with its
+# list of intervals; the alignment control's one interval a branch starts again at the join and loses them.
+# Each case is the README's listed miss until the two agree. Every branch delivers a symbol every two cycles.
+def rejoin_cases(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    steady = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 4)
+    again = frames_from(3 * length, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+
+    # Antenna 0 leads by 120 symbols. The header of its third frame decodes as a reserved MODCOD, so it delivers
+    # index 90 to 189 and leaves with the report, before antenna 1's SOF can pair that frame. Its tracker hits a
+    # false SOF at the frame's index 201, and the false frame's first symbol pairs with antenna 1's frame while the
+    # combiner still waits for that frame's report: antenna 0 rejoins in the frame that it left, and the positions
+    # of its index 90 to 189 up to antenna 1's last written one count for it in the model but not in the control.
+    plan = frames_from(0, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    plan = false_start(plan + [(2 * length, length, RESERVED, "reject")], 2 * length + 190, 2 * length + 201,
+                       RESERVED, "reject") + again
+    write_case(folder, "rejoin_within_frame", [Branch(40, plan, 141), Branch(280, steady, 142)], listed=REJOIN_MISS)
+
+    # Antennas in step. Antenna 1 missed its second frame's SOF and misses the third's, so its lock falls at that
+    # frame's index 25, and it hits a false SOF at the next symbol. The false frame's first symbol pairs with
+    # antenna 0's open frame while the combiner is still some positions short of the end of the second frame,
+    # which antenna 1 wrote whole.
+    plan = frames_from(0, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track"), (APSK32_SHORT, "lose")])
+    plan = false_start(plan, 2 * length + 25, 2 * length + 26, RESERVED, "reject") + again
+    write_case(folder, "rejoin_after_lock_loss", [Branch(40, steady, 143), Branch(40, plan, 144)],
+               listed=REJOIN_MISS)
+
+    # The same loss on antenna 1 leading by two symbols: its false frame is provisional, and antenna 0's SOF
+    # pairs it, so antenna 1 rejoins at the other branch's start of frame.
+    write_case(folder, "rejoin_at_partner_sof", [Branch(44, steady, 145), Branch(40, plan, 146)],
+               listed=REJOIN_MISS)
+
+    # Antenna 0 rejects its second frame and leaves, so antenna 1 counts that frame alone. Antenna 1 then loses
+    # lock as above, and the set is empty when antenna 0 finds its third SOF and joins alone. Antenna 1's false
+    # frame pairs with that frame. No branch counts the last positions of the second frame any more, so the control
+    # abandons it before its last word, where the model reads it whole.
+    rejecting = frames_from(0, [(APSK32_SHORT, "acquire")]) + [(length, length, RESERVED, "reject")]
+    rejecting += frames_from(2 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
+    write_case(folder, "rejoin_after_both_left", [Branch(40, rejecting, 147), Branch(40, plan, 148)],
+               listed=REJOIN_MISS)
 
 
 if __name__ == "__main__":

@@ -171,6 +171,11 @@ module align_tb;
   int received_after = 0;
   int errors = 0;
   int clear_cycles = 0;
+  int differing = 0;
+  int first_differing = -1;
+  int first_differing_cycle = 0;
+  logic [31:0] pushed [0:MAX_LINES-1];
+  int pushed_count = 0;
   int gated = 0;
   int reads = 0;
   string case_dir;
@@ -243,6 +248,18 @@ module align_tb;
     if (push) begin
       int expected;
       expected = restarted ? meta[2] + received_after : received;
+      // every word that differs is counted, the first ten are shown
+      if (expected >= (restarted ? meta[1] : meta[2]) || push_word !== words[expected]) begin
+        if (first_differing < 0) begin
+          first_differing = expected;
+          first_differing_cycle = cycle;
+        end
+        differing++;
+      end
+      pushed[expected] = push_word;
+      if (expected >= pushed_count) begin
+        pushed_count = expected + 1;
+      end
       if ((expected >= (restarted ? meta[1] : meta[2]) || push_word !== words[expected]) && errors < 10) begin
         $display("BENCH FAIL word %0d at cycle %0d: %h, expected %h", expected, cycle, push_word,
                  expected < meta[1] ? words[expected] : 32'hx);
@@ -290,6 +307,33 @@ module align_tb;
     end
   end
 
+  // From the first differing word on, the first word from which 32 words are the model's again, and by how many of
+  // the model's words they stand behind there: words left out, or with a negative shift words added
+  task automatic find_step(input int from, output int at, output int shift);
+    at = -1;
+    shift = 0;
+    for (int k = from; k + 32 <= pushed_count && at < 0; k++) begin
+      for (int m = 0; m <= 64; m++) begin
+        int s = (m % 2) ? (m + 1) / 2 : -(m / 2);
+        bit same = 1'b1;
+        if (k + s < 0 || k + s + 32 > meta[1]) begin
+          continue;
+        end
+        for (int i = 0; i < 32; i++) begin
+          if (pushed[k + i] !== words[k + s + i]) begin
+            same = 1'b0;
+            break;
+          end
+        end
+        if (same) begin
+          at = k;
+          shift = s;
+          break;
+        end
+      end
+    end
+  endtask
+
   initial begin
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -307,6 +351,18 @@ module align_tb;
     repeat (200) @(posedge clk);
     $display("FIGURE words %0d", received + received_after);
     $display("FIGURE buffer_gate_closed_pct %0d", 100 * gated / meta[0]);
+    if (differing > 0) begin
+      int at;
+      int shift;
+      find_step(first_differing, at, shift);
+      $display("FIGURE words_differing %0d from word %0d at cycle %0d, %0d words of %0d", differing, first_differing,
+               first_differing_cycle, received + received_after, meta[1]);
+      if (at < 0) begin
+        $display("FIGURE words_in_step_again never");
+      end else begin
+        $display("FIGURE words_in_step_again from word %0d, shifted by %0d", at, shift);
+      end
+    end
     if (restarted) begin
       $display("FIGURE words_before_off %0d of %0d", received, meta[2]);
       $display("FIGURE clear_cycles %0d", clear_cycles);

@@ -191,8 +191,11 @@ module top_case_tb;
     end
   end
 
-  // words taken
+  // words taken, with every word that differs from the model's counted for each carrier
   bit compare_exact = 1'b1;
+  int differing [2] = '{0, 0};
+  int first_differing [2] = '{-1, -1};
+  realtime first_differing_time [2];
   logic [31:0] got_word [2][MAX_WORDS];
   realtime got_time [2][MAX_WORDS];
   int got_count [2];
@@ -205,7 +208,15 @@ module top_case_tb;
       if (compare_exact && fec_valid[c] && fec_ready[c] && received[c] < meta[1 + c]) begin
         logic [31:0] want;
         want = (received[c] >= meta[1 + c]) ? 32'hx : (c == 0) ? words_zero[received[c]] : words_one[received[c]];
-        if (fec_data[c] !== want && errors < 10) begin
+        if (fec_data[c] !== want) begin
+          if (first_differing[c] < 0) begin
+            first_differing[c] = received[c];
+            first_differing_time[c] = $realtime;
+          end
+          differing[c]++;
+        end
+        // the first ten differing words are shown, and the first of each carrier
+        if (fec_data[c] !== want && (errors < 10 || differing[c] == 1)) begin
           $display("BENCH FAIL fec%0d word %0d: %h, expected %h", c, received[c], fec_data[c], want);
           errors++;
         end
@@ -378,6 +389,33 @@ module top_case_tb;
     end
     return -1;
   endfunction
+
+  // From word from of carrier c on, the first word from which 32 words are the model's again, and by how many of the
+  // model's words they stand behind there: words left out, or with a negative shift words added
+  task automatic find_step(input int c, input int from, output int at, output int shift);
+    at = -1;
+    shift = 0;
+    for (int k = from; k + 32 <= got_count[c] && at < 0; k++) begin
+      for (int m = 0; m <= 64; m++) begin
+        int s = (m % 2) ? (m + 1) / 2 : -(m / 2);
+        bit same = 1'b1;
+        if (k + s < 0 || k + s + 32 > meta[1 + c]) begin
+          continue;
+        end
+        for (int i = 0; i < 32; i++) begin
+          if (got_word[c][k + i] !== expected_word(c, k + s + i)) begin
+            same = 1'b0;
+            break;
+          end
+        end
+        if (same) begin
+          at = k;
+          shift = s;
+          break;
+        end
+      end
+    end
+  endtask
 
   // Delivered words are the model's with whole runs left out. A run ends where the next eight words match again,
   // so that a repeated word cannot end it early, or where one does when runs lie closer than that.
@@ -941,6 +979,20 @@ module top_case_tb;
       "exact": begin
         repeat (meta[0] + 3000) @(posedge clk_core);
         $display("fec words %0d of %0d and %0d of %0d", received[0], meta[1], received[1], meta[2]);
+        for (int c = 0; c < 2; c++) begin
+          if (differing[c] > 0) begin
+            int at;
+            int shift;
+            find_step(c, first_differing[c], at, shift);
+            $display("FIGURE fec%0d words_differing %0d from word %0d at %0.1f ns", c, differing[c], first_differing[c],
+                     first_differing_time[c]);
+            if (at < 0) begin
+              $display("FIGURE fec%0d words_in_step_again never", c);
+            end else begin
+              $display("FIGURE fec%0d words_in_step_again from word %0d, shifted by %0d", c, at, shift);
+            end
+          end
+        end
         if (received[0] != meta[1] || received[1] != meta[2]) begin
           $display("BENCH FAIL counts differ");
           errors++;
