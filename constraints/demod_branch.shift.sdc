@@ -23,10 +23,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# shift mode
-# scan enable is held high, so that every flop loads its scan input
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.01 [all_outputs]
@@ -40,8 +36,10 @@ source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival scan_clk]
 
 # scan chains and other inputs
+# scan_en is timed like any other input rather than held, so that its change
+# between shift and capture reaches every flop's scan enable within the period
 lassign [split $::env(BRANCH_SHIFT_INPUT_NS) :] low high
-set inputs [get_ports {rst_core_n adc_* cfg_* scan_mode scan_in[*]}]
+set inputs [get_ports {rst_core_n adc_* cfg_* scan_mode scan_en scan_in[*]}]
 set_input_delay {*}$shift -max $high $inputs
 set_input_delay {*}$shift -min $low $inputs
 

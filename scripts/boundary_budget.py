@@ -9,13 +9,17 @@ the sessions ran with, plus the partition's slack at the port, less the flat
 slack at the pin. It holds the top's path and whatever the partition's
 constraints do not see of the top (the spread of its clock pin between early
 and late, the real load and slew at the pin). A pin fed from or feeding a
-port of the block counts from the top's own reference register, as the
-top's sign-off does. The check fails on any outside time beyond its group's
-budget, a pin without a group or a budget, an unconstrained pin that the
-top does not hold, a missing session or an unparsed line."""
+port of the block counts from the worse of two references: the top's own
+register, as the top's sign-off counts, and the one that flat timing picks
+among all registers. The check fails on any outside time beyond its
+group's budget, a pin without a group or a budget, an unconstrained pin
+that the top does not hold, a partition or port missing from a session,
+budgets that differ from the sign-off configuration's, a missing session
+or an unparsed line."""
 
 import argparse
 import collections
+import fnmatch
 import pathlib
 import re
 import sys
@@ -41,14 +45,16 @@ GROUPS = {
     "sts_frame_len": "BRANCH_STATUS_NS", "sts_freq": "BRANCH_STATUS_NS",
     "scan_out": "BRANCH_SCAN_OUT_NS",
 }
+INPUT_GROUPS = ("adc", "cfg", "rst", "scan_in", "scan_mode", "scan_en")
 SHIFT_VARIABLES = {"input": "BRANCH_SHIFT_INPUT_NS", "output": "BRANCH_SHIFT_OUTPUT_NS"}
+
+PARTITIONS = ("u_branch0", "u_branch1", "u_branch2", "u_branch3")
 
 # pins without paths in a mode, and why
 QUIET = {
     "func": {"scan_mode": "held at 0 by the top's case analysis", "scan_en": "held at 0 by the top's case analysis",
              "snr_valid": "no load in the top"},
-    "shift": {"scan_mode": "held at 1 by the top's case analysis", "scan_en": "held at 1 by the top's case analysis",
-              "snr_valid": "no load in the top"},
+    "shift": {"scan_mode": "held at 1 by the top's case analysis", "snr_valid": "no load in the top"},
 }
 
 
@@ -137,12 +143,12 @@ def pin_times(session, partition, direction, times, far, budget, alone):
     arrival_min, arrival_max, required_min, required_max = (number(value) for value in times)
     alone_setup, alone_hold = (number(value) for value in alone)
     low, high = budget
-    if direction == "input":
-        setup = required_max - arrival_max - (top_late - flat_late if far[1] == "port" else 0.0)
-        hold = arrival_min - required_min + (top_early - flat_early if far[0] == "port" else 0.0)
-    else:
-        setup = required_max - arrival_max + (top_early - flat_early if far[1] == "port" else 0.0)
-        hold = arrival_min - required_min - (top_late - flat_late if far[0] == "port" else 0.0)
+    # a pin that a block port feeds counts from the top's own reference, as
+    # the top's sign-off does, and from flat timing's; the worse one holds
+    shift_setup = (top_late - flat_late) if direction == "input" else -(top_early - flat_early)
+    shift_hold = (top_early - flat_early) if direction == "input" else -(top_late - flat_late)
+    setup = required_max - arrival_max - max(0.0, shift_setup if far[1] == "port" else 0.0)
+    hold = arrival_min - required_min + min(0.0, shift_hold if far[0] == "port" else 0.0)
     outside_max = high + alone_setup - setup
     inside_max = period - SETUP_UNCERTAINTY - high - alone_setup
     outside_min = low - alone_hold + hold
@@ -184,6 +190,31 @@ def config_settings(config, mode, failures):
     return {name: str(value) for name, value in found[0].get("vars", {}).items()}
 
 
+def port_limits(config, mode, budgets):
+    """Differences between the configuration's port limits and the budgets,
+    taking for each port and direction the first entry that matches."""
+    try:
+        entries = tomllib.loads(pathlib.Path(config).read_text()).get("timing", {}).get("port", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        return [f"does not read ({error})"]
+    problems = []
+    for group, variable in sorted(GROUPS.items()):
+        for direction, key in (("input", "input_ns"), ("output", "output_ns")):
+            if mode == "func" and (key == "input_ns") != group.startswith(INPUT_GROUPS):
+                continue
+            if mode == "shift":
+                if (key == "input_ns") != group.startswith(INPUT_GROUPS):
+                    continue
+                variable = SHIFT_VARIABLES[direction]
+            found = [entry for entry in entries if key in entry and fnmatch.fnmatchcase(group, entry["name"])
+                     and mode in entry.get("modes", [mode])]
+            if not found:
+                problems.append(f"no {key} limit for {group} in mode {mode}")
+            elif variable in budgets and tuple(found[0][key]) != budgets[variable]:
+                problems.append(f"{group} in mode {mode}: limit {found[0][key]}, budget {list(budgets[variable])}")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flat", required=True, help="folder of the flat sessions")
@@ -215,6 +246,8 @@ def main():
             wanted = set(GROUPS.values()) if mode == "func" else set(SHIFT_VARIABLES.values())
             for variable in sorted(wanted - set(given)):
                 failures.append(f"{args.config}: mode {mode} gives no {variable}")
+            for problem in port_limits(args.config, mode, budgets):
+                failures.append(f"{args.config}: {problem}")
         session = read_session(pathlib.Path(args.flat) / name, failures)
         period, ports = read_partition(pathlib.Path(args.partition) / name, failures)
         if session is None or session["info"] is None or ports is None:
@@ -226,6 +259,16 @@ def main():
             failures.append(f"{name}: no partition reference")
         if not session["pins"] or not ports:
             failures.append(f"{name}: no pin or port was measured")
+        measured = collections.defaultdict(set)
+        for partition, pin, *_ in session["pins"]:
+            measured[partition].add(pin)
+        for partition in PARTITIONS:
+            missing = sorted(set(ports) - measured.get(partition, set()))
+            if partition not in session["references"] or missing:
+                failures.append(f"{name}: {partition} is missing, or lacks {len(missing)} of its ports in flat timing")
+        for partition in sorted(set(measured) - set(PARTITIONS)):
+            failures.append(f"{name}: {partition} is no partition of the plan")
+        quiet = set()
         for partition, pin, direction, times, far in session["pins"]:
             group = group_of(pin)
             if partition not in session["references"]:
@@ -238,13 +281,11 @@ def main():
             if alone is None:
                 failures.append(f"{name}: the partition's session has no port {pin}")
                 continue
-            if far == ["none", "none"] or "NA" in times or "NA" in alone:
-                if group in QUIET[mode]:
-                    continue
-                failures.append(f"{name}: {partition}/{pin} is unconstrained")
+            if far == ["none", "none"] and all(time.upper() in ("NA", "INF", "-INF") for time in times) and group in QUIET[mode]:
+                quiet.add((partition, pin))
                 continue
-            if "none" in far:
-                failures.append(f"{name}: {partition}/{pin} has paths for one check only")
+            if "NA" in times or "NA" in alone or "none" in far:
+                failures.append(f"{name}: {partition}/{pin} is unconstrained")
                 continue
             variable = SHIFT_VARIABLES[direction] if mode == "shift" else GROUPS[group]
             if variable not in budgets:

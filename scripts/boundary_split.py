@@ -13,9 +13,7 @@ import collections
 import re
 import sys
 
-from boundary_budget import GROUPS, SHIFT_VARIABLES, SETUP_UNCERTAINTY
-
-INPUT_GROUPS = ("adc", "cfg", "rst", "scan_in", "scan_mode", "scan_en")
+from boundary_budget import GROUPS, INPUT_GROUPS, SHIFT_VARIABLES, SETUP_UNCERTAINTY
 
 
 def load(path):
@@ -40,6 +38,9 @@ def main():
     parser.add_argument("--floor", type=float, default=0.10)
     args = parser.parse_args()
 
+    print("Written by scripts/boundary_split.py from the reports of scripts/boundary_budget.py.")
+    print("Times in ns; 'keeps' is what a side has left beyond its need and, for the top, its margin.")
+    print()
     for (grade, period, newest), layouts in zip(args.grade, args.layout):
         limit = float(period) - SETUP_UNCERTAINTY
         current, budgets = load(newest)

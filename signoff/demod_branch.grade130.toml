@@ -7,30 +7,30 @@
 [[mode]]
 name = "func"
 sdc = ["constraints/demod_branch.func.sdc"]
-vars = { CORE_PERIOD_NS = "7.692", BRANCH_ADC_NS = "3.40:4.70", BRANCH_CONFIG_NS = "0.00:4.50", BRANCH_RESET_NS = "0.20:3.30", BRANCH_TEST_NS = "-0.04:5.00", BRANCH_SYMBOL_NS = "0.05:6.05", BRANCH_STATUS_NS = "-0.07:6.70", BRANCH_SCAN_OUT_NS = "0.10:6.65" }
+vars = { CORE_PERIOD_NS = "7.692", BRANCH_ADC_NS = "3.40:4.95", BRANCH_CONFIG_NS = "0.00:4.50", BRANCH_RESET_NS = "0.20:3.30", BRANCH_TEST_NS = "-0.04:5.20", BRANCH_SYMBOL_NS = "0.05:6.05", BRANCH_STATUS_NS = "-0.07:6.70", BRANCH_SCAN_OUT_NS = "-0.05:6.65" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/demod_branch.shift.sdc"]
-vars = { BRANCH_SHIFT_INPUT_NS = "-0.03:19.20", BRANCH_SHIFT_OUTPUT_NS = "0.00:17.95" }
+vars = { BRANCH_SHIFT_INPUT_NS = "-0.03:19.25", BRANCH_SHIFT_OUTPUT_NS = "0.00:17.95" }
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.03, 19.20]
+input_ns = [-0.03, 19.25]
 output_ns = [0.00, 17.95]
 
-[[timing.port]]
-name = "*"
-input_ns = [0.00, 4.50]
-output_ns = [0.05, 6.05]
-driver = "sg13g2_buf_4"
-load_ff = 10
+# each group's own budgets bind first, in the functional mode
 
 [[timing.port]]
 name = "adc_*"
 modes = ["func"]
-input_ns = [3.40, 4.70]
+input_ns = [3.40, 4.95]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.00, 4.50]
 
 [[timing.port]]
 name = "rst_core_n"
@@ -40,8 +40,13 @@ input_ns = [0.20, 3.30]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.04, 5.00]
-output_ns = [0.10, 6.65]
+input_ns = [-0.04, 5.20]
+output_ns = [-0.05, 6.65]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+output_ns = [0.05, 6.05]
 
 [[timing.port]]
 name = "snr_*"
@@ -52,3 +57,10 @@ output_ns = [-0.07, 6.70]
 name = "sts_*"
 modes = ["func"]
 output_ns = [-0.07, 6.70]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.00, 4.50]
+output_ns = [0.05, 6.05]
+driver = "sg13g2_buf_4"
+load_ff = 10
