@@ -76,33 +76,37 @@ view_top = VIEW_STEP=arcs VIEW_LEVEL=sicuani_demod VIEW_TIMING=full VIEW_CORNER=
 	VIEW_TOP_NETLIST=$(RELEASE_TOP_DIR)/6_final.v VIEW_BRANCH_NETLIST=$(BRANCH_DIR)/6_final.v \
 	VIEW_TOP_SPEF=$(TOP_VIEWS)/sicuani_demod_$(1).spef VIEW_BRANCH_SPEF=$(BRANCH_VIEWS)/demod_branch_$(1).spef
 
-# boundary slack in the functional mode: $(1) grade, $(2) corner
+# boundary slack: $(1) grade, $(2) corner, $(3) mode
 boundary_view = VIEW_STEP=boundary VIEW_LEVEL=sicuani_demod VIEW_TIMING=view VIEW_CORNER=$(2) \
-	$(call grade_settings,$(1)) VIEW_SDC=$(TOP_SDC) VIEW_DB=$(RELEASE_TOP_DIR)/6_final.odb \
+	$(call grade_settings,$(1)) VIEW_SDC=constraints/sicuani_demod.$(3).sdc VIEW_DB=$(RELEASE_TOP_DIR)/6_final.odb \
 	VIEW_SPEF=$(RELEASE_TOP_DIR)/6_final_$(2).spef VIEW_BLOCK_VIEWS=$(BRANCH_VIEWS)
 boundary_flat = VIEW_STEP=boundary VIEW_LEVEL=sicuani_demod VIEW_TIMING=full VIEW_CORNER=$(2) \
-	$(call grade_settings,$(1)) VIEW_SDC=$(TOP_SDC) \
+	$(call grade_settings,$(1)) VIEW_SDC=constraints/sicuani_demod.$(3).sdc \
 	VIEW_TOP_NETLIST=$(RELEASE_TOP_DIR)/6_final.v VIEW_BRANCH_NETLIST=$(BRANCH_DIR)/6_final.v \
 	VIEW_TOP_SPEF=$(RELEASE_TOP_DIR)/6_final_$(2).spef VIEW_BRANCH_SPEF=$(BRANCH_DIR)/6_final_$(2).spef
+boundary_cases := $(foreach grade,$(VIEW_CHECK_GRADES),$(foreach corner,$(BOUNDARY_CORNERS),$(grade).$(corner).func)) \
+	$(foreach corner,$(BOUNDARY_CORNERS),$(LAYOUT_GRADE).$(corner).shift)
+boundary_word = $(word $(2),$(subst ., ,$(1)))
 
 .PHONY: view-check
 view-check: $(if $(AS_BUILT),,$(TOP_HANDOFF) $(BRANCH_HANDOFF) $(BRANCH_FINAL) $(TOP_FINAL))
+	rm -rf $(VIEW_CHECK_DIR)/reports
 	mkdir -p $(VIEW_CHECK_DIR)/data $(VIEW_CHECK_DIR)/logs $(VIEW_CHECK_DIR)/reports
 	rm -f $(VIEW_CHECK_DIR)/logs/runtimes.txt
 	$(foreach corner,$(VIEW_CORNERS),$(call view_session,demod_branch.$(corner),$(call view_branch,$(corner))))
 	$(foreach corner,$(VIEW_CORNERS),$(call view_session,sicuani_demod.$(corner),$(call view_top,$(corner))))
-	$(foreach grade,$(VIEW_CHECK_GRADES),$(foreach corner,$(BOUNDARY_CORNERS),\
-		$(call view_session,boundary_view.$(grade).$(corner),$(call boundary_view,$(grade),$(corner))) \
-		$(call view_session,boundary_flat.$(grade).$(corner),$(call boundary_flat,$(grade),$(corner)))))
+	$(foreach case,$(boundary_cases),\
+		$(call view_session,boundary_view.$(case),$(call boundary_view,$(call boundary_word,$(case),1),$(call boundary_word,$(case),2),$(call boundary_word,$(case),3))) \
+		$(call view_session,boundary_flat.$(case),$(call boundary_flat,$(call boundary_word,$(case),1),$(call boundary_word,$(case),2),$(call boundary_word,$(case),3))))
 	python3 scripts/view_check.py --tolerance $(VIEW_TOLERANCE_NS) \
 		--report $(VIEW_CHECK_DIR)/reports/view_check.txt --summary $(VIEW_CHECK_DIR)/reports/view_summary.txt \
 		$(foreach corner,$(VIEW_CORNERS),--session demod_branch.$(corner) $(VIEW_CHECK_DIR)/data/demod_branch.$(corner) \
 			$(BRANCH_VIEWS)/demod_branch_$(corner).lib) \
 		$(foreach corner,$(VIEW_CORNERS),--session sicuani_demod.$(corner) $(VIEW_CHECK_DIR)/data/sicuani_demod.$(corner) \
 			$(TOP_VIEWS)/sicuani_demod_$(corner).lib) \
-		$(foreach grade,$(VIEW_CHECK_GRADES),$(foreach corner,$(BOUNDARY_CORNERS),--boundary \
-			"$(word 1,$(GRADE_$(grade))) ns ($(grade) MHz), $(corner)" \
-			$(VIEW_CHECK_DIR)/data/boundary_view.$(grade).$(corner) $(VIEW_CHECK_DIR)/data/boundary_flat.$(grade).$(corner)))
+		$(foreach case,$(boundary_cases),--boundary \
+			"$(call boundary_word,$(case),3) mode, $(word 1,$(GRADE_$(call boundary_word,$(case),1))) ns ($(call boundary_word,$(case),1) MHz), $(call boundary_word,$(case),2)" \
+			$(VIEW_CHECK_DIR)/data/boundary_view.$(case) $(VIEW_CHECK_DIR)/data/boundary_flat.$(case))
 
 # hand-off
 # the manifest names the final databases, the sign-off run of each level and
@@ -114,8 +118,8 @@ LAYOUT_SOURCES := rtl eco designs constraints tools flow Makefile ':!flow/handof
 views-top: $(TOP_HANDOFF)
 
 handoff: $(RELEASE_TOP_GDS) $(BRANCH_GDS) $(TOP_HANDOFF) $(BRANCH_HANDOFF) $(FINAL_CLOCK_REPORT) $(FINAL_CLOCK_REPORT_115)
-	$(MAKE) --no-print-directory view-check || true
-	rm -rf $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR).views_failed
+	$(MAKE) --no-print-directory view-check || touch $(HANDOFF_DIR).views_failed
 	mkdir -p $(HANDOFF_DIR)
 	cp $(RELEASE_TOP_GDS) $(HANDOFF_DIR)/sicuani_demod.gds
 	cp $(BRANCH_GDS) $(HANDOFF_DIR)/demod_branch.gds
@@ -132,6 +136,7 @@ handoff: $(RELEASE_TOP_GDS) $(BRANCH_GDS) $(TOP_HANDOFF) $(BRANCH_HANDOFF) $(FIN
 	cp $(VIEW_CHECK_DIR)/reports/view_check.txt $(HANDOFF_DIR)/sicuani_demod_view_check.txt
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
+	@! test -e $(HANDOFF_DIR).views_failed || { echo "hand-off: the view check failed, see MANIFEST"; exit 1; }
 
 # pins of the top by edge, for the integration notes
 pin-table: $(RELEASE_TOP_DIR)/6_final.def
@@ -157,7 +162,7 @@ check-clock-final: $(FINAL_CLOCK_REPORT)
 check-clock-final-115: $(FINAL_CLOCK_REPORT_115)
 	grep -qx 'result pass' $(FINAL_DIR)/clock_115/reports/clock_summary.txt
 
-signoff-all: $(BRANCH_GDS) $(BRANCH_HANDOFF) $(RELEASE_TOP_GDS) $(RELEASE_TOP_NETLIST) $(STAMPS)/eco-scan-$(RELEASE_ECO)
+signoff-all: $(BRANCH_GDS) $(BRANCH_HANDOFF) $(RELEASE_TOP_GDS) $(RELEASE_TOP_NETLIST) $(STAMPS)/eco-scan-$(RELEASE_ECO) $(TOP_HANDOFF)
 	mkdir -p $(FINAL_DIR)
 	rm -f $(FINAL_DIR)/results.txt
 	$(call final_check,bench_release,$(MAKE) --no-print-directory bench-top-release)
@@ -179,6 +184,7 @@ signoff-all: $(BRANCH_GDS) $(BRANCH_HANDOFF) $(RELEASE_TOP_GDS) $(RELEASE_TOP_NE
 		FLAT_BRANCH_SPEF=$(BRANCH_DIR)/6_final_%.spef)
 	$(call final_check,boundary_budgets,$(MAKE) --no-print-directory boundary-budgets TIMING_GRADE=130 BOUNDARY_DIR=$(FINAL_DIR)/boundary)
 	$(call final_check,boundary_budgets_115,$(MAKE) --no-print-directory boundary-budgets TIMING_GRADE=115 BOUNDARY_DIR=$(FINAL_DIR)/boundary_115)
+	$(call final_check,views,$(MAKE) --no-print-directory view-check)
 	$(call final_check,floorplan,$(MAKE) --no-print-directory check-floorplan)
 	$(call final_check,ir_drop,python3 scripts/ir_sum.py --limit $(IR_LIMIT_PCT) --report $(FINAL_DIR)/ir_drop.txt \
 		--partition $(BUILD)/signoff/demod_branch.whole/report.json --top $(BUILD)/signoff/sicuani_demod.whole/report.json)

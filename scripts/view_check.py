@@ -290,19 +290,25 @@ def pessimism(kind, check, difference):
 # arcs that the view keeps where full timing ends the port's paths on an
 # exception the view writer drops, with the reason each is safe at the chip
 EXCUSED = [
-    ("rst_*", {"setup"}, None,
+    ("sicuani_demod", "rst_core_n", {"setup"}, {"clk_core"},
      "an asynchronous reset, bounded by set_max_delay without clock latency; with scan_mode held at 0 it reaches "
      "only the clears of its domain's reset synchronizer and the bypass mux, which selects the synchronizer, so the "
      "recovery arc asks nothing of the chip"),
-    ("scan_*", {"setup", "hold"}, {"clk_fec", "clk_apb"},
-     "a test input, held or without function in the functional mode; its paths into clk_fec and clk_apb registers "
-     "are crossings bounded by set_max_delay, and the view's ordinary arcs against those clocks are stricter"),
+    ("sicuani_demod", "rst_fec_n", {"setup"}, {"clk_fec"}, "as for rst_core_n, in the clk_fec domain"),
+    ("sicuani_demod", "rst_apb_n", {"setup"}, {"clk_apb"}, "as for rst_core_n, in the clk_apb domain"),
+    ("sicuani_demod", "scan_en", {"setup", "hold"}, {"clk_fec", "clk_apb"},
+     "a test input held at 0 in the functional mode, bounded into clk_fec and clk_apb registers by the crossings' "
+     "set_max_delay; the view keeps ordinary arcs against those clocks, which no functional path uses"),
+    ("sicuani_demod", "scan_in[[]*", {"setup", "hold"}, {"clk_fec", "clk_apb"},
+     "a scan input, which in the functional mode reaches only scan inputs that the held scan_en deselects; the "
+     "view keeps ordinary arcs against clk_fec and clk_apb, looser for setup than the crossings' bound of one "
+     "clk_core period, and no functional path uses them"),
 ]
 
 
-def excused(port, check, clock):
-    for pattern, checks, clocks, reason in EXCUSED:
-        if fnmatch.fnmatchcase(port, pattern) and check in checks and (clocks is None or clock in clocks):
+def excused(level, port, check, clock):
+    for owner, pattern, checks, clocks, reason in EXCUSED:
+        if level == owner and fnmatch.fnmatchcase(port, pattern) and check in checks and clock in clocks:
             return reason
     return None
 
@@ -363,7 +369,7 @@ def compare_session(label, data, directions, capacitance, arcs, tolerance, failu
         key = (kind, port, check, rf, clock, clock_rf)
         viewed.add(key)
         if key not in full:
-            reason = excused(port, check, clock) if port in excepted else None
+            reason = excused(label.split('.')[0], port, check, clock) if port in excepted else None
             if reason:
                 excused_arcs.append((port, check, rf, clock, value, reason))
             elif port in excepted:
@@ -519,7 +525,7 @@ def main():
         report.append('-------------------------')
         report.append('')
         report.append('Worst slack in ns through each port group of the partitions, the partitions timed by their view '
-                      'and flat, functional mode. The worst of u_branch0 to u_branch3 is given, with the instance.')
+                      'and flat, in the mode that each table names. The worst of u_branch0 to u_branch3 is given, with the instance.')
         report.append('')
         for label, view_path, flat_path in args.boundary:
             results = {}
