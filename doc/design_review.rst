@@ -178,13 +178,13 @@ minutes, and before the closing layout.
    * - R4-1
      - Several port groups take more outside the partition than its budgets allow, at both grades (``sts_frame_*`` 6.99 ns against 6.4, ``scan_out``, ``scan_in``, ``adc_*`` against 3.75, and at 115 MHz ``sym_*`` and ``sts_*``), so a partition rebuilt alone or changed by an ECO could pass its own sign-off and fail at the top.
      - medium
-     - The plan lists every such group in the closing layout and gives the reason (in r26 no split could hold both sides of ``sts_frame_*``, and the outside times move with each layout of the top), and states that the top's timing with the views and flat timing judge these paths at both grades and must pass again after any change to the partition.
-     - Flat timing at both grades in ``make signoff``, and the top's sign-off at both grades.
+     - Release 1.5 gives each group a minimum and a maximum budget at each grade, derived from the released layouts with margins from the movement over three layouts (plan, port budgets of release 1.5), and checks every pin against them. Open for three splits that hold both sides only without their full margin: the status group at 130 MHz (the top keeps 0.84 ns against a movement of 1.39 ns) and the minimums of the test inputs and of the shift inputs (0.02 to 0.03 ns a side).
+     - The budget check at both grades in ``make signoff`` (r34, r36), the partition's sign-off at both grades, flat timing.
    * - R4-2
      - The 4.0 ns input budget left the reset tree 3.69 ns, less than the 3.79 ns that it took in r25, so a closing layout with as deep a tree would fail recovery inside the partition.
      - medium
-     - A reset budget of its own, 2.5 ns against the 1.56 to 2.32 ns that the top takes, was built (r26, b4) and withdrawn: the partition's utilization rose to 58.1%, over its limit. The reset keeps the 4.0 ns budget, and its recovery inside the partition passed at +0.44 ns in r26 (b2).
-     - Sign-off of the partition at both grades in the closing run, which judges the recovery at the 4.0 ns budget.
+     - A reset budget of its own, 2.5 ns against the 1.56 to 2.32 ns that the top takes, was built (r26, b4) and withdrawn: the partition's utilization rose to 58.1%, over its limit. Release 1.5 gives the reset a budget of its own on the released layout, 0.20 to 3.30 ns against the 0.32 to 2.88 ns that the top takes, which leaves the tree 4.14 ns at 130 MHz against the 2.50 ns it takes (recovery +1.64 ns with the flow's parasitics).
+     - Sign-off of the partition at both grades in the closing run, which judges the recovery at the 3.30 ns budget, and the budget check.
    * - R4-3
      - The test inputs' slack to the APB flops measures the tree's insertion, because the input delay carries the reference pin's arrival while the crossing's bound ignores the capture latency.
      - low
@@ -285,6 +285,71 @@ turned off and on with a full FIFO; a word into an empty FIFO shown at the
 second ``clk_fec`` edge after the synchronizer; the four-state reset check
 on the RTL and the ECO netlist; and the rates of the plan.
 
+Review of the port budgets and views
+------------------------------------
+
+The partition's port budgets of release 1.5, their derivation, the budget
+check and the view check were read by a reviewer who had no part in them,
+with the constraints, the grades' configurations, the measured sessions of
+r34 and the sign-off's timing runs of the partition at the first budgets.
+The reviewer ran one flat session of its own and did not run the sign-off.
+The review came after r34 and before the closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6-1
+     - The partition's sign-off failed its SDC check on the first budgets: the grade's generic port entry stood before the groups' own and was looser than the ADC, reset and scan-output minimums and tighter than the reset maximum, so the named entries could only tighten it.
+     - high
+     - Each group's entry stands before the generic one, so that it binds for its ports, and the budget check fails where a configuration's port limit differs from its budget.
+     - ``signoff run --only timing`` on both partition configurations (r36), and the closing run.
+   * - R6-2
+     - The budget check counted port-fed pins from the top's own reference only. Flat timing picks its reference among all registers, 0.19 ns later at the slow corner, and from it ``adc_i`` takes 4.71 ns against 4.70, ``scan_in`` 5.05 against 5.00 and ``scan_out`` 0.065 ns at least against 0.10, so a partition that passed both checks could fail flat timing.
+     - medium
+     - The check counts such pins from the worse of the two references, and the budgets were derived again from it: ADC 3.40 to 4.95 ns, test inputs up to 5.20 and 5.70 ns, scan outputs from -0.05 ns.
+     - The budget check at both grades (r36).
+   * - R6-3
+     - ``scan_en`` was held by case analysis in both modes at both levels, so its change between shift and capture reached the scan enables of 16,393 flops and the regional gates' test enables untimed.
+     - medium
+     - The shift mode times ``scan_en`` as an input with the shift budgets at both levels, and holds only ``scan_mode``.
+     - The shift mode of both levels' sign-off at both grades (r36), and the budget check's shift sessions.
+   * - R6-4
+     - The partition's constraints load each output with 10 fF, where the top hangs 45 fF on the median pin and up to 198 fF (``scan_out[1]`` of ``u_branch2``), so an ECO that weakened a pin buffer would pass the partition's own sign-off.
+     - medium
+     - Not changed in this release: the budget check counts the extra delay of the real load as the top's, so such an ECO fails it. A load of each group's own, taken from the top's measured nets, is left for the next partition layout, whose build would take it too.
+     - The budget check in ``make signoff``.
+   * - R6-5
+     - The view check could pass unseen: the hand-off ignored its exit, the manifest only warned, stale reports survived a run, it was not among the final checks, and its boundary table left out the shift mode.
+     - medium
+     - The hand-off fails after writing its manifest when the check fails, the check clears its reports first, ``make signoff`` runs it as a final check, and the table covers the shift mode.
+     - ``make signoff`` and ``make handoff`` (r36).
+   * - R6-6
+     - The view check excused every ``rst_*`` arc at either level and against any clock, and called the ``scan_in`` arcs against ``clk_apb`` stricter than the crossing bound, which holds only for hold.
+     - low
+     - Each excused arc names its level, port and clock (each reset against its own domain's clock, ``scan_en`` and ``scan_in`` against ``clk_fec`` and ``clk_apb`` only), and the reasons were corrected. The reset ports were traced in the netlist to the synchronizers' clears and the bypass muxes.
+     - The view check (r36).
+   * - R6-7
+     - The budget check did not fail on a missing partition, on a partition port absent from flat timing, or on a pin that it skipped as held which had gained a load.
+     - low
+     - It fails on each: four partitions must be present with every port, and a held pin is skipped only without any path or arrival.
+     - The budget check.
+   * - R6-8
+     - The derivation showed no movement for the shift mode at 115 MHz, whose older sessions had no shift rows.
+     - low
+     - The shift sessions of r23 and r27 were run at 115 MHz as well.
+     - r34.
+   * - R6-9
+     - R4-1 and R4-2 still gave the budgets of release 1.4.
+     - low
+     - Both rows updated.
+     -
+
 Later changes
 -------------
 
@@ -348,3 +413,8 @@ Later changes
      - high
      - Release 1.4 changes the RTL late, as a patch to a copy: the port registers take the SRAM output at the edge after the read, so the read side serves one word a cycle and still holds 514 words. It is built as a metal-only ECO of release 1.3's top (r30), reviewed (R5-1 to R5-3).
      - The locked bench at both periods, the FIFO and top unit cases at the limits, and the sign-off of both grades with power and IR at 130 MHz, in the closing run (r31).
+   * - L-13
+     - A branch that leaves and joins again before the combiner has read what it wrote before leaving loses those positions, because the alignment control keeps one counting interval a branch, where the specification and the model keep every interval. After a rejected frame and a false start at a lead of 120 symbols, 56 words take one branch where the model combines two; after a lock loss and a false start, 8 or 9 words do, and when both branches had left 9 words (3 at the top) are lost with the frame's last flag (r35).
+     - medium
+     - None in release 1.5, whose RTL is unchanged. The specification now states that a join does not end the earlier interval. A second counting interval a branch passed every case in a scratch copy and waits for a release of its own.
+     - Listed misses ``rejoin_within_frame``, ``rejoin_after_lock_loss``, ``rejoin_at_partner_sof``, ``rejoin_after_both_left`` and ``top_rejoin`` in ``make unit``.

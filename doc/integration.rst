@@ -47,13 +47,42 @@ file                             content
 ``sicuani_demod_clock.txt``      clock report at 130 MHz: insertion delay and skew per region at both corners, partition pin arrivals, gate enable slack and the gated share
 ``sicuani_demod_clock_115.txt``  the same clock report at 115 MHz, whose gate enables have the longer period
 ``demod_branch.*``               the same views of the partition, without a clock report
-``MANIFEST``                     the final database of each view, the commit of the sources, the layout's grade, and each level's sign-off runs at both grades with their verdicts and whether they read the same files
+``sicuani_demod_view_check.txt``  the view check: every arc of both levels' timing models against full timing of the routed layouts
+``MANIFEST``                     the final database of each view, the commit of the sources, the layout's grade, each level's sign-off runs at both grades with their verdicts and whether they read the same files, and the view check's result
 ``SHA256SUMS``                   checksum of every file
 ===============================  ==================================================================
 
 The block's netlist instantiates the partition as ``demod_branch``. Flat
 timing at the chip links both netlists and reads the partition's parasitics
 once for each instance.
+
+``make handoff`` checks the timing models of both levels at every corner
+they are written for. Each input's setup and hold arc and each output's
+earliest and latest clock-to-output arc is read at the port conditions of
+the constraints that the model was written under, and compared with full
+timing of the routed netlist and its parasitics under the same
+constraints, the partitions linked flat in the block's case. A difference
+beyond 0.02 ns, a missing arc or an unparsed line fails. The largest
+difference is 1.2 ps in the partition's models and 6.9 ps in the block's,
+and the tolerance is about three times the larger. What the models leave
+out:
+
+- The clock-to-output tables hold no derate. The block's sign-off applies
+  the 5% cell derates to them, and the chip's timer must do the same.
+- Exceptions given with an end point are dropped. The resets'
+  ``set_max_delay`` becomes a recovery arc against the register clock
+  (``rst_core_n``, ``rst_fec_n``, ``rst_apb_n``), and the crossing bounds
+  of ``scan_en`` and ``scan_in[18]`` into ``clk_fec`` and ``clk_apb``
+  registers become ordinary setup and hold arcs. The crossing arcs are
+  stricter than the bounds. The reset arcs fall on the reset
+  synchronizers' clears and bypass muxes only, while ``scan_mode`` is low,
+  so the chip may time the resets as asynchronous, with the 40 ns minimum
+  pulse of the interface description.
+- The models are written with ``scan_en`` free, so they hold the shift
+  paths as well, and the chip sets the case analysis.
+- The partition's models leave out its source latency and every driving
+  cell, which the block supplies.
+- Clock-pin arcs (minimum period and pulse width) are not compared.
 
 Placement and pins
 ------------------
@@ -331,8 +360,10 @@ are the same in both grades. At the slow corner an ADC sample must
 therefore reach its pin 3.75 ns after the ``clk_core`` edge reaches the
 block's registers, which is about 6.86 ns after the edge at the corner pin.
 
-In shift, ``scan_mode`` and ``scan_en`` are held at 1, and every other
-input, the resets included, is timed on ``scan_clk``. In the functional
+In shift, ``scan_mode`` is held at 1, and every other input, ``scan_en``
+and the resets included, is timed on ``scan_clk``, so that the change of
+``scan_en`` between shift and capture reaches every scan enable within the
+budget. In the functional
 mode the resets ``rst_core_n``, ``rst_fec_n`` and ``rst_apb_n`` are asserted
 asynchronously. Their paths are bounded to one ``clk_core`` period (8.695 or
 7.692 ns) without clock latency, and their hold is not checked, because
@@ -340,11 +371,36 @@ each domain releases its reset through its own synchronizer.
 
 The partition's SDC gives its clock pin a source latency of 1.8 ns, the
 estimate of the top's trunk and gate from the plan. The top measures 2.241
-to 2.288 ns at the slow corner (r27), and flat timing of both levels
-judges the boundary at both grades (r27). Several of the partition's port
-groups take more time outside it than its budgets give, and the plan's
-speed-grade section lists them: a partition that is rebuilt or changed must
-pass the top's timing and flat timing again, not only its own sign-off.
+to 2.288 ns at the slow corner (r27). Each of the partition's port groups
+has a minimum and a maximum budget at each grade, counted from the mean
+clock arrival at its own registers, which hold the top's measured outside
+time with a margin and leave the partition its inside time (plan, port
+budgets of release 1.5):
+
+=======================================  =============  =============
+partition ports                          115 MHz (ns)   130 MHz (ns)
+=======================================  =============  =============
+``adc_i``, ``adc_q``                     3.40 to 4.95   3.40 to 4.95
+``cfg_*``                                0.00 to 4.50   0.00 to 4.50
+``rst_core_n``                           0.20 to 3.30   0.20 to 3.30
+``scan_mode``, ``scan_en``, ``scan_in``  -0.04 to 5.70  -0.04 to 5.20
+``sym_*``                                0.05 to 6.05   0.05 to 6.05
+``snr_*``, ``sts_*``                     -0.07 to 7.25  -0.07 to 6.70
+``scan_out``                             -0.05 to 7.25  -0.05 to 6.65
+inputs, shift mode                       -0.03 to 19.25 -0.03 to 19.25
+outputs, shift mode                      0.00 to 17.95  0.00 to 17.95
+=======================================  =============  =============
+
+``make signoff`` checks them at both grades after flat timing. For every
+partition pin it takes the time outside as the budget that would give the
+partition's own timing the slack that flat timing shows at that pin, in
+both modes at the slow and fast corners, and fails on any time beyond its
+group's budget. A pin that a block port feeds counts from the worse of the
+block's own reference register and the one that flat timing picks. The status group at 130 MHz and the minimums of the test
+and shift inputs hold the released layouts without the margin that the
+plan derives, so a partition that is rebuilt or changed must pass the
+block's timing and flat timing again, not only its own sign-off and the
+budget check.
 
 Speed grades
 ------------

@@ -193,15 +193,15 @@ Timing budgets at the boundaries
 
 Every partition input and output is registered inside it. The partition's
 constraints give its clock pin the source latency that the top puts in
-front of it (1.8 ns, est., until the top's tree is measured), so that hold
-and setup across the boundary show at the partition's own level. The ADC
-inputs take their stated 3.75 ns as both minimum and maximum. At 115 MHz
-configuration and reset from the top take 40% of the period outside the
-partition (3.5 ns), and symbols and status leave 60% of it outside
-(5.2 ns), because those nets cross a channel to reach the buffer stacks.
-The 130 MHz grade's budgets are derived in the next section. Flat timing
-across the hierarchy judges the boundary paths once both levels are
-routed.
+front of it (1.8 ns, est.), so that hold and setup across the boundary show
+at the partition's own level. Each port group has a minimum and a maximum
+budget, counted from the mean clock arrival at the partition's registers.
+Release 1.5 derives them from the released layouts, as the section
+"Port budgets of release 1.5" below gives. The ADC's 3.75 ns holds at the
+block's pins, and its budget at the partition's pins follows from that
+figure and the top's path. Flat timing across the hierarchy judges the
+boundary paths once both levels are routed, and the project's budget check
+compares the top's outside times with the budgets at both grades.
 
 Speed grade: 130 MHz
 --------------------
@@ -389,8 +389,10 @@ grades, and ``make signoff`` runs flat timing at both; a partition rebuilt
 or changed by an ECO must pass both again with the top, not only its own
 sign-off.
 
-The 115 MHz grade keeps release 1.2's budgets (3.5 and 5.2 ns at both
-levels). The partition closed at 130 MHz meets them: its inside times are
+Release 1.5 replaced these budgets with the section "Port budgets of
+release 1.5", and the table above stands as the record of release 1.3.
+The 115 MHz grade kept release 1.2's budgets (3.5 and 5.2 ns at both
+levels) until then. The partition closed at 130 MHz meets them: its inside times are
 bounded by 7.692 - 4.0 = 3.69 ns and 7.692 - 0.25 - 6.4 = 1.04 ns, shorter
 than the 5.20 and 3.25 ns that the 115 MHz budgets leave.
 
@@ -464,6 +466,117 @@ Failure cases for review
   than a period; the measured spread is at most 0.37 ns.
 - The regional gates' enables: computed from state registered one edge
   earlier; their slack at 7.692 ns is in the clock report of each grade.
+
+Port budgets of release 1.5
+---------------------------
+
+A partition's budgets bound the boundary only if each holds the time that
+the top takes outside it and leaves the partition what it needs inside.
+Run r34 measured both on the released layouts (r31) for every port group,
+in both modes, at the slow and fast corners and at both grades, and the
+same on the layouts of r23 and r27.
+
+The outside time of a pin is the budget that would give the partition's own
+timing the slack that flat timing shows at that pin: the budget the session
+ran with, plus the partition's slack at the port, less the flat slack at
+the pin. It holds the top's path and what the partition's constraints do
+not see of the top. Those are the spread between the early and late
+arrival at the partition's clock pin (0.21 ns at the slow corner, 0.09 ns
+at the fast one), which an ideal source latency leaves out, and the real
+load and slew at the pin (the top hangs 45 fF on the median output and up
+to 198 fF, against the 10 fF of the partition's constraints). A pin fed
+from a block port, or feeding one, counts from two references: the top's
+own register, as the top's sign-off counts, since it times the partitions
+as macros, and the register that flat timing picks among all registers,
+0.19 ns later at the slow corner (0.12 ns at the fast one). The worse of
+the two holds, so that the budgets bound both the top's sign-off and flat
+timing.
+
+Margins come from the movement of each group's worst outside time over the
+layouts of r23, r27 and r31, with a floor of 0.10 ns, the amount by which
+the flow's extraction reads the partition's paths worse than the
+sign-off's. The top of r23 was synthesized at 8.695 ns and that of r27 at
+7.692 ns, on the partition of release 1.2 and of release 1.3. Between r27
+and r31 no boundary time moved by more than 1 ps, since the FIFO read ECO
+touched no boundary net. A maximum budget must hold the top's outside time
+plus its margin and leave the partition its inside time within the period
+less the setup uncertainty. A minimum budget must lie at or below the top's
+shortest outside time less its margin and at or above the partition's hold
+need. The released layouts pass every budget below, so they stay as they
+are.
+
+==========================  =============  =============  =====================================================
+group (variable)            115 MHz        130 MHz        derivation (r34, worst pin, ns)
+==========================  =============  =============  =====================================================
+ADC (``BRANCH_ADC_NS``)     3.40 : 4.95    3.40 : 4.95    outside 3.67 to 4.71 (moved 0.25, 0.20); inside 0.77;
+                                                          3.75 at the block pin, 0.77 of buffer and wire, the
+                                                          partition's clock 0.22 later than the top's, and its
+                                                          clock pin's spread
+configuration               0.00 : 4.50    0.00 : 4.50    outside 0.12 to 4.22 (moved 0.39); inside 0.80; hold
+(``BRANCH_CONFIG_NS``)                                    need -0.06
+reset (``BRANCH_RESET_NS``) 0.20 : 3.30    0.20 : 3.30    outside 0.32 to 2.88 (moved 0.40); recovery inside
+                                                          2.50
+test inputs                 -0.04 : 5.70   -0.04 : 5.20   outside -0.02 to 5.05 at 130 MHz, 5.55 at 115 MHz
+(``BRANCH_TEST_NS``)                                      (moved 0.10); inside 0.75; hold need -0.07
+symbols                     0.05 : 6.05    0.05 : 6.05    outside 0.15 to 5.92 (moved 0.56); inside 0.71
+(``BRANCH_SYMBOL_NS``)
+status                      -0.07 : 7.25   -0.07 : 6.70   outside 0.14 to 5.86 (moved 1.39, ``sts_frame_len``);
+(``BRANCH_STATUS_NS``)                                    inside 0.61; hold need -0.10
+scan outputs                -0.05 : 7.25   -0.05 : 6.65   outside 0.07 to 5.97 at 130 MHz, 6.57 at 115 MHz
+(``BRANCH_SCAN_OUT_NS``)                                  (moved 0.67); inside 0.71; hold need -0.13
+shift inputs                -0.03 : 19.25  -0.03 : 19.25  outside -0.01 to 19.12 (moved 0.21); inside 2.50
+(``BRANCH_SHIFT_INPUT_NS``)
+shift outputs               0.00 : 17.95   0.00 : 17.95   outside 0.10 to 17.22 (moved 0.70); inside 0.71
+(``BRANCH_SHIFT_OUTPUT_NS``)
+==========================  =============  =============  =====================================================
+
+In the shift mode ``scan_en`` is timed as an input with the shift budgets
+at both levels, so that its change between shift and capture is checked,
+and only ``scan_mode`` is held. In the functional mode both are held, and
+the test inputs' budget bounds ``scan_in``.
+
+The 1.4 budgets failed the measured outside times in several groups at
+both grades, among them every minimum that the top's fast corner reaches:
+the scan inputs reach the partition 0.02 ns before its mean clock in the
+functional mode, and the ADC inputs 0.01 ns before it in the shift mode,
+both under the old minimum of 0.0 ns. The ADC's 3.75 ns as both minimum and
+maximum never held at the partition's pins.
+
+Three splits hold both sides only without the full margin:
+
+- Status at 130 MHz. ``sts_frame_len`` takes 5.86 ns outside, into the
+  alignment report logic, and moved 1.39 ns between r23 and r27. The
+  budget of 6.70 ns leaves the partition 0.14 ns and the top 0.84 ns, short
+  of that movement by 0.54 ns. The movement came from synthesizing the
+  top at 8.695 ns in r23. The partition's side, an output flop and its pin
+  buffer, cannot give 0.54 ns, and shortening the top's path needs a new
+  synthesis of the top or a register stage, which changes function. At
+  115 MHz the 7.25 ns budget holds both sides with their margins.
+- Test inputs, minimum. The top delivers ``scan_in`` 0.02 ns before the
+  partition's mean clock at the fast corner, and the partition needs no
+  earlier than -0.07 ns. The budget of -0.04 ns leaves 0.02 and 0.03 ns.
+  The hold is that of the scan input of the partition's first chain flops
+  in the functional mode, where ``scan_en`` is held low and the flop takes
+  its functional input.
+- Shift inputs, minimum. The ADC inputs reach the partition 0.01 ns before
+  its mean clock at the fast corner in the shift mode (0.08 ns at the slow
+  one, which moved 0.21 ns), and the partition needs no earlier than
+  -0.05 ns. The budget of -0.03 ns leaves 0.02 ns to the partition and
+  0.02 ns to the top at the fast corner, 0.11 ns at the slow one. The hold
+  is that of the functional input of the ADC's input flops in the shift
+  mode, which those flops do not take while ``scan_en`` is high.
+
+A change to the partition's side of the two minimums is a new partition
+layout with hold buffers on 16 or 96 inputs, and one to the top's side is
+an ECO with delay on the same nets. Neither was made in this release,
+whose subject is the budgets and the views, so design review R4-1 stays
+open for these three splits.
+
+The layouts are built with release 1.4's budgets (``GRADE_130_14`` for the
+layout and ``GRADE_115_14`` for the partition's synthesis), so that make
+reproduces them. Rebuilt with the constraints in their new form, both
+levels came out byte-equal to those of r31. The sign-off configurations and
+the views' constraints take the budgets above.
 
 FIFO read rate (release 1.4)
 ----------------------------

@@ -392,7 +392,10 @@ has read, so joins and departures are bounded by positions already written:
   from the position after the last one that the in-set branch had written,
   or from the frame's first symbol if that is later.
 * A branch that leaves keeps counting for every position that it wrote before
-  it left, and for no later one.
+  it left, and for no later one. A later join does not end this: a branch
+  that leaves and joins again counts for the positions that it wrote before
+  it left as well as for those from its new start, whether or not the
+  combiner has read them yet.
 * The removal test is made on writes: when a branch writes position q while
   the other in-set branch counts for q - 960 and has not written it, the
   other branch leaves. The combiner keeps up with the slower branch, so this
