@@ -363,11 +363,11 @@ block's registers, which is about 6.86 ns after the edge at the corner pin.
 In shift, ``scan_mode`` is held at 1, and every other input, ``scan_en``
 and the resets included, is timed on ``scan_clk``, so that the change of
 ``scan_en`` between shift and capture reaches every scan enable within the
-budget. In the functional
-mode the resets ``rst_core_n``, ``rst_fec_n`` and ``rst_apb_n`` are asserted
-asynchronously. Their paths are bounded to one ``clk_core`` period (8.695 or
-7.692 ns) without clock latency, and their hold is not checked, because
-each domain releases its reset through its own synchronizer.
+budget. In the functional mode the resets ``rst_core_n``, ``rst_fec_n`` and
+``rst_apb_n`` are asserted asynchronously. Their paths are bounded to one
+``clk_core`` period (8.695 or 7.692 ns) without clock latency, and their
+hold is not checked, because each domain releases its reset through its own
+synchronizer.
 
 The partition's SDC gives its clock pin a source latency of 1.8 ns, the
 estimate of the top's trunk and gate from the plan. The top measures 2.241
@@ -396,11 +396,11 @@ partition pin it takes the time outside as the budget that would give the
 partition's own timing the slack that flat timing shows at that pin, in
 both modes at the slow and fast corners, and fails on any time beyond its
 group's budget. A pin that a block port feeds counts from the worse of the
-block's own reference register and the one that flat timing picks. The status group at 130 MHz and the minimums of the test
-and shift inputs hold the released layouts without the margin that the
-plan derives, so a partition that is rebuilt or changed must pass the
-block's timing and flat timing again, not only its own sign-off and the
-budget check.
+block's own reference register and the one that flat timing picks. The
+status group at 130 MHz and the minimums of the test and shift inputs hold
+the released layouts without the margin that the plan derives, so a
+partition that is rebuilt or changed must pass the block's timing and flat
+timing again, not only its own sign-off and the budget check.
 
 Speed grades
 ------------

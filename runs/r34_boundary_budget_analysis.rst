@@ -146,6 +146,36 @@ before the shift mode timed ``scan_en`` (design review R6-3), and the
 check's shift sessions on the released layouts with it give ``scan_en``
 17.39 ns outside at most and 0.27 ns at least, inside the shift budgets.
 
+The two checks
+--------------
+
+``make boundary-budgets`` runs the sessions above at one grade on the
+released layouts, in 53 s, and scripts/boundary_budget.py compares every
+pin with its group's budget. On the released layouts with the plan's
+budgets it passes at both grades. Fed bad inputs, it failed each time:
+
+- with ``BRANCH_CONFIG_NS`` cut to 0.00:4.00 in the build's grade, on three
+  pins (``cfg_nco_step[2]`` at 4.222 ns, ``cfg_timing_gain[6]`` and ``[7]``)
+  and on the grade's configuration, which still gave 0.00:4.50;
+- with a pin's arrival edited to text, on the line that did not parse;
+- with a session cut short, on the unparsed last line and on the session
+  that ended before its last line.
+
+The view check (``make view-check``, about 2 minutes) compares the arcs of
+both levels' timing models with full timing of the routed layouts. On the
+layouts rebuilt with the new constraints it passes: 814 arcs a corner of
+the partition agree within 1.2 ps and 1,076 of the top within 6.9 ps, and
+15 arcs a corner of the top that full timing ends on an exception are
+listed with their reasons. A copy of the partition's fast model with the
+hold arc of ``adc_i[0]`` raised by 0.1 ns failed (``hold rise at adc_i[0]
+from clk_core: view 0.3276 ns, full timing 0.2276 ns, off by +0.1000 ns``).
+Its first version also failed on a model with one timing group removed, on
+a garbled line, a missing data file and a session cut short. The partition's
+fast model carries the fast corner's clock-to-output (about 0.57 ns,
+against 1.4 ns in its slow model), and every model agrees with full timing
+of its own corner, so no fast model holds slow delays that would hide a
+hold miss at the top.
+
 What this run did not do
 ------------------------
 
