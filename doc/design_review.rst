@@ -317,7 +317,7 @@ The review came after r34 and before the closing run.
    * - R6-3
      - ``scan_en`` was held by case analysis in both modes at both levels, so its change between shift and capture reached the scan enables of 16,393 flops and the regional gates' test enables untimed.
      - medium
-     - The shift mode times ``scan_en`` as an input with the shift budgets at both levels, and holds only ``scan_mode``.
+     - The shift mode times ``scan_en`` as an input with the shift budgets at both levels, and holds only ``scan_mode``. The top's shift hold repair in the layout flow keeps it held, as the released layout was built, so that make reproduces that layout; timed with ``scan_en`` free, the released layouts pass (hold +0.105 ns at the top and +0.019 ns in the partition, the latter on the test inputs' functional hold).
      - The shift mode of both levels' sign-off at both grades (r36), and the budget check's shift sessions.
    * - R6-4
      - The partition's constraints load each output with 10 fF, where the top hangs 45 fF on the median pin and up to 198 fF (``scan_out[1]`` of ``u_branch2``), so an ECO that weakened a pin buffer would pass the partition's own sign-off.

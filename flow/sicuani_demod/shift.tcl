@@ -8,6 +8,7 @@ source [file dirname [info script]]/setup.tcl
 # partitions' pins, so they are read here and not by the stage loader,
 # which stops on any warning.
 set ::clock_tree_built 1
+set ::shift_repair 1
 read_db $out_dir/5_3_eco.odb
 define_corners {*}$timing_corners
 foreach corner $timing_corners {
