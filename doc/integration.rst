@@ -48,7 +48,8 @@ file                             content
 ``sicuani_demod_clock_115.txt``  the same clock report at 115 MHz, whose gate enables have the longer period
 ``demod_branch.*``               the same views of the partition, without a clock report
 ``sicuani_demod_view_check.txt``  the view check: every arc of both levels' timing models against full timing of the routed layouts
-``MANIFEST``                     the final database of each view, the commit of the sources, the layout's grade, each level's sign-off runs at both grades with their verdicts and whether they read the same files, and the view check's result
+``demod_branch_budgets*.txt``    the budget check at 130 and 115 MHz: every partition pin's outside time against its group's budget, from ``make signoff``
+``MANIFEST``                     the final database of each view, the commit of the sources, the layout's grade, each level's sign-off runs at both grades with their verdicts and whether they read the same files, and the results of the view and budget checks
 ``SHA256SUMS``                   checksum of every file
 ===============================  ==================================================================
 

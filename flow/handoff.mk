@@ -132,8 +132,12 @@ handoff: $(RELEASE_TOP_GDS) $(BRANCH_GDS) $(TOP_HANDOFF) $(BRANCH_HANDOFF) $(FIN
 		--eco sicuani_demod $(TOP_DIR) eco/$(RELEASE_ECO) \
 		--run demod_branch_130 $(BUILD)/signoff/demod_branch_130.whole/report.json \
 		--run sicuani_demod_130 $(BUILD)/signoff/sicuani_demod_130.whole/report.json \
-		--check view_check $(VIEW_CHECK_DIR)/reports/view_summary.txt $(VIEW_CHECK_DIR)/reports/view_check.txt
+		--check view_check $(VIEW_CHECK_DIR)/reports/view_summary.txt $(VIEW_CHECK_DIR)/reports/view_check.txt \
+		--check boundary_budgets $(FINAL_DIR)/boundary/boundary_budgets.txt $(FINAL_DIR)/boundary/boundary_budgets.txt \
+		--check boundary_budgets_115 $(FINAL_DIR)/boundary_115/boundary_budgets.txt $(FINAL_DIR)/boundary_115/boundary_budgets.txt
 	cp $(VIEW_CHECK_DIR)/reports/view_check.txt $(HANDOFF_DIR)/sicuani_demod_view_check.txt
+	cp $(FINAL_DIR)/boundary/boundary_budgets.txt $(HANDOFF_DIR)/demod_branch_budgets.txt
+	cp $(FINAL_DIR)/boundary_115/boundary_budgets.txt $(HANDOFF_DIR)/demod_branch_budgets_115.txt
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
 	@! test -e $(HANDOFF_DIR).views_failed || { echo "hand-off: the view check failed, see MANIFEST"; exit 1; }

@@ -64,7 +64,7 @@ parser.add_argument("--run", nargs=2, action="append", default=[], metavar=("NAM
 parser.add_argument("--eco", nargs=3, action="append", default=[], metavar=("NAME", "BASE", "ECO"),
                     help="a level whose final database is an ECO: the folder of the base database and the ECO's folder of patch and edits")
 parser.add_argument("--check", nargs=3, action="append", default=[], metavar=("NAME", "SUMMARY", "REPORT"),
-                    help="a check of the views whose summary ends in a result line")
+                    help="a check whose summary holds a result line")
 parser.add_argument("--layout-grade", required=True, help="the speed grade in MHz that the layouts were built at")
 parser.add_argument("--sources", nargs="+", required=True, help="paths whose content the layouts are built from")
 args = parser.parse_args()
@@ -202,7 +202,7 @@ if args.check:
         elif result != "pass":
             problems.append("the check %s says %s" % (name, result))
         check_rows.append([name, result, report])
-    lines.append("Checks of the views")
+    lines.append("Checks of the views and the partition's budgets")
     lines.append("")
     lines.extend(table(check_rows))
     lines.append("")
