@@ -463,3 +463,43 @@ deck.
      - 0
      - 0
      - as r31
+   * - r34_boundary_budget_analysis
+     - 8f1c386
+     - both
+     - outside and inside time of every partition pin on the released layouts (r31) and on those of r23 and r27, both grades, modes and corners; budgets derived; budget and view checks shown failing on bad inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as r31
+   * - r35_alignment_rejoin_cases
+     - 3fce60e
+     - sicuani_demod
+     - four alignment unit cases and one top case of a branch rejoining before the combiner has read its earlier interval: all five differ from the reference model, kept as listed misses
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r36_closing_signoff_1_5
+     - 8e6bbe9
+     - demod_branch
+     - make signoff from a clean checkout, layout equal to r31's, the budgets of release 1.5, both grades open (mutants, and at 115 MHz the power goal, 27.17 mW)
+     - +0.539 (115), +0.136 (130)
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 420,021
+   * - r36_closing_signoff_1_5
+     - 8e6bbe9
+     - sicuani_demod
+     - make signoff from a clean checkout, layout equal to r31's, both grades open (levels; at 115 MHz the block's power goal, 144.93 mW); budget and view checks pass
+     - +0.899 (115), +0.346 (130)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 436,603 cells (5,393,932 die)
