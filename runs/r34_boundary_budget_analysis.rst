@@ -170,7 +170,13 @@ listed with their reasons. A copy of the partition's fast model with the
 hold arc of ``adc_i[0]`` raised by 0.1 ns failed (``hold rise at adc_i[0]
 from clk_core: view 0.3276 ns, full timing 0.2276 ns, off by +0.1000 ns``).
 Its first version also failed on a model with one timing group removed, on
-a garbled line, a missing data file and a session cut short. The partition's
+a garbled line, a missing data file and a session cut short. Its boundary
+table gives, for every port group, the top's slack with the partitions
+timed by their models, as the top's sign-off times them (in a session of
+the project's own, not from the sign-off's report), beside flat timing.
+The two agree within 2 ps but for the groups that block ports feed, where
+the reference differs: 0.03 to 0.04 ns on the ADC and scan inputs, and on
+``scan_out`` 0.187 ns of setup at the slow corner and 0.079 ns of hold. The partition's
 fast model carries the fast corner's clock-to-output (about 0.57 ns,
 against 1.4 ns in its slow model), and every model agrees with full timing
 of its own corner, so no fast model holds slow delays that would hide a

@@ -503,3 +503,13 @@ deck.
      - 0
      - 0
      - 436,603 cells (5,393,932 die)
+   * - r37_release_1_5
+     - 8e6bbe9
+     - both
+     - release bars on the build of r36, both grades: partition FAIL (mutants; at 115 MHz the power goal), top FAIL (levels; at 115 MHz the block's power goal); hand-off with the view and budget checks passing; CI 15 of 15 in 16.8 minutes alone
+     - +0.539, +0.899 (115); +0.136, +0.346 (130)
+     - 0
+     - +0.019, +0.105
+     - 0
+     - 0
+     - as r31
