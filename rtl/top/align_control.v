@@ -1,4 +1,6 @@
-module align_control (
+module align_control #(
+  parameter EARLIER = 2
+) (
   input  wire        clk,
   input  wire        reset_n,
   input  wire        clear,
@@ -408,7 +410,142 @@ module align_control (
   // positions are 16 bits, so the ends of an interval are compared only while they are near
   wire [1:0] from_reached = {not_before(position, counts_from[31:16]), not_before(position, counts_from[15:0])};
   wire [1:0] until_ahead = {not_before(counts_until[31:16], position), not_before(counts_until[15:0], position)};
-  wire [1:0] counts = interval & (from_passed | from_reached) & (in_set | until_ahead);
+  // interval events of each branch, also watched by the testbench
+  wire [1:0]  run_start = {join_one_a | join_one_b, join_zero_a | join_zero_b};
+  wire [31:0] run_start_from = {join_one_b ? from_one_b : frame_start[31:16],
+                                join_zero_b ? start_zero_a : from_zero_a};
+  wire [1:0]  run_end = {leave_one, (kick_late & in_set[0]) | leave_zero};
+  wire [31:0] run_end_until = {until_one, (kick_late & in_set[0]) ? kick_late_until : until_zero};
+  wire [1:0]  run_end_written = {before_valid[1] | symbol[1],
+                                 (kick_late & in_set[0]) ? kick_late_written : before_valid[0] | symbol[0]};
+  wire [3:0]  earlier_kept = EARLIER;
+
+  // A branch's lock loss or removal ends its interval before its join in the same cycle. A join of the upper
+  // branch by the lower branch's pairing comes before the upper branch's own lock loss.
+  wire [1:0] end_first = {kick_one_a | (lock_fall[1] & in_set[1] & ~join_one_a), run_end[0]};
+
+  // the interval that a joining branch closes moves to an earlier run
+  reg [1:0]  push;
+  reg [31:0] push_from;
+  reg [31:0] push_until;
+  reg [1:0]  push_passed;
+  integer    lane;
+
+  always @(*) begin
+    for (lane = 0; lane < 2; lane = lane + 1) begin
+      push_from[16*lane +: 16] = counts_from[16*lane +: 16];
+      push_until[16*lane +: 16] = end_first[lane] ? run_end_until[16*lane +: 16] : counts_until[16*lane +: 16];
+      push_passed[lane] = from_passed[lane] | from_reached[lane];
+      push[lane] = run_start[lane] & (end_first[lane] ? run_end_written[lane] : interval[lane]) &
+                not_before(push_until[16*lane +: 16], push_from[16*lane +: 16]) &
+                (~started | not_before(push_until[16*lane +: 16], position));
+    end
+  end
+
+  // earlier runs: overlapping or adjacent intervals of a branch merge into one run, which is kept until the
+  // combiner has read past it
+  localparam SLOTS = 2 * EARLIER;
+
+  reg  [SLOTS-1:0]    early_valid;
+  reg  [SLOTS-1:0]    early_passed;
+  reg  [16*SLOTS-1:0] early_from;
+  reg  [16*SLOTS-1:0] early_until;
+
+  reg  [SLOTS-1:0]    early_counts_each;
+  reg  [1:0]          early_counts;
+  reg  [SLOTS-1:0]    overlap;
+  reg  [SLOTS-1:0]    target;
+  reg  [31:0]         merged_from;
+  reg  [31:0]         merged_until;
+  reg  [1:0]          merged_passed;
+  reg  [1:0]          placed;
+  reg  [15:0]         victim_until;
+  integer             k;
+  integer             slot;
+  integer             side;
+  integer             victim;
+
+  always @(*) begin
+    early_counts = 2'b00;
+    for (k = 0; k < SLOTS; k = k + 1) begin
+      early_counts_each[k] = early_valid[k] &
+                             (early_passed[k] | not_before(position, early_from[16*k +: 16])) &
+                             not_before(early_until[16*k +: 16], position);
+      early_counts[k / EARLIER] = early_counts[k / EARLIER] | early_counts_each[k];
+    end
+
+    for (side = 0; side < 2; side = side + 1) begin
+      merged_from[16*side +: 16] = push_from[16*side +: 16];
+      merged_until[16*side +: 16] = push_until[16*side +: 16];
+      merged_passed[side] = push_passed[side];
+      placed[side] = 1'b0;
+      victim = side * EARLIER;
+      victim_until = early_until[16*side*EARLIER +: 16];
+      for (k = side * EARLIER; k < (side + 1) * EARLIER; k = k + 1) begin
+        overlap[k] = early_valid[k] &
+                     not_before(push_until[16*side +: 16] + 16'd1, early_from[16*k +: 16]) &
+                     not_before(early_until[16*k +: 16] + 16'd1, push_from[16*side +: 16]);
+        if (overlap[k]) begin
+          if (!not_before(early_from[16*k +: 16], merged_from[16*side +: 16])) begin
+            merged_from[16*side +: 16] = early_from[16*k +: 16];
+          end
+          if (not_before(early_until[16*k +: 16], merged_until[16*side +: 16])) begin
+            merged_until[16*side +: 16] = early_until[16*k +: 16];
+          end
+          merged_passed[side] = merged_passed[side] | early_passed[k];
+        end
+        if (!not_before(early_until[16*k +: 16], victim_until)) begin
+          victim = k;
+          victim_until = early_until[16*k +: 16];
+        end
+      end
+
+      // the first overlapping run takes the merge, else the first free slot, else the run that ends first
+      for (k = side * EARLIER; k < (side + 1) * EARLIER; k = k + 1) begin
+        target[k] = 1'b0;
+        if (!placed[side] && overlap[k]) begin
+          target[k] = 1'b1;
+          placed[side] = 1'b1;
+        end
+      end
+      for (k = side * EARLIER; k < (side + 1) * EARLIER; k = k + 1) begin
+        if (!placed[side] && !early_valid[k]) begin
+          target[k] = 1'b1;
+          placed[side] = 1'b1;
+        end
+      end
+      if (!placed[side]) begin
+        target[victim] = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      early_valid <= {SLOTS{1'b0}};
+      early_passed <= {SLOTS{1'b0}};
+      early_from <= {16*SLOTS{1'b0}};
+      early_until <= {16*SLOTS{1'b0}};
+    end else if (clear) begin
+      early_valid <= {SLOTS{1'b0}};
+    end else begin
+      for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+        if (push[slot / EARLIER] && target[slot]) begin
+          early_valid[slot] <= 1'b1;
+          early_passed[slot] <= merged_passed[slot / EARLIER];
+          early_from[16*slot +: 16] <= merged_from[16*(slot / EARLIER) +: 16];
+          early_until[16*slot +: 16] <= merged_until[16*(slot / EARLIER) +: 16];
+        end else if (push[slot / EARLIER] && overlap[slot]) begin
+          early_valid[slot] <= 1'b0;
+        end else if (started) begin
+          early_valid[slot] <= early_valid[slot] & not_before(early_until[16*slot +: 16], position);
+          early_passed[slot] <= early_passed[slot] | not_before(position, early_from[16*slot +: 16]);
+        end
+      end
+    end
+  end
+
+  wire [1:0] counts = interval & (from_passed | from_reached) & (in_set | until_ahead) | early_counts;
 
   wire [1:0] written;
   assign written[0] = written_valid[0] & not_before(written_to[15:0], position);
