@@ -459,11 +459,9 @@ module align_control #(
   reg  [31:0]         merged_until;
   reg  [1:0]          merged_passed;
   reg  [1:0]          placed;
-  reg  [15:0]         victim_until;
   integer             k;
   integer             slot;
   integer             side;
-  integer             victim;
 
   always @(*) begin
     early_counts = 2'b00;
@@ -479,8 +477,6 @@ module align_control #(
       merged_until[16*side +: 16] = push_until[16*side +: 16];
       merged_passed[side] = push_passed[side];
       placed[side] = 1'b0;
-      victim = side * EARLIER;
-      victim_until = early_until[16*side*EARLIER +: 16];
       for (k = side * EARLIER; k < (side + 1) * EARLIER; k = k + 1) begin
         overlap[k] = early_valid[k] &
                      not_before(push_until[16*side +: 16] + 16'd1, early_from[16*k +: 16]) &
@@ -494,13 +490,9 @@ module align_control #(
           end
           merged_passed[side] = merged_passed[side] | early_passed[k];
         end
-        if (!not_before(early_until[16*k +: 16], victim_until)) begin
-          victim = k;
-          victim_until = early_until[16*k +: 16];
-        end
       end
 
-      // the first overlapping run takes the merge, else the first free slot, else the run that ends first
+      // the first overlapping run takes the merge, else the first free slot, else the first slot
       for (k = side * EARLIER; k < (side + 1) * EARLIER; k = k + 1) begin
         target[k] = 1'b0;
         if (!placed[side] && overlap[k]) begin
@@ -515,7 +507,7 @@ module align_control #(
         end
       end
       if (!placed[side]) begin
-        target[victim] = 1'b1;
+        target[side * EARLIER] = 1'b1;
       end
     end
   end
