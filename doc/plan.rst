@@ -675,6 +675,115 @@ Failure cases for review
 - Timing and electrical limits of the new SRAM-to-port paths, at both
   grades (the ``clk_fec`` side does not change with the grade).
 
+Alignment intervals (release 1.6)
+---------------------------------
+
+A branch counts for every position that it wrote while in its carrier's
+active set, over all its intervals between joins and departures, whether
+or not the combiner has read them when the branch joins again. Release
+1.5's alignment control kept one interval a branch and dropped it at each
+join, so a branch that rejoined early lost positions (L-13, r35). The
+control of release 1.6 keeps a bounded number of intervals, derived here
+from the specification's rules and the partition's interface.
+
+An interval runs from the first position that a join makes the branch
+count to the last position that it wrote before it left, and it is live
+while the combiner's read position is at or before that last position.
+Intervals of one branch that overlap or adjoin count exactly as their
+union, so the control keeps the branch's latest interval and, beside it,
+earlier runs: unions of its older intervals.
+
+Rules and interface used
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A join needs a first symbol (index 90). A frame rejected at its header
+  delivers indices 90 to 189, and its tracker searches again from the
+  symbol after index 190. A hit gives index 25, so a branch's first
+  symbols lie at least 166 symbols apart.
+- ``sts_lock`` rises only at index 190 and falls only at index 25 of a
+  frame with a second missed SOF, or at index 190 of a locked frame whose
+  header is rejected. A branch whose frame passes its header therefore
+  stays in the set for at least L - 65 = 3,265 symbols after that frame's
+  first symbol (shortest frame 3,330), unless the window or the removal
+  margin ends it, and both need the other branch in the set.
+- A branch delivers at most one symbol every two cycles. The combiner
+  reads one position every two cycles while each branch that counts it
+  has written it and the frame's length is known, and it trails every
+  write that it will still read by at most the removal margin of 960
+  positions and its read latency, within the 1,024 slots.
+- A frame takes ``next_base``, or the base of the other branch's open
+  frame, which took ``next_base`` when it opened. ``next_base`` moves only
+  with the counted report of an in-set branch's frame.
+
+Bound
+~~~~~
+
+A join by pairing, with the other branch in the set, takes one open and
+unpaired frame of the other branch. While the other branch stays in the
+set it opens frames at least 3,265 symbols apart and writes forward all
+that time, and the combiner follows it within 1,024 positions, so every
+run that closed before one pairing join has been read before the next.
+
+A join alone, or of both branches with the set empty, takes
+``next_base``. Two such joins with no counted report between them start at
+the same position, so the interval of a false start that its header
+rejects and the interval of the next false start overlap and form one
+run. A run apart from it needs ``next_base`` to move between two joins,
+which takes a frame of the joining branch counted at its header. That
+branch then stays in the set for 3,265 symbols or more, writing forward,
+and the combiner reads past every run that closed before that frame's
+join.
+
+At any join, a branch therefore has at most two live earlier runs: the
+run of its intervals that closed before the last counted frame, and the
+run at the current ``next_base``. With its latest interval that makes
+three intervals a branch, and the control keeps exactly that
+(``EARLIER`` = 2). The argument runs over the event rules and is not a
+formal proof. A monitor in the alignment unit bench, the top cases and the
+traffic runs keeps every interval without limit and fails the run when a
+branch would need more earlier runs than the control keeps.
+
+The case ``rejoin_at_bound`` reaches the bound. Antenna 1 trails antenna
+0 by about 700 symbols, so the combiner trails antenna 0 by several
+hundred positions. Antenna 1 then loses lock, and one frame later so does
+antenna 0, whose interval ends at the end of a counted frame. Antenna 0
+then makes two false starts that their headers reject, 166 symbols apart,
+each joining alone at the new ``next_base``. At the second join the
+combiner has not yet read the end of the first interval, and the first
+false start's interval lies ahead of it, so two earlier runs are live.
+
+Beyond the interface
+~~~~~~~~~~~~~~~~~~~~
+
+A partition that breaks its interface (first symbols closer than 166
+symbols, a lock that rises or falls at other indices, or symbols faster
+than one every two cycles) can make a branch need more runs. The control
+then puts the new run in its first slot, so positions of the run that was
+there count without the branch. Words of those positions come from the
+other branch alone, or, where no branch counts, the combiner moves to the
+pending restart and the frame loses words and its last flag, as in release
+1.5. The monitor reports it in simulation. The block has no status bit for
+it.
+
+Implementation and cost
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At a join the branch's closed interval becomes an earlier run. It merges
+with every earlier run that it overlaps or adjoins into one, or takes a
+free slot. A run is dropped once the read position has passed its last
+position. The combiner counts a branch for a position in its latest
+interval or in any of its runs. The removal test still reads the latest
+interval alone, as the specification's test on the open interval says.
+
+Each run holds its first and last position and two flags, 34 registers,
+and the top gains 272 registers and about 4,360 logic cells in synthesis
+(20,396 against release 1.5's 16,035, with the FIFO capture registers
+already gone there). The compares sit on the read position, not on
+``sts_frame_len``, so the status group's outside time does not run
+through them. The spares hold 23 flops a level, off the scan chains, so a
+metal-only ECO cannot carry the change, and the top is laid out again from
+its corrected RTL on release 1.5's floorplan (run r38).
+
 Power
 -----
 

@@ -396,6 +396,11 @@ has read, so joins and departures are bounded by positions already written:
   that leaves and joins again counts for the positions that it wrote before
   it left as well as for those from its new start, whether or not the
   combiner has read them yet.
+  The control keeps three such intervals a branch that the combiner has
+  not read past: the latest one and two earlier runs, where intervals
+  that overlap or adjoin form one run. A partition that keeps its
+  interface never needs more (Implementation plan, section Alignment
+  intervals).
 * The removal test is made on writes: when a branch writes position q while
   the other in-set branch counts for q - 960 and has not written it, the
   other branch leaves. The combiner keeps up with the slower branch, so this
