@@ -47,11 +47,6 @@ BRANCH_RTL := $(call design_field,designs/demod_branch.json,files)
 TOP_RTL := $(call design_field,designs/sicuani_demod.json,files)
 BRANCH_BENCH := $(call design_field,designs/demod_branch.json,bench files)
 TOP_BENCH := $(call design_field,designs/sicuani_demod.json,bench files)
-# the released top's RTL: release 1.3's sources with the patch of the ECO
-# in flow/eco.mk, applied to a copy
-RELEASE_ECO := fifo_read
-RELEASE_RTL_DIR := $(BUILD)/eco/$(RELEASE_ECO)/rtl
-RELEASE_TOP_RTL := $(patsubst rtl/%,$(RELEASE_RTL_DIR)/%,$(TOP_RTL))
 BRANCH_SDC := constraints/demod_branch.func.sdc
 TOP_SDC := constraints/sicuani_demod.func.sdc
 TOP_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -74,10 +69,9 @@ all: syn-branch syn-top
 $(STAMPS)/lint: $(STAMPS)/lint.sum
 	$(call lint_rtl,demod_branch,$(BRANCH_RTL))
 	$(call lint_rtl,sicuani_demod,$(TOP_RTL))
-	$(call lint_rtl,sicuani_demod,$(RELEASE_TOP_RTL))
 	touch $@
-$(STAMPS)/lint.sum: FORCE $(RELEASE_TOP_RTL)
-	$(call stamp,$(TOP_RTL) $(RELEASE_TOP_RTL) $(LINT_MODELS),$(TOOL_VERSIONS))
+$(STAMPS)/lint.sum: FORCE
+	$(call stamp,$(TOP_RTL) $(LINT_MODELS),$(TOOL_VERSIONS))
 lint: $(STAMPS)/lint
 
 # reference cases
@@ -110,11 +104,12 @@ $(STAMPS)/bench-branch.sum: FORCE
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TOP_BENCH_MODELS := $(sort $(wildcard tests/models/*.v)) $(foreach macro,$(TOP_MACROS),$(SRAM_MODELS)/$(macro).v) \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+# the top's bench runs at both grades' periods
 $(STAMPS)/bench-top: $(STAMPS)/bench-top.sum
-	$(call run_bench,sicuani_demod,sicuani_demod_tb,$(TOP_RTL) $(TOP_BENCH) $(TOP_BENCH_MODELS),8.695)
+	$(foreach grade,115 130,$(call run_bench,sicuani_demod,sicuani_demod_tb,$(TOP_RTL) $(TOP_BENCH) $(TOP_BENCH_MODELS),$(word 1,$(GRADE_$(grade))),sicuani_demod-$(grade)) && ) true
 	touch $@
 $(STAMPS)/bench-top.sum: FORCE
-	$(call stamp,designs/sicuani_demod.json $(TOP_RTL) $(TOP_BENCH) $(TOP_BENCH_MODELS) $(CASES),$(TOOL_VERSIONS))
+	$(call stamp,designs/sicuani_demod.json $(TOP_RTL) $(TOP_BENCH) $(TOP_BENCH_MODELS) $(CASES),$(TOOL_VERSIONS) $(GRADE_115) $(GRADE_130))
 
 bench-branch: $(STAMPS)/bench-branch
 bench-top: $(STAMPS)/bench-top
@@ -173,14 +168,14 @@ SIGNOFF_CORES ?= 2
 early-branch: $(BRANCH_PLACED_DEF)
 	signoff run -j $(SIGNOFF_CORES) signoff/demod_branch.toml --early $(BRANCH_PLACED_DEF)
 
-early-top: $(RELEASE_TOP_NETLIST)
-	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod.toml --early $(RELEASE_TOP_NETLIST)
+early-top: $(TOP_NETLIST)
+	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod.toml --early $(TOP_NETLIST)
 
 early-branch-130: $(BRANCH_PLACED_DEF)
 	signoff run -j $(SIGNOFF_CORES) signoff/demod_branch_130.toml --early $(BRANCH_PLACED_DEF) --out $(BUILD)/signoff/demod_branch_130.early
 
-early-top-130: $(RELEASE_TOP_NETLIST)
-	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod_130.toml --early $(RELEASE_TOP_NETLIST) --out $(BUILD)/signoff/sicuani_demod_130.early
+early-top-130: $(TOP_NETLIST)
+	signoff run -j $(SIGNOFF_CORES) signoff/sicuani_demod_130.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/sicuani_demod_130.early
 
 early: early-branch early-top early-branch-130 early-top-130
 
@@ -189,19 +184,17 @@ test:
 
 # unit benches of the partition's units (the correlator and timing unit at LAGS 13, 26 and 52) and of the top's units
 .PHONY: unit
-unit: $(RELEASE_TOP_RTL)
+unit:
 	UNIT_BUILD=$(abspath $(BUILD))/unit/correlator bash tests/unit/correlator/run.sh
 	bash tests/unit/phase/run.sh $(abspath $(BUILD))/unit/phase
 	$(MAKE) --no-print-directory -C tests/unit/timing all lags_52 build=$(abspath $(BUILD))/unit/timing
-	$(MAKE) --no-print-directory -C tests/unit/top all build=$(abspath $(BUILD))/unit/top rtl=$(abspath $(RELEASE_RTL_DIR))
+	$(MAKE) --no-print-directory -C tests/unit/top all build=$(abspath $(BUILD))/unit/top rtl=$(abspath rtl)
 
-# occupancy of the FIFOs and alignment buffers on the locked workload, for
-# the released RTL and its patched copy, at each period given
+# occupancy of the FIFOs and alignment buffers on the locked workload, at each period given
 OCCUPANCY_PERIODS ?= 8.695 7.692
 .PHONY: occupancy
-occupancy: $(RELEASE_TOP_RTL)
-	bash tests/occupancy/run.sh $(BUILD)/occupancy/release_1_3 rtl "+test=workload +cases=top_workload" $(OCCUPANCY_PERIODS)
-	bash tests/occupancy/run.sh $(BUILD)/occupancy/$(RELEASE_ECO) $(RELEASE_RTL_DIR) "+test=workload +cases=top_workload" $(OCCUPANCY_PERIODS)
+occupancy:
+	bash tests/occupancy/run.sh $(BUILD)/occupancy/rtl rtl "+test=workload +cases=top_workload" $(OCCUPANCY_PERIODS)
 
 # every level from its sources to GDS, sign-off of each, then the project's own checks
 signoff: signoff-all
@@ -220,28 +213,28 @@ power-analysis:
 
 # tables of each level's spare cells, from the final DEFs of the run named by RUN
 .PHONY: spare-tables
-spare-tables: $(BRANCH_DIR)/6_final.def $(RELEASE_TOP_DIR)/6_final.def
+spare-tables: $(BRANCH_DIR)/6_final.def $(TOP_DIR)/6_final.def
 	test -n "$(RUN)"
 	python3 scripts/spare_table.py --def $(BRANCH_DIR)/6_final.def --output doc/spares/demod_branch.csv --run $(RUN)
-	python3 scripts/spare_table.py --def $(RELEASE_TOP_DIR)/6_final.def --output doc/spares/sicuani_demod.csv --run $(RUN)
+	python3 scripts/spare_table.py --def $(TOP_DIR)/6_final.def --output doc/spares/sicuani_demod.csv --run $(RUN)
 
 # power of each level by class, from the sign-off's power reports
 .PHONY: power-breakdown
 power-breakdown:
 	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/demod_branch.whole/report.json
 	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/sicuani_demod.whole/report.json --partition $(BUILD)/signoff/demod_branch.whole/report.json \
-		--layout $(RELEASE_TOP_DIR)/6_final.def
+		--layout $(TOP_DIR)/6_final.def
 
 # power of the 130 MHz grade, from both levels' sign-offs at that grade
 .PHONY: power-breakdown-130
 power-breakdown-130:
 	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/demod_branch_130.whole/report.json
 	python3 scripts/power_breakdown.py --report $(BUILD)/signoff/sicuani_demod_130.whole/report.json \
-		--partition $(BUILD)/signoff/demod_branch_130.whole/report.json --layout $(RELEASE_TOP_DIR)/6_final.def
+		--partition $(BUILD)/signoff/demod_branch_130.whole/report.json --layout $(TOP_DIR)/6_final.def
 
 # IR feed points of the top, where the assumed chip grid crosses its TopMetal1 stripes
 .PHONY: ir-sources
-ir-sources: $(RELEASE_TOP_DIR)/6_final.def
+ir-sources: $(TOP_DIR)/6_final.def
 	python3 scripts/chip_grid_sources.py $< signoff/sicuani_demod.sources.toml
 
 clean:

@@ -1,10 +1,6 @@
 # back end of the top, a stage restarting from the database before it:
 # $(1) script, $(2) database read, $(3) database written
 TOP_DIR := $(PNR_DIR)/sicuani_demod
-
-# the released top: the layout above with the metal-only ECO of flow/eco.mk
-RELEASE_TOP_DIR := $(PNR_DIR)/sicuani_demod-$(RELEASE_ECO)
-RELEASE_TOP_GDS := $(RELEASE_TOP_DIR)/6_final.gds
 define top_stage
 $(TOP_DIR)/$(3).odb $(TOP_DIR)/$(3).def &: $(STAMPS)/pnr-sicuani_demod-$(1).sum
 	$$(call run_stage,sicuani_demod,$(1),$(TOP_NETLIST),$(TOP_SDC),slow)
@@ -36,16 +32,16 @@ $(TOP_GDS): $(STAMPS)/gds-sicuani_demod.sum
 $(STAMPS)/gds-sicuani_demod.sum: FORCE $(TOP_DIR)/6_final.def $(BRANCH_GDS)
 	$(call stamp,$(TOP_DIR)/6_final.def $(TOP_GDS_LEFS) $(TOP_GDS_CELLS) flow/lib/stream_gds.py,$(shell klayout -v))
 
-# pictures of the clock tree and of the released top, with the spare cells
+# pictures of the clock tree and of the routed top, with the spare cells
 # marked, cut to a small palette
 TOP_PICTURES := doc/img/sicuani_demod_clock.png doc/img/sicuani_demod_routed.png
-$(TOP_PICTURES) &: $(RELEASE_TOP_DIR)/6_final.def flow/sicuani_demod/pictures.tcl flow/lib/mark_spares.py
+$(TOP_PICTURES) &: $(TOP_DIR)/6_final.def flow/sicuani_demod/pictures.tcl flow/lib/mark_spares.py
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=$(PICTURE_WIDTH) FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) \
-		PICTURE_CLOCK=$(RELEASE_TOP_DIR)/clock.png PICTURE_ROUTED=$(RELEASE_TOP_DIR)/routed.png \
-		openroad -exit flow/sicuani_demod/pictures.tcl > $(RELEASE_TOP_DIR)/logs/pictures.log 2>&1
-	convert $(RELEASE_TOP_DIR)/clock.png -colors 48 PNG8:doc/img/sicuani_demod_clock.png
-	python3 flow/lib/mark_spares.py --def $< --picture $(RELEASE_TOP_DIR)/routed.png --output $(RELEASE_TOP_DIR)/routed_spares.png --size 9
-	convert $(RELEASE_TOP_DIR)/routed_spares.png -colors 48 PNG8:doc/img/sicuani_demod_routed.png
+		PICTURE_CLOCK=$(TOP_DIR)/clock.png PICTURE_ROUTED=$(TOP_DIR)/routed.png \
+		openroad -exit flow/sicuani_demod/pictures.tcl > $(TOP_DIR)/logs/pictures.log 2>&1
+	convert $(TOP_DIR)/clock.png -colors 48 PNG8:doc/img/sicuani_demod_clock.png
+	python3 flow/lib/mark_spares.py --def $< --picture $(TOP_DIR)/routed.png --output $(TOP_DIR)/routed_spares.png --size 9
+	convert $(TOP_DIR)/routed_spares.png -colors 48 PNG8:doc/img/sicuani_demod_routed.png
 
 .PHONY: cts-top grt-top route-top final-top gds-top pictures-top
 cts-top: $(TOP_DIR)/4_cts.def

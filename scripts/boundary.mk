@@ -3,9 +3,9 @@
 BOUNDARY_DIR ?= $(BUILD)/boundary
 BOUNDARY_THREADS ?= 4
 BOUNDARY_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode).$(corner)))
-BOUNDARY_TOP_NETLIST ?= $(RELEASE_TOP_DIR)/6_final.v
+BOUNDARY_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
 BOUNDARY_BRANCH_NETLIST ?= $(BRANCH_DIR)/6_final.v
-BOUNDARY_TOP_SPEF ?= $(RELEASE_TOP_DIR)/6_final_%.spef
+BOUNDARY_TOP_SPEF ?= $(TOP_DIR)/6_final_%.spef
 BOUNDARY_BRANCH_SPEF ?= $(BRANCH_DIR)/6_final_%.spef
 
 # one session: $(1) flat or partition, $(2) mode, $(3) corner

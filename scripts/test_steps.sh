@@ -19,9 +19,7 @@ step() {
     fi
 }
 
-# tests on the RTL, and the mutants once a level's bench passes. The top's
-# configuration holds the released RTL, release 1.3's with the FIFO read
-# patch, which make applies to a copy.
+# tests on the RTL, and the mutants once a level's bench passes
 step "RTL lint" make lint
 for level in demod_branch sicuani_demod; do
     before=$failed
@@ -43,7 +41,7 @@ step "floorplan check" make check-floorplan-branch
 step "partition views" make views-branch
 
 # top
-step "top synthesis" make syn-top-release
+step "top synthesis" make syn-top
 step "top early sign-off" make early-top SIGNOFF_CORES=$CORES
 step "top early sign-off, 130 MHz" make early-top-130 SIGNOFF_CORES=$CORES
 
