@@ -1,6 +1,5 @@
 # settings shared by every configuration of this level, in both speed grades: the whole
-# sign-off, its extra-rule DRC run and a metal-only ECO variant. Each names
-# its design, since the released top carries an RTL patch.
+# sign-off, its extra-rule DRC run and a metal-only ECO variant
 patience = 3
 
 [[timing.clock]]

@@ -3,13 +3,12 @@
 name = "sicuani_demod-extra_rules"
 include = ["signoff/sicuani_demod.limits.toml", "signoff/sicuani_demod.sources.toml", "signoff/sicuani_demod.grade115.toml", "signoff/sicuani_demod.checks.toml"]
 
-design = "designs/sicuani_demod_fifo_read.json"
+design = "designs/sicuani_demod.json"
 
-# the released layout, with the FIFO read ECO
 [files]
-synth = "build/syn/sicuani_demod-fifo_read/sicuani_demod.v"
-def = "build/pnr/sicuani_demod-fifo_read/6_final.def"
-gds = "build/pnr/sicuani_demod-fifo_read/6_final.gds"
+synth = "build/syn/sicuani_demod/sicuani_demod.v"
+def = "build/pnr/sicuani_demod/6_final.def"
+gds = "build/pnr/sicuani_demod/6_final.gds"
 
 [decks]
 extra_rules = true

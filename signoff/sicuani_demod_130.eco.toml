@@ -8,9 +8,7 @@ design = "designs/sicuani_demod.json"
 [vars]
 eco = "rehearsal"
 
-# The RTL is unchanged, so the variant is held to release 1.3's synthesis
-# and RTL. The functional ECO of release 1.4 is signed off by the level's
-# own configurations, which name the patched RTL copy and its synthesis.
+# the RTL is unchanged, so the variant is held to the top's own synthesis and RTL
 [files]
 synth = "build/syn/sicuani_demod/sicuani_demod.v"
 def = "build/pnr/sicuani_demod-$eco/6_final.def"
