@@ -8,9 +8,6 @@ include tools/checks.mk
 include tools/mutant_proofs.mk
 include tools/release_equal.mk
 
-# what a synthesis or layout stage is redone for, beside its files
-FLOW_SETTINGS = $(TOOL_VERSIONS) $(call grade_settings,$(LAYOUT_BUDGETS))
-
 BUILD := build
 STAMPS := $(BUILD)/stamps
 
@@ -19,25 +16,46 @@ STAMPS := $(BUILD)/stamps
 # as MIN:MAX pairs in ns (ADC, configuration, reset, test inputs, symbols,
 # status, scan outputs, and the shift mode's inputs and outputs), and the
 # top's test-port input and output budgets in the functional mode. The
-# constraints read them from the environment. One layout serves both
-# grades: it is built at LAYOUT_GRADE, and each sign-off configuration
-# times it at its own grade. The plan's speed-grade and boundary-budget
-# sections derive the figures.
+# constraints read them from the environment. One layout of each level
+# serves both grades, and each sign-off configuration times it at its own
+# grade. The plan's speed-grade and boundary-budget sections derive the
+# figures.
 GRADE_VARIABLES := CORE_PERIOD_NS BRANCH_ADC_NS BRANCH_CONFIG_NS BRANCH_RESET_NS BRANCH_TEST_NS BRANCH_SYMBOL_NS \
 	BRANCH_STATUS_NS BRANCH_SCAN_OUT_NS BRANCH_SHIFT_INPUT_NS BRANCH_SHIFT_OUTPUT_NS TOP_TEST_INPUT_MAX_NS TOP_TEST_OUTPUT_MAX_NS
 GRADE_115 := 8.695 3.40:4.95 0.00:4.50 0.20:3.30 -0.04:5.70 0.05:6.05 -0.07:7.25 -0.05:7.25 -0.03:19.25 0.00:17.95 3.5 5.2
 GRADE_130 := 7.692 3.40:4.95 0.00:4.50 0.20:3.30 -0.04:5.20 0.05:6.05 -0.07:6.70 -0.05:6.65 -0.03:19.25 0.00:17.95 3.0 4.6
-# release 1.4's budgets, with which the released layouts were synthesized
-# and built. The build keeps them, so that make reproduces those layouts.
+# release 1.4's budgets, with which the partition's released netlist,
+# layout and views were built
 GRADE_115_14 := 8.695 3.75:3.75 0.0:3.5 0.0:3.5 0.0:3.5 0.0:5.2 0.0:5.2 0.0:5.2 0.0:16.0 0.0:16.0 3.5 5.2
 GRADE_130_14 := 7.692 3.75:3.75 0.0:4.0 0.0:4.0 0.0:4.0 0.0:6.4 0.0:6.4 0.0:6.4 0.0:16.0 0.0:16.0 3.0 4.6
 # release 1.2's budgets at the 130 MHz period, with which run r25 timed release 1.2's layouts
 GRADE_130_12 := 7.692 3.75:3.75 0.0:3.5 0.0:3.5 0.0:3.5 0.0:5.2 0.0:5.2 0.0:5.2 0.0:16.0 0.0:16.0 3.5 5.2
-LAYOUT_GRADE ?= 130
-LAYOUT_BUDGETS ?= 130_14
-$(foreach grade,115 130 $(LAYOUT_BUDGETS),$(if $(filter $(words $(GRADE_$(grade))),$(words $(GRADE_VARIABLES))),,$(error speed grade $(grade) has not $(words $(GRADE_VARIABLES)) figures)))
 grade_settings = $(join $(addsuffix =,$(GRADE_VARIABLES)),$(GRADE_$(1)))
-$(foreach setting,$(call grade_settings,$(LAYOUT_BUDGETS)),$(eval export $(setting)))
+
+# build grades
+# The top is synthesized and laid out at LAYOUT_GRADE, whose figures its
+# sign-off reads. Its constraints read only the period and the test ports'
+# budgets, so only these enter its sessions and stamps. The partition keeps
+# release 1.4's budgets, at 130 MHz for its layout and views and at 115 MHz
+# for its synthesis, so that make reproduces its released netlist, layout
+# and views byte for byte. Synthesized at 130 MHz it took 1.5% more cell
+# area and 58.1% utilization, over the limit of 58%, while the layout
+# repairs the 115 MHz netlist to 130 MHz at 57.7% (plan, speed grade).
+LAYOUT_GRADE ?= 130
+BRANCH_LAYOUT_GRADE ?= 130_14
+BRANCH_SYN_GRADE ?= 115_14
+$(foreach grade,115 130 $(BRANCH_LAYOUT_GRADE) $(BRANCH_SYN_GRADE),$(if $(filter $(words $(GRADE_$(grade))),$(words $(GRADE_VARIABLES))),,$(error speed grade $(grade) has not $(words $(GRADE_VARIABLES)) figures)))
+TOP_GRADE_VARIABLES := CORE_PERIOD_NS TOP_TEST_INPUT_MAX_NS TOP_TEST_OUTPUT_MAX_NS
+TOP_GRADE_SETTINGS = $(filter $(addsuffix =%,$(TOP_GRADE_VARIABLES)),$(call grade_settings,$(LAYOUT_GRADE)))
+
+# Every recipe's environment holds the partition's layout grade, and the
+# top's sessions set their own figures over it.
+$(foreach setting,$(call grade_settings,$(BRANCH_LAYOUT_GRADE)),$(eval export $(setting)))
+level_grade = $(if $(filter sicuani_demod,$(1)),$(TOP_GRADE_SETTINGS))
+
+# what each level's synthesis and layout stages are redone for, beside their files
+FLOW_SETTINGS_demod_branch = $(TOOL_VERSIONS) $(call grade_settings,$(BRANCH_LAYOUT_GRADE))
+FLOW_SETTINGS_sicuani_demod = $(TOOL_VERSIONS) $(TOP_GRADE_SETTINGS)
 
 # design description
 design_field = $(shell python3 -c 'import glob, json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(*(name for pattern in (value if isinstance(value, list) else [value]) for name in sorted(glob.glob(pattern)) or [pattern]))' $(1) $(2))
@@ -123,24 +141,18 @@ TOP_NETLIST := $(BUILD)/syn/sicuani_demod/sicuani_demod.v
 BRANCH_SYN_OPTIONS := -reset rst_core_n -clock_gate sg13g2_slgcp_1 -effort high
 TOP_SYN_OPTIONS := -blackbox demod_branch -reset rst_core_n -reset rst_fec_n -reset rst_apb_n $(addprefix -macro ,$(TOP_MACROS)) -clock_gate sg13g2_slgcp_1
 
-# the speed grade whose period the partition is synthesized at: 115 MHz,
-# which gives release 1.2's netlist. Synthesized at 130 MHz it took 1.5%
-# more cell area and 58.1% utilization, over the limit of 58%, while the
-# layout repairs the 115 MHz netlist to 130 MHz at 57.7% (plan, speed grade).
-BRANCH_SYN_GRADE ?= 115_14
-
 $(BRANCH_NETLIST): $(STAMPS)/syn-branch.sum
 	export $(call grade_settings,$(BRANCH_SYN_GRADE)) && $(call synthesize,demod_branch,$(@D),$(BRANCH_SDC),$(BRANCH_SYN_OPTIONS),$(BRANCH_RTL))
 $(STAMPS)/syn-branch.sum: FORCE
-	$(call stamp,$(BRANCH_RTL) $(BRANCH_SDC) tools/synth.tcl tools/tie_gate_test.py,$(FLOW_SETTINGS) $(BRANCH_SYN_OPTIONS) $(SYNTH_THREADS) $(call grade_settings,$(BRANCH_SYN_GRADE)))
+	$(call stamp,$(BRANCH_RTL) $(BRANCH_SDC) tools/synth.tcl tools/tie_gate_test.py,$(FLOW_SETTINGS_demod_branch) $(BRANCH_SYN_OPTIONS) $(SYNTH_THREADS) $(call grade_settings,$(BRANCH_SYN_GRADE)))
 syn-branch: $(BRANCH_NETLIST)
 	@$(call synthesis_result,$(<D))
 	@cat $(<D)/counts.txt
 
 $(TOP_NETLIST): $(STAMPS)/syn-top.sum
-	$(call synthesize,sicuani_demod,$(@D),$(TOP_SDC),$(TOP_SYN_OPTIONS),$(TOP_RTL))
+	export $(TOP_GRADE_SETTINGS) && $(call synthesize,sicuani_demod,$(@D),$(TOP_SDC),$(TOP_SYN_OPTIONS),$(TOP_RTL))
 $(STAMPS)/syn-top.sum: FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tie_gate_test.py,$(FLOW_SETTINGS) $(TOP_SYN_OPTIONS) $(SYNTH_THREADS))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tie_gate_test.py,$(FLOW_SETTINGS_sicuani_demod) $(TOP_SYN_OPTIONS) $(SYNTH_THREADS))
 syn-top: $(TOP_NETLIST)
 	@$(call synthesis_result,$(<D))
 	@cat $(<D)/counts.txt

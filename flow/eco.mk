@@ -5,7 +5,7 @@ ECO_NAME ?= rehearsal
 # beside the level: $(1) level, $(2) constraints, $(3) ECO
 run_eco = mkdir -p $(PNR_DIR)/$(1)-$(3)/logs $(PNR_DIR)/$(1)-$(3)/reports && \
 	FLOW_OUT=$(PNR_DIR)/$(1)-$(3) FLOW_LEVEL=$(1) FLOW_START=$(PNR_DIR)/$(1)/6_final.odb FLOW_EDITS=eco/$(3)/$(1).edits \
-	FLOW_THREADS=$(PNR_THREADS) FLOW_SDC='$(2)' FLOW_HOOKS=$(PNR_HOOKS) $(if $(BLOCK_VIEWS_$(1)),FLOW_BLOCK_VIEWS=$(BLOCK_VIEWS_$(1))) \
+	FLOW_THREADS=$(PNR_THREADS) FLOW_SDC='$(2)' FLOW_HOOKS=$(PNR_HOOKS) $(if $(BLOCK_VIEWS_$(1)),FLOW_BLOCK_VIEWS=$(BLOCK_VIEWS_$(1))) $(call level_grade,$(1)) \
 	$(PNR) -exit flow/lib/eco_metal.tcl > $(PNR_DIR)/$(1)-$(3)/logs/eco.log 2>&1 || \
 	{ tail -n 20 $(PNR_DIR)/$(1)-$(3)/logs/eco.log; exit 1; }
 
@@ -17,7 +17,7 @@ $(PNR_DIR)/$(1)-$(6)/6_final.odb $(PNR_DIR)/$(1)-$(6)/6_final.def $(PNR_DIR)/$(1
 	$$(call run_eco,$(1),$(2),$(6))
 $(STAMPS)/eco-$(1)-$(6).sum: FORCE $(PNR_DIR)/$(1)/6_final.odb $(3)
 	$$(call stamp,$(PNR_DIR)/$(1)/6_final.odb eco/$(6)/$(1).edits $(2) $(3) $(FLOW_LIB) $(PNR_HOOKS) \
-		flow/$(1)/setup.tcl flow/lib/eco_metal.tcl,$(FLOW_SETTINGS) $(BLOCK_VIEWS_$(1)))
+		flow/$(1)/setup.tcl flow/lib/eco_metal.tcl,$(FLOW_SETTINGS_$(1)) $(BLOCK_VIEWS_$(1)))
 
 $(PNR_DIR)/$(1)-$(6)/6_final.gds: $(STAMPS)/eco-gds-$(1)-$(6).sum
 	klayout -zz -r flow/lib/stream_gds.py -rd def=$(PNR_DIR)/$(1)-$(6)/6_final.def -rd gds=$$@ \

@@ -23,7 +23,7 @@ BLOCK_VIEWS_sicuani_demod := $(BRANCH_VIEWS)
 # one stage of a level: $(1) level, $(2) stage, $(3) netlist, $(4) constraints, $(5) corner
 run_stage = mkdir -p $(PNR_DIR)/$(1)/logs && \
 	FLOW_OUT=$(PNR_DIR)/$(1) FLOW_THREADS=$(PNR_THREADS) FLOW_CORNER=$(5) FLOW_NETLIST=$(3) FLOW_SDC='$(4)' \
-	FLOW_HOOKS=$(PNR_HOOKS) $(if $(BLOCK_VIEWS_$(1)),FLOW_BLOCK_VIEWS=$(BLOCK_VIEWS_$(1))) \
+	FLOW_HOOKS=$(PNR_HOOKS) $(if $(BLOCK_VIEWS_$(1)),FLOW_BLOCK_VIEWS=$(BLOCK_VIEWS_$(1))) $(call level_grade,$(1)) \
 	$(PNR) -exit flow/$(1)/$(2).tcl > $(PNR_DIR)/$(1)/logs/$(2)_$(5).log 2>&1 || \
 	{ tail -n 20 $(PNR_DIR)/$(1)/logs/$(2)_$(5).log; exit 1; }
 
@@ -34,22 +34,22 @@ define level_stages
 $(PNR_DIR)/$(1)/1_floorplan.odb &: $(STAMPS)/pnr-$(1)-floorplan.sum
 	$$(call run_stage,$(1),floorplan,$(2),$(3),slow)
 $(STAMPS)/pnr-$(1)-floorplan.sum: FORCE $(2) $(4)
-	$$(call stamp,$(2) $(3) $(4) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,$(FLOW_SETTINGS) $(BLOCK_VIEWS_$(1)))
+	$$(call stamp,$(2) $(3) $(4) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,$(FLOW_SETTINGS_$(1)) $(BLOCK_VIEWS_$(1)))
 
 $(PNR_DIR)/$(1)/2_pdn.odb &: $(STAMPS)/pnr-$(1)-pdn.sum
 	$$(call run_stage,$(1),pdn,$(2),$(3),slow)
 $(STAMPS)/pnr-$(1)-pdn.sum: FORCE $(PNR_DIR)/$(1)/1_floorplan.odb
-	$$(call stamp,$(PNR_DIR)/$(1)/1_floorplan.odb $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl,$(FLOW_SETTINGS))
+	$$(call stamp,$(PNR_DIR)/$(1)/1_floorplan.odb $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl,$(FLOW_SETTINGS_$(1)))
 
 $(PNR_DIR)/$(1)/3_place.odb $(PNR_DIR)/$(1)/3_place.def $(PNR_DIR)/$(1)/3_place.v &: $(STAMPS)/pnr-$(1)-place.sum
 	$$(call run_stage,$(1),place,$(2),$(3),slow)
 $(STAMPS)/pnr-$(1)-place.sum: FORCE $(PNR_DIR)/$(1)/2_pdn.odb
-	$$(call stamp,$(PNR_DIR)/$(1)/2_pdn.odb $(3) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/place.tcl,$(FLOW_SETTINGS))
+	$$(call stamp,$(PNR_DIR)/$(1)/2_pdn.odb $(3) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/place.tcl,$(FLOW_SETTINGS_$(1)))
 
 $(PNR_DIR)/$(1)/3_spares.odb $(PNR_DIR)/$(1)/3_spares.def $(PNR_DIR)/$(1)/3_spares.v &: $(STAMPS)/pnr-$(1)-spares.sum
 	$$(call run_stage,$(1),spares,$(2),$(3),slow)
 $(STAMPS)/pnr-$(1)-spares.sum: FORCE $(PNR_DIR)/$(1)/3_place.odb
-	$$(call stamp,$(PNR_DIR)/$(1)/3_place.odb $(3) $(FLOW_LIB) $(PNR_HOOKS) flow/lib/spares.tcl flow/$(1)/setup.tcl flow/$(1)/spares.tcl,$(FLOW_SETTINGS))
+	$$(call stamp,$(PNR_DIR)/$(1)/3_place.odb $(3) $(FLOW_LIB) $(PNR_HOOKS) flow/lib/spares.tcl flow/$(1)/setup.tcl flow/$(1)/spares.tcl,$(FLOW_SETTINGS_$(1)))
 endef
 
 $(eval $(call level_stages,demod_branch,$(BRANCH_NETLIST),$(BRANCH_SDC),))
@@ -62,7 +62,7 @@ define branch_stage
 $(BRANCH_DIR)/$(3).odb $(BRANCH_DIR)/$(3).def &: $(STAMPS)/pnr-demod_branch-$(1).sum
 	$$(call run_stage,demod_branch,$(1),$(BRANCH_NETLIST),$(BRANCH_SDC),slow)
 $(STAMPS)/pnr-demod_branch-$(1).sum: FORCE $(BRANCH_DIR)/$(2).odb
-	$$(call stamp,$(BRANCH_DIR)/$(2).odb $(BRANCH_SDC) $(FLOW_LIB) $(PNR_HOOKS) flow/demod_branch/setup.tcl flow/demod_branch/$(1).tcl,$(FLOW_SETTINGS))
+	$$(call stamp,$(BRANCH_DIR)/$(2).odb $(BRANCH_SDC) $(FLOW_LIB) $(PNR_HOOKS) flow/demod_branch/setup.tcl flow/demod_branch/$(1).tcl,$(FLOW_SETTINGS_demod_branch))
 endef
 
 $(eval $(call branch_stage,cts,3_spares,4_cts))
@@ -93,7 +93,7 @@ $(BRANCH_HANDOFF) &: $(STAMPS)/pnr-demod_branch-views.sum
 		$(call run_stage,demod_branch,constraints,$(BRANCH_NETLIST),constraints/demod_branch.func.sdc,func_$(grade)) && ) true
 $(STAMPS)/pnr-demod_branch-views.sum: FORCE $(BRANCH_DIR)/6_final.odb
 	$(call stamp,$(BRANCH_DIR)/6_final.odb $(foreach mode,$(VIEW_MODES),constraints/demod_branch.$(mode).sdc) $(FLOW_LIB) $(PNR_HOOKS) \
-		flow/demod_branch/setup.tcl flow/demod_branch/abstract.tcl flow/demod_branch/constraints.tcl,$(FLOW_SETTINGS) \
+		flow/demod_branch/setup.tcl flow/demod_branch/abstract.tcl flow/demod_branch/constraints.tcl,$(FLOW_SETTINGS_demod_branch) \
 		$(foreach grade,115 130,$(call grade_settings,$(grade))))
 
 # layout pictures, drawn from the placed DEF and cut to a small palette
@@ -110,7 +110,7 @@ doc/img/%.png: $(PNR_DIR)/%/3_spares.def flow/lib/picture.tcl flow/lib/mark_spar
 # with AS_BUILT=1 the checks here and in scripts/ take the files as they stand
 # and remake none of them, because a copy of the build with a planted fault
 # holds only the files that its check reads.
-check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) \
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) $(call level_grade,$(1)) \
 	openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/$(1)/logs/check_floorplan.log | grep -v '^\[INFO'; \
 	test $${PIPESTATUS[0]} -eq 0
 check-floorplan-branch: $(if $(AS_BUILT),,$(BRANCH_PLACED_DEF))

@@ -12,14 +12,14 @@ TOP_HANDOFF := $(TOP_VIEWS)/sicuani_demod.lef $(TOP_VIEWS)/sicuani_demod.v \
 	$(foreach grade,$(VIEW_GRADES),$(TOP_VIEWS)/sicuani_demod.func_$(grade).sdc)
 
 $(TOP_HANDOFF) &: $(STAMPS)/pnr-sicuani_demod-views.sum
-	$(foreach corner,$(VIEW_CORNERS),$(call run_top_views,$(TOP_SDC),$(corner)) && ) true
+	$(foreach corner,$(VIEW_CORNERS),export $(TOP_GRADE_SETTINGS) && $(call run_top_views,$(TOP_SDC),$(corner)) && ) true
 	$(foreach mode,$(VIEW_MODES),export $(call grade_settings,$(LAYOUT_GRADE)) && \
 		$(call run_top_views,constraints/sicuani_demod.$(mode).sdc,$(mode)) && ) true
 	$(foreach grade,$(VIEW_GRADES),export $(call grade_settings,$(grade)) && \
 		$(call run_top_views,constraints/sicuani_demod.func.sdc,func_$(grade)) && ) true
 $(STAMPS)/pnr-sicuani_demod-views.sum: FORCE $(TOP_DIR)/6_final.odb $(BRANCH_VIEW_FILES)
 	$(call stamp,$(TOP_DIR)/6_final.odb $(BRANCH_VIEW_FILES) $(foreach mode,$(VIEW_MODES),constraints/sicuani_demod.$(mode).sdc) \
-		$(FLOW_LIB) $(PNR_HOOKS) flow/sicuani_demod/setup.tcl flow/sicuani_demod/views.tcl,$(FLOW_SETTINGS) \
+		$(FLOW_LIB) $(PNR_HOOKS) flow/sicuani_demod/setup.tcl flow/sicuani_demod/views.tcl,$(FLOW_SETTINGS_sicuani_demod) \
 		$(foreach grade,115 130,$(call grade_settings,$(grade))))
 
 # the final stage of each level writes its netlist and extracted
@@ -69,10 +69,10 @@ view_session = rm -f $(VIEW_CHECK_DIR)/data/$(1); start=$$(date +%s); \
 
 # arcs of a corner's view, under the constraints that it was written with
 view_branch = VIEW_STEP=arcs VIEW_LEVEL=demod_branch VIEW_TIMING=full VIEW_CORNER=$(1) VIEW_PROBE_LOAD=0 \
-	$(call grade_settings,$(LAYOUT_BUDGETS)) VIEW_SDC=$(BRANCH_DIR)/view_$(1).sdc VIEW_DB=$(BRANCH_DIR)/6_final.odb \
+	$(call grade_settings,$(BRANCH_LAYOUT_GRADE)) VIEW_SDC=$(BRANCH_DIR)/view_$(1).sdc VIEW_DB=$(BRANCH_DIR)/6_final.odb \
 	VIEW_SPEF=$(BRANCH_VIEWS)/demod_branch_$(1).spef
 view_top = VIEW_STEP=arcs VIEW_LEVEL=sicuani_demod VIEW_TIMING=full VIEW_CORNER=$(1) VIEW_PROBE_LOAD=0 \
-	$(call grade_settings,$(LAYOUT_BUDGETS)) VIEW_SDC=$(TOP_DIR)/view_$(1).sdc \
+	$(TOP_GRADE_SETTINGS) VIEW_SDC=$(TOP_DIR)/view_$(1).sdc \
 	VIEW_TOP_NETLIST=$(TOP_DIR)/6_final.v VIEW_BRANCH_NETLIST=$(BRANCH_DIR)/6_final.v \
 	VIEW_TOP_SPEF=$(TOP_VIEWS)/sicuani_demod_$(1).spef VIEW_BRANCH_SPEF=$(BRANCH_VIEWS)/demod_branch_$(1).spef
 

@@ -6,7 +6,7 @@ $(TOP_DIR)/$(3).odb $(TOP_DIR)/$(3).def &: $(STAMPS)/pnr-sicuani_demod-$(1).sum
 	$$(call run_stage,sicuani_demod,$(1),$(TOP_NETLIST),$(TOP_SDC),slow)
 $(STAMPS)/pnr-sicuani_demod-$(1).sum: FORCE $(TOP_DIR)/$(2).odb $(BRANCH_VIEW_FILES)
 	$$(call stamp,$(TOP_DIR)/$(2).odb $(TOP_SDC) $(if $(filter shift,$(1)),constraints/sicuani_demod.shift.sdc) \
-		$(BRANCH_VIEW_FILES) $(FLOW_LIB) $(PNR_HOOKS) flow/sicuani_demod/setup.tcl flow/sicuani_demod/$(1).tcl,$(FLOW_SETTINGS))
+		$(BRANCH_VIEW_FILES) $(FLOW_LIB) $(PNR_HOOKS) flow/sicuani_demod/setup.tcl flow/sicuani_demod/$(1).tcl,$(FLOW_SETTINGS_sicuani_demod))
 endef
 
 $(eval $(call top_stage,cts,3_spares,4_cts))
