@@ -13,12 +13,6 @@ set_timing_derate -late 1.05 -net_delay
 # test mode turns both test clock muxes to clk_core, so that scan_clk reaches the FIFO read sides and the APB registers.
 set_case_analysis 1 [get_ports scan_mode]
 
-# The layout's shift repair sets shift_repair and holds scan_en high, as the released layout was built.
-# Sign-off times scan_en as an input instead, below.
-if {[info exists ::shift_repair]} {
-    set_case_analysis 1 [get_ports scan_en]
-}
-
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.02 [all_outputs]
@@ -36,10 +30,7 @@ set shift [at_mean_arrival scan_clk]
 # The reset synchronizers pass the reset pins straight through in test mode, so the tester drives them in step with scan_clk.
 # scan_en is timed like any other input rather than held, so that its change between shift and capture reaches every
 # flop's scan enable and every regional gate's test enable within the period.
-set inputs [get_ports {rst_core_n rst_fec_n rst_apb_n adc* fec*_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[*]}]
-if {![info exists ::shift_repair]} {
-    set inputs [concat $inputs [get_ports scan_en]]
-}
+set inputs [get_ports {rst_core_n rst_fec_n rst_apb_n adc* fec*_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_en scan_in[*]}]
 set_input_delay {*}$shift -max 16.0 $inputs
 set_input_delay {*}$shift -min 0.0 $inputs
 

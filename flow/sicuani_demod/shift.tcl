@@ -4,11 +4,9 @@ source [file dirname [info script]]/setup.tcl
 
 # shift is timed by its own constraints, whose inputs hold for no time
 # after scan_clk, so its hold misses are repaired here, apart from the
-# functional repairs. They tie scan_en, which the timer warns of at the
-# partitions' pins, so they are read here and not by the stage loader,
-# which stops on any warning.
+# functional repairs. scan_en is timed as an input, as the shift sign-off
+# times it.
 set ::clock_tree_built 1
-set ::shift_repair 1
 read_db $out_dir/5_3_eco.odb
 define_corners {*}$timing_corners
 foreach corner $timing_corners {
