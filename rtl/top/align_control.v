@@ -425,22 +425,16 @@ module align_control #(
   wire [1:0] end_first = {kick_one_a | (lock_fall[1] & in_set[1] & ~join_one_a), run_end[0]};
 
   // the interval that a joining branch closes moves to an earlier run
-  reg [1:0]  push;
-  reg [31:0] push_from;
-  reg [31:0] push_until;
-  reg [1:0]  push_passed;
-  integer    lane;
-
-  always @(*) begin
-    for (lane = 0; lane < 2; lane = lane + 1) begin
-      push_from[16*lane +: 16] = counts_from[16*lane +: 16];
-      push_until[16*lane +: 16] = end_first[lane] ? run_end_until[16*lane +: 16] : counts_until[16*lane +: 16];
-      push_passed[lane] = from_passed[lane] | from_reached[lane];
-      push[lane] = run_start[lane] & (end_first[lane] ? run_end_written[lane] : interval[lane]) &
-                not_before(push_until[16*lane +: 16], push_from[16*lane +: 16]) &
-                (~started | not_before(push_until[16*lane +: 16], position));
-    end
-  end
+  wire [31:0] push_from = counts_from;
+  wire [31:0] push_until = {end_first[1] ? run_end_until[31:16] : counts_until[31:16],
+                            end_first[0] ? run_end_until[15:0] : counts_until[15:0]};
+  wire [1:0]  push_passed = from_passed | from_reached;
+  wire [1:0]  push_written = {end_first[1] ? run_end_written[1] : interval[1],
+                              end_first[0] ? run_end_written[0] : interval[0]};
+  wire [1:0]  push_filled = {not_before(push_until[31:16], push_from[31:16]),
+                             not_before(push_until[15:0], push_from[15:0])};
+  wire [1:0]  push_unread = {not_before(push_until[31:16], position), not_before(push_until[15:0], position)};
+  wire [1:0]  push = run_start & push_written & push_filled & (~{2{started}} | push_unread);
 
   // earlier runs: overlapping or adjacent intervals of a branch merge into one run, which is kept until the
   // combiner has read past it
@@ -451,66 +445,70 @@ module align_control #(
   reg  [16*SLOTS-1:0] early_from;
   reg  [16*SLOTS-1:0] early_until;
 
-  reg  [SLOTS-1:0]    early_counts_each;
-  reg  [1:0]          early_counts;
-  reg  [SLOTS-1:0]    overlap;
-  reg  [SLOTS-1:0]    target;
-  reg  [31:0]         merged_from;
-  reg  [31:0]         merged_until;
-  reg  [1:0]          merged_passed;
-  reg  [1:0]          placed;
-  integer             k;
-  integer             slot;
-  integer             side;
+  wire [SLOTS-1:0]    early_reached;
+  wire [SLOTS-1:0]    early_ahead;
+  wire [SLOTS-1:0]    early_counts_each;
+  wire [SLOTS-1:0]    overlap;
+  wire [SLOTS-1:0]    target;
+  wire [1:0]          early_counts;
+  wire [16*(SLOTS+2)-1:0] chain_from;
+  wire [16*(SLOTS+2)-1:0] chain_until;
+  wire [SLOTS+1:0]    chain_passed;
+  wire [31:0]         merged_from;
+  wire [31:0]         merged_until;
+  wire [1:0]          merged_passed;
 
-  always @(*) begin
-    early_counts = 2'b00;
-    for (k = 0; k < SLOTS; k = k + 1) begin
-      early_counts_each[k] = early_valid[k] &
-                             (early_passed[k] | not_before(position, early_from[16*k +: 16])) &
-                             not_before(early_until[16*k +: 16], position);
-      early_counts[k / EARLIER] = early_counts[k / EARLIER] | early_counts_each[k];
+  genvar slot_index;
+  genvar side;
+
+  generate
+    for (slot_index = 0; slot_index < SLOTS; slot_index = slot_index + 1) begin : run
+      localparam BRANCH = slot_index / EARLIER;
+      localparam LINK = slot_index + BRANCH;
+      wire [15:0] first = early_from[16*slot_index +: 16];
+      wire [15:0] last = early_until[16*slot_index +: 16];
+      wire [15:0] pushed_from = push_from[16*BRANCH +: 16];
+      wire [15:0] pushed_until = push_until[16*BRANCH +: 16];
+      wire [15:0] from_so_far = chain_from[16*LINK +: 16];
+      wire [15:0] until_so_far = chain_until[16*LINK +: 16];
+
+      assign early_reached[slot_index] = not_before(position, first);
+      assign early_ahead[slot_index] = not_before(last, position);
+      assign early_counts_each[slot_index] = early_valid[slot_index] &
+                                             (early_passed[slot_index] | early_reached[slot_index]) &
+                                             early_ahead[slot_index];
+      assign overlap[slot_index] = early_valid[slot_index] & not_before(pushed_until + 16'd1, first) &
+                                   not_before(last + 16'd1, pushed_from);
+
+      assign chain_from[16*(LINK+1) +: 16] = overlap[slot_index] & ~not_before(first, from_so_far) ?
+                                             first : from_so_far;
+      assign chain_until[16*(LINK+1) +: 16] = overlap[slot_index] & not_before(last, until_so_far) ?
+                                              last : until_so_far;
+      assign chain_passed[LINK+1] = chain_passed[LINK] | overlap[slot_index] & early_passed[slot_index];
     end
 
-    for (side = 0; side < 2; side = side + 1) begin
-      merged_from[16*side +: 16] = push_from[16*side +: 16];
-      merged_until[16*side +: 16] = push_until[16*side +: 16];
-      merged_passed[side] = push_passed[side];
-      placed[side] = 1'b0;
-      for (k = side * EARLIER; k < (side + 1) * EARLIER; k = k + 1) begin
-        overlap[k] = early_valid[k] &
-                     not_before(push_until[16*side +: 16] + 16'd1, early_from[16*k +: 16]) &
-                     not_before(early_until[16*k +: 16] + 16'd1, push_from[16*side +: 16]);
-        if (overlap[k]) begin
-          if (!not_before(early_from[16*k +: 16], merged_from[16*side +: 16])) begin
-            merged_from[16*side +: 16] = early_from[16*k +: 16];
-          end
-          if (not_before(early_until[16*k +: 16], merged_until[16*side +: 16])) begin
-            merged_until[16*side +: 16] = early_until[16*k +: 16];
-          end
-          merged_passed[side] = merged_passed[side] | early_passed[k];
-        end
-      end
+    // the first overlapping run takes the merge, else the first free slot, else the first slot
+    for (side = 0; side < 2; side = side + 1) begin : branch_runs
+      localparam FIRST = side * (EARLIER + 1);
+      localparam LAST = FIRST + EARLIER;
+      wire [EARLIER-1:0] overlapping = overlap[side*EARLIER +: EARLIER];
+      wire [EARLIER-1:0] free = ~early_valid[side*EARLIER +: EARLIER];
+      wire [EARLIER-1:0] first_overlapping = overlapping & (~overlapping + 1'b1);
+      wire [EARLIER-1:0] first_free = free & (~free + 1'b1);
 
-      // the first overlapping run takes the merge, else the first free slot, else the first slot
-      for (k = side * EARLIER; k < (side + 1) * EARLIER; k = k + 1) begin
-        target[k] = 1'b0;
-        if (!placed[side] && overlap[k]) begin
-          target[k] = 1'b1;
-          placed[side] = 1'b1;
-        end
-      end
-      for (k = side * EARLIER; k < (side + 1) * EARLIER; k = k + 1) begin
-        if (!placed[side] && !early_valid[k]) begin
-          target[k] = 1'b1;
-          placed[side] = 1'b1;
-        end
-      end
-      if (!placed[side]) begin
-        target[side * EARLIER] = 1'b1;
-      end
+      assign chain_from[16*FIRST +: 16] = push_from[16*side +: 16];
+      assign chain_until[16*FIRST +: 16] = push_until[16*side +: 16];
+      assign chain_passed[FIRST] = push_passed[side];
+      assign merged_from[16*side +: 16] = chain_from[16*LAST +: 16];
+      assign merged_until[16*side +: 16] = chain_until[16*LAST +: 16];
+      assign merged_passed[side] = chain_passed[LAST];
+      assign early_counts[side] = |early_counts_each[side*EARLIER +: EARLIER];
+      assign target[side*EARLIER +: EARLIER] = |overlapping ? first_overlapping :
+                                               |free ? first_free : {{(EARLIER-1){1'b0}}, 1'b1};
     end
-  end
+  endgenerate
+
+  integer slot;
 
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -530,8 +528,8 @@ module align_control #(
         end else if (push[slot / EARLIER] && overlap[slot]) begin
           early_valid[slot] <= 1'b0;
         end else if (started) begin
-          early_valid[slot] <= early_valid[slot] & not_before(early_until[16*slot +: 16], position);
-          early_passed[slot] <= early_passed[slot] | not_before(position, early_from[16*slot +: 16]);
+          early_valid[slot] <= early_valid[slot] & early_ahead[slot];
+          early_passed[slot] <= early_passed[slot] | early_reached[slot];
         end
       end
     end
