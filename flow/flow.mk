@@ -34,7 +34,7 @@ define level_stages
 $(PNR_DIR)/$(1)/1_floorplan.odb &: $(STAMPS)/pnr-$(1)-floorplan.sum
 	$$(call run_stage,$(1),floorplan,$(2),$(3),slow)
 $(STAMPS)/pnr-$(1)-floorplan.sum: FORCE $(2) $(4)
-	$$(call stamp,$(2) $(3) $(4) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,$(FLOW_SETTINGS_$(1)) $(BLOCK_VIEWS_$(1)))
+	$$(call stamp,$(2) $(3) $(4) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/pins.tcl),$(FLOW_SETTINGS_$(1)) $(BLOCK_VIEWS_$(1)))
 
 $(PNR_DIR)/$(1)/2_pdn.odb &: $(STAMPS)/pnr-$(1)-pdn.sum
 	$$(call run_stage,$(1),pdn,$(2),$(3),slow)

@@ -200,35 +200,13 @@ foreach stack $stacks {
   add_blockage hard $x0 $clear_bottom $x1 $partition_y
 }
 
-# pins by edge
-set apb_west [lindex $stack_span 1 1]
-set apb_east [lindex $stack_span 2 0]
-set fifo_upper_y [expr {[[$fifo(1) getBBox] yMin] / $dbu}]
-set fifo_lower_y [expr {[[$fifo(0) getBBox] yMax] / $dbu}]
-set fifo_middle [expr {($fifo_upper_y + $fifo_lower_y) / 2}]
-place_pin -pin_name clk_core -layer Metal4 -location [list $pin_corner_keepout 0] -force_to_die_boundary
-set pin_regions {}
-foreach branch $branches {
-  set west $partition_x($branch)
-  set east [expr {$west + $partition_width}]
-  lappend pin_regions "adc${branch}_*" top:$west-$east
-}
-lappend pin_regions {fec1_* clk_fec rst_fec_n} right:$fifo_middle-$fifo_upper_y
-lappend pin_regions fec0_* right:$fifo_lower_y-$fifo_middle
-lappend pin_regions {apb_* clk_apb rst_apb_n rst_core_n} bottom:$apb_west-$apb_east
-lappend pin_regions scan_* bottom:[expr {2 * $pin_corner_keepout}]-[expr {$die_width / 2}]
-set placed {clk_core}
-foreach {patterns region} $pin_regions {
-  set names [port_names $patterns]
-  set_io_pin_constraint -pin_names $names -region $region
-  set placed [concat $placed $names]
-}
+# pins at release 1.5's places, which the chip was planned with
+source [file dirname [info script]]/pins.tcl
 foreach name [port_names *] {
-  if {$name ni $placed} {
-    error "port $name has no edge"
+  if {[llength [[[ord::get_db_block] findBTerm $name] getBPins]] == 0} {
+    error "port $name has no place"
   }
 }
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance $pin_corner_keepout -min_distance 2 -min_distance_in_tracks
 
 # scan flops of the top's own logic
 scan_swap $scan_enable
