@@ -8,6 +8,7 @@ cells := $(wildcard $(root)/tests/models/*.v)
 library := $(wildcard $(rtl)/lib/*.v)
 top := $(wildcard $(rtl)/top/*.v)
 branch := $(wildcard $(rtl)/branch/*.v)
+monitor := $(abspath align_interval_monitor.sv)
 verilate = mkdir -p $(build)/$(1) && verilator --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-MULTITOP --top-module $(1) -Mdir $(build)/$(1) -o $(1) $(2) > $(build)/$(1).build.log 2>&1 && touch $(build)/$(1)/$(1) || \
 	(tail -20 $(build)/$(1).build.log; false)
@@ -50,8 +51,8 @@ $(build)/apb_regs_tb/apb_regs_tb: apb_regs_tb.sv $(build)/rtl.path $(library) $(
 $(build)/mrc_combiner_tb/mrc_combiner_tb: mrc_combiner_tb.sv $(build)/rtl.path $(library) $(top) $(cells)
 	$(call verilate,mrc_combiner_tb,$(abspath $<) $(rtl)/top/mrc_combiner.v $(rtl)/top/mrc_weight_table.v)
 
-$(build)/align_tb/align_tb: align_tb.sv $(build)/rtl.path $(library) $(top) $(cells)
-	$(call verilate,align_tb,$(abspath $<) $(library) $(top) $(cells) $(macros))
+$(build)/align_tb/align_tb: align_tb.sv $(monitor) $(build)/rtl.path $(library) $(top) $(cells)
+	$(call verilate,align_tb,$(abspath $<) $(monitor) $(library) $(top) $(cells) $(macros))
 
 $(build)/top_smoke_tb/top_smoke_tb: top_smoke_tb.sv $(build)/rtl.path $(library) $(top) $(branch) $(cells)
 	$(call verilate,top_smoke_tb,$(abspath $<) $(library) $(top) $(branch) $(cells) $(macros))
@@ -174,8 +175,8 @@ replay: $(build)/top_replay_tb/top_replay_tb
 	    grep '^FIGURE\|symbols' $(build)/replay_$$name.log | sed "s/^/replay $$name: /"; \
 	done
 
-$(build)/top_case_tb/top_case_tb: top_case_tb.sv $(build)/rtl.path $(library) $(top) $(branch) $(cells)
-	$(call verilate,top_case_tb,$(abspath $<) $(library) $(top) $(branch) $(cells) $(macros))
+$(build)/top_case_tb/top_case_tb: top_case_tb.sv $(monitor) $(build)/rtl.path $(library) $(top) $(branch) $(cells)
+	$(call verilate,top_case_tb,$(abspath $<) $(monitor) $(library) $(top) $(branch) $(cells) $(macros))
 
 # the top with the partitions' RTL on the reference model's top cases
 cases: $(build)/top_case_tb/top_case_tb
@@ -184,7 +185,7 @@ cases: $(build)/top_case_tb/top_case_tb
 	    $< +case=$$dir > $(build)/case_$$name.log 2>&1; \
 	    if $(call check,$(build)/case_$$name.log); then echo "case $$name: pass"; \
 	    else echo "case $$name: FAIL"; grep 'BENCH FAIL' $(build)/case_$$name.log | head -5; fi; \
-	    grep 'fec words' $(build)/case_$$name.log | sed "s/^/case $$name: /"; \
+	    grep 'fec words\|^FIGURE .*live_earlier_runs' $(build)/case_$$name.log | sed "s/^/case $$name: /"; \
 	done
 
 # the top with the partitions' RTL and a decoder that holds off, with a lock loss, a carrier off and on, and

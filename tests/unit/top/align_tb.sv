@@ -153,6 +153,22 @@ module align_tb;
   );
 
   int cycle = -1;
+
+  align_interval_monitor u_intervals (
+    .clk             (u_align.clk),
+    .reset_n         (u_align.reset_n),
+    .cycle           (cycle),
+    .clear           (u_align.clear),
+    .earlier_kept    (u_align.earlier_kept),
+    .run_start       (u_align.run_start),
+    .run_start_from  (u_align.run_start_from),
+    .run_end         (u_align.run_end),
+    .run_end_until   (u_align.run_end_until),
+    .run_end_written (u_align.run_end_written),
+    .started         (u_align.started),
+    .position        (u_align.position)
+  );
+
   bit restarted;
   bit verbose;
   logic [1:0] member_before = 2'b00;
@@ -334,6 +350,27 @@ module align_tb;
     end
   endtask
 
+  // A case may give the largest number of live earlier runs that it must reach on each branch, so that it fails
+  // when it no longer drives the control to that bound.
+  task automatic check_intervals();
+    int failures;
+    int most [2];
+    int wanted [0:1];
+    int file;
+    u_intervals.summary(failures, most);
+    errors += failures;
+    file = $fopen({case_dir, "/earlier_runs.hex"}, "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh({case_dir, "/earlier_runs.hex"}, wanted);
+      if (most[0] != wanted[0] || most[1] != wanted[1]) begin
+        $display("BENCH FAIL at most %0d and %0d live earlier runs, the case expects %0d and %0d", most[0], most[1],
+                 wanted[0], wanted[1]);
+        errors++;
+      end
+    end
+  endtask
+
   initial begin
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -374,6 +411,7 @@ module align_tb;
       $display("BENCH FAIL %0d words, expected %0d", received, meta[1]);
       errors++;
     end
+    check_intervals();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -297,6 +297,26 @@ module top_case_tb;
     end
   end
 
+  // counting intervals of each carrier's alignment control
+  for (genvar c = 0; c < 2; c++) begin : interval_watch
+    align_interval_monitor #(
+      .LABEL (c == 0 ? "carrier0" : "carrier1")
+    ) u_intervals (
+      .clk             (dut.carrier[c].u_align.clk),
+      .reset_n         (dut.carrier[c].u_align.reset_n),
+      .cycle           (edge_count),
+      .clear           (dut.carrier[c].u_align.clear),
+      .earlier_kept    (dut.carrier[c].u_align.earlier_kept),
+      .run_start       (dut.carrier[c].u_align.run_start),
+      .run_start_from  (dut.carrier[c].u_align.run_start_from),
+      .run_end         (dut.carrier[c].u_align.run_end),
+      .run_end_until   (dut.carrier[c].u_align.run_end_until),
+      .run_end_written (dut.carrier[c].u_align.run_end_written),
+      .started         (dut.carrier[c].u_align.started),
+      .position        (dut.carrier[c].u_align.position)
+    );
+  end
+
   always @(posedge clk_apb) begin
     if (!rst_apb_n && apb_pready) begin
       fail("apb_pready high while rst_apb_n is low");
@@ -1025,6 +1045,13 @@ module top_case_tb;
       if ((test == "carrier_cycle" || test == "reset_apb") && combiner_quiet_edges[c] == 0) begin
         fail($sformatf("carrier %0d was never off and idle", c));
       end
+    end
+    begin
+      int failures [2];
+      int most [2];
+      interval_watch[0].u_intervals.summary(failures[0], most);
+      interval_watch[1].u_intervals.summary(failures[1], most);
+      errors += failures[0] + failures[1];
     end
     if (errors == 0) begin
       $display("BENCH PASS");
