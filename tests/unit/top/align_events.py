@@ -151,8 +151,9 @@ def cut(branch, end):
 # Bit 79 of a line turns the carrier off while it is set. The carrier takes the lines before the first such line.
 # The partitions go on until they are reset and are fresh from the line given as the fourth entry of meta.hex.
 # A case with listed set is a miss that the README lists: the file listed_miss names it, and the Makefile reports
-# the case's failure as listed instead of stopping.
-def write_case(folder, name, branches, tail=3000, partition=False, restart=None, listed=None):
+# the case's failure as listed instead of stopping. A case with earlier_runs set fails unless the largest numbers of
+# live earlier runs that the bench counts on the two branches are those given.
+def write_case(folder, name, branches, tail=3000, partition=False, restart=None, listed=None, earlier_runs=None):
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
     marker = os.path.join(path, "listed_miss")
@@ -161,6 +162,12 @@ def write_case(folder, name, branches, tail=3000, partition=False, restart=None,
             out.write(listed + "\n")
     elif os.path.exists(marker):
         os.remove(marker)
+    bound = os.path.join(path, "earlier_runs.hex")
+    if earlier_runs is not None:
+        with open(bound, "w") as out:
+            out.write("".join(f"{count:08x}\n" for count in earlier_runs))
+    elif os.path.exists(bound):
+        os.remove(bound)
     runs = [branches]
     off = range(0)
     resume = 0
@@ -326,6 +333,7 @@ def main():
                    restart=(off_cycle, off_length, later))
 
     rejoin_cases(folder)
+    bound_case(folder)
 
 
 REJOIN_MISS = ("README, open items: the alignment control keeps one counting interval a branch, so a branch that "
@@ -384,6 +392,30 @@ def rejoin_cases(folder):
     rejecting += frames_from(2 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
     write_case(folder, "rejoin_after_both_left", [Branch(40, rejecting, 147), Branch(40, plan, 148)],
                listed=REJOIN_MISS)
+
+
+# Antenna 0 leaves twice more while the combiner still reads what it wrote before its first departure, so that it
+# has two earlier runs that the combiner has not read past, the most that the alignment control keeps a branch.
+# Antenna 1 trails by 700 symbols, so after the first frame the combiner waits on it about 700 positions behind
+# antenna 0. Antenna 1 loses lock at its fourth frame and stays silent, and the combiner reads the fourth frame on
+# antenna 0 alone, still about 630 positions behind. Antenna 0 loses lock at its fifth frame, whose base its
+# report of the fourth had already set, so interval A ends with the fourth frame. A false start one symbol after
+# the loss joins alone at that base and is rejected at its header (interval B, its index 90 to 189). The tracker
+# hits again at the next symbol, and this false start joins alone at the same base (interval C). At C's join the
+# combiner is about 380 positions short of A's end, and B lies ahead of it. Antenna 0 joins once more at its next
+# true start of frame, again at the same base, by when A has been read.
+def bound_case(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    loss = 4 * length
+    first = loss + 1
+    second = first + 190 + 1 - 25
+    ahead = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
+    # later entries take the slots that they share with earlier ones
+    ahead += [(second, 300, RESERVED, "reject"), (first, 191, RESERVED, "reject"), (loss, 26, APSK32_SHORT, "lose")]
+    ahead += frames_from(loss + length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
+    behind = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2 + [(APSK32_SHORT, "lose")] * 5)
+    write_case(folder, "rejoin_at_bound", [Branch(40, ahead, 151), Branch(40 + 2 * 700, behind, 152)],
+               earlier_runs=(2, 0))
 
 
 if __name__ == "__main__":
