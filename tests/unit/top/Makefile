@@ -28,9 +28,9 @@ else echo "$(1): FAIL"; grep 'BENCH FAIL' $(3) | head -5; exit 1; fi
 endef
 
 .PHONY: all fifo limits reset_pulse reset_at_512 short_pulses registers align combiner replay smoke cases traffic \
-	rejoin clean FORCE
+	rejoin monitor_fails clean FORCE
 
-all: fifo limits registers combiner align replay traffic rejoin
+all: fifo limits registers combiner align monitor_fails replay traffic rejoin
 
 # clk_core periods of the 115 MHz and 130 MHz grades
 periods := 8.695 7.692
@@ -213,6 +213,24 @@ rejoin: $(build)/top_case_tb/top_case_tb $(build)/top_rejoin/done
 	$(call run_listed,case top_rejoin,$(build)/top_rejoin,$$log); \
 	grep '^FIGURE\|fec words' $$log | sed "s/^/case top_rejoin: /"; \
 	if [ $$misses -gt 0 ]; then echo "rejoin: $$misses listed miss"; fi
+
+# The alignment unit bench on a copy of the RTL whose control keeps one earlier run fewer, on which the interval
+# monitor must fail rejoin_at_bound.
+monitor_rtl := $(build)/monitor_rtl
+
+monitor_fails: $(build)/align_cases/done
+	@rm -rf $(monitor_rtl) && cp -r $(rtl) $(monitor_rtl)
+	@kept=$$(sed -n 's/^ *parameter EARLIER = \([0-9]*\)$$/\1/p' $(rtl)/top/align_control.v); \
+	sed -i "s/^\( *parameter EARLIER = \)$$kept$$/\1$$((kept - 1))/" $(monitor_rtl)/top/align_control.v; \
+	if cmp -s $(rtl)/top/align_control.v $(monitor_rtl)/top/align_control.v; then \
+	    echo "monitor_fails: no default of EARLIER changed in the copy of align_control.v"; exit 1; fi; \
+	echo "monitor_fails: EARLIER $$kept, $$((kept - 1)) in the copy"
+	@$(MAKE) --no-print-directory $(build)/monitor/align_tb/align_tb rtl=$(monitor_rtl) build=$(build)/monitor
+	@cd $(root) && log=$(build)/monitor_fails.log; \
+	$(build)/monitor/align_tb/align_tb +case=$(build)/align_cases/rejoin_at_bound > $$log 2>&1; \
+	grep '^BENCH FAIL intervals\|live_earlier_runs\|^BENCH FAIL [0-9]* errors' $$log | sed 's/^/monitor_fails: /'; \
+	if grep -q '^BENCH FAIL intervals' $$log; then echo "monitor_fails: pass"; \
+	else echo "monitor_fails: FAIL, the monitor let the missing run pass"; exit 1; fi
 
 # the top with the partitions' RTL, once it matches the reference model
 smoke: $(build)/top_smoke_tb/top_smoke_tb
