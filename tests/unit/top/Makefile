@@ -201,8 +201,9 @@ traffic: $(build)/top_case_tb/top_case_tb
 	done; done
 
 # the top with the partitions' RTL on the reference model's case top_rejoin, in which a branch of each carrier
-# rejoins before the combiner has read what it wrote: a listed miss, as in align
+# rejoins before the combiner has read what it wrote
 $(build)/top_rejoin/done: rejoin_top_case.py $(wildcard $(root)/model/*.py)
+	rm -rf $(build)/top_rejoin
 	mkdir -p $(build)/top_rejoin
 	cd $(root) && python3 tests/unit/top/rejoin_top_case.py $(build)/top_rejoin > $(build)/top_rejoin.txt
 	touch $@

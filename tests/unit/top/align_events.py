@@ -336,10 +336,6 @@ def main():
     bound_case(folder)
 
 
-REJOIN_MISS = ("README, open items: the alignment control keeps one counting interval a branch, so a branch that "
-               "leaves and rejoins before the combiner has read what it wrote loses those positions")
-
-
 def false_start(plan, lost, hit, pls, mode):
     """Plan entries for a tracker that returns to search at slot lost and hits a false SOF at slot hit.
 
@@ -353,8 +349,7 @@ def false_start(plan, lost, hit, pls, mode):
 
 # A branch that leaves and rejoins while the combiner has not yet read every position that it wrote before it
 # left. The specification keeps the branch counting for those positions, as the reference model does with its
-# list of intervals; the alignment control's one interval a branch starts again at the join and loses them.
-# Each case is the README's listed miss until the two agree. Every branch delivers a symbol every two cycles.
+# list of intervals. Every branch delivers a symbol every two cycles.
 def rejoin_cases(folder):
     length = dvbs2.frame_length(APSK32_SHORT)
     steady = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 4)
@@ -368,7 +363,7 @@ def rejoin_cases(folder):
     plan = frames_from(0, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
     plan = false_start(plan + [(2 * length, length, RESERVED, "reject")], 2 * length + 190, 2 * length + 201,
                        RESERVED, "reject") + again
-    write_case(folder, "rejoin_within_frame", [Branch(40, plan, 141), Branch(280, steady, 142)], listed=REJOIN_MISS)
+    write_case(folder, "rejoin_within_frame", [Branch(40, plan, 141), Branch(280, steady, 142)])
 
     # Antennas in step. Antenna 1 missed its second frame's SOF and misses the third's, so its lock falls at that
     # frame's index 25, and it hits a false SOF at the next symbol. The false frame's first symbol pairs with
@@ -376,13 +371,11 @@ def rejoin_cases(folder):
     # which antenna 1 wrote whole.
     plan = frames_from(0, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track"), (APSK32_SHORT, "lose")])
     plan = false_start(plan, 2 * length + 25, 2 * length + 26, RESERVED, "reject") + again
-    write_case(folder, "rejoin_after_lock_loss", [Branch(40, steady, 143), Branch(40, plan, 144)],
-               listed=REJOIN_MISS)
+    write_case(folder, "rejoin_after_lock_loss", [Branch(40, steady, 143), Branch(40, plan, 144)])
 
     # The same loss on antenna 1 leading by two symbols: its false frame is provisional, and antenna 0's SOF
     # pairs it, so antenna 1 rejoins at the other branch's start of frame.
-    write_case(folder, "rejoin_at_partner_sof", [Branch(44, steady, 145), Branch(40, plan, 146)],
-               listed=REJOIN_MISS)
+    write_case(folder, "rejoin_at_partner_sof", [Branch(44, steady, 145), Branch(40, plan, 146)])
 
     # Antenna 0 rejects its second frame and leaves, so antenna 1 counts that frame alone. Antenna 1 then loses
     # lock as above, and the set is empty when antenna 0 finds its third SOF and joins alone. Antenna 1's false
@@ -390,8 +383,8 @@ def rejoin_cases(folder):
     # abandons it before its last word, where the model reads it whole.
     rejecting = frames_from(0, [(APSK32_SHORT, "acquire")]) + [(length, length, RESERVED, "reject")]
     rejecting += frames_from(2 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
-    write_case(folder, "rejoin_after_both_left", [Branch(40, rejecting, 147), Branch(40, plan, 148)],
-               listed=REJOIN_MISS)
+    write_case(folder, "rejoin_after_both_left", [Branch(40, rejecting, 147), Branch(40, plan, 148)])
+
 
 
 # Antenna 0 leaves twice more while the combiner still reads what it wrote before its first departure, so that it

@@ -2,9 +2,8 @@
 """Writes the top case top_rejoin, in the form of tests/cases/top_*, into the folder given.
 
 In both carriers a branch leaves and rejoins before the combiner has read every position that it wrote before it
-left. The reference model keeps the branch counting for those positions, and the alignment control, which keeps
-one counting interval a branch, does not: the case is a miss that the README lists, and the file listed_miss in the
-folder says so. The partitions are the reference model's, on the samples of the case, as in every top case.
+left, and must still count for those positions. The partitions are the reference model's, on the samples of the
+case, as in every top case.
 """
 import os
 import sys
@@ -38,15 +37,9 @@ CASE = TopCase("rejoin", 40000, [
         antenna(fraction=1.4, snr_db=18.0, false_headers=[(START - LENGTH, RESERVED, 1.0)])]),
 ])
 
-LISTED = ("README, open items: the alignment control keeps one counting interval a branch, so a branch that "
-          "leaves and rejoins before the combiner has read what it wrote loses those positions")
-
 
 def main():
-    folder = sys.argv[1]
-    topcases.generate(CASE, folder)
-    with open(os.path.join(folder, "listed_miss"), "w") as out:
-        out.write(LISTED + "\n")
+    topcases.generate(CASE, sys.argv[1])
 
 
 if __name__ == "__main__":
