@@ -8,6 +8,7 @@ cells := $(wildcard $(root)/tests/models/*.v)
 library := $(wildcard $(rtl)/lib/*.v)
 top := $(wildcard $(rtl)/top/*.v)
 branch := $(wildcard $(rtl)/branch/*.v)
+monitor := $(abspath align_interval_monitor.sv)
 verilate = mkdir -p $(build)/$(1) && verilator --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-MULTITOP --top-module $(1) -Mdir $(build)/$(1) -o $(1) $(2) > $(build)/$(1).build.log 2>&1 && touch $(build)/$(1)/$(1) || \
 	(tail -20 $(build)/$(1).build.log; false)
@@ -27,9 +28,9 @@ else echo "$(1): FAIL"; grep 'BENCH FAIL' $(3) | head -5; exit 1; fi
 endef
 
 .PHONY: all fifo limits reset_pulse reset_at_512 short_pulses registers align combiner replay smoke cases traffic \
-	rejoin clean FORCE
+	rejoin monitor_fails clean FORCE
 
-all: fifo limits registers combiner align replay traffic rejoin
+all: fifo limits registers combiner align monitor_fails replay traffic rejoin
 
 # clk_core periods of the 115 MHz and 130 MHz grades
 periods := 8.695 7.692
@@ -50,8 +51,8 @@ $(build)/apb_regs_tb/apb_regs_tb: apb_regs_tb.sv $(build)/rtl.path $(library) $(
 $(build)/mrc_combiner_tb/mrc_combiner_tb: mrc_combiner_tb.sv $(build)/rtl.path $(library) $(top) $(cells)
 	$(call verilate,mrc_combiner_tb,$(abspath $<) $(rtl)/top/mrc_combiner.v $(rtl)/top/mrc_weight_table.v)
 
-$(build)/align_tb/align_tb: align_tb.sv $(build)/rtl.path $(library) $(top) $(cells)
-	$(call verilate,align_tb,$(abspath $<) $(library) $(top) $(cells) $(macros))
+$(build)/align_tb/align_tb: align_tb.sv $(monitor) $(build)/rtl.path $(library) $(top) $(cells)
+	$(call verilate,align_tb,$(abspath $<) $(monitor) $(library) $(top) $(cells) $(macros))
 
 $(build)/top_smoke_tb/top_smoke_tb: top_smoke_tb.sv $(build)/rtl.path $(library) $(top) $(branch) $(cells)
 	$(call verilate,top_smoke_tb,$(abspath $<) $(library) $(top) $(branch) $(cells) $(macros))
@@ -174,8 +175,8 @@ replay: $(build)/top_replay_tb/top_replay_tb
 	    grep '^FIGURE\|symbols' $(build)/replay_$$name.log | sed "s/^/replay $$name: /"; \
 	done
 
-$(build)/top_case_tb/top_case_tb: top_case_tb.sv $(build)/rtl.path $(library) $(top) $(branch) $(cells)
-	$(call verilate,top_case_tb,$(abspath $<) $(library) $(top) $(branch) $(cells) $(macros))
+$(build)/top_case_tb/top_case_tb: top_case_tb.sv $(monitor) $(build)/rtl.path $(library) $(top) $(branch) $(cells)
+	$(call verilate,top_case_tb,$(abspath $<) $(monitor) $(library) $(top) $(branch) $(cells) $(macros))
 
 # the top with the partitions' RTL on the reference model's top cases
 cases: $(build)/top_case_tb/top_case_tb
@@ -184,7 +185,7 @@ cases: $(build)/top_case_tb/top_case_tb
 	    $< +case=$$dir > $(build)/case_$$name.log 2>&1; \
 	    if $(call check,$(build)/case_$$name.log); then echo "case $$name: pass"; \
 	    else echo "case $$name: FAIL"; grep 'BENCH FAIL' $(build)/case_$$name.log | head -5; fi; \
-	    grep 'fec words' $(build)/case_$$name.log | sed "s/^/case $$name: /"; \
+	    grep 'fec words\|^FIGURE .*live_earlier_runs' $(build)/case_$$name.log | sed "s/^/case $$name: /"; \
 	done
 
 # the top with the partitions' RTL and a decoder that holds off, with a lock loss, a carrier off and on, and
@@ -200,8 +201,9 @@ traffic: $(build)/top_case_tb/top_case_tb
 	done; done
 
 # the top with the partitions' RTL on the reference model's case top_rejoin, in which a branch of each carrier
-# rejoins before the combiner has read what it wrote: a listed miss, as in align
+# rejoins before the combiner has read what it wrote
 $(build)/top_rejoin/done: rejoin_top_case.py $(wildcard $(root)/model/*.py)
+	rm -rf $(build)/top_rejoin
 	mkdir -p $(build)/top_rejoin
 	cd $(root) && python3 tests/unit/top/rejoin_top_case.py $(build)/top_rejoin > $(build)/top_rejoin.txt
 	touch $@
@@ -212,6 +214,24 @@ rejoin: $(build)/top_case_tb/top_case_tb $(build)/top_rejoin/done
 	$(call run_listed,case top_rejoin,$(build)/top_rejoin,$$log); \
 	grep '^FIGURE\|fec words' $$log | sed "s/^/case top_rejoin: /"; \
 	if [ $$misses -gt 0 ]; then echo "rejoin: $$misses listed miss"; fi
+
+# The alignment unit bench on a copy of the RTL whose control keeps one earlier run fewer, on which the interval
+# monitor must fail rejoin_at_bound.
+monitor_rtl := $(build)/monitor_rtl
+
+monitor_fails: $(build)/align_cases/done
+	@rm -rf $(monitor_rtl) && cp -r $(rtl) $(monitor_rtl)
+	@kept=$$(sed -n 's/^ *parameter EARLIER = \([0-9]*\)$$/\1/p' $(rtl)/top/align_control.v); \
+	sed -i "s/^\( *parameter EARLIER = \)$$kept$$/\1$$((kept - 1))/" $(monitor_rtl)/top/align_control.v; \
+	if cmp -s $(rtl)/top/align_control.v $(monitor_rtl)/top/align_control.v; then \
+	    echo "monitor_fails: no default of EARLIER changed in the copy of align_control.v"; exit 1; fi; \
+	echo "monitor_fails: EARLIER $$kept, $$((kept - 1)) in the copy"
+	@$(MAKE) --no-print-directory $(build)/monitor/align_tb/align_tb rtl=$(monitor_rtl) build=$(build)/monitor
+	@cd $(root) && log=$(build)/monitor_fails.log; \
+	$(build)/monitor/align_tb/align_tb +case=$(build)/align_cases/rejoin_at_bound > $$log 2>&1; \
+	grep '^BENCH FAIL intervals\|live_earlier_runs\|^BENCH FAIL [0-9]* errors' $$log | sed 's/^/monitor_fails: /'; \
+	if grep -q '^BENCH FAIL intervals' $$log; then echo "monitor_fails: pass"; \
+	else echo "monitor_fails: FAIL, the monitor let the missing run pass"; exit 1; fi
 
 # the top with the partitions' RTL, once it matches the reference model
 smoke: $(build)/top_smoke_tb/top_smoke_tb

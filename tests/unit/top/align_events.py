@@ -151,8 +151,9 @@ def cut(branch, end):
 # Bit 79 of a line turns the carrier off while it is set. The carrier takes the lines before the first such line.
 # The partitions go on until they are reset and are fresh from the line given as the fourth entry of meta.hex.
 # A case with listed set is a miss that the README lists: the file listed_miss names it, and the Makefile reports
-# the case's failure as listed instead of stopping.
-def write_case(folder, name, branches, tail=3000, partition=False, restart=None, listed=None):
+# the case's failure as listed instead of stopping. A case with earlier_runs set fails unless the largest numbers of
+# live earlier runs that the bench counts on the two branches are those given.
+def write_case(folder, name, branches, tail=3000, partition=False, restart=None, listed=None, earlier_runs=None):
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
     marker = os.path.join(path, "listed_miss")
@@ -161,6 +162,12 @@ def write_case(folder, name, branches, tail=3000, partition=False, restart=None,
             out.write(listed + "\n")
     elif os.path.exists(marker):
         os.remove(marker)
+    bound = os.path.join(path, "earlier_runs.hex")
+    if earlier_runs is not None:
+        with open(bound, "w") as out:
+            out.write("".join(f"{count:08x}\n" for count in earlier_runs))
+    elif os.path.exists(bound):
+        os.remove(bound)
     runs = [branches]
     off = range(0)
     resume = 0
@@ -326,10 +333,7 @@ def main():
                    restart=(off_cycle, off_length, later))
 
     rejoin_cases(folder)
-
-
-REJOIN_MISS = ("README, open items: the alignment control keeps one counting interval a branch, so a branch that "
-               "leaves and rejoins before the combiner has read what it wrote loses those positions")
+    bound_case(folder)
 
 
 def false_start(plan, lost, hit, pls, mode):
@@ -345,8 +349,7 @@ def false_start(plan, lost, hit, pls, mode):
 
 # A branch that leaves and rejoins while the combiner has not yet read every position that it wrote before it
 # left. The specification keeps the branch counting for those positions, as the reference model does with its
-# list of intervals; the alignment control's one interval a branch starts again at the join and loses them.
-# Each case is the README's listed miss until the two agree. Every branch delivers a symbol every two cycles.
+# list of intervals. Every branch delivers a symbol every two cycles.
 def rejoin_cases(folder):
     length = dvbs2.frame_length(APSK32_SHORT)
     steady = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 4)
@@ -360,7 +363,7 @@ def rejoin_cases(folder):
     plan = frames_from(0, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
     plan = false_start(plan + [(2 * length, length, RESERVED, "reject")], 2 * length + 190, 2 * length + 201,
                        RESERVED, "reject") + again
-    write_case(folder, "rejoin_within_frame", [Branch(40, plan, 141), Branch(280, steady, 142)], listed=REJOIN_MISS)
+    write_case(folder, "rejoin_within_frame", [Branch(40, plan, 141), Branch(280, steady, 142)])
 
     # Antennas in step. Antenna 1 missed its second frame's SOF and misses the third's, so its lock falls at that
     # frame's index 25, and it hits a false SOF at the next symbol. The false frame's first symbol pairs with
@@ -368,13 +371,11 @@ def rejoin_cases(folder):
     # which antenna 1 wrote whole.
     plan = frames_from(0, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track"), (APSK32_SHORT, "lose")])
     plan = false_start(plan, 2 * length + 25, 2 * length + 26, RESERVED, "reject") + again
-    write_case(folder, "rejoin_after_lock_loss", [Branch(40, steady, 143), Branch(40, plan, 144)],
-               listed=REJOIN_MISS)
+    write_case(folder, "rejoin_after_lock_loss", [Branch(40, steady, 143), Branch(40, plan, 144)])
 
     # The same loss on antenna 1 leading by two symbols: its false frame is provisional, and antenna 0's SOF
     # pairs it, so antenna 1 rejoins at the other branch's start of frame.
-    write_case(folder, "rejoin_at_partner_sof", [Branch(44, steady, 145), Branch(40, plan, 146)],
-               listed=REJOIN_MISS)
+    write_case(folder, "rejoin_at_partner_sof", [Branch(44, steady, 145), Branch(40, plan, 146)])
 
     # Antenna 0 rejects its second frame and leaves, so antenna 1 counts that frame alone. Antenna 1 then loses
     # lock as above, and the set is empty when antenna 0 finds its third SOF and joins alone. Antenna 1's false
@@ -382,8 +383,32 @@ def rejoin_cases(folder):
     # abandons it before its last word, where the model reads it whole.
     rejecting = frames_from(0, [(APSK32_SHORT, "acquire")]) + [(length, length, RESERVED, "reject")]
     rejecting += frames_from(2 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
-    write_case(folder, "rejoin_after_both_left", [Branch(40, rejecting, 147), Branch(40, plan, 148)],
-               listed=REJOIN_MISS)
+    write_case(folder, "rejoin_after_both_left", [Branch(40, rejecting, 147), Branch(40, plan, 148)])
+
+
+
+# Antenna 0 leaves twice more while the combiner still reads what it wrote before its first departure, so that it
+# has two earlier runs that the combiner has not read past, the most that the alignment control keeps a branch.
+# Antenna 1 trails by 700 symbols, so after the first frame the combiner waits on it about 700 positions behind
+# antenna 0. Antenna 1 loses lock at its fourth frame and stays silent, and the combiner reads the fourth frame on
+# antenna 0 alone, still about 630 positions behind. Antenna 0 loses lock at its fifth frame, whose base its
+# report of the fourth had already set, so interval A ends with the fourth frame. A false start one symbol after
+# the loss joins alone at that base and is rejected at its header (interval B, its index 90 to 189). The tracker
+# hits again at the next symbol, and this false start joins alone at the same base (interval C). At C's join the
+# combiner is about 380 positions short of A's end, and B lies ahead of it. Antenna 0 joins once more at its next
+# true start of frame, again at the same base, by when A has been read.
+def bound_case(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    loss = 4 * length
+    first = loss + 1
+    second = first + 190 + 1 - 25
+    ahead = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
+    # later entries take the slots that they share with earlier ones
+    ahead += [(second, 300, RESERVED, "reject"), (first, 191, RESERVED, "reject"), (loss, 26, APSK32_SHORT, "lose")]
+    ahead += frames_from(loss + length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
+    behind = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2 + [(APSK32_SHORT, "lose")] * 5)
+    write_case(folder, "rejoin_at_bound", [Branch(40, ahead, 151), Branch(40 + 2 * 700, behind, 152)],
+               earlier_runs=(2, 0))
 
 
 if __name__ == "__main__":
