@@ -83,7 +83,6 @@ module align_control #(
   reg  [1:0]  frame_decided;
   reg  [1:0]  frame_header_done;
   reg  [31:0] report_len;
-  reg  [31:0] report_next;
   reg  [13:0] report_pls;
 
   // branch and carrier state
@@ -123,7 +122,6 @@ module align_control #(
       arrive_decided <= 2'b00;
       arrive_last_header <= 2'b00;
       report_len <= 32'd0;
-      report_next <= 32'd0;
       report_pls <= 14'd0;
     end else begin
       arrive_valid <= sym_valid & {2{running}};
@@ -141,7 +139,6 @@ module align_control #(
         end
         if (sts_hdr_valid[a] && running) begin
           report_len[16*a +: 16] <= sts_frame_len[16*a +: 16];
-          report_next[16*a +: 16] <= frame_start[16*a +: 16] + sts_frame_len[16*a +: 16];
           report_pls[7*a +: 7] <= sts_pls[7*a +: 7];
         end
       end
@@ -151,6 +148,10 @@ module align_control #(
       end
     end
   end
+
+  // The next base is added from the registered length, where the report is counted, so that no adder
+  // follows the partition's pins.
+  wire [31:0] report_next = {frame_start[31:16] + report_len[31:16], frame_start[15:0] + report_len[15:0]};
 
   // positions of the symbols in the arrival registers
   wire [15:0] place_zero = arrive_place[15:0];
