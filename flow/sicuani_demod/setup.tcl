@@ -72,6 +72,17 @@ set hold_margin 0.1
 set shift_constraints constraints/sicuani_demod.shift.sdc
 set shift_hold_margin 0.05
 
+# partition budgets that the top's own timing cannot see
+# The partitions' budgets count from their mean register arrival, inside
+# the views' checks, so the layout alone holds two port groups further in
+# than the views ask (plan, section Alignment intervals). Partition 3's
+# scan_in pins lie 2 mm from their ports: 1.7 ns of setup slack at the top
+# keeps them 0.15 ns inside the test inputs' 5.2 ns. The ADC pins took
+# 0.108 ns of shift hold slack for -0.036 ns outside against -0.03: the
+# shift repair holds them 0.1 ns beyond the views' hold.
+set scan_input_slack 1.7
+set adc_shift_hold 0.1
+
 # placement and routing
 # TopMetal1 keeps its whole capacity, because over the SRAMs it is the only
 # way across, and a cut of 15 % rounded its two tracks a gcell there down

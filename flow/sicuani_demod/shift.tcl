@@ -13,6 +13,7 @@ foreach corner $timing_corners {
   read_timing_views $corner 1
 }
 read_sdc $shift_constraints
+set_min_delay $adc_shift_hold -to [get_pins {u_branch*/adc_i[*] u_branch*/adc_q[*]}]
 source $kit_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 lassign [split $signal_layers -] bottom_layer top_layer
