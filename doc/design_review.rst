@@ -416,5 +416,10 @@ Later changes
    * - L-13
      - A branch that leaves and joins again before the combiner has read what it wrote before leaving loses those positions, because the alignment control keeps one counting interval a branch, where the specification and the model keep every interval. After a rejected frame and a false start at a lead of 120 symbols, 56 words take one branch where the model combines two; after a lock loss and a false start, 8 or 9 words do, and when both branches had left 9 words (3 at the top) are lost with the frame's last flag (r35).
      - medium
-     - None in release 1.5, whose RTL is unchanged. The specification now states that a join does not end the earlier interval. A second counting interval a branch passed every case in a scratch copy and waits for a release of its own.
-     - Listed misses ``rejoin_within_frame``, ``rejoin_after_lock_loss``, ``rejoin_at_partner_sof``, ``rejoin_after_both_left`` and ``top_rejoin`` in ``make unit``.
+     - Closed in release 1.6 by L-14. Release 1.5 kept its RTL, and its specification stated that a join does not end the earlier interval.
+     - Alignment cases ``rejoin_within_frame``, ``rejoin_after_lock_loss``, ``rejoin_at_partner_sof``, ``rejoin_after_both_left`` and ``rejoin_at_bound``, and the top case ``top_rejoin``, which pass on release 1.6's RTL and fail on release 1.5's (r38).
+   * - L-14
+     - The cases of L-13 fail on the released RTL, whose top therefore breaks its own specification (r35).
+     - medium
+     - Release 1.6 changes the top late: the alignment control keeps each branch's latest interval and two earlier runs, merged where intervals overlap or adjoin, as the plan derives (section Alignment intervals). The FIFO read patch of release 1.4 is folded into the sources, and the top is laid out again on release 1.5's floorplan with its pins, because the spares cannot carry 272 registers. A frame's next base now adds the registered length, which takes an adder off the status pins.
+     - A monitor of every interval in the alignment unit bench, the top cases and the traffic runs, seen failing on a control built with one earlier run (``monitor_fails``), the case ``rejoin_at_bound``, the locked bench at both periods, and the closing sign-off of both grades (r38).

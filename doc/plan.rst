@@ -778,11 +778,41 @@ interval alone, as the specification's test on the open interval says.
 Each run holds its first and last position and two flags, 34 registers,
 and the top gains 272 registers and about 4,360 logic cells in synthesis
 (20,396 against release 1.5's 16,035, with the FIFO capture registers
-already gone there). The compares sit on the read position, not on
-``sts_frame_len``, so the status group's outside time does not run
-through them. The spares hold 23 flops a level, off the scan chains, so a
-metal-only ECO cannot carry the change, and the top is laid out again from
-its corrected RTL on release 1.5's floorplan (run r38).
+already gone there). The compares sit on the read position, and none of
+them on a partition's pins. The spares hold 23 flops a level, off the scan
+chains, so a metal-only ECO cannot carry the change, and the top is laid
+out again from its corrected RTL on release 1.5's floorplan (run r38).
+
+A frame's next base was the sum of the frame's base and ``sts_frame_len``,
+taken at the partition's pin, and in the relaid top that adder put
+partition 3's ``sts_frame_len[1]`` 6.755 ns outside against the status
+group's 6.70 ns (r38). The base now adds the registered length where the
+report is counted, and the status group's outside time falls to 1.70 ns.
+
+Layout
+~~~~~~
+
+The top keeps release 1.5's outline, macro places, power grid, clock
+trunk, regional gates and spare plan, which its scripts build, and its
+pins, which a list taken from release 1.5's final layout places (the pin
+placer had moved 159 of 295 pins for the new netlist). It is built with
+the constraints that its sign-off reads, so the shift repair times
+``scan_en``.
+
+The partitions' budgets count from their mean register arrival, inside
+the views' checks, so the top's own timing cannot see them. Two groups
+came out over their budgets in the first layouts of r38, and the layout
+holds them further in, with constraints of its own stages that the
+sign-off never reads:
+
+========================  ====================  =================================  =====================
+pin (worst)               budget                before                             layout holds
+========================  ====================  =================================  =====================
+``u_branch3/scan_in[2]``  test input, 5.2 ns    5.396 ns (buffers of the smallest  1.7 ns of setup slack
+                                                drive over 2 mm from the port)     at the top
+``u_branch3/adc_q[6]``    shift input, -0.03    -0.036 ns (0.108 ns of shift       0.1 ns of shift hold
+                                                hold slack at the top)             beyond the views'
+========================  ====================  =================================  =====================
 
 Power
 -----
