@@ -779,7 +779,7 @@ Each run holds its first and last position and two flags, 34 registers,
 and the top gains 272 registers and about 4,360 logic cells in synthesis
 (20,396 against release 1.5's 16,035, with the FIFO capture registers
 already gone there). The compares sit on the read position, and none of
-them on a partition's pins. The spares hold 23 flops a level, off the scan
+them on a partition's pins. The top's spares hold 22 flops, off the scan
 chains, so a metal-only ECO cannot carry the change, and the top is laid
 out again from its corrected RTL on release 1.5's floorplan (run r38).
 

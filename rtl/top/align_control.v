@@ -75,13 +75,13 @@ module align_control #(
   reg  [1:0]  arrive_beyond;
   reg  [63:0] arrive_word;
   reg  [2*LOCK_DELAY-1:0] lock_line;
-  reg  [2*LOCK_DELAY-1:0] report_line;
-  reg  [1:0]  report_due;
   reg  [1:0]  lock_now;
   reg  [1:0]  lock_before;
   reg  [1:0]  report_pending;
   reg  [1:0]  arrive_decided;
+  reg  [1:0]  arrive_last_header;
   reg  [1:0]  frame_decided;
+  reg  [1:0]  frame_header_done;
   reg  [31:0] report_len;
   reg  [13:0] report_pls;
 
@@ -117,11 +117,10 @@ module align_control #(
       arrive_beyond <= 2'b00;
       arrive_word <= 64'd0;
       lock_line <= {2*LOCK_DELAY{1'b0}};
-      report_line <= {2*LOCK_DELAY{1'b0}};
-      report_due <= 2'b00;
       lock_now <= 2'b00;
       lock_before <= 2'b00;
       arrive_decided <= 2'b00;
+      arrive_last_header <= 2'b00;
       report_len <= 32'd0;
       report_pls <= 14'd0;
     end else begin
@@ -129,14 +128,13 @@ module align_control #(
       arrive_valid_d <= arrive_valid;
       lock_line <= {lock_line[2*LOCK_DELAY-3:0], sts_lock & {2{running}}};
       lock_now <= lock_line[2*LOCK_DELAY-1 -: 2] & {2{running}};
-      report_line <= {report_line[2*LOCK_DELAY-3:0], sts_hdr_valid & {2{running}}};
-      report_due <= report_line[2*LOCK_DELAY-1 -: 2] & {2{running}};
       lock_before <= lock_now;
       for (a = 0; a < 2; a = a + 1) begin
         if (sym_valid[a] && running) begin
           arrive_first[a] <= sym_flags[3*a];
           arrive_beyond[a] <= sym_index[16*a +: 16] >= HEADER + WINDOW;
           arrive_decided[a] <= sym_index[16*a +: 16] >= DECISION;
+          arrive_last_header[a] <= sym_index[16*a +: 16] >= DECISION - 16'd1;
           arrive_word[32*a +: 32] <= {sym_weight[5*a +: 5], sym_flags[3*a +: 3], sym_q[12*a +: 12], sym_i[12*a +: 12]};
         end
         if (sts_hdr_valid[a] && running) begin
@@ -183,11 +181,13 @@ module align_control #(
 
   // A header report takes effect with its frame's symbol of index 190, as if it came with that symbol, because
   // the partition gives its report before that symbol leaves its phase unit. A rejected frame has no such
-  // symbol, so its report takes effect where the symbol would have arrived, delayed as the lock is.
+  // symbol and its report takes effect after the symbol of index 189.
   wire [1:0] rejected = {report_len[31:16] == 16'd0, report_len[15:0] == 16'd0};
   wire [1:0] arriving = arrive_valid & ~arrive_first & frame_valid;
   wire [1:0] decided_now = arriving & arrive_decided;
-  wire [1:0] report_fire = report_pending & ((frame_decided | decided_now) & ~rejected | report_due & rejected);
+  wire [1:0] header_done_now = arriving & arrive_last_header;
+  wire [1:0] report_fire = report_pending & ((frame_decided | decided_now) & ~rejected |
+                                             (frame_header_done | header_done_now) & rejected);
 
   // a lost lock or a rejected frame closes the branch's frame for pairing
   wire [1:0] refused = report_fire & rejected;
@@ -371,12 +371,15 @@ module align_control #(
     if (!reset_n) begin
       report_pending <= 2'b00;
       frame_decided <= 2'b00;
+      frame_header_done <= 2'b00;
     end else if (clear) begin
       report_pending <= 2'b00;
       frame_decided <= 2'b00;
+      frame_header_done <= 2'b00;
     end else begin
       report_pending <= (report_pending & ~report_fire) | (sts_hdr_valid & {2{running}});
       frame_decided <= (frame_decided & ~first) | decided_now;
+      frame_header_done <= (frame_header_done & ~first) | header_done_now;
     end
   end
 
@@ -431,10 +434,7 @@ module align_control #(
                               end_first[0] ? run_end_written[0] : interval[0]};
   wire [1:0]  push_filled = push_passed | {not_before(push_until[31:16], push_from[31:16]),
                                            not_before(push_until[15:0], push_from[15:0])};
-  // Once the read has passed a start, the read position stands for it in every compare, since a run can
-  // grow longer than the 32,767 positions that a 16-bit distance covers.
-  wire [31:0] push_from_near = {push_passed[1] ? position : push_from[31:16],
-                                push_passed[0] ? position : push_from[15:0]};
+  wire [31:0] push_from_near = {push_passed[1] ? position : push_from[31:16], push_passed[0] ? position : push_from[15:0]};
   wire [1:0]  push_unread = {not_before(push_until[31:16], position), not_before(push_until[15:0], position)};
   wire [1:0]  push = run_start & push_written & push_filled & (~{2{started}} | push_unread);
 
@@ -495,7 +495,8 @@ module align_control #(
       localparam FIRST = side * (EARLIER + 1);
       localparam LAST = FIRST + EARLIER;
       wire [EARLIER-1:0] overlapping = overlap[side*EARLIER +: EARLIER];
-      wire [EARLIER-1:0] free = ~early_valid[side*EARLIER +: EARLIER];
+      wire [EARLIER-1:0] free = ~(early_valid[side*EARLIER +: EARLIER] &
+                                  (early_ahead[side*EARLIER +: EARLIER] | ~{EARLIER{started}}));
       wire [EARLIER-1:0] first_overlapping = overlapping & (~overlapping + 1'b1);
       wire [EARLIER-1:0] first_free = free & (~free + 1'b1);
 
