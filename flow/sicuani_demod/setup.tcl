@@ -74,13 +74,19 @@ set shift_hold_margin 0.05
 
 # partition budgets that the top's own timing cannot see
 # The partitions' budgets count from their mean register arrival, inside
-# the views' checks, so the layout alone holds two port groups further in
-# than the views ask (plan, section Alignment intervals). Partition 3's
-# scan_in pins lie 2 mm from their ports: 1.7 ns of setup slack at the top
-# keeps them 0.15 ns inside the test inputs' 5.2 ns. The ADC pins took
-# 0.108 ns of shift hold slack for -0.036 ns outside against -0.03: the
-# shift repair holds them 0.1 ns beyond the views' hold.
+# the views' checks, so the layout alone holds three port groups further in
+# than the views ask (plan, section Alignment intervals). At a partition's
+# input the outside time came to the period less 0.94 ns less the top's
+# setup slack, and partition 3 lies 2 mm from the ports and the shadow
+# registers: 1.7 ns of slack keeps its scan inputs 0.15 ns inside the test
+# inputs' 5.2 ns, and 2.4 ns its configuration inside 4.5 ns. The ADC pins
+# took 0.108 ns of shift hold slack for -0.036 ns outside against -0.03:
+# the shift repair holds them 0.1 ns beyond the views' hold. In shift the
+# reset pins' outside time came to the scan period less 2.62 ns less the
+# top's slack, so 18.3 ns keeps partition 3's reset 0.15 ns inside 19.25.
 set scan_input_slack 1.7
+set config_input_slack 2.4
+set reset_shift_slack 18.3
 set adc_shift_hold 0.1
 
 # placement and routing

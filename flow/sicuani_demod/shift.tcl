@@ -14,18 +14,21 @@ foreach corner $timing_corners {
 }
 read_sdc $shift_constraints
 set_min_delay $adc_shift_hold -to [get_pins {u_branch*/adc_i[*] u_branch*/adc_q[*]}]
+set_max_delay [expr {[get_property [get_clocks scan_clk] period] - $reset_shift_slack}] -to [get_pins u_branch*/rst_core_n]
 source $kit_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 save_stage 5_4_shift
 read_extracted_parasitics 5_4_shift $timing_corners
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "shift: routed hold slack %.3f ns" $hold]
+puts [format "shift: routed setup slack %.3f ns, hold slack %.3f ns" $setup $hold]
 
 set markers 0
-if {$hold < $shift_hold_margin} {
+if {$setup < 0 || $hold < $shift_hold_margin} {
   set before [net_signatures]
   global_route -start_incremental
+  repair_timing -setup
   repair_timing -hold -hold_margin $shift_hold_margin
   detailed_placement
   puts "shift: [unroute_changed_nets $before] nets to route again"
