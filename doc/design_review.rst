@@ -350,6 +350,74 @@ The review came after r34 and before the closing run.
      - Both rows updated.
      -
 
+Review of the alignment intervals
+---------------------------------
+
+The bound on a branch's intervals, the alignment control's earlier runs,
+the interval monitor, the case at the bound and the decision to lay the top
+out again were read by a reviewer who had no part in them, with the
+specification, the model and the unit benches. The reviewer ran the
+alignment and top cases, scratch cases of its own and 300 random sequences
+that keep the partition's interface, and ran no synthesis, layout or
+sign-off. The review came after the first trial layouts of r38 and before
+the closing run. No sequence within the interface needed a third live
+earlier run, and 7 of the 300 reached two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R7-1
+     - A closed interval of 32,768 positions or more was not kept at a join, because its ends were compared by a 16-bit distance. Antenna 1 counting 33,928 positions before a lock loss and rejoin lost 9 words, as in L-13, and so did a single QPSK normal frame in the set. The monitor did not see it.
+     - high
+     - Once the read has passed a run's start, the read position stands for the start in every compare of the push and the merge.
+     - Alignment cases ``long_10``, ``normal_1``, ``bound_plus_14`` and ``bound_plus_16`` (past position 65,535), r38.
+   * - R7-2
+     - The model takes the last symbol written at a position, and the RTL the symbol in the buffer when it reads. A branch that counts a position through an earlier interval and writes it again in a new frame at the same base later gives other words. With antenna 1 300 symbols behind, its rejected false start and later pairing rewrite positions 90 to 189 after the combiner read them, and 100 words differ. Of the 300 random sequences, 69 gave other words on the reviewed RTL, 68 of them by this pattern, and 147 on release 1.5's.
+     - medium
+     - None: the model is locked and cannot be met by any read before the last write. The choice between the model at read time and dropping a branch's older intervals at a lone join is left to the specification's owners.
+     - Listed miss ``stale_300`` in the alignment cases. ``stale_60`` passes.
+   * - R7-3
+     - A rejection took effect once the frame's symbol of index 189 had arrived, two cycles before its symbol of index 190 would have under partition timing, where the model takes it. A true first symbol of the other antenna in that gap joined alone instead of pairing, and 100 words differ. Release 1.5 has the same fault.
+     - medium
+     - Taking the rejection seven cycles after the report, as the lock, passed every case, but the top's netlist then led the clock tree builder to a 19-level tree behind combiner 1's gate (r38), so the fix waits for a release of its own.
+     - Listed miss ``reject_pair_421``. ``reject_pair_419`` passes.
+   * - R7-4
+     - The release's alignment cases ran only in ``make unit``, and the locked bench reaches one live earlier run at most.
+     - medium
+     - CI runs the alignment cases and both monitor checks.
+     - CI (r40).
+   * - R7-5
+     - The monitor counted runs from the control's own events and never compared what the control counts, so it missed R7-1.
+     - medium
+     - At every read the monitor compares the branches that the control counts with its own union of intervals, on unwrapped positions, and a copy without the R7-1 fix fails it.
+     - Alignment unit bench, the top cases and the traffic runs, and the make target that shows the check failing (r38).
+   * - R7-6
+     - A slot that the read was passing still counted as taken in that cycle, so a join then could replace the other run.
+     - low
+     - A slot whose run the read has passed counts as free.
+     - Every alignment case (r38). The gap was not reached within the interface.
+   * - R7-7
+     - The monitor takes an end before a start in one cycle, while the control takes the upper branch's join by pairing before its own lock loss.
+     - low
+     - None. The reviewer found it unreachable, because the frame closes at least two cycles before the delayed lock falls.
+     -
+   * - R7-8
+     - No timing or area of the change had been measured, on a floorplan that routed only at a density of 0.55.
+     - medium
+     - Measured in r38 and the closing run r39.
+     - r38, r39.
+   * - R7-9
+     - The plan gave 23 spare flops to the top, the README and integration notes named targets and a top that are gone, and the specification did not say what happens beyond the bound.
+     - low
+     - Corrected. The plan states the effect beyond the bound, and the specification points to it.
+     - This release's documents.
+
 Later changes
 -------------
 
