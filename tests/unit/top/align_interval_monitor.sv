@@ -1,5 +1,6 @@
-// Positions are unwrapped by their signed 16-bit distance to the last one seen, which holds while every live
-// position lies within 32,768 of the newest.
+// Positions are kept in 64 bits. The read position is followed at every edge by its signed 16-bit step, and an
+// event's position is placed by its signed 16-bit distance to the read position of its edge, which holds while
+// every event lies within 32,768 positions of the read, however long an interval grows.
 module align_interval_monitor #(
   parameter string LABEL = ""
 ) (
@@ -14,47 +15,57 @@ module align_interval_monitor #(
   input logic [31:0] run_end_until,
   input logic [1:0]  run_end_written,
   input logic        started,
-  input logic [15:0] position
+  input logic [15:0] position,
+  input logic        read_request,
+  input logic [1:0]  read_counts
 );
 
   localparam int SHOWN = 10;
   localparam string PREFIX = LABEL == "" ? "" : {LABEL, " "};
   localparam string FIGURE_NAME = LABEL == "" ? "live_earlier_runs" : {LABEL, "_live_earlier_runs"};
+  localparam string READS_NAME = LABEL == "" ? "reads_checked" : {LABEL, "_reads_checked"};
 
   typedef struct {
-    int from;
-    int last;
+    longint from;
+    longint last;
     bit open;
     bit empty;
   } interval_t;
 
   interval_t intervals [2][$];
-  int run_first [$];
-  int run_last [$];
-  int anchor;
-  bit anchored;
+  longint run_first [$];
+  longint run_last [$];
+  longint read_at = 0;
+  logic [1:0] expected = 2'b00;
+  longint expected_at = 0;
   int largest [2] = '{0, 0};
   int failures = 0;
+  int interval_failures = 0;
+  int count_failures = 0;
+  int reads = 0;
   bit over [2] = '{1'b0, 1'b0};
 
-  function automatic int unwrap(input logic [15:0] value);
-    if (!anchored) begin
-      anchored = 1'b1;
-      anchor = int'(value);
-    end else begin
-      anchor = anchor + int'($signed(16'(value - anchor[15:0])));
-    end
-    return anchor;
-  endfunction
-
-  function automatic string text(input int value);
-    return $sformatf("%0d", value & 32'hFFFF);
+  function automatic longint near(input logic [15:0] value);
+    return read_at + longint'($signed(16'(value - read_at[15:0])));
   endfunction
 
   function automatic void drop_all();
     intervals[0].delete();
     intervals[1].delete();
-    anchored = 1'b0;
+  endfunction
+
+  // every interval counts, the open one from its start on
+  function automatic logic [1:0] counting(input longint at);
+    logic [1:0] result = 2'b00;
+    for (int a = 0; a < 2; a++) begin
+      foreach (intervals[a][k]) begin
+        if (!intervals[a][k].empty && at >= intervals[a][k].from
+            && (intervals[a][k].open || at <= intervals[a][k].last)) begin
+          result[a] = 1'b1;
+        end
+      end
+    end
+    return result;
   endfunction
 
   // older intervals of a branch merged into runs, in order of position
@@ -82,15 +93,33 @@ module align_interval_monitor #(
 
   // Locals of this block are static, so each is set before use.
   always @(posedge clk or negedge reset_n) begin
-    int read_at;
     int live;
     string runs;
     interval_t fresh;
 
     if (!reset_n) begin
       drop_all();
+      read_at = 0;
+      expected = 2'b00;
       over = '{1'b0, 1'b0};
     end else begin
+      read_at = near(position);
+
+      // A read issued at the last edge took the position and the intervals of that edge, before its events, and
+      // its counts leave their register with read_request.
+      if (read_request) begin
+        reads++;
+        if (read_counts !== expected) begin
+          if (count_failures < SHOWN) begin
+            $display("BENCH FAIL counts %scycle %0d: read of position %0d counts %b, the intervals %b", PREFIX,
+                     cycle, expected_at, read_counts, expected);
+          end
+          count_failures++;
+          failures++;
+        end
+      end
+      expected = counting(read_at);
+      expected_at = read_at;
 
       // ends before starts
       for (int a = 0; a < 2; a++) begin
@@ -100,7 +129,7 @@ module align_interval_monitor #(
             failures++;
           end else begin
             intervals[a][$].open = 1'b0;
-            intervals[a][$].last = unwrap(run_end_until[16*a +: 16]);
+            intervals[a][$].last = near(run_end_until[16*a +: 16]);
             intervals[a][$].empty = !run_end_written[a] || intervals[a][$].last < intervals[a][$].from;
           end
         end
@@ -111,7 +140,7 @@ module align_interval_monitor #(
             intervals[a][$].open = 1'b0;
             intervals[a][$].empty = 1'b1;
           end
-          fresh.from = unwrap(run_start_from[16*a +: 16]);
+          fresh.from = near(run_start_from[16*a +: 16]);
           fresh.last = fresh.from;
           fresh.open = 1'b1;
           fresh.empty = 1'b0;
@@ -124,7 +153,6 @@ module align_interval_monitor #(
       end
 
       // live runs: all of them before the combiner starts, then those not read past
-      read_at = (started && anchored) ? unwrap(position) : 0;
       for (int a = 0; a < 2; a++) begin
         live = 0;
         runs = "";
@@ -132,17 +160,18 @@ module align_interval_monitor #(
         foreach (run_first[k]) begin
           if (!started || run_last[k] >= read_at) begin
             live++;
-            runs = {runs, " ", text(run_first[k]), "..", text(run_last[k])};
+            runs = $sformatf("%s %0d..%0d", runs, run_first[k], run_last[k]);
           end
         end
         if (live > largest[a]) begin
           largest[a] = live;
         end
         if (live > int'(earlier_kept) && !over[a]) begin
-          if (failures < SHOWN) begin
+          if (interval_failures < SHOWN) begin
             $display("BENCH FAIL intervals %sbranch %0d cycle %0d: %0d live earlier runs, %0d kept, runs%s, read position %s",
-                     PREFIX, a, cycle, live, earlier_kept, runs, started ? text(read_at) : "none");
+                     PREFIX, a, cycle, live, earlier_kept, runs, started ? $sformatf("%0d", read_at) : "none");
           end
+          interval_failures++;
           failures++;
         end
         over[a] = live > int'(earlier_kept);
@@ -152,6 +181,7 @@ module align_interval_monitor #(
 
   task automatic summary(output int count, output int most [2]);
     $display("FIGURE %s branch0 %0d branch1 %0d kept %0d", FIGURE_NAME, largest[0], largest[1], earlier_kept);
+    $display("FIGURE %s %0d differing %0d", READS_NAME, reads, count_failures);
     count = failures;
     most = largest;
   endtask

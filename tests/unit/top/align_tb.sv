@@ -166,7 +166,9 @@ module align_tb;
     .run_end_until   (u_align.run_end_until),
     .run_end_written (u_align.run_end_written),
     .started         (u_align.started),
-    .position        (u_align.position)
+    .position        (u_align.position),
+    .read_request    (u_align.read_request),
+    .read_counts     (u_align.read_counts)
   );
 
   bit restarted;

@@ -313,7 +313,9 @@ module top_case_tb;
       .run_end_until   (dut.carrier[c].u_align.run_end_until),
       .run_end_written (dut.carrier[c].u_align.run_end_written),
       .started         (dut.carrier[c].u_align.started),
-      .position        (dut.carrier[c].u_align.position)
+      .position        (dut.carrier[c].u_align.position),
+      .read_request    (dut.carrier[c].u_align.read_request),
+      .read_counts     (dut.carrier[c].u_align.read_counts)
     );
   end
 
