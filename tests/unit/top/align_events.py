@@ -14,6 +14,7 @@ APSK32_NORMAL = dvbs2.make_pls(dvbs2.APSK32, 0, 1)
 QPSK_SHORT = dvbs2.make_pls(dvbs2.QPSK, 1, 1)
 PSK8_SHORT = dvbs2.make_pls(dvbs2.PSK8, 1, 0)
 APSK16_SHORT = dvbs2.make_pls(dvbs2.APSK16, 1, 1)
+QPSK_NORMAL = dvbs2.make_pls(dvbs2.QPSK, 0, 1)
 DUMMY = dvbs2.make_pls(dvbs2.DUMMY, 0, 0)
 RESERVED = (30 << 2) | 0b11
 
@@ -332,8 +333,22 @@ def main():
         write_case(folder, name, [Branch(40, frames_from(0, ahead), 131), trailing], partition=True,
                    restart=(off_cycle, off_length, later))
 
+    # antenna 0's false start is rejected at its index 190 (cycle 422, index 189 at cycle 420), and antenna 1's true
+    # first symbol comes a cycle before or after index 189, so that both pair the false frame
+    true_frames = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
+    for first_cycle in (419, 421):
+        late = first_cycle % 2
+        second = Branch(first_cycle - 182 - late, true_frames, 182, extra_cycles=[0] if late else [])
+        assert second.cycles[90] == first_cycle
+        write_case(folder, f"reject_pair_{first_cycle}", [Branch(40, [(0, 191, RESERVED, "reject")], 181), second],
+                   partition=True)
+
     rejoin_cases(folder)
-    bound_case(folder)
+    long_cases(folder)
+    stale_cases(folder)
+    bound_case(folder, "rejoin_at_bound", 0)
+    bound_case(folder, "bound_plus_14", 14)
+    bound_case(folder, "bound_plus_16", 16)
 
 
 def false_start(plan, lost, hit, pls, mode):
@@ -387,6 +402,45 @@ def rejoin_cases(folder):
 
 
 
+# rejoin_after_lock_loss after a long stay in the set, so that antenna 1's interval before its loss is 32,768
+# positions or more
+def long_cases(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    frames = 10
+    steady = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * (frames + 3))
+    plan = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * (frames - 1)
+                       + [(APSK32_SHORT, "lose")])
+    plan = false_start(plan, frames * length + 25, frames * length + 26, RESERVED, "reject")
+    plan += frames_from((frames + 1) * length, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    write_case(folder, f"long_{frames}", [Branch(40, steady, 143), Branch(40, plan, 144)])
+
+    # the same with a single QPSK normal frame of 33,282 symbols in the set
+    normal = dvbs2.frame_length(QPSK_NORMAL)
+    steady = frames_from(0, [(QPSK_NORMAL, "acquire")] + [(APSK32_SHORT, "track")] * 4)
+    plan = frames_from(0, [(QPSK_NORMAL, "acquire"), (APSK32_SHORT, "lose")])
+    plan = false_start(plan, normal + 25, normal + 26, RESERVED, "reject")
+    plan += frames_from(normal + length, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    write_case(folder, "normal_1", [Branch(40, steady, 161), Branch(40, plan, 162)])
+
+
+# Antenna 1 joins alone on a false start and writes index 90 to 189 of it before its header is rejected. Antenna 0
+# then joins alone at the same base with a true frame, and antenna 1 pairs that frame some symbols later and
+# writes the same positions again. The model combines with the last symbol written at a position, while the
+# control reads the buffer when the combiner gets there, so the words differ once antenna 1 rewrites a position
+# after the combiner has read it.
+def stale_cases(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    steady = frames_from(length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
+    for lag in (60, 300):
+        late = [(300, 191, RESERVED, "reject")] + steady
+        listed = None
+        if lag == 300:
+            listed = ("antenna 1 rewrites positions after the combiner has read them, and the reference model "
+                      "combines with the last symbol written at a position")
+        write_case(folder, f"stale_{lag}", [Branch(40, steady, 171), Branch(40 + 2 * lag, late, 172)], partition=True,
+                   listed=listed)
+
+
 # Antenna 0 leaves twice more while the combiner still reads what it wrote before its first departure, so that it
 # has two earlier runs that the combiner has not read past, the most that the alignment control keeps a branch.
 # Antenna 1 trails by 700 symbols, so after the first frame the combiner waits on it about 700 positions behind
@@ -397,18 +451,19 @@ def rejoin_cases(folder):
 # hits again at the next symbol, and this false start joins alone at the same base (interval C). At C's join the
 # combiner is about 380 positions short of A's end, and B lies ahead of it. Antenna 0 joins once more at its next
 # true start of frame, again at the same base, by when A has been read.
-def bound_case(folder):
+# More tracked frames in front move the same events along the 16-bit positions, with 16 of them beyond 65,535.
+def bound_case(folder, name, extra):
     length = dvbs2.frame_length(APSK32_SHORT)
-    loss = 4 * length
+    loss = (4 + extra) * length
     first = loss + 1
     second = first + 190 + 1 - 25
-    ahead = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
+    ahead = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * (3 + extra))
     # later entries take the slots that they share with earlier ones
     ahead += [(second, 300, RESERVED, "reject"), (first, 191, RESERVED, "reject"), (loss, 26, APSK32_SHORT, "lose")]
     ahead += frames_from(loss + length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
-    behind = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2 + [(APSK32_SHORT, "lose")] * 5)
-    write_case(folder, "rejoin_at_bound", [Branch(40, ahead, 151), Branch(40 + 2 * 700, behind, 152)],
-               earlier_runs=(2, 0))
+    behind = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * (2 + extra)
+                         + [(APSK32_SHORT, "lose")] * 5)
+    write_case(folder, name, [Branch(40, ahead, 151), Branch(40 + 2 * 700, behind, 152)], earlier_runs=(2, 0))
 
 
 if __name__ == "__main__":
