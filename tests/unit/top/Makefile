@@ -28,9 +28,9 @@ else echo "$(1): FAIL"; grep 'BENCH FAIL' $(3) | head -5; exit 1; fi
 endef
 
 .PHONY: all fifo limits reset_pulse reset_at_512 short_pulses registers align combiner replay smoke cases traffic \
-	rejoin monitor_fails clean FORCE
+	rejoin monitor_fails counts_fails clean FORCE
 
-all: fifo limits registers combiner align monitor_fails replay traffic rejoin
+all: fifo limits registers combiner align monitor_fails counts_fails replay traffic rejoin
 
 # clk_core periods of the 115 MHz and 130 MHz grades
 periods := 8.695 7.692
@@ -232,6 +232,24 @@ monitor_fails: $(build)/align_cases/done
 	grep '^BENCH FAIL intervals\|live_earlier_runs\|^BENCH FAIL [0-9]* errors' $$log | sed 's/^/monitor_fails: /'; \
 	if grep -q '^BENCH FAIL intervals' $$log; then echo "monitor_fails: pass"; \
 	else echo "monitor_fails: FAIL, the monitor let the missing run pass"; exit 1; fi
+
+# The alignment unit bench on a copy of the RTL whose control drops a run once the read has passed its start,
+# on which long_10 must fail the monitor's compare of the branches counted at each read.
+counts_rtl := $(build)/counts_rtl
+
+counts_fails: $(build)/align_cases/done
+	@rm -rf $(counts_rtl) && cp -r $(rtl) $(counts_rtl)
+	@sed -i 's/^\( *wire \[1:0\]  push_filled = \)push_passed | {/\1{/' $(counts_rtl)/top/align_control.v; \
+	if cmp -s $(rtl)/top/align_control.v $(counts_rtl)/top/align_control.v; then \
+	    echo "counts_fails: no line of push_filled changed in the copy of align_control.v"; exit 1; fi; \
+	echo "counts_fails: push_filled without push_passed in the copy"
+	@$(MAKE) --no-print-directory $(build)/counts/align_tb/align_tb rtl=$(counts_rtl) build=$(build)/counts
+	@cd $(root) && log=$(build)/counts_fails.log; \
+	$(build)/counts/align_tb/align_tb +case=$(build)/align_cases/long_10 > $$log 2>&1; \
+	grep '^BENCH FAIL' $$log | head -6 | sed 's/^/counts_fails: /'; \
+	grep 'reads_checked\|live_earlier_runs' $$log | sed 's/^/counts_fails: /'; \
+	if grep -q '^BENCH FAIL \(counts\|intervals\)' $$log; then echo "counts_fails: pass"; \
+	else echo "counts_fails: FAIL, the monitor let the dropped run pass"; exit 1; fi
 
 # the top with the partitions' RTL, once it matches the reference model
 smoke: $(build)/top_smoke_tb/top_smoke_tb
