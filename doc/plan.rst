@@ -14,12 +14,15 @@ Levels and sizes
 level              planned cells (estimate)    measured      registers     run
 =================  ==========================  ============  ============  ===================
 ``demod_branch``   16,000                      20,647        3,165         r27
-``sicuani_demod``  12,000 (own cells)          16,035        3,541         r31
+``sicuani_demod``  12,000 (own cells)          21,381        3,749         r39
 =================  ==========================  ============  ============  ===================
 
-The top's figures are those of the released RTL, release 1.3's with the
-FIFO read patch, whose synthesis has 66 registers fewer (the capture
-registers and flags). Its layout is release 1.3's, with 3,607 registers.
+The top's figures are those of release 1.6, whose alignment control keeps
+two earlier runs a branch (section Alignment intervals). They add about
+5,350 logic cells and 208 registers to release 1.5's synthesis (16,035 and
+3,541), which had already lost the FIFO's 66 capture registers and flags.
+The top is laid out from this synthesis, so layout and synthesis now count
+the same registers.
 
 Cells are logic cells without buffers at the slow corner, as the size check
 counts them. The first synthesis replaced the estimates: each partition plans
@@ -34,7 +37,9 @@ closing run of release 1.1 counted 103,039 logic cells over both levels
 (r11). Release 1.2 synthesizes the partition at high effort (20,647 cells,
 21,385 before) and the top with inferred clock gates (16,009 cells), 98,597
 in all (r23). Release 1.3 synthesizes the top at 7.692 ns (16,086 cells)
-and keeps the partition's netlist, 98,674 in all (r27).
+and keeps the partition's netlist, 98,674 in all (r27). Release 1.6's
+earlier runs take the top to 21,381 cells, 103,969 in all (r39), so the top
+plans 21,500 from here on, and the block about 107,500.
 
 ``LAGS`` was set from the first synthesis to the allowed value nearest
 16,000 cells. With 13 lanes the partition came to 21,448 cells and with 26 to
