@@ -13,14 +13,17 @@ its mutants in both grades, with 25 of 30 caught where 26 are needed,
 which is the best figure after three attempts at the bench, and at 115 MHz
 on its power goal of 23.0 mW (27.17 mW). The top's ends OPEN on ``levels``
 for those reasons, and at 115 MHz on the block's power goal of 130 mW
-(144.93 mW), which counts the partitions at their goal. Every other
-layout, timing and deck check of both levels passes in both grades. The
-top is release 1.3's layout with a metal-only ECO of its FIFO read sides
-(release 1.4). Figures below name the run that measured them (see the run
-table). Figures of run r31 come from the closing run of release 1.4, and
-those of r27 from that of release 1.3, each of which builds both levels
-from a clean checkout. Figures that a release did not change keep their
-older runs.
+(145.37 mW), which counts the partitions at their goal. Release 1.6 lays
+the top out again from its corrected RTL on release 1.5's outline, pins,
+macro places, power grid and clock trunk, and keeps the partitions' layout
+and views byte for byte. Two of the project's own checks miss on the new
+top (run r39): the share of flops behind a regional gate, and flat timing
+at 130 MHz by 0.015 ns (see the README's open items). Figures below name
+the run that measured them (see the run table). Figures of run r39 come
+from the closing run of release 1.6, r31 from that of release 1.4 and r27
+from that of release 1.3, each of which builds both levels from a clean
+checkout. Figures that a release did not change keep their older runs, and
+the top's figures of r27 and r31 describe release 1.5's top.
 
 Hand-off views
 --------------
