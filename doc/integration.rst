@@ -169,14 +169,14 @@ straps and no drop in them.
 ==================================  ===============  ===============  ===========  =====
 static IR drop, worst rail          115 MHz          130 MHz          limit        run
 ==================================  ===============  ===============  ===========  =====
-partition ``demod_branch``          0.085%           0.096%           1.5%         r31
-top ``sicuani_demod``               0.068%           0.075%           1.5%         r31
-sum of the two levels               0.15%            0.17%            3%           r31
+partition ``demod_branch``          0.085%           0.096%           1.5%         r39
+top ``sicuani_demod``               0.074%           0.083%           1.5%         r39
+sum of the two levels               0.16%            0.18%            3%           r39
 ==================================  ===============  ===============  ===========  =====
 
 The 3% limit is shared between the levels because their drops add. Added
-rail by rail, the two levels drop 0.142% on ``VDD`` and 0.152% on ``VSS``
-at 115 MHz and 0.159% and 0.172% at 130 MHz (r31). The chip's own drop up to the crossings comes on top of these
+rail by rail, the two levels drop 0.145% on ``VDD`` and 0.159% on ``VSS``
+at 115 MHz and 0.163% and 0.180% at 130 MHz (r39). The chip's own drop up to the crossings comes on top of these
 figures and must be held within the chip's own budget.
 
 Power
@@ -298,11 +298,11 @@ the pin.
 =====================================================  ==============  ==============  =====
 ``clk_core`` from the corner pin (ns)                  slow corner     fast corner     run
 =====================================================  ==============  ==============  =====
-partition clock pins                                   2.241 to 2.288  0.937 to 0.953  r27
-every flop, late arrival                               3.072 to 3.418  1.220 to 1.425  r27
-SRAM clock pins, late arrival                          3.109 to 3.225  1.265 to 1.332  r27
-skew across the block                                  0.345           0.204           r27
-skew inside a partition                                0.195           0.081           r27
+partition clock pins                                   2.266 to 2.314  0.945 to 0.963  r39
+every flop, late arrival                               3.114 to 3.516  1.267 to 1.434  r39
+SRAM clock pins, late arrival                          3.136 to 3.266  1.284 to 1.345  r39
+skew across the block                                  0.402           0.168           r39
+skew inside a partition                                0.195           0.081           r39
 =====================================================  ==============  ==============  =====
 
 The tree and its arrivals are the same in both grades, since one layout
@@ -490,8 +490,8 @@ end on ``clk_core`` flops wherever they hold any.
 chains      logic                       flops a chain   lock-up latches   run
 ==========  ==========================  ==============  ================  =====
 0 to 15     partitions, four each       791 or 792      1 a chain         r27
-16          top                         901             2                 r27
-17 to 19    top                         902             3 a chain         r27
+16          top                         937             2                 r39
+17 to 19    top                         937 or 938      3 a chain         r39
 ==========  ==========================  ==============  ================  =====
 
 The chain lengths come from the scan shift check on the final netlists of

@@ -537,10 +537,11 @@ shift outputs               0.00 : 17.95   0.00 : 17.95   outside 0.10 to 17.22 
 
 In the shift mode ``scan_en`` is timed as an input with the shift budgets
 at both levels, so that its change between shift and capture is checked,
-and only ``scan_mode`` is held. The top's shift hold repair in the layout
-flow still holds ``scan_en`` high, as it did when the released layout was
-built, so that make reproduces that layout. In the functional mode both
-are held, and the test inputs' budget bounds ``scan_in``.
+and only ``scan_mode`` is held. Release 1.5's layout held ``scan_en`` high
+in the top's shift hold repair, as its layout had been built. Release
+1.6's top, laid out again, times it there as the sign-off does. In the
+functional mode both are held, and the test inputs' budget bounds
+``scan_in``.
 
 The 1.4 budgets failed the measured outside times in several groups at
 both grades, among them every minimum that the top's fast corner reaches:
