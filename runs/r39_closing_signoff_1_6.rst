@@ -69,7 +69,7 @@ top setup, 115 / 130 MHz                      +0.899, +0.346 +0.737, +0.070 earl
 top hold (shift, fast)                        +0.105         +0.116         new layout
 flat setup, 115 / 130 MHz                     +0.874, +0.182 +0.744, -0.015 as above
 flat hold                                     +0.119         +0.288         new layout
-insertion delay / skew across the block       3.418, 0.345   3.516, 0.402   more flops on the taps
+insertion delay / skew across the block       3.418, 0.345   3.516, 0.402   new layout and tree
 flops behind a regional gate                  85.50%         84.75%         208 ungated registers added
 IR sum, 115 / 130 MHz                         0.15%, 0.17%   0.16%, 0.18%   more cells, same grid
 block power, 115 MHz                          144.93 mW      145.37 mW      top's own 36.24 to 36.69 mW
