@@ -513,3 +513,33 @@ deck.
      - 0
      - 0
      - as r31
+   * - r38_alignment_intervals
+     - 3c013b5 to 72c544d
+     - sicuani_demod
+     - earlier runs in the alignment control, the top laid out again on release 1.5's floorplan and pins in eight trials; the last passes the budget check at 130 MHz
+     - +0.122 (130, trial before the last two)
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 21,381 logic cells
+   * - r39_closing_signoff_1_6
+     - 72c544d
+     - demod_branch
+     - make signoff from a clean checkout, layout and views equal to release 1.5's, both grades open (mutants, and at 115 MHz the power goal, 27.17 mW)
+     - +0.539 (115), +0.136 (130)
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 420,021
+   * - r39_closing_signoff_1_6
+     - 72c544d
+     - sicuani_demod
+     - make signoff from a clean checkout, the top laid out again; both grades FAIL on faults, since the regional-gate share (84.75%) and flat timing at 130 MHz (-0.015 ns) miss; levels, and at 115 MHz the block's power goal (145.37 mW)
+     - +0.737 (115), +0.070 (130); flat -0.015 (130)
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 502,220 cells (5,393,932 die)
