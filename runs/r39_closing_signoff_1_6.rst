@@ -76,6 +76,7 @@ block power, 115 MHz                          144.93 mW      145.37 mW      top'
 block power, 130 MHz                          163.43 mW      164.01 mW      top's own 40.56 to 41.14 mW
 top logic cells / registers                   16,035, 3,541  21,381, 3,749  earlier runs, next base adder
 top placed cells, cell area                   25,725, 0.437  31,907, 0.502  as above, mm2
+top's standard-cell utilization              32.7%          37.8%          the cells above, same outline
 spare and tie cells at the top                418, 4 taken   532, 0 taken   1.5% of the larger placed area
 coverage, lines and branches                  97.0%, 94.8%   96.9%, 94.6%   more RTL, same bench
 mutants, all and control                      86.7%, 75%     86.7%, 75%     drawn anew
