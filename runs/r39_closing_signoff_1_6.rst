@@ -59,6 +59,16 @@ control clocked behind its carrier's gate. Neither went in, because a
 second closing run and the release bars would not fit the time left, and
 both stay open in the README.
 
+After the run, a trial on the branch ``next16`` (commit 611236d, not part
+of the release) kept the closed interval a cycle in a pending register of
+its own, counted from there, before it merges. Every alignment case and
+both monitor checks passed on it, and its synthesis has 21,307 logic cells
+and 3,885 registers. Its layout stopped at global route (setup -0.58 ns),
+because the clock tree builder again took combiner 1's gate region to
+4.05 ns against 2.91 ns for combiner 0's, as in r38's stopped trial. The
+tree behind that gate must be made robust to the netlist before either fix
+can be laid out.
+
 Against release 1.5
 -------------------
 
