@@ -543,3 +543,13 @@ deck.
      - 0
      - 0
      - 502,220 cells (5,393,932 die)
+   * - r40_release_1_6
+     - 635d4ea (bars, hand-off); 2012b26 (unit, CI)
+     - both
+     - release bars of all four configurations on r39's build: the partition FAIL on mutants (and its power goal at 115 MHz), the top FAIL on levels and faults (and the block's power goal at 115 MHz); make handoff passes; make unit passes with two listed misses; CI 16 steps in 15.0 minutes
+     - as r39
+     - 0
+     - as r39
+     - 0
+     - 0
+     - as r39
