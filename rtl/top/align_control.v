@@ -2,6 +2,7 @@ module align_control #(
   parameter EARLIER = 2
 ) (
   input  wire        clk,
+  input  wire        clk_free,
   input  wire        reset_n,
   input  wire        clear,
   input  wire        running,
@@ -54,10 +55,11 @@ module align_control #(
     end
   endfunction
 
-  // write and read turns alternate
+  // Write and read turns alternate. The turn runs on the ungated clock; every other register of the control
+  // runs on its carrier's combiner clock, which stops only while the carrier is off and its state is clear.
   reg turn;
 
-  always @(posedge clk or negedge reset_n) begin
+  always @(posedge clk_free or negedge reset_n) begin
     if (!reset_n) begin
       turn <= 1'b0;
     end else begin
@@ -75,13 +77,13 @@ module align_control #(
   reg  [1:0]  arrive_beyond;
   reg  [63:0] arrive_word;
   reg  [2*LOCK_DELAY-1:0] lock_line;
+  reg  [2*LOCK_DELAY-1:0] report_line;
+  reg  [1:0]  report_due;
   reg  [1:0]  lock_now;
   reg  [1:0]  lock_before;
   reg  [1:0]  report_pending;
   reg  [1:0]  arrive_decided;
-  reg  [1:0]  arrive_last_header;
   reg  [1:0]  frame_decided;
-  reg  [1:0]  frame_header_done;
   reg  [31:0] report_len;
   reg  [13:0] report_pls;
 
@@ -117,10 +119,11 @@ module align_control #(
       arrive_beyond <= 2'b00;
       arrive_word <= 64'd0;
       lock_line <= {2*LOCK_DELAY{1'b0}};
+      report_line <= {2*LOCK_DELAY{1'b0}};
+      report_due <= 2'b00;
       lock_now <= 2'b00;
       lock_before <= 2'b00;
       arrive_decided <= 2'b00;
-      arrive_last_header <= 2'b00;
       report_len <= 32'd0;
       report_pls <= 14'd0;
     end else begin
@@ -128,13 +131,14 @@ module align_control #(
       arrive_valid_d <= arrive_valid;
       lock_line <= {lock_line[2*LOCK_DELAY-3:0], sts_lock & {2{running}}};
       lock_now <= lock_line[2*LOCK_DELAY-1 -: 2] & {2{running}};
+      report_line <= {report_line[2*LOCK_DELAY-3:0], sts_hdr_valid & {2{running}}};
+      report_due <= report_line[2*LOCK_DELAY-1 -: 2] & {2{running}};
       lock_before <= lock_now;
       for (a = 0; a < 2; a = a + 1) begin
         if (sym_valid[a] && running) begin
           arrive_first[a] <= sym_flags[3*a];
           arrive_beyond[a] <= sym_index[16*a +: 16] >= HEADER + WINDOW;
           arrive_decided[a] <= sym_index[16*a +: 16] >= DECISION;
-          arrive_last_header[a] <= sym_index[16*a +: 16] >= DECISION - 16'd1;
           arrive_word[32*a +: 32] <= {sym_weight[5*a +: 5], sym_flags[3*a +: 3], sym_q[12*a +: 12], sym_i[12*a +: 12]};
         end
         if (sts_hdr_valid[a] && running) begin
@@ -181,13 +185,11 @@ module align_control #(
 
   // A header report takes effect with its frame's symbol of index 190, as if it came with that symbol, because
   // the partition gives its report before that symbol leaves its phase unit. A rejected frame has no such
-  // symbol and its report takes effect after the symbol of index 189.
+  // symbol, so its report takes effect where the symbol would have arrived, delayed as the lock is.
   wire [1:0] rejected = {report_len[31:16] == 16'd0, report_len[15:0] == 16'd0};
   wire [1:0] arriving = arrive_valid & ~arrive_first & frame_valid;
   wire [1:0] decided_now = arriving & arrive_decided;
-  wire [1:0] header_done_now = arriving & arrive_last_header;
-  wire [1:0] report_fire = report_pending & ((frame_decided | decided_now) & ~rejected |
-                                             (frame_header_done | header_done_now) & rejected);
+  wire [1:0] report_fire = report_pending & ((frame_decided | decided_now) & ~rejected | report_due & rejected);
 
   // a lost lock or a rejected frame closes the branch's frame for pairing
   wire [1:0] refused = report_fire & rejected;
@@ -371,15 +373,12 @@ module align_control #(
     if (!reset_n) begin
       report_pending <= 2'b00;
       frame_decided <= 2'b00;
-      frame_header_done <= 2'b00;
     end else if (clear) begin
       report_pending <= 2'b00;
       frame_decided <= 2'b00;
-      frame_header_done <= 2'b00;
     end else begin
       report_pending <= (report_pending & ~report_fire) | (sts_hdr_valid & {2{running}});
       frame_decided <= (frame_decided & ~first) | decided_now;
-      frame_header_done <= (frame_header_done & ~first) | header_done_now;
     end
   end
 
@@ -436,7 +435,43 @@ module align_control #(
                                            not_before(push_until[15:0], push_from[15:0])};
   wire [31:0] push_from_near = {push_passed[1] ? position : push_from[31:16], push_passed[0] ? position : push_from[15:0]};
   wire [1:0]  push_unread = {not_before(push_until[31:16], position), not_before(push_until[15:0], position)};
-  wire [1:0]  push = run_start & push_written & push_filled & (~{2{started}} | push_unread);
+  wire [1:0]  push_now = run_start & push_written & push_filled & (~{2{started}} | push_unread);
+
+  // The closed interval waits one cycle in a pending register, which counts for the read as an earlier run
+  // does, and merges into the earlier runs in the next cycle, so that no join logic reaches the runs' load
+  // enables. A branch's joins lie at least 166 symbols apart, so the register is free at every join.
+  reg  [1:0]  pend_valid;
+  reg  [1:0]  pend_passed;
+  reg  [31:0] pend_from;
+  reg  [31:0] pend_until;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pend_valid <= 2'b00;
+      pend_passed <= 2'b00;
+      pend_from <= 32'd0;
+      pend_until <= 32'd0;
+    end else if (clear) begin
+      pend_valid <= 2'b00;
+    end else begin
+      pend_valid <= push_now;
+      for (a = 0; a < 2; a = a + 1) begin
+        if (push_now[a]) begin
+          pend_passed[a] <= push_passed[a];
+          pend_from[16*a +: 16] <= push_from_near[16*a +: 16];
+          pend_until[16*a +: 16] <= push_until[16*a +: 16];
+        end
+      end
+    end
+  end
+
+  wire [1:0]  pend_reached = {not_before(position, pend_from[31:16]), not_before(position, pend_from[15:0])};
+  wire [1:0]  pend_ahead = {not_before(pend_until[31:16], position), not_before(pend_until[15:0], position)};
+  wire [1:0]  pend_passed_now = pend_passed | pend_reached & {2{started}};
+  wire [1:0]  pend_counts = pend_valid & (pend_passed | pend_reached) & pend_ahead;
+  wire [1:0]  push = pend_valid & (~{2{started}} | pend_ahead);
+  wire [31:0] pend_from_near = {pend_passed_now[1] ? position : pend_from[31:16],
+                                pend_passed_now[0] ? position : pend_from[15:0]};
 
   // earlier runs: overlapping or adjacent intervals of a branch merge into one run, which is kept until the
   // combiner has read past it
@@ -469,9 +504,9 @@ module align_control #(
       localparam LINK = slot_index + BRANCH;
       wire [15:0] first = early_from[16*slot_index +: 16];
       wire [15:0] last = early_until[16*slot_index +: 16];
-      wire [15:0] pushed_from = push_from_near[16*BRANCH +: 16];
+      wire [15:0] pushed_from = pend_from_near[16*BRANCH +: 16];
       wire [15:0] first_near = early_passed[slot_index] ? position : first;
-      wire [15:0] pushed_until = push_until[16*BRANCH +: 16];
+      wire [15:0] pushed_until = pend_until[16*BRANCH +: 16];
       wire [15:0] from_so_far = chain_from[16*LINK +: 16];
       wire [15:0] until_so_far = chain_until[16*LINK +: 16];
 
@@ -500,9 +535,9 @@ module align_control #(
       wire [EARLIER-1:0] first_overlapping = overlapping & (~overlapping + 1'b1);
       wire [EARLIER-1:0] first_free = free & (~free + 1'b1);
 
-      assign chain_from[16*FIRST +: 16] = push_from_near[16*side +: 16];
-      assign chain_until[16*FIRST +: 16] = push_until[16*side +: 16];
-      assign chain_passed[FIRST] = push_passed[side];
+      assign chain_from[16*FIRST +: 16] = pend_from_near[16*side +: 16];
+      assign chain_until[16*FIRST +: 16] = pend_until[16*side +: 16];
+      assign chain_passed[FIRST] = pend_passed_now[side];
       assign merged_from[16*side +: 16] = chain_from[16*LAST +: 16];
       assign merged_until[16*side +: 16] = chain_until[16*LAST +: 16];
       assign merged_passed[side] = chain_passed[LAST];
@@ -539,7 +574,7 @@ module align_control #(
     end
   end
 
-  wire [1:0] counts = interval & (from_passed | from_reached) & (in_set | until_ahead) | early_counts;
+  wire [1:0] counts = interval & (from_passed | from_reached) & (in_set | until_ahead) | early_counts | pend_counts;
 
   wire [1:0] written;
   assign written[0] = written_valid[0] & not_before(written_to[15:0], position);

@@ -5,6 +5,7 @@ module carrier_sequencer (
   input  wire combiner_busy,
   output reg  partition_reset_n,
   output wire gate_open,
+  output wire control_open,
   output wire running,
   output wire clear
 );
@@ -58,6 +59,10 @@ module carrier_sequencer (
 
   // the gate enable flop follows one edge later, so the partitions leave reset with their clock stopped
   assign gate_open = (state == STARTING) | (state == RUNNING) | (state == DRAINING);
+  // The alignment control's clock runs while the carrier is on or not yet off. Its enable flop follows one
+  // edge later, so the control takes its clear on the first edge in OFF, holds it while off, and is clocked
+  // again from the edge after carrier_on is seen, one edge before it could change.
+  assign control_open = carrier_on | (state != OFF);
   assign running = state == RUNNING;
   assign clear = state == OFF;
 

@@ -291,6 +291,7 @@ module sicuani_demod (
     for (c = 0; c < 2; c = c + 1) begin : carrier
       wire        sequence_reset_n;
       wire        gate_open;
+      wire        control_open;
       wire        clear;
       wire        write_turn;
       wire [1:0]  load;
@@ -315,6 +316,7 @@ module sicuani_demod (
         .combiner_busy     (read_request | read_issued | combiner_busy),
         .partition_reset_n (sequence_reset_n),
         .gate_open         (gate_open),
+        .control_open      (control_open),
         .running           (running[c]),
         .clear             (clear)
       );
@@ -329,7 +331,8 @@ module sicuani_demod (
       assign last_phase[24*c +: 24] = running[c] ? snr_phase[24*c +: 24] : 24'd0;
 
       align_control u_align (
-        .clk              (clk_core),
+        .clk              (clk_combiner[c]),
+        .clk_free         (clk_core),
         .reset_n          (core_reset_n),
         .clear            (clear),
         .running          (running[c]),
@@ -401,7 +404,7 @@ module sicuani_demod (
 
       wire write_clock_needed;
 
-      assign combiner_open[c] = read_request | read_issued | combiner_busy | write_clock_needed;
+      assign combiner_open[c] = control_open | read_request | read_issued | combiner_busy | write_clock_needed;
 
       fec_fifo u_fifo (
         .clk_core     (clk_core),

@@ -64,6 +64,7 @@ module align_tb;
 
   align_control u_align (
     .clk              (clk),
+    .clk_free         (clk),
     .reset_n          (reset_n),
     .clear            (clear),
     .running          (running),
