@@ -250,6 +250,7 @@ proc drive_inferred_gates {master latch_master} {
         lappend flops $iterm
       }
     }
+    set moved 0
     foreach {loads cell suffix} [list $flops $master drive $latches $latch_master drive_latch] {
       if {[llength $loads] == 0} {
         continue
@@ -262,6 +263,10 @@ proc drive_inferred_gates {master latch_master} {
         lappend ys $y
       }
       lassign [loads_middle $xs $ys] x y
+      if {!$moved} {
+        fix_clock_cell $inst $x $y
+        set moved 1
+      }
       set output [clock_buffer $cell [$inst getName]_$suffix $net $x $y]
       move_to_net $loads $output
       lappend buffers [[[ord::get_db_block] findInst [$inst getName]_$suffix] getName]
@@ -690,4 +695,115 @@ proc report_clock_regions {port file} {
   puts $channel "\n$summary"
   close $channel
   puts $summary
+}
+
+# levels below each region's root: buffers and inferred gates on the way to
+# each sink, and the pads at the root, which balancing added
+proc clock_levels {net depth pads} {
+  set levels {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_regional_gate $inst]} {
+      continue
+    }
+    if {[is_buffer_or_inverter $inst] || ([is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+      set output [expr {[is_clock_gate $inst] ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+      if {[string match clock_pad* [$inst getName]]} {
+        set levels [concat $levels [clock_levels [$output getNet] $depth [expr {$pads + 1}]]]
+      } else {
+        set levels [concat $levels [clock_levels [$output getNet] [expr {$depth + 1}] $pads]]
+      }
+    } elseif {[string match clock_tap_* [$inst getName]]} {
+      continue
+    } else {
+      lappend levels [list $depth $pads]
+    }
+  }
+  return $levels
+}
+
+proc report_region_levels {port unpadded file} {
+  set channel [open $file w]
+  puts $channel "region                                          sinks  unpadded mean (ns)  levels  pads  padded mean (ns)"
+  set means [dict create]
+  if {[file exists $unpadded]} {
+    set source [open $unpadded]
+    foreach line [split [read $source] "\n"] {
+      if {[regexp {^(\S+?)(, as shifted)?\s+\d+\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+$} $line -> label shifted mean]} {
+        dict set means $label $mean
+      }
+    }
+    close $source
+  }
+  dict for {name region} [clock_regions $port] {
+    lassign $region pin members
+    set label $name
+    set inst [$pin getInst]
+    set output [expr {[is_clock_gate $inst] ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+    if {$output eq "NULL" || $output eq ""} {
+      continue
+    }
+    set root [$output getNet]
+    set depths {}
+    set pad_counts {}
+    foreach entry [clock_levels $root 0 0] {
+      lappend depths [lindex $entry 0]
+      lappend pad_counts [lindex $entry 1]
+    }
+    if {[llength $depths] == 0} {
+      continue
+    }
+    set levels [expr {[tcl::mathfunc::min {*}$depths] == [tcl::mathfunc::max {*}$depths] ? [lindex $depths 0] : \
+      "[tcl::mathfunc::min {*}$depths]-[tcl::mathfunc::max {*}$depths]"}]
+    set above 0
+    if {[$pin isInputSignal]} {
+      set net [$pin getNet]
+      while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match clock_pad* [$driver getName]]} {
+          break
+        }
+        incr above
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    set mean [lindex [region_spread $region] 1]
+    set before [expr {[dict exists $means $label] ? [format %.3f [dict get $means $label]] : "-"}]
+    puts $channel [format "%-46s %6d %19s %7s %5d %17.3f" $label [llength $members] $before $levels \
+      [expr {$above + [tcl::mathfunc::max {*}$pad_counts]}] $mean]
+  }
+  close $channel
+}
+
+# regions whose unpadded mean in a levels report lies outside the band
+proc regions_outside_band {file low high} {
+  set source [open $file]
+  set lines [lrange [split [read $source] "\n"] 1 end]
+  close $source
+  set outside {}
+  set count 0
+  foreach line $lines {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+\d+\s+([-\d.]+)\s} $line -> name mean] || ![string is double -strict $mean]} {
+      error "levels report $file: no unpadded mean in '$line'"
+    }
+    incr count
+    if {$mean < $low || $mean > $high} {
+      lappend outside "$name $mean ns"
+    }
+  }
+  if {$count == 0} {
+    error "levels report $file: no regions"
+  }
+  return $outside
 }

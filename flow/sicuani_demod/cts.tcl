@@ -235,7 +235,8 @@ foreach inst $muxes {
   lappend tree_nets [[$inst findITerm X] getNet]
 }
 
-# behind each gate that synthesis inferred, one buffer drives its flops
+# each gate that synthesis inferred stands at its flops, where the tree
+# reaches it, and one buffer beside it drives them
 set gate_buffers [drive_inferred_gates $gate_buffer $latch_buffer]
 puts "clock: [llength $gate_buffers] buffers drive the flops and latches of the inferred gates"
 set tree_names {}
@@ -260,6 +261,11 @@ set pads [balance_clock_regions $clock_port $pad_buffer $pad_least_gap {} {
 }]
 foreach inst [concat $clock_cells $pads] {
   $inst setDoNotTouch 1
+}
+report_region_levels $clock_port $out_dir/reports/4_cts.unpadded.rpt $out_dir/reports/4_cts.levels.rpt
+set outside [regions_outside_band $out_dir/reports/4_cts.levels.rpt {*}$region_band]
+if {[llength $outside]} {
+  error "clock: unpadded regions outside [join $region_band " to "] ns: [join $outside {, }]"
 }
 
 # port budgets count from the clock as built, so the constraints are read

@@ -38,6 +38,32 @@ foreach inst [$block getInsts] {
   puts "place: [$gate getName] and [$flop getName] under [$inst getName]"
 }
 
+# The north margin holds the ADC port buffers alone. Global placement sent
+# small groups of the top's flops there, 800 um above the strip, and the
+# tree builder then delayed their whole clock region to reach them. The
+# buffers are held under their pins while a soft blockage keeps the rest out.
+set partition_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
+  }
+}
+set core [$block getCoreArea]
+set north_blockage [odb::dbBlockage_create $block [$core xMin] $partition_top [$core xMax] [$core yMax]]
+$north_blockage setSoft
+set port_buffers {}
+foreach name [port_names adc*] {
+  set bterm [$block findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    place_in_row $buffer [row_below $pin_x [$core yMax]] [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}]
+    lappend port_buffers $buffer
+  }
+}
+puts "place: [llength $port_buffers] ADC port buffers held in the north margin"
+
 # first placement, for the chain order
 global_placement -timing_driven -density $place_density
 
@@ -49,6 +75,9 @@ foreach cell $gate_cells {
 }
 
 global_placement -incremental -timing_driven -density $place_density
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -58,6 +58,9 @@ set gate_slew_limit 0.15
 set latch_buffer sg13g2_buf_2
 set split_buffer sg13g2_buf_8
 set leaf_skew 0.1
+# band of every region's unpadded mean arrival at the slow corner, derived
+# in the plan from the trunk, the cluster size and the strip
+set region_band {1.3 3.3}
 set trunk_layers Metal5-TopMetal1
 set gate_level 0
 set arm_level 2
