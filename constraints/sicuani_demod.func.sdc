@@ -36,10 +36,8 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_mode]
 
 # shift held off
-# the layout sets scan_en_free to leave scan_en open, so that shift paths also get hold repair at clk_core
-if {![info exists ::scan_en_free]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# the layout holds scan_en as the sign-off does, and repairs the shift paths in a stage of its own
+set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]

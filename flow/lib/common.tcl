@@ -54,8 +54,11 @@ proc read_constraints {} {
     read_sdc $sdc
   }
   set messages [utl::teeStringEnd]
-  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $messages problem]} {
-    error "constraints: $problem"
+  foreach line [split $messages "\n"] {
+    if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\].*} $line problem] &&
+        !([llength [info procs accepted_constraint_message]] && [accepted_constraint_message $problem])} {
+      error "constraints: $problem"
+    }
   }
   source $kit_dir/setRC.tcl
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}

@@ -43,11 +43,11 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set limits [limit_violations]
 puts [format "eco: routed setup slack %.3f ns, hold slack %.3f ns, %d limit violations" $setup $hold $limits]
-if {$setup < 0 || $hold < $hold_margin || $limits > 0} {
+if {$setup < $setup_margin || $hold < $hold_margin || $limits > 0} {
   set before [net_signatures]
   global_route -start_incremental
   repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   route_changes
 }

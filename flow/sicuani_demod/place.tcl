@@ -80,7 +80,7 @@ foreach buffer $port_buffers {
 }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 estimate_parasitics -placement

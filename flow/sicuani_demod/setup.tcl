@@ -72,6 +72,10 @@ set feed_level 6
 # repair keeps that margin.
 set timing_corners {slow fast}
 set hold_margin 0.1
+# flat timing, whose partition flops the views place up to 0.1 ns apart,
+# came 0.085 ns below the layout's own setup slack (r39), so the repairs
+# keep 0.15 ns in hand.
+set setup_margin 0.15
 set shift_constraints constraints/sicuani_demod.shift.sdc
 set shift_hold_margin 0.05
 
