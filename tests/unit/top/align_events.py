@@ -340,12 +340,8 @@ def main():
         late = first_cycle % 2
         second = Branch(first_cycle - 182 - late, true_frames, 182, extra_cycles=[0] if late else [])
         assert second.cycles[90] == first_cycle
-        listed = None
-        if first_cycle == 421:
-            listed = ("the control takes a rejection once index 189 has arrived, two cycles before index 190 "
-                      "would have, where the reference model takes it")
         write_case(folder, f"reject_pair_{first_cycle}", [Branch(40, [(0, 191, RESERVED, "reject")], 181), second],
-                   partition=True, listed=listed)
+                   partition=True)
 
     rejoin_cases(folder)
     long_cases(folder)
