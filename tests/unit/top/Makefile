@@ -9,6 +9,7 @@ library := $(wildcard $(rtl)/lib/*.v)
 top := $(wildcard $(rtl)/top/*.v)
 branch := $(wildcard $(rtl)/branch/*.v)
 monitor := $(abspath align_interval_monitor.sv)
+registers := $(abspath align_control_registers.svh)
 verilate = mkdir -p $(build)/$(1) && verilator --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-MULTITOP --top-module $(1) -Mdir $(build)/$(1) -o $(1) $(2) > $(build)/$(1).build.log 2>&1 && touch $(build)/$(1)/$(1) || \
 	(tail -20 $(build)/$(1).build.log; false)
@@ -28,9 +29,9 @@ else echo "$(1): FAIL"; grep 'BENCH FAIL' $(3) | head -5; exit 1; fi
 endef
 
 .PHONY: all fifo limits reset_pulse reset_at_512 short_pulses registers align combiner replay smoke cases traffic \
-	rejoin monitor_fails counts_fails clean FORCE
+	rejoin monitor_fails counts_fails enable_fails clean FORCE
 
-all: fifo limits registers combiner align monitor_fails counts_fails replay traffic rejoin
+all: fifo limits registers combiner align monitor_fails counts_fails enable_fails replay traffic rejoin
 
 # clk_core periods of the 115 MHz and 130 MHz grades
 periods := 8.695 7.692
@@ -42,6 +43,17 @@ $(build)/rtl.path: FORCE
 
 FORCE:
 
+# The benches compare every register of the alignment control with an ungated copy, so their list must hold
+# exactly the registers that the RTL assigns, the turn aside.
+$(build)/align_registers.list: $(registers) $(rtl)/top/align_control.v $(build)/rtl.path
+	@mkdir -p $(build)
+	@sed -n 's/^ *\([a-z_]*\)\(\[.*\]\)\{0,1\} *<=.*/\1/p' $(rtl)/top/align_control.v | grep -vx turn | sort -u > $@.rtl
+	@sed -n 's/^ *`ALIGN_REGISTER(gated, free, differing, \([a-z_]*\)).*/\1/p' $(registers) | sort -u > $@.bench
+	@if [ ! -s $@.rtl ] || ! diff $@.rtl $@.bench > $@.diff; then \
+	    echo "align_control_registers.svh and the registers of align_control.v differ (< RTL only, > bench only):"; \
+	    cat $@.diff; exit 1; fi
+	@mv $@.rtl $@
+
 $(build)/fec_fifo_tb/fec_fifo_tb: fec_fifo_tb.sv $(build)/rtl.path $(library) $(top) $(cells)
 	$(call verilate,fec_fifo_tb,$(abspath $<) $(library) $(rtl)/top/fec_fifo.v $(cells) $(macros))
 
@@ -51,7 +63,7 @@ $(build)/apb_regs_tb/apb_regs_tb: apb_regs_tb.sv $(build)/rtl.path $(library) $(
 $(build)/mrc_combiner_tb/mrc_combiner_tb: mrc_combiner_tb.sv $(build)/rtl.path $(library) $(top) $(cells)
 	$(call verilate,mrc_combiner_tb,$(abspath $<) $(rtl)/top/mrc_combiner.v $(rtl)/top/mrc_weight_table.v)
 
-$(build)/align_tb/align_tb: align_tb.sv $(monitor) $(build)/rtl.path $(library) $(top) $(cells)
+$(build)/align_tb/align_tb: align_tb.sv $(monitor) $(build)/align_registers.list $(build)/rtl.path $(library) $(top) $(cells)
 	$(call verilate,align_tb,$(abspath $<) $(monitor) $(library) $(top) $(cells) $(macros))
 
 $(build)/top_smoke_tb/top_smoke_tb: top_smoke_tb.sv $(build)/rtl.path $(library) $(top) $(branch) $(cells)
@@ -250,6 +262,26 @@ counts_fails: $(build)/align_cases/done
 	grep 'reads_checked\|live_earlier_runs' $$log | sed 's/^/counts_fails: /'; \
 	if grep -q '^BENCH FAIL \(counts\|intervals\)' $$log; then echo "counts_fails: pass"; \
 	else echo "counts_fails: FAIL, the monitor let the dropped run pass"; exit 1; fi
+
+# The alignment unit bench on a copy of the RTL whose control clock opens only once the sequencer has left OFF,
+# one edge after carrier_on. The copy misses the control's update in STARTING, which the compare with the ungated
+# copy must catch in restart_with_runs.
+enable_rtl := $(build)/enable_rtl
+
+enable_fails: $(build)/align_cases/done
+	@rm -rf $(enable_rtl) && cp -r $(rtl) $(enable_rtl)
+	@sed -i 's/^\( *assign control_open = \)carrier_on | (state != OFF);$$/\1(state != OFF);/' \
+	    $(enable_rtl)/top/carrier_sequencer.v; \
+	if cmp -s $(rtl)/top/carrier_sequencer.v $(enable_rtl)/top/carrier_sequencer.v; then \
+	    echo "enable_fails: no line of control_open changed in the copy of carrier_sequencer.v"; exit 1; fi; \
+	echo "enable_fails: control_open without carrier_on in the copy"
+	@$(MAKE) --no-print-directory $(build)/enable/align_tb/align_tb rtl=$(enable_rtl) build=$(build)/enable
+	@cd $(root) && log=$(build)/enable_fails.log; \
+	$(build)/enable/align_tb/align_tb +case=$(build)/align_cases/restart_with_runs > $$log 2>&1; \
+	grep '^BENCH FAIL' $$log | head -6 | sed 's/^/enable_fails: /'; \
+	grep 'closed_edges' $$log | sed 's/^/enable_fails: /'; \
+	if grep -q '^BENCH FAIL enable' $$log; then echo "enable_fails: pass"; \
+	else echo "enable_fails: FAIL, the compare let the missed update pass"; exit 1; fi
 
 # the top with the partitions' RTL, once it matches the reference model
 smoke: $(build)/top_smoke_tb/top_smoke_tb

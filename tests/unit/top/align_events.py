@@ -32,6 +32,7 @@ class Branch:
 
     def __init__(self, first_cycle, plan, seed, stalls=(), extra_cycles=()):
         self.cycles = []
+        self.slot_cycles = []
         self.symbols = []
         self.reports = []
         self.lock_events = []
@@ -48,6 +49,7 @@ class Branch:
         pauses = dict(stalls)
         for slot in range(end):
             cycle += 2 + (slot in extra_cycles) + 2 * pauses.get(slot, 0)
+            self.slot_cycles.append(cycle)
             if slot not in frames:
                 continue
             index, length, pls, mode = frames[slot]
@@ -153,10 +155,18 @@ def cut(branch, end):
 # The partitions go on until they are reset and are fresh from the line given as the fourth entry of meta.hex.
 # A case with listed set is a miss that the README lists: the file listed_miss names it, and the Makefile reports
 # the case's failure as listed instead of stopping. A case with earlier_runs set fails unless the largest numbers of
-# live earlier runs that the bench counts on the two branches are those given.
-def write_case(folder, name, branches, tail=3000, partition=False, restart=None, listed=None, earlier_runs=None):
+# live earlier runs that the bench counts on the two branches are those given. A case with runs_at_off set fails
+# unless the control still holds an earlier run when the carrier is cleared, its gate then stays closed for some
+# edges, and a branch joins after the carrier is on again.
+def write_case(folder, name, branches, tail=3000, partition=False, restart=None, listed=None, earlier_runs=None,
+               runs_at_off=False):
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
+    flag = os.path.join(path, "runs_at_off")
+    if runs_at_off:
+        open(flag, "w").close()
+    elif os.path.exists(flag):
+        os.remove(flag)
     marker = os.path.join(path, "listed_miss")
     if listed is not None:
         with open(marker, "w") as out:
@@ -349,6 +359,7 @@ def main():
     bound_case(folder, "rejoin_at_bound", 0)
     bound_case(folder, "bound_plus_14", 14)
     bound_case(folder, "bound_plus_16", 16)
+    restart_case(folder)
 
 
 def false_start(plan, lost, hit, pls, mode):
@@ -452,7 +463,7 @@ def stale_cases(folder):
 # combiner is about 380 positions short of A's end, and B lies ahead of it. Antenna 0 joins once more at its next
 # true start of frame, again at the same base, by when A has been read.
 # More tracked frames in front move the same events along the 16-bit positions, with 16 of them beyond 65,535.
-def bound_case(folder, name, extra):
+def bound_plans(extra):
     length = dvbs2.frame_length(APSK32_SHORT)
     loss = (4 + extra) * length
     first = loss + 1
@@ -463,7 +474,27 @@ def bound_case(folder, name, extra):
     ahead += frames_from(loss + length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
     behind = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * (2 + extra)
                          + [(APSK32_SHORT, "lose")] * 5)
+    return ahead, behind, second + 90
+
+
+def bound_case(folder, name, extra):
+    ahead, behind, _ = bound_plans(extra)
     write_case(folder, name, [Branch(40, ahead, 151), Branch(40 + 2 * 700, behind, 152)], earlier_runs=(2, 0))
+
+
+# rejoin_at_bound with its carrier turned off 20 cycles after antenna 0's third join, while both earlier runs of
+# antenna 0 are live, and on again 100 cycles later. The control's clock stops while the carrier is off, and fresh
+# branches join once it runs again.
+def restart_case(folder):
+    ahead, behind, third = bound_plans(0)
+    leading = Branch(40, ahead, 151)
+    off_cycle = leading.slot_cycles[third] + 20
+    off_length = 100
+    fresh = [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track"), (QPSK_SHORT, "track")]
+    later = [Branch(off_cycle + off_length + 100, frames_from(0, fresh), 153),
+             Branch(off_cycle + off_length + 160, frames_from(0, fresh), 154)]
+    write_case(folder, "restart_with_runs", [leading, Branch(40 + 2 * 700, behind, 152)],
+               restart=(off_cycle, off_length, later), runs_at_off=True)
 
 
 if __name__ == "__main__":

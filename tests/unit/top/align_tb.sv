@@ -1,5 +1,7 @@
 `timescale 1ns / 1ps
 
+`include "align_control_registers.svh"
+
 module align_tb;
 
   localparam int MAX_LINES = 1 << 18;
@@ -50,6 +52,7 @@ module align_tb;
   wire [31:0] push_word;
   wire        partition_reset_n;
   wire        gate_open;
+  wire        control_open;
 
   carrier_sequencer u_sequencer (
     .clk               (clk),
@@ -58,12 +61,28 @@ module align_tb;
     .combiner_busy     (read_request | read_issued | busy),
     .partition_reset_n (partition_reset_n),
     .gate_open         (gate_open),
+    .control_open      (control_open),
     .running           (running),
     .clear             (clear)
   );
 
+  // The control's clock comes through a gate whose enable flop is set in reset, as in the top. Its enable is the
+  // sequencer's term alone, without the combiner's, so the gate closes wherever the top's can.
+  logic control_enable;
+  wire  clk_control;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      control_enable <= 1'b1;
+    end else begin
+      control_enable <= control_open;
+    end
+  end
+
+  clock_gate u_control_gate (.clk(clk), .enable(control_enable), .scan_enable(1'b0), .gated_clk(clk_control));
+
   align_control u_align (
-    .clk              (clk),
+    .clk              (clk_control),
     .clk_free         (clk),
     .reset_n          (reset_n),
     .clear            (clear),
@@ -93,6 +112,41 @@ module align_tb;
     .lock             (lock),
     .last_pls         (last_pls),
     .last_len         (last_len)
+  );
+
+  // A copy of the control on the ungated clock takes the same inputs. Both leave reset equal, so any edge that
+  // the gate holds back from a register that would change shows as a difference.
+  align_control u_shadow (
+    .clk              (clk),
+    .clk_free         (clk),
+    .reset_n          (u_align.reset_n),
+    .clear            (u_align.clear),
+    .running          (u_align.running),
+    .sym_valid        (u_align.sym_valid),
+    .sym_index        (u_align.sym_index),
+    .sym_flags        (u_align.sym_flags),
+    .sym_i            (u_align.sym_i),
+    .sym_q            (u_align.sym_q),
+    .sym_weight       (u_align.sym_weight),
+    .sts_lock         (u_align.sts_lock),
+    .sts_hdr_valid    (u_align.sts_hdr_valid),
+    .sts_pls          (u_align.sts_pls),
+    .sts_frame_len    (u_align.sts_frame_len),
+    .write_turn       (),
+    .buffer_load      (),
+    .buffer_load_slot (),
+    .buffer_load_word (),
+    .buffer_read      (),
+    .buffer_read_slot (),
+    .buffer_activity  (),
+    .read_request     (),
+    .read_issued      (),
+    .read_counts      (),
+    .read_frame       (),
+    .member           (),
+    .lock             (),
+    .last_pls         (),
+    .last_len         ()
   );
 
   // regional gates with their enable flops
@@ -298,6 +352,58 @@ module align_tb;
     end
   end
 
+  // gated against ungated control
+  int free_edges = 0;
+  int control_edges = 0;
+  int closed_after_off = 0;
+  int enable_failures = 0;
+  bit control_clocked = 1'b0;
+
+  always @(posedge clk) begin
+    free_edges++;
+  end
+
+  always @(posedge clk_control) begin
+    control_edges++;
+    control_clocked = 1'b1;
+  end
+
+  // Until the first edge in reset the gate's latch may hold the flop's start value, so the copies are compared
+  // from the release on.
+  always @(negedge clk) begin
+    string differing;
+    differing = "";
+    if (u_align.reset_n) begin
+      `ALIGN_FIRST_DIFFERENCE(u_align, u_shadow, differing)
+    end
+    if (differing != "") begin
+      if (enable_failures < 5) begin
+        $display("BENCH FAIL enable cycle %0d: %s differs from the ungated copy, edge %s", cycle, differing,
+                 control_clocked ? string'("passed") : string'("held"));
+      end
+      enable_failures++;
+    end
+    if (!control_clocked && restarted) begin
+      closed_after_off++;
+    end
+    control_clocked = 1'b0;
+  end
+
+  // earlier runs that the carrier's clear takes, and joins after it
+  int runs_at_clear = 0;
+  int joins_after_clear = 0;
+  bit cleared = 1'b0;
+
+  always @(posedge u_align.clk) begin
+    if (u_align.clear && !cleared && cycle >= 0) begin
+      runs_at_clear = $countones(u_align.early_valid) + $countones(u_align.pend_valid);
+      cleared = 1'b1;
+    end
+    if (cleared && !u_align.clear) begin
+      joins_after_clear += $countones(u_align.run_start);
+    end
+  end
+
   // last header per branch, from the cycle after its report
   logic [13:0] expected_pls;
   logic [31:0] expected_len;
@@ -374,11 +480,21 @@ module align_tb;
     end
   endtask
 
+  bit runs_at_off;
+
   initial begin
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("case=%s", case_dir)) begin
       $display("BENCH FAIL no case given");
       $finish;
+    end
+    begin
+      int file;
+      file = $fopen({case_dir, "/runs_at_off"}, "r");
+      runs_at_off = file != 0;
+      if (file != 0) begin
+        $fclose(file);
+      end
     end
     $readmemh({case_dir, "/events.hex"}, events);
     $readmemh({case_dir, "/words.hex"}, words);
@@ -403,9 +519,13 @@ module align_tb;
         $display("FIGURE words_in_step_again from word %0d, shifted by %0d", at, shift);
       end
     end
+    $display("FIGURE control_closed_edges %0d of %0d, differing cycles %0d", free_edges - control_edges, free_edges,
+             enable_failures);
     if (restarted) begin
       $display("FIGURE words_before_off %0d of %0d", received, meta[2]);
       $display("FIGURE clear_cycles %0d", clear_cycles);
+      $display("FIGURE closed_edges_after_off %0d runs_at_clear %0d joins_after_clear %0d", closed_after_off,
+               runs_at_clear, joins_after_clear);
       if (received_after != meta[1] - meta[2]) begin
         $display("BENCH FAIL %0d words after the restart, expected %0d", received_after, meta[1] - meta[2]);
         errors++;
@@ -415,6 +535,11 @@ module align_tb;
       errors++;
     end
     check_intervals();
+    errors += enable_failures;
+    if (runs_at_off && (runs_at_clear == 0 || closed_after_off == 0 || joins_after_clear == 0)) begin
+      $display("BENCH FAIL the case must clear earlier runs, hold the control's clock and join again after the off");
+      errors++;
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
