@@ -25,6 +25,7 @@ RESERVED = (30 << 2) | 0b11
 #   acquire  the same, and sts_lock rises with the report
 #   reject   delivers index 90 to 189, reports L = 0 and drops sts_lock
 #   lose     delivers nothing and drops sts_lock at index 25
+#   early_reject  as reject, but at index 120, which the partition's interface never does
 # a stall holds a locked branch's symbol clock for a number of slots, after
 # which it goes on with the next index
 class Branch:
@@ -63,7 +64,9 @@ class Branch:
                 output["lock"] = locked
                 self.outputs[cycle] = output
                 continue
-            deliver = index >= 90 and not (mode == "reject" and index >= 190)
+            rejecting = mode in ("reject", "early_reject")
+            decision = 120 if mode == "early_reject" else 190
+            deliver = index >= 90 and not (rejecting and index >= decision)
             if slot % 1476 == 0:
                 weight = draw.randrange(32)
             if deliver:
@@ -74,11 +77,11 @@ class Branch:
                 value_q = draw.randrange(-2048, 2048)
                 self.symbols.append((k, index, flags, weight, value_i, value_q))
                 output["symbol"] = (index, flags, weight, value_i, value_q)
-            if index == 190:
-                reported = 0 if mode == "reject" else length
+            if index == decision:
+                reported = 0 if rejecting else length
                 self.reports.append((k, pls, reported))
                 output["report"] = (pls, reported)
-                if mode == "reject":
+                if rejecting:
                     if locked:
                         self.lock_events.append((k, 0))
                     locked = False
@@ -99,11 +102,13 @@ def frames_from(start, plan):
 
 
 def line(output):
-    """One antenna's outputs in 80 bits: [73] valid, [72:57] index, [56:54] flags, [53:49] weight,
-    [48:37] I, [36:25] Q, [24] lock, [23] header valid, [22:16] PLS, [15:0] frame length."""
+    """One antenna's outputs in 80 bits: [74] symbol slot, [73] valid, [72:57] index, [56:54] flags,
+    [53:49] weight, [48:37] I, [36:25] Q, [24] lock, [23] header valid, [22:16] PLS, [15:0] frame length."""
     value = 0
     if output is None:
         return value
+    if output.get("slot"):
+        value |= 1 << 74
     if "symbol" in output:
         index, flags, weight, value_i, value_q = output["symbol"]
         value |= 1 << 73 | index << 57 | flags << 54 | weight << 49
@@ -124,10 +129,11 @@ def line(output):
 def columns(branch, cycles, partition):
     lead = 6 if partition else 0
     status = {cycle - lead: output for cycle, output in branch.outputs.items()}
+    slots = set(branch.slot_cycles)
     values = []
     held = {"lock": False}
     for cycle in range(cycles):
-        output = {}
+        output = {"slot": cycle in slots}
         if "symbol" in branch.outputs.get(cycle, {}):
             output["symbol"] = branch.outputs[cycle]["symbol"]
         if cycle in status:
@@ -212,6 +218,9 @@ def write_case(folder, name, branches, tail=3000, partition=False, restart=None,
 
 
 def main():
+    if sys.argv[1] == "--beyond":
+        beyond_cases(sys.argv[2])
+        return
     folder = sys.argv[1]
     mixed = [APSK32_SHORT, QPSK_SHORT, DUMMY, PSK8_SHORT, APSK16_SHORT, APSK32_SHORT]
 
@@ -463,14 +472,16 @@ def stale_cases(folder):
 # combiner is about 380 positions short of A's end, and B lies ahead of it. Antenna 0 joins once more at its next
 # true start of frame, again at the same base, by when A has been read.
 # More tracked frames in front move the same events along the 16-bit positions, with 16 of them beyond 65,535.
-def bound_plans(extra):
+def bound_plans(extra, mode="reject"):
     length = dvbs2.frame_length(APSK32_SHORT)
     loss = (4 + extra) * length
     first = loss + 1
-    second = first + 190 + 1 - 25
+    decision = 120 if mode == "early_reject" else 190
+    second = first + decision + 1 - 25
     ahead = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * (3 + extra))
     # later entries take the slots that they share with earlier ones
-    ahead += [(second, 300, RESERVED, "reject"), (first, 191, RESERVED, "reject"), (loss, 26, APSK32_SHORT, "lose")]
+    ahead += [(second, 300, RESERVED, "reject"), (first, decision + 1, RESERVED, mode),
+              (loss, 26, APSK32_SHORT, "lose")]
     ahead += frames_from(loss + length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
     behind = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * (2 + extra)
                          + [(APSK32_SHORT, "lose")] * 5)
@@ -495,6 +506,14 @@ def restart_case(folder):
              Branch(off_cycle + off_length + 160, frames_from(0, fresh), 154)]
     write_case(folder, "restart_with_runs", [leading, Branch(40 + 2 * 700, behind, 152)],
                restart=(off_cycle, off_length, later), runs_at_off=True)
+
+
+# Cases outside the partition's interface, written only with --beyond, for the testbench's own checks to fail on.
+# In joins_96_apart, antenna 0 of rejoin_at_bound rejects its first false start at index 120, so the next false
+# start joins 96 symbols after it, where a partition's joins lie at least 166 symbols apart.
+def beyond_cases(folder):
+    ahead, behind, _ = bound_plans(0, "early_reject")
+    write_case(folder, "joins_96_apart", [Branch(40, ahead, 151), Branch(40 + 2 * 700, behind, 152)])
 
 
 if __name__ == "__main__":

@@ -28,6 +28,7 @@ module align_tb;
   logic [1:0]  sts_hdr_valid = '0;
   logic [13:0] sts_pls = '0;
   logic [31:0] sts_frame_len = '0;
+  logic [1:0]  sym_slot = '0;
 
   wire        write_turn;
   wire [1:0]  load;
@@ -291,6 +292,7 @@ module align_tb;
       sts_hdr_valid <= '0;
       sts_pls <= '0;
       sts_frame_len <= '0;
+      sym_slot <= '0;
     end else if (partition_enable && (running || cycle >= 0)) begin
       logic [159:0] value;
       value = (restarted && cycle + 1 < meta[3]) ? 160'd0 : line_at(cycle + 1);
@@ -307,6 +309,7 @@ module align_tb;
         sts_hdr_valid[a] <= column[23];
         sts_pls[7*a +: 7] <= column[22:16];
         sts_frame_len[16*a +: 16] <= column[15:0];
+        sym_slot[a] <= column[74];
       end
     end
   end
@@ -351,6 +354,16 @@ module align_tb;
       reads++;
     end
   end
+
+  align_join_monitor u_joins (
+    .clk       (u_align.clk),
+    .reset_n   (u_align.reset_n),
+    .cycle     (cycle),
+    .clear     (u_align.clear),
+    .running   (u_align.running),
+    .run_start (u_align.run_start),
+    .symbol    (sym_slot)
+  );
 
   // gated against ungated control
   int free_edges = 0;
@@ -535,7 +548,11 @@ module align_tb;
       errors++;
     end
     check_intervals();
-    errors += enable_failures;
+    begin
+      int failures;
+      u_joins.summary(failures);
+      errors += failures + enable_failures;
+    end
     if (runs_at_off && (runs_at_clear == 0 || closed_after_off == 0 || joins_after_clear == 0)) begin
       $display("BENCH FAIL the case must clear earlier runs, hold the control's clock and join again after the off");
       errors++;

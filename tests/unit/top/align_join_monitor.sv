@@ -1,0 +1,68 @@
+// The alignment control assumes that a branch's joins lie at least 166 of its symbols apart. A symbol is a strobe
+// of the partition's symbol clock, delivered or not, because a rejected frame delivers only its indices 90 to 189.
+module align_join_monitor #(
+  parameter string LABEL = "",
+  parameter int SPACING = 166
+) (
+  input logic       clk,
+  input logic       reset_n,
+  input int         cycle,
+  input logic       clear,
+  input logic       running,
+  input logic [1:0] run_start,
+  input logic [1:0] symbol
+);
+
+  localparam string PREFIX = LABEL == "" ? "" : {LABEL, " "};
+  localparam string FIGURE_NAME = LABEL == "" ? "closest_joins_symbols" : {LABEL, "_closest_joins_symbols"};
+
+  int since [2] = '{0, 0};
+  bit joined [2] = '{1'b0, 1'b0};
+  int closest [2] = '{-1, -1};
+  int joins [2] = '{0, 0};
+  int failures = 0;
+
+  // a clear empties the pending register, so spacing counts again from the next join
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      joined = '{1'b0, 1'b0};
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (run_start[b]) begin
+          joins[b]++;
+          if (joined[b]) begin
+            if (closest[b] < 0 || since[b] < closest[b]) begin
+              closest[b] = since[b];
+            end
+            if (since[b] < SPACING) begin
+              if (failures < 10) begin
+                $display("BENCH FAIL joins %sbranch %0d cycle %0d: a join %0d symbols after the last, at least %0d expected",
+                         PREFIX, b, cycle, since[b], SPACING);
+              end
+              failures++;
+            end
+          end
+          joined[b] = 1'b1;
+          since[b] = 0;
+        end
+        if (running && symbol[b]) begin
+          since[b]++;
+        end
+        if (clear) begin
+          joined[b] = 1'b0;
+        end
+      end
+    end
+  end
+
+  function automatic string shown(input int value);
+    return value < 0 ? "none" : $sformatf("%0d", value);
+  endfunction
+
+  task automatic summary(output int count);
+    $display("FIGURE %s branch0 %s branch1 %s joins %0d %0d", FIGURE_NAME, shown(closest[0]), shown(closest[1]),
+             joins[0], joins[1]);
+    count = failures;
+  endtask
+
+endmodule
