@@ -287,13 +287,23 @@ module top_case_tb;
       end
     end
 
+    // The combiner clock runs from the edge after carrier_on is seen, which is also the edge at which the count
+    // of idle edges starts again. Each edge is judged half a cycle later against the count of its own edge, so the
+    // order of the two blocks at that edge does not matter.
+    bit combiner_clocked = 1'b0;
+
     always @(posedge dut.clk_combiner[c]) begin
-      if (combiner_idle_edges[c] > SETTLE_EDGES) begin
+      combiner_clocked = 1'b1;
+    end
+
+    always @(negedge clk_core) begin
+      if (combiner_clocked && combiner_idle_edges[c] > SETTLE_EDGES) begin
         if (combiner_stray_edges[c] == 0) begin
           fail($sformatf("carrier %0d: combiner clock runs while the carrier is off and idle", c));
         end
         combiner_stray_edges[c]++;
       end
+      combiner_clocked = 1'b0;
     end
   end
 
