@@ -187,7 +187,8 @@ replay: $(build)/top_replay_tb/top_replay_tb
 	    grep '^FIGURE\|symbols' $(build)/replay_$$name.log | sed "s/^/replay $$name: /"; \
 	done
 
-$(build)/top_case_tb/top_case_tb: top_case_tb.sv $(monitor) $(build)/rtl.path $(library) $(top) $(branch) $(cells)
+$(build)/top_case_tb/top_case_tb: top_case_tb.sv $(monitor) $(build)/align_registers.list $(build)/rtl.path $(library) \
+	$(top) $(branch) $(cells)
 	$(call verilate,top_case_tb,$(abspath $<) $(monitor) $(library) $(top) $(branch) $(cells) $(macros))
 
 # the top with the partitions' RTL on the reference model's top cases
@@ -197,7 +198,8 @@ cases: $(build)/top_case_tb/top_case_tb
 	    $< +case=$$dir > $(build)/case_$$name.log 2>&1; \
 	    if $(call check,$(build)/case_$$name.log); then echo "case $$name: pass"; \
 	    else echo "case $$name: FAIL"; grep 'BENCH FAIL' $(build)/case_$$name.log | head -5; fi; \
-	    grep 'fec words\|^FIGURE .*live_earlier_runs' $(build)/case_$$name.log | sed "s/^/case $$name: /"; \
+	    grep 'fec words\|^FIGURE .*\(live_earlier_runs\|closed_edges\|closest_joins\)' $(build)/case_$$name.log | \
+		sed "s/^/case $$name: /"; \
 	done
 
 # the top with the partitions' RTL and a decoder that holds off, with a lock loss, a carrier off and on, and
@@ -263,9 +265,9 @@ counts_fails: $(build)/align_cases/done
 	if grep -q '^BENCH FAIL \(counts\|intervals\)' $$log; then echo "counts_fails: pass"; \
 	else echo "counts_fails: FAIL, the monitor let the dropped run pass"; exit 1; fi
 
-# The alignment unit bench on a copy of the RTL whose control clock opens only once the sequencer has left OFF,
-# one edge after carrier_on. The copy misses the control's update in STARTING, which the compare with the ungated
-# copy must catch in restart_with_runs.
+# The alignment unit bench and the top bench on a copy of the RTL whose control clock opens only once the sequencer
+# has left OFF, one edge after carrier_on. The copy misses the control's update in STARTING, which the compare with
+# the ungated copy must catch in restart_with_runs and in the traffic run carrier_cycle.
 enable_rtl := $(build)/enable_rtl
 
 enable_fails: $(build)/align_cases/done
@@ -275,13 +277,20 @@ enable_fails: $(build)/align_cases/done
 	if cmp -s $(rtl)/top/carrier_sequencer.v $(enable_rtl)/top/carrier_sequencer.v; then \
 	    echo "enable_fails: no line of control_open changed in the copy of carrier_sequencer.v"; exit 1; fi; \
 	echo "enable_fails: control_open without carrier_on in the copy"
-	@$(MAKE) --no-print-directory $(build)/enable/align_tb/align_tb rtl=$(enable_rtl) build=$(build)/enable
-	@cd $(root) && log=$(build)/enable_fails.log; \
-	$(build)/enable/align_tb/align_tb +case=$(build)/align_cases/restart_with_runs > $$log 2>&1; \
-	grep '^BENCH FAIL' $$log | head -6 | sed 's/^/enable_fails: /'; \
-	grep 'closed_edges' $$log | sed 's/^/enable_fails: /'; \
-	if grep -q '^BENCH FAIL enable' $$log; then echo "enable_fails: pass"; \
-	else echo "enable_fails: FAIL, the compare let the missed update pass"; exit 1; fi
+	@$(MAKE) --no-print-directory $(build)/enable/align_tb/align_tb $(build)/enable/top_case_tb/top_case_tb \
+	    rtl=$(enable_rtl) build=$(build)/enable
+	@cd $(root) && for run in align:restart_with_runs top:carrier_cycle; do \
+	    bench=$${run%%:*}; log=$(build)/enable_fails_$$bench.log; \
+	    if [ $$bench = align ]; then \
+		$(build)/enable/align_tb/align_tb +case=$(build)/align_cases/restart_with_runs > $$log 2>&1; \
+	    else \
+		$(build)/enable/top_case_tb/top_case_tb +test=carrier_cycle +case=tests/cases/top_workload > $$log 2>&1; \
+	    fi; \
+	    grep '^BENCH FAIL' $$log | head -6 | sed "s/^/enable_fails $$run: /"; \
+	    grep 'closed_edges' $$log | sed "s/^/enable_fails $$run: /"; \
+	    if grep -q '^BENCH FAIL enable' $$log; then echo "enable_fails $$run: pass"; \
+	    else echo "enable_fails $$run: FAIL, the compare let the missed update pass"; exit 1; fi; \
+	done
 
 # cases outside the partition's interface
 $(build)/align_beyond/done: align_events.py $(wildcard $(root)/model/*.py)

@@ -1,5 +1,7 @@
 `timescale 1ns / 1ps
 
+`include "align_control_registers.svh"
+
 module top_case_tb;
 
   localparam int MAX_LINES = 1 << 18;
@@ -326,6 +328,89 @@ module top_case_tb;
       .position        (dut.carrier[c].u_align.position),
       .read_request    (dut.carrier[c].u_align.read_request),
       .read_counts     (dut.carrier[c].u_align.read_counts)
+    );
+  end
+
+  // symbol clock of each partition, one on-time interpolant a symbol
+  wire [3:0] partition_symbol = {dut.u_branch3.ontime_valid, dut.u_branch2.ontime_valid, dut.u_branch1.ontime_valid,
+                                 dut.u_branch0.ontime_valid};
+
+  // Each carrier's alignment control runs behind its combiner gate. A copy on clk_core takes the same inputs,
+  // and both leave reset equal, so any edge that the gate holds back from a register that would change shows as
+  // a difference.
+  int control_closed_edges [2] = '{0, 0};
+  int enable_failures [2] = '{0, 0};
+
+  for (genvar c = 0; c < 2; c++) begin : control_watch
+    align_control u_shadow (
+      .clk              (clk_core),
+      .clk_free         (clk_core),
+      .reset_n          (dut.carrier[c].u_align.reset_n),
+      .clear            (dut.carrier[c].u_align.clear),
+      .running          (dut.carrier[c].u_align.running),
+      .sym_valid        (dut.carrier[c].u_align.sym_valid),
+      .sym_index        (dut.carrier[c].u_align.sym_index),
+      .sym_flags        (dut.carrier[c].u_align.sym_flags),
+      .sym_i            (dut.carrier[c].u_align.sym_i),
+      .sym_q            (dut.carrier[c].u_align.sym_q),
+      .sym_weight       (dut.carrier[c].u_align.sym_weight),
+      .sts_lock         (dut.carrier[c].u_align.sts_lock),
+      .sts_hdr_valid    (dut.carrier[c].u_align.sts_hdr_valid),
+      .sts_pls          (dut.carrier[c].u_align.sts_pls),
+      .sts_frame_len    (dut.carrier[c].u_align.sts_frame_len),
+      .write_turn       (),
+      .buffer_load      (),
+      .buffer_load_slot (),
+      .buffer_load_word (),
+      .buffer_read      (),
+      .buffer_read_slot (),
+      .buffer_activity  (),
+      .read_request     (),
+      .read_issued      (),
+      .read_counts      (),
+      .read_frame       (),
+      .member           (),
+      .lock             (),
+      .last_pls         (),
+      .last_len         ()
+    );
+
+    bit clocked = 1'b0;
+
+    always @(posedge dut.carrier[c].u_align.clk) begin
+      clocked = 1'b1;
+    end
+
+    // compared from the core reset's release on, since the gate's latch may hold back the first edge in reset
+    always @(negedge clk_core) begin
+      string differing;
+      differing = "";
+      if (dut.carrier[c].u_align.reset_n) begin
+        `ALIGN_FIRST_DIFFERENCE(dut.carrier[c].u_align, u_shadow, differing)
+        if (!clocked) begin
+          control_closed_edges[c]++;
+        end
+      end
+      if (differing != "") begin
+        if (enable_failures[c] < 5) begin
+          $display("BENCH FAIL enable carrier %0d cycle %0d: %s differs from the ungated copy, edge %s", c, edge_count,
+                   differing, clocked ? string'("passed") : string'("held"));
+        end
+        enable_failures[c]++;
+      end
+      clocked = 1'b0;
+    end
+
+    align_join_monitor #(
+      .LABEL (c == 0 ? "carrier0" : "carrier1")
+    ) u_joins (
+      .clk       (dut.carrier[c].u_align.clk),
+      .reset_n   (dut.carrier[c].u_align.reset_n),
+      .cycle     (edge_count),
+      .clear     (dut.carrier[c].u_align.clear),
+      .running   (dut.carrier[c].u_align.running),
+      .run_start (dut.carrier[c].u_align.run_start),
+      .symbol    (partition_symbol[2*c +: 2])
     );
   end
 
@@ -1054,16 +1139,24 @@ module top_case_tb;
 
     // both tests turn each carrier off for far longer than the settling time
     for (int c = 0; c < 2; c++) begin
+      $display("FIGURE carrier%0d_control_closed_edges %0d differing_cycles %0d", c, control_closed_edges[c],
+               enable_failures[c]);
       if ((test == "carrier_cycle" || test == "reset_apb") && combiner_quiet_edges[c] == 0) begin
         fail($sformatf("carrier %0d was never off and idle", c));
+      end
+      if ((test == "carrier_cycle" || test == "reset_apb") && control_closed_edges[c] == 0) begin
+        fail($sformatf("carrier %0d: the alignment control's clock never stopped", c));
       end
     end
     begin
       int failures [2];
       int most [2];
+      int spaced [2];
       interval_watch[0].u_intervals.summary(failures[0], most);
       interval_watch[1].u_intervals.summary(failures[1], most);
-      errors += failures[0] + failures[1];
+      control_watch[0].u_joins.summary(spaced[0]);
+      control_watch[1].u_joins.summary(spaced[1]);
+      errors += failures[0] + failures[1] + spaced[0] + spaced[1] + enable_failures[0] + enable_failures[1];
     end
     if (errors == 0) begin
       $display("BENCH PASS");
