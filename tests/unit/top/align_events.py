@@ -25,6 +25,7 @@ RESERVED = (30 << 2) | 0b11
 #   acquire  the same, and sts_lock rises with the report
 #   reject   delivers index 90 to 189, reports L = 0 and drops sts_lock
 #   lose     delivers nothing and drops sts_lock at index 25
+#   early_reject  as reject, but at index 120, which the partition's interface never does
 # a stall holds a locked branch's symbol clock for a number of slots, after
 # which it goes on with the next index
 class Branch:
@@ -32,6 +33,7 @@ class Branch:
 
     def __init__(self, first_cycle, plan, seed, stalls=(), extra_cycles=()):
         self.cycles = []
+        self.slot_cycles = []
         self.symbols = []
         self.reports = []
         self.lock_events = []
@@ -48,6 +50,7 @@ class Branch:
         pauses = dict(stalls)
         for slot in range(end):
             cycle += 2 + (slot in extra_cycles) + 2 * pauses.get(slot, 0)
+            self.slot_cycles.append(cycle)
             if slot not in frames:
                 continue
             index, length, pls, mode = frames[slot]
@@ -61,7 +64,9 @@ class Branch:
                 output["lock"] = locked
                 self.outputs[cycle] = output
                 continue
-            deliver = index >= 90 and not (mode == "reject" and index >= 190)
+            rejecting = mode in ("reject", "early_reject")
+            decision = 120 if mode == "early_reject" else 190
+            deliver = index >= 90 and not (rejecting and index >= decision)
             if slot % 1476 == 0:
                 weight = draw.randrange(32)
             if deliver:
@@ -72,11 +77,11 @@ class Branch:
                 value_q = draw.randrange(-2048, 2048)
                 self.symbols.append((k, index, flags, weight, value_i, value_q))
                 output["symbol"] = (index, flags, weight, value_i, value_q)
-            if index == 190:
-                reported = 0 if mode == "reject" else length
+            if index == decision:
+                reported = 0 if rejecting else length
                 self.reports.append((k, pls, reported))
                 output["report"] = (pls, reported)
-                if mode == "reject":
+                if rejecting:
                     if locked:
                         self.lock_events.append((k, 0))
                     locked = False
@@ -97,11 +102,13 @@ def frames_from(start, plan):
 
 
 def line(output):
-    """One antenna's outputs in 80 bits: [73] valid, [72:57] index, [56:54] flags, [53:49] weight,
-    [48:37] I, [36:25] Q, [24] lock, [23] header valid, [22:16] PLS, [15:0] frame length."""
+    """One antenna's outputs in 80 bits: [74] symbol slot, [73] valid, [72:57] index, [56:54] flags,
+    [53:49] weight, [48:37] I, [36:25] Q, [24] lock, [23] header valid, [22:16] PLS, [15:0] frame length."""
     value = 0
     if output is None:
         return value
+    if output.get("slot"):
+        value |= 1 << 74
     if "symbol" in output:
         index, flags, weight, value_i, value_q = output["symbol"]
         value |= 1 << 73 | index << 57 | flags << 54 | weight << 49
@@ -122,10 +129,11 @@ def line(output):
 def columns(branch, cycles, partition):
     lead = 6 if partition else 0
     status = {cycle - lead: output for cycle, output in branch.outputs.items()}
+    slots = set(branch.slot_cycles)
     values = []
     held = {"lock": False}
     for cycle in range(cycles):
-        output = {}
+        output = {"slot": cycle in slots}
         if "symbol" in branch.outputs.get(cycle, {}):
             output["symbol"] = branch.outputs[cycle]["symbol"]
         if cycle in status:
@@ -153,10 +161,18 @@ def cut(branch, end):
 # The partitions go on until they are reset and are fresh from the line given as the fourth entry of meta.hex.
 # A case with listed set is a miss that the README lists: the file listed_miss names it, and the Makefile reports
 # the case's failure as listed instead of stopping. A case with earlier_runs set fails unless the largest numbers of
-# live earlier runs that the bench counts on the two branches are those given.
-def write_case(folder, name, branches, tail=3000, partition=False, restart=None, listed=None, earlier_runs=None):
+# live earlier runs that the bench counts on the two branches are those given. A case with runs_at_off set fails
+# unless the control still holds an earlier run when the carrier is cleared, its gate then stays closed for some
+# edges, and a branch joins after the carrier is on again.
+def write_case(folder, name, branches, tail=3000, partition=False, restart=None, listed=None, earlier_runs=None,
+               runs_at_off=False):
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
+    flag = os.path.join(path, "runs_at_off")
+    if runs_at_off:
+        open(flag, "w").close()
+    elif os.path.exists(flag):
+        os.remove(flag)
     marker = os.path.join(path, "listed_miss")
     if listed is not None:
         with open(marker, "w") as out:
@@ -202,6 +218,9 @@ def write_case(folder, name, branches, tail=3000, partition=False, restart=None,
 
 
 def main():
+    if sys.argv[1] == "--beyond":
+        beyond_cases(sys.argv[2])
+        return
     folder = sys.argv[1]
     mixed = [APSK32_SHORT, QPSK_SHORT, DUMMY, PSK8_SHORT, APSK16_SHORT, APSK32_SHORT]
 
@@ -340,12 +359,8 @@ def main():
         late = first_cycle % 2
         second = Branch(first_cycle - 182 - late, true_frames, 182, extra_cycles=[0] if late else [])
         assert second.cycles[90] == first_cycle
-        listed = None
-        if first_cycle == 421:
-            listed = ("the control takes a rejection once index 189 has arrived, two cycles before index 190 "
-                      "would have, where the reference model takes it")
         write_case(folder, f"reject_pair_{first_cycle}", [Branch(40, [(0, 191, RESERVED, "reject")], 181), second],
-                   partition=True, listed=listed)
+                   partition=True)
 
     rejoin_cases(folder)
     long_cases(folder)
@@ -353,6 +368,7 @@ def main():
     bound_case(folder, "rejoin_at_bound", 0)
     bound_case(folder, "bound_plus_14", 14)
     bound_case(folder, "bound_plus_16", 16)
+    restart_case(folder)
 
 
 def false_start(plan, lost, hit, pls, mode):
@@ -456,18 +472,48 @@ def stale_cases(folder):
 # combiner is about 380 positions short of A's end, and B lies ahead of it. Antenna 0 joins once more at its next
 # true start of frame, again at the same base, by when A has been read.
 # More tracked frames in front move the same events along the 16-bit positions, with 16 of them beyond 65,535.
-def bound_case(folder, name, extra):
+def bound_plans(extra, mode="reject"):
     length = dvbs2.frame_length(APSK32_SHORT)
     loss = (4 + extra) * length
     first = loss + 1
-    second = first + 190 + 1 - 25
+    decision = 120 if mode == "early_reject" else 190
+    second = first + decision + 1 - 25
     ahead = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * (3 + extra))
     # later entries take the slots that they share with earlier ones
-    ahead += [(second, 300, RESERVED, "reject"), (first, 191, RESERVED, "reject"), (loss, 26, APSK32_SHORT, "lose")]
+    ahead += [(second, 300, RESERVED, "reject"), (first, decision + 1, RESERVED, mode),
+              (loss, 26, APSK32_SHORT, "lose")]
     ahead += frames_from(loss + length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
     behind = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * (2 + extra)
                          + [(APSK32_SHORT, "lose")] * 5)
+    return ahead, behind, second + 90
+
+
+def bound_case(folder, name, extra):
+    ahead, behind, _ = bound_plans(extra)
     write_case(folder, name, [Branch(40, ahead, 151), Branch(40 + 2 * 700, behind, 152)], earlier_runs=(2, 0))
+
+
+# rejoin_at_bound with its carrier turned off 20 cycles after antenna 0's third join, while both earlier runs of
+# antenna 0 are live, and on again 100 cycles later. The control's clock stops while the carrier is off, and fresh
+# branches join once it runs again.
+def restart_case(folder):
+    ahead, behind, third = bound_plans(0)
+    leading = Branch(40, ahead, 151)
+    off_cycle = leading.slot_cycles[third] + 20
+    off_length = 100
+    fresh = [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track"), (QPSK_SHORT, "track")]
+    later = [Branch(off_cycle + off_length + 100, frames_from(0, fresh), 153),
+             Branch(off_cycle + off_length + 160, frames_from(0, fresh), 154)]
+    write_case(folder, "restart_with_runs", [leading, Branch(40 + 2 * 700, behind, 152)],
+               restart=(off_cycle, off_length, later), runs_at_off=True)
+
+
+# Cases outside the partition's interface, written only with --beyond, for the testbench's own checks to fail on.
+# In joins_96_apart, antenna 0 of rejoin_at_bound rejects its first false start at index 120, so the next false
+# start joins 96 symbols after it, where a partition's joins lie at least 166 symbols apart.
+def beyond_cases(folder):
+    ahead, behind, _ = bound_plans(0, "early_reject")
+    write_case(folder, "joins_96_apart", [Branch(40, ahead, 151), Branch(40 + 2 * 700, behind, 152)])
 
 
 if __name__ == "__main__":
