@@ -78,9 +78,14 @@ global_placement -incremental -timing_driven -density $place_density
 foreach buffer $port_buffers {
   $buffer setPlacementStatus PLACED
 }
+# scan_en is held in the functional mode, so its tree would be built for
+# fanout alone, a chain of small buffers that took 27.6 ns to partition 0
+# in shift. It is timed as a test input while the placement is repaired.
+unset_case_analysis [get_ports $scan_enable]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 improve_placement
 estimate_parasitics -placement

@@ -91,8 +91,13 @@ set shift_hold_margin 0.05
 # the shift repair holds them 0.1 ns beyond the views' hold. In shift the
 # reset pins' outside time came to the scan period less 2.62 ns less the
 # top's slack, so 18.3 ns keeps partition 3's reset 0.15 ns inside 19.25.
+# From a partition's symbol outputs the outside time came to the delay from
+# the pin to the capturing register plus 0.69 ns, and that register's clock
+# stands 2.76 ns after the pin's edge, so a bound of the period less 4.6 ns
+# from the pins keeps partition 3's sym_index 0.15 ns inside 6.05 ns.
 set scan_input_slack 1.7
 set config_input_slack 2.4
+set symbol_output_slack 4.6
 set reset_shift_slack 18.3
 set adc_shift_hold 0.1
 

@@ -24,10 +24,13 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "shift: routed setup slack %.3f ns, hold slack %.3f ns" $setup $hold]
 
+set limits [limit_violations]
+puts "shift: $limits limit violations"
 set markers 0
-if {$setup < 0 || $hold < $shift_hold_margin} {
+if {$setup < 0 || $hold < $shift_hold_margin || $limits > 0} {
   set before [net_signatures]
   global_route -start_incremental
+  repair_design
   repair_timing -setup
   repair_timing -hold -hold_margin $shift_hold_margin
   detailed_placement

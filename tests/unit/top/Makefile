@@ -193,14 +193,15 @@ $(build)/top_case_tb/top_case_tb: top_case_tb.sv $(monitor) $(build)/align_regis
 
 # the top with the partitions' RTL on the reference model's top cases
 cases: $(build)/top_case_tb/top_case_tb
-	@cd $(root) && for dir in tests/cases/top_*; do \
+	@cd $(root) && failed=0; for dir in tests/cases/top_*; do \
 	    name=$$(basename $$dir); \
 	    $< +case=$$dir > $(build)/case_$$name.log 2>&1; \
 	    if $(call check,$(build)/case_$$name.log); then echo "case $$name: pass"; \
-	    else echo "case $$name: FAIL"; grep 'BENCH FAIL' $(build)/case_$$name.log | head -5; fi; \
+	    else echo "case $$name: FAIL"; grep 'BENCH FAIL' $(build)/case_$$name.log | head -5; failed=$$((failed + 1)); fi; \
 	    grep 'fec words\|^FIGURE .*\(live_earlier_runs\|closed_edges\|closest_joins\)' $(build)/case_$$name.log | \
 		sed "s/^/case $$name: /"; \
-	done
+	done; \
+	test $$failed -eq 0
 
 # the top with the partitions' RTL and a decoder that holds off, with a lock loss, a carrier off and on, and
 # each reset in mid-traffic, at each grade
