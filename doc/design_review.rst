@@ -385,8 +385,8 @@ earlier run, and 7 of the 300 reached two.
    * - R7-3
      - A rejection took effect once the frame's symbol of index 189 had arrived, two cycles before its symbol of index 190 would have under partition timing, where the model takes it. A true first symbol of the other antenna in that gap joined alone instead of pairing, and 100 words differ. Release 1.5 has the same fault.
      - medium
-     - Taking the rejection seven cycles after the report, as the lock, passed every case, but the top's netlist then led the clock tree builder to a 19-level tree behind combiner 1's gate (r38), so the fix waits for a release of its own.
-     - Listed miss ``reject_pair_421``. ``reject_pair_419`` passes.
+     - Taking the rejection seven cycles after the report, as the lock, passed every case, but the top's netlist then led the clock tree builder to a 19-level tree behind combiner 1's gate (r38), so the fix waited for release 1.7, which takes it (L-17) once the tree's cause was removed (r41).
+     - ``reject_pair_421`` and ``reject_pair_419`` pass from release 1.7 (r41).
    * - R7-4
      - The release's alignment cases ran only in ``make unit``, and the locked bench reaches one live earlier run at most.
      - medium
@@ -491,3 +491,19 @@ Later changes
      - medium
      - Release 1.6 changes the top late: the alignment control keeps each branch's latest interval and two earlier runs, merged where intervals overlap or adjoin, as the plan derives (section Alignment intervals). The FIFO read patch of release 1.4 is folded into the sources, and the top is laid out again on release 1.5's floorplan with its pins, because the spares cannot carry 272 registers. A frame's next base now adds the registered length, which takes an adder off the status pins.
      - A monitor of every interval in the alignment unit bench, the top cases and the traffic runs, seen failing on a control built with one earlier run (``monitor_fails``), the case ``rejoin_at_bound``, the locked bench at both periods, and the closing sign-off of both grades (r38).
+   * - L-15
+     - The earlier runs of release 1.6 added 208 net registers on the ungated clock, and the share of flops behind a regional gate fell to 84.75% against the specification's 85% (r39).
+     - medium
+     - Release 1.7 clocks the alignment control, all but its turn flop, behind its carrier's combiner gate, whose enable also holds while the carrier is on or not yet off. The specification says what the control holds while its clock is stopped (section Alignment buffers and control), and the plan derives the share, 92.3% (section Clock structure).
+     - A testbench assertion that compares the gated control with an ungated copy at every edge, in the alignment unit bench, the top cases and the traffic runs, seen failing on a copy whose enable lacks ``carrier_on`` (``enable_fails``), the case ``restart_with_runs``, the clock report and the closing sign-off (r41, r42).
+   * - L-16
+     - The push of a joining branch's closed interval into an earlier run reached an inferred gate's enable through the join logic, the merge compares and the slot choice, and flat timing at 130 MHz missed setup by 0.015 ns (r39).
+     - medium
+     - The closed interval waits one cycle in a pending register of its branch, which counts for the read, and merges on the next edge (plan, section Alignment intervals).
+     - Every alignment case and both monitor checks, a join monitor that holds a branch's joins 166 symbols apart, seen failing on a case outside the interface (``joins_fails``), flat timing and the clock report at both grades (r41, r42).
+   * - L-17
+     - R7-3: a rejection took effect two cycles before the model takes it, and a true first symbol of the other antenna in that gap joined alone instead of pairing (``reject_pair_421``).
+     - medium
+     - A rejected header takes effect seven cycles after its report, as a lock change does.
+     - ``reject_pair_421``, now an ordinary passing case, and every alignment and top case (r41).
+

@@ -132,9 +132,11 @@ flops.
 
 Seven regional gates (``sg13g2_slgcp_1`` behind ``clock_gate``) sit on the
 trunk: one at each partition clock pin, enabled while its carrier runs, one
-per combiner, open while a read is requested or a stage holds a valid
-symbol, and one for the four alignment buffers, open for a write, a waiting
-write and a read with its capture edge. Each enable comes from a flop beside
+per combiner, which also clocks its carrier's alignment control and FIFO
+write side, open while the carrier is on or not yet off, a read is
+requested or a stage holds a valid symbol, and one for the four alignment
+buffers, open for a write, a waiting write and a read with its capture
+edge. Each enable comes from a flop beside
 its gate, clocked at leaf latency from an ungated tap, whose input is
 computed from state registered one edge earlier. The gate is clocked 1.5 to
 2.2 ns (est.) before that flop, so the short enable path has about 5 ns of
@@ -177,15 +179,96 @@ the partition's own tree. The enable slack is at 130 MHz (4.686 ns at
 an earlier mean.
 
 Flops outside the regional gates are the APB registers with their
-``clk_core`` shadow, the FIFO read sides, the alignment control, the
-synchronizers, the reset synchronizers, the carrier sequencers and the gate
-enable flops: 2,361 of the top's 3,599 flops. With four partitions of 3,165
-flops behind their gates and 1,238 more behind the combiner and buffer gates,
-85.5% of all flops are gated (r11), just above the limit, so every flop
-added outside the gates must be counted against it. The spare cells add
-22 flops to each partition, behind its gate, and 22 to the top, 7 of them
-behind a combiner or buffer gate, which leaves the share at 85.49% (r23).
-Gates that synthesis infers are not regional gates and do not count.
+``clk_core`` shadow, the FIFO read sides, the synchronizers, the reset
+synchronizers, the carrier sequencers, the gate enable flops and the two
+turn flops of the alignment control. Until release 1.6 the whole alignment
+control was ungated too, and the earlier runs of release 1.6 took the
+share to 84.75% (r39), below the limit. From release 1.7 each carrier's
+control runs behind its combiner gate. The combiner gate was chosen over
+the buffer gate because the control belongs to one carrier, and because
+the combiner gate is already open in nearly every cycle that its carrier
+runs (a read is requested and issued on alternate edges), so the control
+adds little clock power. The buffer gate is shared by both carriers and
+clocks the four SRAMs. The enable must also be known one edge ahead, which
+the sequencer's state gives and a partition's strobe does not.
+
+=========================================  =======  ==============
+flops (synthesis of release 1.7, spares)   count    behind a gate
+=========================================  =======  ==============
+four partitions, with their spares         12,752   12,752
+top, with its 22 spares                    3,933    2,656
+alignment control, of those                1,402    1,400
+all                                        16,685   15,408 (92.3%)
+=========================================  =======  ==============
+
+The share is 92.3%, 7.3 points above the limit (est., from the netlist;
+the clock report measures it on the final layout). Gates that synthesis
+infers are not regional gates and do not count.
+
+The control's enable is ``carrier_on`` or the sequencer outside OFF. The
+enable flop follows one edge later, so the control is clocked through
+DRAINING and STOPPING, takes its clear on the edge that ends the first
+cycle in OFF, and is clocked again from the edge after ``carrier_on`` is
+seen. In OFF with ``clear`` high no register of the control changes, and
+``running`` falls at least five edges before OFF, so the lock and report
+delay lines have emptied by the clear edge. In STARTING, before the enable
+opens, the registers that follow the written position each cycle
+(``kick_late_until``, ``kick_late_written``) would change, which is why the
+open term takes ``carrier_on`` and not the state alone. The turn flop stays
+on the ungated clock, because the alignment buffers read it. A testbench
+assertion in the alignment unit bench, the top cases and the traffic runs
+compares the gated control with an ungated copy at every edge and fails on
+the first register that would have changed while the gate was closed.
+
+Trees behind the gates and taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Below each regional gate and each tap the tree builder clusters the sinks
+eight at a time and buffers each cluster, and every region is then padded
+to the latest mean arrival. One late region therefore delays every other.
+On two netlists of release 1.6 (the rejection taken seven cycles after
+its report, and a registered push) combiner 1's region came out about
+1.1 ns later than the rest, and the whole block was padded to 4.26 ns and
+4.05 ns. The trees showed why (run r41): global placement had put small
+groups of the top's flops in the north margin above the partitions, 1,150
+um from the strip, among them six write-pointer flops of carrier 1's FIFO
+with their incrementer. The builder reached them through a long branch and
+balanced the region to it with a chain of twelve buffers at its root.
+Release 1.6's own netlist had the same fault on a smaller scale: nine
+synchronizer flops of carrier 0's FIFO lay in the north margin, and
+combiner 0's region was the latest.
+
+The north margin exists for the ADC port buffers alone. From release 1.7
+these are placed under their pins and held there while a soft blockage
+keeps every other cell out of the margin during global placement, so every
+sink of every region lies in the strip. Each gate that synthesis inferred is
+moved to the middle of its flops before the tree is built, so the builder
+sees it where its sinks are, and its drive buffer stands beside it.
+
+The band of a region's unpadded mean arrival follows from the trunk, the
+cluster size and the strip, at the slow corner:
+
+=====================================================  =============  ==============
+part of the path                                       earliest       latest
+=====================================================  =============  ==============
+trunk to the region's root (tap or gate clock pin)     1.01 ns        1.51 ns
+tap buffer or regional gate                            0.10 ns        0.20 ns
+clusters of eight, 2 to 1,200 sinks                    1 level        5 levels
+a level of the builder's tree (as a pad stage)         0.10 ns        0.11 ns
+inferred gate and its drive buffer                     none           0.30 ns
+wire across the region, at most half the strip         0.05 ns        0.65 ns
+sum                                                    1.26 ns        3.21 ns
+band, rounded outward                                  1.3 ns         3.3 ns
+=====================================================  =============  ==============
+
+The latest column allows one level more than ``ceil(log8 1,200)`` because
+clusters are rarely full, and the wire of half the strip (1,860 um) at one
+buffer stage per 300 um. The partitions, whose trees come from their
+views, sit at 2.59 to 2.61 ns inside the band. The clock stage writes each
+region's unpadded mean, its levels and its pads (``4_cts.levels.rpt``) and
+stops when a region lies outside the band. A report of the seven-cycle
+rejection's tree from before the change fails it, with combiner 1's region
+at 4.258 ns (r41).
 
 In shift, every gate is held open through its test enable, and the FIFO
 read sides and the APB registers are clocked from ``clk_core`` through two
@@ -789,6 +872,31 @@ them on a partition's pins. The top's spares hold 22 flops, off the scan
 chains, so a metal-only ECO cannot carry the change, and the top is laid
 out again from its corrected RTL on release 1.5's floorplan (run r38).
 
+The earlier runs took the top's synthesis from 16,035 to 21,381 logic
+cells, so a quarter of the top's logic is the runs' compares of their
+ends with the read position and with a closed interval, and the merge
+multiplexers. No saving that keeps the function was found in the path
+reports of release 1.7, which synthesizes to 21,353 logic cells, 3,905
+registers and 247 inferred gates.
+
+Release 1.7 changes the control in three ways. A join's closed interval
+first goes to a pending register of its branch (valid, passed, first and
+last position, 34 registers), which counts for the read as an earlier run
+does, and merges into the runs on the next edge. The load enables of the
+runs then start at registers, where in release 1.6 the join logic, the
+merge compares and the slot choice reached an inferred gate's enable and
+missed setup by 0.015 ns in flat timing at 130 MHz (r39). The merge needs
+a branch's joins one cycle apart at least, since a join in the cycle after
+another loads the register while the first merges. The partition's
+interface gives far more: a branch's first symbols lie at least 166
+symbols apart (section Rules and interface used), and a testbench
+assertion in the alignment unit bench and the top cases fails any run in
+which a branch joins sooner. A rejected header takes effect seven cycles
+after its report, where the frame's symbol of index 190 would have been
+taken, as the specification and the model take it (design review R7-3).
+The control runs behind its carrier's combiner gate (section Clock
+structure).
+
 A frame's next base was the sum of the frame's base and ``sts_frame_len``,
 taken at the partition's pin, and in the relaid top that adder put
 partition 3's ``sts_frame_len[1]`` 6.755 ns outside against the status
@@ -802,14 +910,18 @@ The top keeps release 1.5's outline, macro places, power grid, clock
 trunk, regional gates and spare plan, which its scripts build, and its
 pins, which a list taken from release 1.5's final layout places (the pin
 placer had moved 159 of 295 pins for the new netlist). It is built with
-the constraints that its sign-off reads, so the shift repair times
-``scan_en``.
+the constraints that its sign-off reads. From release 1.7 its functional
+mode holds ``scan_en`` by case analysis, as the sign-off does, and its
+shift stage repairs the shift paths, where ``scan_en`` is timed.
 
 The partitions' budgets count from their mean register arrival, inside
-the views' checks, so the top's own timing cannot see them. Two groups
-came out over their budgets in the first layouts of r38, and the layout
-holds them further in, with constraints of its own stages that the
-sign-off never reads:
+the views' checks, so the top's own timing cannot see them. Four groups of
+partition 3, 2 mm from their ports, came out over their budgets in the
+layouts of r38, and the layout holds them further in, with constraints of
+its own stages that the sign-off never reads. They stay as implementation
+margins in release 1.7, whose north margin change does not move the ports
+or partition 3. Release 1.7 adds a fifth, for the symbol outputs, whose
+capturing registers moved behind the combiner gates (r41):
 
 ========================  ====================  =================================  =====================
 pin (worst)               budget                before                             layout holds
@@ -818,6 +930,13 @@ pin (worst)               budget                before                          
                                                 drive over 2 mm from the port)     at the top
 ``u_branch3/adc_q[6]``    shift input, -0.03    -0.036 ns (0.108 ns of shift       0.1 ns of shift hold
                                                 hold slack at the top)             beyond the views'
+``u_branch3/cfg_*``       configuration, 4.5    5.030 ns on six pins (shadow       2.4 ns of setup slack
+                          ns                    registers 2 mm away)               at the top
+``u_branch3/rst_core_n``  reset in shift,       19.367 ns (the reset's input       18.3 ns of shift setup
+                          19.25 ns              buffer far from the partition)     slack at the top
+``u_branch3/sym_index``   symbol output, 6.05   6.176 ns (a buffer of the          paths from the pins
+                          ns                    smallest drive on 1 mm of wire     bounded at the period
+                                                to carrier 1's control)            less 4.6 ns
 ========================  ====================  =================================  =====================
 
 Power

@@ -409,11 +409,25 @@ has read, so joins and departures are bounded by positions already written:
   from the same strobe, a symbol leaves the partition 6 cycles later than a
   change of ``sts_lock`` or a header report (section Output timing), so the
   top delays each lock change by 6 cycles and takes a report with its
-  frame's symbol of index 190. A lock loss at a rejected frame therefore comes after
-  the frame's last delivered symbol (index 189), which still counts.
+  frame's symbol of index 190. A rejected frame has no symbol of index 190,
+  so its report takes effect where that symbol would have been taken, 7
+  cycles after the report, as a lock change does. A lock loss at a
+  rejected frame therefore comes after the frame's last delivered symbol
+  (index 189), which still counts.
 * Events of one cycle are taken branch by branch, the lower branch first, and
   for one branch in the order lock loss, symbol, header report. Two first
   symbols in one cycle therefore pair.
+
+The alignment control is clocked behind its carrier's combiner gate, whose
+enable is held while the carrier is on and until its sequencer has turned
+it off. The edge that ends the carrier's first cycle off clears the
+control: no branch is in the set, no interval or earlier run is kept, no
+report waits and the read has not started. While the carrier is off the
+control holds that state with its clock stopped. Only the write and read
+turn, which the alignment buffers share, runs on. The clock runs again
+from the edge after ``carrier_on`` is seen, before anything can change, so
+a carrier that is turned on again starts as from a reset: its first branch
+joins alone (step 3) and the read moves to that branch's first frame.
 
 Combiner
 ~~~~~~~~

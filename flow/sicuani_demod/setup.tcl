@@ -81,7 +81,7 @@ set shift_hold_margin 0.05
 
 # partition budgets that the top's own timing cannot see
 # The partitions' budgets count from their mean register arrival, inside
-# the views' checks, so the layout alone holds three port groups further in
+# the views' checks, so the layout alone holds five port groups further in
 # than the views ask (plan, section Alignment intervals). At a partition's
 # input the outside time came to the period less 0.94 ns less the top's
 # setup slack, and partition 3 lies 2 mm from the ports and the shadow
