@@ -146,9 +146,15 @@ module align_control #(
           report_pls[7*a +: 7] <= sts_pls[7*a +: 7];
         end
       end
+      // the delay lines empty on the clear edge, the last that the gate passes before the carrier is off
       if (clear) begin
         report_len <= 32'd0;
         report_pls <= 14'd0;
+        lock_line <= {2*LOCK_DELAY{1'b0}};
+        report_line <= {2*LOCK_DELAY{1'b0}};
+        lock_now <= 2'b00;
+        lock_before <= 2'b00;
+        report_due <= 2'b00;
       end
     end
   end
@@ -439,7 +445,7 @@ module align_control #(
 
   // The closed interval waits one cycle in a pending register, which counts for the read as an earlier run
   // does, and merges into the earlier runs in the next cycle, so that no join logic reaches the runs' load
-  // enables. A branch's joins lie at least 166 symbols apart, so the register is free at every join.
+  // enables. A join in the next cycle loads the register on the edge at which the first merges.
   reg  [1:0]  pend_valid;
   reg  [1:0]  pend_passed;
   reg  [31:0] pend_from;

@@ -61,7 +61,7 @@ module carrier_sequencer (
   assign gate_open = (state == STARTING) | (state == RUNNING) | (state == DRAINING);
   // The alignment control's clock runs while the carrier is on or not yet off. Its enable flop follows one
   // edge later, so the control takes its clear on the first edge in OFF, holds it while off, and is clocked
-  // again from the edge after carrier_on is seen, one edge before it could change.
+  // again from the edge after carrier_on is seen, the first at which it can change.
   assign control_open = carrier_on | (state != OFF);
   assign running = state == RUNNING;
   assign clear = state == OFF;
