@@ -239,9 +239,13 @@ synchronizer flops of carrier 0's FIFO lay in the north margin, and
 combiner 0's region was the latest.
 
 The north margin exists for the ADC port buffers alone. From release 1.7
-these are placed under their pins and held there while a soft blockage
-keeps every other cell out of the margin during global placement, so every
-sink of every region lies in the strip. Each gate that synthesis inferred is
+these are placed under their pins and held there while a blockage keeps
+every other cell out of the margin through global and detailed placement,
+and the blockage is removed once the placement is legal. A soft blockage
+during global placement alone was not enough, because the legalizer moved
+cells that global placement had left over a partition's upper half into the
+margin (review R8-1). The placement stage stops if a flop lies in the
+margin, so every sink of every region lies in the strip. Each gate that synthesis inferred is
 moved to the middle of its flops before the tree is built, so the builder
 sees it where its sinks are, and its drive buffer stands beside it.
 
@@ -886,12 +890,13 @@ does, and merges into the runs on the next edge. The load enables of the
 runs then start at registers, where in release 1.6 the join logic, the
 merge compares and the slot choice reached an inferred gate's enable and
 missed setup by 0.015 ns in flat timing at 130 MHz (r39). The merge needs
-a branch's joins one cycle apart at least, since a join in the cycle after
-another loads the register while the first merges. The partition's
-interface gives far more: a branch's first symbols lie at least 166
-symbols apart (section Rules and interface used), and a testbench
-assertion in the alignment unit bench and the top cases fails any run in
-which a branch joins sooner. A rejected header takes effect seven cycles
+no spacing of a branch's joins, because a join in the cycle after another
+loads the register on the edge at which the first merges. A branch can
+join twice within 166 symbols, once by pairing on the other branch's first
+symbol and once on its own, and the case ``close_joins_20`` does so. The
+bound of this section relies on the interface's spacing of a branch's
+first symbols, at least 166 symbols, and a testbench assertion in the
+alignment unit bench and the top cases fails any run that breaks it. A rejected header takes effect seven cycles
 after its report, where the frame's symbol of index 190 would have been
 taken, as the specification and the model take it (design review R7-3).
 The control runs behind its carrier's combiner gate (section Clock

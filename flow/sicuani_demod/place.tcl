@@ -41,7 +41,10 @@ foreach inst [$block getInsts] {
 # The north margin holds the ADC port buffers alone. Global placement sent
 # small groups of the top's flops there, 800 um above the strip, and the
 # tree builder then delayed their whole clock region to reach them. The
-# buffers are held under their pins while a soft blockage keeps the rest out.
+# buffers are held under their pins while a blockage keeps the rest out,
+# also of the legalizer, which moved cells that global placement had left
+# over a partition's upper half into the margin. The blockage goes once the
+# placement is legal, so that later repairs can still buffer there.
 set partition_top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition_master} {
@@ -50,17 +53,18 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set north_blockage [odb::dbBlockage_create $block [$core xMin] $partition_top [$core xMax] [$core yMax]]
-$north_blockage setSoft
 set port_buffers {}
 foreach name [port_names adc*] {
   set bterm [$block findBTerm $name]
+  set loads [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+  set buffer [lindex $loads 0]
+  if {[llength $loads] != 1 || [[$buffer getMaster] isBlock] || ![is_repeater $buffer]} {
+    error "port $name drives [llength $loads] cells, not one port buffer"
+  }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set buffer [$iterm getInst]
-    place_in_row $buffer [row_below $pin_x [$core yMax]] [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}]
-    lappend port_buffers $buffer
-  }
+  place_in_row $buffer [row_below $pin_x [$core yMax]] [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}]
+  lappend port_buffers $buffer
 }
 puts "place: [llength $port_buffers] ADC port buffers held in the north margin"
 
@@ -75,9 +79,6 @@ foreach cell $gate_cells {
 }
 
 global_placement -incremental -timing_driven -density $place_density
-foreach buffer $port_buffers {
-  $buffer setPlacementStatus PLACED
-}
 # scan_en is held in the functional mode, so its tree would be built for
 # fanout alone, a chain of small buffers that took 27.6 ns to partition 0
 # in shift. It is timed as a test input while the placement is repaired.
@@ -88,7 +89,21 @@ repair_timing -setup -setup_margin $setup_margin
 set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 improve_placement
+odb::dbBlockage_destroy $north_blockage
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus PLACED
+}
 estimate_parasitics -placement
+
+set stray {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [[$inst getBBox] yMin] >= $partition_top} {
+    lappend stray [$inst getName]
+  }
+}
+if {[llength $stray]} {
+  error "place: [llength $stray] flops in the north margin, among them [lindex $stray 0]"
+}
 
 save_stage 3_place
 report_stage 3_place
