@@ -418,6 +418,109 @@ earlier run, and 7 of the 300 reached two.
      - Corrected. The plan states the effect beyond the bound, and the specification points to it.
      - This release's documents.
 
+Review of release 1.7
+---------------------
+
+The gating of the alignment control with its enable and its assertion,
+the registered push, the rejection taken seven cycles after its report,
+and the layout's change to the trees behind the gates were read by a
+reviewer who had no part in them, with the specification, the model and
+the unit benches. The reviewer ran the alignment unit bench on the cases,
+scratch cases of its own and 74 random runs of 400,000 cycles beside a
+copy of the control with the old same-cycle push, and read the layouts of
+the trials. It ran no synthesis, layout, timing or sign-off. The review
+came after the trials of r41 and before the closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R8-1
+     - The north margin still received flops and tree buffers in two trial layouts, 14 of them of carrier 0's alignment control behind combiner 0's gate. The soft blockage held global placement out, but the legalizer moved six flops that global placement had left over a partition's upper half into the margin.
+     - high
+     - The blockage is hard and stays through detailed placement, and the placement stage stops on a flop in the margin.
+     - The last trial of r41 and the closing run r42: no flop or clock cell lies in the margin.
+   * - R8-2
+     - The join monitor failed a case within the interface (``close_joins_20``): a branch can join by pairing and again on its own first symbol 146 symbols later. The merge needs no spacing of joins.
+     - medium
+     - The monitor asserts the interface's rule that the bound relies on, first symbols of a branch at least 166 symbols apart. The RTL comment and the plan were corrected.
+     - ``close_joins_20`` as an ordinary case, and the monitor's failing demonstration on a case outside the interface.
+   * - R8-3
+     - The lock and report delay lines emptied on the last edge that the gate passes, with no edge to spare. A copy whose STOPPING is one edge shorter passed every committed restart case and failed the reviewer's ``off_locked``.
+     - medium
+     - The delay lines and their outputs take the clear.
+     - The case ``off_locked`` and a second enable mutant.
+   * - R8-4
+     - ``enable_fails`` showed the compare catching only a register without effect after the clear.
+     - low
+     - A second mutant target drops a clocked edge that matters.
+     - The second enable mutant.
+   * - R8-5
+     - The list of compared registers came from a pattern that would drop names with digits or a concatenated left side from both lists alike.
+     - low
+     - The extraction fails on any assignment it cannot parse and accepts digits.
+     - A copy with a register renamed with a digit fails the list check.
+   * - R8-6
+     - The commits that changed the rejection failed ``make align`` until the case list followed, and the README still listed ``reject_pair_421``.
+     - low
+     - The README is corrected. RTL and case list change together.
+     - CI on the release commit.
+   * - R8-7
+     - The documents of the reviewed commits did not match the RTL and flow.
+     - low
+     - The plan, specification, design review and r41 were committed before the closing run.
+     - This release's documents.
+   * - R8-8
+     - None: the registered push gave the same reads as the same-cycle push on every case and in every random run within the bound. Beyond the bound the overwrite of the first slot comes one cycle later.
+     - note
+     -
+     - The reviewer's side-by-side runs.
+   * - R8-9
+     - None: the rejection, a lock loss at index 190 and a would-be symbol of index 190 fall in one cycle, in the model's order. A report in flight when the carrier stops is dropped by the clear. Only the cases built with partition timing check R7-3's timing.
+     - note
+     -
+     -
+   * - R8-10
+     - None: the enable covers every edge at which a register changes, but for the delay lines of R8-3. The sequencer's comment on the first clocked edge was wrong.
+     - note
+     - Comment corrected.
+     -
+   * - R8-11
+     - The placement held every load of an ADC port under its pin, which could have moved a partition if a port were unbuffered.
+     - low
+     - The stage stops unless each ADC port drives exactly one buffer.
+     - The closing run's placement.
+   * - R8-12
+     - The north blockage stayed in every later layout, and the band check reads only a region's mean, so a region with a few far sinks passes.
+     - low
+     - The blockage is removed once the placement is legal. The band on the mean stays, and the placement's check on flops in the margin removes the cause of far sinks.
+     - r41, r42.
+   * - R8-13
+     - An inferred gate moved to its flops' middle avoids only macro interiors, and the move can lengthen its enable path.
+     - low
+     - None. The clock report gives every inferred gate's enable slack, +0.158 ns at worst at 130 MHz in the last trial, and the floorplan check reports a cell in a hard blockage.
+     - The clock report and the floorplan check in the closing run.
+   * - R8-14
+     - The partition's stages rerun on any change of the shared flow library.
+     - note
+     - None. Its DEF, netlist and views were compared with those built by release 1.6's flow and found equal.
+     - r41, r42.
+   * - R8-15
+     - Held in the functional mode, ``scan_en`` got a tree built for fanout alone.
+     - medium
+     - The placement's repairs time it as a test input, and the shift stage repairs limit violations.
+     - The budget check in the closing run.
+   * - R8-16
+     - The alignment bench passed a case folder that does not exist.
+     - low
+     - It fails on a missing case.
+     - Its failing demonstration.
+
 Later changes
 -------------
 
