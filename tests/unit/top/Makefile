@@ -8,7 +8,7 @@ cells := $(wildcard $(root)/tests/models/*.v)
 library := $(wildcard $(rtl)/lib/*.v)
 top := $(wildcard $(rtl)/top/*.v)
 branch := $(wildcard $(rtl)/branch/*.v)
-monitor := $(abspath align_interval_monitor.sv align_join_monitor.sv)
+monitor := $(abspath align_interval_monitor.sv align_first_symbol_monitor.sv)
 registers := $(abspath align_control_registers.svh)
 verilate = mkdir -p $(build)/$(1) && verilator --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-MULTITOP --top-module $(1) -Mdir $(build)/$(1) -o $(1) $(2) > $(build)/$(1).build.log 2>&1 && touch $(build)/$(1)/$(1) || \
@@ -29,9 +29,9 @@ else echo "$(1): FAIL"; grep 'BENCH FAIL' $(3) | head -5; exit 1; fi
 endef
 
 .PHONY: all fifo limits reset_pulse reset_at_512 short_pulses registers align combiner replay smoke cases traffic \
-	rejoin monitor_fails counts_fails enable_fails joins_fails clean FORCE
+	rejoin monitor_fails counts_fails enable_fails first_symbols_fails clean FORCE
 
-all: fifo limits registers combiner align monitor_fails counts_fails enable_fails joins_fails replay traffic rejoin
+all: fifo limits registers combiner align monitor_fails counts_fails enable_fails first_symbols_fails replay traffic rejoin
 
 # clk_core periods of the 115 MHz and 130 MHz grades
 periods := 8.695 7.692
@@ -198,7 +198,7 @@ cases: $(build)/top_case_tb/top_case_tb
 	    $< +case=$$dir > $(build)/case_$$name.log 2>&1; \
 	    if $(call check,$(build)/case_$$name.log); then echo "case $$name: pass"; \
 	    else echo "case $$name: FAIL"; grep 'BENCH FAIL' $(build)/case_$$name.log | head -5; failed=$$((failed + 1)); fi; \
-	    grep 'fec words\|^FIGURE .*\(live_earlier_runs\|closed_edges\|closest_joins\)' $(build)/case_$$name.log | \
+	    grep 'fec words\|^FIGURE .*\(live_earlier_runs\|closed_edges\|closest_first_symbols\)' $(build)/case_$$name.log | \
 		sed "s/^/case $$name: /"; \
 	done; \
 	test $$failed -eq 0
@@ -300,14 +300,14 @@ $(build)/align_beyond/done: align_events.py $(wildcard $(root)/model/*.py)
 	touch $@
 
 # The alignment unit bench on the RTL as it is, with a false start that its header rejects at index 120, so that
-# the next join comes 96 symbols later. The join monitor must fail it.
-joins_fails: $(build)/align_tb/align_tb $(build)/align_beyond/done
-	@cd $(root) && log=$(build)/joins_fails.log; \
+# the branch's next first symbol comes 96 symbols later. The first symbol monitor must fail it.
+first_symbols_fails: $(build)/align_tb/align_tb $(build)/align_beyond/done
+	@cd $(root) && log=$(build)/first_symbols_fails.log; \
 	$< +case=$(build)/align_beyond/joins_96_apart > $$log 2>&1; \
-	grep '^BENCH FAIL' $$log | head -6 | sed 's/^/joins_fails: /'; \
-	grep 'closest_joins' $$log | sed 's/^/joins_fails: /'; \
-	if grep -q '^BENCH FAIL joins' $$log; then echo "joins_fails: pass"; \
-	else echo "joins_fails: FAIL, the join monitor let joins 96 symbols apart pass"; exit 1; fi
+	grep '^BENCH FAIL' $$log | head -6 | sed 's/^/first_symbols_fails: /'; \
+	grep 'closest_first_symbols' $$log | sed 's/^/first_symbols_fails: /'; \
+	if grep -q '^BENCH FAIL first symbols' $$log; then echo "first_symbols_fails: pass"; \
+	else echo "first_symbols_fails: FAIL, the monitor let first symbols 96 apart pass"; exit 1; fi
 
 # the top with the partitions' RTL, once it matches the reference model
 smoke: $(build)/top_smoke_tb/top_smoke_tb

@@ -363,6 +363,7 @@ def main():
                    partition=True)
 
     rejoin_cases(folder)
+    close_joins_case(folder)
     long_cases(folder)
     stale_cases(folder)
     bound_case(folder, "rejoin_at_bound", 0)
@@ -420,6 +421,21 @@ def rejoin_cases(folder):
     rejecting += frames_from(2 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
     write_case(folder, "rejoin_after_both_left", [Branch(40, rejecting, 147), Branch(40, plan, 148)])
 
+
+# Antenna 1's false start begins 20 symbols ahead of antenna 0's third frame, which pairs it, so antenna 1 joins
+# there. Both headers are rejected at index 190 and both branches leave. Antenna 1's tracker hits again at the next
+# symbol, 166 symbols after its last first symbol, and with the set empty it joins alone, 146 symbols after its last
+# join. The interface spaces first symbols, not joins.
+def close_joins_case(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    lead = 20
+    zero = frames_from(0, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    zero += [(2 * length, length, RESERVED, "reject")]
+    zero += frames_from(3 * length, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    start = 2 * length - lead
+    one = frames_from(start + 191 - 25, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
+    one += [(start, 191, RESERVED, "reject")]
+    write_case(folder, f"close_joins_{lead}", [Branch(40, zero, 191), Branch(40, one, 192)], partition=True)
 
 
 # rejoin_after_lock_loss after a long stay in the set, so that antenna 1's interval before its loss is 32,768
@@ -510,7 +526,7 @@ def restart_case(folder):
 
 # Cases outside the partition's interface, written only with --beyond, for the testbench's own checks to fail on.
 # In joins_96_apart, antenna 0 of rejoin_at_bound rejects its first false start at index 120, so the next false
-# start joins 96 symbols after it, where a partition's joins lie at least 166 symbols apart.
+# start's first symbol comes 96 symbols after the last, where a partition spaces them at least 166 apart.
 def beyond_cases(folder):
     ahead, behind, _ = bound_plans(0, "early_reject")
     write_case(folder, "joins_96_apart", [Branch(40, ahead, 151), Branch(40 + 2 * 700, behind, 152)])

@@ -355,14 +355,14 @@ module align_tb;
     end
   end
 
-  align_join_monitor u_joins (
-    .clk       (u_align.clk),
-    .reset_n   (u_align.reset_n),
-    .cycle     (cycle),
-    .clear     (u_align.clear),
-    .running   (u_align.running),
-    .run_start (u_align.run_start),
-    .symbol    (sym_slot)
+  align_first_symbol_monitor u_firsts (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .cycle   (cycle),
+    .clear   (clear),
+    .running (running),
+    .first   (sym_valid & {sym_flags[3], sym_flags[0]}),
+    .symbol  (sym_slot)
   );
 
   // gated against ungated control
@@ -550,7 +550,7 @@ module align_tb;
     check_intervals();
     begin
       int failures;
-      u_joins.summary(failures);
+      u_firsts.summary(failures);
       errors += failures + enable_failures;
     end
     if (runs_at_off && (runs_at_clear == 0 || closed_after_off == 0 || joins_after_clear == 0)) begin

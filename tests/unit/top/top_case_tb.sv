@@ -401,16 +401,17 @@ module top_case_tb;
       clocked = 1'b0;
     end
 
-    align_join_monitor #(
+    align_first_symbol_monitor #(
       .LABEL (c == 0 ? "carrier0" : "carrier1")
-    ) u_joins (
-      .clk       (dut.carrier[c].u_align.clk),
-      .reset_n   (dut.carrier[c].u_align.reset_n),
-      .cycle     (edge_count),
-      .clear     (dut.carrier[c].u_align.clear),
-      .running   (dut.carrier[c].u_align.running),
-      .run_start (dut.carrier[c].u_align.run_start),
-      .symbol    (partition_symbol[2*c +: 2])
+    ) u_firsts (
+      .clk     (clk_core),
+      .reset_n (dut.carrier[c].u_align.reset_n),
+      .cycle   (edge_count),
+      .clear   (dut.carrier[c].u_align.clear),
+      .running (dut.carrier[c].u_align.running),
+      .first   (dut.carrier[c].u_align.sym_valid & {dut.carrier[c].u_align.sym_flags[3],
+                                                     dut.carrier[c].u_align.sym_flags[0]}),
+      .symbol  (partition_symbol[2*c +: 2])
     );
   end
 
@@ -1154,8 +1155,8 @@ module top_case_tb;
       int spaced [2];
       interval_watch[0].u_intervals.summary(failures[0], most);
       interval_watch[1].u_intervals.summary(failures[1], most);
-      control_watch[0].u_joins.summary(spaced[0]);
-      control_watch[1].u_joins.summary(spaced[1]);
+      control_watch[0].u_firsts.summary(spaced[0]);
+      control_watch[1].u_firsts.summary(spaced[1]);
       errors += failures[0] + failures[1] + spaced[0] + spaced[1] + enable_failures[0] + enable_failures[1];
     end
     if (errors == 0) begin
