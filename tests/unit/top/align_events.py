@@ -352,6 +352,18 @@ def main():
         write_case(folder, name, [Branch(40, frames_from(0, ahead), 131), trailing], partition=True,
                    restart=(off_cycle, off_length, later))
 
+    # The carrier goes off in the cycle after antenna 1's first report, with both branches locked and the combiner
+    # still idle, so the report is in the control's delay lines when the shortest drain and stop begin. The lines
+    # must be empty, or cleared, by the last edge that the gate lets through.
+    plan = [(mixed[0], "acquire")] + [(pls, "track") for pls in mixed[1:]]
+    lagging = Branch(240, frames_from(0, plan), 32, extra_cycles=range(0, 30000, 7))
+    off_cycle = lagging.cycles[lagging.reports[0][0]] + 1
+    off_length = 100
+    later = [Branch(off_cycle + off_length + 100, frames_from(0, both[:3]), 135),
+             Branch(off_cycle + off_length + 160, frames_from(0, both[:3]), 136)]
+    write_case(folder, "off_locked", [Branch(40, frames_from(0, plan), 31), lagging],
+               restart=(off_cycle, off_length, later))
+
     # antenna 0's false start is rejected at its index 190 (cycle 422, index 189 at cycle 420), and antenna 1's true
     # first symbol comes a cycle before or after index 189, so that both pair the false frame
     true_frames = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
