@@ -29,9 +29,10 @@ else echo "$(1): FAIL"; grep 'BENCH FAIL' $(3) | head -5; exit 1; fi
 endef
 
 .PHONY: all fifo limits reset_pulse reset_at_512 short_pulses registers align combiner replay smoke cases traffic \
-	rejoin monitor_fails counts_fails enable_fails first_symbols_fails clean FORCE
+	rejoin monitor_fails counts_fails enable_fails enable_fails_stopping first_symbols_fails clean FORCE
 
-all: fifo limits registers combiner align monitor_fails counts_fails enable_fails first_symbols_fails replay traffic rejoin
+all: fifo limits registers combiner align monitor_fails counts_fails enable_fails enable_fails_stopping first_symbols_fails \
+	replay traffic rejoin
 
 # clk_core periods of the 115 MHz and 130 MHz grades
 periods := 8.695 7.692
@@ -292,6 +293,26 @@ enable_fails: $(build)/align_cases/done
 	    if grep -q '^BENCH FAIL enable' $$log; then echo "enable_fails $$run: pass"; \
 	    else echo "enable_fails $$run: FAIL, the compare let the missed update pass"; exit 1; fi; \
 	done
+
+# The alignment unit bench on a copy of the RTL whose control clock misses the last edge of STOPPING's enable, so
+# the gate holds the first edge in OFF, where the clear lands. In off_locked the lock and report delay lines hold a
+# bit at the stop, which the compare with the ungated copy must catch whether or not the clear empties the lines.
+stopping_rtl := $(build)/stopping_rtl
+
+enable_fails_stopping: $(build)/align_cases/done
+	@rm -rf $(stopping_rtl) && cp -r $(rtl) $(stopping_rtl)
+	@sed -i "s/^\( *assign control_open = carrier_on | \)(state != OFF);$$/\1((state != OFF) \& ~(state == STOPPING \&\& count == 2'd3));/" \
+	    $(stopping_rtl)/top/carrier_sequencer.v; \
+	if cmp -s $(rtl)/top/carrier_sequencer.v $(stopping_rtl)/top/carrier_sequencer.v; then \
+	    echo "enable_fails_stopping: no line of control_open changed in the copy of carrier_sequencer.v"; exit 1; fi; \
+	echo "enable_fails_stopping: control_open low in the last cycle of STOPPING in the copy"
+	@$(MAKE) --no-print-directory $(build)/stopping/align_tb/align_tb rtl=$(stopping_rtl) build=$(build)/stopping
+	@cd $(root) && log=$(build)/enable_fails_stopping.log; \
+	$(build)/stopping/align_tb/align_tb +case=$(build)/align_cases/off_locked > $$log 2>&1; \
+	grep '^BENCH FAIL' $$log | head -6 | sed 's/^/enable_fails_stopping: /'; \
+	grep 'closed_edges' $$log | sed 's/^/enable_fails_stopping: /'; \
+	if grep -q '^BENCH FAIL enable' $$log; then echo "enable_fails_stopping: pass"; \
+	else echo "enable_fails_stopping: FAIL, the compare let the held clear edge pass"; exit 1; fi
 
 # cases outside the partition's interface
 $(build)/align_beyond/done: align_events.py $(wildcard $(root)/model/*.py)
