@@ -45,11 +45,19 @@ $(build)/rtl.path: FORCE
 FORCE:
 
 # The benches compare every register of the alignment control with an ungated copy, so their list must hold
-# exactly the registers that the RTL assigns, the turn aside.
+# exactly the registers that the RTL assigns, the turn aside. A line with a nonblocking assignment whose target is
+# not a plain name, with or without one index, stops the build, because a register that the list misses would go
+# unchecked.
 $(build)/align_registers.list: $(registers) $(rtl)/top/align_control.v $(build)/rtl.path
 	@mkdir -p $(build)
-	@sed -n 's/^ *\([a-z_]*\)\(\[.*\]\)\{0,1\} *<=.*/\1/p' $(rtl)/top/align_control.v | grep -vx turn | sort -u > $@.rtl
-	@sed -n 's/^ *`ALIGN_REGISTER(gated, free, differing, \([a-z_]*\)).*/\1/p' $(registers) | sort -u > $@.bench
+	@awk '{ sub(/\/\/.*/, "") } \
+	    /<=/ { if (gsub(/<=/, "<=") == 1 && match($$0, /^[ \t]*[A-Za-z_][A-Za-z0-9_]*[ \t]*(\[[^]]*\])?[ \t]*<=/)) { \
+		name = $$0; sub(/^[ \t]*/, "", name); sub(/[^A-Za-z0-9_].*/, "", name); print name } \
+	    else { printf "%s line %d: no register name found in: %s\n", FILENAME, FNR, $$0; failed = 1 } } \
+	    END { exit failed }' $(rtl)/top/align_control.v > $@.parsed || \
+	    { echo "the register list of align_control.v cannot be taken:"; grep ' line ' $@.parsed; exit 1; }
+	@grep -vx turn $@.parsed | sort -u > $@.rtl
+	@sed -n 's/^ *`ALIGN_REGISTER(gated, free, differing, \([A-Za-z0-9_]*\)).*/\1/p' $(registers) | sort -u > $@.bench
 	@if [ ! -s $@.rtl ] || ! diff $@.rtl $@.bench > $@.diff; then \
 	    echo "align_control_registers.svh and the registers of align_control.v differ (< RTL only, > bench only):"; \
 	    cat $@.diff; exit 1; fi
