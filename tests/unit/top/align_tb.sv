@@ -494,6 +494,7 @@ module align_tb;
   endtask
 
   bit runs_at_off;
+  string case_files [3] = '{"meta.hex", "events.hex", "words.hex"};
 
   initial begin
     verbose = $test$plusargs("verbose");
@@ -509,9 +510,35 @@ module align_tb;
         $fclose(file);
       end
     end
+    // A missing file only warns in $readmemh, so each is opened first. The simulator ends the run only at the end
+    // of the time step, so the block waits after $finish instead of reading on.
+    begin
+      bit missing;
+      missing = 1'b0;
+      foreach (case_files[k]) begin
+        int file;
+        file = $fopen({case_dir, "/", case_files[k]}, "r");
+        if (file == 0) begin
+          $display("BENCH FAIL no case file %s/%s", case_dir, case_files[k]);
+          missing = 1'b1;
+        end else begin
+          $fclose(file);
+        end
+      end
+      if (missing) begin
+        $finish;
+        wait (0);
+      end
+    end
+    meta = '{default: 'x};
     $readmemh({case_dir, "/events.hex"}, events);
     $readmemh({case_dir, "/words.hex"}, words);
     $readmemh({case_dir, "/meta.hex"}, meta);
+    if ($isunknown(meta[0]) || $isunknown(meta[1]) || meta[0] == 0 || meta[1] == 0) begin
+      $display("BENCH FAIL no case cycles or words in %s/meta.hex", case_dir);
+      $finish;
+      wait (0);
+    end
     repeat (3) @(posedge clk);
     reset_n <= 1'b1;
     repeat (2) @(posedge clk);
