@@ -8,7 +8,7 @@ cells := $(wildcard $(root)/tests/models/*.v)
 library := $(wildcard $(rtl)/lib/*.v)
 top := $(wildcard $(rtl)/top/*.v)
 branch := $(wildcard $(rtl)/branch/*.v)
-monitor := $(abspath align_interval_monitor.sv align_join_monitor.sv)
+monitor := $(abspath align_interval_monitor.sv align_first_symbol_monitor.sv)
 registers := $(abspath align_control_registers.svh)
 verilate = mkdir -p $(build)/$(1) && verilator --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-MULTITOP --top-module $(1) -Mdir $(build)/$(1) -o $(1) $(2) > $(build)/$(1).build.log 2>&1 && touch $(build)/$(1)/$(1) || \
@@ -29,9 +29,10 @@ else echo "$(1): FAIL"; grep 'BENCH FAIL' $(3) | head -5; exit 1; fi
 endef
 
 .PHONY: all fifo limits reset_pulse reset_at_512 short_pulses registers align combiner replay smoke cases traffic \
-	rejoin monitor_fails counts_fails enable_fails joins_fails clean FORCE
+	rejoin monitor_fails counts_fails enable_fails enable_fails_stopping first_symbols_fails clean FORCE
 
-all: fifo limits registers combiner align monitor_fails counts_fails enable_fails joins_fails replay traffic rejoin
+all: fifo limits registers combiner align monitor_fails counts_fails enable_fails enable_fails_stopping first_symbols_fails \
+	replay traffic rejoin
 
 # clk_core periods of the 115 MHz and 130 MHz grades
 periods := 8.695 7.692
@@ -44,11 +45,19 @@ $(build)/rtl.path: FORCE
 FORCE:
 
 # The benches compare every register of the alignment control with an ungated copy, so their list must hold
-# exactly the registers that the RTL assigns, the turn aside.
+# exactly the registers that the RTL assigns, the turn aside. A line with a nonblocking assignment whose target is
+# not a plain name, with or without one index, stops the build, because a register that the list misses would go
+# unchecked.
 $(build)/align_registers.list: $(registers) $(rtl)/top/align_control.v $(build)/rtl.path
 	@mkdir -p $(build)
-	@sed -n 's/^ *\([a-z_]*\)\(\[.*\]\)\{0,1\} *<=.*/\1/p' $(rtl)/top/align_control.v | grep -vx turn | sort -u > $@.rtl
-	@sed -n 's/^ *`ALIGN_REGISTER(gated, free, differing, \([a-z_]*\)).*/\1/p' $(registers) | sort -u > $@.bench
+	@awk '{ sub(/\/\/.*/, "") } \
+	    /<=/ { if (gsub(/<=/, "<=") == 1 && match($$0, /^[ \t]*[A-Za-z_][A-Za-z0-9_]*[ \t]*(\[[^]]*\])?[ \t]*<=/)) { \
+		name = $$0; sub(/^[ \t]*/, "", name); sub(/[^A-Za-z0-9_].*/, "", name); print name } \
+	    else { printf "%s line %d: no register name found in: %s\n", FILENAME, FNR, $$0; failed = 1 } } \
+	    END { exit failed }' $(rtl)/top/align_control.v > $@.parsed || \
+	    { echo "the register list of align_control.v cannot be taken:"; grep ' line ' $@.parsed; exit 1; }
+	@grep -vx turn $@.parsed | sort -u > $@.rtl
+	@sed -n 's/^ *`ALIGN_REGISTER(gated, free, differing, \([A-Za-z0-9_]*\)).*/\1/p' $(registers) | sort -u > $@.bench
 	@if [ ! -s $@.rtl ] || ! diff $@.rtl $@.bench > $@.diff; then \
 	    echo "align_control_registers.svh and the registers of align_control.v differ (< RTL only, > bench only):"; \
 	    cat $@.diff; exit 1; fi
@@ -198,7 +207,7 @@ cases: $(build)/top_case_tb/top_case_tb
 	    $< +case=$$dir > $(build)/case_$$name.log 2>&1; \
 	    if $(call check,$(build)/case_$$name.log); then echo "case $$name: pass"; \
 	    else echo "case $$name: FAIL"; grep 'BENCH FAIL' $(build)/case_$$name.log | head -5; failed=$$((failed + 1)); fi; \
-	    grep 'fec words\|^FIGURE .*\(live_earlier_runs\|closed_edges\|closest_joins\)' $(build)/case_$$name.log | \
+	    grep 'fec words\|^FIGURE .*\(live_earlier_runs\|closed_edges\|closest_first_symbols\)' $(build)/case_$$name.log | \
 		sed "s/^/case $$name: /"; \
 	done; \
 	test $$failed -eq 0
@@ -293,6 +302,26 @@ enable_fails: $(build)/align_cases/done
 	    else echo "enable_fails $$run: FAIL, the compare let the missed update pass"; exit 1; fi; \
 	done
 
+# The alignment unit bench on a copy of the RTL whose control clock misses the last edge of STOPPING's enable, so
+# the gate holds the first edge in OFF, where the clear lands. In off_locked the lock and report delay lines hold a
+# bit at the stop, which the compare with the ungated copy must catch whether or not the clear empties the lines.
+stopping_rtl := $(build)/stopping_rtl
+
+enable_fails_stopping: $(build)/align_cases/done
+	@rm -rf $(stopping_rtl) && cp -r $(rtl) $(stopping_rtl)
+	@sed -i "s/^\( *assign control_open = carrier_on | \)(state != OFF);$$/\1((state != OFF) \& ~(state == STOPPING \&\& count == 2'd3));/" \
+	    $(stopping_rtl)/top/carrier_sequencer.v; \
+	if cmp -s $(rtl)/top/carrier_sequencer.v $(stopping_rtl)/top/carrier_sequencer.v; then \
+	    echo "enable_fails_stopping: no line of control_open changed in the copy of carrier_sequencer.v"; exit 1; fi; \
+	echo "enable_fails_stopping: control_open low in the last cycle of STOPPING in the copy"
+	@$(MAKE) --no-print-directory $(build)/stopping/align_tb/align_tb rtl=$(stopping_rtl) build=$(build)/stopping
+	@cd $(root) && log=$(build)/enable_fails_stopping.log; \
+	$(build)/stopping/align_tb/align_tb +case=$(build)/align_cases/off_locked > $$log 2>&1; \
+	grep '^BENCH FAIL' $$log | head -6 | sed 's/^/enable_fails_stopping: /'; \
+	grep 'closed_edges' $$log | sed 's/^/enable_fails_stopping: /'; \
+	if grep -q '^BENCH FAIL enable' $$log; then echo "enable_fails_stopping: pass"; \
+	else echo "enable_fails_stopping: FAIL, the compare let the held clear edge pass"; exit 1; fi
+
 # cases outside the partition's interface
 $(build)/align_beyond/done: align_events.py $(wildcard $(root)/model/*.py)
 	mkdir -p $(build)/align_beyond
@@ -300,14 +329,14 @@ $(build)/align_beyond/done: align_events.py $(wildcard $(root)/model/*.py)
 	touch $@
 
 # The alignment unit bench on the RTL as it is, with a false start that its header rejects at index 120, so that
-# the next join comes 96 symbols later. The join monitor must fail it.
-joins_fails: $(build)/align_tb/align_tb $(build)/align_beyond/done
-	@cd $(root) && log=$(build)/joins_fails.log; \
+# the branch's next first symbol comes 96 symbols later. The first symbol monitor must fail it.
+first_symbols_fails: $(build)/align_tb/align_tb $(build)/align_beyond/done
+	@cd $(root) && log=$(build)/first_symbols_fails.log; \
 	$< +case=$(build)/align_beyond/joins_96_apart > $$log 2>&1; \
-	grep '^BENCH FAIL' $$log | head -6 | sed 's/^/joins_fails: /'; \
-	grep 'closest_joins' $$log | sed 's/^/joins_fails: /'; \
-	if grep -q '^BENCH FAIL joins' $$log; then echo "joins_fails: pass"; \
-	else echo "joins_fails: FAIL, the join monitor let joins 96 symbols apart pass"; exit 1; fi
+	grep '^BENCH FAIL' $$log | head -6 | sed 's/^/first_symbols_fails: /'; \
+	grep 'closest_first_symbols' $$log | sed 's/^/first_symbols_fails: /'; \
+	if grep -q '^BENCH FAIL first symbols' $$log; then echo "first_symbols_fails: pass"; \
+	else echo "first_symbols_fails: FAIL, the monitor let first symbols 96 apart pass"; exit 1; fi
 
 # the top with the partitions' RTL, once it matches the reference model
 smoke: $(build)/top_smoke_tb/top_smoke_tb

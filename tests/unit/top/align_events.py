@@ -352,6 +352,18 @@ def main():
         write_case(folder, name, [Branch(40, frames_from(0, ahead), 131), trailing], partition=True,
                    restart=(off_cycle, off_length, later))
 
+    # The carrier goes off in the cycle after antenna 1's first report, with both branches locked and the combiner
+    # still idle, so the report is in the control's delay lines when the shortest drain and stop begin. The lines
+    # must be empty, or cleared, by the last edge that the gate lets through.
+    plan = [(mixed[0], "acquire")] + [(pls, "track") for pls in mixed[1:]]
+    lagging = Branch(240, frames_from(0, plan), 32, extra_cycles=range(0, 30000, 7))
+    off_cycle = lagging.cycles[lagging.reports[0][0]] + 1
+    off_length = 100
+    later = [Branch(off_cycle + off_length + 100, frames_from(0, both[:3]), 135),
+             Branch(off_cycle + off_length + 160, frames_from(0, both[:3]), 136)]
+    write_case(folder, "off_locked", [Branch(40, frames_from(0, plan), 31), lagging],
+               restart=(off_cycle, off_length, later))
+
     # antenna 0's false start is rejected at its index 190 (cycle 422, index 189 at cycle 420), and antenna 1's true
     # first symbol comes a cycle before or after index 189, so that both pair the false frame
     true_frames = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
@@ -363,6 +375,7 @@ def main():
                    partition=True)
 
     rejoin_cases(folder)
+    close_joins_case(folder)
     long_cases(folder)
     stale_cases(folder)
     bound_case(folder, "rejoin_at_bound", 0)
@@ -420,6 +433,21 @@ def rejoin_cases(folder):
     rejecting += frames_from(2 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
     write_case(folder, "rejoin_after_both_left", [Branch(40, rejecting, 147), Branch(40, plan, 148)])
 
+
+# Antenna 1's false start begins 20 symbols ahead of antenna 0's third frame, which pairs it, so antenna 1 joins
+# there. Both headers are rejected at index 190 and both branches leave. Antenna 1's tracker hits again at the next
+# symbol, 166 symbols after its last first symbol, and with the set empty it joins alone, 146 symbols after its last
+# join. The interface spaces first symbols, not joins.
+def close_joins_case(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    lead = 20
+    zero = frames_from(0, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    zero += [(2 * length, length, RESERVED, "reject")]
+    zero += frames_from(3 * length, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    start = 2 * length - lead
+    one = frames_from(start + 191 - 25, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
+    one += [(start, 191, RESERVED, "reject")]
+    write_case(folder, f"close_joins_{lead}", [Branch(40, zero, 191), Branch(40, one, 192)], partition=True)
 
 
 # rejoin_after_lock_loss after a long stay in the set, so that antenna 1's interval before its loss is 32,768
@@ -510,7 +538,7 @@ def restart_case(folder):
 
 # Cases outside the partition's interface, written only with --beyond, for the testbench's own checks to fail on.
 # In joins_96_apart, antenna 0 of rejoin_at_bound rejects its first false start at index 120, so the next false
-# start joins 96 symbols after it, where a partition's joins lie at least 166 symbols apart.
+# start's first symbol comes 96 symbols after the last, where a partition spaces them at least 166 apart.
 def beyond_cases(folder):
     ahead, behind, _ = bound_plans(0, "early_reject")
     write_case(folder, "joins_96_apart", [Branch(40, ahead, 151), Branch(40 + 2 * 700, behind, 152)])
