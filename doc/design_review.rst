@@ -449,17 +449,17 @@ came after the trials of r41 and before the closing run.
      - The join monitor failed a case within the interface (``close_joins_20``): a branch can join by pairing and again on its own first symbol 146 symbols later. The merge needs no spacing of joins.
      - medium
      - The monitor asserts the interface's rule that the bound relies on, first symbols of a branch at least 166 symbols apart. The RTL comment and the plan were corrected.
-     - ``close_joins_20`` as an ordinary case, and the monitor's failing demonstration on a case outside the interface.
+     - ``close_joins_20`` as an ordinary case, and ``first_symbols_fails`` on a case outside the interface (96 symbols).
    * - R8-3
      - The lock and report delay lines emptied on the last edge that the gate passes, with no edge to spare. A copy whose STOPPING is one edge shorter passed every committed restart case and failed the reviewer's ``off_locked``.
      - medium
      - The delay lines and their outputs take the clear.
-     - The case ``off_locked`` and a second enable mutant.
+     - The case ``off_locked``. A copy whose STOPPING is one edge shorter fails it on the RTL before the fix and passes it after.
    * - R8-4
      - ``enable_fails`` showed the compare catching only a register without effect after the clear.
      - low
-     - A second mutant target drops a clocked edge that matters.
-     - The second enable mutant.
+     - A second mutant target, ``enable_fails_stopping``, holds back the clear edge, which the delay lines need.
+     - ``enable_fails_stopping`` fails ``off_locked`` on ``lock_line``.
    * - R8-5
      - The list of compared registers came from a pattern that would drop names with digits or a concatenated left side from both lists alike.
      - low
@@ -603,7 +603,7 @@ Later changes
      - The push of a joining branch's closed interval into an earlier run reached an inferred gate's enable through the join logic, the merge compares and the slot choice, and flat timing at 130 MHz missed setup by 0.015 ns (r39).
      - medium
      - The closed interval waits one cycle in a pending register of its branch, which counts for the read, and merges on the next edge (plan, section Alignment intervals).
-     - Every alignment case and both monitor checks, a join monitor that holds a branch's joins 166 symbols apart, seen failing on a case outside the interface (``joins_fails``), flat timing and the clock report at both grades (r41, r42).
+     - Every alignment case and both monitor checks, a monitor that holds a branch's first symbols 166 symbols apart, as the interface does, seen failing on a case outside it (``first_symbols_fails``), the case ``close_joins_20``, flat timing and the clock report at both grades (r41, r42).
    * - L-17
      - R7-3: a rejection took effect two cycles before the model takes it, and a true first symbol of the other antenna in that gap joined alone instead of pairing (``reject_pair_421``).
      - medium

@@ -209,9 +209,10 @@ The control's enable is ``carrier_on`` or the sequencer outside OFF. The
 enable flop follows one edge later, so the control is clocked through
 DRAINING and STOPPING, takes its clear on the edge that ends the first
 cycle in OFF, and is clocked again from the edge after ``carrier_on`` is
-seen. In OFF with ``clear`` high no register of the control changes, and
-``running`` falls at least five edges before OFF, so the lock and report
-delay lines have emptied by the clear edge. In STARTING, before the enable
+seen. In OFF with ``clear`` high no register of the control changes. The
+lock and report delay lines take the clear as well: ``running`` falls at
+least five edges before OFF, so they would have emptied on the clear edge
+anyway, but with no edge to spare (review R8-3). In STARTING, before the enable
 opens, the registers that follow the written position each cycle
 (``kick_late_until``, ``kick_late_written``) would change, which is why the
 open term takes ``carrier_on`` and not the state alone. The turn flop stays
