@@ -178,8 +178,8 @@ minutes, and before the closing layout.
    * - R4-1
      - Several port groups take more outside the partition than its budgets allow, at both grades (``sts_frame_*`` 6.99 ns against 6.4, ``scan_out``, ``scan_in``, ``adc_*`` against 3.75, and at 115 MHz ``sym_*`` and ``sts_*``), so a partition rebuilt alone or changed by an ECO could pass its own sign-off and fail at the top.
      - medium
-     - Release 1.5 gives each group a minimum and a maximum budget at each grade, derived from the released layouts with margins from the movement over three layouts (plan, port budgets of release 1.5), and checks every pin against them. Release 1.6's top, laid out again (r39), closes two of release 1.5's three splits: the status group keeps 5.09 ns at 130 MHz (1.61 ns outside against 6.70), since no adder follows its pins now, and the ADC inputs' shift minimum keeps 0.19 ns (0.157 ns against -0.03). Open for the test inputs' functional minimum (0.052 ns against -0.04, 0.092 ns of margin against the 0.10 ns floor) and for three maximums that the new layout brings inside their budgets with less than their derived margin: the ADC inputs (4.859 ns against 4.95, 0.09 ns against a movement of 0.25), the configuration (4.125 against 4.50, 0.375 against 0.39) and the scan outputs at 130 MHz (6.017 against 6.65, 0.63 against 0.67).
-     - The budget check at both grades in ``make signoff`` (r34, r36, r39), the partition's sign-off at both grades, flat timing.
+     - Release 1.5 gives each group a minimum and a maximum budget at each grade, derived from the released layouts with margins from the movement over three layouts (plan, port budgets of release 1.5), and checks every pin against them. Release 1.6's top, laid out again (r39), closes two of release 1.5's three splits: the status group keeps 5.09 ns at 130 MHz (1.61 ns outside against 6.70), since no adder follows its pins now, and the ADC inputs' shift minimum keeps 0.19 ns (0.157 ns against -0.03). Open for the test inputs' functional minimum (0.052 ns against -0.04, 0.092 ns of margin against the 0.10 ns floor) and for three maximums that the new layout brings inside their budgets with less than their derived margin: the ADC inputs (4.859 ns against 4.95, 0.09 ns against a movement of 0.25), the configuration (4.125 against 4.50, 0.375 against 0.39) and the scan outputs at 130 MHz (6.017 against 6.65, 0.63 against 0.67). Release 1.7's top, laid out again (r42), leaves the same four open and the rest closed: test inputs' functional minimum 0.011 ns against -0.04 (0.051 ns of margin), ADC inputs 4.779 against 4.95 (0.171), configuration 4.141 against 4.50 (0.359) and scan outputs at 130 MHz 6.281 against 6.65 (0.369), while the status group keeps 4.99 ns and the ADC inputs' shift minimum 0.108 ns (0.078 ns against -0.03).
+     - The budget check at both grades in ``make signoff`` (r34, r36, r39, r42), the partition's sign-off at both grades, flat timing.
    * - R4-2
      - The 4.0 ns input budget left the reset tree 3.69 ns, less than the 3.79 ns that it took in r25, so a closing layout with as deep a tree would fail recovery inside the partition.
      - medium

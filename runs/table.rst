@@ -553,3 +553,33 @@ deck.
      - 0
      - 0
      - as r39
+   * - r41_clock_trees_and_release_1_7_trials
+     - 76b973f to f29e306
+     - sicuani_demod
+     - trees behind the gates on four netlists, every region inside 1.3 to 3.3 ns; five trials of release 1.7, the last with every own check passing
+     - +0.158 (130, layout)
+     - 0
+     - +0.135
+     - 0 (232 tracks on the registered push's netlist alone)
+     - 0
+     - 37.6% utilization
+   * - r42_closing_signoff_1_7
+     - f29e306 (closing); 50fe9b9 (partition again)
+     - demod_branch
+     - make signoff from a clean checkout, layout and views equal to release 1.6's; failed on mutants under stale pending rows, then OPEN at 115 MHz (power goal, 27.17 mW) and PASS at 130 MHz once the rows went
+     - +0.539 (115), +0.136 (130)
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 420,021
+   * - r42_closing_signoff_1_7
+     - f29e306
+     - sicuani_demod
+     - make signoff from a clean checkout, the top laid out again; every own check passes and faults pass; levels failed on the partition's first verdict, and at 115 MHz the block's power goal (145.61 mW)
+     - +1.053 (115), +0.149 (130); flat +0.158 (130)
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 499,770 cells (5,393,900 die)
