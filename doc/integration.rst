@@ -8,22 +8,22 @@ SRAMs, and runs ``clk_core`` at 115 MHz or, in its 130 MHz grade, at
 130 MHz. Both grades are one layout, signed off at each period. The chip
 sees only the top level.
 
-The block is not signed off. The partition's whole sign-off ends OPEN on
-its mutants in both grades, with 25 of 30 caught where 26 are needed,
-which is the best figure after three attempts at the bench, and at 115 MHz
-on its power goal of 23.0 mW (27.17 mW). The top's ends OPEN on ``levels``
-for those reasons, and at 115 MHz on the block's power goal of 130 mW
-(145.37 mW), which counts the partitions at their goal. Release 1.6 lays
-the top out again from its corrected RTL on release 1.5's outline, pins,
-macro places, power grid and clock trunk, and keeps the partitions' layout
-and views byte for byte. Two of the project's own checks miss on the new
-top (run r39): the share of flops behind a regional gate, and flat timing
-at 130 MHz by 0.015 ns (see the README's open items). Figures below name
-the run that measured them (see the run table). Figures of run r39 come
-from the closing run of release 1.6, r31 from that of release 1.4 and r27
+The block is not signed off as a whole. The partition's 130 MHz grade is
+signed off (SIGNOFF PASS), and its 115 MHz grade ends OPEN on its power goal
+of 23.0 mW (27.17 mW). The top's runs end on ``levels``, which follows the
+partition's verdict, and at 115 MHz on the block's power goal of 130 mW
+(145.61 mW), which counts the partitions at their goal. Release 1.7 lays
+the top out again from its RTL on release 1.6's outline, pins, macro
+places, power grid and clock trunk, keeps the partitions' layout and views
+byte for byte, and every own check of the project passes on it (run r42).
+Figures below name the run that measured them (see the run table). Figures
+of run r42 come from the closing run of release 1.7, r39 from that of
+release 1.6, r31 from that of release 1.4 and r27
 from that of release 1.3, each of which builds both levels from a clean
-checkout. Figures that a release did not change keep their older runs, and
-the top's figures of r27 and r31 describe release 1.5's top.
+checkout. Figures that a release did not change keep their older runs. The
+top's figures of r27 and r31 that are not given again (the clock means of
+the other clocks and the partitions' source latency) describe release 1.5's
+top.
 
 Hand-off views
 --------------
@@ -169,14 +169,14 @@ straps and no drop in them.
 ==================================  ===============  ===============  ===========  =====
 static IR drop, worst rail          115 MHz          130 MHz          limit        run
 ==================================  ===============  ===============  ===========  =====
-partition ``demod_branch``          0.085%           0.096%           1.5%         r39
-top ``sicuani_demod``               0.074%           0.083%           1.5%         r39
-sum of the two levels               0.16%            0.18%            3%           r39
+partition ``demod_branch``          0.085%           0.096%           1.5%         r42
+top ``sicuani_demod``               0.076%           0.085%           1.5%         r42
+sum of the two levels               0.16%            0.18%            3%           r42
 ==================================  ===============  ===============  ===========  =====
 
 The 3% limit is shared between the levels because their drops add. Added
-rail by rail, the two levels drop 0.145% on ``VDD`` and 0.159% on ``VSS``
-at 115 MHz and 0.163% and 0.180% at 130 MHz (r39). The chip's own drop up to the crossings comes on top of these
+rail by rail, the two levels drop 0.146% on ``VDD`` and 0.161% on ``VSS``
+at 115 MHz and 0.166% and 0.182% at 130 MHz (r42). The chip's own drop up to the crossings comes on top of these
 figures and must be held within the chip's own budget.
 
 Power
@@ -235,16 +235,16 @@ workload with ``clk_core`` at 7.692 ns; release 1.3's estimate for the top,
 163.79 mW, was 0.2% above the 163.43 mW now measured.
 
 ==========================================  ===============  ===============  ===============  ===============
-power at the typical corner (mW), 1.4       partition 115    partition 130    top 115          top 130
+power at the typical corner (mW), 1.7       partition 115    partition 130    top 115          top 130
 ==========================================  ===============  ===============  ===============  ===============
-clock tree                                  6.703            7.578            8.480            9.400
-registers                                   14.204           16.058           11.009           12.107
-other logic                                 6.265            7.082            3.179            3.535
-SRAMs                                                                         13.576           15.516
+clock tree                                  6.703            7.578            8.781            9.780
+registers                                   14.204           16.058           10.995           12.126
+other logic                                 6.265            7.082            3.380            3.766
+SRAMs                                                                         13.764           15.729
 partitions, four                                                              108.686          122.869
-total                                       27.171           30.717           144.930          163.427
-the top's own cells and SRAMs                                                 36.244           40.558
-run                                         r31              r31              r31              r31
+total                                       27.171           30.717           145.606          164.269
+the top's own cells and SRAMs                                                 36.920           41.401
+run                                         r31              r31              r42              r42
 ==========================================  ===============  ===============  ===============  ===============
 
 In release 1.2 the top's synthesis turns the enables of 1,410 of its flops
@@ -298,11 +298,11 @@ the pin.
 =====================================================  ==============  ==============  =====
 ``clk_core`` from the corner pin (ns)                  slow corner     fast corner     run
 =====================================================  ==============  ==============  =====
-partition clock pins                                   2.266 to 2.314  0.945 to 0.963  r39
-every flop, late arrival                               3.114 to 3.516  1.267 to 1.434  r39
-SRAM clock pins, late arrival                          3.136 to 3.266  1.284 to 1.345  r39
-skew across the block                                  0.402           0.168           r39
-skew inside a partition                                0.195           0.081           r39
+partition clock pins                                   2.063 to 2.092  0.859 to 0.869  r42
+every flop, late arrival                               2.889 to 3.223  1.192 to 1.341  r42
+SRAM clock pins, late arrival                          2.968 to 3.092  1.222 to 1.262  r42
+skew across the block                                  0.334           0.149           r42
+skew inside a partition                                0.195           0.081           r42
 =====================================================  ==============  ==============  =====
 
 The tree and its arrivals are the same in both grades, since one layout
@@ -490,8 +490,8 @@ end on ``clk_core`` flops wherever they hold any.
 chains      logic                       flops a chain   lock-up latches   run
 ==========  ==========================  ==============  ================  =====
 0 to 15     partitions, four each       791 or 792      1 a chain         r27
-16          top                         937             2                 r39
-17 to 19    top                         937 or 938      3 a chain         r39
+16          top                         976             2                 r42
+17 to 19    top                         976 or 977      3 a chain         r42
 ==========  ==========================  ==============  ================  =====
 
 The chain lengths come from the scan shift check on the final netlists of
@@ -515,9 +515,9 @@ Spare cells and metal-only ECOs
 -------------------------------
 
 Both levels hold spare cells for changes in metal alone: 23 clusters of 15
-in each partition and 22 in the top's strip, 345 spares and 92 tie cells in
-a partition and 330 and 88 in the top, 1.51% and 1.49% of the levels' other
-placed cells (r27). A cluster holds three
+in each partition and 28 in the top's strip, 345 spares and 92 tie cells in
+a partition and 420 and 112 in the top, 1.51% and about 1.5% of the levels'
+other placed cells (r27, and r42 for the top). A cluster holds three
 inverters, two NAND2, two NOR2, an ``a21oi``, an ``a22oi``, an ``o21ai``, an
 XOR2, a MUX2, a ``buf_2``, a ``buf_4`` and a scan flop with reset. The
 tables doc/spares/demod_branch.csv and doc/spares/sicuani_demod.csv give
@@ -533,9 +533,9 @@ tree leaf. Its D, SCD and SCE are tied low, so it is on no scan chain. An ECO
 that takes it connects D and Q, and moves CLK or RESET_B to another nearby
 flop's nets only where the new register needs another clock or reset.
 In the partition every spare flop is clocked behind its partition's
-regional gate. In the top 7 of the 22 are behind a combiner or buffer gate,
-and the others are on the ungated, APB or FIFO read clocks, with the share
-of flops behind a regional gate at 85.50% (r27).
+regional gate. In the top the 28 spare flops sit on the clocks of their
+neighbours, gated or not, and the share of flops behind a regional gate is
+92.42% (r42).
 
 A change after release goes in on the released routed database of a level,
 so that the base layers stay as they are. The frozen RTL and scripts are
@@ -630,9 +630,9 @@ The following figures rest on estimates rather than on the chip:
 * The IR drop of the top assumes the chip grid described above, fed as
   ideal sources at the crossings.
 * The top is timed at sign-off with the partitions as timing models.
-  Flat timing of both netlists with extracted parasitics gives +0.846 ns of
-  setup at 115 MHz, +0.182 ns at 130 MHz and +0.119 ns of hold, against
-  +0.899, +0.346 and +0.105 ns with the models (r27).
+  Flat timing of both netlists with extracted parasitics gives +1.042 ns of
+  setup at 115 MHz, +0.158 ns at 130 MHz and +0.359 ns of hold, against
+  +1.053, +0.149 and +0.109 ns with the models (r42).
 * The partition's own SDC uses the estimated 1.8 ns of source latency
   described under Port budgets.
 
