@@ -516,8 +516,8 @@ Spare cells and metal-only ECOs
 
 Both levels hold spare cells for changes in metal alone: 23 clusters of 15
 in each partition and 28 in the top's strip, 345 spares and 92 tie cells in
-a partition and 420 and 112 in the top, 1.51% and about 1.5% of the levels'
-other placed cells (r27, and r42 for the top). A cluster holds three
+a partition and 420 and 112 in the top. The partition's are 1.51% of its
+other placed cells (r27), and the top keeps release 1.6's spare plan (r42). A cluster holds three
 inverters, two NAND2, two NOR2, an ``a21oi``, an ``a22oi``, an ``o21ai``, an
 XOR2, a MUX2, a ``buf_2``, a ``buf_4`` and a scan flop with reset. The
 tables doc/spares/demod_branch.csv and doc/spares/sicuani_demod.csv give
