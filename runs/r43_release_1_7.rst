@@ -1,0 +1,40 @@
+r43: release 1.7 runs
+=====================
+
+After the closing ``make signoff`` (r42, commit f29e306) and the
+partition's two runs made again without the stale mutant rows, the release
+bars were run on that build for all four configurations, one after the
+other, each with twelve threads, with the checkout at commit 50fe9b9,
+which changes none of the layouts' sources after f29e306 (unit benches,
+documents, the design review and the pending list)::
+
+    signoff run -j 12 signoff/demod_branch.toml --release --out build/signoff/demod_branch.release
+    signoff run -j 12 signoff/demod_branch_130.toml --release --out build/signoff/demod_branch_130.release
+    signoff run -j 12 signoff/sicuani_demod.toml --release --out build/signoff/sicuani_demod.release
+    signoff run -j 12 signoff/sicuani_demod_130.toml --release --out build/signoff/sicuani_demod_130.release
+
+The four runs took 26 minutes.
+
+Results
+-------
+
+=====================  ==================  ==============================================  ==============
+configuration          verdict             failed checks                                   checks passed
+=====================  ==================  ==============================================  ==============
+``demod_branch``       FAIL                goals (27.17 mW against 23.0)                   29
+``demod_branch_130``   SIGNOFF PASS                                                        30
+``sicuani_demod``      FAIL                levels (the partition's OPEN), goals            30
+                                           (145.61 mW against 130)
+``sicuani_demod_130``  SIGNOFF PASS                                                        32
+=====================  ==================  ==============================================  ==============
+
+.. code-block:: text
+
+   SIGNOFF PASS demod_branch_130: 30 passed; not applicable: frozen, macros, rebuilt, levels
+   SIGNOFF PASS sicuani_demod_130: 32 passed; not applicable: frozen, rebuilt
+
+The 130 MHz grade of the block, partition and top, is signed off. The
+115 MHz grade fails only on the power goals of the partition and of the
+block, which stand in the pending list with their reasons; a release bar
+allows nothing open, so they fail it. The top's faults check, which
+failed in release 1.6's bars, passes in both grades.
