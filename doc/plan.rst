@@ -14,15 +14,17 @@ Levels and sizes
 level              planned cells (estimate)    measured      registers     run
 =================  ==========================  ============  ============  ===================
 ``demod_branch``   16,000                      20,647        3,165         r27
-``sicuani_demod``  12,000 (own cells)          21,381        3,749         r39
+``sicuani_demod``  12,000 (own cells)          21,353        3,905         r42
 =================  ==========================  ============  ============  ===================
 
-The top's figures are those of release 1.6, whose alignment control keeps
-two earlier runs a branch (section Alignment intervals). They add about
-5,350 logic cells and 208 registers to release 1.5's synthesis (16,035 and
-3,541), which had already lost the FIFO's 66 capture registers and flags.
-The top is laid out from this synthesis, so layout and synthesis now count
-the same registers.
+The top's figures are those of release 1.7. Release 1.6's alignment
+control, which keeps two earlier runs a branch (section Alignment
+intervals), added about 5,350 logic cells and 208 registers to release
+1.5's synthesis (16,035 and 3,541), which had already lost the FIFO's 66
+capture registers and flags. Release 1.7 adds 156 registers (the pending
+registers and the report delay line, less four flags) and takes 28 logic
+cells off. The top is laid out from this synthesis, so layout and
+synthesis count the same registers.
 
 Cells are logic cells without buffers at the slow corner, as the size check
 counts them. The first synthesis replaced the estimates: each partition plans
@@ -39,7 +41,8 @@ closing run of release 1.1 counted 103,039 logic cells over both levels
 in all (r23). Release 1.3 synthesizes the top at 7.692 ns (16,086 cells)
 and keeps the partition's netlist, 98,674 in all (r27). Release 1.6's
 earlier runs take the top to 21,381 cells, 103,969 in all (r39), so the top
-plans 21,500 from here on, and the block about 107,500.
+plans 21,500 from here on, and the block about 107,500. Release 1.7's top
+has 21,353 (r42).
 
 ``LAGS`` was set from the first synthesis to the allowed value nearest
 16,000 cells. With 13 lanes the partition came to 21,448 cells and with 26 to
