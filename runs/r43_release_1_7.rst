@@ -38,3 +38,14 @@ The 130 MHz grade of the block, partition and top, is signed off. The
 block, which stand in the pending list with their reasons; a release bar
 allows nothing open, so they fail it. The top's faults check, which
 failed in release 1.6's bars, passes in both grades.
+
+Hand-off and unit benches
+-------------------------
+
+``make handoff`` on the same build, with the checkout at 50fe9b9, ended
+with exit status 0 in 38 seconds. Its view check found no failure, and its
+manifest names the build's sources. ``make unit`` at 50fe9b9 ended with
+exit status 0 in 5.6 minutes: 98 cases and checks passed, and
+``stale_300`` is the only listed miss (design review R7-2). The spare
+tables in doc/spares/ were written from r42's final DEFs (532 spare and
+tie cells at the top, 437 in the partition, none taken).
