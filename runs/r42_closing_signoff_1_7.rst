@@ -70,33 +70,43 @@ The top's own power at 115 MHz is 36.92 mW (``make power-breakdown``:
 145.61 mW less four partitions of 27.17 mW), against its goal of 38.0 mW.
 At 130 MHz the block takes 164.27 mW and the top's own share 41.40 mW.
 
-Against release 1.6
--------------------
+Against releases 1.6 and 1.5
+----------------------------
 
-============================================  ===============  ===============  ================================
-figure                                        1.6 (r39)        1.7 (r42)        cause
-============================================  ===============  ===============  ================================
-top setup, 115 / 130 MHz                      +0.737, +0.070   +1.053, +0.149   registered push, repairs keep
-                                                                                0.15 ns in hand
-top hold (shift, fast)                        +0.116           +0.109           new layout
-flat setup, 115 / 130 MHz                     +0.744, -0.015   +1.042, +0.158   as above
-flat hold                                     +0.288           +0.359           new layout
-insertion delay / skew across the block       3.516, 0.402     3.223, 0.334     no flops in the north margin
-flops behind a regional gate                  84.75%           92.42%           control behind the combiner gate
-inferred gate enables, 130 MHz setup          -0.015           +0.158           registered push
-IR sum, 115 / 130 MHz                         0.16%, 0.18%     0.16%, 0.18%     same grid
-block power, 115 / 130 MHz                    145.37, 164.01   145.61, 164.27   pending register, delay lines,
-                                                                                combiner regions clocked while
-                                                                                the carrier runs
-top's own power, 115 MHz                      36.69 mW         36.92 mW         as above
-top logic cells / registers                   21,381, 3,749    21,353, 3,905    pending registers (136), report
-                                                                                line (24)
-top utilization                               37.8%            37.6%            new layout
-coverage, lines and branches                  96.9%, 94.6%     96.9%, 94.7%     more RTL, same bench
-top mutants, all and control                  86.7%, 75%       86.7%, 70%       drawn anew from the new RTL
-partition mutants                             25 of 30         26 of 30         same RTL, same draw
-partition figures                             unchanged        unchanged        same layout and views
-============================================  ===============  ===============  ================================
+==================================  ===============  ===============  ===============  ================================
+figure                              1.5 (r36)        1.6 (r39)        1.7 (r42)        cause of the move in 1.7
+==================================  ===============  ===============  ===============  ================================
+top setup, 115 / 130 MHz            +0.899, +0.346   +0.737, +0.070   +1.053, +0.149   registered push, repairs keep
+                                                                                       0.15 ns in hand
+top hold (shift, fast)              +0.105           +0.116           +0.109           new layout
+flat setup, 115 / 130 MHz           +0.874, +0.182   +0.744, -0.015   +1.042, +0.158   as top setup
+flat hold                           +0.119           +0.288           +0.359           new layout
+insertion delay, skew across        3.418, 0.345     3.516, 0.402     3.223, 0.334     no flops in the north margin
+flops behind a regional gate        85.50%           84.75%           92.42%           control behind the combiner gate
+inferred gate enables, 130 setup    not in r36       -0.015           +0.158           registered push
+IR sum, 115 / 130 MHz               0.15%, 0.17%     0.16%, 0.18%     0.16%, 0.18%     same grid
+block power, 115 / 130 MHz          144.93, 163.43   145.37, 164.01   145.61, 164.27   new registers, combiner regions
+                                                                                       clocked while the carrier runs
+top's own power, 115 MHz            36.24 mW         36.69 mW         36.92 mW         as above
+top logic cells / registers         16,035, 3,541    21,381, 3,749    21,353, 3,905    pending registers (136), report
+                                                                                       line (24), four flags less
+top utilization                     32.7%            37.8%            37.6%            new layout
+coverage, lines and branches        97.0%, 94.8%     96.9%, 94.6%     96.9%, 94.7%     more RTL, same bench
+top mutants, all and control        86.7%, 75%       86.7%, 75%       86.7%, 70%       drawn anew from the new RTL
+partition mutants caught            25 of 30         25 of 30         26 of 30         same RTL and draw, sign-off's
+                                                                                       count
+partition figures                   r36              unchanged        unchanged        same layout and views
+==================================  ===============  ===============  ===============  ================================
+
+Release 1.6's moves against 1.5 are explained in r39. In release 1.7 the
+setup slack rises because the join no longer reaches the earlier runs'
+load enables through the merge, and the repairs now keep 0.15 ns in hand;
+the worst setup path at 130 MHz is ``report_len`` to an inferred gate's
+enable, at +0.149 ns. The tree is shallower because no clock region
+reaches into the north margin. The power rises by 0.24 mW at 115 MHz: the
+160 new registers, and the combiner regions, which now run while their
+carrier does, against the alignment control, which ran on the ungated
+clock before.
 
 The partition's draw is the same 30 mutants. Mutants 20 and 26, which
 earlier runs left surviving and r14 proved unable to change any output
