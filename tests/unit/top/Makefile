@@ -10,9 +10,17 @@ top := $(wildcard $(rtl)/top/*.v)
 branch := $(wildcard $(rtl)/branch/*.v)
 monitor := $(abspath align_interval_monitor.sv align_first_symbol_monitor.sv)
 registers := $(abspath align_control_registers.svh)
-verilate = mkdir -p $(build)/$(1) && verilator --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-	-Wno-MULTITOP --top-module $(1) -Mdir $(build)/$(1) -o $(1) $(2) > $(build)/$(1).build.log 2>&1 && touch $(build)/$(1)/$(1) || \
+# A bench build that fails is made once more from an empty folder, because the simulator's parallel build once
+# read a precompiled header while it was being written (CI on release 1.7). A second failure stops the run.
+verilate_once = verilator --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-MULTITOP --top-module $(1) -Mdir $(build)/$(1) -o $(1) $(2)
+verilate = mkdir -p $(build)/$(1) && { $(call verilate_once,$(1),$(2)) > $(build)/$(1).build.log 2>&1 || \
+	{ echo "build of $(1) failed, made again from an empty folder"; rm -rf $(build)/$(1) && mkdir -p $(build)/$(1) && \
+	$(call verilate_once,$(1),$(2)) > $(build)/$(1).build.log 2>&1; }; } && touch $(build)/$(1)/$(1) || \
 	(tail -20 $(build)/$(1).build.log; false)
+
+.NOTPARALLEL:
+
 check = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
 # A case whose folder holds the file listed_miss is a miss that the README lists. Its failure is reported as
