@@ -49,3 +49,15 @@ exit status 0 in 5.6 minutes: 98 cases and checks passed, and
 ``stale_300`` is the only listed miss (design review R7-2). The spare
 tables in doc/spares/ were written from r42's final DEFs (532 spare and
 tie cells at the top, 437 in the partition, none taken).
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit 61b8e53, with an empty HOME and
+the build folder empty, run alone: 16 steps passed, exit status 0, 10.6
+minutes. The first run, on commit 0a10899, failed its alignment step: the
+build of a bench copy in ``enable_fails`` stopped with the compiler
+reading a precompiled header that was not yet written, and two builds of
+that bench were started in the same folder. The unit Makefile now runs its
+recipes one at a time and makes a failed build once more from an empty
+folder; the passing run needed no second build.

@@ -584,7 +584,7 @@ deck.
      - 0
      - 499,770 cells (5,393,900 die)
    * - r43_release_1_7
-     - 50fe9b9 (bars, hand-off, unit); see the README for CI
+     - 50fe9b9 (bars, hand-off, unit); 61b8e53 (CI, 16 steps in 10.6 minutes)
      - both
      - release bars of all four configurations on r42's build: SIGNOFF PASS for demod_branch_130 and sicuani_demod_130; at 115 MHz the partition FAIL on its power goal and the top on levels and the block's power goal
      - as r42
