@@ -32,6 +32,7 @@ class BranchState:
         self.intervals = []
         self.symbols = {}
         self.last_written = None
+        self.reported = None
 
     def join(self, start):
         self.in_set = True
@@ -68,6 +69,17 @@ class Carrier:
         self.restarts = []
         self.log = []
 
+    def drop_from(self, start):
+        """A join alone or of both branches starts a frame at a base that no counted report has passed, so what
+        either branch wrote from there on belongs to another frame and stops counting."""
+        for branch in self.branches:
+            kept = []
+            for first, until in branch.intervals:
+                if first >= start:
+                    continue
+                kept.append([first, until if until is None or until < start else start - 1])
+            branch.intervals = kept
+
     def in_set_count(self):
         return sum(branch.in_set for branch in self.branches)
 
@@ -89,6 +101,7 @@ class Carrier:
                     other.join(base + 90)
                     self.log.append((time, 1 - a, "joins paired", base + 90))
             elif not mine.in_set:
+                self.drop_from(base + 90)
                 mine.join(base + 90)
                 other.join(base + 90)
                 self.restarts.append(base + 90)
@@ -99,6 +112,7 @@ class Carrier:
         elif self.in_set_count() == 0:
             base = self.next_base
             mine.paired = False
+            self.drop_from(base + 90)
             mine.join(base + 90)
             self.restarts.append(base + 90)
             self.log.append((time, a, "joins alone", base + 90))
@@ -108,6 +122,7 @@ class Carrier:
             self.log.append((time, a, "provisional", base + 90))
         mine.base = base
         mine.open = True
+        mine.reported = None
 
     def symbol(self, a, time, index, flags, weight, value_i, value_q):
         mine = self.branches[a]
@@ -135,6 +150,8 @@ class Carrier:
 
     def report(self, a, time, pls, length):
         mine = self.branches[a]
+        other = self.branches[1 - a]
+        mine.reported = length
         if length == 0:
             mine.open = False
         if not mine.in_set or mine.base is None:
@@ -147,6 +164,11 @@ class Carrier:
         if known is None:
             self.frames[mine.base] = (length, pls)
             self.next_base = mine.base + length
+            # a report that the paired branch gave before it joined is held to the counted length too
+            if other.in_set and other.paired and other.base == mine.base and \
+                    other.reported not in (None, 0, length):
+                other.leave()
+                self.log.append((time, 1 - a, "leaves, other length", other.written))
         elif known[0] != length:
             mine.leave()
             self.log.append((time, a, "leaves, other length", mine.written))
