@@ -84,6 +84,7 @@ module align_control #(
   reg  [1:0]  report_pending;
   reg  [1:0]  arrive_decided;
   reg  [1:0]  frame_decided;
+  reg  [1:0]  reported;
   reg  [31:0] report_len;
   reg  [13:0] report_pls;
 
@@ -94,6 +95,8 @@ module align_control #(
   reg  [1:0]  frame_paired;
   reg  [1:0]  written_valid;
   reg  [31:0] written_to;
+  reg  [1:0]  previous_valid;
+  reg  [31:0] previous_end;
   reg  [1:0]  interval;
   reg  [1:0]  from_passed;
   reg  [1:0]  from_written;
@@ -108,8 +111,14 @@ module align_control #(
   reg  [15:0] counted_start;
   reg  [15:0] counted_len;
   reg  [6:0]  counted_pls;
+  reg         prior_valid;
+  reg  [15:0] prior_start;
+  reg  [15:0] prior_next;
+  reg  [6:0]  prior_pls;
   reg         restart_pending;
   reg  [15:0] restart_target;
+  reg         clip_valid;
+  reg  [15:0] clip_at;
 
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -222,6 +231,7 @@ module align_control #(
   reg        duplicate_zero;
   reg        count_zero;
   reg        drop_zero;
+  reg        length_one;
   reg        counted_valid_a;
   reg [15:0] counted_start_a;
   reg [15:0] counted_len_a;
@@ -247,6 +257,7 @@ module align_control #(
   reg        duplicate_one;
   reg        count_one;
   reg        drop_one;
+  reg        length_zero;
   reg        join_zero_b;
   reg        join_one_b;
   reg [15:0] from_one_b;
@@ -301,6 +312,11 @@ module align_control #(
     count_zero = report_zero & ~reject_zero & ~duplicate_zero;
     in_zero_a = in_zero_a & ~drop_zero;
 
+    // the paired branch leaves when its own earlier report of the frame gave another length
+    length_one = count_zero & in_one_a & paired_one_a & (frame_start[31:16] == frame_start[15:0]) &
+                 reported[1] & (report_len[31:16] != report_len[15:0]);
+    in_one_a = in_one_a & ~length_one;
+
     counted_valid_a = counted_valid | count_zero;
     counted_start_a = count_zero ? frame_start[15:0] : counted_start;
     counted_len_a = count_zero ? report_len[15:0] : counted_len;
@@ -347,6 +363,10 @@ module align_control #(
     count_one = report_one & ~reject_one & ~duplicate_one;
     in_one_b = in_one_b & ~drop_one;
 
+    length_zero = count_one & in_zero_b & (paired_zero_a | pair_b) & (start_zero_a == frame_start[31:16]) &
+                  reported[0] & (report_len[15:0] != report_len[31:16]);
+    kick_zero_b = kick_zero_b | length_zero;
+
     // the first leave of a branch in the cycle sets where it stops counting
     leave_zero = 1'b0;
     until_zero = before_zero;
@@ -360,7 +380,7 @@ module align_control #(
 
     leave_one = 1'b0;
     until_one = before_one;
-    if (kick_one_a) begin
+    if (kick_one_a || length_one) begin
       leave_one = 1'b1;
       until_one = before_one;
     end else if (in_one_a && lock_fall[1]) begin
@@ -379,12 +399,15 @@ module align_control #(
     if (!reset_n) begin
       report_pending <= 2'b00;
       frame_decided <= 2'b00;
+      reported <= 2'b00;
     end else if (clear) begin
       report_pending <= 2'b00;
       frame_decided <= 2'b00;
+      reported <= 2'b00;
     end else begin
       report_pending <= (report_pending & ~report_fire) | (sts_hdr_valid & {2{running}});
       frame_decided <= (frame_decided & ~first) | decided_now;
+      reported <= (reported | report_fire & ~rejected) & ~first & ~(sts_hdr_valid & {2{running}});
     end
   end
 
@@ -428,20 +451,30 @@ module align_control #(
 
   // A branch's lock loss or removal ends its interval before its join in the same cycle. A join of the upper
   // branch by the lower branch's pairing comes before the upper branch's own lock loss.
-  wire [1:0] end_first = {kick_one_a | (lock_fall[1] & in_set[1] & ~join_one_a), run_end[0]};
+  wire [1:0] end_first = {kick_one_a | length_one | (lock_fall[1] & in_set[1] & ~join_one_a), run_end[0]};
 
   // the interval that a joining branch closes moves to an earlier run
   wire [31:0] push_from = counts_from;
-  wire [31:0] push_until = {end_first[1] ? run_end_until[31:16] : counts_until[31:16],
-                            end_first[0] ? run_end_until[15:0] : counts_until[15:0]};
+  wire [31:0] push_until_raw = {end_first[1] ? run_end_until[31:16] : counts_until[31:16],
+                                end_first[0] ? run_end_until[15:0] : counts_until[15:0]};
   wire [1:0]  push_passed = from_passed | from_reached;
+
+  // A join alone or of both branches ends every closed interval and earlier run from its first position on. The
+  // cut is made in the cycle after the join, from registers, and a push in that cycle is cut as it is made.
+  wire [15:0] clip_last = clip_at - 16'd1;
+  wire [1:0]  push_cut = {2{clip_valid}} & {not_before(push_until_raw[31:16], clip_at),
+                                            not_before(push_until_raw[15:0], clip_at)};
+  wire [1:0]  push_dropped = {2{clip_valid}} & ~push_passed & {not_before(push_from[31:16], clip_at),
+                                                               not_before(push_from[15:0], clip_at)};
+  wire [31:0] push_until = {push_cut[1] ? clip_last : push_until_raw[31:16],
+                            push_cut[0] ? clip_last : push_until_raw[15:0]};
   wire [1:0]  push_written = {end_first[1] ? run_end_written[1] : interval[1],
                               end_first[0] ? run_end_written[0] : interval[0]};
   wire [1:0]  push_filled = push_passed | {not_before(push_until[31:16], push_from[31:16]),
                                            not_before(push_until[15:0], push_from[15:0])};
   wire [31:0] push_from_near = {push_passed[1] ? position : push_from[31:16], push_passed[0] ? position : push_from[15:0]};
   wire [1:0]  push_unread = {not_before(push_until[31:16], position), not_before(push_until[15:0], position)};
-  wire [1:0]  push_now = run_start & push_written & push_filled & (~{2{started}} | push_unread);
+  wire [1:0]  push_now = run_start & push_written & push_filled & (~{2{started}} | push_unread) & ~push_dropped;
 
   // The closed interval waits one cycle in a pending register, which counts for the read as an earlier run
   // does, and merges into the earlier runs in the next cycle, so that no join logic reaches the runs' load
@@ -450,6 +483,11 @@ module align_control #(
   reg  [1:0]  pend_passed;
   reg  [31:0] pend_from;
   reg  [31:0] pend_until;
+
+  wire [1:0]  pend_dropped = {2{clip_valid}} & ~pend_passed & {not_before(pend_from[31:16], clip_at),
+                                                               not_before(pend_from[15:0], clip_at)};
+  wire [1:0]  pend_cut = {2{clip_valid}} & {not_before(pend_until[31:16], clip_at),
+                                            not_before(pend_until[15:0], clip_at)};
 
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -460,12 +498,15 @@ module align_control #(
     end else if (clear) begin
       pend_valid <= 2'b00;
     end else begin
-      pend_valid <= push_now;
+      // a pending run waits through the cut and is cut in place
+      pend_valid <= push_now | pend_valid & {2{clip_valid}} & ~pend_dropped;
       for (a = 0; a < 2; a = a + 1) begin
         if (push_now[a]) begin
           pend_passed[a] <= push_passed[a];
           pend_from[16*a +: 16] <= push_from_near[16*a +: 16];
           pend_until[16*a +: 16] <= push_until[16*a +: 16];
+        end else if (pend_cut[a]) begin
+          pend_until[16*a +: 16] <= clip_last;
         end
       end
     end
@@ -475,7 +516,7 @@ module align_control #(
   wire [1:0]  pend_ahead = {not_before(pend_until[31:16], position), not_before(pend_until[15:0], position)};
   wire [1:0]  pend_passed_now = pend_passed | pend_reached & {2{started}};
   wire [1:0]  pend_counts = pend_valid & (pend_passed | pend_reached) & pend_ahead;
-  wire [1:0]  push = pend_valid & (~{2{started}} | pend_ahead);
+  wire [1:0]  push = pend_valid & (~{2{started}} | pend_ahead) & ~{2{clip_valid}};
   wire [31:0] pend_from_near = {pend_passed_now[1] ? position : pend_from[31:16],
                                 pend_passed_now[0] ? position : pend_from[15:0]};
 
@@ -493,6 +534,8 @@ module align_control #(
   wire [SLOTS-1:0]    early_counts_each;
   wire [SLOTS-1:0]    overlap;
   wire [SLOTS-1:0]    target;
+  wire [SLOTS-1:0]    early_dropped;
+  wire [SLOTS-1:0]    early_cut;
   wire [1:0]          early_counts;
   wire [16*(SLOTS+2)-1:0] chain_from;
   wire [16*(SLOTS+2)-1:0] chain_until;
@@ -521,6 +564,8 @@ module align_control #(
       assign early_counts_each[slot_index] = early_valid[slot_index] &
                                              (early_passed[slot_index] | early_reached[slot_index]) &
                                              early_ahead[slot_index];
+      assign early_dropped[slot_index] = clip_valid & ~early_passed[slot_index] & not_before(first, clip_at);
+      assign early_cut[slot_index] = clip_valid & not_before(last, clip_at);
       assign overlap[slot_index] = early_valid[slot_index] & not_before(pushed_until + 16'd1, first_near) &
                                    not_before(last + 16'd1, pushed_from);
 
@@ -572,23 +617,43 @@ module align_control #(
           early_until[16*slot +: 16] <= merged_until[16*(slot / EARLIER) +: 16];
         end else if (push[slot / EARLIER] && overlap[slot]) begin
           early_valid[slot] <= 1'b0;
-        end else if (started) begin
-          early_valid[slot] <= early_valid[slot] & early_ahead[slot];
-          early_passed[slot] <= early_passed[slot] | early_reached[slot];
+        end else begin
+          if (started) begin
+            early_passed[slot] <= early_passed[slot] | early_reached[slot];
+          end
+          early_valid[slot] <= early_valid[slot] & (early_ahead[slot] | ~started) & ~early_dropped[slot];
+          if (early_cut[slot]) begin
+            early_until[16*slot +: 16] <= clip_last;
+          end
         end
       end
     end
   end
 
-  wire [1:0] counts = interval & (from_passed | from_reached) & (in_set | until_ahead) | early_counts | pend_counts;
+  // until the cut is in place, closed runs do not count from the join's first position on
+  wire [1:0] clipped = {2{clip_valid & not_before(position, clip_at)}};
+  wire [1:0] counts = interval & (from_passed | from_reached) & (in_set | until_ahead & ~clipped) |
+                      (early_counts | pend_counts) & ~clipped;
 
-  wire [1:0] written;
-  assign written[0] = written_valid[0] & not_before(written_to[15:0], position);
-  assign written[1] = written_valid[1] & not_before(written_to[31:16], position);
+  // A branch in the set that counts a position through its latest interval has written it only in that interval.
+  // A position before its current frame is taken only up to the end of its previous frame, so a skipped position
+  // is never read. The read stays within 4,096 positions of the writes.
+  wire [15:0] behind_zero = frame_start[15:0] - 16'd1 - position;
+  wire [15:0] behind_one = frame_start[31:16] - 16'd1 - position;
+  wire [1:0]  behind = frame_valid & {behind_one[15:12] == 4'd0, behind_zero[15:12] == 4'd0};
+  wire [1:0]  latest_open = interval & in_set & (from_passed | from_reached);
+  wire [1:0]  written_here = written_valid & {not_before(written_to[31:16], position),
+                                              not_before(written_to[15:0], position)};
+  wire [1:0]  previous_here = previous_valid & {not_before(previous_end[31:16], position),
+                                                not_before(previous_end[15:0], position)};
+  wire [1:0]  written = latest_open & behind & previous_here | ~(latest_open & behind) & written_here;
 
   wire restart_ahead = restart_pending & ~not_before(position, restart_target);
   // while a frame is not known yet, the position is its first symbol
-  wire fill = counted_valid & (counted_start == position);
+  wire fill_latest = counted_valid & (counted_start == position);
+  wire fill_prior = prior_valid & (prior_start == position);
+  wire fill = fill_latest | fill_prior;
+  wire [15:0] fill_after = fill_latest ? next_start : prior_next;
   wire dummy = frame_pls[6:2] == 5'd0;
   wire frame_done = position == frame_end;
 
@@ -607,6 +672,8 @@ module align_control #(
       frame_paired <= 2'b00;
       written_valid <= 2'b00;
       written_to <= 32'd0;
+      previous_valid <= 2'b00;
+      previous_end <= 32'd0;
       interval <= 2'b00;
       from_passed <= 2'b00;
       from_written <= 2'b00;
@@ -621,6 +688,7 @@ module align_control #(
       frame_open <= 2'b00;
       frame_paired <= 2'b00;
       written_valid <= 2'b00;
+      previous_valid <= 2'b00;
       interval <= 2'b00;
       from_passed <= 2'b00;
       from_written <= 2'b00;
@@ -645,6 +713,31 @@ module align_control #(
         frame_valid[1] <= 1'b1;
         frame_start[31:16] <= base_one;
       end
+
+      // the previous frame's writes count only while the branch stays in the interval that it wrote them in
+      if (first[0]) begin
+        previous_valid[0] <= before_valid[0] & ~join_zero_a & ~join_zero_b;
+        previous_end[15:0] <= before_zero;
+      end else if (join_zero_b) begin
+        previous_valid[0] <= 1'b0;
+      end
+      if (first[1]) begin
+        previous_valid[1] <= before_valid[1] & ~join_one_a & ~join_one_b;
+        previous_end[31:16] <= before_one;
+      end else if (join_one_a) begin
+        previous_valid[1] <= 1'b0;
+      end
+
+      for (a = 0; a < 2; a = a + 1) begin
+        if (clip_valid && !in_set[a]) begin
+          if (!from_passed[a] && not_before(counts_from[16*a +: 16], clip_at)) begin
+            interval[a] <= 1'b0;
+          end else if (not_before(counts_until[16*a +: 16], clip_at)) begin
+            counts_until[16*a +: 16] <= clip_last;
+          end
+        end
+      end
+
       frame_open <= {(first[1] | (frame_open[1] & ~lock_fall[1])) & ~window_end[1] & ~refused[1], open_zero_a};
       frame_paired <= {first[1] ? pair_b : paired_one_a, paired_zero_a | pair_b};
 
@@ -704,11 +797,39 @@ module align_control #(
       counted_pls <= 7'd0;
       restart_pending <= 1'b0;
       restart_target <= 16'd0;
+      prior_valid <= 1'b0;
+      prior_start <= 16'd0;
+      prior_next <= 16'd0;
+      prior_pls <= 7'd0;
+      clip_valid <= 1'b0;
+      clip_at <= 16'd0;
     end else if (clear) begin
       next_start <= HEADER;
       counted_valid <= 1'b0;
       restart_pending <= 1'b0;
+      prior_valid <= 1'b0;
+      clip_valid <= 1'b0;
     end else begin
+      // the frame counted before the latest stays known until the read takes it up
+      if (count_one) begin
+        prior_valid <= counted_valid_a;
+        prior_start <= counted_start_a;
+        prior_next <= next_start_a;
+        prior_pls <= count_zero ? report_pls[6:0] : counted_pls;
+      end else if (count_zero) begin
+        prior_valid <= counted_valid;
+        prior_start <= counted_start;
+        prior_next <= next_start;
+        prior_pls <= counted_pls;
+      end
+
+      clip_valid <= restart_a | restart_b;
+      if (restart_b) begin
+        clip_at <= restart_b_target;
+      end else if (restart_a) begin
+        clip_at <= restart_a_target;
+      end
+
       if (count_one) begin
         next_start <= report_next[31:16];
         counted_valid <= 1'b1;
@@ -761,9 +882,9 @@ module align_control #(
       end else if (started && !frame_known) begin
         if (fill) begin
           frame_known <= 1'b1;
-          frame_pls <= counted_pls;
-          frame_after <= next_start;
-          frame_end <= next_start - (HEADER + 16'd1);
+          frame_pls <= fill_latest ? counted_pls : prior_pls;
+          frame_after <= fill_after;
+          frame_end <= fill_after - (HEADER + 16'd1);
         end
       end else if (started && dummy) begin
         position <= frame_after;

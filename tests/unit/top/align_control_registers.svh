@@ -20,6 +20,15 @@
   `ALIGN_REGISTER(gated, free, differing, report_pending) \
   `ALIGN_REGISTER(gated, free, differing, frame_decided) \
   `ALIGN_REGISTER(gated, free, differing, arrive_place) \
+  `ALIGN_REGISTER(gated, free, differing, reported) \
+  `ALIGN_REGISTER(gated, free, differing, previous_valid) \
+  `ALIGN_REGISTER(gated, free, differing, previous_end) \
+  `ALIGN_REGISTER(gated, free, differing, prior_valid) \
+  `ALIGN_REGISTER(gated, free, differing, prior_start) \
+  `ALIGN_REGISTER(gated, free, differing, prior_next) \
+  `ALIGN_REGISTER(gated, free, differing, prior_pls) \
+  `ALIGN_REGISTER(gated, free, differing, clip_valid) \
+  `ALIGN_REGISTER(gated, free, differing, clip_at) \
   `ALIGN_REGISTER(gated, free, differing, pend_valid) \
   `ALIGN_REGISTER(gated, free, differing, pend_passed) \
   `ALIGN_REGISTER(gated, free, differing, pend_from) \
