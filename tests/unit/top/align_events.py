@@ -378,6 +378,7 @@ def main():
     close_joins_case(folder)
     long_cases(folder)
     stale_cases(folder)
+    lengths_case(folder)
     bound_case(folder, "rejoin_at_bound", 0)
     bound_case(folder, "bound_plus_14", 14)
     bound_case(folder, "bound_plus_16", 16)
@@ -487,6 +488,27 @@ def stale_cases(folder):
                       "combines with the last symbol written at a position")
         write_case(folder, f"stale_{lag}", [Branch(40, steady, 171), Branch(40 + 2 * lag, late, 172)], partition=True,
                    listed=listed)
+
+
+# QPSK short frames of MODCOD 5 without pilots, with the symbol clock 2,000 ppm slow. Antenna 0 is in the set
+# alone when antenna 1, silent until then and 300 symbols ahead, opens the third frame provisionally and reports
+# L = 8,190. Antenna 0 pairs that frame, so antenna 1 joins, but antenna 0 decides the frame's header as a normal
+# frame of the same MODCOD and tracks it for 32,490 symbols. Its report counts, and antenna 1's earlier report gives
+# another L, so antenna 1 leaves at antenna 0's report. The next frame that antenna 0 tracks begins 270 symbols
+# before the true SOF, and its lock falls at that frame's index 25. Antenna 1 then joins alone, and antenna 0 pairs
+# that frame at the true SOF.
+def lengths_case(folder):
+    short = dvbs2.make_pls(dvbs2.QPSK, 1, 0, modcod=5)
+    normal = dvbs2.make_pls(dvbs2.QPSK, 0, 0, modcod=5)
+    length = dvbs2.frame_length(short)
+    wrong = dvbs2.frame_length(normal)
+    zero = frames_from(0, [(short, "acquire"), (short, "track")])
+    zero += [(2 * length, wrong, normal, "track"), (2 * length + wrong, 26, short, "lose")]
+    zero += frames_from(6 * length, [(short, "acquire"), (short, "track"), (short, "track")])
+    one = frames_from(2 * length, [(short, "acquire")] + [(short, "track")] * 6)
+    slow = range(0, 10 * length, 250)
+    write_case(folder, "lengths_differ_before_join", [Branch(40 + 2 * 300, zero, 201, extra_cycles=slow),
+                                                      Branch(40, one, 202, extra_cycles=slow)], partition=True)
 
 
 # Antenna 0 leaves twice more while the combiner still reads what it wrote before its first departure, so that it
