@@ -463,9 +463,10 @@ and ``rst_fec_n`` must stay low for at least 40 ns while the clocks run
 (see the Interface, section Clocks and resets). The effect of each
 reset alone, and what the ports do while a domain is in reset, are given in
 the Interface, section Resets. When ``rst_core_n`` rises with a carrier's
-CONTROL bit set, the carrier's partitions take their first ADC sample
-``D_START`` = 21 rising edges of ``clk_core`` later, as the Interface,
-section ADC interface, defines it. ``clk_apb`` must run at 22.6 MHz or
+CONTROL bit set, the carrier's partitions take as their first ADC sample the
+sample on the pins at rising edge ``D_START`` of ``clk_core``, counting the
+first edge at which ``rst_core_n`` is high as edge 0 (Interface, sections
+ADC interface and Constants). ``clk_apb`` must run at 22.6 MHz or
 faster, so that the first configuration copy after a core reset is taken
 whole (the Interface, section Registers). The host turns a carrier on and
 off through its CONTROL bit, with the sequence given in the Interface,
@@ -504,8 +505,9 @@ both levels. Shift runs as follows:
    clocked from ``clk_core`` through the block's clock multiplexers, so
    ``clk_fec`` and ``clk_apb`` are not used.
 3. Clock ``clk_core`` at 25 MHz at most (``scan_clk``), with the shift
-   budgets of Port budgets at ``scan_in`` and ``scan_out``. The longest
-   chain needs 900 cycles.
+   budgets of Port budgets at ``scan_in`` and ``scan_out``. A load or an
+   unload takes one cycle for each flop of the longest chain in the table
+   above.
 
 The hand-off holds constraints for the functional and the shift modes only.
 No capture mode is constrained, and no test patterns are delivered. In

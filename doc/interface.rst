@@ -46,11 +46,11 @@ Samples of a carrier that is off, or while ``rst_core_n`` holds the block in
 reset, are ignored.
 
 With a carrier's CONTROL bit already set when ``rst_core_n`` rises, the
-carrier's partitions take as their first sample the one present at the
-``D_START``-th rising edge of ``clk_core`` after ``rst_core_n`` rises.
-``D_START`` is a fixed property of the RTL, given in the table of constants
-below, and lets a testbench align a recorded ADC stream with the reference
-model.
+carrier's partitions take as their first sample the sample on the pins at
+rising edge ``D_START`` of ``clk_core``, counting the first edge at which
+``rst_core_n`` is high as edge 0. ``D_START`` is a fixed property of the
+RTL, given in the table of constants below, and lets a testbench align a
+recorded ADC stream with the reference model.
 
 LDPC interface
 --------------
@@ -122,7 +122,7 @@ offset   name              type  reset       fields
 +0x14    SCRAMBLE_SEED     RW    0x00001     [17:0] start state of the scrambling code's x register
 +0x18    DROP_COUNT        RW    0           [15:0] FIFO words dropped, saturating at 0xFFFF; any write clears it
 +0x1C    FRAME_COUNT       RO    0           [15:0] last words written into the FIFO, wrapping
-+0x00    BRANCH_STATUS     RO    0           [0] locked, [7:1] PLS bits b1 to b7 of the last header, [12:8] weight code
++0x00    BRANCH_STATUS     RO    0           [0] locked, [7:1] PLS bits b1 (bit 7) to b7 (bit 1) of the last header, [12:8] weight code
 +0x04    BRANCH_FREQ       RO    0           [19:0] frequency word (two's complement, 2^20 per turn per symbol)
 +0x08    BRANCH_PHASE      RO    0           [11:0] pilot phase estimate
 +0x0C    BRANCH_FRAME_LEN  RO    0           [15:0] length of the last reported frame, 0 for a rejected one
@@ -180,10 +180,18 @@ written into the FIFO. A frame whose last word is dropped is not counted, and
 one whose words are later cleared from the FIFO by a reset stays counted.
 
 Status registers (STATUS, DROP_COUNT, FRAME_COUNT and the branch registers)
-are copied back from ``clk_core`` continuously, and a read returns a copy that
-is at most 16 ``clk_apb`` cycles old. Each register is read whole from one
-copy, but different registers may come from different copies. After a
-DROP_COUNT write, reads return 0 until a copy taken after the clear arrives.
+are copied back from ``clk_core`` continuously. A read returns each field as
+its source held it after a ``clk_core`` edge that lies at most 16
+``clk_core`` cycles and 12 ``clk_apb`` cycles before the ``clk_apb`` edge
+that ends the read's setup phase. With ``clk_apb`` at 50 MHz that is 379 ns
+in the 115 MHz grade and 363 ns in the 130 MHz grade. The source of the lock
+bits, PLS bits, weight code, frequency word, phase estimate and frame length
+is the partition's output, and that of every other field is the top's own
+register. Up to 8 of the ``clk_core`` cycles pass in the top's status logic,
+because the top delays each lock change to keep events in strobe order. Each
+register is read whole from one copy, but different registers may come from
+different copies. After a DROP_COUNT write, reads return 0 until a copy taken
+after the clear arrives.
 
 Carrier on and off
 ------------------
@@ -200,6 +208,9 @@ drives the carrier's partitions, clock gates, alignment control and combiner.
   its last flag. The FIFO keeps its words, ``fec{c}_valid`` stays high while
   it holds one, and the decoder can still read them. DROP_COUNT and
   FRAME_COUNT keep their values.
+
+A carrier that a CONTROL write turns on takes its first sample at an edge
+that may fall anywhere within the copy's bound after the write (Registers).
 
 A carrier that is turned on again delivers no word of its own from before
 its new lock. Words that are still in the FIFO at the new start are delivered
@@ -239,8 +250,10 @@ FIFO full and a read in one cycle                  The write is dropped. Full is
 FIFO read when empty                               ``fec{c}_valid`` is low and ``fec{c}_ready`` is ignored.
 DROP_COUNT write and a drop in one ``clk_core``    The clear comes first and the drop is counted, so the register
 cycle                                              reads 1.
-DROP_COUNT write while words drop                  A read in the next transfer returns 0. Every drop from the clear
-                                                   on is counted, and none before it.
+DROP_COUNT write while words drop                  A read in the next transfer returns 0. A clear reaches
+                                                   ``clk_core`` with a configuration copy, so within the copy's bound
+                                                   (Registers). Every drop from the clear on is counted, and none
+                                                   before it.
 DROP_COUNT at 0xFFFF and a drop                    The count stays at 0xFFFF.
 write to STATUS, FRAME_COUNT or a branch register  The write is refused with ``apb_pslverr``, the count goes on, and a
 while the core updates it                          read in the next transfer returns the copy as if no write had come.
@@ -278,8 +291,9 @@ reset alone            effect
                        ``rst_core_n`` has been released. The APB registers keep their values and take writes, status
                        reads (DROP_COUNT included) return 0, and DROP_COUNT writes are ignored meanwhile. After the
                        release the shadow takes its first copy as described under Registers, and carriers whose
-                       CONTROL bit is set restart with a fresh lock, their partitions taking their first sample
-                       ``D_START`` cycles after it. FRAME_COUNT counts from 0 again.
+                       CONTROL bit is set restart with a fresh lock, their partitions taking as their first sample
+                       the sample on the pins at rising edge ``D_START`` of ``clk_core``, counting the first edge
+                       at which ``rst_core_n`` is high as edge 0. FRAME_COUNT counts from 0 again.
 ``rst_fec_n``          The FIFO read sides are reset, their words are lost and ``fec{c}_valid`` is low. From the third
                        ``clk_core`` edge after the assertion, combiner writes are counted in DROP_COUNT instead of
                        written, until ``rst_fec_n`` has been released, and the write sides are cleared. The
@@ -305,8 +319,10 @@ release, and is served as follows.
   cycle. ``fec{c}_valid`` stays low until the first word written after the
   release reaches the port, and that word is the first one the combiner writes
   once the write side has seen the release.
-* ADC after ``rst_core_n``: the sample at the ``D_START``-th rising edge is
-  the first that a running carrier's partitions take.
+* ADC after ``rst_core_n``: a running carrier's partitions take as their
+  first sample the sample on the pins at rising edge ``D_START`` of
+  ``clk_core``, counting the first edge at which ``rst_core_n`` is high as
+  edge 0.
 
 Test interface
 --------------
@@ -324,7 +340,7 @@ Constants
 ==============  ======  ==================================================
 name            value   meaning
 ==============  ======  ==================================================
-``D_START``     21      ``clk_core`` edges from ``rst_core_n`` rising to a partition's first sample
+``D_START``     21      rising edge of ``clk_core`` whose sample is a partition's first after ``rst_core_n`` rises, counting the first edge at which ``rst_core_n`` is high as edge 0
 pairing window  768     symbols after a frame's first symbol within which the other branch's start pairs with it
 removal margin  960     positions by which an in-set branch may lead a waiting one before that one leaves
 ==============  ======  ==================================================

@@ -148,7 +148,7 @@ SOF correlator and frame tracker
 Symbols are indexed by their order of arrival. For each symbol z[k] the
 correlator forms the differential product
 
-* dr[k] = (I[k] I[k-1] + Q[k] Q[k-1]) >>> 11 (S13)
+* dr[k] = (I[k] I[k-1] + Q[k] Q[k-1]) >>> 11 (S14, since two symbols of (-2048, -2048) give 4,096)
 * di[k] = (Q[k] I[k-1] - I[k] Q[k-1]) >>> 11 (S13)
 
 with z[-1] = 0, and, taking z[k] as SOF symbol 26, the correlation over SOF
@@ -378,12 +378,12 @@ reports a first symbol (index 90):
 
 Only the header report of a frame of an in-set branch sets ``next_base`` to
 that frame's base plus L, and the first such report of a frame is the one that
-counts. A paired branch whose report gives another L leaves the set. A branch
-leaves the set when its ``sts_lock`` falls, when its report rejects the
-frame, when its carrier is turned off, or when the combiner waits on it for
-position p while the other branch has written position p + 960. A branch that
-joins counts only for positions from its frame's first symbol on, and its
-weight is zero before that.
+counts. A report that rejects its frame is not counted, so a later report of
+the other branch can count. A paired branch whose report gives another L
+leaves the set. A branch also leaves the set when its ``sts_lock`` falls,
+when its report rejects the frame, when its carrier is turned off, or by the
+removal test below. A branch that joins counts only for positions from its
+frame's first symbol on, and its weight is zero before that.
 
 Which branches count for a position must not depend on how far the combiner
 has read, so joins and departures are bounded by positions already written:
@@ -401,10 +401,16 @@ has read, so joins and departures are bounded by positions already written:
   that overlap or adjoin form one run. A partition that keeps its
   interface never needs more (Implementation plan, section Alignment
   intervals).
-* The removal test is made on writes: when a branch writes position q while
-  the other in-set branch counts for q - 960 and has not written it, the
-  other branch leaves. The combiner keeps up with the slower branch, so this
-  is the same event as the combiner waiting at q - 960.
+* Where a branch counts for a position through its latest interval, only a
+  write made in that interval counts as written, and only until a later
+  frame of the branch starts at or before that position. The writes of the
+  frame with which the branch joined count as made in the interval, also
+  those made before the join.
+* The removal test is made on writes. When a branch in the set writes
+  position q while the other in-set branch counts for q - 960 and has not
+  written that far, the other branch leaves. The combiner keeps up with the
+  slower branch, so this is the same event as the combiner waiting at
+  q - 960.
 * Events are taken in the order of the strobes that caused them. Counted
   from the same strobe, a symbol leaves the partition 6 cycles later than a
   change of ``sts_lock`` or a header report (section Output timing), so the
@@ -433,14 +439,15 @@ Combiner
 ~~~~~~~~
 
 The combiner of a carrier reads position p once every branch in the set that
-counts for p has written it and the frame's header report has arrived. Header
+counts for p has written it and the frame's report has been counted. Header
 positions (index 0 to 89) are skipped. It forwards data symbols (not pilots,
 not dummy frames) to the FIFO. After the last position of a frame it goes on
-at the next frame, base plus L, once an in-set branch has reported that
-frame. When no branch counts for the position it waits at, the frame is
-abandoned, and reading resumes at the next frame that a branch joins alone
-or both branches join together. With one branch counting, the symbol is that
-branch's. With two, with weight codes c0 and c1 and d = c0 - c1, 
+at the next frame, base plus L, once that frame's report has been counted.
+When no branch counts for the position it waits at, the frame is abandoned,
+and reading resumes at the next frame that a branch joins alone or both
+branches join together. A frame without a counted report, such as one whose
+only report rejects it, sends no word. With one branch counting, the symbol
+is that branch's. With two, with weight codes c0 and c1 and d = c0 - c1, 
 n = N[d] from the table N[d] = floor(4096 / (1 + 2^(-d / 4)) + 0.5) for
 d = -31 to 31, and I = (n I0 + (4096 - n) I1) >>> 12, Q alike.
 
