@@ -20,10 +20,7 @@ Figures below name the run that measured them (see the run table). Figures
 of run r42 come from the closing run of release 1.7, r39 from that of
 release 1.6, r31 from that of release 1.4 and r27
 from that of release 1.3, each of which builds both levels from a clean
-checkout. Figures that a release did not change keep their older runs. The
-top's figures of r27 and r31 that are not given again (the clock means of
-the other clocks and the partitions' source latency) describe release 1.5's
-top.
+checkout. Figures that a release did not change keep their older runs.
 
 Hand-off views
 --------------
@@ -313,10 +310,14 @@ block. The clock report in the hand-off gives the figures region by region.
 
 ``clk_fec`` enters on the east edge and clocks only the FIFO read sides and
 the LDPC ports, and ``clk_apb`` enters on the south edge and clocks only the
-APB registers. Their trees are local, and the late arrival at their flops is
-0.995 to 1.027 ns for ``clk_fec`` and 0.946 to 0.972 ns for ``clk_apb`` at
-the slow corner (r27). The three clocks are asynchronous to each other, and
-the block synchronizes every crossing itself.
+APB registers. Their trees are local, and the clock report of the hand-off
+gives the late arrival at their flops region by region.
+
+.. FIGURE MISSING: late arrival at the clk_fec and clk_apb flops at the slow
+   corner on the released layout (r42). No committed report of r42 gives it.
+
+The three clocks are asynchronous to each other, and the block synchronizes
+every crossing itself.
 
 Port budgets
 ------------
@@ -353,16 +354,16 @@ sign-off's own scripts. The means on the final layout are given below.
 ===========  ==========  ============  ==========
 clock        slow (ns)   typical (ns)  fast (ns)
 ===========  ==========  ============  ==========
-clk_core     3.109       1.970         1.346
-clk_fec      0.961       0.600         0.396
-clk_apb      0.907       0.570         0.382
-scan_clk     3.097       1.960         1.340
+clk_core     2.960       1.886         1.295
+clk_fec      0.950       0.595         0.393
+clk_apb      1.051       0.659         0.438
+scan_clk     2.948       1.875         1.285
 ===========  ==========  ============  ==========
 
-These means were measured by the sign-off on the final layout of r27, and
-are the same in both grades. At the slow corner an ADC sample must
-therefore reach its pin 3.75 ns after the ``clk_core`` edge reaches the
-block's registers, which is about 6.86 ns after the edge at the corner pin.
+The sign-off measured these means on the final layout of r42, and they are
+the same in both grades. At the slow corner an ADC sample must therefore
+reach its pin 3.75 ns after the ``clk_core`` edge reaches the block's
+registers, which is about 6.71 ns after the edge at the corner pin.
 
 In shift, ``scan_mode`` is held at 1, and every other input, ``scan_en``
 and the resets included, is timed on ``scan_clk``, so that the change of
@@ -374,12 +375,12 @@ hold is not checked, because each domain releases its reset through its own
 synchronizer.
 
 The partition's SDC gives its clock pin a source latency of 1.8 ns, the
-estimate of the top's trunk and gate from the plan. The top measures 2.241
-to 2.288 ns at the slow corner (r27). Each of the partition's port groups
-has a minimum and a maximum budget at each grade, counted from the mean
-clock arrival at its own registers, which hold the top's measured outside
-time with a margin and leave the partition its inside time (plan, port
-budgets of release 1.5):
+estimate of the top's trunk and gate from the plan. The top's measured
+arrival at the partition clock pins is given under Clocks. Each of the
+partition's port groups has a minimum and a maximum budget at each grade,
+counted from the mean clock arrival at its own registers, which hold the
+top's measured outside time with a margin and leave the partition its
+inside time (plan, port budgets of release 1.5):
 
 =======================================  =============  =============
 partition ports                          115 MHz (ns)   130 MHz (ns)
