@@ -379,11 +379,13 @@ reports a first symbol (index 90):
 Only the header report of a frame of an in-set branch sets ``next_base`` to
 that frame's base plus L, and the first such report of a frame is the one that
 counts. A report that rejects its frame is not counted, so a later report of
-the other branch can count. A paired branch whose report gives another L
-leaves the set. A branch also leaves the set when its ``sts_lock`` falls,
-when its report rejects the frame, when its carrier is turned off, or by the
-removal test below. A branch that joins counts only for positions from its
-frame's first symbol on, and its weight is zero before that.
+the other branch can count. A paired branch whose report of the frame, made
+before or after the counted report, gives another L leaves the set when the
+later of the two reports is taken. A branch also leaves the set when its
+``sts_lock`` falls, when its report rejects the frame, when its carrier is
+turned off, or by the removal test below. A branch that joins counts only
+for positions from its frame's first symbol on, and its weight is zero
+before that.
 
 Which branches count for a position must not depend on how far the combiner
 has read, so joins and departures are bounded by positions already written:
@@ -392,10 +394,13 @@ has read, so joins and departures are bounded by positions already written:
   from the position after the last one that the in-set branch had written,
   or from the frame's first symbol if that is later.
 * A branch that leaves keeps counting for every position that it wrote before
-  it left, and for no later one. A later join does not end this: a branch
-  that leaves and joins again counts for the positions that it wrote before
-  it left as well as for those from its new start, whether or not the
-  combiner has read them yet.
+  it left, and for no later one. A join while the other branch is in the set
+  does not end this, so a branch that leaves and joins the other again counts
+  for the positions that it wrote before it left as well as for those from
+  its new start, whether or not the combiner has read them yet. A join alone
+  or of both branches ends every earlier run and closed interval of either
+  branch from the new frame's first position on, since what was written
+  there belongs to a frame that no report counted.
   The control keeps three such intervals a branch that the combiner has
   not read past: the latest one and two earlier runs, where intervals
   that overlap or adjoin form one run. A partition that keeps its
