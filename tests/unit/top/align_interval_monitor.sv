@@ -54,6 +54,19 @@ module align_interval_monitor #(
     intervals[1].delete();
   endfunction
 
+  // cut both branches at a restart
+  function automatic void cut_from(input longint at);
+    for (int a = 0; a < 2; a++) begin
+      foreach (intervals[a][k]) begin
+        if (intervals[a][k].from >= at) begin
+          intervals[a][k].empty = 1'b1;
+        end else if (!intervals[a][k].open && intervals[a][k].last >= at) begin
+          intervals[a][k].last = at - 1;
+        end
+      end
+    end
+  endfunction
+
   // every interval counts, the open one from its start on
   function automatic logic [1:0] counting(input longint at);
     logic [1:0] result = 2'b00;
@@ -144,6 +157,12 @@ module align_interval_monitor #(
           fresh.last = fresh.from;
           fresh.open = 1'b1;
           fresh.empty = 1'b0;
+
+          // The lower branch's events of an edge come first, so a start on branch 0 sees branch 1 as it was
+          // before the edge, and a start on branch 1 sees branch 0 after its own end and start.
+          if (intervals[1 - a].size() == 0 || !intervals[1 - a][$].open) begin
+            cut_from(fresh.from);
+          end
           intervals[a].push_back(fresh);
         end
       end
