@@ -473,20 +473,15 @@ def long_cases(folder):
 
 # Antenna 1 joins alone on a false start and writes index 90 to 189 of it before its header is rejected. Antenna 0
 # then joins alone at the same base with a true frame, and antenna 1 pairs that frame some symbols later and
-# writes the same positions again. The model combines with the last symbol written at a position, while the
-# control reads the buffer when the combiner gets there, so the words differ once antenna 1 rewrites a position
-# after the combiner has read it.
+# writes the same positions again. Antenna 0's join ends the false start's interval, and antenna 1 counts again
+# only from the position after the last one that antenna 0 had written when they pair, which the combiner has not
+# read yet.
 def stale_cases(folder):
     length = dvbs2.frame_length(APSK32_SHORT)
     steady = frames_from(length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
     for lag in (60, 300):
         late = [(300, 191, RESERVED, "reject")] + steady
-        listed = None
-        if lag == 300:
-            listed = ("antenna 1 rewrites positions after the combiner has read them, and the reference model "
-                      "combines with the last symbol written at a position")
-        write_case(folder, f"stale_{lag}", [Branch(40, steady, 171), Branch(40 + 2 * lag, late, 172)], partition=True,
-                   listed=listed)
+        write_case(folder, f"stale_{lag}", [Branch(40, steady, 171), Branch(40 + 2 * lag, late, 172)], partition=True)
 
 
 # Antenna 0 leaves twice more while the combiner still reads what it wrote before its first departure, so that it
