@@ -37,10 +37,10 @@ else echo "$(1): FAIL"; grep 'BENCH FAIL' $(3) | head -5; exit 1; fi
 endef
 
 .PHONY: all fifo limits reset_pulse reset_at_512 short_pulses registers align combiner replay smoke cases traffic \
-	rejoin monitor_fails counts_fails enable_fails enable_fails_stopping first_symbols_fails clean FORCE
+	rejoin monitor_fails cut_fails counts_fails enable_fails enable_fails_stopping first_symbols_fails clean FORCE
 
-all: fifo limits registers combiner align monitor_fails counts_fails enable_fails enable_fails_stopping first_symbols_fails \
-	replay traffic rejoin
+all: fifo limits registers combiner align monitor_fails cut_fails counts_fails enable_fails enable_fails_stopping \
+	first_symbols_fails replay traffic rejoin
 
 # clk_core periods of the 115 MHz and 130 MHz grades
 periods := 8.695 7.692
@@ -264,6 +264,23 @@ monitor_fails: $(build)/align_cases/done
 	grep '^BENCH FAIL intervals\|live_earlier_runs\|^BENCH FAIL [0-9]* errors' $$log | sed 's/^/monitor_fails: /'; \
 	if grep -q '^BENCH FAIL intervals' $$log; then echo "monitor_fails: pass"; \
 	else echo "monitor_fails: FAIL, the monitor let the missing run pass"; exit 1; fi
+
+# close_joins_20 on a copy of the RTL that never cuts the runs at a restart, which the count compare must fail
+cut_rtl := $(build)/cut_rtl
+
+cut_fails: $(build)/align_cases/done
+	@rm -rf $(cut_rtl) && cp -r $(rtl) $(cut_rtl)
+	@sed -i "s/^\( *\)clip_valid <= restart_a | restart_b;$$/\1clip_valid <= 1'b0;/" $(cut_rtl)/top/align_control.v; \
+	if cmp -s $(rtl)/top/align_control.v $(cut_rtl)/top/align_control.v; then \
+	    echo "cut_fails: no line of clip_valid changed in the copy of align_control.v"; exit 1; fi; \
+	echo "cut_fails: clip_valid held low in the copy"
+	@$(MAKE) --no-print-directory $(build)/cut/align_tb/align_tb rtl=$(cut_rtl) build=$(build)/cut
+	@cd $(root) && log=$(build)/cut_fails.log; \
+	$(build)/cut/align_tb/align_tb +case=$(build)/align_cases/close_joins_20 > $$log 2>&1; \
+	grep '^BENCH FAIL' $$log | head -6 | sed 's/^/cut_fails: /'; \
+	grep 'reads_checked' $$log | sed 's/^/cut_fails: /'; \
+	if grep -q '^BENCH FAIL counts' $$log; then echo "cut_fails: pass"; \
+	else echo "cut_fails: FAIL, the monitor let the missing cut pass"; exit 1; fi
 
 # The alignment unit bench on a copy of the RTL whose control drops a run once the read has passed its start,
 # on which long_10 must fail the monitor's compare of the branches counted at each read.
