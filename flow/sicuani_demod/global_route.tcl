@@ -82,9 +82,13 @@ foreach inst $pads {
 }
 
 # repair on the routes
+# The detailed route took 0.43 ns from the global route's setup slack on the
+# alignment control's paths, whose nets detour through the crowded channel
+# beside its SRAMs, so this repair keeps 0.5 ns in hand.
+set route_setup_margin 0.5
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -27,6 +27,10 @@ puts [format "shift: routed setup slack %.3f ns, hold slack %.3f ns" $setup $hol
 set limits [limit_violations]
 puts "shift: $limits limit violations"
 set markers 0
+set earlier_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set earlier_cells [$inst getName] 1
+}
 if {$setup < 0 || $hold < $shift_hold_margin || $limits > 0} {
   set before [net_signatures]
   global_route -start_incremental
@@ -41,6 +45,57 @@ if {$setup < 0 || $hold < $shift_hold_margin || $limits > 0} {
   set markers [marker_count $out_dir/reports/5_4_shift.drc.rpt]
   save_stage 5_4_shift
   read_extracted_parasitics 5_4_shift $timing_corners
+}
+
+# The hold repair overshoots on the test inputs. On scan_in[18] it gave
+# 0.39 ns at the fast corner where 0.15 ns was missing, and the 1.1 ns that
+# this takes at the slow corner put the input's functional setup below
+# zero, which this stage does not see. Pads that it added there beyond what
+# hold needs are taken out again, largest first.
+set pad_guard 0.03
+set surplus {}
+foreach path [find_timing_paths -from [get_ports {scan_mode scan_en scan_in[*]}] -path_delay min \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  set spare [expr {[get_property $path slack] - $shift_hold_margin - $pad_guard}]
+  set pads {}
+  set arrival ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set cell ""
+    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
+      set name [get_full_name $cell]
+      if {![dict exists $earlier_cells $name] && [get_property $pin direction] eq "output" && $arrival ne ""
+          && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1} {
+        lappend pads [list [expr {[get_property $point arrival] - $arrival}] $name]
+      }
+    }
+    set arrival [get_property $point arrival]
+  }
+  foreach pad [lsort -real -decreasing -index 0 $pads] {
+    lassign $pad delay name
+    if {$delay <= $spare && $name ni $surplus} {
+      lappend surplus $name
+      set spare [expr {$spare - $delay}]
+    }
+  }
+}
+puts "shift: [llength $surplus] hold pads beyond need on the test inputs taken out: $surplus"
+if {[llength $surplus]} {
+  set before [net_signatures]
+  global_route -start_incremental
+  remove_buffers [get_cells $surplus]
+  detailed_placement
+  puts "shift: [unroute_changed_nets $before] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/reports/5_4_shift.drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  set markers [expr {$markers + [marker_count $out_dir/reports/5_4_shift.drc.rpt]}]
+  save_stage 5_4_shift
+  read_extracted_parasitics 5_4_shift $timing_corners
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$hold < 0} {
+    error [format "shift: hold slack %.3f ns after the pads were taken out" $hold]
+  }
 }
 
 report_stage 5_4_shift
