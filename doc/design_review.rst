@@ -380,8 +380,8 @@ earlier run, and 7 of the 300 reached two.
    * - R7-2
      - The model takes the last symbol written at a position, and the RTL the symbol in the buffer when it reads. A branch that counts a position through an earlier interval and writes it again in a new frame at the same base later gives other words. With antenna 1 300 symbols behind, its rejected false start and later pairing rewrite positions 90 to 189 after the combiner read them, and 100 words differ. Of the 300 random sequences, 69 gave other words on the reviewed RTL, 68 of them by this pattern, and 147 on release 1.5's.
      - medium
-     - None: the model is locked and cannot be met by any read before the last write. The choice between the model at read time and dropping a branch's older intervals at a lone join is left to the specification's owners.
-     - Listed miss ``stale_300`` in the alignment cases. ``stale_60`` passes.
+     - The specification ends every earlier run at a join alone or of both branches from the new frame's first position on (L-19), so no branch counts a position that it writes again in the new frame through an older interval.
+     - ``stale_300`` and ``stale_60`` (r44).
    * - R7-3
      - A rejection took effect once the frame's symbol of index 189 had arrived, two cycles before its symbol of index 190 would have under partition timing, where the model takes it. A true first symbol of the other antenna in that gap joined alone instead of pairing, and 100 words differ. Release 1.5 has the same fault.
      - medium
@@ -610,3 +610,13 @@ Later changes
      - A rejected header takes effect seven cycles after its report, as a lock change does.
      - ``reject_pair_421``, now an ordinary passing case, and every alignment and top case (r41).
 
+   * - L-18
+     - A paired branch whose report, given before it joined, carried another length than the counted report stayed in the set. It opened its next frame at the false base, the read took the positions that it skipped as written, and once the read reached a frame after a later one was counted the carrier sent no more words (``lengths_differ_before_join``: 32,000 of 72,900 words differ, nothing after frame 3).
+     - high
+     - A fired report is remembered until the branch's next first symbol, and the branch leaves when the counted report gives another length. A branch in the set has written a position before its current frame only up to the end of its previous frame in the same interval, and the frame counted before the latest stays known to the read.
+     - ``lengths_differ_before_join`` (r44), which fails on release 1.7's RTL.
+   * - L-19
+     - A join alone or of both branches reused a base that no counted report had passed and kept the earlier runs and closed intervals there, so the combiner weighted the new frame with a rejected frame or a false start (100 words in ``close_joins_20``, ``random_3``, ``random_4`` and ``stale_300``, 61 in ``stale_60``, 93 in carrier 1 of the top case ``impaired``). This was also the cause of R7-2.
+     - medium
+     - Such a join cuts every closed interval, pending run and earlier run of both branches before its first position, on the edge after the join, and the closed runs do not count from that position until then.
+     - The six cases, with the reference model's words for the rule, ``stale_300`` off the list of misses, and ``cut_fails`` for the monitor (r44).

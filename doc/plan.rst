@@ -14,17 +14,19 @@ Levels and sizes
 level              planned cells (estimate)    measured      registers     run
 =================  ==========================  ============  ============  ===================
 ``demod_branch``   16,000                      20,647        3,165         r27
-``sicuani_demod``  12,000 (own cells)          21,353        3,905         r42
+``sicuani_demod``  12,000 (own cells)          24,346        4,089         r45
 =================  ==========================  ============  ============  ===================
 
-The top's figures are those of release 1.7. Release 1.6's alignment
+The top's figures are those of release 1.8. Release 1.6's alignment
 control, which keeps two earlier runs a branch (section Alignment
 intervals), added about 5,350 logic cells and 208 registers to release
 1.5's synthesis (16,035 and 3,541), which had already lost the FIFO's 66
 capture registers and flags. Release 1.7 adds 156 registers (the pending
 registers and the report delay line, less four flags) and takes 28 logic
-cells off. The top is laid out from this synthesis, so layout and
-synthesis count the same registers.
+cells off. Release 1.8 adds 184 registers, 93 a carrier, and 2,993 logic
+cells for the corrected alignment rules (section Alignment intervals). The
+top is laid out from this synthesis, so layout and synthesis count the same
+registers.
 
 Cells are logic cells without buffers at the slow corner, as the size check
 counts them. The first synthesis replaced the estimates: each partition plans
@@ -41,8 +43,9 @@ closing run of release 1.1 counted 103,039 logic cells over both levels
 in all (r23). Release 1.3 synthesizes the top at 7.692 ns (16,086 cells)
 and keeps the partition's netlist, 98,674 in all (r27). Release 1.6's
 earlier runs take the top to 21,381 cells, 103,969 in all (r39), so the top
-plans 21,500 from here on, and the block about 107,500. Release 1.7's top
-has 21,353 (r42).
+planned 21,500, and release 1.7's top had 21,353 (r42). Release 1.8's
+top has 24,346 (r45), so the top plans 24,500 from here on, and the block,
+with the partitions' 82,588, about 107,000.
 
 ``LAGS`` was set from the first synthesis to the allowed value nearest
 16,000 cells. With 13 lanes the partition came to 21,448 cells and with 26 to
@@ -887,7 +890,7 @@ multiplexers. No saving that keeps the function was found in the path
 reports of release 1.7, which synthesizes to 21,353 logic cells, 3,905
 registers and 247 inferred gates.
 
-Release 1.7 changes the control in three ways. A join's closed interval
+Release 1.7 changed the control in three ways. A join's closed interval
 first goes to a pending register of its branch (valid, passed, first and
 last position, 34 registers), which counts for the read as an earlier run
 does, and merges into the runs on the next edge. The load enables of the
@@ -905,6 +908,25 @@ after its report, where the frame's symbol of index 190 would have been
 taken, as the specification and the model take it (design review R7-3).
 The control runs behind its carrier's combiner gate (section Clock
 structure).
+
+Release 1.8 follows two corrected rules of the specification and mends
+the written test and the taking up of a frame. Each branch remembers its
+fired report until its next first symbol or report (2 registers), and a
+paired branch whose remembered report gives another length leaves when
+the other branch's report counts. A join alone or of both branches
+registers its first position (17 registers), and on the next edge every
+closed interval, pending run and earlier run of both branches is cut
+before it or dropped. The pending run waits through that edge, a push in
+that cycle is cut as it is made, and until the cut is in place the closed
+runs do not count from the position, so no compare with the cut reaches a
+join's logic. A branch in the set that counts through its latest interval
+has written a position before its current frame only up to the end of its
+previous frame in that interval (34 registers). The read stays within
+4,096 positions of the writes, because a lagging branch leaves at 960, so
+a 12-bit test on the distance to the current frame's first position tells
+the frames apart. The frame counted before the latest stays known (40
+registers), so a read that reaches a frame after a later one was counted
+takes it up. The compares cost 2,993 logic cells at the top.
 
 A frame's next base was the sum of the frame's base and ``sts_frame_len``,
 taken at the partition's pin, and in the relaid top that adder put
@@ -947,6 +969,17 @@ pin (worst)               budget                before                          
                           ns                    smallest drive on 1 mm of wire     bounded at the period
                                                 to carrier 1's control)            less 4.6 ns
 ========================  ====================  =================================  =====================
+
+Release 1.8's alignment logic sits in the channel beside carrier 1's
+SRAMs, where the global route stood 604 tracks over its adjusted capacity,
+and the detailed route took 0.43 ns of setup slack from the global route's
+on the control's paths. The repair on the global route therefore keeps
+0.5 ns in hand, where the other repairs keep 0.15 ns. The shift stage's
+hold repair cannot see the functional constraints and overshot on the
+test inputs (1.1 ns at the slow corner on ``scan_in[18]``, where 0.14 ns
+at the fast corner was missing), so the stage then takes out the pads
+that it added on a test input's path, with a single load each, as long as
+the path keeps 0.03 ns over the shift hold margin (r44).
 
 Power
 -----
