@@ -26,6 +26,8 @@ RESERVED = (30 << 2) | 0b11
 #   reject   delivers index 90 to 189, reports L = 0 and drops sts_lock
 #   lose     delivers nothing and drops sts_lock at index 25
 #   early_reject  as reject, but at index 120, which the partition's interface never does
+#   drop_after_header  as acquire with the length of its PLS code, but sts_lock falls again at index 191 and
+#            nothing more is delivered, which the partition's interface never does either
 # a stall holds a locked branch's symbol clock for a number of slots, after
 # which it goes on with the next index
 class Branch:
@@ -64,6 +66,13 @@ class Branch:
                 output["lock"] = locked
                 self.outputs[cycle] = output
                 continue
+            if mode == "drop_after_header" and index > 190:
+                if index == 191 and locked:
+                    self.lock_events.append((k, 0))
+                    locked = False
+                output["lock"] = locked
+                self.outputs[cycle] = output
+                continue
             rejecting = mode in ("reject", "early_reject")
             decision = 120 if mode == "early_reject" else 190
             deliver = index >= 90 and not (rejecting and index >= decision)
@@ -79,6 +88,8 @@ class Branch:
                 output["symbol"] = (index, flags, weight, value_i, value_q)
             if index == decision:
                 reported = 0 if rejecting else length
+                if mode == "drop_after_header":
+                    reported = dvbs2.frame_length(pls)
                 self.reports.append((k, pls, reported))
                 output["report"] = (pls, reported)
                 if rejecting:
@@ -506,27 +517,26 @@ def lengths_case(folder):
                                                       Branch(40, one, 202, extra_cycles=slow)], partition=True)
 
 
-# Antenna 0 leaves twice more while the combiner still reads what it wrote before its first departure, so that it
-# has two earlier runs that the combiner has not read past, the most that the alignment control keeps a branch.
-# Antenna 1 trails by 700 symbols, so after the first frame the combiner waits on it about 700 positions behind
-# antenna 0. Antenna 1 loses lock at its fourth frame and stays silent, and the combiner reads the fourth frame on
-# antenna 0 alone, still about 630 positions behind. Antenna 0 loses lock at its fifth frame, whose base its
-# report of the fourth had already set, so interval A ends with the fourth frame. A false start one symbol after
-# the loss joins alone at that base and is rejected at its header (interval B, its index 90 to 189). The tracker
-# hits again at the next symbol, and this false start joins alone at the same base (interval C). At C's join the
-# combiner is about 380 positions short of A's end, and B lies ahead of it. Antenna 0 joins once more at its next
-# true start of frame, again at the same base, by when A has been read.
+# Antenna 0 leaves twice more while the combiner still reads what it wrote before its first departure. Antenna 1
+# trails by 700 symbols, so after the first frame the combiner waits on it about 700 positions behind antenna 0.
+# Antenna 1 loses lock at its fourth frame and stays silent, and the combiner reads the fourth frame on antenna 0
+# alone, still about 630 positions behind. Antenna 0 loses lock at its fifth frame, whose base its report of the
+# fourth had already set, so interval A ends with the fourth frame. A false start one symbol after the loss joins
+# alone at that base and is rejected at its header (interval B, its index 90 to 189). The tracker hits again at the
+# next symbol, and this false start joins alone at the same base (interval C). C's join ends B, which starts at
+# C's first position, so antenna 0 has one live earlier run, A, which the combiner is about 380 positions short of.
+# Antenna 0 joins once more at its next true start of frame, again at the same base, by when A has been read.
 # More tracked frames in front move the same events along the 16-bit positions, with 16 of them beyond 65,535.
 def bound_plans(extra, mode="reject"):
     length = dvbs2.frame_length(APSK32_SHORT)
     loss = (4 + extra) * length
     first = loss + 1
-    decision = 120 if mode == "early_reject" else 190
-    second = first + decision + 1 - 25
+    span = {"early_reject": 121, "drop_after_header": 192}.get(mode, 191)
+    told = APSK32_SHORT if mode == "drop_after_header" else RESERVED
+    second = first + span - 25
     ahead = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * (3 + extra))
     # later entries take the slots that they share with earlier ones
-    ahead += [(second, 300, RESERVED, "reject"), (first, decision + 1, RESERVED, mode),
-              (loss, 26, APSK32_SHORT, "lose")]
+    ahead += [(second, 300, RESERVED, "reject"), (first, span, told, mode), (loss, 26, APSK32_SHORT, "lose")]
     ahead += frames_from(loss + length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
     behind = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * (2 + extra)
                          + [(APSK32_SHORT, "lose")] * 5)
@@ -535,12 +545,12 @@ def bound_plans(extra, mode="reject"):
 
 def bound_case(folder, name, extra):
     ahead, behind, _ = bound_plans(extra)
-    write_case(folder, name, [Branch(40, ahead, 151), Branch(40 + 2 * 700, behind, 152)], earlier_runs=(2, 0))
+    write_case(folder, name, [Branch(40, ahead, 151), Branch(40 + 2 * 700, behind, 152)], earlier_runs=(1, 0))
 
 
-# rejoin_at_bound with its carrier turned off 20 cycles after antenna 0's third join, while both earlier runs of
-# antenna 0 are live, and on again 100 cycles later. The control's clock stops while the carrier is off, and fresh
-# branches join once it runs again.
+# rejoin_at_bound with its carrier turned off 20 cycles after antenna 0's third join, while its earlier run A is
+# live, and on again 100 cycles later. The control's clock stops while the carrier is off, and fresh branches join
+# once it runs again.
 def restart_case(folder):
     ahead, behind, third = bound_plans(0)
     leading = Branch(40, ahead, 151)
@@ -550,15 +560,22 @@ def restart_case(folder):
     later = [Branch(off_cycle + off_length + 100, frames_from(0, fresh), 153),
              Branch(off_cycle + off_length + 160, frames_from(0, fresh), 154)]
     write_case(folder, "restart_with_runs", [leading, Branch(40 + 2 * 700, behind, 152)],
-               restart=(off_cycle, off_length, later), runs_at_off=True)
+               restart=(off_cycle, off_length, later), runs_at_off=True, earlier_runs=(1, 0))
 
 
 # Cases outside the partition's interface, written only with --beyond, for the testbench's own checks to fail on.
 # In joins_96_apart, antenna 0 of rejoin_at_bound rejects its first false start at index 120, so the next false
 # start's first symbol comes 96 symbols after the last, where a partition spaces them at least 166 apart.
+# In header_then_loss, antenna 0's first false start passes its header and its lock falls at the next symbol. The
+# report is counted and moves next_base, so the second false start joins alone one frame further on and ends
+# neither A nor B, and antenna 0 has two live earlier runs. A partition keeps its lock for at least 3,265 symbols
+# after a header that passes.
 def beyond_cases(folder):
     ahead, behind, _ = bound_plans(0, "early_reject")
     write_case(folder, "joins_96_apart", [Branch(40, ahead, 151), Branch(40 + 2 * 700, behind, 152)])
+    ahead, behind, _ = bound_plans(0, "drop_after_header")
+    write_case(folder, "header_then_loss", [Branch(40, ahead, 151), Branch(40 + 2 * 700, behind, 152)],
+               earlier_runs=(2, 0))
 
 
 if __name__ == "__main__":
