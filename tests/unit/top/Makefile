@@ -248,10 +248,17 @@ rejoin: $(build)/top_case_tb/top_case_tb $(build)/top_rejoin/done
 	if [ $$misses -gt 0 ]; then echo "rejoin: $$misses listed miss"; fi
 
 # The alignment unit bench on a copy of the RTL whose control keeps one earlier run fewer, on which the interval
-# monitor must fail rejoin_at_bound.
+# monitor must fail header_then_loss. No case within the partition's interface needs more than one earlier run,
+# so the case lies outside it (its lock falls right after a header that passes). The bench on the RTL as it is
+# must pass the case and count its two live earlier runs first.
 monitor_rtl := $(build)/monitor_rtl
 
-monitor_fails: $(build)/align_cases/done
+monitor_fails: $(build)/align_tb/align_tb $(build)/align_beyond/done
+	@cd $(root) && log=$(build)/monitor_fails_kept.log; \
+	$< +case=$(build)/align_beyond/header_then_loss > $$log 2>&1; \
+	grep 'live_earlier_runs' $$log | sed 's/^/monitor_fails: as is: /'; \
+	if ! $(call check,$$log); then echo "monitor_fails: FAIL, the RTL as it is fails header_then_loss"; \
+	    grep 'BENCH FAIL' $$log | head -5; exit 1; fi
 	@rm -rf $(monitor_rtl) && cp -r $(rtl) $(monitor_rtl)
 	@kept=$$(sed -n 's/^ *parameter EARLIER = \([0-9]*\)$$/\1/p' $(rtl)/top/align_control.v); \
 	sed -i "s/^\( *parameter EARLIER = \)$$kept$$/\1$$((kept - 1))/" $(monitor_rtl)/top/align_control.v; \
@@ -260,7 +267,7 @@ monitor_fails: $(build)/align_cases/done
 	echo "monitor_fails: EARLIER $$kept, $$((kept - 1)) in the copy"
 	@$(MAKE) --no-print-directory $(build)/monitor/align_tb/align_tb rtl=$(monitor_rtl) build=$(build)/monitor
 	@cd $(root) && log=$(build)/monitor_fails.log; \
-	$(build)/monitor/align_tb/align_tb +case=$(build)/align_cases/rejoin_at_bound > $$log 2>&1; \
+	$(build)/monitor/align_tb/align_tb +case=$(build)/align_beyond/header_then_loss > $$log 2>&1; \
 	grep '^BENCH FAIL intervals\|live_earlier_runs\|^BENCH FAIL [0-9]* errors' $$log | sed 's/^/monitor_fails: /'; \
 	if grep -q '^BENCH FAIL intervals' $$log; then echo "monitor_fails: pass"; \
 	else echo "monitor_fails: FAIL, the monitor let the missing run pass"; exit 1; fi
