@@ -815,30 +815,39 @@ Rules and interface used
 Bound
 ~~~~~
 
+Two live earlier runs of a branch need three intervals, the older two
+apart, and the combiner short of the end of the oldest when the third
+begins. The join that begins the third interval is of one of two kinds.
+
 A join by pairing, with the other branch in the set, takes one open and
 unpaired frame of the other branch. While the other branch stays in the
 set it opens frames at least 3,265 symbols apart and writes forward all
 that time, and the combiner follows it within 1,024 positions, so every
-run that closed before one pairing join has been read before the next.
+run that closed before one pairing join has been read before the next. If
+the other branch left and joined again between the two joins, it joined
+alone, which is the second kind, or it paired a frame that this branch
+opened after its own join. That frame needs a header of this branch that
+passed, and this branch then stayed in the set for 3,265 symbols.
 
-A join alone, or of both branches with the set empty, takes
-``next_base``. Two such joins with no counted report between them start at
-the same position, so the interval of a false start that its header
-rejects and the interval of the next false start overlap and form one
-run. A run apart from it needs ``next_base`` to move between two joins,
-which takes a frame of the joining branch counted at its header. That
-branch then stays in the set for 3,265 symbols or more, writing forward,
-and the combiner reads past every run that closed before that frame's
-join.
+A join alone, or of both branches with the set empty, ends every interval
+of either branch from the new frame's first position on, at
+``next_base`` + 90. An interval that began at an earlier join keeps a
+position below that only if ``next_base`` has moved since that join, and
+this takes the counted report of a frame of an in-set branch. That branch
+then stays in the set for 3,265 symbols or more, writing forward, and the
+set is empty again only after it has left, by when the combiner has read
+past every run that closed before that frame's join. Two joins alone with
+no counted report between them start at the same position, so the second
+ends the whole interval of the first.
 
-At any join, a branch therefore has at most two live earlier runs: the
-run of its intervals that closed before the last counted frame, and the
-run at the current ``next_base``. With its latest interval that makes
-three intervals a branch, and the control keeps exactly that
-(``EARLIER`` = 2). The argument runs over the event rules and is not a
-formal proof. A monitor in the alignment unit bench, the top cases and the
-traffic runs keeps every interval without limit and fails the run when a
-branch would need more earlier runs than the control keeps.
+A branch therefore has at most one live earlier run, and with its latest
+interval at most two intervals that count. The control keeps two earlier
+runs (``EARLIER`` = 2), one more than the argument needs, so that a case
+that the argument misses still counts every position. The argument runs
+over the event rules and is not a formal proof. A monitor in the alignment
+unit bench, the top cases and the traffic runs keeps every interval
+without limit and fails the run when a branch would need more earlier runs
+than the control keeps.
 
 The case ``rejoin_at_bound`` reaches the bound. Antenna 1 trails antenna
 0 by about 700 symbols, so the combiner trails antenna 0 by several
@@ -846,8 +855,9 @@ hundred positions. Antenna 1 then loses lock, and one frame later so does
 antenna 0, whose interval ends at the end of a counted frame. Antenna 0
 then makes two false starts that their headers reject, 166 symbols apart,
 each joining alone at the new ``next_base``. At the second join the
-combiner has not yet read the end of the first interval, and the first
-false start's interval lies ahead of it, so two earlier runs are live.
+combiner has not yet read the end of the interval that ended with the
+counted frame, so that run is live. The second join ends the first false
+start's interval, which begins at the same position.
 
 Beyond the interface
 ~~~~~~~~~~~~~~~~~~~~
@@ -861,6 +871,12 @@ other branch alone, or, where no branch counts, the combiner moves to the
 pending restart and the frame loses words and its last flag, as in release
 1.5. The monitor reports it in simulation. The block has no status bit for
 it.
+
+The case ``header_then_loss`` is ``rejoin_at_bound`` with a first false
+start whose header passes and whose lock falls at the next symbol. Its
+report is counted, so the second false start joins alone one frame further
+on and both earlier runs stay live. A copy of the control with one earlier
+run fewer fails the monitor on this case.
 
 Implementation and cost
 ~~~~~~~~~~~~~~~~~~~~~~~
