@@ -363,8 +363,9 @@ module align_control #(
     count_one = report_one & ~reject_one & ~duplicate_one;
     in_one_b = in_one_b & ~drop_one;
 
+    // a first symbol of branch 2c in this cycle has forgotten its earlier report
     length_zero = count_one & in_zero_b & (paired_zero_a | pair_b) & (start_zero_a == frame_start[31:16]) &
-                  reported[0] & (report_len[15:0] != report_len[31:16]);
+                  reported[0] & ~first[0] & (report_len[15:0] != report_len[31:16]);
     kick_zero_b = kick_zero_b | length_zero;
 
     // the first leave of a branch in the cycle sets where it stops counting
