@@ -380,7 +380,7 @@ earlier run, and 7 of the 300 reached two.
    * - R7-2
      - The model takes the last symbol written at a position, and the RTL the symbol in the buffer when it reads. A branch that counts a position through an earlier interval and writes it again in a new frame at the same base later gives other words. With antenna 1 300 symbols behind, its rejected false start and later pairing rewrite positions 90 to 189 after the combiner read them, and 100 words differ. Of the 300 random sequences, 69 gave other words on the reviewed RTL, 68 of them by this pattern, and 147 on release 1.5's.
      - medium
-     - The specification ends every earlier run at a join alone or of both branches from the new frame's first position on (L-19), so no branch counts a position that it writes again in the new frame through an older interval.
+     - The specification ends every earlier run at a join alone or of both branches from the new frame's first position on (L-19), so a branch no longer counts a position that a new frame at that base writes again through an older interval. A closed run that the same branch's later provisional frame writes again at a base that no report counted still differs (R9-4), and so does a position written again after the read (R9-5).
      - ``stale_300`` and ``stale_60`` (r44).
    * - R7-3
      - A rejection took effect once the frame's symbol of index 189 had arrived, two cycles before its symbol of index 190 would have under partition timing, where the model takes it. A true first symbol of the other antenna in that gap joined alone instead of pairing, and 100 words differ. Release 1.5 has the same fault.
@@ -521,6 +521,81 @@ came after the trials of r41 and before the closing run.
      - It fails on a missing case.
      - Its failing demonstration.
 
+Review of release 1.8
+---------------------
+
+The two corrected alignment rules and the control's mend of them (the
+first mend, before R9-1) were read by a reviewer who had no part in them,
+with the specification, the model and the alignment unit bench. The
+reviewer ran the bench on targeted cases of its own and on 2,000 random
+sequences of random leads and drifts, lost, rejected and false-start
+frames, headers that give another length than their body and stalls, in
+both case formats. The interval monitor then still applied the old rule,
+so its count reports were set aside and the words compared. It ran no
+synthesis, layout or top bench. The review came after the layout trials of
+r44 and before the closing run. A second pass over the bound on earlier
+runs, with a random search of 474 plans, gave R9-8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R9-1
+     - A lower branch trailing by exactly 100 symbols, whose first symbol paired the upper branch's frame in the cycle in which that frame's report counted, still held its report of the previous frame and was removed for its length: 19,979 of 23,220 words differed, and one random sequence.
+     - high
+     - The lower branch's first symbol in that cycle masks its remembered report, as the model forgets it at the first symbol. The upper branch's own first symbol comes after the lower branch's report in a cycle, so its test needs no such term.
+     - ``pair_at_report_100``, which fails on the first mend.
+   * - R9-2
+     - A branch that has left goes on writing its own buffer, and with the other branch alone in the set and stalled, no removal test applies. Once it leads the read by 1,024 positions it overwrites slots of its own closed run that the read has not reached (4 of 2,000 random sequences, one of them also on release 1.7's RTL).
+     - high
+     - None in this release. A rule tied to the writes, under which a branch's write of position q ends its closed runs below q - 1,024 and the pipeline's margin, needs the specification and the model.
+     - Listed in the README.
+   * - R9-3
+     - The removal margin of 960 does not count the jump of 91 positions over a header. A branch's first symbol overwrote the slot of a position that the read still waited on in the cycle in which the lagging branch was removed, and 543 reads returned a later position's data (one random sequence, also on release 1.7's RTL).
+     - medium
+     - None in this release. A margin of 869 or a removal test at a frame's last symbol for the next frame's first position both need the specification and the model.
+     - Listed in the README.
+   * - R9-4
+     - A branch rejected after a join at a base that no report counts writes that base again with its later provisional frames. Its closed run then counts positions written twice, and the control reads the first write where the model takes the last (one random sequence of the review, and 42 of the 474 plans of the bound search, 100 words in the one studied).
+     - medium
+     - None in this release. Ending a branch's closed runs where its own later frame starts at or before them would apply the latest interval's rule to closed runs, and needs the specification and the model.
+     - Listed in the README.
+   * - R9-5
+     - A position written again after the read, where the control used the write of the counting interval, as the specification asks, and the model combines with the last write of the whole run (19 of 2,000 sequences, mostly 100 words of index 90 to 189 of a rejected frame).
+     - note
+     - None. The model is locked and keeps no time of a write.
+     - Listed in the README.
+   * - R9-6
+     - ``stale_300`` kept its listed-miss marker after it gave its model words.
+     - note
+     - Taken off the list.
+     - The unit Makefile, which fails a listed case that passes.
+   * - R9-7
+     - In the older case format a rejected report sits in its symbol's line, and the control takes it seven cycles later than the model, so one random sequence joined in another order. The same sequence passes with partition timing.
+     - note
+     - None needed. New cases use partition timing.
+     - The partition-timing cases.
+   * - R9-8
+     - Under the corrected rule no case inside the interface reaches two live earlier runs, so ``monitor_fails`` passed its case on the control with one run fewer.
+     - medium
+     - The plan argues a bound of one earlier run (section Alignment intervals), the three bound cases expect one, and ``monitor_fails`` uses ``header_then_loss``, outside the interface, which reaches two.
+     - ``monitor_fails``.
+
+What held: two joins in successive cycles at the same base, with the
+second pairing in the cut cycle, cuts while the read lags by 200 to 990
+positions, 22 reads issued in a cut cycle (all before the cut position),
+556 pending runs held through a cut, and every ``length_one`` and
+``length_zero`` event but R9-1. Not exercised by any case of the review:
+the frame counted before the latest (never taken up in 918 probed cases),
+a change of a read decision by the previous frame's end, a push cut rather
+than dropped in the cut cycle, a read at or beyond the cut position in the
+join or cut cycle, and a read more than 4,096 positions behind.
+
 Later changes
 -------------
 
@@ -593,7 +668,7 @@ Later changes
      - The cases of L-13 fail on the released RTL, whose top therefore breaks its own specification (r35).
      - medium
      - Release 1.6 changes the top late: the alignment control keeps each branch's latest interval and two earlier runs, merged where intervals overlap or adjoin, as the plan derives (section Alignment intervals). The FIFO read patch of release 1.4 is folded into the sources, and the top is laid out again on release 1.5's floorplan with its pins, because the spares cannot carry 272 registers. A frame's next base now adds the registered length, which takes an adder off the status pins.
-     - A monitor of every interval in the alignment unit bench, the top cases and the traffic runs, seen failing on a control built with one earlier run (``monitor_fails``), the case ``rejoin_at_bound``, the locked bench at both periods, and the closing sign-off of both grades (r38).
+     - A monitor of every interval in the alignment unit bench, the top cases and the traffic runs, seen failing on a control built with one earlier run (``monitor_fails``, on the case ``header_then_loss`` outside the interface), the case ``rejoin_at_bound``, the locked bench at both periods, and the closing sign-off of both grades (r38).
    * - L-15
      - The earlier runs of release 1.6 added 208 net registers on the ungated clock, and the share of flops behind a regional gate fell to 84.75% against the specification's 85% (r39).
      - medium
