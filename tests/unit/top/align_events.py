@@ -385,6 +385,14 @@ def main():
         write_case(folder, f"reject_pair_{first_cycle}", [Branch(40, [(0, 191, RESERVED, "reject")], 181), second],
                    partition=True)
 
+    # Antenna 0 trails by exactly 100 symbols, so its first symbol pairs antenna 1's frame in the cycle at which
+    # antenna 1's report of that frame counts. Antenna 0 must forget its report of its previous frame, whose length
+    # differs, by then, or it leaves the set.
+    plan = [(APSK32_SHORT, "acquire"), (QPSK_SHORT, "track"), (APSK32_SHORT, "track"), (PSK8_SHORT, "track"),
+            (APSK32_SHORT, "track")]
+    write_case(folder, "pair_at_report_100", [Branch(240, frames_from(0, plan), 301),
+                                              Branch(40, frames_from(0, plan), 302)], partition=True)
+
     rejoin_cases(folder)
     close_joins_case(folder)
     long_cases(folder)
