@@ -51,25 +51,32 @@ if {$setup < 0 || $hold < $shift_hold_margin || $limits > 0} {
 # 0.39 ns at the fast corner where 0.15 ns was missing, and the 1.1 ns that
 # this takes at the slow corner put the input's functional setup below
 # zero, which this stage does not see. Pads that it added there beyond what
-# hold needs are taken out again, largest first.
+# hold needs are taken out again, largest first, where every net from the
+# pad to the path's end has that single load, so that no other end moves.
 set pad_guard 0.03
 set surplus {}
 foreach path [find_timing_paths -from [get_ports {scan_mode scan_en scan_in[*]}] -path_delay min \
                 -group_path_count 1000 -endpoint_path_count 1] {
   set spare [expr {[get_property $path slack] - $shift_hold_margin - $pad_guard}]
+  set points [get_property $path points]
+  set alone 1
   set pads {}
-  set arrival ""
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set cell ""
-    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
-      set name [get_full_name $cell]
-      if {![dict exists $earlier_cells $name] && [get_property $pin direction] eq "output" && $arrival ne ""
-          && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1} {
-        lappend pads [list [expr {[get_property $point arrival] - $arrival}] $name]
-      }
+  for {set index [expr {[llength $points] - 1}]} {$index > 0} {incr index -1} {
+    set pin [get_property [lindex $points $index] pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
     }
-    set arrival [get_property $point arrival]
+    if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] != 1} {
+      set alone 0
+    }
+    if {!$alone || [catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+      continue
+    }
+    set name [get_full_name $cell]
+    if {![dict exists $earlier_cells $name]} {
+      set delay [expr {[get_property [lindex $points $index] arrival] - [get_property [lindex $points [expr {$index - 1}]] arrival]}]
+      lappend pads [list $delay $name]
+    }
   }
   foreach pad [lsort -real -decreasing -index 0 $pads] {
     lassign $pad delay name
