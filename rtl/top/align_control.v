@@ -664,6 +664,12 @@ module align_control #(
   wire restart_taken = start_now | jump_unknown | jump_gap | (restart_pending & ~restart_ahead);
   wire issue = running & started & frame_known & ~dummy & (|counts) & ~|(counts & ~written) & ~turn;
 
+  // closed intervals that the cut ends
+  wire [1:0] interval_dropped = {2{clip_valid}} & ~in_set & ~from_passed &
+                                {not_before(counts_from[31:16], clip_at), not_before(counts_from[15:0], clip_at)};
+  wire [1:0] interval_cut = {2{clip_valid}} & ~in_set &
+                            {not_before(counts_until[31:16], clip_at), not_before(counts_until[15:0], clip_at)};
+
   // per branch state
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -730,12 +736,10 @@ module align_control #(
       end
 
       for (a = 0; a < 2; a = a + 1) begin
-        if (clip_valid && !in_set[a]) begin
-          if (!from_passed[a] && not_before(counts_from[16*a +: 16], clip_at)) begin
-            interval[a] <= 1'b0;
-          end else if (not_before(counts_until[16*a +: 16], clip_at)) begin
-            counts_until[16*a +: 16] <= clip_last;
-          end
+        if (interval_dropped[a]) begin
+          interval[a] <= 1'b0;
+        end else if (interval_cut[a]) begin
+          counts_until[16*a +: 16] <= clip_last;
         end
       end
 
