@@ -354,16 +354,16 @@ sign-off's own scripts. The means on the final layout are given below.
 ===========  ==========  ============  ==========
 clock        slow (ns)   typical (ns)  fast (ns)
 ===========  ==========  ============  ==========
-clk_core     2.960       1.886         1.295
-clk_fec      0.950       0.595         0.393
-clk_apb      1.051       0.659         0.438
-scan_clk     2.948       1.875         1.285
+clk_core     3.193       2.030         1.388
+clk_fec      0.854       0.537         0.359
+clk_apb      0.977       0.611         0.407
+scan_clk     3.185       2.022         1.382
 ===========  ==========  ============  ==========
 
-The sign-off measured these means on the final layout of r42, and they are
+The sign-off measured these means on the final layout of r45, and they are
 the same in both grades. At the slow corner an ADC sample must therefore
 reach its pin 3.75 ns after the ``clk_core`` edge reaches the block's
-registers, which is about 6.71 ns after the edge at the corner pin.
+registers, which is about 6.94 ns after the edge at the corner pin.
 
 In shift, ``scan_mode`` is held at 1, and every other input, ``scan_en``
 and the resets included, is timed on ``scan_clk``, so that the change of

@@ -14,7 +14,7 @@ Levels and sizes
 level              planned cells (estimate)    measured      registers     run
 =================  ==========================  ============  ============  ===================
 ``demod_branch``   16,000                      20,647        3,165         r27
-``sicuani_demod``  12,000 (own cells)          24,346        4,089         r45
+``sicuani_demod``  12,000 (own cells)          24,116        4,089         r45
 =================  ==========================  ============  ============  ===================
 
 The top's figures are those of release 1.8. Release 1.6's alignment
@@ -23,7 +23,7 @@ intervals), added about 5,350 logic cells and 208 registers to release
 1.5's synthesis (16,035 and 3,541), which had already lost the FIFO's 66
 capture registers and flags. Release 1.7 adds 156 registers (the pending
 registers and the report delay line, less four flags) and takes 28 logic
-cells off. Release 1.8 adds 184 registers, 93 a carrier, and 2,993 logic
+cells off. Release 1.8 adds 184 registers, 93 a carrier, and 2,763 logic
 cells for the corrected alignment rules (section Alignment intervals). The
 top is laid out from this synthesis, so layout and synthesis count the same
 registers.
@@ -44,7 +44,7 @@ in all (r23). Release 1.3 synthesizes the top at 7.692 ns (16,086 cells)
 and keeps the partition's netlist, 98,674 in all (r27). Release 1.6's
 earlier runs take the top to 21,381 cells, 103,969 in all (r39), so the top
 planned 21,500, and release 1.7's top had 21,353 (r42). Release 1.8's
-top has 24,346 (r45), so the top plans 24,500 from here on, and the block,
+top has 24,116 (r45), so the top plans 24,500 from here on, and the block,
 with the partitions' 82,588, about 107,000.
 
 ``LAGS`` was set from the first synthesis to the allowed value nearest
@@ -942,7 +942,7 @@ previous frame in that interval (34 registers). The read stays within
 a 12-bit test on the distance to the current frame's first position tells
 the frames apart. The frame counted before the latest stays known (40
 registers), so a read that reaches a frame after a later one was counted
-takes it up. The compares cost 2,993 logic cells at the top.
+takes it up. The compares cost 2,763 logic cells at the top.
 
 A frame's next base was the sum of the frame's base and ``sts_frame_len``,
 taken at the partition's pin, and in the relaid top that adder put
@@ -994,8 +994,9 @@ on the control's paths. The repair on the global route therefore keeps
 hold repair cannot see the functional constraints and overshot on the
 test inputs (1.1 ns at the slow corner on ``scan_in[18]``, where 0.14 ns
 at the fast corner was missing), so the stage then takes out the pads
-that it added on a test input's path, with a single load each, as long as
-the path keeps 0.03 ns over the shift hold margin (r44).
+that it added on a test input's path, where every net from the pad to the
+path's end has a single load, as long as the path keeps 0.03 ns over the
+shift hold margin (r44, r45).
 
 Power
 -----
