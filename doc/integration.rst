@@ -8,19 +8,22 @@ SRAMs, and runs ``clk_core`` at 115 MHz or, in its 130 MHz grade, at
 130 MHz. Both grades are one layout, signed off at each period. The chip
 sees only the top level.
 
-The block is not signed off as a whole. The partition's 130 MHz grade is
-signed off (SIGNOFF PASS), and its 115 MHz grade ends OPEN on its power goal
-of 23.0 mW (27.17 mW). The top's runs end on ``levels``, which follows the
-partition's verdict, and at 115 MHz on the block's power goal of 130 mW
-(145.61 mW), which counts the partitions at their goal. Release 1.7 lays
-the top out again from its RTL on release 1.6's outline, pins, macro
-places, power grid and clock trunk, keeps the partitions' layout and views
-byte for byte, and every own check of the project passes on it (run r42).
-Figures below name the run that measured them (see the run table). Figures
-of run r42 come from the closing run of release 1.7, r39 from that of
-release 1.6, r31 from that of release 1.4 and r27
-from that of release 1.3, each of which builds both levels from a clean
-checkout. Figures that a release did not change keep their older runs.
+The block is not signed off as a whole. The partition ends OPEN in both
+grades on its mutant check, which stands as a tool row of the sign-off's
+pending list, and at 115 MHz on its power goal of 23.0 mW (27.17 mW). The
+top's runs end on ``levels``, which follows the partition's verdict, and
+at 115 MHz on the block's power goal of 130 mW (146.26 mW), which counts
+the partitions at their goal. Release 1.8 lays the top out again from its
+RTL on release 1.7's outline, pins, macro places, power grid and clock
+trunk and builds the partitions from unchanged sources (run r45). Every
+own check of the project passes on it but the scan shift check and the
+floorplan check, which find the top's four scan chains at 1,022 and 1,023
+flops, over the plan's 1,000. Figures below name the run that measured
+them (see the run table). Figures of run r45 come from the closing run of
+release 1.8, r42 from that of release 1.7, r39 from that of release 1.6,
+r31 from that of release 1.4 and r27 from that of release 1.3, each of
+which builds both levels from a clean checkout. Figures that a release
+did not change keep their older runs.
 
 Hand-off views
 --------------
@@ -166,14 +169,14 @@ straps and no drop in them.
 ==================================  ===============  ===============  ===========  =====
 static IR drop, worst rail          115 MHz          130 MHz          limit        run
 ==================================  ===============  ===============  ===========  =====
-partition ``demod_branch``          0.085%           0.096%           1.5%         r42
-top ``sicuani_demod``               0.076%           0.085%           1.5%         r42
-sum of the two levels               0.16%            0.18%            3%           r42
+partition ``demod_branch``          0.085%           0.096%           1.5%         r45
+top ``sicuani_demod``               0.092%           0.094%           1.5%         r45
+sum of the two levels               0.18%            0.19%            3%           r45
 ==================================  ===============  ===============  ===========  =====
 
 The 3% limit is shared between the levels because their drops add. Added
-rail by rail, the two levels drop 0.146% on ``VDD`` and 0.161% on ``VSS``
-at 115 MHz and 0.166% and 0.182% at 130 MHz (r42). The chip's own drop up to the crossings comes on top of these
+rail by rail, the two levels drop 0.150% on ``VDD`` and 0.177% on ``VSS``
+at 115 MHz and 0.169% and 0.190% at 130 MHz (r45). The chip's own drop up to the crossings comes on top of these
 figures and must be held within the chip's own budget.
 
 Power
@@ -234,14 +237,14 @@ workload with ``clk_core`` at 7.692 ns; release 1.3's estimate for the top,
 ==========================================  ===============  ===============  ===============  ===============
 power at the typical corner (mW), 1.7       partition 115    partition 130    top 115          top 130
 ==========================================  ===============  ===============  ===============  ===============
-clock tree                                  6.703            7.578            8.781            9.780
-registers                                   14.204           16.058           10.995           12.126
-other logic                                 6.265            7.082            3.380            3.766
-SRAMs                                                                         13.764           15.729
+clock tree                                  6.703            7.578            8.988            9.980
+registers                                   14.204           16.058           11.132           12.278
+other logic                                 6.265            7.082            3.688            4.116
+SRAMs                                                                         13.770           15.735
 partitions, four                                                              108.686          122.869
-total                                       27.171           30.717           145.606          164.269
-the top's own cells and SRAMs                                                 36.920           41.401
-run                                         r31              r31              r42              r42
+total                                       27.171           30.717           146.263          164.978
+the top's own cells and SRAMs                                                 37.577           42.109
+run                                         r31              r31              r45              r45
 ==========================================  ===============  ===============  ===============  ===============
 
 In release 1.2 the top's synthesis turns the enables of 1,410 of its flops
@@ -295,11 +298,11 @@ the pin.
 =====================================================  ==============  ==============  =====
 ``clk_core`` from the corner pin (ns)                  slow corner     fast corner     run
 =====================================================  ==============  ==============  =====
-partition clock pins                                   2.063 to 2.092  0.859 to 0.869  r42
-every flop, late arrival                               2.889 to 3.223  1.192 to 1.341  r42
-SRAM clock pins, late arrival                          2.968 to 3.092  1.222 to 1.262  r42
-skew across the block                                  0.334           0.149           r42
-skew inside a partition                                0.195           0.081           r42
+partition clock pins                                   2.371 to 2.399  0.990 to 1.000  r45
+every flop, late arrival                               3.148 to 3.529  1.282 to 1.472  r45
+SRAM clock pins, late arrival                          3.139 to 3.339  1.289 to 1.369  r45
+skew across the block                                  0.381           0.190           r45
+skew inside a partition                                0.195           0.081           r45
 =====================================================  ==============  ==============  =====
 
 The tree and its arrivals are the same in both grades, since one layout
@@ -310,11 +313,10 @@ block. The clock report in the hand-off gives the figures region by region.
 
 ``clk_fec`` enters on the east edge and clocks only the FIFO read sides and
 the LDPC ports, and ``clk_apb`` enters on the south edge and clocks only the
-APB registers. Their trees are local, and the clock report of the hand-off
-gives the late arrival at their flops region by region.
-
-.. FIGURE MISSING: late arrival at the clk_fec and clk_apb flops at the slow
-   corner on the released layout (r42). No committed report of r42 gives it.
+APB registers. Their trees are local: the late arrival at their flops is
+0.880 to 0.910 ns for ``clk_fec`` and 0.979 to 1.037 ns for ``clk_apb`` at
+the slow corner (r45), and the clock report of the hand-off gives them
+region by region.
 
 The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself.
@@ -492,12 +494,14 @@ end on ``clk_core`` flops wherever they hold any.
 chains      logic                       flops a chain   lock-up latches   run
 ==========  ==========================  ==============  ================  =====
 0 to 15     partitions, four each       791 or 792      1 a chain         r27
-16          top                         976             2                 r42
-17 to 19    top                         976 or 977      3 a chain         r42
+16          top                         1,022           2                 r45
+17 to 19    top                         1,022 or 1,023  3 a chain         r45
 ==========  ==========================  ==============  ================  =====
 
 The chain lengths come from the scan shift check on the final netlists of
-both levels. Shift runs as follows:
+both levels. The top's four chains hold more than the plan's 1,000 flops a
+chain, and the scan and floorplan checks fail on them (README, open
+items). Shift runs as follows:
 
 1. Hold ``rst_core_n``, ``rst_fec_n`` and ``rst_apb_n`` high. In test mode
    the reset synchronizers pass the pins straight through.
@@ -518,9 +522,9 @@ Spare cells and metal-only ECOs
 -------------------------------
 
 Both levels hold spare cells for changes in metal alone: 23 clusters of 15
-in each partition and 28 in the top's strip, 345 spares and 92 tie cells in
-a partition and 420 and 112 in the top. The partition's are 1.51% of its
-other placed cells (r27), and the top keeps release 1.6's spare plan (r42). A cluster holds three
+in each partition and 32 in the top's strip, 345 spares and 92 tie cells in
+a partition and 480 and 128 in the top. The partition's are 1.51% of its
+other placed cells (r27), and the top's 1.52% of its own (r45). A cluster holds three
 inverters, two NAND2, two NOR2, an ``a21oi``, an ``a22oi``, an ``o21ai``, an
 XOR2, a MUX2, a ``buf_2``, a ``buf_4`` and a scan flop with reset. The
 tables doc/spares/demod_branch.csv and doc/spares/sicuani_demod.csv give
@@ -536,9 +540,9 @@ tree leaf. Its D, SCD and SCE are tied low, so it is on no scan chain. An ECO
 that takes it connects D and Q, and moves CLK or RESET_B to another nearby
 flop's nets only where the new register needs another clock or reset.
 In the partition every spare flop is clocked behind its partition's
-regional gate. In the top the 28 spare flops sit on the clocks of their
+regional gate. In the top the 32 spare flops sit on the clocks of their
 neighbours, gated or not, and the share of flops behind a regional gate is
-92.42% (r42).
+92.49% (r45).
 
 A change after release goes in on the released routed database of a level,
 so that the base layers stay as they are. The frozen RTL and scripts are
@@ -633,9 +637,9 @@ The following figures rest on estimates rather than on the chip:
 * The IR drop of the top assumes the chip grid described above, fed as
   ideal sources at the crossings.
 * The top is timed at sign-off with the partitions as timing models.
-  Flat timing of both netlists with extracted parasitics gives +1.042 ns of
-  setup at 115 MHz, +0.158 ns at 130 MHz and +0.359 ns of hold, against
-  +1.053, +0.149 and +0.109 ns with the models (r42).
+  Flat timing of both netlists with extracted parasitics gives +0.775 ns of
+  setup at 115 MHz, +0.049 ns at 130 MHz and +0.097 ns of hold, against
+  +0.792, +0.154 and +0.122 ns with the models (r45).
 * The partition's own SDC uses the estimated 1.8 ns of source latency
   described under Port budgets.
 

@@ -199,16 +199,17 @@ clocks the four SRAMs. The enable must also be known one edge ahead, which
 the sequencer's state gives and a partition's strobe does not.
 
 =========================================  =======  ==============
-flops (synthesis of release 1.7, spares)   count    behind a gate
+flops (layout of release 1.8, spares)      count    behind a gate
 =========================================  =======  ==============
 four partitions, with their spares         12,752   12,752
-top, with its 22 spares                    3,933    2,656
-alignment control, of those                1,402    1,400
-all                                        16,685   15,408 (92.3%)
+top, with its 32 spares                    4,121    2,854
+alignment control, of those                1,586    1,584
+all                                        16,873   15,606 (92.5%)
 =========================================  =======  ==============
 
-The share is 92.3%, 7.3 points above the limit (est., from the netlist;
-the clock report measures it on the final layout). Gates that synthesis
+The share is 92.49% on the final layout of r45, 7.5 points above the
+limit, as the clock report measures it. The alignment control's row
+counts its registers in synthesis. Gates that synthesis
 infers are not regional gates and do not count.
 
 The control's enable is ``carrier_on`` or the sequencer outside OFF. The

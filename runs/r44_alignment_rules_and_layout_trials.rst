@@ -113,12 +113,12 @@ trial  change                         global    detailed  eco       shift     fi
 1      release 1.7's flow             +0.321    -0.111    -0.226    +0.254    -0.180
 2      global route repair keeps      +0.321    -0.245    +0.141    +0.224    -0.021
        0.5 ns
-3      2, and test-input paths with   not reached (script errors), then as 2
+3      2, and test-input paths with   as 2      as 2      as 2      +0.224    -0.021
        little setup slack kept from
        the shift repair
-4      2, and no largest delay cell   as 2                          +0.223    -0.049
+4      2, and no largest delay cell   as 2      as 2      as 2      +0.223    -0.049
        in the shift repair
-5      2, and the shift stage takes   as 2                          +0.224    +0.165
+5      2, and the shift stage takes   as 2      as 2      as 2      +0.224    +0.165
        out pads beyond need
 =====  =============================  ========  ========  ========  ========  ========
 

@@ -593,3 +593,33 @@ deck.
      - 0
      - 0
      - as r42
+   * - r44_alignment_rules_and_layout_trials
+     - ef645a1 to 7d1d6ec
+     - sicuani_demod
+     - the alignment rules' cases before and after the mend; five layout trials of the mended top, the last at +0.165 ns setup with the global route's repair at 0.5 ns and the shift stage's pad trim
+     - +0.165 (130, layout)
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - 41.5% utilization
+   * - r45_closing_signoff_1_8
+     - 2a0597b
+     - demod_branch
+     - make signoff from a clean checkout, the partition from unchanged sources; OPEN in both grades on mutants (25 of 30, tool row) and at 115 MHz on its power goal
+     - +0.539 (115), +0.136 (130)
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 420,021
+   * - r45_closing_signoff_1_8
+     - 2a0597b
+     - sicuani_demod
+     - make signoff from a clean checkout, the top laid out again; OPEN on levels and at 115 MHz on the block's power goal (146.26 mW); the scan and floorplan checks fail on chains of 1,022 and 1,023 flops
+     - +0.792 (115), +0.154 (130); flat +0.049 (130)
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 551,552 cells (5,393,932 die)
