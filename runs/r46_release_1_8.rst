@@ -22,7 +22,12 @@ were written from r45's final DEFs: 608 spare and tie cells at the top in
 Extra DRC rules
 ---------------
 
-EXTRA
+The PDK's extra DRC rules were started on r45's top GDS
+(``signoff/sicuani_demod.extra_rules.toml``, ``--only drc``, two threads,
+its own output folder) beside the top's sign-off and CI. The main, front,
+back and well decks ended, and the extra rules' deck was still running
+after 58 minutes, when the run was stopped to land the release, so
+release 1.8's GDS has no extra-rule result.
 
 CI
 --
@@ -36,4 +41,5 @@ does, and counts as passed.
 Not run
 -------
 
-The release bars, for the reason above. Metal density.
+The release bars, for the reason above. The extra DRC rules to their end.
+Metal density.
