@@ -400,7 +400,11 @@ has read, so joins and departures are bounded by positions already written:
   its new start, whether or not the combiner has read them yet. A join alone
   or of both branches ends every earlier run and closed interval of either
   branch from the new frame's first position on, since what was written
-  there belongs to a frame that no report counted.
+  there belongs to a frame that no report counted. So does a frame that a
+  branch starts at the base of its own previous frame while no report of
+  that base has counted. Where a branch counts for a position through a
+  closed interval or an earlier run, its symbol is the one that it wrote
+  there before it left.
   The control keeps three such intervals a branch that the combiner has
   not read past: the latest one and two earlier runs, where intervals
   that overlap or adjoin form one run. A partition that keeps its
@@ -413,9 +417,19 @@ has read, so joins and departures are bounded by positions already written:
   those made before the join.
 * The removal test is made on writes. When a branch in the set writes
   position q while the other in-set branch counts for q - 960 and has not
-  written that far, the other branch leaves. The combiner keeps up with the
-  slower branch, so this is the same event as the combiner waiting at
-  q - 960.
+  written that far, the other branch leaves.
+* A branch's writes can run 1,024 positions or more ahead of the read,
+  because the combiner reads no faster than a branch writes at the top
+  symbol rate. A read that waited for a branch, or that a departure left
+  behind, therefore need not catch up with a branch that joins ahead of it
+  or writes outside the set. A slot is read only while it holds its
+  branch's symbol of the position: a branch does not count for position p
+  at the read of p (section Combiner) when the highest position that it
+  has written, as far as the combiner sees at that read, is 1,024 to
+  32,767 positions ahead of p. The highest position starts with the
+  branch's first write after the control is cleared, and a write of
+  position q replaces it when q is 1 to 32,767 positions ahead of it.
+  Positions compare as 16-bit differences throughout.
 * Events are taken in the order of the strobes that caused them. Counted
   from the same strobe, a symbol leaves the partition 6 cycles later than a
   change of ``sts_lock`` or a header report (section Output timing), so the
@@ -434,8 +448,7 @@ enable is held while the carrier is on and until its sequencer has turned
 it off. The edge that ends the carrier's first cycle off clears the
 control: no branch is in the set, no interval or earlier run is kept, no
 report waits and the read has not started. While the carrier is off the
-control holds that state with its clock stopped. Only the write and read
-turn, which the alignment buffers share, runs on. The clock runs again
+control holds that state with its clock stopped. The clock runs again
 from the edge after ``carrier_on`` is seen, before anything can change, so
 a carrier that is turned on again starts as from a reset: its first branch
 joins alone (step 3) and the read moves to that branch's first frame.
@@ -455,6 +468,30 @@ only report rejects it, sends no word. With one branch counting, the symbol
 is that branch's. With two, with weight codes c0 and c1 and d = c0 - c1, 
 n = N[d] from the table N[d] = floor(4096 / (1 + 2^(-d / 4)) + 0.5) for
 d = -31 to 31, and I = (n I0 + (4096 - n) I1) >>> 12, Q alike.
+
+The combiner sees the events of a cycle two cycles later: what cycle t
+changes in counting, writes, reports and joins is seen from cycle t + 2.
+In each cycle it takes the first of these steps that applies:
+
+1. Before its first read, while a join alone or of both branches waits,
+   it moves to that join's first position.
+2. While the frame at its position is not taken up, it takes it up if
+   that frame's report has counted, and reads from the next cycle on.
+   Otherwise, if a join waits at a later position, it moves there.
+3. In a dummy frame that it has taken up, it moves to the next frame's
+   first position.
+4. When no branch counts for its position and a join waits at a later
+   position, it moves there.
+5. When a branch counts for its position p, every branch that counts for
+   p has written it, and it made no read in the cycle before, it reads p.
+   It then moves to p + 1, or after the frame's last position to the next
+   frame's first position.
+
+After a move to another frame the frame there is not taken up. Only the
+latest join alone or of both branches waits, and it is dropped once the
+read position is at or past its first position. A read in cycle c takes
+the slots in cycle c + 1, and a write due in a cycle with a read of its
+buffer waits one cycle.
 
 The FIFO word is {flags[7:0], Q[11:0], I[11:0]} with flags bit 0 first data
 symbol of the frame, bit 1 last symbol, bits 6 to 2 the MODCOD, bit 7 short
