@@ -473,7 +473,7 @@ The combiner sees the events of a cycle two cycles later: what cycle t
 changes in counting, writes, reports and joins is seen from cycle t + 2.
 In each cycle it takes the first of these steps that applies:
 
-1. Before its first read, while a join alone or of both branches waits,
+1. Until its first move, while a join alone or of both branches waits,
    it moves to that join's first position.
 2. While the frame at its position is not taken up, it takes it up if
    that frame's report has counted, and reads from the next cycle on.
