@@ -424,12 +424,16 @@ has read, so joins and departures are bounded by positions already written:
   behind, therefore need not catch up with a branch that joins ahead of it
   or writes outside the set. A slot is read only while it holds its
   branch's symbol of the position: a branch does not count for position p
-  at the read of p (section Combiner) when the highest position that it
-  has written, as far as the combiner sees at that read, is 1,024 to
-  32,767 positions ahead of p. The highest position starts with the
-  branch's first write after the control is cleared, and a write of
-  position q replaces it when q is 1 to 32,767 positions ahead of it.
-  Positions compare as 16-bit differences throughout.
+  at the read of p (section Combiner) when the last position that it has
+  written is 1,024 to 32,767 positions ahead of p, or when p lies before
+  the first position of its current frame and the highest position that
+  it wrote in its earlier frames is 1,024 to 32,767 positions ahead of p.
+  Both are taken as far as the combiner sees at that read. The highest
+  position of the earlier frames is the last position of the frame
+  before, at each first symbol of the branch, where that is 1 to 32,767
+  positions ahead of the highest so far, and there is none until the
+  branch starts its second frame after the control is cleared. Positions
+  compare as 16-bit differences throughout.
 * Events are taken in the order of the strobes that caused them. Counted
   from the same strobe, a symbol leaves the partition 6 cycles later than a
   change of ``sts_lock`` or a header report (section Output timing), so the

@@ -1,7 +1,6 @@
 module align_buffer (
   input  wire        clk,
   input  wire        reset_n,
-  input  wire        write_turn,
   input  wire        load,
   input  wire [9:0]  load_slot,
   input  wire [31:0] load_word,
@@ -16,7 +15,8 @@ module align_buffer (
   reg [9:0]  held_slot;
   reg [31:0] held_word;
 
-  wire write_now = held & write_turn;
+  // a read takes its cycle and a held write waits one cycle for it
+  wire write_now = held & ~read;
 
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -73,8 +73,8 @@ module align_buffer (
       read_low_done <= 1'b1;
       read_high_done <= 1'b1;
     end else begin
-      read_low_done <= read & ~write_now & ~read_slot[9];
-      read_high_done <= read & ~write_now & read_slot[9];
+      read_low_done <= read & ~read_slot[9];
+      read_high_done <= read & read_slot[9];
     end
   end
 
@@ -87,11 +87,12 @@ module align_buffer (
     end
   end
 
+  // the output follows the capture, so it holds until the next read's capture
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       read_high <= 1'b0;
-    end else if (read) begin
-      read_high <= read_slot[9];
+    end else if (read_low_done | read_high_done) begin
+      read_high <= read_high_done;
     end
   end
 

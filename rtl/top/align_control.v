@@ -2,7 +2,6 @@ module align_control #(
   parameter EARLIER = 2
 ) (
   input  wire        clk,
-  input  wire        clk_free,
   input  wire        reset_n,
   input  wire        clear,
   input  wire        running,
@@ -16,7 +15,6 @@ module align_control #(
   input  wire [1:0]  sts_hdr_valid,
   input  wire [13:0] sts_pls,
   input  wire [31:0] sts_frame_len,
-  output wire        write_turn,
   output wire [1:0]  buffer_load,
   output wire [19:0] buffer_load_slot,
   output wire [63:0] buffer_load_word,
@@ -55,20 +53,6 @@ module align_control #(
     end
   endfunction
 
-  // Write and read turns alternate. The turn runs on the ungated clock; every other register of the control
-  // runs on its carrier's combiner clock, which stops only while the carrier is off and its state is clear.
-  reg turn;
-
-  always @(posedge clk_free or negedge reset_n) begin
-    if (!reset_n) begin
-      turn <= 1'b0;
-    end else begin
-      turn <= ~turn;
-    end
-  end
-
-  assign write_turn = turn;
-
   // partition outputs, registered on arrival
   reg  [1:0]  arrive_valid;
   reg  [1:0]  arrive_valid_d;
@@ -95,6 +79,8 @@ module align_control #(
   reg  [1:0]  frame_paired;
   reg  [1:0]  written_valid;
   reg  [31:0] written_to;
+  reg  [1:0]  high_valid;
+  reg  [31:0] high_to;
   reg  [1:0]  previous_valid;
   reg  [31:0] previous_end;
   reg  [1:0]  interval;
@@ -244,6 +230,7 @@ module align_control #(
   reg [15:0] from_zero_a;
   reg        restart_a;
   reg [15:0] restart_a_target;
+  reg        same_a;
 
   reg        in_zero_b;
   reg        in_one_b;
@@ -263,6 +250,7 @@ module align_control #(
   reg [15:0] from_one_b;
   reg        restart_b;
   reg [15:0] restart_b_target;
+  reg        same_b;
 
   reg        leave_zero;
   reg [15:0] until_zero;
@@ -287,6 +275,10 @@ module align_control #(
     end
     restart_a = first[0] & ~in_zero_a & ~in_set[1];
     restart_a_target = base_zero;
+
+    // a frame again at the base of the branch's own uncounted frame
+    same_a = first[0] & frame_valid[0] & (base_zero == frame_start[15:0]) &
+             ~(counted_valid & (counted_start == base_zero)) & ~(prior_valid & (prior_start == base_zero));
 
     in_zero_a = in_zero_a | join_zero_a;
     in_one_a = in_set[1] | join_one_a;
@@ -341,6 +333,9 @@ module align_control #(
     end
     restart_b = first[1] & ~in_one_b & ~in_zero_a;
     restart_b_target = base_one;
+
+    same_b = first[1] & frame_valid[1] & (base_one == frame_start[31:16]) &
+             ~(counted_valid_a & (counted_start_a == base_one)) & ~(prior_valid & (prior_start == base_one));
 
     in_one_b = in_one_b | join_one_b;
     in_zero_b = in_zero_a | join_zero_b;
@@ -633,8 +628,28 @@ module align_control #(
 
   // until the cut is in place, closed runs do not count from the join's first position on
   wire [1:0] clipped = {2{clip_valid & not_before(position, clip_at)}};
-  wire [1:0] counts = interval & (from_passed | from_reached) & (in_set | until_ahead & ~clipped) |
-                      (early_counts | pend_counts) & ~clipped;
+
+  // a branch that the upper branch's write removes leaves on the next edge, and the read takes it as gone already
+  wire        kicked = kick_late & in_set[0];
+  wire [15:0] until_zero_now = kicked ? kick_late_until : counts_until[15:0];
+  wire [1:0]  interval_now = {interval[1], kicked ? kick_late_written : interval[0]};
+  wire [1:0]  until_ahead_now = {until_ahead[1], not_before(until_zero_now, position)};
+  wire [1:0]  counts_kept = interval_now & (from_passed | from_reached) & (member_now | until_ahead_now & ~clipped) |
+                            (early_counts | pend_counts) & ~clipped;
+
+  // a slot that its branch has written over since it wrote the read position no longer counts
+  wire [15:0] last_lead_zero = written_to[15:0] - position;
+  wire [15:0] last_lead_one = written_to[31:16] - position;
+  wire [15:0] high_lead_zero = high_to[15:0] - position;
+  wire [15:0] high_lead_one = high_to[31:16] - position;
+  wire [15:0] into_frame_zero = position - frame_start[15:0];
+  wire [15:0] into_frame_one = position - frame_start[31:16];
+  wire [1:0]  last_over = written_valid & {~last_lead_one[15] & |last_lead_one[14:10],
+                                           ~last_lead_zero[15] & |last_lead_zero[14:10]};
+  wire [1:0]  high_over = high_valid & {into_frame_one[15] & ~high_lead_one[15] & |high_lead_one[14:10],
+                                        into_frame_zero[15] & ~high_lead_zero[15] & |high_lead_zero[14:10]};
+  wire [1:0]  overwritten = last_over | high_over;
+  wire [1:0]  counts = counts_kept & ~overwritten;
 
   // A branch in the set that counts a position through its latest interval has written it only in that interval.
   // A position before its current frame is taken only up to the end of its previous frame, so a skipped position
@@ -642,7 +657,7 @@ module align_control #(
   wire [15:0] behind_zero = frame_start[15:0] - 16'd1 - position;
   wire [15:0] behind_one = frame_start[31:16] - 16'd1 - position;
   wire [1:0]  behind = frame_valid & {behind_one[15:12] == 4'd0, behind_zero[15:12] == 4'd0};
-  wire [1:0]  latest_open = interval & in_set & (from_passed | from_reached);
+  wire [1:0]  latest_open = interval_now & member_now & (from_passed | from_reached);
   wire [1:0]  written_here = written_valid & {not_before(written_to[31:16], position),
                                               not_before(written_to[15:0], position)};
   wire [1:0]  previous_here = previous_valid & {not_before(previous_end[31:16], position),
@@ -662,13 +677,20 @@ module align_control #(
   wire jump_unknown = started & ~frame_known & ~fill & restart_ahead;
   wire jump_gap = started & frame_known & ~dummy & ~|counts & restart_ahead;
   wire restart_taken = start_now | jump_unknown | jump_gap | (restart_pending & ~restart_ahead);
-  wire issue = running & started & frame_known & ~dummy & (|counts) & ~|(counts & ~written) & ~turn;
+  wire issue = running & started & frame_known & ~dummy & (|counts) & ~|(counts & ~written) & ~read_request;
 
   // closed intervals that the cut ends
   wire [1:0] interval_dropped = {2{clip_valid}} & ~in_set & ~from_passed &
                                 {not_before(counts_from[31:16], clip_at), not_before(counts_from[15:0], clip_at)};
   wire [1:0] interval_cut = {2{clip_valid}} & ~in_set &
                             {not_before(counts_until[31:16], clip_at), not_before(counts_until[15:0], clip_at)};
+
+  // highest position written, ahead by 1 to 32,767
+  // highest position of the branch's earlier frames, taken at each first symbol from the last one written
+  wire [15:0] high_step_zero = before_zero - high_to[15:0];
+  wire [15:0] high_step_one = before_one - high_to[31:16];
+  wire [1:0]  high_moves = first & before_valid & (~high_valid | {~high_step_one[15] & |high_step_one,
+                                                                  ~high_step_zero[15] & |high_step_zero});
 
   // per branch state
   always @(posedge clk or negedge reset_n) begin
@@ -679,6 +701,8 @@ module align_control #(
       frame_paired <= 2'b00;
       written_valid <= 2'b00;
       written_to <= 32'd0;
+      high_valid <= 2'b00;
+      high_to <= 32'd0;
       previous_valid <= 2'b00;
       previous_end <= 32'd0;
       interval <= 2'b00;
@@ -695,6 +719,7 @@ module align_control #(
       frame_open <= 2'b00;
       frame_paired <= 2'b00;
       written_valid <= 2'b00;
+      high_valid <= 2'b00;
       previous_valid <= 2'b00;
       interval <= 2'b00;
       from_passed <= 2'b00;
@@ -753,6 +778,14 @@ module align_control #(
       if (symbol[1]) begin
         written_valid[1] <= 1'b1;
         written_to[31:16] <= position_one;
+      end
+      if (high_moves[0]) begin
+        high_valid[0] <= 1'b1;
+        high_to[15:0] <= before_zero;
+      end
+      if (high_moves[1]) begin
+        high_valid[1] <= 1'b1;
+        high_to[31:16] <= before_one;
       end
 
       // a branch that leaves counts on to its last written position
@@ -828,11 +861,15 @@ module align_control #(
         prior_pls <= counted_pls;
       end
 
-      clip_valid <= restart_a | restart_b;
+      clip_valid <= restart_a | restart_b | same_a | same_b;
       if (restart_b) begin
         clip_at <= restart_b_target;
       end else if (restart_a) begin
         clip_at <= restart_a_target;
+      end else if (same_b) begin
+        clip_at <= base_one;
+      end else if (same_a) begin
+        clip_at <= base_zero;
       end
 
       if (count_one) begin
@@ -912,7 +949,7 @@ module align_control #(
   assign buffer_load = symbol;
   assign buffer_load_slot = {position_one[9:0], position_zero[9:0]};
   assign buffer_load_word = arrive_word;
-  assign buffer_read = {2{read_issued}} & read_counts;
+  assign buffer_read = {2{read_request}} & read_counts;
   assign buffer_read_slot = read_slot;
   assign buffer_activity = |(sym_valid & {2{running}}) | |arrive_valid | read_request | read_issued;
 

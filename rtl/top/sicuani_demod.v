@@ -293,7 +293,6 @@ module sicuani_demod (
       wire        gate_open;
       wire        control_open;
       wire        clear;
-      wire        write_turn;
       wire [1:0]  load;
       wire [19:0] load_slot;
       wire [63:0] load_word;
@@ -332,7 +331,6 @@ module sicuani_demod (
 
       align_control u_align (
         .clk              (clk_combiner[c]),
-        .clk_free         (clk_core),
         .reset_n          (core_reset_n),
         .clear            (clear),
         .running          (running[c]),
@@ -346,7 +344,6 @@ module sicuani_demod (
         .sts_hdr_valid    (sts_hdr_valid[2*c +: 2]),
         .sts_pls          (sts_pls[14*c +: 14]),
         .sts_frame_len    (sts_frame_len[32*c +: 32]),
-        .write_turn       (write_turn),
         .buffer_load      (load),
         .buffer_load_slot (load_slot),
         .buffer_load_word (load_word),
@@ -366,7 +363,6 @@ module sicuani_demod (
       align_buffer u_buffer_zero (
         .clk        (clk_buffer),
         .reset_n    (core_reset_n),
-        .write_turn (write_turn),
         .load       (load[0]),
         .load_slot  (load_slot[9:0]),
         .load_word  (load_word[31:0]),
@@ -379,7 +375,6 @@ module sicuani_demod (
       align_buffer u_buffer_one (
         .clk        (clk_buffer),
         .reset_n    (core_reset_n),
-        .write_turn (write_turn),
         .load       (load[1]),
         .load_slot  (load_slot[19:10]),
         .load_word  (load_word[63:32]),

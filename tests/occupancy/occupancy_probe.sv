@@ -91,7 +91,6 @@ module align_occupancy_probe (
   input wire [31:0] written_to,
   input wire [1:0]  in_set,
   input wire        read_request,
-  input wire        turn,
   input wire        running
 );
 
@@ -153,6 +152,5 @@ bind align_control align_occupancy_probe align_probe (
     .written_to    (written_to),
     .in_set        (in_set),
     .read_request  (read_request),
-    .turn          (turn),
     .running       (running)
   );

@@ -53,7 +53,7 @@ $(build)/rtl.path: FORCE
 FORCE:
 
 # The benches compare every register of the alignment control with an ungated copy, so their list must hold
-# exactly the registers that the RTL assigns, the turn aside. A line with a nonblocking assignment whose target is
+# exactly the registers that the RTL assigns. A line with a nonblocking assignment whose target is
 # not a plain name, with or without one index, stops the build, because a register that the list misses would go
 # unchecked.
 $(build)/align_registers.list: $(registers) $(rtl)/top/align_control.v $(build)/rtl.path
@@ -64,7 +64,7 @@ $(build)/align_registers.list: $(registers) $(rtl)/top/align_control.v $(build)/
 	    else { printf "%s line %d: no register name found in: %s\n", FILENAME, FNR, $$0; failed = 1 } } \
 	    END { exit failed }' $(rtl)/top/align_control.v > $@.parsed || \
 	    { echo "the register list of align_control.v cannot be taken:"; grep ' line ' $@.parsed; exit 1; }
-	@grep -vx turn $@.parsed | sort -u > $@.rtl
+	@sort -u $@.parsed > $@.rtl
 	@sed -n 's/^ *`ALIGN_REGISTER(gated, free, differing, \([A-Za-z0-9_]*\)).*/\1/p' $(registers) | sort -u > $@.bench
 	@if [ ! -s $@.rtl ] || ! diff $@.rtl $@.bench > $@.diff; then \
 	    echo "align_control_registers.svh and the registers of align_control.v differ (< RTL only, > bench only):"; \

@@ -1,5 +1,5 @@
-// Every register of align_control except the turn, which runs on the ungated clock. The build fails when this
-// list and the registers of the RTL differ, so a register added there must be added here.
+// Every register of align_control. The build fails when this list and the registers of the RTL differ, so a
+// register added there must be added here.
 `define ALIGN_REGISTER(gated, free, differing, name) \
   if (differing == "" && gated.name !== free.name) differing = `"name`";
 
@@ -43,6 +43,8 @@
   `ALIGN_REGISTER(gated, free, differing, frame_paired) \
   `ALIGN_REGISTER(gated, free, differing, written_valid) \
   `ALIGN_REGISTER(gated, free, differing, written_to) \
+  `ALIGN_REGISTER(gated, free, differing, high_valid) \
+  `ALIGN_REGISTER(gated, free, differing, high_to) \
   `ALIGN_REGISTER(gated, free, differing, interval) \
   `ALIGN_REGISTER(gated, free, differing, from_passed) \
   `ALIGN_REGISTER(gated, free, differing, from_written) \

@@ -14,6 +14,13 @@ module align_interval_monitor #(
   input logic [1:0]  run_end,
   input logic [31:0] run_end_until,
   input logic [1:0]  run_end_written,
+  input logic        kick_now,
+  input logic [15:0] kick_until,
+  input logic        kick_written,
+  input logic        kick_late,
+  input logic [1:0]  same_start,
+  input logic [31:0] same_from,
+  input logic [1:0]  overwritten,
   input logic        started,
   input logic [15:0] position,
   input logic        read_request,
@@ -44,6 +51,7 @@ module align_interval_monitor #(
   int count_failures = 0;
   int reads = 0;
   bit over [2] = '{1'b0, 1'b0};
+  bit kick_taken = 1'b0;
 
   function automatic longint near(input logic [15:0] value);
     return read_at + longint'($signed(16'(value - read_at[15:0])));
@@ -131,12 +139,32 @@ module align_interval_monitor #(
           failures++;
         end
       end
-      expected = counting(read_at);
+      expected = counting(read_at) & ~overwritten;
       expected_at = read_at;
+
+      // a frame again at its branch's own uncounted base cuts both branches there
+      for (int a = 0; a < 2; a++) begin
+        if (same_start[a]) begin
+          cut_from(near(same_from[16*a +: 16]));
+        end
+      end
+
+      // The lower branch leaves for the upper branch's write in the cycle of that write, as the read takes it,
+      // and the control's own end of that interval follows one edge later.
+      if (kick_now) begin
+        if (intervals[0].size() == 0 || !intervals[0][$].open) begin
+          $display("BENCH FAIL intervals %sbranch 0 cycle %0d: a removal with no open interval", PREFIX, cycle);
+          failures++;
+        end else begin
+          intervals[0][$].open = 1'b0;
+          intervals[0][$].last = near(kick_until);
+          intervals[0][$].empty = !kick_written || intervals[0][$].last < intervals[0][$].from;
+        end
+      end
 
       // ends before starts
       for (int a = 0; a < 2; a++) begin
-        if (run_end[a]) begin
+        if (run_end[a] && !(a == 0 && kick_taken && kick_late)) begin
           if (intervals[a].size() == 0 || !intervals[a][$].open) begin
             $display("BENCH FAIL intervals %sbranch %0d cycle %0d: an end with no open interval", PREFIX, a, cycle);
             failures++;
@@ -166,6 +194,8 @@ module align_interval_monitor #(
           intervals[a].push_back(fresh);
         end
       end
+
+      kick_taken = kick_now;
 
       if (clear) begin
         drop_all();

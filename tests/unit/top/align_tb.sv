@@ -30,7 +30,6 @@ module align_tb;
   logic [31:0] sts_frame_len = '0;
   logic [1:0]  sym_slot = '0;
 
-  wire        write_turn;
   wire [1:0]  load;
   wire [19:0] load_slot;
   wire [63:0] load_word;
@@ -84,7 +83,6 @@ module align_tb;
 
   align_control u_align (
     .clk              (clk_control),
-    .clk_free         (clk),
     .reset_n          (reset_n),
     .clear            (clear),
     .running          (running),
@@ -98,7 +96,6 @@ module align_tb;
     .sts_hdr_valid    (sts_hdr_valid),
     .sts_pls          (sts_pls),
     .sts_frame_len    (sts_frame_len),
-    .write_turn       (write_turn),
     .buffer_load      (load),
     .buffer_load_slot (load_slot),
     .buffer_load_word (load_word),
@@ -119,7 +116,6 @@ module align_tb;
   // the gate holds back from a register that would change shows as a difference.
   align_control u_shadow (
     .clk              (clk),
-    .clk_free         (clk),
     .reset_n          (u_align.reset_n),
     .clear            (u_align.clear),
     .running          (u_align.running),
@@ -133,7 +129,6 @@ module align_tb;
     .sts_hdr_valid    (u_align.sts_hdr_valid),
     .sts_pls          (u_align.sts_pls),
     .sts_frame_len    (u_align.sts_frame_len),
-    .write_turn       (),
     .buffer_load      (),
     .buffer_load_slot (),
     .buffer_load_word (),
@@ -172,7 +167,6 @@ module align_tb;
   align_buffer u_zero (
     .clk        (clk_buffer),
     .reset_n    (reset_n),
-    .write_turn (write_turn),
     .load       (load[0]),
     .load_slot  (load_slot[9:0]),
     .load_word  (load_word[31:0]),
@@ -185,7 +179,6 @@ module align_tb;
   align_buffer u_one (
     .clk        (clk_buffer),
     .reset_n    (reset_n),
-    .write_turn (write_turn),
     .load       (load[1]),
     .load_slot  (load_slot[19:10]),
     .load_word  (load_word[63:32]),
@@ -221,6 +214,13 @@ module align_tb;
     .run_end         (u_align.run_end),
     .run_end_until   (u_align.run_end_until),
     .run_end_written (u_align.run_end_written),
+    .kick_now        (u_align.kick_zero_b),
+    .kick_until      (u_align.written_zero_a),
+    .kick_written    (u_align.written_zero_valid_a),
+    .kick_late       (u_align.kicked),
+    .same_start      ({u_align.same_b, u_align.same_a}),
+    .same_from       ({u_align.base_one, u_align.base_zero}),
+    .overwritten     (u_align.overwritten),
     .started         (u_align.started),
     .position        (u_align.position),
     .read_request    (u_align.read_request),
