@@ -234,19 +234,17 @@ Requests that meet
 =================================================  ================================================================
 requests                                           outcome
 =================================================  ================================================================
-buffer write and read of one slot                  Writes and reads take alternate cycles, so they never meet in a
-                                                   cycle. A slot is read only after every branch that counts for
-                                                   its position has written it, as the specification defines
-                                                   counting and writing (Alignment buffers and control). A paired
-                                                   branch whose report gives another length leaves the set, and a
-                                                   lagging branch leaves when the other is 960 positions ahead, so
-                                                   an in-set branch overwrites a slot that is still to be read only
-                                                   where its first symbol after a header jumps past that margin in
-                                                   the cycle of the removal, and a branch outside the set only
-                                                   where it leads the read by 1,024 positions (both open, design
-                                                   review R9-2 and R9-3). The slots that a join alone or of both
-                                                   branches writes over hold earlier runs, which no longer count
-                                                   from the new frame's first position on.
+buffer write and read of one slot                  A read takes the slot in the cycle after the combiner makes it,
+                                                   and a write due in that cycle waits one cycle. A slot is read
+                                                   only after every branch that counts for its position has
+                                                   written it, as the specification defines counting and writing
+                                                   (Alignment buffers and control), and only while it still holds
+                                                   that branch's symbol of the position: a branch whose writes
+                                                   have gone 1,024 positions past the position no longer counts
+                                                   for it at the read. A frame that a join alone or of both
+                                                   branches starts, or that a branch starts again at its own
+                                                   uncounted base, ends the earlier runs from its first position,
+                                                   so the slots that it writes over no longer count.
 two branches' first symbols in one cycle           Branch 2c is taken first, then 2c + 1 in the same cycle; they pair.
 FIFO write when full                               The word is dropped and DROP_COUNT is incremented. The FIFO holds
                                                    514 words, 512 in the SRAM and two at the port.

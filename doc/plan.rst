@@ -186,8 +186,8 @@ an earlier mean.
 
 Flops outside the regional gates are the APB registers with their
 ``clk_core`` shadow, the FIFO read sides, the synchronizers, the reset
-synchronizers, the carrier sequencers, the gate enable flops and the two
-turn flops of the alignment control. Until release 1.6 the whole alignment
+synchronizers, the carrier sequencers and the gate enable flops. Until
+release 1.6 the whole alignment
 control was ungated too, and the earlier runs of release 1.6 took the
 share to 84.75% (r39), below the limit. From release 1.7 each carrier's
 control runs behind its combiner gate. The combiner gate was chosen over
@@ -222,8 +222,7 @@ least five edges before OFF, so they would have emptied on the clear edge
 anyway, but with no edge to spare (review R8-3). In STARTING, before the enable
 opens, the registers that follow the written position each cycle
 (``kick_late_until``, ``kick_late_written``) would change, which is why the
-open term takes ``carrier_on`` and not the state alone. The turn flop stays
-on the ungated clock, because the alignment buffers read it. A testbench
+open term takes ``carrier_on`` and not the state alone. A testbench
 assertion in the alignment unit bench, the top cases and the traffic runs
 compares the gated control with an ungated copy at every edge and fails on
 the first register that would have changed while the gate was closed.
@@ -807,11 +806,12 @@ Rules and interface used
   stays in the set for at least L - 65 = 3,265 symbols after that frame's
   first symbol (shortest frame 3,330), unless the window or the removal
   margin ends it, and both need the other branch in the set.
-- A branch delivers at most one symbol every two cycles. The combiner
-  reads one position every two cycles while each branch that counts it
-  has written it and the frame's length is known, and it trails every
-  write that it will still read by at most the removal margin of 960
-  positions and its read latency, within the 1,024 slots.
+- A branch delivers at most one symbol every two cycles, and the combiner
+  reads at most one position every two cycles, so a backlog that the read
+  gathers while it waits for a branch or a report drains only over the
+  headers. A branch counts for a position at its read only while its
+  writes have not gone 1,024 positions past it, so the combiner never
+  reads a slot that its branch has written over, however far it trails.
 - A frame takes ``next_base``, or the base of the other branch's open
   frame, which took ``next_base`` when it opened. ``next_base`` moves only
   with the counted report of an in-set branch's frame.
@@ -826,8 +826,11 @@ begins. The join that begins the third interval is of one of two kinds.
 A join by pairing, with the other branch in the set, takes one open and
 unpaired frame of the other branch. While the other branch stays in the
 set it opens frames at least 3,265 symbols apart and writes forward all
-that time, and the combiner follows it within 1,024 positions, so every
-run that closed before one pairing join has been read before the next. If
+that time, and each pairing join takes another of its frames. This
+branch's frame of the next pairing join therefore starts at least 3,265
+positions past every run of its own that closed before the first, and
+once it has written that frame's first symbol none of those runs counts
+any more (the slot rule), whether or not the combiner has read past it. If
 the other branch left and joined again between the two joins, it joined
 alone, which is the second kind, or it paired a frame that this branch
 opened after its own join. That frame needs a header of this branch that
@@ -839,8 +842,11 @@ of either branch from the new frame's first position on, at
 position below that only if ``next_base`` has moved since that join, and
 this takes the counted report of a frame of an in-set branch. That branch
 then stays in the set for 3,265 symbols or more, writing forward, and the
-set is empty again only after it has left, by when the combiner has read
-past every run that closed before that frame's join. Two joins alone with
+set is empty again only after it has left. By then the combiner has read
+past every run that closed before that frame's join, because it trails
+the branches that it waits for by the removal margin at most, and a
+backlog that a departure leaves is smaller than that margin as well,
+which together fall short of the shortest frame of 3,330 symbols. Two joins alone with
 no counted report between them start at the same position, so the second
 ends the whole interval of the first.
 

@@ -494,8 +494,10 @@ In each cycle it takes the first of these steps that applies:
 After a move to another frame the frame there is not taken up. Only the
 latest join alone or of both branches waits, and it is dropped once the
 read position is at or past its first position. A read in cycle c takes
-the slots in cycle c + 1, and a write due in a cycle with a read of its
-buffer waits one cycle.
+the slots in cycle c + 1. A symbol delivered in cycle t is due in its slot
+in cycle t + 2, and a write due in a cycle with a read of its buffer waits
+one cycle, so the slot rule above covers every write that reaches a slot
+before the read takes it.
 
 The FIFO word is {flags[7:0], Q[11:0], I[11:0]} with flags bit 0 first data
 symbol of the frame, bit 1 last symbol, bits 6 to 2 the MODCOD, bit 7 short
