@@ -75,6 +75,19 @@ module align_interval_monitor #(
     end
   endfunction
 
+  // cut the closed intervals of both branches where a frame starts again at its own base
+  function automatic void cut_closed_from(input longint at);
+    for (int a = 0; a < 2; a++) begin
+      foreach (intervals[a][k]) begin
+        if (!intervals[a][k].open && intervals[a][k].from >= at) begin
+          intervals[a][k].empty = 1'b1;
+        end else if (!intervals[a][k].open && intervals[a][k].last >= at) begin
+          intervals[a][k].last = at - 1;
+        end
+      end
+    end
+  endfunction
+
   // every interval counts, the open one from its start on
   function automatic logic [1:0] counting(input longint at);
     logic [1:0] result = 2'b00;
@@ -145,7 +158,7 @@ module align_interval_monitor #(
       // a frame again at its branch's own uncounted base cuts both branches there
       for (int a = 0; a < 2; a++) begin
         if (same_start[a]) begin
-          cut_from(near(same_from[16*a +: 16]));
+          cut_closed_from(near(same_from[16*a +: 16]));
         end
       end
 
