@@ -1,3 +1,4 @@
+import itertools
 import math
 
 import dvbs2
@@ -6,6 +7,7 @@ WEIGHT_TABLE = [int(math.floor(4096 / (1 + 2 ** (-d / 4)) + 0.5)) for d in range
 
 PAIRING_WINDOW = 768
 REMOVAL_MARGIN = 960
+BUFFER_DEPTH = 1024
 
 
 def combine(first, second):
@@ -21,6 +23,21 @@ def fifo_word(flags, pls, value_i, value_q):
     return (word_flags << 24) | ((value_q & 0xFFF) << 12) | (value_i & 0xFFF)
 
 
+def ahead(later, earlier):
+    """How far one position is ahead of another, as a 16-bit difference from -32,768 to 32,767."""
+    return (later - earlier + 32768) % 65536 - 32768
+
+
+class Interval:
+    def __init__(self, first, symbols):
+        self.first = first
+        self.until = None
+        self.symbols = symbols
+
+    def covers(self, position):
+        return position >= self.first and (self.until is None or position <= self.until)
+
+
 class BranchState:
     def __init__(self):
         self.in_set = False
@@ -28,57 +45,98 @@ class BranchState:
         self.open = False
         self.paired = False
         self.written = None
-        self.index = None
+        self.highest = None
+        self.frame_symbols = {}
         self.intervals = []
-        self.symbols = {}
-        self.last_written = None
         self.reported = None
 
     def join(self, start):
         self.in_set = True
-        self.intervals.append([start, None])
+        self.intervals.append(Interval(start, dict(self.frame_symbols)))
 
     def leave(self):
         self.in_set = False
-        if self.intervals and self.intervals[-1][1] is None:
-            until = self.written if self.written is not None else self.intervals[-1][0] - 1
-            self.intervals[-1][1] = until
+        latest = self.intervals[-1]
+        latest.until = self.written if self.written is not None else latest.first - 1
+
+    def start_frame(self, base):
+        # a later frame of the branch unwrites what its latest interval holds from the frame's first position on
+        self.base = base
+        self.frame_symbols = {}
+        if self.in_set:
+            symbols = self.intervals[-1].symbols
+            for position in [p for p in symbols if p >= base + 90]:
+                del symbols[position]
+
+    def write(self, position, symbol):
+        self.written = position
+        self.frame_symbols[position] = symbol
+        if self.in_set:
+            self.intervals[-1].symbols[position] = symbol
+        if self.highest is None or ahead(position, self.highest) > 0:
+            self.highest = position
 
     def counts(self, position):
-        for start, until in self.intervals:
-            if position >= start and (until is None or position <= until):
-                return True
-        return False
+        # the slot may already hold a later position
+        if self.highest is not None and ahead(self.highest, position) >= BUFFER_DEPTH:
+            return False
+        return any(interval.covers(position) for interval in self.intervals)
 
     def counts_open(self, position):
-        return bool(self.intervals) and self.intervals[-1][1] is None \
-            and position >= self.intervals[-1][0]
+        return self.in_set and position >= self.intervals[-1].first
+
+    def stored(self, position):
+        for interval in reversed(self.intervals):
+            if interval.covers(position) and position in interval.symbols:
+                return interval.symbols[position]
+        return None
 
 
 class Carrier:
     """Alignment control and combiner of one carrier.
 
-    Positions are kept as unbounded integers, because every decision depends
-    only on differences that stay far below the 16-bit range.
+    Positions are unbounded integers. The slot rule and the read's compares with a waiting join take 16-bit
+    differences.
     """
 
     def __init__(self):
         self.next_base = 0
         self.branches = [BranchState(), BranchState()]
         self.frames = {}
-        self.restarts = []
         self.log = []
 
+        # combiner
+        self.cycle = -1
+        self.waiting = None
+        self.position = None
+        self.base = None
+        self.taken_up = False
+        self.started = False
+        self.last_read = None
+        self.count = 0
+        self.words = []
+        self.frames_read = []
+        self.reads = []
+
     def drop_from(self, start):
-        """A join alone or of both branches starts a frame at a base that no counted report has passed, so what
-        either branch wrote from there on belongs to another frame and stops counting."""
+        """What either branch wrote from start on belongs to a frame that no report counted, so every closed
+        interval and earlier run stops counting there."""
         for branch in self.branches:
             kept = []
-            for first, until in branch.intervals:
-                if first >= start:
-                    continue
-                kept.append([first, until if until is None or until < start else start - 1])
+            for interval in branch.intervals:
+                if interval.until is not None:
+                    if interval.first >= start:
+                        continue
+                    interval.until = min(interval.until, start - 1)
+                kept.append(interval)
             branch.intervals = kept
+
+    def join_afresh(self, time, a, what, start, joining):
+        self.drop_from(start)
+        for branch in joining:
+            branch.join(start)
+        self.waiting = start
+        self.log.append((time, a, what, start))
 
     def in_set_count(self):
         return sum(branch.in_set for branch in self.branches)
@@ -86,9 +144,16 @@ class Carrier:
     def first_symbol(self, a, time):
         mine = self.branches[a]
         other = self.branches[1 - a]
-        if other.open and not other.paired:
-            base = other.base
-            mine.paired = True
+        pairs = other.open and not other.paired
+        base = other.base if pairs else self.next_base
+        if mine.base == base and base not in self.frames:
+            self.drop_from(base + 90)
+            self.log.append((time, a, "restarts at own base", base + 90))
+        mine.start_frame(base)
+        mine.open = True
+        mine.reported = None
+        mine.paired = pairs
+        if pairs:
             other.paired = True
             if mine.in_set != other.in_set:
                 if not mine.in_set:
@@ -101,28 +166,13 @@ class Carrier:
                     other.join(base + 90)
                     self.log.append((time, 1 - a, "joins paired", base + 90))
             elif not mine.in_set:
-                self.drop_from(base + 90)
-                mine.join(base + 90)
-                other.join(base + 90)
-                self.restarts.append(base + 90)
-                self.log.append((time, a, "both join", base + 90))
+                self.join_afresh(time, a, "both join", base + 90, [mine, other])
         elif mine.in_set:
-            base = self.next_base
-            mine.paired = False
+            pass
         elif self.in_set_count() == 0:
-            base = self.next_base
-            mine.paired = False
-            self.drop_from(base + 90)
-            mine.join(base + 90)
-            self.restarts.append(base + 90)
-            self.log.append((time, a, "joins alone", base + 90))
+            self.join_afresh(time, a, "joins alone", base + 90, [mine])
         else:
-            base = self.next_base
-            mine.paired = False
             self.log.append((time, a, "provisional", base + 90))
-        mine.base = base
-        mine.open = True
-        mine.reported = None
 
     def symbol(self, a, time, index, flags, weight, value_i, value_q):
         mine = self.branches[a]
@@ -132,9 +182,7 @@ class Carrier:
         if mine.base is None:
             return
         position = mine.base + index
-        mine.written = position
-        mine.index = index
-        mine.symbols[position] = (index, flags, weight, value_i, value_q)
+        mine.write(position, (index, flags, weight, value_i, value_q))
 
         if mine.open and index >= 90 + PAIRING_WINDOW:
             mine.open = False
@@ -180,60 +228,94 @@ class Carrier:
             mine.leave()
             self.log.append((time, a, "leaves, lock lost", mine.written))
 
-    def combine_words(self):
-        """FIFO words in order, as far as the run's symbols determine them."""
-        words = []
-        frames_out = []
-        if not self.restarts:
-            return words, frames_out
-        restarts = sorted(set(self.restarts))
-        position = restarts[0]
-        base = position - 90
-        while True:
-            frame = self.frames.get(base)
-            if frame is None:
-                later = [r for r in restarts if r - 90 > base]
-                if not later:
-                    break
-                position = later[0]
-                base = position - 90
-                continue
-            length, pls = frame
-            dummy = dvbs2.modulation(pls >> 2) == dvbs2.DUMMY
-            complete = True
-            stopped = False
-            count = 0
-            while position < base + length:
-                counting = [branch for branch in self.branches if branch.counts(position)]
-                if not counting:
-                    complete = False
-                    break
-                if any(position not in branch.symbols for branch in counting):
-                    stopped = True
-                    break
-                stored = [branch.symbols[position] for branch in counting]
-                flags = stored[0][1]
-                if not dummy and not flags & 4:
-                    if len(stored) == 1:
-                        value_i, value_q = stored[0][3], stored[0][4]
-                    else:
-                        value_i, value_q = combine(*stored)
-                    words.append(fifo_word(flags, pls, value_i, value_q))
-                    count += 1
-                position += 1
-            if stopped:
-                break
-            frames_out.append((base, pls, length, count, complete))
-            if complete:
-                base += length
-                position = base + 90
+    def move(self, position, complete=False):
+        if self.taken_up:
+            length, pls = self.frames[self.base]
+            self.frames_read.append((self.base, pls, length, self.count, complete))
+        self.position = position
+        self.base = position - 90
+        self.taken_up = False
+        self.count = 0
+
+    def next_frame(self):
+        length, _ = self.frames[self.base]
+        self.move(self.base + length + 90, complete=True)
+
+    def step(self, cycle):
+        """One cycle of the combiner, on the events of cycle - 2 and before. Returns whether anything changed."""
+        changed = False
+        join = self.waiting
+        if join is not None and self.position is not None and ahead(self.position, join) >= 0:
+            self.waiting = join = None
+            changed = True
+        later = join is not None and self.position is not None and ahead(join, self.position) > 0
+
+        # move to a join before the first read
+        if not self.started and join is not None:
+            self.move(join)
+            return True
+        if self.position is None:
+            return changed
+
+        # take up the frame
+        frame = self.frames.get(self.base)
+        if not self.taken_up:
+            if frame is not None:
+                self.taken_up = True
+                return True
+            if later:
+                self.move(join)
+                return True
+            return changed
+
+        # skip a dummy frame
+        length, pls = frame
+        if dvbs2.modulation(pls >> 2) == dvbs2.DUMMY:
+            self.next_frame()
+            return True
+
+        # abandon the frame
+        position = self.position
+        counting = [branch for branch in self.branches if branch.counts(position)]
+        if not counting:
+            if later:
+                self.move(join)
+                return True
+            return changed
+
+        # read
+        stored = [branch.stored(position) for branch in counting]
+        if None in stored or self.last_read == cycle - 1:
+            return changed
+        flags = stored[0][1]
+        if not flags & 4:
+            if len(stored) == 1:
+                value_i, value_q = stored[0][3], stored[0][4]
             else:
-                later = [r for r in restarts if r > position]
-                if not later:
+                value_i, value_q = combine(*stored)
+            self.words.append(fifo_word(flags, pls, value_i, value_q))
+            self.count += 1
+        mask = sum(1 << a for a, branch in enumerate(self.branches) if branch in counting)
+        self.reads.append((cycle, position, mask))
+        self.last_read = cycle
+        self.started = True
+        if position + 1 < self.base + length:
+            self.position = position + 1
+        else:
+            self.next_frame()
+        return True
+
+    def advance(self, until=None):
+        """Steps the combiner through cycle until, or while anything changes. A cycle that changes nothing and
+        follows one without a read leaves the combiner as it is until the next event is seen."""
+        while until is None or self.cycle < until:
+            cycle = self.cycle + 1
+            changed = self.step(cycle)
+            self.cycle = cycle
+            if not changed and self.last_read != cycle - 1:
+                if until is None:
                     break
-                position = later[0]
-                base = position - 90
-        return words, frames_out
+                self.cycle = until
 
 
 def run_carrier(results):
@@ -252,12 +334,15 @@ def run_carrier(results):
                 events.append((cycles[k], 0, a, ("lock", 0)))
     events.sort(key=lambda event: (event[0], event[2], event[1]))
     carrier = Carrier()
-    for time, _, a, event in events:
-        if event[0] == "symbol":
-            carrier.symbol(a, time, *event[1:])
-        elif event[0] == "report":
-            carrier.report(a, time, event[1], event[2])
-        else:
-            carrier.lock_lost(a, time)
-    words, frames = carrier.combine_words()
-    return carrier, words, frames
+    for time, group in itertools.groupby(events, key=lambda event: event[0]):
+        # the combiner sees a cycle's events two cycles later
+        carrier.advance(time + 1)
+        for _, _, a, event in group:
+            if event[0] == "symbol":
+                carrier.symbol(a, time, *event[1:])
+            elif event[0] == "report":
+                carrier.report(a, time, event[1], event[2])
+            else:
+                carrier.lock_lost(a, time)
+    carrier.advance()
+    return carrier, carrier.words, carrier.frames_read
