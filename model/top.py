@@ -45,7 +45,8 @@ class BranchState:
         self.open = False
         self.paired = False
         self.written = None
-        self.highest = None
+        self.first = None
+        self.earlier_highest = None
         self.frame_symbols = {}
         self.intervals = []
         self.reported = None
@@ -60,6 +61,12 @@ class BranchState:
         latest.until = self.written if self.written is not None else latest.first - 1
 
     def start_frame(self, base):
+        # highest of the earlier frames
+        if self.written is not None:
+            if self.earlier_highest is None or ahead(self.written, self.earlier_highest) > 0:
+                self.earlier_highest = self.written
+        self.first = base + 90
+
         # a later frame of the branch unwrites what its latest interval holds from the frame's first position on
         self.base = base
         self.frame_symbols = {}
@@ -73,12 +80,16 @@ class BranchState:
         self.frame_symbols[position] = symbol
         if self.in_set:
             self.intervals[-1].symbols[position] = symbol
-        if self.highest is None or ahead(position, self.highest) > 0:
-            self.highest = position
 
     def counts(self, position):
         # the slot may already hold a later position
-        if self.highest is not None and ahead(self.highest, position) >= BUFFER_DEPTH:
+        if self.written is not None and ahead(self.written, position) >= BUFFER_DEPTH:
+            return False
+
+        # a frame restarted further back leaves the slots that its earlier frames wrote over
+        before_frame = self.first is not None and ahead(position, self.first) < 0
+        if before_frame and self.earlier_highest is not None and \
+                ahead(self.earlier_highest, position) >= BUFFER_DEPTH:
             return False
         return any(interval.covers(position) for interval in self.intervals)
 
