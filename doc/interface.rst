@@ -239,12 +239,14 @@ buffer write and read of one slot                  A read takes the slot in the 
                                                    only after every branch that counts for its position has
                                                    written it, as the specification defines counting and writing
                                                    (Alignment buffers and control), and only while it still holds
-                                                   that branch's symbol of the position: a branch whose writes
-                                                   have gone 1,024 positions past the position no longer counts
-                                                   for it at the read. A frame that a join alone or of both
-                                                   branches starts, or that a branch starts again at its own
-                                                   uncounted base, ends the earlier runs from its first position,
-                                                   so the slots that it writes over no longer count.
+                                                   that branch's symbol of the position: a branch no longer counts
+                                                   for a position at its read once its last write, or for a
+                                                   position before its current frame the highest write of its
+                                                   earlier frames, is 1,024 positions or more ahead of it. A
+                                                   frame that a join alone or of both branches starts, or that a
+                                                   branch starts again at its own uncounted base, ends the earlier
+                                                   runs from its first position, so the slots that it writes over
+                                                   no longer count.
 two branches' first symbols in one cycle           Branch 2c is taken first, then 2c + 1 in the same cycle; they pair.
 FIFO write when full                               The word is dropped and DROP_COUNT is incremented. The FIFO holds
                                                    514 words, 512 in the SRAM and two at the port.

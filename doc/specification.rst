@@ -426,14 +426,15 @@ has read, so joins and departures are bounded by positions already written:
   branch's symbol of the position: a branch does not count for position p
   at the read of p (section Combiner) when the last position that it has
   written is 1,024 to 32,767 positions ahead of p, or when p lies before
-  the first position of its current frame and the highest position that
-  it wrote in its earlier frames is 1,024 to 32,767 positions ahead of p.
-  Both are taken as far as the combiner sees at that read. The highest
-  position of the earlier frames is the last position of the frame
-  before, at each first symbol of the branch, where that is 1 to 32,767
-  positions ahead of the highest so far, and there is none until the
-  branch starts its second frame after the control is cleared. Positions
-  compare as 16-bit differences throughout.
+  the first position of its current frame (the position of its latest
+  first symbol) and the highest position that it wrote in its earlier
+  frames is 1,024 to 32,767 positions ahead of p. Both are taken as far
+  as the combiner sees at that read. At each first symbol of the branch,
+  the last position that it wrote before that symbol becomes the highest
+  of its earlier frames where it is 1 to 32,767 positions ahead of the
+  highest so far, and there is none until the branch starts its second
+  frame after the control is cleared. Positions compare as 16-bit
+  differences throughout.
 * Events are taken in the order of the strobes that caused them. Counted
   from the same strobe, a symbol leaves the partition 6 cycles later than a
   change of ``sts_lock`` or a header report (section Output timing), so the

@@ -261,9 +261,10 @@ class Carrier:
             changed = True
         later = join is not None and self.position is not None and ahead(join, self.position) > 0
 
-        # move to a join before the first read
+        # move to a join until the first move
         if not self.started and join is not None:
             self.move(join)
+            self.started = True
             return True
         if self.position is None:
             return changed
