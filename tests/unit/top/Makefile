@@ -37,10 +37,11 @@ else echo "$(1): FAIL"; grep 'BENCH FAIL' $(3) | head -5; exit 1; fi
 endef
 
 .PHONY: all fifo limits reset_pulse reset_at_512 short_pulses registers align combiner replay smoke cases traffic \
-	rejoin monitor_fails cut_fails counts_fails enable_fails enable_fails_stopping first_symbols_fails clean FORCE
+	rejoin monitor_fails cut_fails counts_fails enable_fails enable_fails_stopping first_symbols_fails reads_fails clean \
+	FORCE
 
 all: fifo limits registers combiner align monitor_fails cut_fails counts_fails enable_fails enable_fails_stopping \
-	first_symbols_fails replay traffic rejoin
+	first_symbols_fails reads_fails replay traffic rejoin
 
 # clk_core periods of the 115 MHz and 130 MHz grades
 periods := 8.695 7.692
@@ -369,6 +370,31 @@ first_symbols_fails: $(build)/align_tb/align_tb $(build)/align_beyond/done
 	grep 'closest_first_symbols' $$log | sed 's/^/first_symbols_fails: /'; \
 	if grep -q '^BENCH FAIL first symbols' $$log; then echo "first_symbols_fails: pass"; \
 	else echo "first_symbols_fails: FAIL, the monitor let first symbols 96 apart pass"; exit 1; fi
+
+# lead_0 against the reads that the bench records of the RTL as it is, which the read timing compare must pass, and
+# against the same reads with read 1000 one cycle later, which it must fail at that read
+reads_cases := $(build)/reads_fails
+
+reads_fails: $(build)/align_tb/align_tb $(build)/align_cases/done
+	@rm -rf $(reads_cases) && mkdir -p $(reads_cases) && cp -r $(build)/align_cases/lead_0 $(reads_cases)/recorded
+	@cd $(root) && rm -f $(reads_cases)/recorded/reads.hex && \
+	$< +case=$(build)/align_cases/lead_0 +reads_out=$(reads_cases)/recorded/reads.hex > $(build)/reads_fails_record.log 2>&1; \
+	echo "reads_fails: $$(wc -l < $(reads_cases)/recorded/reads.hex) reads recorded"
+	@cd $(root) && log=$(build)/reads_fails_recorded.log; \
+	$< +case=$(reads_cases)/recorded > $$log 2>&1; \
+	grep 'read_timing' $$log | sed 's/^/reads_fails: recorded: /'; \
+	if grep -q '^BENCH FAIL \(reads\|no case\)' $$log || \
+	    ! grep -q '^FIGURE read_timing \([0-9]*\) of \1 reads' $$log; then \
+	    echo "reads_fails: FAIL, the compare does not pass the RTL's own reads"; grep '^BENCH FAIL' $$log | head -5; exit 1; fi
+	@cp -r $(reads_cases)/recorded $(reads_cases)/moved
+	@python3 -c 'import sys; lines = open(sys.argv[1]).read().split(); \
+	    lines[1000] = "%08x" % (int(lines[1000][:8], 16) + 1) + lines[1000][8:]; \
+	    open(sys.argv[1], "w").write("\n".join(lines) + "\n")' $(reads_cases)/moved/reads.hex
+	@cd $(root) && log=$(build)/reads_fails.log; \
+	$< +case=$(reads_cases)/moved > $$log 2>&1; \
+	grep '^BENCH FAIL\|read_timing' $$log | head -6 | sed 's/^/reads_fails: /'; \
+	if grep -q '^BENCH FAIL reads read 1000: ' $$log; then echo "reads_fails: pass"; \
+	else echo "reads_fails: FAIL, the compare let read 1000 one cycle late pass"; exit 1; fi
 
 # the top with the partitions' RTL, once it matches the reference model
 smoke: $(build)/top_smoke_tb/top_smoke_tb

@@ -158,6 +158,20 @@ def columns(branch, cycles, partition):
     return values
 
 
+# Without partition timing a line carries the lock and report of its own symbol. The control takes a report that
+# passes with its frame's symbol of index 190 all the same, but it delays a lock change, and a report that rejects
+# its frame, by 6 cycles, so it takes them 6 cycles after their line. The model is given them there, so that its
+# read timing is the control's.
+def status_late(branch):
+    seen = copy.copy(branch)
+    late = sorted({k for k, _, length in branch.reports if length == 0} | {k for k, _ in branch.lock_events})
+    seen.cycles = branch.cycles + [branch.cycles[k] + 6 for k in late]
+    places = {k: len(branch.cycles) + n for n, k in enumerate(late)}
+    seen.reports = [(places[k] if length == 0 else k, pls, length) for k, pls, length in branch.reports]
+    seen.lock_events = [(places[k], value) for k, value in branch.lock_events]
+    return seen
+
+
 def cut(branch, end):
     """What the carrier sees of a branch before the cycle at which it is turned off."""
     part = copy.copy(branch)
@@ -196,12 +210,15 @@ def write_case(folder, name, branches, tail=3000, partition=False, restart=None,
             out.write("".join(f"{count:08x}\n" for count in earlier_runs))
     elif os.path.exists(bound):
         os.remove(bound)
-    runs = [branches]
+    seen = [branch if partition else status_late(branch) for branch in branches]
+    runs = [seen]
     off = range(0)
     resume = 0
+    off_cycle = None
     if restart is not None:
         off_cycle, off_length, later = restart
-        runs = [[cut(branch, off_cycle) for branch in branches], later]
+        runs = [[cut(branch, off_cycle) for branch in seen],
+                [branch if partition else status_late(branch) for branch in later]]
         off = range(off_cycle - 1, off_cycle - 1 + off_length)
         resume = off_cycle + off_length + 50
         assert min(min(branch.outputs) for branch in later) > resume + 6
@@ -220,6 +237,18 @@ def write_case(folder, name, branches, tail=3000, partition=False, restart=None,
     with open(os.path.join(path, "words.hex"), "w") as out:
         for word in words:
             out.write(f"{word:08x}\n")
+    # The carrier's first run makes no read from the cycle after carrier_on falls. Each read is {cycle, position,
+    # branches counted}.
+    timing = os.path.join(path, "reads.hex")
+    if all(hasattr(carrier, "reads") for carrier, _, _ in results):
+        with open(timing, "w") as out:
+            for number, (carrier, _, _) in enumerate(results):
+                for cycle, position, counted in carrier.reads:
+                    if number == 0 and off_cycle is not None and cycle >= off_cycle:
+                        continue
+                    out.write(f"{cycle:08x}{position & 0xFFFF:04x}{counted:02x}\n")
+    elif os.path.exists(timing):
+        os.remove(timing)
     with open(os.path.join(path, "meta.hex"), "w") as out:
         out.write(f"{cycles:08x}\n{len(words):08x}\n{len(results[0][1]):08x}\n{resume:08x}\n")
     for number, (carrier, run_words, frames) in enumerate(results):

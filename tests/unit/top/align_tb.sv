@@ -355,6 +355,51 @@ module align_tb;
     end
   end
 
+  // Every read of the control is compared with the model's, in order and at its cycle, up to the first difference.
+  // Line c drives the partition outputs of the model's cycle c, and a read made in cycle c raises read_request in
+  // cycle c + 1. Each entry is {cycle[31:0], position[15:0], counts[7:0]}.
+  logic [55:0] timing [0:MAX_LINES-1];
+  int timing_count = -1;
+  int timing_next = 0;
+  int timing_in_step = 0;
+  int timing_failures = 0;
+  int reads_out = 0;
+
+  always @(posedge clk) begin
+    if (cycle >= 0) begin
+      // with +reads_out, the control's reads in the same form
+      if (reads_out != 0 && read_request) begin
+        $fwrite(reads_out, "%08x%04x%02x\n", cycle - 1, 16'(read_slot), 8'(read_counts));
+      end
+      if (timing_count >= 0 && timing_failures == 0) begin
+        logic [55:0] entry;
+        bit due;
+        entry = timing_next < timing_count ? timing[timing_next] : 56'd0;
+        due = timing_next < timing_count && entry[55:24] + 1 == cycle;
+        if (due && !read_request) begin
+          $display("BENCH FAIL reads read %0d: none made in cycle %0d, expected slot %0d counts %b", timing_next,
+                   cycle - 1, entry[17:8], entry[1:0]);
+          timing_failures++;
+        end else if (read_request && !due) begin
+          $display("BENCH FAIL reads read %0d: made in cycle %0d with slot %0d counts %b, expected %s", timing_next,
+                   cycle - 1, read_slot, read_counts, timing_next < timing_count ?
+                   $sformatf("in cycle %0d", entry[55:24]) : "no more reads");
+          timing_failures++;
+        end else if (due && (read_slot !== entry[17:8] || read_counts !== entry[1:0])) begin
+          $display("BENCH FAIL reads read %0d: cycle %0d slot %0d counts %b, expected slot %0d counts %b", timing_next,
+                   cycle - 1, read_slot, read_counts, entry[17:8], entry[1:0]);
+          timing_failures++;
+        end
+        if (due && timing_failures == 0) begin
+          timing_in_step++;
+        end
+        if (due) begin
+          timing_next++;
+        end
+      end
+    end
+  end
+
   align_first_symbol_monitor u_firsts (
     .clk     (clk),
     .reset_n (reset_n),
@@ -534,6 +579,31 @@ module align_tb;
     $readmemh({case_dir, "/events.hex"}, events);
     $readmemh({case_dir, "/words.hex"}, words);
     $readmemh({case_dir, "/meta.hex"}, meta);
+
+    // The case still runs without the model's reads, so that its words are seen, but it fails.
+    begin
+      int file;
+      string name;
+      file = $fopen({case_dir, "/reads.hex"}, "r");
+      if (file == 0) begin
+        $display("BENCH FAIL no case file %s/reads.hex, the read timing is not checked", case_dir);
+        errors++;
+      end else begin
+        timing_count = 0;
+        while (timing_count < MAX_LINES && $fscanf(file, "%h", timing[timing_count]) == 1) begin
+          timing_count++;
+        end
+        $fclose(file);
+      end
+      if ($value$plusargs("reads_out=%s", name)) begin
+        reads_out = $fopen(name, "w");
+        if (reads_out == 0) begin
+          $display("BENCH FAIL cannot write %s", name);
+          errors++;
+        end
+      end
+    end
+
     if ($isunknown(meta[0]) || $isunknown(meta[1]) || meta[0] == 0 || meta[1] == 0) begin
       $display("BENCH FAIL no case cycles or words in %s/meta.hex", case_dir);
       $finish;
@@ -575,6 +645,18 @@ module align_tb;
       errors++;
     end
     check_intervals();
+    if (timing_count >= 0) begin
+      $display("FIGURE read_timing %0d of %0d reads in step", timing_in_step, timing_count);
+      if (timing_failures == 0 && timing_next < timing_count) begin
+        $display("BENCH FAIL reads read %0d: none made, expected in cycle %0d, %0d of %0d reads made", timing_next,
+                 timing[timing_next][55:24], timing_next, timing_count);
+        timing_failures++;
+      end
+      errors += timing_failures;
+    end
+    if (reads_out != 0) begin
+      $fclose(reads_out);
+    end
     begin
       int failures;
       u_firsts.summary(failures);
