@@ -431,6 +431,8 @@ def main():
     bound_case(folder, "bound_plus_14", 14)
     bound_case(folder, "bound_plus_16", 16)
     restart_case(folder)
+    overwrite_cases(folder)
+    same_base_case(folder)
 
 
 def false_start(plan, lost, hit, pls, mode):
@@ -598,6 +600,38 @@ def restart_case(folder):
              Branch(off_cycle + off_length + 160, frames_from(0, fresh), 154)]
     write_case(folder, "restart_with_runs", [leading, Branch(40 + 2 * 700, behind, 152)],
                restart=(off_cycle, off_length, later), runs_at_off=True, earlier_runs=(1, 0))
+
+
+# Antenna 1 leads by 734 symbols at the top rate less 737 ppm. Antenna 0 leaves, then antenna 1, and antenna 0 joins
+# alone with some 500 positions of antenna 1 still to read. Antenna 1 comes back and joins by pairing with its writes
+# more than 1,024 positions ahead of the read. The mirror has antenna 0 ahead.
+def overwrite_cases(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    lead = 734
+    rate = range(0, 8 * length, 678)
+    ahead = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
+    ahead += [(3 * length + 675, length - 675, APSK32_SHORT, "lose")]
+    ahead += frames_from(4 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
+    behind = frames_from(0, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    behind += [(2 * length, length, RESERVED, "reject")]
+    behind += frames_from(3 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
+    write_case(folder, "overwrite_after_departure",
+               [Branch(40 + 2 * lead, behind, 221, extra_cycles=rate), Branch(40, ahead, 222, extra_cycles=rate)],
+               partition=True)
+    write_case(folder, "overwrite_after_departure_mirror",
+               [Branch(40, ahead, 223, extra_cycles=rate), Branch(40 + 2 * lead, behind, 224, extra_cycles=rate)],
+               partition=True)
+
+
+# Antenna 1's provisional frame is paired, antenna 0 rejects its header and leaves, and no report of the frame counts,
+# so antenna 1's next frame starts at the same base. Antenna 0 pairs that frame and joins behind antenna 1.
+def same_base_case(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    zero = frames_from(0, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    zero += [(2 * length, length, RESERVED, "reject")]
+    zero += frames_from(3 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
+    one = frames_from(2 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
+    write_case(folder, "same_base_restart", [Branch(40 + 2 * 167, zero, 231), Branch(40, one, 232)], partition=True)
 
 
 # Cases outside the partition's interface, written only with --beyond, for the testbench's own checks to fail on.
