@@ -424,12 +424,16 @@ has read, so joins and departures are bounded by positions already written:
   behind, therefore need not catch up with a branch that joins ahead of it
   or writes outside the set. A slot is read only while it holds its
   branch's symbol of the position: a branch does not count for position p
-  at the read of p (section Combiner) when the highest position that it
-  has written, as far as the combiner sees at that read, is 1,024 to
-  32,767 positions ahead of p. The highest position starts with the
-  branch's first write after the control is cleared, and a write of
-  position q replaces it when q is 1 to 32,767 positions ahead of it.
-  Positions compare as 16-bit differences throughout.
+  at the read of p (section Combiner) when the last position that it has
+  written is 1,024 to 32,767 positions ahead of p, or when p lies before
+  the first position of its current frame and the highest position that
+  it wrote in its earlier frames is 1,024 to 32,767 positions ahead of p.
+  Both are taken as far as the combiner sees at that read. The highest
+  position of the earlier frames is the last position of the frame
+  before, at each first symbol of the branch, where that is 1 to 32,767
+  positions ahead of the highest so far, and there is none until the
+  branch starts its second frame after the control is cleared. Positions
+  compare as 16-bit differences throughout.
 * Events are taken in the order of the strobes that caused them. Counted
   from the same strobe, a symbol leaves the partition 6 cycles later than a
   change of ``sts_lock`` or a header report (section Output timing), so the
@@ -473,7 +477,7 @@ The combiner sees the events of a cycle two cycles later: what cycle t
 changes in counting, writes, reports and joins is seen from cycle t + 2.
 In each cycle it takes the first of these steps that applies:
 
-1. Before its first read, while a join alone or of both branches waits,
+1. Until its first move, while a join alone or of both branches waits,
    it moves to that join's first position.
 2. While the frame at its position is not taken up, it takes it up if
    that frame's report has counted, and reads from the next cycle on.
@@ -490,8 +494,10 @@ In each cycle it takes the first of these steps that applies:
 After a move to another frame the frame there is not taken up. Only the
 latest join alone or of both branches waits, and it is dropped once the
 read position is at or past its first position. A read in cycle c takes
-the slots in cycle c + 1, and a write due in a cycle with a read of its
-buffer waits one cycle.
+the slots in cycle c + 1. A symbol delivered in cycle t is due in its slot
+in cycle t + 2, and a write due in a cycle with a read of its buffer waits
+one cycle, so the slot rule above covers every write that reaches a slot
+before the read takes it.
 
 The FIFO word is {flags[7:0], Q[11:0], I[11:0]} with flags bit 0 first data
 symbol of the frame, bit 1 last symbol, bits 6 to 2 the MODCOD, bit 7 short
