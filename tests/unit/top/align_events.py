@@ -158,6 +158,20 @@ def columns(branch, cycles, partition):
     return values
 
 
+# Without partition timing a line carries the lock and report of its own symbol. The control takes a report that
+# passes with its frame's symbol of index 190 all the same, but it delays a lock change, and a report that rejects
+# its frame, by 6 cycles, so it takes them 6 cycles after their line. The model is given them there, so that its
+# read timing is the control's.
+def status_late(branch):
+    seen = copy.copy(branch)
+    late = sorted({k for k, _, length in branch.reports if length == 0} | {k for k, _ in branch.lock_events})
+    seen.cycles = branch.cycles + [branch.cycles[k] + 6 for k in late]
+    places = {k: len(branch.cycles) + n for n, k in enumerate(late)}
+    seen.reports = [(places[k] if length == 0 else k, pls, length) for k, pls, length in branch.reports]
+    seen.lock_events = [(places[k], value) for k, value in branch.lock_events]
+    return seen
+
+
 def cut(branch, end):
     """What the carrier sees of a branch before the cycle at which it is turned off."""
     part = copy.copy(branch)
@@ -196,12 +210,15 @@ def write_case(folder, name, branches, tail=3000, partition=False, restart=None,
             out.write("".join(f"{count:08x}\n" for count in earlier_runs))
     elif os.path.exists(bound):
         os.remove(bound)
-    runs = [branches]
+    seen = [branch if partition else status_late(branch) for branch in branches]
+    runs = [seen]
     off = range(0)
     resume = 0
+    off_cycle = None
     if restart is not None:
         off_cycle, off_length, later = restart
-        runs = [[cut(branch, off_cycle) for branch in branches], later]
+        runs = [[cut(branch, off_cycle) for branch in seen],
+                [branch if partition else status_late(branch) for branch in later]]
         off = range(off_cycle - 1, off_cycle - 1 + off_length)
         resume = off_cycle + off_length + 50
         assert min(min(branch.outputs) for branch in later) > resume + 6
@@ -220,6 +237,18 @@ def write_case(folder, name, branches, tail=3000, partition=False, restart=None,
     with open(os.path.join(path, "words.hex"), "w") as out:
         for word in words:
             out.write(f"{word:08x}\n")
+    # The carrier's first run makes no read from the cycle after carrier_on falls. Each read is {cycle, position,
+    # branches counted}.
+    timing = os.path.join(path, "reads.hex")
+    if all(hasattr(carrier, "reads") for carrier, _, _ in results):
+        with open(timing, "w") as out:
+            for number, (carrier, _, _) in enumerate(results):
+                for cycle, position, counted in carrier.reads:
+                    if number == 0 and off_cycle is not None and cycle >= off_cycle:
+                        continue
+                    out.write(f"{cycle:08x}{position & 0xFFFF:04x}{counted:02x}\n")
+    elif os.path.exists(timing):
+        os.remove(timing)
     with open(os.path.join(path, "meta.hex"), "w") as out:
         out.write(f"{cycles:08x}\n{len(words):08x}\n{len(results[0][1]):08x}\n{resume:08x}\n")
     for number, (carrier, run_words, frames) in enumerate(results):
@@ -402,6 +431,8 @@ def main():
     bound_case(folder, "bound_plus_14", 14)
     bound_case(folder, "bound_plus_16", 16)
     restart_case(folder)
+    overwrite_cases(folder)
+    same_base_case(folder)
 
 
 def false_start(plan, lost, hit, pls, mode):
@@ -569,6 +600,38 @@ def restart_case(folder):
              Branch(off_cycle + off_length + 160, frames_from(0, fresh), 154)]
     write_case(folder, "restart_with_runs", [leading, Branch(40 + 2 * 700, behind, 152)],
                restart=(off_cycle, off_length, later), runs_at_off=True, earlier_runs=(1, 0))
+
+
+# Antenna 1 leads by 734 symbols at the top rate less 737 ppm. Antenna 0 leaves, then antenna 1, and antenna 0 joins
+# alone with some 500 positions of antenna 1 still to read. Antenna 1 comes back and joins by pairing with its writes
+# more than 1,024 positions ahead of the read. The mirror has antenna 0 ahead.
+def overwrite_cases(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    lead = 734
+    rate = range(0, 8 * length, 678)
+    ahead = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
+    ahead += [(3 * length + 675, length - 675, APSK32_SHORT, "lose")]
+    ahead += frames_from(4 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
+    behind = frames_from(0, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    behind += [(2 * length, length, RESERVED, "reject")]
+    behind += frames_from(3 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
+    write_case(folder, "overwrite_after_departure",
+               [Branch(40 + 2 * lead, behind, 221, extra_cycles=rate), Branch(40, ahead, 222, extra_cycles=rate)],
+               partition=True)
+    write_case(folder, "overwrite_after_departure_mirror",
+               [Branch(40, ahead, 223, extra_cycles=rate), Branch(40 + 2 * lead, behind, 224, extra_cycles=rate)],
+               partition=True)
+
+
+# Antenna 1's provisional frame is paired, antenna 0 rejects its header and leaves, and no report of the frame counts,
+# so antenna 1's next frame starts at the same base. Antenna 0 pairs that frame and joins behind antenna 1.
+def same_base_case(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    zero = frames_from(0, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    zero += [(2 * length, length, RESERVED, "reject")]
+    zero += frames_from(3 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
+    one = frames_from(2 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
+    write_case(folder, "same_base_restart", [Branch(40 + 2 * 167, zero, 231), Branch(40, one, 232)], partition=True)
 
 
 # Cases outside the partition's interface, written only with --beyond, for the testbench's own checks to fail on.
