@@ -278,7 +278,7 @@ cut_rtl := $(build)/cut_rtl
 
 cut_fails: $(build)/align_cases/done
 	@rm -rf $(cut_rtl) && cp -r $(rtl) $(cut_rtl)
-	@sed -i "s/^\( *\)clip_valid <= restart_a | restart_b;$$/\1clip_valid <= 1'b0;/" $(cut_rtl)/top/align_control.v; \
+	@sed -i "s/^\( *\)clip_valid <= restart_a | restart_b | same_a | same_b;$$/\1clip_valid <= 1'b0;/" $(cut_rtl)/top/align_control.v; \
 	if cmp -s $(rtl)/top/align_control.v $(cut_rtl)/top/align_control.v; then \
 	    echo "cut_fails: no line of clip_valid changed in the copy of align_control.v"; exit 1; fi; \
 	echo "cut_fails: clip_valid held low in the copy"
