@@ -553,23 +553,23 @@ runs, with a random search of 474 plans, gave R9-8.
    * - R9-2
      - A branch that has left goes on writing its own buffer, and with the other branch alone in the set and stalled, no removal test applies. Once it leads the read by 1,024 positions it overwrites slots of its own closed run that the read has not reached (4 of 2,000 random sequences, one of them also on release 1.7's RTL).
      - high
-     - None in this release. A rule tied to the writes, under which a branch's write of position q ends its closed runs below q - 1,024 and the pipeline's margin, needs the specification and the model.
-     - Listed in the README.
+     - Closed by the slot rule of L-20: a branch no longer counts for a position at its read once its writes may have reached the slot again.
+     - ``overwrite_after_departure`` and its mirror (L-20).
    * - R9-3
      - The removal margin of 960 does not count the jump of 91 positions over a header. A branch's first symbol overwrote the slot of a position that the read still waited on in the cycle in which the lagging branch was removed, and 543 reads returned a later position's data (one random sequence, also on release 1.7's RTL).
      - medium
-     - None in this release. A margin of 869 or a removal test at a frame's last symbol for the next frame's first position both need the specification and the model.
-     - Listed in the README.
+     - Closed by the slot rule of L-20, which excludes the lagging branch's overwritten slot at the read however the removal came.
+     - The slot rule's cases (L-20). No case of its own reaches the header jump in the removal cycle.
    * - R9-4
      - A branch rejected after a join at a base that no report counts writes that base again with its later provisional frames. Its closed run then counts positions written twice, and the control reads the first write where the model takes the last (one random sequence of the review, and 42 of the 474 plans of the bound search, 100 words in the one studied).
      - medium
-     - None in this release. Ending a branch's closed runs where its own later frame starts at or before them would apply the latest interval's rule to closed runs, and needs the specification and the model.
-     - Listed in the README.
+     - Closed by L-21: a frame that a branch starts at its own uncounted base ends every closed interval and earlier run there.
+     - ``same_base_restart`` and ``rejoin_within_frame`` (L-21).
    * - R9-5
      - A position written again after the read, where the control used the write of the counting interval, as the specification asks, and the model combines with the last write of the whole run (19 of 2,000 sequences, mostly 100 words of index 90 to 189 of a rejected frame).
      - note
-     - None. The model is locked and keeps no time of a write.
-     - Listed in the README.
+     - Closed in the model, which now keeps each interval's own writes, so a closed interval gives the symbol written before the branch left (L-21).
+     - Every alignment case, on words and on the time of every read.
    * - R9-6
      - ``stale_300`` kept its listed-miss marker after it gave its model words.
      - note
@@ -695,3 +695,19 @@ Later changes
      - medium
      - Such a join cuts every closed interval, pending run and earlier run of both branches before its first position, on the edge after the join, and the closed runs do not count from that position until then.
      - The six cases, with the reference model's words for the rule, ``stale_300`` off the list of misses, and ``cut_fails`` for the monitor (r44).
+
+   * - L-20
+     - A read that waited on a lagging branch, or that a departure left behind, does not catch up at the top symbol rate, because the combiner reads one position every two cycles. With antenna 1 ahead by 734 symbols, departures of both branches and a join alone of antenna 0, antenna 1 joined ahead by pairing 1,224 positions before the read and wrote position 18,124 into the slot of 17,100, which the read reached 222 cycles later: the word combined antenna 0's symbol of 17,100 with antenna 1's of 18,124. R9-2 and R9-3 have the same cause.
+     - high
+     - The specification defines the read's timing cycle by cycle, and a branch no longer counts for a position at its read when its last write, or for a position before its current frame the highest write of its earlier frames, is 1,024 or more positions ahead. The buffers drop their write and read turns: a read takes its slots in the next cycle and a write due then waits one cycle, so every write that can reach a slot before the read is seen by the rule. The model steps the read cycle by cycle, and the alignment bench compares every read's cycle, slot and branches with it.
+     - ``overwrite_after_departure`` and ``overwrite_after_departure_mirror``, which fail on release 1.8's RTL at word 13,545, the read check in every alignment case and ``reads_fails``.
+   * - L-21
+     - A branch outside the set started a provisional frame, joined by pairing, and its partner's header was rejected. With no report of that base counted, its next frame took the same base, and the combiner weighted that later frame with the partner's closed run of the rejected frame. R9-4 and R9-5 are the same pattern.
+     - medium
+     - A frame that a branch starts at the base of its own previous frame, while no report of that base has counted, ends every closed interval and earlier run of either branch from its first position on, with the cut of a join alone, and the model keeps each interval's own writes.
+     - ``same_base_restart``, which fails on release 1.8's RTL at word 6,480, and ``rejoin_within_frame`` and ``top_rejoin``, whose expected words change by 56 each.
+   * - L-22
+     - Release 1.8's mend took the top to 4,089 flops, and its four scan chains held 1,022 and 1,023 flops against the interface's 1,000, so the project's scan shift and floorplan checks failed (r45).
+     - medium
+     - The scan stitch puts part of the top's flops on the partitions' chains, ahead of or behind each partition's own segment.
+     - The scan shift check and the floorplan check of the closing run.
