@@ -44,7 +44,7 @@ $(STAMPS)/pnr-$(1)-pdn.sum: FORCE $(PNR_DIR)/$(1)/1_floorplan.odb
 $(PNR_DIR)/$(1)/3_place.odb $(PNR_DIR)/$(1)/3_place.def $(PNR_DIR)/$(1)/3_place.v &: $(STAMPS)/pnr-$(1)-place.sum
 	$$(call run_stage,$(1),place,$(2),$(3),slow)
 $(STAMPS)/pnr-$(1)-place.sum: FORCE $(PNR_DIR)/$(1)/2_pdn.odb
-	$$(call stamp,$(PNR_DIR)/$(1)/2_pdn.odb $(3) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/place.tcl,$(FLOW_SETTINGS_$(1)))
+	$$(call stamp,$(PNR_DIR)/$(1)/2_pdn.odb $(3) $(FLOW_LIB) $(PNR_HOOKS) flow/$(1)/setup.tcl flow/$(1)/place.tcl $(wildcard flow/$(1)/scan.tcl),$(FLOW_SETTINGS_$(1)))
 
 $(PNR_DIR)/$(1)/3_spares.odb $(PNR_DIR)/$(1)/3_spares.def $(PNR_DIR)/$(1)/3_spares.v &: $(STAMPS)/pnr-$(1)-spares.sum
 	$$(call run_stage,$(1),spares,$(2),$(3),slow)
@@ -110,13 +110,15 @@ doc/img/%.png: $(PNR_DIR)/%/3_spares.def flow/lib/picture.tcl flow/lib/mark_spar
 # with AS_BUILT=1 the checks here and in scripts/ take the files as they stand
 # and remake none of them, because a copy of the build with a planted fault
 # holds only the files that its check reads.
-check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) $(call level_grade,$(1)) \
+# The top's check reads the partition's placed layout too, for the flops of
+# the partition's chains.
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) $(if $(3),CHECK_BLOCK_DEF=$(3)) FLOW_BLOCK_VIEWS=$(BRANCH_VIEWS) $(call level_grade,$(1)) \
 	openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/$(1)/logs/check_floorplan.log | grep -v '^\[INFO'; \
 	test $${PIPESTATUS[0]} -eq 0
 check-floorplan-branch: $(if $(AS_BUILT),,$(BRANCH_PLACED_DEF))
 	$(call check_floorplan,demod_branch,$(BRANCH_PLACED_DEF))
-check-floorplan-top: $(if $(AS_BUILT),,$(TOP_PLACED_DEF))
-	$(call check_floorplan,sicuani_demod,$(TOP_PLACED_DEF))
+check-floorplan-top: $(if $(AS_BUILT),,$(TOP_PLACED_DEF) $(BRANCH_PLACED_DEF))
+	$(call check_floorplan,sicuani_demod,$(TOP_PLACED_DEF),$(BRANCH_PLACED_DEF))
 
 .PHONY: place-branch cts-branch grt-branch route-branch final-branch gds-branch views-branch place-top pictures check-floorplan check-floorplan-branch check-floorplan-top
 all: gds-branch views-branch

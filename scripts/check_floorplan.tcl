@@ -269,67 +269,119 @@ foreach item [fanout_pins [[$block findBTerm $scan_enable] getNet]] {
 }
 verdict scan_enable [expr {$enabled == [llength $flops]}] "$scan_enable reaches $enabled of [llength $flops] scan flops"
 
-# chains from scan_in to scan_out, with a lock-up latch at each change of clock group
-set chain_limit 1000
-set on_chain 0
-foreach in_port $scan_in_ports out_port $scan_out_ports {
-  set net [[$block findBTerm $in_port] getNet]
-  set length 0
-  set previous ""
+# Chains from scan_in to scan_out, with a lock-up latch at each change of
+# clock group. At the top a chain that enters a partition counts the flops
+# of the partition's chain, which the partition's own placed layout gives,
+# read into a database of its own.
+if {$level ne "demod_branch"} {
+  set block_db [odb::dbDatabase_create]
+  odb::read_lef $block_db $kit_dir/lef/sg13g2_tech.lef
+  odb::read_lef $block_db $kit_dir/lef/sg13g2_stdcell.lef
+  odb::read_def [$block_db getTech] $::env(CHECK_BLOCK_DEF)
+  set partition_block [[$block_db getChip] getBlock]
+}
+
+proc is_chain_link {iterm} {
+  set pin [[$iterm getMTerm] getName]
+  set master [[[$iterm getInst] getMaster] getName]
+  if {$pin eq "SCD" || ($pin eq "D" && $master eq $::lockup_master)} {
+    return 1
+  }
+  return [expr {[info exists ::partition_master] && $master eq $::partition_master && [string match scan_in* $pin]}]
+}
+
+# follows a chain from a net to the output port named, and returns the
+# count of the level's own flops on it, the count of flops in partitions,
+# the last flop of the level and the first problem. Names in a partition
+# are kept apart by the scope given.
+proc trace_chain {net start out_port scope} {
+  set own 0
+  set inside 0
+  set group ""
   set latched 0
-  set problem ""
-  while {$problem eq ""} {
+  set previous ""
+  set from $start
+  while {1} {
     set links {}
     foreach item [fanout_pins $net] {
       lassign $item load parity
-      if {[catch {[$load getMTerm] getName} pin]} {
-        if {[$load getName] eq $out_port} {
-          lappend links $load
-          set inverted $parity
-        }
-      } elseif {$pin eq "SCD" || ($pin eq "D" && [[[$load getInst] getMaster] getName] eq $lockup_master)} {
-        lappend links $load
-        set inverted $parity
+      if {[is_port $load] ? [$load getName] eq $out_port : [is_chain_link $load]} {
+        lappend links $item
       }
     }
     if {[llength $links] != 1} {
-      set problem "[llength $links] links after [expr {$previous eq "" ? $in_port : [$previous getName]}]"
-      break
+      return [list $own $inside $previous "[llength $links] links after $from"]
     }
+    lassign [lindex $links 0] link inverted
     if {$inverted} {
-      set problem "the link after [expr {$previous eq "" ? $in_port : [$previous getName]}] inverts"
-      break
+      return [list $own $inside $previous "the link after $from inverts"]
     }
-    set link [lindex $links 0]
-    if {[catch {$link getInst} inst]} {
-      break
+    if {[is_port $link]} {
+      return [list $own $inside $previous ""]
     }
-    if {[[$inst getMaster] getName] eq $lockup_master} {
+    set inst [$link getInst]
+    set name [$inst getName]
+    set pin [[$link getMTerm] getName]
+    if {[[$inst getMaster] getName] eq $::lockup_master} {
       set latched 1
       set net [[$inst findITerm Q] getNet]
+      set from $name
       continue
     }
-    if {[info exists seen([$inst getName])]} {
-      set problem "[$inst getName] is on a chain twice"
-      break
+    set key [expr {[is_scan_flop $inst] ? "$scope$name" : "$scope$name $pin"}]
+    if {[info exists ::seen($key)]} {
+      return [list $own $inside $previous "$key is on a chain twice"]
     }
-    set seen([$inst getName]) 1
-    if {$previous ne "" && !$latched && [clock_group $inst] ne [clock_group $previous]} {
-      set problem "no lock-up latch between [$previous getName] and [$inst getName]"
+    set ::seen($key) 1
+    if {[is_scan_flop $inst]} {
+      set next_group [clock_group $inst]
+      incr own
+      set previous $inst
+      set out_pin Q
+    } else {
+      regexp {\[(\d+)\]} $pin -> index
+      set next_group [clock_source [[$inst findITerm $::partition_clock] getNet]]
+      lassign [trace_chain [[$::partition_block findBTerm $pin] getNet] $pin "scan_out\[$index\]" "$name/"] \
+        flops - - problem
+      if {$problem ne ""} {
+        return [list $own $inside $previous "in $name, $problem"]
+      }
+      incr inside $flops
+      set previous ""
+      set out_pin "scan_out\[$index\]"
     }
-    incr length
-    set previous $inst
+    if {$group ne "" && !$latched && $next_group ne $group} {
+      return [list $own $inside $previous "no lock-up latch between $from and $name"]
+    }
+    set group $next_group
     set latched 0
-    set net [[$inst findITerm Q] getNet]
+    set from $name
+    set net [[$inst findITerm $out_pin] getNet]
   }
-  if {$problem eq "" && $previous ne "" && [is_capture_stage $previous]} {
-    set problem "it ends on [$previous getName], which takes data from a port, a tie or another clock"
+}
+
+set chain_limit 1000
+set on_chain 0
+set in_ports {}
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} {
+    lappend in_ports [$bterm getName]
+  }
+}
+foreach in_port [lsort -dictionary $in_ports] {
+  regexp {\[(\d+)\]} $in_port -> index
+  set out_port "scan_out\[$index\]"
+  lassign [trace_chain [[$block findBTerm $in_port] getNet] $in_port $out_port ""] own inside last problem
+  set length [expr {$own + $inside}]
+  if {$problem eq "" && $last ne "" && [is_capture_stage $last]} {
+    set problem "it ends on [$last getName], which takes data from a port, a tie or another clock"
   }
   if {$problem eq "" && $length > $chain_limit} {
     set problem "$length flops, over $chain_limit"
   }
-  verdict "chain $in_port" [expr {$problem eq ""}] [expr {$problem eq "" ? "$length flops to $out_port" : $problem}]
-  incr on_chain $length
+  set detail "$length flops to $out_port[expr {$inside ? ", $inside of them in a partition" : ""}]"
+  verdict "chain $in_port" [expr {$problem eq ""}] [expr {$problem eq "" ? $detail : $problem}]
+  incr on_chain $own
 }
 verdict chains [expr {$on_chain == [llength $flops]}] "$on_chain of [llength $flops] scan flops on the chains"
 

@@ -33,3 +33,17 @@ build = "python3 tests/faults/spef_drop_net.py --spef build/pnr/demod_branch/6_f
 command = "make --no-print-directory flat-timing AS_BUILT=1 FLAT_STAGE=6_final FLAT_DIR=build/final_checks/flat FLAT_TOP_NETLIST=build/pnr/sicuani_demod/6_final.v FLAT_TOP_SPEF=build/pnr/sicuani_demod/6_final_%.spef FLAT_BRANCH_SPEF=build/pnr/demod_branch/6_final_%.spef || { grep '^violation' build/final_checks/flat/reports/flat_timing.txt; exit 1; }"
 says = "has no parasitics (drives a load)"
 needs = ["build/pnr/demod_branch/6_final.v", "build/pnr/sicuani_demod/6_final.v", "build/pnr/demod_branch/6_final_slow.spef", "build/pnr/demod_branch/6_final_fast.spef", "build/pnr/sicuani_demod/6_final_slow.spef", "build/pnr/sicuani_demod/6_final_fast.spef"]
+
+[[fault]]
+name = "chain_over_limit_with_segment"
+build = "python3 tests/faults/chain_moved.py build/pnr/demod_branch/6_final.v"
+command = "make --no-print-directory check-scan-top AS_BUILT=1 CHECK_DIR=build/final_checks BRANCH_SCAN_NETLIST=build/pnr/demod_branch/6_final.v TOP_SCAN_NETLIST=build/pnr/sicuani_demod/6_final.v"
+says = "above the limit of 1000"
+needs = ["build/pnr/demod_branch/6_final.v", "build/pnr/sicuani_demod/6_final.v"]
+
+[[fault]]
+name = "chain_over_limit_with_segment_placed"
+build = "python3 tests/faults/chain_moved.py build/pnr/demod_branch/3_spares.def --trace build/pnr/demod_branch/3_spares.v"
+command = "make --no-print-directory check-floorplan-top AS_BUILT=1"
+says = "flops, over 1000"
+needs = ["build/pnr/demod_branch/3_spares.def", "build/pnr/demod_branch/3_spares.v", "build/pnr/sicuani_demod/3_spares.def", "build/pnr/demod_branch/views/demod_branch.lef", "build/pnr/demod_branch/views/demod_branch_slow.lib"]

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
 load_stage 2_pdn
 set_routing_layers -signal $signal_layers
 buffer_ports
@@ -71,8 +72,8 @@ puts "place: [llength $port_buffers] ADC port buffers held in the north margin"
 # first placement, for the chain order
 global_placement -timing_driven -density $place_density
 
-# scan chains of the top's own flops
-scan_stitch $scan_in_ports $scan_out_ports
+# scan chains, through the partitions and the top's own flops
+stitch_top_chains $scan_in_ports $scan_out_ports $partition_chain_flops
 global_connect
 foreach cell $gate_cells {
   $cell setDoNotTouch 1

@@ -29,6 +29,8 @@ set port_edges {
 
 # scan
 set scan_enable scan_en
+# the partition's own stitch puts at most 792 flops on each of its chains
+set partition_chain_flops 792
 set scan_in_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
 set scan_out_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
 

@@ -21,7 +21,10 @@ def pin_net(text, name, pin):
 
 def reconnect(text, name, pin, net):
     start, end = instance_span(text, name)
-    body, count = re.subn(r"\.%s\(\s*[^()]*?\s*\)" % re.escape(pin), ".%s(%s)" % (pin, net), text[start:end])
+    # an escaped name ends at a space, and goes in as it stands
+    if net.startswith("\\"):
+        net += " "
+    body, count = re.subn(r"\.%s\(\s*[^()]*?\s*\)" % re.escape(pin), lambda match: ".%s(%s)" % (pin, net), text[start:end])
     if count != 1:
         raise SystemExit("instance %s has no pin %s" % (name, pin))
     return text[:start] + body + text[end:]
