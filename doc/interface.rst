@@ -338,9 +338,11 @@ Test interface
 ``scan_mode`` = 1 and ``scan_en`` = 1 select scan shift, in which
 ``scan_clk`` on ``clk_core`` clocks every flop: the FIFO read sides and the
 APB registers through their clock multiplexers, and the regional clock gates
-held open. Chains 4b to 4b + 3 run through branch b and chains 16 to 19
-through the top's own logic, each of at most 1,000 flops, from ``scan_in[k]``
-to ``scan_out[k]``. In functional use both test inputs are 0.
+held open. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` and holds at
+most 1,000 flops. Chains 4b to 4b + 3 run through the four chains of branch
+b, each followed by a segment of the top's own flops, and chains 16 to 19
+hold the rest of the top's flops. The longest chain holds 839 flops. In
+functional use both test inputs are 0.
 
 Constants
 ---------

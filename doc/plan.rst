@@ -288,6 +288,21 @@ clock multiplexers. The reset synchronizers pass their pins in scan mode.
 Chains are stitched by location, with a lock-up latch wherever a chain moves
 between ungated, gated and multiplexed flops.
 
+The partitions' own stitch puts 791 or 792 flops on each of their 16
+chains, and the top holds 4,089 flops of its own. Each of chains 0 to 15
+therefore runs on from its partition's scan output through a segment of
+the top's flops, and chains 16 to 19 take the rest. The segment length
+balances all 20 chains: (4,089 + 16 x 792) / 20, rounded up, is 839
+flops, so a segment takes 839 - 792 = 47 flops, and chains 16 to 19 hold
+834 or 835. The stitch computes the length from the flops that it finds,
+so the top's growth spreads over all 20 chains, and the limit of 1,000 is
+reached only with some 3,200 flops more at the top. A segment takes the
+flops nearest its partition's scan output among the top's gated
+``clk_core`` flops, the clock group of the partition's own flops, and no
+synchronizer stage, so it needs no lock-up latch and ends on ``clk_core``.
+The partition's scan output then drives a top register beside its pin
+instead of a block port.
+
 Timing budgets at the boundaries
 --------------------------------
 
