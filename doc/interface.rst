@@ -341,8 +341,8 @@ APB registers through their clock multiplexers, and the regional clock gates
 held open. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` and holds at
 most 1,000 flops. Chains 4b to 4b + 3 run through the four chains of branch
 b, each followed by a segment of the top's own flops, and chains 16 to 19
-hold the rest of the top's flops. The longest chain holds 839 flops. In
-functional use both test inputs are 0.
+hold the rest of the top's flops. In functional use both test inputs are
+0.
 
 Constants
 ---------
