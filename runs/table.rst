@@ -623,3 +623,13 @@ deck.
      - 0
      - 0
      - 551,552 cells (5,393,932 die)
+   * - r47_slot_rule_and_scan_stitch
+     - d9d8645 to 348f199
+     - sicuani_demod
+     - the slot rule's and restarted frame's cases before and after the mend; a trial of the mended top to global route; release 1.8's top with the new scan stitch (chains of 839 flops at most); the partition's mutant check tried again (25 of 30)
+     - +0.331 (130, global route)
+     - 0
+     - +0.102
+     - 0
+     - 
+     - 42.2% utilization
