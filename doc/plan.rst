@@ -193,7 +193,7 @@ share to 84.75% (r39), below the limit. From release 1.7 each carrier's
 control runs behind its combiner gate. The combiner gate was chosen over
 the buffer gate because the control belongs to one carrier, and because
 the combiner gate is already open in nearly every cycle that its carrier
-runs (a read is requested and issued on alternate edges), so the control
+runs (a read is requested and issued in one of every two edges), so the control
 adds little clock power. The buffer gate is shared by both carriers and
 clocks the four SRAMs. The enable must also be known one edge ahead, which
 the sequencer's state gives and a partition's strobe does not.
@@ -706,8 +706,8 @@ cause on the FIFO's read side, not in the combiner.
 Rates
 ~~~~~
 
-The alignment control issues a buffer read on alternate ``clk_core`` cycles
-only, so the combiner writes at most one word every two cycles: 0.5 words
+The alignment control issues at most one buffer read in two ``clk_core``
+cycles, so the combiner writes at most one word every two cycles: 0.5 words
 per ``clk_core`` cycle, 57.5 M words/s at 115 MHz and 65.0 M at 130 MHz. On
 the workload it writes 0.47 to 0.49 words per cycle through every frame,
 since headers, pilots and dummy frames are not written, and the alignment
