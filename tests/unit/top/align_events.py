@@ -433,6 +433,7 @@ def main():
     restart_case(folder)
     overwrite_cases(folder)
     same_base_case(folder)
+    earlier_highest_case(folder)
 
 
 def false_start(plan, lost, hit, pls, mode):
@@ -632,6 +633,22 @@ def same_base_case(folder):
     zero += frames_from(3 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
     one = frames_from(2 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
     write_case(folder, "same_base_restart", [Branch(40 + 2 * 167, zero, 231), Branch(40, one, 232)], partition=True)
+
+
+# antenna 0 loses lock and its two rejected false starts at the next base pass over slots that it still counts for,
+# while antenna 1 stalls, so the first false frame's highest write decides reads before the second
+def earlier_highest_case(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    base = 3 * length
+    lead = 734
+    zero = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
+    zero += frames_from(base + 2 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
+    zero += [(base + 167, 191, RESERVED, "reject"), (base + 1, 191, RESERVED, "reject"),
+             (base, 26, APSK32_SHORT, "lose")]
+    one = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 7)
+    write_case(folder, "earlier_highest", [Branch(40, zero, 241),
+                                           Branch(40 + 2 * lead, one, 242, stalls=[(base - lead - 175, 450)])],
+               partition=True)
 
 
 # Cases outside the partition's interface, written only with --beyond, for the testbench's own checks to fail on.
