@@ -425,10 +425,11 @@ has read, so joins and departures are bounded by positions already written:
   or writes outside the set. A slot is read only while it holds its
   branch's symbol of the position: a branch does not count for position p
   at the read of p (section Combiner) when the last position that it has
-  written is 1,024 to 32,767 positions ahead of p, or when p lies before
-  the first position of its current frame (the position of its latest
-  first symbol) and the highest position that it wrote in its earlier
-  frames is 1,024 to 32,767 positions ahead of p. Both are taken as far
+  written is 1,024 to 32,767 positions ahead of p, or when p lies 1 to
+  1,023 positions before the first position of its current frame (the
+  position of its latest first symbol) and the highest position that it
+  wrote in its earlier frames is 1,024 to 32,767 positions ahead of p.
+  Both are taken as far
   as the combiner sees at that read. At each first symbol of the branch,
   the last position that it wrote before that symbol becomes the highest
   of its earlier frames where it is 1 to 32,767 positions ahead of the

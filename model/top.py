@@ -87,7 +87,7 @@ class BranchState:
             return False
 
         # a frame restarted further back leaves the slots that its earlier frames wrote over
-        before_frame = self.first is not None and ahead(position, self.first) < 0
+        before_frame = self.first is not None and 1 <= ahead(self.first, position) < BUFFER_DEPTH
         if before_frame and self.earlier_highest is not None and \
                 ahead(self.earlier_highest, position) >= BUFFER_DEPTH:
             return False

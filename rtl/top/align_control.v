@@ -642,12 +642,15 @@ module align_control #(
   wire [15:0] last_lead_one = written_to[31:16] - position;
   wire [15:0] high_lead_zero = high_to[15:0] - position;
   wire [15:0] high_lead_one = high_to[31:16] - position;
-  wire [15:0] into_frame_zero = position - frame_start[15:0];
-  wire [15:0] into_frame_one = position - frame_start[31:16];
+  // before the current frame by 1 to 1,023 positions, so a frame longer than 32,767 positions never looks ahead
+  wire [15:0] before_frame_zero = frame_start[15:0] - position;
+  wire [15:0] before_frame_one = frame_start[31:16] - position;
   wire [1:0]  last_over = written_valid & {~last_lead_one[15] & |last_lead_one[14:10],
                                            ~last_lead_zero[15] & |last_lead_zero[14:10]};
-  wire [1:0]  high_over = high_valid & {into_frame_one[15] & ~high_lead_one[15] & |high_lead_one[14:10],
-                                        into_frame_zero[15] & ~high_lead_zero[15] & |high_lead_zero[14:10]};
+  wire [1:0]  high_over = high_valid & {|before_frame_one & ~|before_frame_one[15:10] &
+                                        ~high_lead_one[15] & |high_lead_one[14:10],
+                                        |before_frame_zero & ~|before_frame_zero[15:10] &
+                                        ~high_lead_zero[15] & |high_lead_zero[14:10]};
   wire [1:0]  overwritten = last_over | high_over;
   wire [1:0]  counts = counts_kept & ~overwritten;
 
@@ -951,7 +954,8 @@ module align_control #(
   assign buffer_load_word = arrive_word;
   assign buffer_read = {2{read_request}} & read_counts;
   assign buffer_read_slot = read_slot;
-  assign buffer_activity = |(sym_valid & {2{running}}) | |arrive_valid | read_request | read_issued;
+  // the buffers' gate opens one edge ahead, and a read takes its slots in the cycle after the decision
+  assign buffer_activity = |(sym_valid & {2{running}}) | |arrive_valid | issue | read_request | read_issued;
 
   // status
   assign member = in_set;

@@ -434,6 +434,8 @@ def main():
     overwrite_cases(folder)
     same_base_case(folder)
     earlier_highest_case(folder)
+    long_frames_case(folder)
+    quiet_read_case(folder)
 
 
 def false_start(plan, lost, hit, pls, mode):
@@ -649,6 +651,23 @@ def earlier_highest_case(folder):
     write_case(folder, "earlier_highest", [Branch(40, zero, 241),
                                            Branch(40 + 2 * lead, one, 242, stalls=[(base - lead - 175, 450)])],
                partition=True)
+
+
+# frames of 33,282 positions, longer than half the position range, on one antenna
+def long_frames_case(folder):
+    plan = [(QPSK_NORMAL, "acquire"), (QPSK_NORMAL, "track"), (APSK32_SHORT, "track"), (APSK32_SHORT, "track")]
+    write_case(folder, "long_frames", [Branch(40, frames_from(0, plan), 501),
+                                       Branch(40, [(0, 10, APSK32_SHORT, "lose")], 502)], partition=True)
+
+
+# a read after quiet cycles, with antenna 1 stalled and antenna 0 gone, needs the buffers' clock open in time
+def quiet_read_case(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    lead = 300
+    zero = frames_from(0, [(APSK32_SHORT, "acquire")]) + [(length, 26, APSK32_SHORT, "lose")]
+    one = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
+    write_case(folder, "quiet_read", [Branch(40 + 2 * lead, zero, 951),
+                                      Branch(40, one, 952, stalls=[(length + 250, 400)])], partition=True)
 
 
 # Cases outside the partition's interface, written only with --beyond, for the testbench's own checks to fail on.
