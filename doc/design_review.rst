@@ -596,6 +596,70 @@ a change of a read decision by the previous frame's end, a push cut rather
 than dropped in the cut cycle, a read at or beyond the cut position in the
 join or cut cycle, and a read more than 4,096 positions behind.
 
+Review of release 1.9
+---------------------
+
+The slot rule, the read's timing, the restarted frame's rule and their
+cases (specification, model, RTL and the alignment bench) were reviewed by
+a reviewer who had no part in them. The reviewer ran 2,194 random
+sequences within the partition's interface, 98 at slower symbol rates (one
+symbol every 4 to 10 cycles) and 318 beyond it on the alignment bench,
+checked every read of the model against the slots' contents, and ran no
+synthesis, layout or sign-off. The review came after the first closing
+layout of release 1.9 (r48) and before the second (r49). Within the
+interface, 32 sequences failed the bench and 87 of the slower ones, and
+no sequence needed more earlier runs than the control keeps while its
+read went on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R10-1
+     - The slot rule's test of a position before the current frame took the sign of a 16-bit difference, so in a frame of 33,282 positions (QPSK, normal, pilots) the positions from index 32,858 on looked as if they lay before it, the earlier frames' highest write excluded every branch there, and the read stopped until the next join alone (``long_frames``: 414 words fewer, and the frames after it never read).
+     - high
+     - The test takes positions 1 to 1,023 before the frame's first position, in the specification, the model and the RTL.
+     - ``long_frames``, which fails on the RTL of r48.
+   * - R10-2
+     - The read takes its slots in the cycle after its decision, and the buffers' gate enable, which opens one edge ahead, did not count the decision. A read after two or more quiet cycles took the previous read's word (81 of the 98 slower sequences, and ``quiet_read``: word 3,240 wrong).
+     - high
+     - The decision counts in the buffers' activity.
+     - ``quiet_read``, which fails on the RTL of r48.
+   * - R10-3
+     - The earlier frames' highest write is a maximum over every earlier frame, also those written before the position, so a branch is excluded from positions that it wrote again afterwards, whose slots hold their symbols. Where that branch alone counts, the frame is abandoned and the read waits for a join alone (63 sequences lost a branch's weight on some reads; in ``stale_highest_lead_-300`` the read stopped after 20,780 of 43,470 words).
+     - high
+     - None in this release. The highest write should count only writes made after the position was written, for instance below the first position of a frame that starts behind it, which the specification, the model and the RTL need together.
+     - Listed in the README.
+   * - R10-4
+     - A frame abandoned with no join alone waiting stops the read for good, while branches in the set go on counting, and the last-write test also excludes a branch whose writes jumped ahead by a whole frame without reaching the slot (``false_start_at_acquisition_13``: 31 words in 43,890 cycles from two locked antennas).
+     - high
+     - None in this release. The specification's abandonment waits for a join alone or of both branches, and a move to the in-set branches' latest start would change it.
+     - Listed in the README.
+   * - R10-5
+     - A provisional frame at a base 32,768 positions or more ahead of the read, which a counted normal frame can give within the interface, makes the control's written test of a closed interval alias, so the read waits for ever (``far_734_20``: 13,046 of 44,936 words), and the slot rule's range of 1,024 to 32,767 misses such writes.
+     - high
+     - None in this release. A flag kept per interval once its slots are written over, and closed intervals taken as written, need the specification, the model and the RTL.
+     - Listed in the README.
+   * - R10-6
+     - Once a stopped read falls 32,768 positions or more behind, the model reads again from slots written over long ago and the RTL does not (20 sequences).
+     - medium
+     - Follows from R10-3 to R10-5.
+     - Listed in the README.
+
+What held: no read of the model took a slot that did not hold its
+interval's symbol while the positions stayed within 32,767 of the read,
+and the earlier frames' highest decided reads in 10 sequences, each a
+real overwrite. The case ``earlier_highest`` makes that condition decide
+75 reads within the interface (with a stall), and a copy of the RTL
+without it fails the case. Words that combine different transmitted
+frames came up in 82 sequences, each with the antennas 1,426 symbols or
+more apart by rate differences and stalls, beyond the pairing window.
+
 Later changes
 -------------
 
