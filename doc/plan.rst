@@ -14,17 +14,20 @@ Levels and sizes
 level              planned cells (estimate)    measured      registers     run
 =================  ==========================  ============  ============  ===================
 ``demod_branch``   16,000                      20,647        3,165         r27
-``sicuani_demod``  12,000 (own cells)          24,116        4,089         r45
+``sicuani_demod``  12,000 (own cells)          25,493        4,155         r49
 =================  ==========================  ============  ============  ===================
 
-The top's figures are those of release 1.8. Release 1.6's alignment
+The top's figures are those of release 1.9. Release 1.6's alignment
 control, which keeps two earlier runs a branch (section Alignment
 intervals), added about 5,350 logic cells and 208 registers to release
 1.5's synthesis (16,035 and 3,541), which had already lost the FIFO's 66
 capture registers and flags. Release 1.7 adds 156 registers (the pending
 registers and the report delay line, less four flags) and takes 28 logic
 cells off. Release 1.8 adds 184 registers, 93 a carrier, and 2,763 logic
-cells for the corrected alignment rules (section Alignment intervals). The
+cells for the corrected alignment rules (section Alignment intervals).
+Release 1.9 adds 66 registers, the highest write of each branch's earlier
+frames (17 a branch) less the turn flop of each carrier, and 1,377 logic
+cells for the slot rule's compares and the restarted frame's test. The
 top is laid out from this synthesis, so layout and synthesis count the same
 registers.
 
@@ -44,8 +47,9 @@ in all (r23). Release 1.3 synthesizes the top at 7.692 ns (16,086 cells)
 and keeps the partition's netlist, 98,674 in all (r27). Release 1.6's
 earlier runs take the top to 21,381 cells, 103,969 in all (r39), so the top
 planned 21,500, and release 1.7's top had 21,353 (r42). Release 1.8's
-top has 24,116 (r45), so the top plans 24,500 from here on, and the block,
-with the partitions' 82,588, about 107,000.
+top had 24,116 (r45) and release 1.9's has 25,493 (r49), so the top plans
+25,500 from here on, and the block, with the partitions' 82,588, about
+108,000.
 
 ``LAGS`` was set from the first synthesis to the allowed value nearest
 16,000 cells. With 13 lanes the partition came to 21,448 cells and with 26 to
@@ -288,13 +292,14 @@ Chains are stitched by location, with a lock-up latch wherever a chain moves
 between ungated, gated and multiplexed flops.
 
 The partitions' own stitch puts 791 or 792 flops on each of their 16
-chains, and the top holds 4,089 flops of its own. Each of chains 0 to 15
-therefore runs on from its partition's scan output through a segment of
-the top's flops, and chains 16 to 19 take the rest. The segment length
-balances all 20 chains: (4,089 + 16 x 792) / 20, rounded up, is 839
-flops, so a segment takes 839 - 792 = 47 flops, and chains 16 to 19 hold
-834 or 835. The stitch computes the length from the flops that it finds,
-so the top's growth spreads over all 20 chains, and the limit of 1,000 is
+chains, and the top holds 4,155 flops of its own in release 1.9 (r49).
+Each of chains 0 to 15 therefore runs on from its partition's scan output
+through a segment of the top's flops, and chains 16 to 19 take the rest.
+The segment length balances all 20 chains: (4,155 + 16 x 792) / 20,
+rounded up, is 842 flops, so a segment takes 842 - 792 = 50 flops, chains
+0 to 15 hold 841 or 842 and chains 16 to 19 hold 838 or 839. The stitch
+computes the length from the flops that it finds, so the top's growth
+spreads over all 20 chains, and the limit of 1,000 is
 reached only with some 3,200 flops more at the top. A segment takes the
 flops nearest its partition's scan output among the top's gated
 ``clk_core`` flops, the clock group of the partition's own flops, and no
