@@ -10,17 +10,18 @@ sees only the top level.
 
 The block is not signed off as a whole. The partition ends OPEN in both
 grades on its mutant check, which stands as a tool row of the sign-off's
-pending list, and at 115 MHz on its power goal of 23.0 mW (27.17 mW). The
-top's runs end on ``levels``, which follows the partition's verdict, and
-at 115 MHz on the block's power goal of 130 mW (146.26 mW), which counts
-the partitions at their goal. Release 1.8 lays the top out again from its
-RTL on release 1.7's outline, pins, macro places, power grid and clock
-trunk and builds the partitions from unchanged sources (run r45). Every
-own check of the project passes on it but the scan shift check and the
-floorplan check, which find the top's four scan chains at 1,022 and 1,023
-flops, over the plan's 1,000. Figures below name the run that measured
-them (see the run table). Figures of run r45 come from the closing run of
-release 1.8, r42 from that of release 1.7, r39 from that of release 1.6,
+pending list, and at 115 MHz on its power goal of 23.0 mW (27.17 mW).
+The top's runs fail on the mutant check, whose draw from the new RTL
+catches 13 of 20 in control logic, end open on ``levels``, which follows
+the partition's verdict, and at 115 MHz on the block's power goal of
+130 mW (146.41 mW), which counts the partitions at their goal. Release 1.9 lays the top out again from its RTL on release
+1.7's outline, pins, macro places, power grid and clock trunk, and builds
+the partitions from unchanged sources (runs r48 and r49). Every own check
+of the project passes on it but the budget check, in which the functional
+minimum of ``u_branch0/scan_in[0]`` takes -0.066 ns outside the partition
+against its budget of -0.04 ns (r49). Figures below name the run that measured
+them (see the run table). Figures of run r49 come from the closing run of
+release 1.9 (r48 for the partition), r45 from that of release 1.8, r42 from that of release 1.7, r39 from that of release 1.6,
 r31 from that of release 1.4 and r27 from that of release 1.3, each of
 which builds both levels from a clean checkout. Figures that a release
 did not change keep their older runs.
@@ -298,11 +299,11 @@ the pin.
 =====================================================  ==============  ==============  =====
 ``clk_core`` from the corner pin (ns)                  slow corner     fast corner     run
 =====================================================  ==============  ==============  =====
-partition clock pins                                   2.371 to 2.399  0.990 to 1.000  r45
-every flop, late arrival                               3.148 to 3.529  1.282 to 1.472  r45
-SRAM clock pins, late arrival                          3.139 to 3.339  1.289 to 1.369  r45
-skew across the block                                  0.381           0.190           r45
-skew inside a partition                                0.195           0.081           r45
+partition clock pins                                   2.473 to 2.518  1.033 to 1.048  r49
+every flop, late arrival                               3.213 to 3.648  1.322 to 1.519  r49
+SRAM clock pins, late arrival                          3.272 to 3.400  1.350 to 1.407  r49
+skew across the block                                  0.435           0.197           r49
+skew inside a partition                                0.195           0.081           r49
 =====================================================  ==============  ==============  =====
 
 The tree and its arrivals are the same in both grades, since one layout
@@ -314,8 +315,8 @@ block. The clock report in the hand-off gives the figures region by region.
 ``clk_fec`` enters on the east edge and clocks only the FIFO read sides and
 the LDPC ports, and ``clk_apb`` enters on the south edge and clocks only the
 APB registers. Their trees are local: the late arrival at their flops is
-0.880 to 0.910 ns for ``clk_fec`` and 0.979 to 1.037 ns for ``clk_apb`` at
-the slow corner (r45), and the clock report of the hand-off gives them
+1.078 to 1.127 ns for ``clk_fec`` and 1.039 to 1.071 ns for ``clk_apb`` at
+the slow corner (r49), and the clock report of the hand-off gives them
 region by region.
 
 The three clocks are asynchronous to each other, and the block synchronizes
@@ -485,23 +486,22 @@ Test
 ----
 
 The block has full scan in 20 chains, each from ``scan_in[k]`` to
-``scan_out[k]``. Chains 4b to 4b + 3 run through partition b, and chains 16
-to 19 through the top's own logic. A lock-up latch stands wherever a chain
-passes between ungated, gated and multiplexed flops, and the top's chains
-end on ``clk_core`` flops wherever they hold any.
+``scan_out[k]``. Chains 4b to 4b + 3 run through the four chains of
+partition b and then through a segment of the top's own flops beside the
+partition's scan output, and chains 16 to 19 run through the rest of the
+top's flops. A lock-up latch stands wherever a chain passes between
+ungated, gated and multiplexed flops, and the top's chains end on
+``clk_core`` flops wherever they hold any.
 
-==========  ==========================  ==============  ================  =====
-chains      logic                       flops a chain   lock-up latches   run
-==========  ==========================  ==============  ================  =====
-0 to 15     partitions, four each       791 or 792      1 a chain         r27
-16          top                         1,022           2                 r45
-17 to 19    top                         1,022 or 1,023  3 a chain         r45
-==========  ==========================  ==============  ================  =====
+==========  ======================================  ==============  ================  =====
+chains      logic                                   flops a chain   lock-up latches   run
+==========  ======================================  ==============  ================  =====
+0 to 15     a partition chain and a top segment     841 or 842      1 a chain         r49
+16 to 19    top                                     838 or 839      2 or 3            r49
+==========  ======================================  ==============  ================  =====
 
 The chain lengths come from the scan shift check on the final netlists of
-both levels. The top's four chains hold more than the plan's 1,000 flops a
-chain, and the scan and floorplan checks fail on them (README, open
-items). Shift runs as follows:
+both levels. Shift runs as follows:
 
 1. Hold ``rst_core_n``, ``rst_fec_n`` and ``rst_apb_n`` high. In test mode
    the reset synchronizers pass the pins straight through.
@@ -522,8 +522,8 @@ Spare cells and metal-only ECOs
 -------------------------------
 
 Both levels hold spare cells for changes in metal alone: 23 clusters of 15
-in each partition and 32 in the top's strip, 345 spares and 92 tie cells in
-a partition and 480 and 128 in the top. The partition's are 1.51% of its
+in each partition and 33 in the top's strip, 345 spares and 92 tie cells in
+a partition and 495 and 132 in the top. The partition's are 1.51% of its
 other placed cells (r27), and the top's 1.52% of its own (r45). A cluster holds three
 inverters, two NAND2, two NOR2, an ``a21oi``, an ``a22oi``, an ``o21ai``, an
 XOR2, a MUX2, a ``buf_2``, a ``buf_4`` and a scan flop with reset. The
@@ -540,9 +540,9 @@ tree leaf. Its D, SCD and SCE are tied low, so it is on no scan chain. An ECO
 that takes it connects D and Q, and moves CLK or RESET_B to another nearby
 flop's nets only where the new register needs another clock or reset.
 In the partition every spare flop is clocked behind its partition's
-regional gate. In the top the 32 spare flops sit on the clocks of their
+regional gate. In the top the 33 spare flops sit on the clocks of their
 neighbours, gated or not, and the share of flops behind a regional gate is
-92.49% (r45).
+92.54% (r49).
 
 A change after release goes in on the released routed database of a level,
 so that the base layers stay as they are. The frozen RTL and scripts are
@@ -637,9 +637,9 @@ The following figures rest on estimates rather than on the chip:
 * The IR drop of the top assumes the chip grid described above, fed as
   ideal sources at the crossings.
 * The top is timed at sign-off with the partitions as timing models.
-  Flat timing of both netlists with extracted parasitics gives +0.775 ns of
-  setup at 115 MHz, +0.049 ns at 130 MHz and +0.097 ns of hold, against
-  +0.792, +0.154 and +0.122 ns with the models (r45).
+  Flat timing of both netlists with extracted parasitics gives +1.072 ns of
+  setup at 115 MHz, +0.089 ns at 130 MHz and +0.083 ns of hold, against
+  +1.046, +0.152 and +0.097 ns with the models (r49).
 * The partition's own SDC uses the estimated 1.8 ns of source latency
   described under Port budgets.
 

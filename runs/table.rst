@@ -633,3 +633,34 @@ deck.
      - 0
      - 
      - 42.2% utilization
+   * - r48_first_closing_1_9
+     - 348f199
+     - demod_branch
+     - make signoff from a clean checkout, the partition from unchanged sources; OPEN in both grades on mutants (25 of 30, tool row) and at 115 MHz on its power goal
+     - +0.539 (115), +0.136 (130)
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 420,021
+   * - r48_first_closing_1_9
+     - 348f199
+     - sicuani_demod
+     - layout and the 115 MHz sign-off (FAIL on mutants, 13 of 20 in control logic); stopped during the 130 MHz sign-off to lay the top out again with R10-1 and R10-2
+     - +0.882 (115)
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 84.3% utilization (sign-off)
+   * - r49_closing_signoff_1_9
+     - e225615
+     - sicuani_demod
+     - the top laid out again and signed off at both grades; FAIL on mutants (13 of 20 in control logic), open on levels and at 115 MHz the block's power goal; the budget check fails on one pin
+     - +1.046 (115), +0.152 (130); flat +0.089 (130)
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 84.4% utilization (sign-off)
+
