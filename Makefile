@@ -92,13 +92,15 @@ $(STAMPS)/lint.sum: FORCE
 	$(call stamp,$(TOP_RTL) $(LINT_MODELS),$(TOOL_VERSIONS))
 lint: $(STAMPS)/lint
 
-# reference cases
+# reference cases: the model's own set, then the project's further top cases
 MODEL := $(sort $(wildcard model/*.py))
+MORE_CASES := tests/more_cases/generate_top_cases.py
 $(STAMPS)/cases: $(STAMPS)/cases.sum
 	python3 model/generate_cases.py
+	python3 $(MORE_CASES)
 	touch $@
 $(STAMPS)/cases.sum: FORCE
-	$(call stamp,$(MODEL))
+	$(call stamp,$(MODEL) $(MORE_CASES))
 cases: $(STAMPS)/cases
 
 # benches on the RTL, in four states

@@ -6,6 +6,15 @@ patience = 3
 name = "*"
 uncertainty_ns = [0.05, 0.25]
 
+# The project's own top cases (tests/more_cases/generate_top_cases.py) on the top bench. The test false_sof
+# compares every FEC word of each case with the model's, and reset_apb asserts rst_apb_n in traffic and checks
+# the restart after it. The sign-off counts these runs for coverage and mutants, and not at a release.
+[[extra_bench]]
+top = "sicuani_demod_tb"
+files = ["tb/sicuani_demod_tb.sv"]
+plusargs = ["+test=false_sof +cases=top_restart_backlog,top_false_pair,top_weak_antenna",
+            "+test=reset_apb +cases=top_apb_reset_backlog"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
