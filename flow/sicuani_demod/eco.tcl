@@ -38,6 +38,7 @@ foreach inst $pads {
 
 # repair on the extracted wires, then route what changed
 set_max_delay [expr {$::env(CORE_PERIOD_NS) - $scan_input_slack}] -to [get_pins {u_branch*/scan_in[*]}]
+set_min_delay $scan_input_hold -to [get_pins {u_branch*/scan_in[*]}]
 set_max_delay [expr {$::env(CORE_PERIOD_NS) - $config_input_slack}] -to [get_pins {u_branch*/cfg_*}]
 set_max_delay [expr {$::env(CORE_PERIOD_NS) - $symbol_output_slack}] -from [get_pins {u_branch*/sym_*}]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

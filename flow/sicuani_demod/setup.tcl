@@ -102,6 +102,14 @@ set config_input_slack 2.4
 set symbol_output_slack 4.6
 set reset_shift_slack 18.3
 set adc_shift_hold 0.1
+# A partition scan input fed from its port through the input buffer and a
+# hold pad kept the views' hold with the repair's 0.1 ns margin (+0.103 ns
+# at the fast corner), and that left u_branch0/scan_in[0] -0.054 ns outside
+# at the fast corner and -0.066 ns at the slow one, under the test inputs'
+# minimum of -0.04 ns (r49, r50). Holding the scan inputs a further 0.05 ns
+# beyond the views' hold in the functional repair keeps that pin about
+# 0.035 ns inside the budget at the fast corner and more at the slow one.
+set scan_input_hold 0.05
 
 # placement and routing
 # TopMetal1 keeps its whole capacity, because over the SRAMs it is the only
