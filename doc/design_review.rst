@@ -775,3 +775,8 @@ Later changes
      - medium
      - The scan stitch puts part of the top's flops on the partitions' chains, ahead of or behind each partition's own segment.
      - The scan shift check and the floorplan check of the closing run.
+   * - L-23
+     - With the new stitch, ``u_branch0/scan_in[0]`` is driven from its port through the input buffer and one hold pad, which the ECO stage's repair sized to the views' hold with its 0.1 ns margin. The pin then took -0.066 ns (slow) and -0.054 ns (fast) outside the partition at least, under the test inputs' budget of -0.04 ns, and the project's budget check failed at both grades (r49, r50).
+     - low
+     - The ECO stage holds the partitions' scan inputs 0.05 ns beyond the views' hold, as the shift stage holds the ADC inputs.
+     - The budget check at both grades on the rebuilt top (r51).

@@ -8,20 +8,19 @@ SRAMs, and runs ``clk_core`` at 115 MHz or, in its 130 MHz grade, at
 130 MHz. Both grades are one layout, signed off at each period. The chip
 sees only the top level.
 
-The block is not signed off as a whole. The partition ends OPEN in both
-grades on its mutant check, which stands as a tool row of the sign-off's
-pending list, and at 115 MHz on its power goal of 23.0 mW (27.17 mW).
-The top's runs fail on the mutant check, whose draw from the new RTL
-catches 13 of 20 in control logic, end open on ``levels``, which follows
-the partition's verdict, and at 115 MHz on the block's power goal of
-130 mW (146.41 mW), which counts the partitions at their goal. Release 1.9 lays the top out again from its RTL on release
-1.7's outline, pins, macro places, power grid and clock trunk, and builds
-the partitions from unchanged sources (runs r48 and r49). Every own check
-of the project passes on it but the budget check, in which the functional
-minimum of ``u_branch0/scan_in[0]`` takes -0.066 ns outside the partition
-against its budget of -0.04 ns (r49). Figures below name the run that measured
-them (see the run table). Figures of run r49 come from the closing run of
-release 1.9 (r48 for the partition), r45 from that of release 1.8, r42 from that of release 1.7, r39 from that of release 1.6,
+The block is not signed off as a whole. In its closing run (r51) the
+partition ends OPEN at 115 MHz on its power goal of 23.0 mW (27.17 mW) and
+at 130 MHz on its mutant check, which stands as a tool row of the
+sign-off's pending list, and the top ends OPEN on ``levels``, which
+follows the partition's verdict, and at 115 MHz on the block's power goal
+of 130 mW (146.41 mW), which counts the partitions at their goal. Release
+1.9 lays the top out again from its RTL on release 1.7's outline, pins,
+macro places, power grid and clock trunk, and builds the partitions from
+unchanged sources (runs r48 to r51). Every own check of the project passes
+on it (r51). Figures below name the run that measured
+them (see the run table). Figures of run r51 come from the closing run of
+release 1.9, and those of r49 from release 1.9's earlier layout, which
+r51 changes only at the top's ECO stage, by its bound on the scan inputs, r45 from that of release 1.8, r42 from that of release 1.7, r39 from that of release 1.6,
 r31 from that of release 1.4 and r27 from that of release 1.3, each of
 which builds both levels from a clean checkout. Figures that a release
 did not change keep their older runs.
@@ -637,9 +636,9 @@ The following figures rest on estimates rather than on the chip:
 * The IR drop of the top assumes the chip grid described above, fed as
   ideal sources at the crossings.
 * The top is timed at sign-off with the partitions as timing models.
-  Flat timing of both netlists with extracted parasitics gives +1.072 ns of
+  Flat timing of both netlists with extracted parasitics gives +1.020 ns of
   setup at 115 MHz, +0.089 ns at 130 MHz and +0.083 ns of hold, against
-  +1.046, +0.152 and +0.097 ns with the models (r49).
+  +0.992, +0.152 and +0.111 ns with the models (r51).
 * The partition's own SDC uses the estimated 1.8 ns of source latency
   described under Port budgets.
 

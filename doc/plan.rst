@@ -1025,6 +1025,15 @@ that it added on a test input's path, where every net from the pad to the
 path's end has a single load, as long as the path keeps 0.03 ns over the
 shift hold margin (r44, r45).
 
+Release 1.9's scan stitch drives each partition chain's first flop from its
+port through the input buffer and a hold pad. The ECO stage's repair sized
+that pad to the views' hold with its 0.1 ns margin, and the minimum of
+``u_branch0/scan_in[0]`` came to -0.066 ns (slow) outside the partition,
+under the test inputs' -0.04 ns (r49, r50). The ECO stage now holds the
+scan inputs 0.05 ns beyond the views' hold, a sixth implementation margin
+of the same kind, which keeps every scan input's minimum at +0.065 ns or
+more and their maximum at 4.757 ns against 5.2 ns at 130 MHz (r51).
+
 Power
 -----
 

@@ -663,4 +663,23 @@ deck.
      - 0
      - 0
      - 84.4% utilization (sign-off)
-
+   * - r50_rebuild_and_top_cases
+     - d8cf41a (layout), f5619e5 (sign-off)
+     - sicuani_demod
+     - make rebuilt both levels on a new machine with r48's and r49's stage figures and spare places; whole sign-off with the project's top cases as extra bench runs: mutants 27 of 30 and 16 of 20; 130 MHz SIGNOFF PASS at both levels (partition mutants 27 of 30 on this machine); the budget check fails on one pin
+     - +1.046 (115), +0.152 (130); flat +0.089 (130)
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 84.4% utilization (sign-off)
+   * - r51_closing_signoff_1_9
+     - 5772a99
+     - sicuani_demod
+     - the top from its route stage with the scan inputs held 0.05 ns beyond the views' hold; whole sign-off OPEN at both grades (levels, after the partition's mutant tool row at 130 MHz: 25 of 30; the block's power goal at 115 MHz); every own check passes
+     - +0.992 (115), +0.152 (130); flat +0.089 (130)
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 84.4% utilization (sign-off)
