@@ -79,3 +79,5 @@ CI
 CI ran from a clean clone of 5772a99 with an empty HOME in 13.6 minutes,
 beside this run's sign-offs: 16 of 16 steps passed, the top's mutant step
 with 27 of 30 and 16 of 20, and the partition's with 26 of 30.
+It passed all 16 steps again on ff9310d, which adds this record and the
+documents, in 14.1 minutes with nothing else running.
