@@ -84,8 +84,9 @@ bits     content of ``fec{c}_data``
 =======  ===================================================================
 
 Only data symbols are sent: no header, pilot or dummy-frame symbols. A frame
-that is abandoned (its branches all left the active set) ends without its
-last flag, and the next frame begins with its first flag. The decoder must
+that is abandoned (no branch counts for a position that it still has to
+read) ends without its last flag, and the next frame begins with its first
+flag. The decoder must
 discard a frame that has no last flag.
 
 APB interface
@@ -239,10 +240,9 @@ buffer write and read of one slot                  A read takes the slot in the 
                                                    only after every branch that counts for its position has
                                                    written it, as the specification defines counting and writing
                                                    (Alignment buffers and control), and only while it still holds
-                                                   that branch's symbol of the position: a branch no longer counts
-                                                   for a position at its read once its last write, or for a
-                                                   position before its current frame the highest write of its
-                                                   earlier frames, is 1,024 positions or more ahead of it. A
+                                                   that branch's symbol of the position: while the read is at a
+                                                   position, a branch does not count for it once the slot rule of
+                                                   the specification finds its slot written over. A
                                                    frame that a join alone or of both branches starts, or that a
                                                    branch starts again at its own uncounted base, ends the earlier
                                                    runs from its first position, so the slots that it writes over

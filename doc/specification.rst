@@ -387,8 +387,8 @@ turned off, or by the removal test below. A branch that joins counts only
 for positions from its frame's first symbol on, and its weight is zero
 before that.
 
-Which branches count for a position must not depend on how far the combiner
-has read, so joins and departures are bounded by positions already written:
+Joins and departures do not depend on how far the combiner has read: they
+are bounded by positions already written.
 
 * A branch that joins a frame that the in-set branch opened earlier counts
   from the position after the last one that the in-set branch had written,
@@ -423,19 +423,10 @@ has read, so joins and departures are bounded by positions already written:
   symbol rate. A read that waited for a branch, or that a departure left
   behind, therefore need not catch up with a branch that joins ahead of it
   or writes outside the set. A slot is read only while it holds its
-  branch's symbol of the position: a branch does not count for position p
-  at the read of p (section Combiner) when the last position that it has
-  written is 1,024 to 32,767 positions ahead of p, or when p lies 1 to
-  1,023 positions before the first position of its current frame (the
-  position of its latest first symbol) and the highest position that it
-  wrote in its earlier frames is 1,024 to 32,767 positions ahead of p.
-  Both are taken as far
-  as the combiner sees at that read. At each first symbol of the branch,
-  the last position that it wrote before that symbol becomes the highest
-  of its earlier frames where it is 1 to 32,767 positions ahead of the
-  highest so far, and there is none until the branch starts its second
-  frame after the control is cleared. Positions compare as 16-bit
-  differences throughout.
+  branch's symbol of the position (the slot rule below), and a branch does
+  not count for position p while the read is at p (section Combiner, every
+  step) when the rule finds its slot of p written over.
+
 * Events are taken in the order of the strobes that caused them. Counted
   from the same strobe, a symbol leaves the partition 6 cycles later than a
   change of ``sts_lock`` or a header report (section Output timing), so the
@@ -448,6 +439,51 @@ has read, so joins and departures are bounded by positions already written:
 * Events of one cycle are taken branch by branch, the lower branch first, and
   for one branch in the order lock loss, symbol, header report. Two first
   symbols in one cycle therefore pair.
+
+The slot rule decides whether a branch's slot of position p still holds
+its symbol of p. A branch writes in sweeps: a sweep begins at one of its first
+symbols (its first position F) and holds every position that the branch
+writes until its next first symbol, the last of them W. A sweep's length is
+W - F, and a position q lies in the sweep when W - q is at most that length.
+A sweep reaches the slot of a position p that it does not hold when its
+length is 1,023 or more, or when (p - F) mod 1,024 is at most its length.
+The control keeps per branch its current sweep, its previous sweep, the
+highest position H of the sweeps before those two, and a mark that those
+earlier sweeps have gone back. All of them are taken as far as the combiner
+sees at the read, and every difference of positions is a 16-bit one,
+unsigned except where a range is given. The first of these steps that
+applies decides:
+
+1. If p lies in the current sweep, the slot is written over when W - p is
+   1,024 or more.
+2. If the branch counts for p through its latest interval while it is in
+   the set and has not written p in it, the rule does not apply, and the
+   read waits for the write.
+3. If the current sweep reaches the slot of p, the slot is written over.
+4. If p lies in the previous sweep, the slot is written over when that sweep's
+   W - p is 1,024 or more.
+5. If the previous sweep reaches the slot of p, the slot is written over.
+6. Otherwise the slot is written over when the earlier sweeps have gone
+   back, or when H is 1,024 to 32,767 positions ahead of p.
+
+At each first symbol of the branch the current sweep becomes the previous
+one, and the previous one joins the earlier sweeps. It lies wholly behind H
+when H is not in it and neither its first position nor its last is 1 to
+32,767 positions ahead of H. Such a sweep leaves H as it is and marks the
+earlier sweeps as gone back, because its writes below H can reach slots that
+H does not show. Any other sweep gives its last position to H, and one of
+length 1,023 or more also clears the mark, since it has reached every slot
+that it does not hold. There is no previous sweep until the branch's second
+first symbol after the control is cleared, and no H until its third.
+
+The rule is exact for a position whose latest write lies in the current or
+the previous sweep, or that either sweep has reached: the branch then counts
+for p exactly while its slot holds the symbol that it wrote at p. For a
+position written in an earlier sweep that neither of the two has reached, H
+and the mark stand for all the earlier sweeps. They can take a branch out of
+a position whose slot still holds its symbol, because H also counts writes
+made before the position was written again. They never let a branch count
+for a slot that was written over while H is within 32,767 positions of p.
 
 The alignment control is clocked behind its carrier's combiner gate, whose
 enable is held while the carrier is on and until its sequencer has turned
@@ -468,9 +504,10 @@ positions (index 0 to 89) are skipped. It forwards data symbols (not pilots,
 not dummy frames) to the FIFO. After the last position of a frame it goes on
 at the next frame, base plus L, once that frame's report has been counted.
 When no branch counts for the position it waits at, the frame is abandoned,
-and reading resumes at the next frame that a branch joins alone or both
-branches join together. A frame without a counted report, such as one whose
-only report rejects it, sends no word. With one branch counting, the symbol
+and reading resumes at the latest frame whose report has counted, or at
+the next frame that a branch joins alone or both branches join together
+(step 4). A frame without a counted report, such as one whose only report
+rejects it, sends no word. With one branch counting, the symbol
 is that branch's. With two, with weight codes c0 and c1 and d = c0 - c1, 
 n = N[d] from the table N[d] = floor(4096 / (1 + 2^(-d / 4)) + 0.5) for
 d = -31 to 31, and I = (n I0 + (4096 - n) I1) >>> 12, Q alike.
@@ -486,8 +523,9 @@ In each cycle it takes the first of these steps that applies:
    Otherwise, if a join waits at a later position, it moves there.
 3. In a dummy frame that it has taken up, it moves to the next frame's
    first position.
-4. When no branch counts for its position and a join waits at a later
-   position, it moves there.
+4. When no branch counts for its position, it moves to the first position
+   of the latest frame whose report has counted if that is not the frame
+   that it is in, and otherwise to a join that waits at a later position.
 5. When a branch counts for its position p, every branch that counts for
    p has written it, and it made no read in the cycle before, it reads p.
    It then moves to p + 1, or after the frame's last position to the next

@@ -28,6 +28,11 @@ def ahead(later, earlier):
     return (later - earlier + 32768) % 65536 - 32768
 
 
+def reaches(first, length, position):
+    """Whether a sweep from first, length positions long beyond it, has written a slot that the position shares."""
+    return length >= BUFFER_DEPTH - 1 or (position - first) % BUFFER_DEPTH <= length
+
+
 class Interval:
     def __init__(self, first, symbols):
         self.first = first
@@ -46,7 +51,10 @@ class BranchState:
         self.paired = False
         self.written = None
         self.first = None
+        self.previous_first = None
+        self.previous_written = None
         self.earlier_highest = None
+        self.gone_back = False
         self.frame_symbols = {}
         self.intervals = []
         self.reported = None
@@ -61,10 +69,12 @@ class BranchState:
         latest.until = self.written if self.written is not None else latest.first - 1
 
     def start_frame(self, base):
-        # highest of the earlier frames
-        if self.written is not None:
-            if self.earlier_highest is None or ahead(self.written, self.earlier_highest) > 0:
-                self.earlier_highest = self.written
+        # the previous sweep becomes an earlier one, and the current sweep the previous one
+        if self.previous_first is not None:
+            self.fold(self.previous_first, self.previous_written)
+        if self.first is not None and self.written is not None:
+            self.previous_first = self.first
+            self.previous_written = self.written
         self.first = base + 90
 
         # a later frame of the branch unwrites what its latest interval holds from the frame's first position on
@@ -81,15 +91,53 @@ class BranchState:
         if self.in_set:
             self.intervals[-1].symbols[position] = symbol
 
-    def counts(self, position):
-        # the slot may already hold a later position
-        if self.written is not None and ahead(self.written, position) >= BUFFER_DEPTH:
-            return False
+    def fold(self, first, last):
+        """The previous sweep joins the earlier sweeps. One that lies wholly behind their highest position leaves it,
+        and marks them as gone back, since its writes below that position can reach slots that the highest cannot
+        show. A sweep that reaches every slot and does not lie behind clears the mark."""
+        highest = self.earlier_highest
+        length = (last - first) % 65536
+        behind = highest is not None and (highest - first) % 65536 > length and \
+            not 1 <= (first - highest) % 65536 <= 32767 and not 1 <= (last - highest) % 65536 <= 32767
+        if behind:
+            self.gone_back = True
+            return
+        self.earlier_highest = last
+        if length >= BUFFER_DEPTH - 1:
+            self.gone_back = False
 
-        # a frame restarted further back leaves the slots that its earlier frames wrote over
-        before_frame = self.first is not None and 1 <= ahead(self.first, position) < BUFFER_DEPTH
-        if before_frame and self.earlier_highest is not None and \
-                ahead(self.earlier_highest, position) >= BUFFER_DEPTH:
+    def overwritten(self, position):
+        """The slot rule: whether the branch's slot of the position may hold a later write than its symbol there."""
+        if self.written is None:
+            return False
+        # the current sweep wrote the position
+        length = (self.written - self.first) % 65536
+        lead = (self.written - position) % 65536
+        if lead <= length:
+            return lead >= BUFFER_DEPTH
+        # a position of the latest interval that the branch has not written yet is waited for
+        latest = self.intervals[-1] if self.intervals else None
+        if self.in_set and latest is not None and latest.until is None and latest.covers(position) and \
+                position not in latest.symbols:
+            return False
+        if reaches(self.first, length, position):
+            return True
+        # the previous sweep
+        if self.previous_first is not None:
+            length = (self.previous_written - self.previous_first) % 65536
+            lead = (self.previous_written - position) % 65536
+            if lead <= length:
+                return lead >= BUFFER_DEPTH
+            if reaches(self.previous_first, length, position):
+                return True
+        # the earlier sweeps
+        if self.gone_back:
+            return True
+        return self.earlier_highest is not None and \
+            BUFFER_DEPTH <= (self.earlier_highest - position) % 65536 <= 32767
+
+    def counts(self, position):
+        if self.overwritten(position):
             return False
         return any(interval.covers(position) for interval in self.intervals)
 
@@ -114,6 +162,7 @@ class Carrier:
         self.next_base = 0
         self.branches = [BranchState(), BranchState()]
         self.frames = {}
+        self.latest = None
         self.log = []
 
         # combiner
@@ -222,6 +271,7 @@ class Carrier:
         known = self.frames.get(mine.base)
         if known is None:
             self.frames[mine.base] = (length, pls)
+            self.latest = mine.base
             self.next_base = mine.base + length
             # a report that the paired branch gave before it joined is held to the counted length too
             if other.in_set and other.paired and other.base == mine.base and \
@@ -286,11 +336,16 @@ class Carrier:
             self.next_frame()
             return True
 
-        # abandon the frame
+        # abandon the frame for the latest counted one, or else for a later join
         position = self.position
         counting = [branch for branch in self.branches if branch.counts(position)]
         if not counting:
+            if self.latest is not None and self.latest != self.base:
+                self.log.append((cycle, None, "abandons for the latest frame", position))
+                self.move(self.latest + 90)
+                return True
             if later:
+                self.log.append((cycle, None, "abandons for a join", position))
                 self.move(join)
                 return True
             return changed

@@ -83,6 +83,9 @@ module align_control #(
   reg  [31:0] high_to;
   reg  [1:0]  previous_valid;
   reg  [31:0] previous_end;
+  reg  [1:0]  sweep_valid;
+  reg  [31:0] sweep_first;
+  reg  [1:0]  gone_back;
   reg  [1:0]  interval;
   reg  [1:0]  from_passed;
   reg  [1:0]  from_written;
@@ -430,6 +433,7 @@ module align_control #(
   reg [15:0] frame_after;
   reg [6:0]  frame_pls;
   reg        frame_known;
+  reg [15:0] frame_first;
   reg [9:0]  read_slot;
 
   // positions are 16 bits, so the ends of an interval are compared only while they are near
@@ -637,23 +641,6 @@ module align_control #(
   wire [1:0]  counts_kept = interval_now & (from_passed | from_reached) & (member_now | until_ahead_now & ~clipped) |
                             (early_counts | pend_counts) & ~clipped;
 
-  // a slot that its branch has written over since it wrote the read position no longer counts
-  wire [15:0] last_lead_zero = written_to[15:0] - position;
-  wire [15:0] last_lead_one = written_to[31:16] - position;
-  wire [15:0] high_lead_zero = high_to[15:0] - position;
-  wire [15:0] high_lead_one = high_to[31:16] - position;
-  // before the current frame by 1 to 1,023 positions, so a frame longer than 32,767 positions never looks ahead
-  wire [15:0] before_frame_zero = frame_start[15:0] - position;
-  wire [15:0] before_frame_one = frame_start[31:16] - position;
-  wire [1:0]  last_over = written_valid & {~last_lead_one[15] & |last_lead_one[14:10],
-                                           ~last_lead_zero[15] & |last_lead_zero[14:10]};
-  wire [1:0]  high_over = high_valid & {|before_frame_one & ~|before_frame_one[15:10] &
-                                        ~high_lead_one[15] & |high_lead_one[14:10],
-                                        |before_frame_zero & ~|before_frame_zero[15:10] &
-                                        ~high_lead_zero[15] & |high_lead_zero[14:10]};
-  wire [1:0]  overwritten = last_over | high_over;
-  wire [1:0]  counts = counts_kept & ~overwritten;
-
   // A branch in the set that counts a position through its latest interval has written it only in that interval.
   // A position before its current frame is taken only up to the end of its previous frame, so a skipped position
   // is never read. The read stays within 4,096 positions of the writes.
@@ -665,7 +652,51 @@ module align_control #(
                                               not_before(written_to[15:0], position)};
   wire [1:0]  previous_here = previous_valid & {not_before(previous_end[31:16], position),
                                                 not_before(previous_end[15:0], position)};
-  wire [1:0]  written = latest_open & behind & previous_here | ~(latest_open & behind) & written_here;
+  wire [1:0]  written = latest_open & (behind & previous_here | ~behind & written_here) | ~latest_open;
+
+  // slot rule: the current sweep, the previous sweep and the highest write of the sweeps before them
+  reg  [1:0]  overwritten;
+  reg  [15:0] sweep_length;
+  reg  [15:0] sweep_lead;
+  reg  [9:0]  sweep_offset;
+  reg  [15:0] previous_length;
+  reg  [15:0] previous_lead;
+  reg  [9:0]  previous_offset;
+  reg  [15:0] high_lead;
+  reg         in_sweep;
+  reg         sweep_reaches;
+  reg         in_previous;
+  reg         previous_reaches;
+  reg         high_over;
+
+  integer b;
+
+  always @(*) begin
+    for (b = 0; b < 2; b = b + 1) begin
+      sweep_length = written_to[16*b +: 16] - frame_start[16*b +: 16];
+      sweep_lead = written_to[16*b +: 16] - position;
+      sweep_offset = position[9:0] - frame_start[16*b +: 10];
+      in_sweep = frame_valid[b] & (sweep_length >= sweep_lead);
+      sweep_reaches = frame_valid[b] & ((|sweep_length[15:10]) | (&sweep_length[9:0]) | (sweep_length[9:0] >= sweep_offset));
+
+      previous_length = previous_end[16*b +: 16] - sweep_first[16*b +: 16];
+      previous_lead = previous_end[16*b +: 16] - position;
+      previous_offset = position[9:0] - sweep_first[16*b +: 10];
+      in_previous = sweep_valid[b] & (previous_length >= previous_lead);
+      previous_reaches = sweep_valid[b] &
+                         ((|previous_length[15:10]) | (&previous_length[9:0]) | (previous_length[9:0] >= previous_offset));
+
+      high_lead = high_to[16*b +: 16] - position;
+      high_over = high_valid[b] & ~high_lead[15] & (|high_lead[14:10]);
+
+      overwritten[b] = written_valid[b] &
+                       (in_sweep ? |sweep_lead[15:10] :
+                        ~(latest_open[b] & ~written[b]) &
+                        (sweep_reaches | (in_previous ? |previous_lead[15:10] :
+                                                      previous_reaches | gone_back[b] | high_over)));
+    end
+  end
+  wire [1:0]  counts = counts_kept & ~overwritten;
 
   wire restart_ahead = restart_pending & ~not_before(position, restart_target);
   // while a frame is not known yet, the position is its first symbol
@@ -676,9 +707,11 @@ module align_control #(
   wire dummy = frame_pls[6:2] == 5'd0;
   wire frame_done = position == frame_end;
 
+  // a frame that no branch counts at the read is given up for the latest counted frame, or else for a later join
   wire start_now = ~started & restart_pending;
   wire jump_unknown = started & ~frame_known & ~fill & restart_ahead;
-  wire jump_gap = started & frame_known & ~dummy & ~|counts & restart_ahead;
+  wire jump_latest = started & frame_known & ~dummy & ~|counts & counted_valid & (counted_start != frame_first);
+  wire jump_gap = started & frame_known & ~dummy & ~|counts & ~jump_latest & restart_ahead;
   wire restart_taken = start_now | jump_unknown | jump_gap | (restart_pending & ~restart_ahead);
   wire issue = running & started & frame_known & ~dummy & (|counts) & ~|(counts & ~written) & ~read_request;
 
@@ -688,12 +721,25 @@ module align_control #(
   wire [1:0] interval_cut = {2{clip_valid}} & ~in_set &
                             {not_before(counts_until[31:16], clip_at), not_before(counts_until[15:0], clip_at)};
 
-  // highest position written, ahead by 1 to 32,767
-  // highest position of the branch's earlier frames, taken at each first symbol from the last one written
-  wire [15:0] high_step_zero = before_zero - high_to[15:0];
-  wire [15:0] high_step_one = before_one - high_to[31:16];
-  wire [1:0]  high_moves = first & before_valid & (~high_valid | {~high_step_one[15] & |high_step_one,
-                                                                  ~high_step_zero[15] & |high_step_zero});
+  // At a first symbol the previous sweep's last write becomes the highest of the earlier sweeps. A sweep wholly
+  // behind that highest leaves it and marks the earlier sweeps as gone back, because its writes below the highest can
+  // reach slots that the highest does not show. A sweep that reaches every slot and does not lie behind clears it.
+  wire [15:0] fold_length_zero = previous_end[15:0] - sweep_first[15:0];
+  wire [15:0] fold_length_one = previous_end[31:16] - sweep_first[31:16];
+  wire [15:0] fold_inside_zero = high_to[15:0] - sweep_first[15:0];
+  wire [15:0] fold_inside_one = high_to[31:16] - sweep_first[31:16];
+  wire [15:0] fold_start_zero = sweep_first[15:0] - high_to[15:0];
+  wire [15:0] fold_start_one = sweep_first[31:16] - high_to[31:16];
+  wire [15:0] fold_end_zero = previous_end[15:0] - high_to[15:0];
+  wire [15:0] fold_end_one = previous_end[31:16] - high_to[31:16];
+  wire [1:0]  fold_behind = high_valid & ~{fold_length_one >= fold_inside_one, fold_length_zero >= fold_inside_zero} &
+                            ~{~fold_start_one[15] & |fold_start_one, ~fold_start_zero[15] & |fold_start_zero} &
+                            ~{~fold_end_one[15] & |fold_end_one, ~fold_end_zero[15] & |fold_end_zero};
+  wire [1:0]  fold_whole = {|fold_length_one[15:10] | &fold_length_one[9:0],
+                            |fold_length_zero[15:10] | &fold_length_zero[9:0]};
+  wire [1:0]  high_moves = first & sweep_valid & ~fold_behind;
+  wire [1:0]  back_set = first & sweep_valid & fold_behind;
+  wire [1:0]  back_clear = high_moves & fold_whole;
 
   // per branch state
   always @(posedge clk or negedge reset_n) begin
@@ -708,6 +754,9 @@ module align_control #(
       high_to <= 32'd0;
       previous_valid <= 2'b00;
       previous_end <= 32'd0;
+      sweep_valid <= 2'b00;
+      sweep_first <= 32'd0;
+      gone_back <= 2'b00;
       interval <= 2'b00;
       from_passed <= 2'b00;
       from_written <= 2'b00;
@@ -724,6 +773,8 @@ module align_control #(
       written_valid <= 2'b00;
       high_valid <= 2'b00;
       previous_valid <= 2'b00;
+      sweep_valid <= 2'b00;
+      gone_back <= 2'b00;
       interval <= 2'b00;
       from_passed <= 2'b00;
       from_written <= 2'b00;
@@ -784,11 +835,23 @@ module align_control #(
       end
       if (high_moves[0]) begin
         high_valid[0] <= 1'b1;
-        high_to[15:0] <= before_zero;
+        high_to[15:0] <= previous_end[15:0];
       end
       if (high_moves[1]) begin
         high_valid[1] <= 1'b1;
-        high_to[31:16] <= before_one;
+        high_to[31:16] <= previous_end[31:16];
+      end
+
+      gone_back <= (gone_back | back_set) & ~back_clear;
+
+      // the current sweep becomes the previous one
+      if (first[0]) begin
+        sweep_valid[0] <= frame_valid[0] & before_valid[0];
+        sweep_first[15:0] <= frame_start[15:0];
+      end
+      if (first[1]) begin
+        sweep_valid[1] <= frame_valid[1] & before_valid[1];
+        sweep_first[31:16] <= frame_start[31:16];
       end
 
       // a branch that leaves counts on to its last written position
@@ -909,6 +972,7 @@ module align_control #(
       frame_after <= 16'd0;
       frame_pls <= 7'd0;
       frame_known <= 1'b0;
+      frame_first <= 16'd0;
       read_request <= 1'b0;
       read_issued <= 1'b0;
       read_counts <= 2'b00;
@@ -924,9 +988,13 @@ module align_control #(
         started <= 1'b1;
         position <= restart_target;
         frame_known <= 1'b0;
+      end else if (jump_latest) begin
+        position <= counted_start;
+        frame_known <= 1'b0;
       end else if (started && !frame_known) begin
         if (fill) begin
           frame_known <= 1'b1;
+          frame_first <= position;
           frame_pls <= fill_latest ? counted_pls : prior_pls;
           frame_after <= fill_after;
           frame_end <= fill_after - (HEADER + 16'd1);

@@ -23,6 +23,9 @@
   `ALIGN_REGISTER(gated, free, differing, reported) \
   `ALIGN_REGISTER(gated, free, differing, previous_valid) \
   `ALIGN_REGISTER(gated, free, differing, previous_end) \
+  `ALIGN_REGISTER(gated, free, differing, sweep_valid) \
+  `ALIGN_REGISTER(gated, free, differing, sweep_first) \
+  `ALIGN_REGISTER(gated, free, differing, gone_back) \
   `ALIGN_REGISTER(gated, free, differing, prior_valid) \
   `ALIGN_REGISTER(gated, free, differing, prior_start) \
   `ALIGN_REGISTER(gated, free, differing, prior_next) \
@@ -67,6 +70,7 @@
   `ALIGN_REGISTER(gated, free, differing, frame_after) \
   `ALIGN_REGISTER(gated, free, differing, frame_pls) \
   `ALIGN_REGISTER(gated, free, differing, frame_known) \
+  `ALIGN_REGISTER(gated, free, differing, frame_first) \
   `ALIGN_REGISTER(gated, free, differing, read_request) \
   `ALIGN_REGISTER(gated, free, differing, read_issued) \
   `ALIGN_REGISTER(gated, free, differing, read_counts) \
