@@ -12,7 +12,7 @@ uncertainty_ns = [0.05, 0.25]
 [[extra_bench]]
 top = "sicuani_demod_tb"
 files = ["tb/sicuani_demod_tb.sv"]
-plusargs = ["+test=false_sof +cases=top_restart_backlog,top_false_pair,top_weak_antenna",
+plusargs = ["+test=false_sof +cases=top_restart_backlog,top_false_pair,top_weak_antenna,top_long_frames",
             "+test=reset_apb +cases=top_apb_reset_backlog"]
 
 [[macro]]

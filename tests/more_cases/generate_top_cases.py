@@ -30,6 +30,14 @@ top_weak_antenna
     its SOF correlations lie near the threshold. The parameters were drawn at random once and are written
     out here.
 
+top_long_frames
+    Carrier 0 carries QPSK normal frames with pilots (33,282 symbols). Antenna 1 trails antenna 0 by 488 symbols,
+    pairs with it at the first frame that both track and is blocked for good from the middle of that frame. It
+    leaves the set when its header of the next frame, decoded from noise, gives another length, and later loses
+    lock. Antenna 0 goes on alone, and when it starts its third frame the read, held back by antenna 1 until it
+    left, is still about 420 positions short of that frame's first data symbol. The read must finish the second
+    frame and go on into the third, since antenna 0's slots still hold those positions. Carrier 1 is off.
+
 Run from the repository root: python3 tests/more_cases/generate_top_cases.py
 """
 import os
@@ -39,11 +47,14 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+import dvbs2  # noqa: E402
 import topcases  # noqa: E402
-from topcases import APSK32_SHORT, RESERVED, CarrierSpec, TopCase, antenna  # noqa: E402
+from topcases import APSK32_SHORT, QPSK_SHORT, RESERVED, CarrierSpec, TopCase, antenna  # noqa: E402
 
 OUTPUT = os.path.join(ROOT, "tests", "cases")
 L = 3402  # symbols of a short 32APSK frame with pilots
+QPSK_NORMAL = dvbs2.make_pls(dvbs2.QPSK, 0, 1)
+NORMAL_LENGTH = dvbs2.frame_length(QPSK_NORMAL)
 
 
 def sof_bursts(frame):
@@ -116,7 +127,20 @@ def weak_antenna():
     ])
 
 
-CASES = [restart_backlog, false_pair, apb_reset_backlog, weak_antenna]
+def long_frames():
+    # both antennas acquire on the tail of frame 0 and track from frame 1
+    blocked = [(NORMAL_LENGTH * 3 // 2, 4 * NORMAL_LENGTH)]
+    return TopCase("long_frames", 150000, [
+        CarrierSpec([QPSK_NORMAL] * 4, 7600, start=NORMAL_LENGTH - 1000, antennas=[
+            antenna(),
+            antenna(lag_symbols=488, fraction=1.2, blockages_symbols=blocked)]),
+        CarrierSpec([QPSK_SHORT] * 3, 7700, code=2, antennas=[
+            antenna(snr_db=16.0),
+            antenna(lag_symbols=4, snr_db=16.0)]),
+    ], control=1)
+
+
+CASES = [restart_backlog, false_pair, apb_reset_backlog, weak_antenna, long_frames]
 
 
 def main():
