@@ -436,6 +436,9 @@ def main():
     earlier_highest_case(folder)
     long_frames_case(folder)
     quiet_read_case(folder)
+    long_trailing_cases(folder)
+    far_false_start_cases(folder)
+    reject_at_pairing_case(folder)
 
 
 def false_start(plan, lost, hit, pls, mode):
@@ -668,6 +671,66 @@ def quiet_read_case(folder):
     one = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 2)
     write_case(folder, "quiet_read", [Branch(40 + 2 * lead, zero, 951),
                                       Branch(40, one, 952, stalls=[(length + 250, 400)])], partition=True)
+
+
+# Antenna 1 trails by 488 symbols and pairs a short frame, and QPSK normal frames of 33,282 positions follow, all at
+# the top rate less 500 ppm. Antenna 1 loses lock at the first normal frame's index 25, or stalls in that frame until
+# the removal margin takes it out and loses lock at the next one. Antenna 0 tracks three normal frames alone, with the
+# read some hundreds of positions behind its writes.
+def long_trailing_cases(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    lead = 488
+    rate = range(0, 4 * dvbs2.frame_length(QPSK_NORMAL), 1000)
+    zero = frames_from(0, [(APSK32_SHORT, "acquire")] + [(QPSK_NORMAL, "track")] * 3)
+    lost = frames_from(0, [(APSK32_SHORT, "acquire"), (QPSK_NORMAL, "lose")])
+    write_case(folder, "long_trailing_loss", [Branch(40, zero, 511, extra_cycles=rate),
+                                              Branch(40 + 2 * lead, lost, 512, extra_cycles=rate)], partition=True)
+    stalled = frames_from(0, [(APSK32_SHORT, "acquire"), (QPSK_NORMAL, "track"), (QPSK_NORMAL, "lose")])
+    write_case(folder, "long_trailing_removal",
+               [Branch(40, zero, 513, extra_cycles=rate),
+                Branch(40 + 2 * lead, stalled, 514, stalls=[(length + 16000, 1500)], extra_cycles=rate)],
+               partition=True)
+
+
+# Antenna 1 joins alone on an APSK32 normal frame. Antenna 0, 1,115 symbols ahead and outside the set, makes false
+# starts on its data, each provisional at the base of antenna 1's second frame: one that its header rejects, one
+# that passes as a QPSK short frame and writes up to 8,369 positions past that base, and the rejected frame after it.
+# Antenna 1's report of that base counts with 3,402, and its lock falls at the next frame's index 25. Antenna 0
+# misses two SOFs and joins alone at next_base, so that the frames that it tracks from there start below the false
+# start's highest write. In the second case antenna 0 tracks the two frames between provisionally and joins alone at
+# the base of its own previous frame. In the third it leads by 400 symbols and tracks those frames too, and antenna
+# 1's second first symbol pairs its frame, so that it joins and counts alone once antenna 1 has left.
+def far_false_start_cases(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    normal = dvbs2.frame_length(APSK32_NORMAL)
+    one = frames_from(0, [(APSK32_NORMAL, "acquire"), (APSK32_SHORT, "track"), (APSK32_SHORT, "lose")])
+    later = frames_from(normal + 2 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
+    between = frames_from(normal, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    for seed, name, lead, hit, tracked in ((711, "far_false_start", 1115, 2000, []),
+                                           (713, "far_false_start_tracking", 1115, 2000, between),
+                                           (715, "far_false_start_paired", 400, 1300, between)):
+        far = hit + 175
+        after = far + dvbs2.frame_length(QPSK_SHORT)
+        zero = [(hit - 25, 300, RESERVED, "reject"), (far, after - far, QPSK_SHORT, "acquire"),
+                (after, 300, RESERVED, "reject")] + tracked + later
+        write_case(folder, name, [Branch(40, zero, seed), Branch(40 + 2 * lead, one, seed + 1)], partition=True)
+
+
+# Antenna 0 is in the set alone. Antenna 1 hits a false SOF 100 symbols ahead of antenna 0's second frame and opens
+# a provisional frame at next_base. Its header is rejected at the slot of its index 190, in which antenna 0's first
+# symbol of the second frame pairs it, so antenna 1 joins and leaves in one cycle and counts for the 100 positions
+# that it wrote. It acquires antenna 0's fourth frame 30 symbols behind.
+def reject_at_pairing_case(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    lag = 30
+    start = length - 100 - lag
+    zero = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 4)
+    one = [(start, 191, RESERVED, "reject")]
+    one += frames_from(3 * length, [(APSK32_SHORT, "acquire"), (APSK32_SHORT, "track")])
+    leading = Branch(40, zero, 261)
+    trailing = Branch(40 + 2 * lag, one, 262)
+    assert leading.slot_cycles[length + 90] == trailing.slot_cycles[start + 190]
+    write_case(folder, "reject_at_pairing", [leading, trailing], partition=True)
 
 
 # Cases outside the partition's interface, written only with --beyond, for the testbench's own checks to fail on.

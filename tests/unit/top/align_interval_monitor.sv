@@ -102,6 +102,40 @@ module align_interval_monitor #(
     return result;
   endfunction
 
+  function automatic bit is_open(input int a);
+    return intervals[a].size() > 0 && intervals[a][$].open;
+  endfunction
+
+  function automatic void end_interval(input int a, input longint last, input bit written, input string what);
+    if (!is_open(a)) begin
+      $display("BENCH FAIL intervals %sbranch %0d cycle %0d: %s with no open interval", PREFIX, a, cycle, what);
+      failures++;
+    end else begin
+      intervals[a][$].open = 1'b0;
+      intervals[a][$].last = last;
+      intervals[a][$].empty = !written || last < intervals[a][$].from;
+    end
+  endfunction
+
+  // a start while the other branch has no open interval is a join alone or of both branches
+  function automatic void start_interval(input int a, input longint from);
+    interval_t fresh;
+    if (is_open(a)) begin
+      $display("BENCH FAIL intervals %sbranch %0d cycle %0d: a start while an interval is open", PREFIX, a, cycle);
+      failures++;
+      intervals[a][$].open = 1'b0;
+      intervals[a][$].empty = 1'b1;
+    end
+    fresh.from = from;
+    fresh.last = from;
+    fresh.open = 1'b1;
+    fresh.empty = 1'b0;
+    if (!is_open(1 - a)) begin
+      cut_from(from);
+    end
+    intervals[a].push_back(fresh);
+  endfunction
+
   // older intervals of a branch merged into runs, in order of position
   function automatic void merge_earlier(input int a);
     interval_t older [$];
@@ -129,7 +163,8 @@ module align_interval_monitor #(
   always @(posedge clk or negedge reset_n) begin
     int live;
     string runs;
-    interval_t fresh;
+    logic [1:0] was_open;
+    logic [1:0] leaving;
 
     if (!reset_n) begin
       drop_all();
@@ -162,50 +197,42 @@ module align_interval_monitor #(
         end
       end
 
+      // The control raises at most one start and one end of a branch at an edge, and not their order. A branch in
+      // the set must leave before it can join again, and one outside it can only leave an interval that it joined
+      // at this edge, so the interval open before the edge gives the order.
+      for (int a = 0; a < 2; a++) begin
+        was_open[a] = is_open(a);
+      end
+      leaving[0] = run_end[0] && !(kick_taken && kick_late);
+      leaving[1] = run_end[1];
+
+      // ends that come before any join
+      if (leaving[0] && was_open[0]) begin
+        end_interval(0, near(run_end_until[15:0]), run_end_written[0], "an end");
+      end
+      if (leaving[1] && was_open[1] && run_start[1]) begin
+        end_interval(1, near(run_end_until[31:16]), run_end_written[1], "an end");
+      end
+
+      // Branch 0's join comes before its own report, and branch 1's join, by branch 0's pairing or by its own first
+      // symbol, comes after both. Branch 1's other end comes last.
+      if (run_start[0]) begin
+        start_interval(0, near(run_start_from[15:0]));
+      end
+      if (leaving[0] && !was_open[0]) begin
+        end_interval(0, near(run_end_until[15:0]), run_end_written[0], "an end");
+      end
+      if (run_start[1]) begin
+        start_interval(1, near(run_start_from[31:16]));
+      end
+      if (leaving[1] && !(was_open[1] && run_start[1])) begin
+        end_interval(1, near(run_end_until[31:16]), run_end_written[1], "an end");
+      end
+
       // The lower branch leaves for the upper branch's write in the cycle of that write, as the read takes it,
       // and the control's own end of that interval follows one edge later.
       if (kick_now) begin
-        if (intervals[0].size() == 0 || !intervals[0][$].open) begin
-          $display("BENCH FAIL intervals %sbranch 0 cycle %0d: a removal with no open interval", PREFIX, cycle);
-          failures++;
-        end else begin
-          intervals[0][$].open = 1'b0;
-          intervals[0][$].last = near(kick_until);
-          intervals[0][$].empty = !kick_written || intervals[0][$].last < intervals[0][$].from;
-        end
-      end
-
-      // ends before starts
-      for (int a = 0; a < 2; a++) begin
-        if (run_end[a] && !(a == 0 && kick_taken && kick_late)) begin
-          if (intervals[a].size() == 0 || !intervals[a][$].open) begin
-            $display("BENCH FAIL intervals %sbranch %0d cycle %0d: an end with no open interval", PREFIX, a, cycle);
-            failures++;
-          end else begin
-            intervals[a][$].open = 1'b0;
-            intervals[a][$].last = near(run_end_until[16*a +: 16]);
-            intervals[a][$].empty = !run_end_written[a] || intervals[a][$].last < intervals[a][$].from;
-          end
-        end
-        if (run_start[a]) begin
-          if (intervals[a].size() > 0 && intervals[a][$].open) begin
-            $display("BENCH FAIL intervals %sbranch %0d cycle %0d: a start while an interval is open", PREFIX, a, cycle);
-            failures++;
-            intervals[a][$].open = 1'b0;
-            intervals[a][$].empty = 1'b1;
-          end
-          fresh.from = near(run_start_from[16*a +: 16]);
-          fresh.last = fresh.from;
-          fresh.open = 1'b1;
-          fresh.empty = 1'b0;
-
-          // The lower branch's events of an edge come first, so a start on branch 0 sees branch 1 as it was
-          // before the edge, and a start on branch 1 sees branch 0 after its own end and start.
-          if (intervals[1 - a].size() == 0 || !intervals[1 - a][$].open) begin
-            cut_from(fresh.from);
-          end
-          intervals[a].push_back(fresh);
-        end
+        end_interval(0, near(kick_until), kick_written, "a removal");
       end
 
       kick_taken = kick_now;
