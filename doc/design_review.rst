@@ -633,23 +633,23 @@ read went on.
    * - R10-3
      - The earlier frames' highest write is a maximum over every earlier frame, also those written before the position, so a branch is excluded from positions that it wrote again afterwards, whose slots hold their symbols. Where that branch alone counts, the frame is abandoned and the read waits for a join alone (63 sequences lost a branch's weight on some reads; in ``stale_highest_lead_-300`` the read stopped after 20,780 of 43,470 words).
      - high
-     - None in this release. The highest write should count only writes made after the position was written, for instance below the first position of a frame that starts behind it, which the specification, the model and the RTL need together.
-     - Listed in the README.
+     - Closed by L-24: a position that the branch's current or previous sweep holds is decided by that sweep alone, and the highest write stands only for older sweeps.
+     - ``far_false_start``, ``far_false_start_tracking`` and ``far_false_start_paired`` (L-24).
    * - R10-4
      - A frame abandoned with no join alone waiting stops the read for good, while branches in the set go on counting, and the last-write test also excludes a branch whose writes jumped ahead by a whole frame without reaching the slot (``false_start_at_acquisition_13``: 31 words in 43,890 cycles from two locked antennas).
      - high
-     - None in this release. The specification's abandonment waits for a join alone or of both branches, and a move to the in-set branches' latest start would change it.
-     - Listed in the README.
+     - Closed by L-25, where a frame that no branch counts gives way to the latest counted frame, and by L-24, whose test of a sweep that has not reached the slot keeps a branch that jumped ahead.
+     - ``overwrite_after_departure`` and its mirror, whose expected words change (L-24). No case of its own reaches the move to the latest counted frame.
    * - R10-5
      - A provisional frame at a base 32,768 positions or more ahead of the read, which a counted normal frame can give within the interface, makes the control's written test of a closed interval alias, so the read waits for ever (``far_734_20``: 13,046 of 44,936 words), and the slot rule's range of 1,024 to 32,767 misses such writes.
      - high
-     - None in this release. A flag kept per interval once its slots are written over, and closed intervals taken as written, need the specification, the model and the RTL.
-     - Listed in the README.
+     - Closed by L-24 and L-25: closed intervals count as written, and a sweep's reach is tested on the slot, at any distance.
+     - No case of its own. The sequence of the review was not kept.
    * - R10-6
      - Once a stopped read falls 32,768 positions or more behind, the model reads again from slots written over long ago and the RTL does not (20 sequences).
      - medium
-     - Follows from R10-3 to R10-5.
-     - Listed in the README.
+     - The stops of R10-3 to R10-5 are closed by L-24 and L-25, and the slot rule is the same 16-bit rule in the specification, the model and the RTL. The RTL still compares the ends of intervals as 16-bit positions, where the model does not, so a read that fell 32,768 positions behind would still differ.
+     - Listed in the README. No case reaches it.
 
 What held: no read of the model took a slot that did not hold its
 interval's symbol while the positions stayed within 32,767 of the read,
@@ -780,3 +780,13 @@ Later changes
      - low
      - The ECO stage holds the partitions' scan inputs 0.05 ns beyond the views' hold, as the shift stage holds the ADC inputs.
      - The budget check at both grades on the rebuilt top (r51).
+   * - L-24
+     - The slot rule's highest write of the earlier frames could not follow a frame longer than 32,767 positions, and it counted writes made before a position was written again. A branch in the set that counted alone was taken out of positions whose slots still held its symbols, and the read stood still for as long as the branch stayed in the set. With QPSK normal frames and antenna 1 leaving after trailing by 488 symbols, the read stopped about 420 positions before antenna 0's third frame. After a provisional false start had written 8,369 positions past a base that a shorter counted frame then moved behind, it stopped 10 positions before antenna 0's next frame. R10-1 left the first cause in the highest's update, and R10-3 is the second.
+     - high
+     - The control keeps each branch's current and previous sweeps, the writes from one first symbol to the next, with the highest write of the older sweeps and a mark that they have gone back. A position that either sweep holds counts until that sweep's last write is 1,024 or more past it, and a sweep that has written a slot that the position shares writes it over, at any distance. Closed intervals count as written. The specification, the model and the RTL change together.
+     - ``long_trailing_loss``, ``long_trailing_removal``, ``far_false_start``, ``far_false_start_tracking``, ``far_false_start_paired`` and the top case ``top_long_frames``, which fail on release 1.9's RTL, and ``long_frames``, which now reads its four frames whole (71,280 words against 64,790). In ``overwrite_after_departure`` and its mirror 105 reads now combine both branches, because the other branch's next writes to those slots would be header positions, which it never writes.
+   * - L-25
+     - A frame at which no branch counted waited for a join alone or of both branches, which cannot come while a branch stays in the set, so a read that the slot rule stopped stood still for good (R10-4).
+     - high
+     - When no branch counts at the read, the combiner moves to the latest counted frame if that is not its own, and only otherwise to a later join.
+     - The move is made in ``overwrite_after_departure`` and its mirror, to the same frame as the join that it replaced. No case stops the read without it once L-24 is in.

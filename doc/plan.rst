@@ -14,10 +14,10 @@ Levels and sizes
 level              planned cells (estimate)    measured      registers     run
 =================  ==========================  ============  ============  ===================
 ``demod_branch``   16,000                      20,647        3,165         r27
-``sicuani_demod``  12,000 (own cells)          25,493        4,155         r49
+``sicuani_demod``  12,000 (own cells)          28,535        4,259         r52
 =================  ==========================  ============  ============  ===================
 
-The top's figures are those of release 1.9. Release 1.6's alignment
+The top's figures are those of release 1.10. Release 1.6's alignment
 control, which keeps two earlier runs a branch (section Alignment
 intervals), added about 5,350 logic cells and 208 registers to release
 1.5's synthesis (16,035 and 3,541), which had already lost the FIFO's 66
@@ -27,7 +27,10 @@ cells off. Release 1.8 adds 184 registers, 93 a carrier, and 2,763 logic
 cells for the corrected alignment rules (section Alignment intervals).
 Release 1.9 adds 66 registers, the highest write of each branch's earlier
 frames (17 a branch) less the turn flop of each carrier, and 1,377 logic
-cells for the slot rule's compares and the restarted frame's test. The
+cells for the slot rule's compares and the restarted frame's test.
+Release 1.10 adds 104 registers, each branch's previous sweep and the mark
+of its earlier sweeps (18 a branch) and the first position of the read's
+frame (16 a carrier), and 3,042 logic cells for the sweeps' compares. The
 top is laid out from this synthesis, so layout and synthesis count the same
 registers.
 
@@ -47,9 +50,9 @@ in all (r23). Release 1.3 synthesizes the top at 7.692 ns (16,086 cells)
 and keeps the partition's netlist, 98,674 in all (r27). Release 1.6's
 earlier runs take the top to 21,381 cells, 103,969 in all (r39), so the top
 planned 21,500, and release 1.7's top had 21,353 (r42). Release 1.8's
-top had 24,116 (r45) and release 1.9's has 25,493 (r49), so the top plans
-25,500 from here on, and the block, with the partitions' 82,588, about
-108,000.
+top had 24,116 (r45), release 1.9's 25,493 (r49) and release 1.10's has
+28,535 (r52), so the top plans 28,500 from here on, and the block, with the
+partitions' 82,588, about 111,000.
 
 ``LAGS`` was set from the first synthesis to the allowed value nearest
 16,000 cells. With 13 lanes the partition came to 21,448 cells and with 26 to
@@ -292,15 +295,15 @@ Chains are stitched by location, with a lock-up latch wherever a chain moves
 between ungated, gated and multiplexed flops.
 
 The partitions' own stitch puts 791 or 792 flops on each of their 16
-chains, and the top holds 4,155 flops of its own in release 1.9 (r49).
+chains, and the top holds 4,259 flops of its own in release 1.10 (r52).
 Each of chains 0 to 15 therefore runs on from its partition's scan output
 through a segment of the top's flops, and chains 16 to 19 take the rest.
-The segment length balances all 20 chains: (4,155 + 16 x 792) / 20,
-rounded up, is 842 flops, so a segment takes 842 - 792 = 50 flops, chains
-0 to 15 hold 841 or 842 and chains 16 to 19 hold 838 or 839. The stitch
+The segment length balances all 20 chains: (4,259 + 16 x 792) / 20,
+rounded up, is 847 flops, so a segment takes 847 - 792 = 55 flops, chains
+0 to 15 hold 846 or 847 and chains 16 to 19 hold 844 or 845. The stitch
 computes the length from the flops that it finds, so the top's growth
 spreads over all 20 chains, and the limit of 1,000 is
-reached only with some 3,200 flops more at the top. A segment takes the
+reached only with some 3,100 flops more at the top. A segment takes the
 flops nearest its partition's scan output among the top's gated
 ``clk_core`` flops, the clock group of the partition's own flops, and no
 synchronizer stage, so it needs no lock-up latch and ends on ``clk_core``.
@@ -829,9 +832,10 @@ Rules and interface used
 - A branch delivers at most one symbol every two cycles, and the combiner
   reads at most one position every two cycles, so a backlog that the read
   gathers while it waits for a branch or a report drains only over the
-  headers. A branch counts for a position at its read only while its
-  writes have not gone 1,024 positions past it, so the combiner never
-  reads a slot that its branch has written over, however far it trails.
+  headers. A branch counts for a position at its read only while the
+  specification's slot rule finds its slot not written over, so the
+  combiner never reads a slot that its branch has written over, however
+  far it trails.
 - A frame takes ``next_base``, or the base of the other branch's open
   frame, which took ``next_base`` when it opened. ``next_base`` moves only
   with the counted report of an in-set branch's frame.
@@ -848,9 +852,10 @@ unpaired frame of the other branch. While the other branch stays in the
 set it opens frames at least 3,265 symbols apart and writes forward all
 that time, and each pairing join takes another of its frames. This
 branch's frame of the next pairing join therefore starts at least 3,265
-positions past every run of its own that closed before the first, and
-once it has written that frame's first symbol none of those runs counts
-any more (the slot rule), whether or not the combiner has read past it. If
+positions past every run of its own that closed before the first. The
+combiner trails the branches that it waits for by less than two removal
+margins (see the join alone below), and the other branch has written
+that frame's first symbol, so the combiner has read past those runs. If
 the other branch left and joined again between the two joins, it joined
 alone, which is the second kind, or it paired a frame that this branch
 opened after its own join. That frame needs a header of this branch that
