@@ -639,7 +639,7 @@ read went on.
      - A frame abandoned with no join alone waiting stops the read for good, while branches in the set go on counting, and the last-write test also excludes a branch whose writes jumped ahead by a whole frame without reaching the slot (``false_start_at_acquisition_13``: 31 words in 43,890 cycles from two locked antennas).
      - high
      - Closed by L-25, where a frame that no branch counts gives way to the latest counted frame, and by L-24, whose test of a sweep that has not reached the slot keeps a branch that jumped ahead.
-     - ``overwrite_after_departure`` and its mirror, whose expected words change (L-24). No case of its own reaches the move to the latest counted frame.
+     - ``overwrite_after_departure`` and its mirror, whose expected words change (L-24), and ``uncounted_start`` with ``move_fails`` for the move (L-25).
    * - R10-5
      - A provisional frame at a base 32,768 positions or more ahead of the read, which a counted normal frame can give within the interface, makes the control's written test of a closed interval alias, so the read waits for ever (``far_734_20``: 13,046 of 44,936 words), and the slot rule's range of 1,024 to 32,767 misses such writes.
      - high
@@ -786,7 +786,7 @@ Later changes
      - The control keeps each branch's current and previous sweeps, the writes from one first symbol to the next, with the highest write of the older sweeps and a mark that they have gone back. A position that either sweep holds counts until that sweep's last write is 1,024 or more past it, and a sweep that has written a slot that the position shares writes it over, at any distance. Closed intervals count as written. The specification, the model and the RTL change together.
      - ``long_trailing_loss``, ``long_trailing_removal``, ``far_false_start``, ``far_false_start_tracking``, ``far_false_start_paired`` and the top case ``top_long_frames``, which fail on release 1.9's RTL, and ``long_frames``, which now reads its four frames whole (71,280 words against 64,790). In ``overwrite_after_departure`` and its mirror 105 reads now combine both branches, because the other branch's next writes to those slots would be header positions, which it never writes.
    * - L-25
-     - A frame at which no branch counted waited for a join alone or of both branches, which cannot come while a branch stays in the set, so a read that the slot rule stopped stood still for good (R10-4).
+     - A frame at which no branch counted waited for a join alone or of both branches, which cannot come while a branch stays in the set, so a read that the slot rule stopped stood still for good (R10-4). The interval rules can do the same on clean carriers: antenna 1 joins alone on a false start, antenna 0 pairs it 85 symbols later and counts from the position after antenna 1's last write, and antenna 1's next false start at its own uncounted base ends what antenna 1 wrote, so no branch counts the frame's first positions while antenna 0 stays in the set.
      - high
-     - When no branch counts at the read, the combiner moves to the latest counted frame if that is not its own, and only otherwise to a later join.
-     - The move is made in ``overwrite_after_departure`` and its mirror, to the same frame as the join that it replaced. No case stops the read without it once L-24 is in.
+     - When no branch counts at the read, the combiner moves to the latest counted frame if that is not its own, and only otherwise to a later join. The frame that it leaves sends no word, also where a branch in the set counts its later positions.
+     - ``uncounted_start``, whose read stood still at position 90 for good without the move, and ``move_fails``, which holds the move off in a copy of the RTL and requires the case to fail there. In ``overwrite_after_departure`` and its mirror the move goes to the same frame as the join that it replaced.

@@ -504,9 +504,10 @@ positions (index 0 to 89) are skipped. It forwards data symbols (not pilots,
 not dummy frames) to the FIFO. After the last position of a frame it goes on
 at the next frame, base plus L, once that frame's report has been counted.
 When no branch counts for the position it waits at, the frame is abandoned,
-and reading resumes at the latest frame whose report has counted, or at
-the next frame that a branch joins alone or both branches join together
-(step 4). A frame without a counted report, such as one whose only report
+and reading resumes as step 4 below gives: at the latest frame whose report
+has counted, once that is another frame, or else at the next frame that a
+branch joins alone or both branches join together. The abandoned frame
+sends no more words, also where a branch counts its later positions. A frame without a counted report, such as one whose only report
 rejects it, sends no word. With one branch counting, the symbol
 is that branch's. With two, with weight codes c0 and c1 and d = c0 - c1, 
 n = N[d] from the table N[d] = floor(4096 / (1 + 2^(-d / 4)) + 0.5) for

@@ -37,11 +37,11 @@ else echo "$(1): FAIL"; grep 'BENCH FAIL' $(3) | head -5; exit 1; fi
 endef
 
 .PHONY: all fifo limits reset_pulse reset_at_512 short_pulses registers align combiner replay smoke cases traffic \
-	rejoin monitor_fails cut_fails counts_fails enable_fails enable_fails_stopping first_symbols_fails reads_fails clean \
-	FORCE
+	rejoin monitor_fails cut_fails counts_fails move_fails enable_fails enable_fails_stopping first_symbols_fails \
+	reads_fails probe probe_fails clean FORCE
 
-all: fifo limits registers combiner align monitor_fails cut_fails counts_fails enable_fails enable_fails_stopping \
-	first_symbols_fails reads_fails replay traffic rejoin
+all: fifo limits registers combiner align monitor_fails cut_fails counts_fails move_fails enable_fails \
+	enable_fails_stopping first_symbols_fails reads_fails probe probe_fails replay traffic rejoin
 
 # clk_core periods of the 115 MHz and 130 MHz grades
 periods := 8.695 7.692
@@ -307,6 +307,56 @@ counts_fails: $(build)/align_cases/done
 	grep 'reads_checked\|live_earlier_runs' $$log | sed 's/^/counts_fails: /'; \
 	if grep -q '^BENCH FAIL \(counts\|intervals\)' $$log; then echo "counts_fails: pass"; \
 	else echo "counts_fails: FAIL, the monitor let the dropped run pass"; exit 1; fi
+
+# uncounted_start on a copy of the RTL whose read never moves to the latest counted frame, so that it stands still for
+# good at the frame's first position, which the word and read compares must fail. The RTL as it is must pass the case.
+move_rtl := $(build)/move_rtl
+
+move_fails: $(build)/align_tb/align_tb $(build)/align_cases/done
+	@cd $(root) && log=$(build)/move_fails_kept.log; \
+	$< +case=$(build)/align_cases/uncounted_start > $$log 2>&1; \
+	grep '^FIGURE \(words\|read_timing\)' $$log | sed 's/^/move_fails: as is: /'; \
+	if ! $(call check,$$log); then echo "move_fails: FAIL, the RTL as it is fails uncounted_start"; \
+	    grep 'BENCH FAIL' $$log | head -5; exit 1; fi
+	@rm -rf $(move_rtl) && cp -r $(rtl) $(move_rtl)
+	@sed -i "s/^\( *\)wire jump_latest = started & .*;$$/\1wire jump_latest = 1'b0;/" $(move_rtl)/top/align_control.v; \
+	if cmp -s $(rtl)/top/align_control.v $(move_rtl)/top/align_control.v; then \
+	    echo "move_fails: no line of jump_latest changed in the copy of align_control.v"; exit 1; fi; \
+	echo "move_fails: jump_latest held low in the copy"
+	@$(MAKE) --no-print-directory $(build)/move/align_tb/align_tb rtl=$(move_rtl) build=$(build)/move
+	@cd $(root) && log=$(build)/move_fails.log; \
+	$(build)/move/align_tb/align_tb +case=$(build)/align_cases/uncounted_start > $$log 2>&1; \
+	grep '^BENCH FAIL' $$log | head -6 | sed 's/^/move_fails: /'; \
+	grep '^FIGURE \(words\|read_timing\)' $$log | sed 's/^/move_fails: /'; \
+	if grep -q '^BENCH FAIL \(word \|reads \|[0-9]* words\)' $$log; then echo "move_fails: pass"; \
+	else echo "move_fails: FAIL, the compares let the read that stands still pass"; exit 1; fi
+
+# the reference model's reads against a shadow of each branch's slots, over seeded random sequences within the
+# partition's interface
+probe:
+	@mkdir -p $(build) && cd $(root) && log=$(build)/probe.log; \
+	python3 tests/unit/top/align_probe.py > $$log 2>&1; status=$$?; \
+	grep '^\(safety\|exactness\|liveness\|PROBE\)' $$log | sed 's/^/probe: /'; \
+	if [ $$status -eq 0 ] && grep -q '^PROBE PASS' $$log; then echo "probe: pass"; \
+	else echo "probe: FAIL"; tail -5 $$log; exit 1; fi
+
+# the probe on a copy of the model in which no sweep reaches another position's slot, whose reads of written-over
+# slots the safety compare must fail
+probe_model := $(build)/probe_model
+
+probe_fails:
+	@rm -rf $(probe_model) && mkdir -p $(build) && cp -r $(root)/model $(probe_model)
+	@sed -i 's/^\( *\)return length >= BUFFER_DEPTH - 1 or (position - first) % BUFFER_DEPTH <= length$$/\1return False/' \
+	    $(probe_model)/top.py; \
+	if cmp -s $(root)/model/top.py $(probe_model)/top.py; then \
+	    echo "probe_fails: no line of reaches changed in the copy of top.py"; exit 1; fi; \
+	echo "probe_fails: reaches always false in the copy"
+	@cd $(root) && log=$(build)/probe_fails.log; \
+	python3 tests/unit/top/align_probe.py --model $(probe_model) > $$log 2>&1; status=$$?; \
+	grep '^\(safety\|PROBE\)' $$log | sed 's/^/probe_fails: /'; \
+	if [ $$status -ne 0 ] && grep -q '^PROBE FAIL' $$log && grep -q '^safety: [1-9]' $$log; then \
+	    echo "probe_fails: pass"; \
+	else echo "probe_fails: FAIL, the probe let reads of written-over slots pass"; exit 1; fi
 
 # The alignment unit bench and the top bench on a copy of the RTL whose control clock opens only once the sequencer
 # has left OFF, one edge after carrier_on. The copy misses the control's update in STARTING, which the compare with

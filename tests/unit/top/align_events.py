@@ -439,6 +439,7 @@ def main():
     long_trailing_cases(folder)
     far_false_start_cases(folder)
     reject_at_pairing_case(folder)
+    uncounted_start_case(folder)
 
 
 def false_start(plan, lost, hit, pls, mode):
@@ -731,6 +732,23 @@ def reject_at_pairing_case(folder):
     trailing = Branch(40 + 2 * lag, one, 262)
     assert leading.slot_cycles[length + 90] == trailing.slot_cycles[start + 190]
     write_case(folder, "reject_at_pairing", [leading, trailing], partition=True)
+
+
+# Antenna 1 leads by 260 symbols and joins alone on a false start at base 0. Antenna 0's first symbol of the true frame
+# pairs that frame 85 symbols later, so antenna 0 counts from position 175 on. Antenna 1's header is rejected, and its
+# next false start, 166 symbols after the first, begins at its own base before antenna 0's report of base 0 counts,
+# which ends what antenna 1 wrote there. No branch counts position 90 and no join waits, while antenna 0 stays in the
+# set, so the read stands there until antenna 0's report of the second frame counts and the read moves to that frame.
+# Antenna 1 acquires the third frame and pairs it.
+def uncounted_start_case(folder):
+    length = dvbs2.frame_length(APSK32_SHORT)
+    first = 265
+    lag = first + 85 - 90
+    zero = frames_from(0, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 5)
+    # the first false start keeps the slots that the second one's index 0 to 24 would take
+    one = [(first + 76, 191, RESERVED, "reject"), (first - 90, 191, RESERVED, "reject")]
+    one += frames_from(2 * length, [(APSK32_SHORT, "acquire")] + [(APSK32_SHORT, "track")] * 3)
+    write_case(folder, "uncounted_start", [Branch(40 + 2 * lag, zero, 271), Branch(40, one, 272)], partition=True)
 
 
 # Cases outside the partition's interface, written only with --beyond, for the testbench's own checks to fail on.
