@@ -21,7 +21,8 @@ step() {
 
 # tests on the RTL, and the mutants once a level's bench passes
 step "RTL lint" make lint
-step "alignment unit cases" make -C tests/unit/top align monitor_fails cut_fails counts_fails enable_fails enable_fails_stopping first_symbols_fails reads_fails build=$PWD/build/unit/top
+step "alignment unit cases" make -C tests/unit/top align monitor_fails cut_fails counts_fails move_fails enable_fails \
+    enable_fails_stopping first_symbols_fails reads_fails probe probe_fails build=$PWD/build/unit/top
 for level in demod_branch sicuani_demod; do
     before=$failed
     step "$level bench and coverage" signoff run -j $CORES signoff/$level.toml --only lock,design,bench,coverage --out build/signoff/ci_$level
