@@ -8,19 +8,18 @@ SRAMs, and runs ``clk_core`` at 115 MHz or, in its 130 MHz grade, at
 130 MHz. Both grades are one layout, signed off at each period. The chip
 sees only the top level.
 
-The block is not signed off as a whole. In its closing run (r51) the
-partition ends OPEN at 115 MHz on its power goal of 23.0 mW (27.17 mW) and
-at 130 MHz on its mutant check, which stands as a tool row of the
-sign-off's pending list, and the top ends OPEN on ``levels``, which
-follows the partition's verdict, and at 115 MHz on the block's power goal
-of 130 mW (146.41 mW), which counts the partitions at their goal. Release
-1.9 lays the top out again from its RTL on release 1.7's outline, pins,
-macro places, power grid and clock trunk, and builds the partitions from
-unchanged sources (runs r48 to r51). Every own check of the project passes
-on it (r51). Figures below name the run that measured
-them (see the run table). Figures of run r51 come from the closing run of
-release 1.9, and those of r49 from release 1.9's earlier layout, which
-r51 changes only at the top's ECO stage, by its bound on the scan inputs, r45 from that of release 1.8, r42 from that of release 1.7, r39 from that of release 1.6,
+The block is not signed off as a whole. In its closing run (r52) the
+partition ends OPEN at both grades on its mutant check, which stands as a
+tool row of the sign-off's pending list, and at 115 MHz on its power goal
+of 23.0 mW (27.17 mW). The top ends OPEN on ``levels``, which follows the
+partition's verdict, and at 115 MHz on the block's power goal of 130 mW
+(146.96 mW), which counts the partitions at their goal. Release 1.10 lays
+the top out again from its RTL on release 1.7's outline, pins, macro
+places, power grid and clock trunk, and builds the partitions from
+unchanged sources (run r52). Every own check of the project passes on it
+(r52). Figures below name the run that measured them (see the run table).
+Figures of run r52 come from the closing run of release 1.10, those of
+r51 and r49 from release 1.9's layouts, r45 from that of release 1.8, r42 from that of release 1.7, r39 from that of release 1.6,
 r31 from that of release 1.4 and r27 from that of release 1.3, each of
 which builds both levels from a clean checkout. Figures that a release
 did not change keep their older runs.
@@ -247,6 +246,24 @@ the top's own cells and SRAMs                                                 37
 run                                         r31              r31              r45              r45
 ==========================================  ===============  ===============  ===============  ===============
 
+==========================================  ===============  ===============
+power at the typical corner (mW), 1.10      top 115          top 130
+==========================================  ===============  ===============
+clock tree                                  9.375            10.438
+registers                                   11.132           12.278
+other logic                                 3.993            4.454
+SRAMs                                       13.772           15.739
+partitions, four                            108.686          122.869
+total                                       146.957          165.778
+the top's own cells and SRAMs               38.271           42.909
+run                                         r52              r52
+==========================================  ===============  ===============
+
+Against release 1.8, release 1.10's top takes 0.694 mW more of its own at
+115 MHz, 0.387 mW in its clock tree and 0.305 mW in other logic, and its
+own cells and SRAMs now miss their goal of 38.0 mW by 0.271 mW. The
+partitions' figures are those of their unchanged layout.
+
 In release 1.2 the top's synthesis turns the enables of 1,410 of its flops
 into 188 clock gates, each beside its flops and driving them through one
 buffer, and the alignment buffers load their capture registers only after
@@ -298,11 +315,11 @@ the pin.
 =====================================================  ==============  ==============  =====
 ``clk_core`` from the corner pin (ns)                  slow corner     fast corner     run
 =====================================================  ==============  ==============  =====
-partition clock pins                                   2.473 to 2.518  1.033 to 1.048  r49
-every flop, late arrival                               3.213 to 3.648  1.322 to 1.519  r49
-SRAM clock pins, late arrival                          3.272 to 3.400  1.350 to 1.407  r49
-skew across the block                                  0.435           0.197           r49
-skew inside a partition                                0.195           0.081           r49
+partition clock pins                                   2.276 to 2.310  0.949 to 0.960  r52
+every flop, late arrival                               3.152 to 3.440  1.290 to 1.432  r52
+SRAM clock pins, late arrival                          3.196 to 3.272  1.290 to 1.340  r52
+skew across the block                                  0.288           0.142           r52
+skew inside a partition                                0.195           0.081           r52
 =====================================================  ==============  ==============  =====
 
 The tree and its arrivals are the same in both grades, since one layout
@@ -314,8 +331,8 @@ block. The clock report in the hand-off gives the figures region by region.
 ``clk_fec`` enters on the east edge and clocks only the FIFO read sides and
 the LDPC ports, and ``clk_apb`` enters on the south edge and clocks only the
 APB registers. Their trees are local: the late arrival at their flops is
-1.078 to 1.127 ns for ``clk_fec`` and 1.039 to 1.071 ns for ``clk_apb`` at
-the slow corner (r49), and the clock report of the hand-off gives them
+0.797 to 0.824 ns for ``clk_fec`` and 1.123 to 1.194 ns for ``clk_apb`` at
+the slow corner (r52), and the clock report of the hand-off gives them
 region by region.
 
 The three clocks are asynchronous to each other, and the block synchronizes
@@ -495,8 +512,8 @@ ungated, gated and multiplexed flops, and the top's chains end on
 ==========  ======================================  ==============  ================  =====
 chains      logic                                   flops a chain   lock-up latches   run
 ==========  ======================================  ==============  ================  =====
-0 to 15     a partition chain and a top segment     841 or 842      1 a chain         r49
-16 to 19    top                                     838 or 839      2 or 3            r49
+0 to 15     a partition chain and a top segment     846 or 847      1 a chain         r52
+16 to 19    top                                     844 or 845      2 or 3            r52
 ==========  ======================================  ==============  ================  =====
 
 The chain lengths come from the scan shift check on the final netlists of
@@ -521,9 +538,9 @@ Spare cells and metal-only ECOs
 -------------------------------
 
 Both levels hold spare cells for changes in metal alone: 23 clusters of 15
-in each partition and 33 in the top's strip, 345 spares and 92 tie cells in
-a partition and 495 and 132 in the top. The partition's are 1.51% of its
-other placed cells (r27), and the top's 1.52% of its own (r45). A cluster holds three
+in each partition and 36 in the top's strip, 345 spares and 92 tie cells in
+a partition and 540 and 144 in the top. The partition's are 1.51% of its
+other placed cells (r27), and the top's 1.48% of its own (r52). A cluster holds three
 inverters, two NAND2, two NOR2, an ``a21oi``, an ``a22oi``, an ``o21ai``, an
 XOR2, a MUX2, a ``buf_2``, a ``buf_4`` and a scan flop with reset. The
 tables doc/spares/demod_branch.csv and doc/spares/sicuani_demod.csv give
@@ -539,9 +556,9 @@ tree leaf. Its D, SCD and SCE are tied low, so it is on no scan chain. An ECO
 that takes it connects D and Q, and moves CLK or RESET_B to another nearby
 flop's nets only where the new register needs another clock or reset.
 In the partition every spare flop is clocked behind its partition's
-regional gate. In the top the 33 spare flops sit on the clocks of their
+regional gate. In the top the 36 spare flops sit on the clocks of their
 neighbours, gated or not, and the share of flops behind a regional gate is
-92.54% (r49).
+92.56% (r52).
 
 A change after release goes in on the released routed database of a level,
 so that the base layers stay as they are. The frozen RTL and scripts are
@@ -636,9 +653,9 @@ The following figures rest on estimates rather than on the chip:
 * The IR drop of the top assumes the chip grid described above, fed as
   ideal sources at the crossings.
 * The top is timed at sign-off with the partitions as timing models.
-  Flat timing of both netlists with extracted parasitics gives +1.020 ns of
-  setup at 115 MHz, +0.089 ns at 130 MHz and +0.083 ns of hold, against
-  +0.992, +0.152 and +0.111 ns with the models (r51).
+  Flat timing of both netlists with extracted parasitics gives +1.046 ns of
+  setup at 115 MHz, +0.181 ns at 130 MHz and +0.106 ns of hold, against
+  +1.107, +0.197 and +0.120 ns with the models (r52).
 * The partition's own SDC uses the estimated 1.8 ns of source latency
   described under Port budgets.
 

@@ -24,30 +24,30 @@ demod_branch_130,synth_cells,20855
 demod_branch_130,timed_endpoints,23258
 demod_branch_130,wire_length_um,766082
 sicuani_demod,bench_carrier_mbaud,57.37
-sicuani_demod,cell_area_um2,572788
+sicuani_demod,cell_area_um2,619373
 sicuani_demod,core_area_um2,5.30872e+06
 sicuani_demod,die_area_um2,5.39393e+06
 sicuani_demod,excepted_endpoints,1032
 sicuani_demod,exceptions,13
-sicuani_demod,hold_slack_ns,0.110829
+sicuani_demod,hold_slack_ns,0.12007
 sicuani_demod,max_delays_ns,8.695
 sicuani_demod,period_ns,8.695
-sicuani_demod,power_mw,146.41
-sicuani_demod,setup_slack_ns,0.99247
-sicuani_demod,synth_cells,26422
-sicuani_demod,timed_endpoints,30669
-sicuani_demod,wire_length_um,2.92866e+06
+sicuani_demod,power_mw,146.957
+sicuani_demod,setup_slack_ns,1.10657
+sicuani_demod,synth_cells,29353
+sicuani_demod,timed_endpoints,31439
+sicuani_demod,wire_length_um,3.07947e+06
 sicuani_demod_130,bench_carrier_mbaud,57.37
-sicuani_demod_130,cell_area_um2,572788
+sicuani_demod_130,cell_area_um2,619373
 sicuani_demod_130,core_area_um2,5.30872e+06
 sicuani_demod_130,die_area_um2,5.39393e+06
 sicuani_demod_130,excepted_endpoints,1032
 sicuani_demod_130,exceptions,13
-sicuani_demod_130,hold_slack_ns,0.110829
+sicuani_demod_130,hold_slack_ns,0.12007
 sicuani_demod_130,max_delays_ns,7.692
 sicuani_demod_130,period_ns,7.692
-sicuani_demod_130,power_mw,165.164
-sicuani_demod_130,setup_slack_ns,0.151527
-sicuani_demod_130,synth_cells,26422
-sicuani_demod_130,timed_endpoints,30669
-sicuani_demod_130,wire_length_um,2.92866e+06
+sicuani_demod_130,power_mw,165.778
+sicuani_demod_130,setup_slack_ns,0.197356
+sicuani_demod_130,synth_cells,29353
+sicuani_demod_130,timed_endpoints,31439
+sicuani_demod_130,wire_length_um,3.07947e+06

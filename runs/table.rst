@@ -683,3 +683,13 @@ deck.
      - 0
      - 0
      - 84.4% utilization (sign-off)
+   * - r52_closing_signoff_1_10
+     - 0844776
+     - sicuani_demod
+     - the top from its RTL with the slot rule by sweeps and the read's move to the latest counted frame; whole sign-off OPEN at both grades (levels, after the partition's mutant tool row at both grades: 25 of 30; the block's power goal at 115 MHz); every own check passes
+     - +1.107 (115), +0.197 (130); flat +0.181 (130)
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 85.3% utilization (sign-off)
