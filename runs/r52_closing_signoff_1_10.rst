@@ -80,3 +80,18 @@ budget check at both grades (scan inputs at least +0.070 ns outside the
 partitions against -0.04, at most 4.793 ns at 130 MHz and 5.293 ns at
 115 MHz against 5.20 and 5.70), the view check, the floorplan check and
 the IR sums.
+
+Extra DRC rules
+---------------
+
+The PDK's extra DRC rules ran on r52's top GDS after the sign-off
+(``signoff/sicuani_demod.extra_rules.toml``, ``--only drc``, four threads,
+its own output folder), beside CI: 862 rules in 22 minutes, with no
+marker, and the GDS and the database agree shape for shape.
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit dbfebbc with an empty HOME: 16
+steps passed, exit status 0, 21 minutes. The top's mutant step passed, and
+the partition's counted 25 of 30 under its 'tool:' row.
