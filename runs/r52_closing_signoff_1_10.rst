@@ -95,3 +95,5 @@ CI
 ``.ci/run`` in a clean clone of commit dbfebbc with an empty HOME: 16
 steps passed, exit status 0, 21 minutes. The top's mutant step passed, and
 the partition's counted 25 of 30 under its 'tool:' row.
+It passed all 16 steps again on 1e5c7a1, which adds records and
+documents, in 19.6 minutes with nothing else running.
